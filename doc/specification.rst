@@ -1,0 +1,403 @@
+..
+   ===========================================================================
+   specification.rst : Panzhihua-MCIF functional specification
+   ===========================================================================
+
+==========================================
+Panzhihua-MCIF Functional Specification
+==========================================
+
+1 Function
+==========
+
+Panzhihua-MCIF is a motion-compensated inverse filter for the panel path of a
+4K120 LCD television processor. It sits between the frame-rate converter and
+the panel output stage. For every luma sample it averages the picture along
+the sample's motion vector over the length that the panel's hold time blurs
+it, and adds the difference between the sample and that average back to the
+sample, scaled by a gain. Chroma passes through unchanged. The block
+processes one pixel per clock at 1.188 GHz and emits each pixel three input
+line periods plus a fixed pipeline latency of at most 40 clocks after it
+entered.
+
+The block is one level, top module ``mcif``. Its ports, registers and reset
+behaviour are given in the interface specification. This document gives the
+arithmetic, the frame timing, the vector link and the error behaviour. A
+Python reference model (``model/mcif_model.py``) computes the output frames
+bit-exactly from the input frames, the vectors and the register values, and
+is the reference for every number in this document.
+
+2 Parameters
+============
+
+The tap count N is the design's only size parameter. It is fixed at
+synthesis and readable in the ``INFO`` register. The table below lists the
+values that follow from it.
+
+======================  ======================  ===========================
+Symbol                  Value                   Meaning
+======================  ======================  ===========================
+N                       9 (odd, 7 to 13)        Taps, centre included
+M                       (N - 1) / 2 = 4         Taps on each side of the centre
+R                       round(65536 / N)        Reciprocal for the average
+                        = 7282                  (7: 9362, 11: 5958, 13: 5041)
+L                       see ``INFO``            Pipeline latency, at most 40
+======================  ======================  ===========================
+
+3 Video Format
+==============
+
+3.1 Samples
+-----------
+
+Video in and video out carry 10-bit YCbCr 4:2:2, one pixel per clock. Bits
+[9:0] of ``vi_data`` and ``vo_data`` hold Y. Bits [19:10] hold Cb on pixels
+with an even column number and Cr on pixels with an odd one. The block reads
+and writes bits [19:10] as an opaque 10-bit sample and never reorders them.
+
+3.2 Geometry
+------------
+
+A frame is ``HEIGHT`` lines of ``WIDTH`` pixels, both taken from the shadow
+registers (section 9). ``WIDTH`` is a multiple of 24 from 24 to 3840.
+``HEIGHT`` is a multiple of 8 from 8 to 4088. Other values are not
+supported, and the output is then unspecified.
+
+An input line is a run of exactly ``WIDTH`` consecutive clocks with
+``vi_valid`` high. ``vi_eol`` is high on its last pixel only. ``vi_sof`` is
+high on the first pixel of line 0 only. Between two lines of one frame,
+``vi_valid`` is low for at least ``HBLANK`` clocks (section 8). Between the
+last line of a frame and the next ``vi_sof`` there is the vertical blanking,
+whose minimum is given in section 7.4.
+
+Pixel (x, y) is the pixel in column x of line y, counted from 0 at the top
+left.
+
+4 Processing
+============
+
+4.1 Window
+----------
+
+Output pixel (x, y) is computed from a window of luma samples
+P[r][c] = Y(x + c, y + r), with r from -3 to 3 and c from -8 to 8. Samples
+outside the frame are replaced by the nearest edge sample:
+
+.. code-block:: text
+
+   P[r][c] = Y( min(max(x + c, 0), WIDTH - 1),  min(max(y + r, 0), HEIGHT - 1) )
+
+No output sample therefore depends on an input sample of another frame, or
+on memory contents written before the current frame.
+
+4.2 Block Vector
+----------------
+
+The frame is divided into blocks of 8 x 8 pixels. Block (b, B) covers columns
+8b to 8b + 7 and lines 8B to 8B + 7. Every pixel of a block uses the block's
+vector word, received on the vector link (section 6). A word holds three
+fields:
+
+============  ========  =============================================
+Field         Bits      Meaning
+============  ========  =============================================
+vx            [9:0]     Horizontal motion, signed, quarter pixels
+vy            [19:10]   Vertical motion, signed, quarter pixels
+rel           [23:20]   Reliability, 0 (none) to 15 (full)
+============  ========  =============================================
+
+A block whose vector was not received in time uses the all-zero word, which
+passes its pixels unchanged (section 4.9).
+
+4.3 Blur Vector
+---------------
+
+All lengths below are in units of 1/16 pixel. sgn(v) is -1, 0 or +1, and
+division of non-negative integers truncates. The blur vector is the motion
+vector scaled by the hold duty ``DUTY`` (in units of 1/256):
+
+.. code-block:: text
+
+   bx = sgn(vx) * floor( |vx| * DUTY / 64 )
+   by = sgn(vy) * floor( |vy| * DUTY / 64 )
+
+The outer taps lie at half the blur vector on each side of the centre:
+
+.. code-block:: text
+
+   ox = sgn(bx) * floor( |bx| / 2 )
+   oy = sgn(by) * floor( |by| / 2 )
+
+4.4 Shortening
+--------------
+
+The outer tap's 2 x 2 neighbourhood must lie inside the window, which bounds
+its offset to 127 horizontally and 47 vertically. A longer offset is
+shortened with its direction kept:
+
+.. code-block:: text
+
+   if |ox| <= 127 and |oy| <= 47:
+       sx = ox ;  sy = oy
+   elif 47 * |ox| >= 127 * |oy|:
+       sx = sgn(ox) * 127
+       sy = sgn(oy) * floor( 127 * |oy| / |ox| )
+   else:
+       sy = sgn(oy) * 47
+       sx = sgn(ox) * floor( 47 * |ox| / |oy| )
+
+4.5 Tap Positions
+-----------------
+
+Tap k, for k from -M to M, lies at
+
+.. code-block:: text
+
+   px(k) = sgn(k * sx) * floor( |k * sx| / M )
+   py(k) = sgn(k * sy) * floor( |k * sy| / M )
+
+so tap 0 is the centre, px(-k) = -px(k), and the taps at +M and -M lie at
+(sx, sy) and (-sx, -sy). Each position splits into a signed integer part
+and a 4-bit fraction, ix = floor(px / 16) and fx = px - 16 * ix, and the same
+for y. Then ix lies in [-8, 7] and iy in [-3, 2].
+
+4.6 Bilinear Taps
+-----------------
+
+Tap k reads the four samples a = P[iy][ix], b = P[iy][ix + 1],
+c = P[iy + 1][ix] and d = P[iy + 1][ix + 1], and interpolates:
+
+.. code-block:: text
+
+   top    = a * (16 - fx) + b * fx
+   bottom = c * (16 - fx) + d * fx
+   t(k)   = floor( (top * (16 - fy) + bottom * fy + 8) / 16 )
+
+t(k) is in units of 1/16 of a luma step, from 0 to 16368. The centre tap is
+t(0) = 16 * P[0][0].
+
+4.7 Average and Noise
+---------------------
+
+The box average A and the local noise measure n are
+
+.. code-block:: text
+
+   S = sum of t(k) over k = -M .. M
+   A = floor( (S * R + 32768) / 65536 )
+   n = max(P[r][c]) - min(P[r][c])  over r, c in {-1, 0, 1}
+
+4.8 Gain
+--------
+
+The gain g, in units of 1/16, is the register gain ``GAIN`` reduced linearly
+by the block's reliability and by the noise measure:
+
+.. code-block:: text
+
+   q = rel + floor(rel / 8)                          0 to 16
+   a = 64 - min(64, floor(n / 2^NOISE_SHIFT))        0 to 64
+   g = floor( GAIN * q * a / 1024 )                  0 to 255
+
+4.9 Boost and Clamp
+-------------------
+
+With C = 16 * P[0][0]:
+
+.. code-block:: text
+
+   e  = C + floor( g * (C - A) / 16 )
+   lo = min t(k) - 16 * MARGIN
+   hi = max t(k) + 16 * MARGIN
+   e' = min(max(e, lo), hi)
+   Y' = min(max(floor((e' + 8) / 16), 0), 1023)
+
+floor of a negative quotient rounds towards minus infinity (an arithmetic
+shift). When ``CTRL.ENABLE`` is 0, Y' = P[0][0]. The output chroma is the
+input chroma of the same pixel.
+
+The clamp makes the output equal to the input wherever every tap equals the
+centre, so a zero vector, a reliability of 0 and a gain of 0 each pass the
+luma unchanged.
+
+5 Latency and Throughput
+========================
+
+Let t be the rising edge of ``clk_pix`` at which input pixel (x, y + 3) is
+sampled. Output pixel (x, y) is driven on ``vo_*`` by the edge t + L, so the
+receiver samples it at t + L + 1. L is the same for every pixel and every
+frame, is at most 40, and is read from ``INFO.LATENCY``. Because input lines
+follow each other at the line period, this is three input line periods plus
+L after input pixel (x, y) entered.
+
+The last three output lines of a frame (lines ``HEIGHT`` - 3 to
+``HEIGHT`` - 1) have no input line to follow. Their edge t is that of a
+virtual input line that starts k line periods after the first pixel of input
+line ``HEIGHT`` - 1, for k = 1, 2, 3. The line period used is the number of
+clocks between the first pixels of input lines ``HEIGHT`` - 2 and
+``HEIGHT`` - 1. With ``HEIGHT`` = 8 it is the period between lines 6 and 7
+in the same way.
+
+Output lines are contiguous. Each leaves ``WIDTH`` pixels on consecutive
+clocks with ``vo_valid`` high, ``vo_eol`` on the last, and ``vo_sof`` on
+pixel (0, 0) only. ``vo_data``, ``vo_sof`` and ``vo_eol`` are 0 while
+``vo_valid`` is low. Input lines 0 to 2 of a frame produce no output.
+
+6 Vector Link
+=============
+
+6.1 Transfers
+-------------
+
+The converter sends one vector word per block in raster order, ``WIDTH`` / 8
+words per block row. A word is transferred at a rising edge of ``clk_pix`` at
+which ``mv_valid`` and ``mv_ready`` are both high. The link carries no frame
+marker. The converter must send the first word of a frame after that frame's
+``vi_sof`` has been sampled, and must leave ``mv_valid`` low for at least 16
+clocks before each ``vi_sof``. ``mv_ready`` is driven by a register and can
+be low while ``mv_valid`` is high, so the converter must hold a word until it
+is taken.
+
+6.2 Banks and Swaps
+-------------------
+
+Two banks each hold one block row. One is filled from the link while the
+other is read. A bank that is being filled accepts exactly ``WIDTH`` / 8
+words, counted with the width of the frame's shadow registers, and then
+``mv_ready`` falls.
+
+The frame start edge is the edge after the one that samples ``vi_sof``. The
+fill of block row 0 opens at it, so words transferred after it count for
+row 0. The banks swap at fixed points of the frame:
+
+* Swap 0 is the edge after the edge that samples the last pixel of input
+  line 2. Block row 0 becomes readable, and the fill of block row 1 opens.
+* Swap B + 1, for block row B from 0 to ``HEIGHT`` / 8 - 2, is the edge after
+  the last column step of output line 8B + 7 (section 7.2). Block row B + 1
+  becomes readable, and the fill of block row B + 2 opens when that row
+  exists.
+
+There is no swap after the frame's last block row. The fill of block row 0 of
+the next frame opens at the next frame start edge, and any late rest of the
+previous frame still to be discarded (section 6.3) is then dropped. A word
+transferred at a swap edge is the last that counts for the row being filled
+before that swap.
+
+6.3 Underrun
+------------
+
+A bank that holds fewer than ``WIDTH`` / 8 words at its swap has underrun,
+and ``STATUS.UNDERRUN`` is set. Vectors are stored two to a memory word, so
+a row's words count as received only in whole pairs: the first
+2 * floor(c / 2) words of a row of which c words arrived are used, and every
+later block of the row uses the all-zero word. The last word of a row with
+an odd number of blocks is used when the row is complete. The late rest of
+an underrun row (``WIDTH`` / 8 - c words) is accepted and discarded, and only
+then does the fill of the next row begin, so later rows stay aligned. An
+underrun does not interrupt the frame.
+
+6.4 Resynchronisation
+---------------------
+
+After a reset of the pixel domain and after every frame error of section 8,
+the link is out of step. It then accepts and discards every word
+(``mv_ready`` high) and the frame in progress, and every frame that starts
+while the link is out of step, uses the all-zero word for every block, so it
+passes unfiltered. The link is back in step at the first ``vi_sof`` for which
+``mv_valid`` was low on each of the 16 edges up to and including the one that
+samples ``vi_sof``, and that frame fills block row 0 as usual. A word
+transferred at that frame's start edge still belongs to the out-of-step
+state and is discarded. The condition keeps a word of an earlier frame
+that the converter still holds from being taken as the first word of a new
+frame.
+
+7 Frame Timing
+==============
+
+7.1 Line Store
+--------------
+
+Input lines are written into a line store that holds six luma lines and
+three chroma lines. Output line y is computed while input line y + 3
+arrives, from luma lines y - 3 to y + 2 of the store and line y + 3 from the
+input, with the edge rule of section 4.1.
+
+7.2 Column Steps
+----------------
+
+Each output line is processed in ``WIDTH`` + 8 column steps on consecutive
+clocks. Step s takes window column s (column ``WIDTH`` - 1 for s at or past
+``WIDTH``), and output pixel s - 8 is computed from it, so steps 0 to 7 fill
+the window and produce nothing. For output lines 0 to ``HEIGHT`` - 4, step 0
+is the edge that samples the first pixel of input line y + 3. For the last
+three lines, step 0 is the edge of the virtual line of section 5.
+
+7.3 Horizontal Blanking
+-----------------------
+
+The column steps end 8 clocks after the input line, and the next line's first
+block vector and first store words are prepared in the blanking. The
+horizontal blanking, counted from the clock after a line's last pixel to the
+clock before the next line's first pixel, must therefore be at least 40
+clocks. ``HBLANK`` sets the minimum that the block checks (section 8), and
+values below 40 act as 40.
+
+7.4 Vertical Blanking
+---------------------
+
+The three flush lines end 3 line periods plus ``WIDTH`` + 8 clocks after the
+first pixel of input line ``HEIGHT`` - 1. A frame's ``vi_sof`` must come
+later than that.
+
+8 Errors and Status
+===================
+
+The block checks the input stream against the geometry of the shadow
+registers. Each kind of error sets its own sticky bit in ``STATUS``. The
+table below lists the errors and the point at which each is detected.
+
+================  ==============================================================
+Bit               Detected at the edge that samples
+================  ==============================================================
+``LINE_LENGTH``   a line's pixel with ``vi_eol`` before pixel ``WIDTH`` - 1, its
+                  pixel ``WIDTH`` - 1 without ``vi_eol``, or ``vi_valid`` low
+                  inside a line
+``FRAME_LENGTH``  a ``vi_sof`` before all ``HEIGHT`` lines arrived, or the first
+                  pixel of a line past line ``HEIGHT`` - 1
+``HBLANK``        the first pixel of a line that follows its predecessor's last
+                  pixel by fewer than max(``HBLANK``, 40) + 1 clocks
+``FLUSH``         a ``vi_sof`` after all ``HEIGHT`` lines but before the end of the
+                  flush lines (section 7.4)
+``UNDERRUN``      a swap edge with the bank short (section 6.3)
+================  ==============================================================
+
+Every error except ``UNDERRUN`` ends the frame. The column steps stop within
+two edges of the error edge, output pixels whose column step came before
+that still leave, and no ``vo_eol`` follows for a line that is cut. The link goes out of step
+(section 6.4). A ``vi_sof`` always starts a new frame as its line 0, also
+when it was itself the error. After any other error the block ignores
+``vi_valid`` until the next ``vi_sof``.
+
+``UNDERRUN`` leaves the frame running, as section 6.3 describes.
+
+9 Registers and Shadow Copy
+===========================
+
+The register file sits in the ``clk_reg`` domain and is written over
+AXI4-Lite. The pixel domain works from a shadow copy of the processing
+fields, loaded at the frame start edge (section 6.2), so each frame is
+processed with one set of values. A register write that takes effect at
+the same ``clk_pix`` edge as the shadow load is not in the loaded set. The
+register map is in the interface specification.
+
+10 Resets
+=========
+
+Each clock domain has its own reset port, asynchronous at the port and
+synchronised in its own domain. The cycle-by-cycle behaviour is in the
+interface specification. A reset of the pixel domain drops ``vo_valid`` and
+``mv_ready``, empties both vector banks, clears ``STATUS``, keeps the
+register file, and waits for the first ``vi_sof`` after it ends. A reset of
+the register domain returns the registers to their defaults and holds every
+AXI ready and valid output low. The pixel domain keeps its shadow copy until
+the next ``vi_sof``, which loads the defaults.

@@ -1,0 +1,81 @@
+# Panzhihua-MCIF: the specification's limits for the block mcif (revision A)
+
+kind = "block"
+kit = "asap7"
+cells = 100000                     # twice the planned 50,000 instances
+
+[limits]
+ir_drop_pct = 3                    # static drop on each supply net
+
+[routing]
+top_layer = "M7"                   # signals on M1 to M7
+top_supply_layer = "M9"            # M8 and M9 carry power
+
+[power]
+corner = "SS"                      # targets hold at SS, 0.63 V, 100 C
+macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 2.0 }
+
+# Clocks: functional mode
+[[timing.clock]]
+name = "clk_pix"
+modes = ["func"]
+period_ns = 0.842                  # 1.188 GHz pixel clock
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "clk_reg"
+modes = ["func"]
+period_ns = 1.684                  # 594 MHz, divided from clk_pix
+uncertainty_ns = [0.008, 0.025]
+
+# Clocks: scan shift
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                   # 100 MHz
+uncertainty_ns = [0.008, 0.025]
+
+# Port budgets: functional mode
+[[timing.port]]
+name = "vi_*"
+modes = ["func"]
+input_ns = [0.0, 0.337]
+
+[[timing.port]]
+name = "mv_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "vo_*"
+modes = ["func"]
+output_ns = [0.0, 0.337]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.760]
+output_ns = [0.0, 0.760]
+
+# Port budgets: scan shift, 40 % of the shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Drivers and loads at the block's boundary, every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# One pixel per clock; three lines plus at most 40 clocks
+[[goal]]
+figure = "bench_clocks_per_pixel"
+max = 1.0
+
+[[goal]]
+figure = "bench_extra_latency"
+max = 40
