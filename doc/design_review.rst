@@ -1,0 +1,150 @@
+..
+   ===========================================================================
+   design_review.rst : review findings against the block plan
+   ===========================================================================
+
+================================
+Panzhihua-MCIF Design Review
+================================
+
+1 Scope
+=======
+
+The block plan was reviewed against the requirements by reviewers who had no
+part in it. Each finding below was worked through as a concrete case, and
+the plan and the specification carry its fix. A second review of the plan
+added the cases S1 to S5. The test or run that covers each finding is named
+in the last column. Testbench runs are named by their ``+test`` value.
+
+2 Findings
+==========
+
+The table lists every finding with its failing case, severity, fix and the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The window advanced only on valid input pixels, so the last 8 pixels
+       of a line left 560 clocks late and the flush lines never moved it.
+     - High
+     - A column strobe of ``WIDTH`` + 8 steps per output line, started by
+       the input line or by the line timer (specification, section 7.2).
+     - ``min_blank``, ``workload``: the exact edge of every output pixel
+       across line and frame ends.
+   * - R2
+     - The latency was counted from pixel (x + 8, y + 3) with the
+       look-ahead counted twice, 8 clocks off.
+     - High
+     - Latency defined once, from input (x, y + 3) to output (x, y), with
+       L read from ``INFO`` (specification, section 5).
+     - Every run checks each pixel's edge; ``FIGURE extra_latency`` at most
+       40 (locked goal).
+   * - R3
+     - Block 0 of a line could not be prepared in time, and the swap at the
+       first output line of a row made block 0 read the old bank.
+     - High
+     - The vector stage runs ahead, block 0 is prepared in the blanking, and
+       the banks swap after the last step of line 8B + 7
+       (specification, section 6.2).
+     - ``workload`` (vectors differ per block and row), ``min_blank``.
+   * - R4
+     - Chroma read 12 clocks ahead could return the overwritten line, and an
+       odd offset swapped Cb and Cr.
+     - High
+     - Chroma passes three line periods through its store and the same
+       fixed delay as luma (specification, section 7.1).
+     - ``workload`` with distinct Cb and Cr ramps, compared every cycle.
+   * - R5
+     - A width change let row 0 of the next frame be counted with the old
+       width, so two rows were taken as one.
+     - High
+     - The first vector follows ``vi_sof``, and row 0 opens at the frame
+       start edge with the new width (specification, section 6.2).
+     - ``width_change``, both ways.
+   * - R6
+     - After an underrun or a pixel reset the vector link stayed misaligned
+       for ever.
+     - High
+     - The late rest is discarded by count; after a reset or a frame error
+       the link is out of step until a qualified ``vi_sof``
+       (specification, sections 6.3 and 6.4).
+     - ``underrun``, ``reset_pix``.
+   * - R7
+     - Port behaviour at each reset alone was undefined, so a master could
+       wait for ever on a dropped response.
+     - High
+     - Cycle-by-cycle tables for each reset (interface specification,
+       section 6).
+     - ``reset_pix``, ``reset_reg``, each with an access at the first edge
+       out of reset.
+   * - R8
+     - A row with an odd number of blocks left its last vector unwritten.
+     - Medium
+     - The last word of an odd row is written alone when the row completes
+       (specification, section 6.3).
+     - ``odd_blocks`` at widths 24 and 72.
+   * - R9
+     - Rows under 14 um beside a macro got no well taps and failed the
+       30 um tap rule.
+     - High
+     - The floorplan script places a tap on every such row segment and
+       blocks slivers too narrow for cells.
+     - The floorplan check in CI (taps per row segment); the placement check
+       of the early and full sign-off runs.
+   * - R10
+     - IR drop with one feed point per bump came to about 3.3 % at SS.
+     - High
+     - 16 um bump pads on the M9 straps at a 50 um pitch per rail, M8 and M9
+       dense over the macro rows.
+     - Sign-off ``ir`` at SS with those sources, and the per-region report.
+   * - R11
+     - N was to be set on synthesized cells alone, while layout adds 7,000
+       to 11,000 instances.
+     - Medium
+     - N is set from the first placement with repair; hold delay on each
+       store's bus before it branches.
+     - The first placement's run record gives both counts and N.
+   * - S1
+     - After a pixel reset released just before a ``vi_sof``, words of the
+       old frame still on the link were stored as row 0 of the new frame.
+     - High
+     - The link comes back in step only at a ``vi_sof`` preceded by 16 idle
+       edges of ``mv_valid``; until then frames pass unfiltered
+       (specification, section 6.4).
+     - ``reset_pix`` with a word held on the link across the frame start.
+   * - S2
+     - The swap after the last row fell in the vertical blanking, so every
+       frame underran and lost row 0.
+     - High
+     - No swap after the last row; swap 0 after input line 2
+       (specification, section 6.2).
+     - ``swap_edges``, ``workload`` (no ``UNDERRUN`` in clean frames).
+   * - S3
+     - Crossings between ``clk_pix`` and ``clk_reg`` were closed with no
+       allowance for skew between the two clock ports.
+     - Medium
+     - A 20 ps port skew limit for the chip, added to the setup and hold
+       uncertainty of every path between the clocks (interface
+       specification, section 2).
+     - Sign-off ``slack`` and ``sdc`` in both modes.
+   * - S4
+     - An underrun after an odd count read a stale vector from the SRAM.
+     - High
+     - Only whole pairs count; the unpaired vector reads as zero
+       (specification, section 6.3).
+     - ``underrun`` at odd and even counts.
+   * - S5
+     - The plan both continued and resynchronised after an underrun, and
+       left the restart point of a short frame open.
+     - Medium
+     - An underrun continues the frame; an early ``vi_sof`` starts the new
+       frame itself (specification, section 8).
+     - ``errors``, ``underrun``.
