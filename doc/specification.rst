@@ -345,9 +345,10 @@ values below 40 act as 40.
 7.4 Vertical Blanking
 ---------------------
 
-The three flush lines end 3 line periods plus ``WIDTH`` + 8 clocks after the
-first pixel of input line ``HEIGHT`` - 1. A frame's ``vi_sof`` must come
-later than that.
+The flush lines end at the edge after the last column step of output line
+``HEIGHT`` - 1, which is 3 line periods plus ``WIDTH`` + 8 clocks after the
+edge that samples the first pixel of input line ``HEIGHT`` - 1. The next
+``vi_sof`` must be sampled at a later edge.
 
 8 Errors and Status
 ===================
@@ -366,8 +367,8 @@ Bit               Detected at the edge that samples
                   pixel of a line past line ``HEIGHT`` - 1
 ``HBLANK``        the first pixel of a line that follows its predecessor's last
                   pixel by fewer than max(``HBLANK``, 40) + 1 clocks
-``FLUSH``         a ``vi_sof`` after all ``HEIGHT`` lines but before the end of the
-                  flush lines (section 7.4)
+``FLUSH``         a ``vi_sof`` after all ``HEIGHT`` lines, at or before the edge
+                  that ends the flush lines (section 7.4)
 ``UNDERRUN``      a swap edge with the bank short (section 6.3)
 ================  ==============================================================
 
