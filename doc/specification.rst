@@ -307,7 +307,8 @@ passes unfiltered. The link is back in step at the first ``vi_sof`` for which
 ``mv_valid`` was low on each of the 16 edges up to and including the one that
 samples ``vi_sof``, and that frame fills block row 0 as usual. A word
 transferred at that frame's start edge still belongs to the out-of-step
-state and is discarded. The condition keeps a word of an earlier frame
+state and is discarded. No bank is filled while the link is out of
+step, so no swap of such a frame sets ``UNDERRUN``. The condition keeps a word of an earlier frame
 that the converter still holds from being taken as the first word of a new
 frame.
 
