@@ -1,0 +1,1409 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gen_cases.py : writes the testbench cases from the reference model
+# =============================================================================
+
+import argparse
+import os
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+if ROOT not in sys.path:
+    sys.path.insert(0, ROOT)
+
+from model.mcif_model import Registers, filter_frame  # noqa: E402
+
+
+# =============================================================================
+# Register map
+# =============================================================================
+
+ID = 0x000
+INFO = 0x004
+CTRL = 0x008
+WIDTH = 0x00C
+HEIGHT = 0x010
+HBLANK = 0x014
+DUTY = 0x018
+GAIN = 0x01C
+NOISE = 0x020
+MARGIN = 0x024
+STATUS = 0x028
+
+FIELD_MASK = {
+    ID:     0xFFFFFFFF,
+    INFO:   0x0000FF0F,
+    CTRL:   0x00000001,
+    WIDTH:  0x00000FFF,
+    HEIGHT: 0x00000FFF,
+    HBLANK: 0x00000FFF,
+    DUTY:   0x000000FF,
+    GAIN:   0x000000FF,
+    NOISE:  0x00000007,
+    MARGIN: 0x000003FF,
+    STATUS: 0x0000001F,
+}
+
+RESET_VALUE = {
+    CTRL:   0,
+    WIDTH:  3840,
+    HEIGHT: 2160,
+    HBLANK: 560,
+    DUTY:   255,
+    GAIN:   16,
+    NOISE:  2,
+    MARGIN: 0,
+}
+
+ID_VALUE = 0x4D434946
+TAPS = 9
+
+OKAY = 0
+DECERR = 3
+
+LINE_LENGTH = 0x01
+FRAME_LENGTH = 0x02
+HBLANK_ERROR = 0x04
+FLUSH = 0x08
+UNDERRUN = 0x10
+
+# A STATUS bit is compared only when its last set or reset lies this many
+# edges before the read, because the crossing delay is not specified.
+STATUS_GUARD = 16
+
+# Window edges and reset lengths that keep every reset window inside the reset.
+MAX_LATENCY = 40
+MIN_RESET = 48
+
+
+# =============================================================================
+# Pictures and vectors
+# =============================================================================
+
+def picture(width, height, index):
+    luma = []
+    chroma = []
+    for y in range(height):
+        luma_row = []
+        chroma_row = []
+        for x in range(width):
+            u = x + 3 * index
+            v = y + 2 * index
+            block = ((u // 5) + (v // 4)) & 1
+            grain = (x * 37 + y * 91 + index * 53) % 61
+            slope = (x * 2) if index % 2 else (x // 2)
+            luma_row.append(min(1023, 150 + 560 * block + grain + slope))
+            if x % 2 == 0:
+                chroma_row.append((64 + 8 * x + 3 * y + 5 * index) % 1024)
+            else:
+                chroma_row.append((960 - 5 * x - 7 * y - 2 * index) % 1024)
+        luma.append(luma_row)
+        chroma.append(chroma_row)
+    return luma, chroma
+
+
+def vector_word(vx, vy, rel):
+    return ((rel & 0xF) << 20) | ((vy & 0x3FF) << 10) | (vx & 0x3FF)
+
+
+def vector_rows(width, height, index):
+    rows = []
+    for row in range(height // 8):
+        words = []
+        for block in range(width // 8):
+            vx = (block * 29 + row * 53 + index * 17) % 161 - 80
+            vy = (block * 13 + row * 31 + index * 7) % 61 - 30
+            rel = 1 + (block * 5 + row * 3 + index) % 15
+            words.append(vector_word(vx, vy, rel))
+        rows.append(words)
+    return rows
+
+
+# =============================================================================
+# Case description
+# =============================================================================
+
+class Frame:
+    def __init__(self, start, width, height, index):
+        self.start = start
+        self.width = width
+        self.height = height
+        self.index = index
+        self.luma, self.chroma = picture(width, height, index)
+        self.first = []
+        self.end = start
+
+    def swap_edge(self, k):
+        if k == 0:
+            return self.first[2] + self.width
+        return self.first[8 * (k - 1) + 10] + self.width + 8
+
+    def period(self):
+        return self.first[self.height - 1] - self.first[self.height - 2]
+
+    def flush_end(self):
+        last = self.first[self.height - 1]
+        return last + 3 * self.period() + self.width + 8
+
+    def line_edge(self, line, pixel=0):
+        return self.first[line] + pixel
+
+
+class Access:
+    def __init__(self, kind, addr, data, earliest, strobe, mode, delay, pair):
+        self.kind = kind
+        self.addr = addr
+        self.data = data
+        self.earliest = earliest
+        self.strobe = strobe
+        self.mode = mode
+        self.delay = delay
+        self.pair = pair
+        self.start = None
+        self.aw_from = None
+        self.w_from = None
+        self.aw_done = False
+        self.w_done = False
+        self.ar_done = False
+        self.seen = None
+        self.handshake = None
+        self.done = None
+        self.cut = False
+        self.resp = OKAY
+        self.expect = 0
+        self.mask = 0xFFFFFFFF
+        self.status_read = False
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.video = {}
+        self.pix_resets = []
+        self.reg_resets = []
+        self.words = []
+        self.accesses = []
+        self.frames = []
+        self.tail = 160
+
+    # video source
+    def pixel(self, cycle, data, sof, eol):
+        if cycle in self.video:
+            raise ValueError(f"{self.name}: two pixels in cycle {cycle}")
+        self.video[cycle] = (data, sof, eol)
+
+    def send_frame(self, start, width, height, index, gap=40, gaps=None, lines=None,
+                   extra_lines=0, eol_early=None, no_eol=None, hole=None):
+        frame = Frame(start, width, height, index)
+        gaps = gaps or {}
+        count = height if lines is None else lines
+        cycle = start
+        last = None
+        for y in range(count + extra_lines):
+            if y > 0:
+                cycle = last + gaps.get(y, gap) + 1
+            frame.first.append(cycle)
+            row = y % height
+            pixels = width
+            if no_eol == y:
+                pixels = width + 4
+            if eol_early is not None and eol_early[0] == y:
+                pixels = eol_early[1] + 1
+            for x in range(pixels):
+                if hole == (y, x):
+                    cycle += 1
+                column = x % width
+                data = (frame.chroma[row][column] << 10) | frame.luma[row][column]
+                self.pixel(cycle, data, int(y == 0 and x == 0), int(x == pixels - 1))
+                cycle += 1
+            last = cycle - 1
+        frame.end = last
+        self.frames.append(frame)
+        return frame
+
+    # vector converter
+    def send_vectors(self, frame, rows=None, start=None, when=None):
+        rows = rows if rows is not None else vector_rows(frame.width, frame.height, frame.index)
+        start = frame.start + 2 if start is None else start
+        when = when or {}
+        for row, words in enumerate(rows):
+            for block, word in enumerate(words):
+                self.words.append([word, when.get((row, block), start)])
+        return rows
+
+    # resets, given as the first cycle low and the first cycle high again
+    def reset_pix(self, low, high):
+        assert high - low >= MIN_RESET
+        self.pix_resets.append((low, high))
+
+    def reset_reg(self, low, high):
+        # rst_reg_n changes only in the first clk_pix cycle of a clk_reg cycle
+        assert (low % 2 == 1 or low == 0) and high % 2 == 1
+        self.reg_resets.append((low, high))
+
+    # register accesses
+    def write(self, addr, data, at, strobe=0xF, mode=0, delay=0, pair=False):
+        access = Access(1, addr, data, at, strobe, mode, delay, pair)
+        self.accesses.append(access)
+        return access
+
+    def read(self, addr, at, delay=0, pair=False):
+        access = Access(2, addr, 0, at, 0, 0, delay, pair)
+        self.accesses.append(access)
+        return access
+
+    def program(self, at, **values):
+        names = {"ctrl": CTRL, "width": WIDTH, "height": HEIGHT, "hblank": HBLANK,
+                 "duty": DUTY, "gain": GAIN, "noise": NOISE, "margin": MARGIN}
+        return [self.write(names[key], value, at) for key, value in values.items()]
+
+    def length(self):
+        ends = [max(self.video) if self.video else 0]
+        ends += [frame.flush_end() for frame in self.frames if len(frame.first) >= frame.height]
+        ends += [access.earliest + 40 for access in self.accesses]
+        ends += [word[1] + 40 for word in self.words]
+        ends += [high + 40 for _, high in self.pix_resets + self.reg_resets]
+        return max(ends) + MAX_LATENCY + self.tail
+
+
+# =============================================================================
+# Cycle model of the block
+# =============================================================================
+
+class BlockFrame:
+    def __init__(self, source, sof, idle):
+        self.source = source
+        self.sof = sof
+        self.start = sof + 1
+        self.idle = idle
+        self.shadow = None
+        self.first = [sof]
+        self.lines = 0
+        self.in_line = True
+        self.count = 1
+        self.last_end = None
+        self.flush_end = None
+        self.filtered = False
+        self.rows_used = {}
+        self.cut = None
+        self.underruns = []
+
+    @property
+    def width(self):
+        return self.shadow[WIDTH]
+
+    @property
+    def height(self):
+        return self.shadow[HEIGHT]
+
+
+class Simulation:
+    def __init__(self, case):
+        self.case = case
+        self.cycles = case.length()
+        self.stim = [0] * self.cycles
+        self.build_inputs()
+        self.regs = dict(RESET_VALUE)
+        self.status = 0
+        self.status_last_set = {}
+        self.status_events = []
+        self.unknown_bits = 0
+        self.windows = []
+        self.records = []
+        self.transfers = []
+        self.ready_mask = set()
+        self.log = []
+
+    # inputs of every cycle
+    def build_inputs(self):
+        case = self.case
+        self.by_start = {frame.start: frame for frame in case.frames}
+        for n in range(self.cycles):
+            word = 0
+            if n in case.video:
+                data, sof, eol = case.video[n]
+                word = data | (1 << 20) | (sof << 21) | (eol << 22)
+            if not any(low <= n < high for low, high in case.pix_resets):
+                word |= 1 << 23
+            if not any(low <= n < high for low, high in case.reg_resets):
+                word |= 1 << 24
+            self.stim[n] = word
+        self.rst_pix = [(w >> 23) & 1 for w in self.stim]
+        self.rst_reg = [(w >> 24) & 1 for w in self.stim]
+
+    # STATUS
+    def status_set(self, bits, edge):
+        self.status |= bits
+        for bit in range(5):
+            if bits >> bit & 1:
+                self.status_last_set[bit] = edge
+        self.status_events.append((edge, bits, "set"))
+
+    def status_clear(self, bits, edge):
+        for bit in range(5):
+            if bits >> bit & 1 and self.status_last_set.get(bit, -99) <= edge - 2:
+                self.status &= ~(1 << bit)
+        self.unknown_bits &= ~bits
+        self.status_events.append((edge, bits, "clear"))
+
+    # register file
+    def reg_write(self, addr, data, strobe, edge):
+        addr &= 0xFFC
+        if addr not in FIELD_MASK:
+            return DECERR
+        mask = 0
+        for byte in range(4):
+            if strobe >> byte & 1:
+                mask |= 0xFF << (8 * byte)
+        if addr == STATUS:
+            self.status_clear(data & mask & FIELD_MASK[STATUS], edge)
+        elif addr in self.regs:
+            value = (self.regs[addr] & ~mask) | (data & mask)
+            self.regs[addr] = value & FIELD_MASK[addr]
+        return OKAY
+
+    def reg_read(self, addr):
+        addr &= 0xFFC
+        if addr not in FIELD_MASK:
+            return 0, DECERR
+        if addr == ID:
+            return ID_VALUE, OKAY
+        if addr == INFO:
+            return TAPS, OKAY
+        if addr == STATUS:
+            return self.status, OKAY
+        return self.regs[addr], OKAY
+
+    # ------------------------------------------------------------------------
+    # AXI master and slave, one clk_reg edge
+    # ------------------------------------------------------------------------
+    def axi_init(self):
+        self.master_next = 0
+        self.master_last_done = -2
+        self.active = []
+        self.drive = dict(awvalid=0, wvalid=0, bready=0, arvalid=0, rready=0,
+                          awaddr=0, wdata=0, wstrb=0, araddr=0)
+        self.slave = dict(awready=0, wready=0, bvalid=0, bresp=0, arready=0, rvalid=0,
+                          rdata=0, rresp=0)
+        self.write_active = None
+        self.read_active = None
+
+    def axi_step(self, m):
+        drive = self.drive
+        slave = self.slave
+        slave_reset = m < 4 or self.rst_reg[m - 4] == 0
+
+        hs_aw = drive["awvalid"] and slave["awready"]
+        hs_w = drive["wvalid"] and slave["wready"]
+        hs_b = slave["bvalid"] and drive["bready"]
+        hs_ar = drive["arvalid"] and slave["arready"]
+        hs_r = slave["rvalid"] and drive["rready"]
+
+        # slave
+        if slave_reset:
+            new = dict(awready=0, wready=0, bvalid=0, bresp=0, arready=0, rvalid=0,
+                       rdata=0, rresp=0)
+            self.regs = dict(RESET_VALUE)
+        else:
+            new = dict(slave)
+            if hs_ar:
+                value, resp = self.reg_read(drive["araddr"])
+                new.update(rvalid=1, rdata=value, rresp=resp)
+                access = self.read_active
+                access.handshake = m
+                access.expect = value
+                access.resp = resp
+                access.status_read = (drive["araddr"] & 0xFFC) == STATUS
+                if access.status_read:
+                    access.mask = ~self.unknown_bits & 0xFFFFFFFF
+                if (drive["araddr"] & 0xFFC) == INFO:
+                    access.mask = 0xFFFF00FF
+            elif slave["rvalid"] and drive["rready"]:
+                new["rvalid"] = 0
+            new["arready"] = int(not slave["arready"] and not slave["rvalid"] and drive["arvalid"])
+            if hs_aw and hs_w:
+                resp = self.reg_write(drive["awaddr"], drive["wdata"], drive["wstrb"], m)
+                new.update(bvalid=1, bresp=resp)
+                self.write_active.handshake = m
+                self.write_active.resp = resp
+            elif hs_aw or hs_w:
+                raise RuntimeError(f"{self.case.name}: split write handshake at {m}")
+            elif slave["bvalid"] and drive["bready"]:
+                new["bvalid"] = 0
+            both = drive["awvalid"] and drive["wvalid"]
+            ready = int(not slave["awready"] and not slave["bvalid"] and both)
+            new["awready"] = ready
+            new["wready"] = ready
+
+        # master: completions at m
+        if hs_aw:
+            self.write_active.aw_done = True
+        if hs_w:
+            self.write_active.w_done = True
+        if hs_ar:
+            self.read_active.ar_done = True
+        if hs_b:
+            self.finish(self.write_active, m)
+            self.write_active = None
+        if hs_r:
+            self.finish(self.read_active, m)
+            self.read_active = None
+
+        next_rst = self.rst_reg[m + 1] if m + 1 < self.cycles else self.rst_reg[m]
+        if self.rst_reg[m] == 0 or next_rst == 0:
+            for access in self.active:
+                access.cut = True
+            self.active = []
+            self.write_active = None
+            self.read_active = None
+            self.master_last_done = max(self.master_last_done, m)
+        else:
+            if new["bvalid"] and self.write_active and self.write_active.seen is None:
+                self.write_active.seen = m + 2
+            if new["rvalid"] and self.read_active and self.read_active.seen is None:
+                self.read_active.seen = m + 2
+            self.issue(m)
+
+        self.drive = self.master_drive(m + 2)
+        self.slave = new
+
+    def finish(self, access, m):
+        access.done = m
+        self.active.remove(access)
+        self.master_last_done = max(self.master_last_done, m)
+
+    def issue(self, m):
+        accesses = self.case.accesses
+        if self.active or self.master_next >= len(accesses):
+            return
+        access = accesses[self.master_next]
+        start = max(access.earliest, self.master_last_done + 2)
+        start += start % 2
+        if m + 2 < start:
+            return
+        group = [access]
+        self.master_next += 1
+        if access.pair:
+            group.append(accesses[self.master_next])
+            self.master_next += 1
+        for item in group:
+            item.start = m + 2
+            if item.kind == 1:
+                if self.write_active:
+                    raise RuntimeError(f"{self.case.name}: two writes paired")
+                item.aw_from = item.start + (4 if item.mode == 1 else 0)
+                item.w_from = item.start + (4 if item.mode == 2 else 0)
+                self.write_active = item
+            else:
+                if self.read_active:
+                    raise RuntimeError(f"{self.case.name}: two reads paired")
+                self.read_active = item
+            self.active.append(item)
+
+    def master_drive(self, edge):
+        drive = dict(awvalid=0, wvalid=0, bready=0, arvalid=0, rready=0,
+                     awaddr=0, wdata=0, wstrb=0, araddr=0)
+        write = self.write_active
+        if write:
+            if not write.aw_done and edge >= write.aw_from:
+                drive.update(awvalid=1, awaddr=write.addr)
+            if not write.w_done and edge >= write.w_from:
+                drive.update(wvalid=1, wdata=write.data, wstrb=write.strobe)
+            drive["bready"] = int(write.delay == 0 or
+                                  (write.seen is not None and edge >= write.seen + 2 * write.delay))
+        read = self.read_active
+        if read:
+            if not read.ar_done:
+                drive.update(arvalid=1, araddr=read.addr)
+            drive["rready"] = int(read.delay == 0 or
+                                  (read.seen is not None and edge >= read.seen + 2 * read.delay))
+        return drive
+
+    # ------------------------------------------------------------------------
+    # Pixel domain, every clk_pix edge
+    # ------------------------------------------------------------------------
+    def run(self):
+        case = self.case
+        words = case.words
+        self.axi_init()
+
+        link = "reset"
+        link_words = 0
+        ready = 0
+        fill_row = None
+        rows = {}
+        discard = 0
+        pending_open = None
+        idle = 0
+
+        presented = None
+        next_word = 0
+
+        record = None
+        state = "wait"
+        swaps = {}
+        starts = {}
+        previous_reset = True
+
+        def cut(rec, limit, window, edge):
+            if rec is None:
+                return
+            rec.cut = limit if rec.cut is None else min(rec.cut, limit)
+            for swap_edge in [e for e, (r, _) in swaps.items() if r is rec and e >= edge]:
+                del swaps[swap_edge]
+            self.windows.append(window)
+
+        for n in range(self.cycles):
+            in_reset = n < 2 or self.rst_pix[n - 2] == 0
+            ignored = in_reset or self.rst_pix[n - 1] == 0
+            errors = []
+
+            # converter, cycle n
+            available = next_word < len(words) and words[next_word][1] <= n
+            if available:
+                self.stim[n] |= 1 << 25
+            if presented is None and available:
+                presented = next_word
+                next_word += 1
+            valid = presented is not None
+            if ready:
+                self.stim[n] |= 1 << 26
+            if n >= 3 and n not in self.ready_mask:
+                self.stim[n] |= 1 << 27
+
+            # transfer at edge n belongs to the state before the edge
+            if valid and ready:
+                word = words[presented][0]
+                use = "discard"
+                if link == "in":
+                    if discard > 0:
+                        discard -= 1
+                        use = "rest"
+                        if discard == 0 and pending_open is not None:
+                            fill_row = pending_open
+                            pending_open = None
+                    elif fill_row is not None and len(rows[fill_row]) < link_words:
+                        rows[fill_row].append(word)
+                        use = f"row {fill_row}"
+                    else:
+                        raise RuntimeError(f"{case.name}: transfer with the bank full at {n}")
+                self.transfers.append((n, presented, use))
+                presented = None
+            idle = 0 if (in_reset or valid) else idle + 1
+
+            # reset entry and exit
+            if in_reset and not previous_reset:
+                reset_edge = n - 2
+                cut(record, reset_edge + 1, (reset_edge + 2, reset_edge + 2 + MAX_LATENCY + 1, 0), n)
+                self.status = 0
+                self.unknown_bits = 0
+                self.status_events.append((n, 0x1F, "set"))
+                for edge in (n - 1, n, n + 1):
+                    if edge in swaps or edge in starts:
+                        raise RuntimeError(f"{case.name}: swap or frame start beside reset at {n}")
+            if in_reset:
+                link = "reset"
+                fill_row = None
+                rows = {}
+                discard = 0
+                pending_open = None
+                record = None
+                state = "wait"
+                swaps.clear()
+                starts.clear()
+            elif previous_reset:
+                link = "out"
+            previous_reset = in_reset
+
+            # frame start edge: shadow load and link
+            if n in starts:
+                rec = starts.pop(n)
+                rec.shadow = dict(self.regs)
+                link_words = rec.width // 8
+                if link == "in" or (link == "out" and rec.idle >= 16):
+                    link = "in"
+                    rows = {0: []}
+                    fill_row = 0
+                    discard = 0
+                    pending_open = None
+                    rec.filtered = True
+                rec.rows = rows
+                self.log.append((n, f"frame start {rec.source.index} filtered {rec.filtered}"))
+
+            # video
+            if not ignored:
+                data = self.stim[n]
+                pix_valid = data >> 20 & 1
+                sof = data >> 21 & 1
+                eol = data >> 22 & 1
+                if pix_valid and sof:
+                    if state == "lines":
+                        errors.append(FRAME_LENGTH)
+                    elif state == "flush" and n <= record.flush_end:
+                        errors.append(FLUSH)
+                    if errors:
+                        if idle >= 16:
+                            raise RuntimeError(f"{case.name}: error vi_sof at {n} after 16 idle edges")
+                        cut(record, n - 9, (n - 8, n - 4, 1), n)
+                    source = self.by_start.get(n)
+                    if source is None:
+                        raise RuntimeError(f"{case.name}: vi_sof at {n} without a frame")
+                    record = BlockFrame(source, n, idle)
+                    self.records.append(record)
+                    starts[n + 1] = record
+                    state = "lines"
+                elif state == "flush":
+                    if pix_valid:
+                        errors.append(FRAME_LENGTH)
+                elif state == "lines" and record.shadow is not None:
+                    width = record.width
+                    if record.in_line:
+                        if not pix_valid:
+                            errors.append(LINE_LENGTH)
+                        else:
+                            record.count += 1
+                            if eol and record.count < width:
+                                errors.append(LINE_LENGTH)
+                            elif record.count == width and not eol:
+                                errors.append(LINE_LENGTH)
+                            elif record.count == width:
+                                record.in_line = False
+                                record.last_end = n
+                                record.lines += 1
+                                if record.lines == 3:
+                                    swaps[n + 1] = (record, 0)
+                                if record.lines == record.height:
+                                    state = "flush"
+                                    last = record.first[-1]
+                                    period = last - record.first[-2]
+                                    record.flush_end = last + 3 * period + width + 8
+                    elif pix_valid:
+                        blank = max(record.shadow[HBLANK], 40)
+                        if n - record.last_end < blank + 1:
+                            errors.append(HBLANK_ERROR)
+                        else:
+                            record.first.append(n)
+                            record.in_line = True
+                            record.count = 1
+                            line = len(record.first) - 1
+                            if line >= 10 and (line - 10) % 8 == 0:
+                                row = (line - 10) // 8
+                                if row <= record.height // 8 - 2:
+                                    swaps[n + width + 8] = (record, row + 1)
+                if errors and not sof:
+                    cut(record, n - 9, (n - 8, n - 4, 1), n)
+                    state = "wait"
+                    record = None
+                if errors:
+                    for bit in errors:
+                        self.status_set(bit, n)
+                    link = "out"
+                    self.ready_mask.update(range(n + 1, n + 5))
+                    self.log.append((n, f"error {errors}"))
+
+            # bank swap
+            if n in swaps:
+                rec, k = swaps.pop(n)
+                if link == "in" and rec.filtered:
+                    count = len(rows.get(k, []))
+                    if count < link_words:
+                        used = 2 * (count // 2)
+                        rec.rows_used[k] = rows.get(k, [])[:used] + [0] * (link_words - used)
+                        rec.underruns.append((k, count, n))
+                        self.log.append((n, f"underrun row {k} with {count} words"))
+                        discard += link_words - count
+                        self.status_set(UNDERRUN, n)
+                    else:
+                        rec.rows_used[k] = list(rows[k])
+                    if fill_row == k:
+                        fill_row = None
+                    if k + 1 < rec.height // 8:
+                        rows[k + 1] = []
+                        if discard > 0:
+                            pending_open = k + 1
+                        else:
+                            fill_row = k + 1
+                else:
+                    # An out-of-step frame fills no bank, and whether its swaps
+                    # count as underruns is left open, so the bit is not compared.
+                    self.unknown_bits |= UNDERRUN
+                self.log.append((n, f"swap {k}"))
+
+            # mv_ready after edge n
+            if link == "reset":
+                ready = 0
+            elif link == "out":
+                ready = 1
+            else:
+                filling = fill_row is not None and len(rows[fill_row]) < link_words
+                ready = int(discard > 0 or filling)
+
+            if n % 2 == 0:
+                self.axi_step(n)
+
+        if next_word < len(words) or presented is not None:
+            raise RuntimeError(f"{case.name}: {len(words) - next_word} vector words never presented")
+        for access in case.accesses:
+            if access.done is None and not access.cut:
+                raise RuntimeError(f"{case.name}: access at {access.earliest} never completed")
+        self.finish_status_masks()
+        return self
+
+    def finish_status_masks(self):
+        for access in self.case.accesses:
+            if not access.status_read or access.cut:
+                continue
+            edge = access.handshake
+            for event, bits, kind in self.status_events:
+                guard = STATUS_GUARD if kind == "set" else 2
+                if edge - guard <= event <= edge + 2:
+                    access.mask &= ~bits
+            access.expect &= access.mask
+
+    # ------------------------------------------------------------------------
+    # Expected output
+    # ------------------------------------------------------------------------
+    def expected(self):
+        pixels = []
+        for rec in self.records:
+            if rec.shadow is None:
+                continue
+            source = rec.source
+            width = rec.width
+            height = rec.height
+            if (width, height) != (source.width, source.height):
+                raise RuntimeError(f"{self.case.name}: frame {source.index} sent as "
+                                   f"{source.width}x{source.height}, shadow {width}x{height}")
+            blocks = width // 8
+            if rec.filtered:
+                vectors = [rec.rows_used.get(k, [0] * blocks) for k in range(height // 8)]
+            else:
+                vectors = [[0] * blocks for _ in range(height // 8)]
+            shadow = rec.shadow
+            regs = Registers(enable=shadow[CTRL] & 1, width=width, height=height,
+                             hblank=shadow[HBLANK], duty=shadow[DUTY], gain=shadow[GAIN],
+                             noise_shift=shadow[NOISE], margin=shadow[MARGIN])
+            luma, chroma = filter_frame(source.luma, source.chroma, vectors, regs, taps=TAPS)
+            for y in range(height):
+                if y <= height - 4:
+                    if y + 3 >= len(rec.first):
+                        break
+                    step0 = rec.first[y + 3]
+                else:
+                    if rec.lines < height:
+                        break
+                    period = rec.first[height - 1] - rec.first[height - 2]
+                    step0 = rec.first[height - 1] + (y - (height - 4)) * period
+                for x in range(width):
+                    ref = step0 + x
+                    if rec.cut is not None and ref > rec.cut:
+                        continue
+                    data = (chroma[y][x] << 10) | luma[y][x]
+                    pixels.append((ref, data, int(x == 0 and y == 0), int(x == width - 1)))
+        for before, after in zip(pixels, pixels[1:]):
+            if after[0] <= before[0]:
+                raise RuntimeError(f"{self.case.name}: output order broken at edge {after[0]}")
+        return pixels
+
+
+# =============================================================================
+# Files
+# =============================================================================
+
+def write_case(case, sim, pixels, out_dir):
+    folder = os.path.join(out_dir, case.name)
+    os.makedirs(folder, exist_ok=True)
+    header = f"// tests/gen_cases.py, case {case.name}\n"
+
+    def dump(name, digits, values):
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write(header)
+            for value in values:
+                handle.write(f"{value:0{digits}x}\n")
+
+    axi = []
+    for access in case.accesses:
+        data = access.data if access.kind == 1 else access.expect
+        mask = access.mask if access.kind == 2 else 0
+        word = (data & 0xFFFFFFFF)
+        word |= (mask & 0xFFFFFFFF) << 32
+        word |= (access.addr & 0xFFF) << 64
+        word |= (access.delay & 0xF) << 76
+        word |= int(access.cut) << 82
+        word |= int(access.pair) << 83
+        word |= (access.mode & 3) << 84
+        word |= (access.resp & 3) << 86
+        word |= (access.strobe & 0xF) << 88
+        word |= access.kind << 92
+        word |= (access.earliest & 0xFFFFFFFF) << 96
+        axi.append(word)
+
+    expect = [(ref << 32) | (eol << 21) | (sof << 20) | data for ref, data, sof, eol in pixels]
+    skip = [(kind << 64) | (first << 32) | last for first, last, kind in sim.windows]
+    meta = [sim.cycles, len(case.words), len(case.accesses), len(pixels), len(sim.windows)]
+
+    dump("meta.hex", 8, meta)
+    dump("stim.hex", 8, sim.stim)
+    dump("vectors.hex", 6, [word for word, _ in case.words])
+    dump("axi.hex", 32, axi)
+    dump("expect.hex", 16, expect)
+    dump("skip.hex", 17, skip)
+
+
+# =============================================================================
+# Cases
+# =============================================================================
+
+def prologue(case, **values):
+    case.reset_pix(0, 64)
+    case.reset_reg(0, 17)
+    case.read(INFO, 20)
+    case.program(24, **values)
+    return 140
+
+
+def next_sof(frame, slack=24):
+    return frame.flush_end() + slack
+
+
+def check(condition, message):
+    if not condition:
+        raise RuntimeError(message)
+
+
+def case_workload():
+    case = Case("workload")
+    t = prologue(case, ctrl=1, width=96, height=24, hblank=40, duty=200, gain=40, noise=3, margin=4)
+    for index in range(4):
+        frame = case.send_frame(t, 96, 24, index, gap=44)
+        case.send_vectors(frame)
+        t = next_sof(frame)
+    case.read(STATUS, t - 60)
+    return case, None
+
+
+def case_min_blank():
+    case = Case("min_blank")
+    t = prologue(case, ctrl=1, width=48, height=16, hblank=40, duty=230, gain=36, noise=2, margin=1)
+    for index in range(4):
+        gaps = {15: 57} if index == 1 else None
+        frame = case.send_frame(t, 48, 16, 10 + index, gap=40, gaps=gaps)
+        case.send_vectors(frame)
+        if index == 1:
+            case.write(HBLANK, 0, frame.start + 200)
+        t = frame.flush_end() + 1
+    case.read(HBLANK, t - 100)
+    case.read(STATUS, t - 60)
+
+    def verify(sim):
+        check(sim.case.accesses[-1].expect == 0, "min_blank: STATUS not clear")
+    return case, verify
+
+
+def case_width_change():
+    case = Case("width_change")
+    t = prologue(case, ctrl=1, width=96, height=16, hblank=40, duty=255, gain=30, noise=2, margin=0)
+    sizes = [(96, 16), (48, 24), (96, 8), (72, 16), (24, 16)]
+    for index, (width, height) in enumerate(sizes):
+        frame = case.send_frame(t, width, height, 20 + index)
+        case.send_vectors(frame, start=frame.start + (1 if index else 2))
+        if index + 1 < len(sizes):
+            width_next, height_next = sizes[index + 1]
+            case.write(WIDTH, width_next, frame.first[5])
+            case.write(HEIGHT, height_next, frame.first[5] + 40)
+        t = next_sof(frame, 30)
+    case.read(STATUS, t - 40)
+
+    def verify(sim):
+        check(sim.case.accesses[-1].expect == 0, "width_change: STATUS not clear")
+    return case, verify
+
+
+def case_underrun():
+    case = Case("underrun")
+    t = prologue(case, ctrl=1, width=96, height=24, hblank=40, duty=210, gain=44, noise=2, margin=2)
+
+    def late(frame, row, arrived, delay):
+        edge = frame.swap_edge(row)
+        blocks = frame.width // 8
+        return {(row, block): edge + delay for block in range(arrived, blocks)}
+
+    # row 1 short by 7 (5 arrived, 4 used)
+    frame = case.send_frame(t, 96, 24, 30)
+    case.send_vectors(frame, when=late(frame, 1, 5, 3))
+    case.read(STATUS, frame.first[20])
+    status_clear_edge = frame.swap_edge(2) + 60
+    case.write(STATUS, UNDERRUN, status_clear_edge)
+    case.read(STATUS, status_clear_edge + 30)
+    t = next_sof(frame)
+
+    # row 0 short by 6 (6 arrived and used), row 1 empty at its swap
+    frame = case.send_frame(t, 96, 24, 31)
+    when = late(frame, 0, 6, 20)
+    when.update(late(frame, 1, 0, 2))
+    case.send_vectors(frame, when=when)
+    underrun_edge = frame.swap_edge(1)
+    clear = case.write(STATUS, UNDERRUN, underrun_edge - 2)
+    case.read(STATUS, frame.first[22])
+    t = next_sof(frame)
+    case.write(WIDTH, 72, t - 200)
+
+    # odd rows of 9: 8 arrived, then 3 arrived (2 used)
+    frame = case.send_frame(t, 72, 24, 32)
+    when = late(frame, 1, 8, 1)
+    when.update(late(frame, 2, 3, 9))
+    case.send_vectors(frame, when=when)
+    t = next_sof(frame)
+
+    frame = case.send_frame(t, 72, 24, 33)
+    case.send_vectors(frame)
+    case.write(STATUS, 0x1F, frame.first[1])
+    case.read(STATUS, frame.first[20])
+    t = next_sof(frame)
+
+    def verify(sim):
+        check(sim.case.accesses[-1].expect == 0, "underrun: STATUS not clear at the end")
+        check(clear.handshake in (underrun_edge, underrun_edge + 1),
+              f"underrun: clear at {clear.handshake}, underrun at {underrun_edge}")
+    return case, verify
+
+
+def case_odd_blocks():
+    case = Case("odd_blocks")
+    t = prologue(case, ctrl=1, width=24, height=16, hblank=40, duty=255, gain=48, noise=1, margin=0)
+    sizes = [(24, 16), (72, 8), (24, 8), (72, 16), (24, 16)]
+    for index, (width, height) in enumerate(sizes):
+        frame = case.send_frame(t, width, height, 40 + index)
+        when = {}
+        if index == 2:
+            when = {(0, 2): frame.swap_edge(0) + 4}
+        if index == 4:
+            when = {(1, block): frame.swap_edge(1) + 6 for block in (1, 2)}
+        case.send_vectors(frame, when=when)
+        if index + 1 < len(sizes):
+            case.write(WIDTH, sizes[index + 1][0], frame.first[4])
+            case.write(HEIGHT, sizes[index + 1][1], frame.first[4] + 40)
+        t = next_sof(frame)
+    return case, None
+
+
+def case_reach():
+    case = Case("reach")
+    t = prologue(case, ctrl=1, width=96, height=16, hblank=40, duty=128, gain=255, noise=7, margin=0)
+    reach = [(127, 0), (-127, 0), (0, 47), (0, -47), (127, 47), (-127, 47), (127, -47),
+             (-127, -47), (128, 0), (0, 48), (-128, -48), (64, 24)]
+    beyond = [(300, 0), (-300, 0), (0, 120), (0, -120), (200, 200), (-200, 200), (200, -200),
+              (-200, -200), (511, -512), (-512, 511), (511, 1), (-3, -512)]
+    for index in range(3):
+        frame = case.send_frame(t, 96, 16, 50 + index)
+        first = reach if index != 1 else beyond
+        second = beyond if index != 1 else reach
+        rows = [[vector_word(vx, vy, 15 - (i % 3)) for i, (vx, vy) in enumerate(first)],
+                [vector_word(vx, vy, 15) for vx, vy in second]]
+        if index == 2:
+            rows = [row[::-1] for row in rows]
+        when = {}
+        for block in range(12):
+            when[(0, block)] = frame.start + 2 + 7 * block
+        case.send_vectors(frame, rows=rows, when=when)
+        if index < 2:
+            case.write(DUTY, (255, 128)[index], frame.first[3])
+        t = next_sof(frame)
+    return case, None
+
+
+def case_reset_pix():
+    case = Case("reset_pix")
+    t = prologue(case, ctrl=1, width=48, height=16, hblank=40, duty=220, gain=40, noise=2, margin=1)
+
+    # a normal frame with an underrun, so that STATUS holds a bit
+    frame = case.send_frame(t, 48, 16, 60)
+    edge = frame.swap_edge(1)
+    case.send_vectors(frame, when={(1, block): edge + 2 for block in range(3, 6)})
+    case.read(STATUS, frame.first[14])
+    t = next_sof(frame)
+
+    # reset in line 2 while row 1 waits on the link, vi_sof at E+2
+    frame = case.send_frame(t, 48, 16, 61, lines=4)
+    case.send_vectors(frame)
+    low = frame.line_edge(2, 20)
+    sof = frame.first[3] + 48 + 60
+    high = sof - 2
+    case.reset_pix(low, high)
+    kept = case.read(WIDTH, low + 10)
+    cleared = case.read(STATUS, low + 30)
+    first_sof = sof
+    frame = case.send_frame(sof, 48, 16, 62)
+    case.send_vectors(frame)
+    case.read(STATUS, sof + 200)
+    t = next_sof(frame)
+
+    # in step again
+    frame = case.send_frame(t, 48, 16, 63)
+    case.send_vectors(frame)
+    t = next_sof(frame)
+
+    # reset in the vertical blanking, vi_sof 11 counted idle edges later
+    low = t + 20
+    high = low + 60
+    case.reset_pix(low, high)
+    sof = high + 2 + 10
+    frame = case.send_frame(sof, 48, 16, 64)
+    case.send_vectors(frame)
+    t = next_sof(frame)
+    frame = case.send_frame(t, 48, 16, 65)
+    case.send_vectors(frame)
+
+    def verify(sim):
+        filtered = [rec.filtered for rec in sim.records]
+        check(filtered == [True, True, False, True, False, True], f"reset_pix: filtered {filtered}")
+        check(kept.expect == 48 and cleared.expect == 0, "reset_pix: register reads")
+        held = [t for t in sim.transfers if t[0] == first_sof + 1]
+        check(held and held[0][2] == "discard", "reset_pix: held word not taken at E+3")
+    return case, verify
+
+
+def case_reset_reg():
+    case = Case("reset_reg")
+    t = prologue(case, ctrl=1, width=48, height=16, hblank=40, duty=180, gain=40, noise=1, margin=3)
+
+    frame = case.send_frame(t, 48, 16, 70)
+    edge = frame.swap_edge(1)
+    case.send_vectors(frame, when={(1, block): edge + 2 for block in range(1, 6)})
+    t = next_sof(frame)
+
+    # a write response and a read response due when rst_reg_n falls in mid-frame
+    frame = case.send_frame(t, 48, 16, 71)
+    case.send_vectors(frame)
+    busy = frame.first[6] + 1 - frame.first[6] % 2
+    lost_write = case.write(GAIN, 99, busy, delay=6, pair=True)
+    lost_read = case.read(DUTY, busy, delay=6)
+    first_high = busy + 50
+    case.reset_reg(busy + 10, first_high)
+
+    # the first clk_reg edge out of reset is first_high + 5
+    first = case.read(CTRL, first_high + 5)
+    defaults = [case.read(addr, first_high + 5)
+                for addr in (WIDTH, GAIN, DUTY, NOISE, MARGIN, HBLANK)]
+    kept = case.read(STATUS, first_high + 5)
+    case.program(first_high + 80, ctrl=1, width=48, height=16, hblank=40)
+    t = next_sof(frame)
+
+    # this frame loads the reset values of GAIN, DUTY, NOISE and MARGIN
+    frame = case.send_frame(t, 48, 16, 72)
+    case.send_vectors(frame)
+    t = next_sof(frame)
+
+    # a read already valid one clk_reg edge before the first edge out of reset
+    low = t - 300
+    low += 1 - low % 2
+    second_high = low + 40
+    case.reset_reg(low, second_high)
+    early = case.read(HEIGHT, second_high + 1)
+    case.program(second_high + 40, gain=24, width=48, height=16, hblank=40, ctrl=1)
+    frame = case.send_frame(t, 48, 16, 73)
+    case.send_vectors(frame)
+
+    def verify(sim):
+        check(lost_write.cut and lost_read.cut, "reset_reg: responses not cut")
+        check(lost_write.handshake is not None, "reset_reg: lost write never took effect")
+        check(sum(access.cut for access in sim.case.accesses) == 2, "reset_reg: cut count")
+        check(first.start == first_high + 5 and first.handshake == first_high + 7,
+              f"reset_reg: first access {first.start} {first.handshake}")
+        check(first.expect == 0, "reset_reg: CTRL not at reset value")
+        check([read.expect for read in defaults] == [3840, 16, 255, 2, 0, 560],
+              "reset_reg: register defaults")
+        check(kept.expect == UNDERRUN, "reset_reg: STATUS lost its bit")
+        check(early.start == second_high + 3 and early.handshake == second_high + 7,
+              f"reset_reg: early read {early.start} {early.handshake}")
+        check(early.expect == 2160, "reset_reg: HEIGHT not at reset value")
+        shadow = sim.records[2].shadow
+        check((shadow[GAIN], shadow[DUTY], shadow[NOISE], shadow[MARGIN]) == (16, 255, 2, 0),
+              "reset_reg: shadow after reset")
+        check(sim.records[3].shadow[GAIN] == 24, "reset_reg: last frame GAIN")
+    return case, verify
+
+
+def case_reg_midframe():
+    case = Case("reg_midframe")
+    case.reset_pix(0, 64)
+    case.reset_reg(0, 17)
+    case.read(INFO, 20)
+    for addr in (ID, CTRL, WIDTH, HEIGHT, HBLANK, DUTY, GAIN, NOISE, MARGIN, STATUS):
+        case.read(addr, 20)
+    case.program(120, ctrl=1, width=48, height=16, hblank=40, duty=200, gain=24, noise=2, margin=0)
+    t = 260
+
+    # frame 0: GAIN written in mid-frame applies from frame 1
+    frame0 = case.send_frame(t, 48, 16, 80)
+    case.send_vectors(frame0)
+    case.write(GAIN, 60, frame0.first[6])
+    case.read(GAIN, frame0.first[6] + 20)
+    t = next_sof(frame0)
+    t += 1 - t % 2
+
+    # frame 1: row 1 one word short, then writes around the frame start edge of frame 2
+    frame1 = case.send_frame(t, 48, 16, 81)
+    edge = frame1.swap_edge(1)
+    case.send_vectors(frame1, when={(1, 5): edge + 4})
+    t2 = next_sof(frame1)
+    t2 += 1 - t2 % 2
+    start2 = t2 + 1
+    noise = case.write(NOISE, 0, start2 - 8)
+    duty = case.write(DUTY, 100, start2 - 2, pair=True)
+    duty_read = case.read(DUTY, start2 - 2)
+
+    # frame 2: address before data, data before address, strobes, decode
+    frame2 = case.send_frame(t2, 48, 16, 82)
+    case.send_vectors(frame2)
+    at = frame2.first[4]
+    case.write(MARGIN, 5, at, mode=1)
+    case.read(MARGIN, at)
+    case.write(NOISE, 4, at, mode=2, delay=3)
+    case.read(NOISE, at, delay=2)
+    case.write(MARGIN, 0xFFFFFFFF, at, strobe=0x2)
+    case.read(MARGIN, at)
+    case.write(MARGIN, 0x00000007, at, strobe=0x1)
+    case.read(MARGIN, at)
+    case.write(MARGIN, 0, at, strobe=0x3)
+    case.write(CTRL, 0xFFFFFFFF, at)
+    case.read(CTRL, at)
+    case.write(ID, 0, at)
+    case.write(INFO, 0xFFFFFFFF, at)
+    case.read(ID, at)
+    case.read(INFO, at)
+    case.read(0x00E, at)
+    case.write(0x01F, 52, at)
+    case.read(GAIN, at)
+    case.write(0x02C, 0x1F, at)
+    case.write(0x800, 0x1F, at)
+    case.read(0x02C, at)
+    case.read(0x100, at)
+    case.read(0xFFC, at, delay=1)
+
+    # STATUS: strobe off and zero written leave the bit, a real clear removes it
+    at = frame2.first[10]
+    held = case.read(STATUS, at)
+    case.write(STATUS, UNDERRUN, at, strobe=0)
+    case.write(STATUS, 0, at)
+    still = case.read(STATUS, at)
+    case.write(STATUS, UNDERRUN, at + 60)
+    gone = case.read(STATUS, at + 60)
+    t = next_sof(frame2)
+
+    frame3 = case.send_frame(t, 48, 16, 83)
+    case.send_vectors(frame3)
+
+    def verify(sim):
+        check(duty.handshake == start2, f"reg_midframe: DUTY write at {duty.handshake}, "
+                                        f"frame start {start2}")
+        check(duty_read.handshake == start2, "reg_midframe: DUTY read not at the frame start")
+        check(duty_read.expect == 200, "reg_midframe: DUTY read not the old value")
+        check(noise.handshake < start2, "reg_midframe: NOISE write late")
+        shadows = [rec.shadow for rec in sim.records]
+        check(shadows[0][GAIN] == 24 and shadows[1][GAIN] == 60, "reg_midframe: GAIN shadow")
+        check(shadows[2][DUTY] == 200 and shadows[3][DUTY] == 100, "reg_midframe: DUTY shadow")
+        check(shadows[2][NOISE] == 0 and shadows[3][NOISE] == 4, "reg_midframe: NOISE shadow")
+        check((held.expect, still.expect, gone.expect) == (UNDERRUN, UNDERRUN, 0),
+              "reg_midframe: STATUS reads")
+        check(held.mask & still.mask & gone.mask & UNDERRUN, "reg_midframe: STATUS masked")
+    return case, verify
+
+
+def case_errors():
+    case = Case("errors")
+    t = prologue(case, ctrl=1, width=48, height=16, hblank=48, duty=240, gain=36, noise=2, margin=1)
+    gap = 48
+    reads = []
+
+    def frame(index, **faults):
+        return case.send_frame(t, 48, 16, 90 + index, gap=gap, **faults)
+
+    def status_check(bits, at, clear=None):
+        reads.append(case.read(STATUS, at))
+        case.write(STATUS, bits if clear is None else clear, at + 20)
+
+    f = frame(0)
+    case.send_vectors(f)
+    t = next_sof(f)
+
+    # LINE_LENGTH three ways, each followed by a frame that recovers
+    f = frame(1, eol_early=(5, 30))
+    case.send_vectors(f)
+    status_check(LINE_LENGTH, f.first[9])
+    t = next_sof(f)
+
+    f = frame(2)
+    case.send_vectors(f)
+    t = next_sof(f)
+
+    f = frame(3, no_eol=4)
+    case.send_vectors(f)
+    status_check(LINE_LENGTH, f.first[9])
+    t = next_sof(f)
+
+    f = frame(4, hole=(7, 10))
+    case.send_vectors(f)
+    status_check(LINE_LENGTH, f.first[11])
+    t = next_sof(f)
+
+    # HBLANK 48: a blanking of 44 fails, on an even edge where a STATUS clear lands
+    short = gap - 4 if t % 2 == 0 else gap - 5
+    f = frame(5, gaps={6: short})
+    error_edge = f.first[6]
+    case.send_vectors(f)
+    clash = case.write(STATUS, HBLANK_ERROR, error_edge - 2)
+    status_check(HBLANK_ERROR, f.first[11])
+    t = next_sof(f)
+
+    # FRAME_LENGTH by a line past the last
+    f = frame(6, extra_lines=1)
+    case.send_vectors(f)
+    status_check(FRAME_LENGTH, f.first[15] + 300)
+    t = f.end + 600
+
+    # FRAME_LENGTH by an early vi_sof after 9 lines, the converter still busy
+    f = frame(7, lines=9)
+    sof = f.end + gap + 1 + 30
+    case.send_vectors(f, when={(1, block): sof - 12 for block in range(6)})
+    t = sof
+    f = frame(8)
+    case.send_vectors(f, start=f.start + 400)
+    status_check(FRAME_LENGTH, f.first[1], clear=0x1F)
+    case.write(STATUS, 0x1F, f.first[15])
+    t = next_sof(f)
+
+    # FLUSH: vi_sof 20 clocks before the flush ends, a late rest still on the link
+    f = frame(9)
+    sof = f.flush_end() - 20
+    edge = f.swap_edge(1)
+    when = {(1, block): edge + 2 for block in range(2, 4)}
+    when.update({(1, block): sof - 8 for block in range(4, 6)})
+    case.send_vectors(f, when=when)
+    t = sof
+    f = frame(10)
+    case.send_vectors(f, start=f.start + 300)
+    status_check(FLUSH | UNDERRUN, f.first[1], clear=0x1F)
+    case.write(STATUS, 0x1F, f.first[15])
+    t = next_sof(f)
+
+    f = frame(11)
+    case.send_vectors(f)
+    reads.append(case.read(STATUS, f.first[12]))
+
+    def verify(sim):
+        got = [read.expect for read in reads]
+        want = [LINE_LENGTH, LINE_LENGTH, LINE_LENGTH, HBLANK_ERROR, FRAME_LENGTH,
+                FRAME_LENGTH, FLUSH | UNDERRUN, 0]
+        check(got == want, f"errors: STATUS reads {got}, want {want}")
+        masks = [read.mask & 0x1F for read in reads]
+        check(masks == [0x1F] * 8, f"errors: STATUS masks {masks}")
+        check(clash.handshake == error_edge, f"errors: clear at {clash.handshake}, "
+                                             f"error at {error_edge}")
+        filtered = [rec.filtered for rec in sim.records]
+        check(filtered == [True] * 8 + [False, True, False, True], f"errors: filtered {filtered}")
+    return case, verify
+
+
+def case_swap_edges():
+    case = Case("swap_edges")
+    t = prologue(case, ctrl=1, width=48, height=16, hblank=40, duty=250, gain=32, noise=2, margin=0)
+
+    # last word of rows 0 and 1 transferred at the swap edges themselves
+    f0 = case.send_frame(t, 48, 16, 100)
+    when = {(0, 5): f0.swap_edge(0), (1, 5): f0.swap_edge(1)}
+    case.send_vectors(f0, when=when)
+    clean = case.read(STATUS, f0.first[14])
+    t = next_sof(f0)
+
+    # the same word one edge after swap 0 is late
+    f1 = case.send_frame(t, 48, 16, 101)
+    case.send_vectors(f1, when={(0, 5): f1.swap_edge(0) + 1})
+    late = case.read(STATUS, f1.first[14])
+    case.write(STATUS, UNDERRUN, f1.first[14] + 20)
+    t = next_sof(f1)
+    case.write(HEIGHT, 8, t - 300)
+
+    # one block row: swap 0 only, first word presented at the frame start edge
+    f2 = case.send_frame(t, 48, 8, 102)
+    case.send_vectors(f2, start=f2.start + 1, when={(0, 5): f2.swap_edge(0)})
+    single = case.read(STATUS, f2.flush_end() + 10)
+    t = next_sof(f2)
+
+    # a short line takes the link out of step
+    f3 = case.send_frame(t, 48, 8, 103, eol_early=(4, 20))
+    case.send_vectors(f3)
+    case.write(HEIGHT, 16, f3.first[6])
+    case.write(STATUS, 0x1F, f3.first[6] + 200)
+    t = f3.end + 400
+
+    # back in step: the word at the frame start edge is still discarded
+    f4 = case.send_frame(t, 48, 16, 104)
+    case.send_vectors(f4, start=f4.start + 1)
+    t = next_sof(f4)
+    case.write(HEIGHT, 24, t - 300)
+    case.write(STATUS, 0x1F, t - 200)
+
+    # the late rest of frame 4 is dropped at this frame start edge
+    f5 = case.send_frame(t, 48, 24, 105)
+    case.send_vectors(f5, when={(2, 5): f5.swap_edge(2)})
+    final = case.read(STATUS, f5.flush_end() + 10)
+
+    def verify(sim):
+        check(clean.expect == 0, "swap_edges: underrun with words at the swap edges")
+        check(late.expect == UNDERRUN, "swap_edges: no underrun with a late word")
+        check(single.expect == 0, "swap_edges: underrun in a one-row frame")
+        check(final.expect == 0, "swap_edges: underrun in the last row")
+        recs = sim.records
+        check(recs[4].filtered and recs[4].underruns, "swap_edges: frame 4 not shifted")
+        shifted = recs[4].rows_used[0]
+        sent = vector_rows(48, 16, 104)
+        check(shifted == sent[0][1:] + sent[1][:1], "swap_edges: frame 4 row 0")
+    return case, verify
+
+
+CASES = [case_workload, case_min_blank, case_width_change, case_underrun, case_odd_blocks,
+         case_reach, case_reset_pix, case_reset_reg, case_reg_midframe, case_errors,
+         case_swap_edges]
+
+
+# =============================================================================
+# Main
+# =============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--only", nargs="*")
+    parser.add_argument("--runs", help="also write the plusargs list to this file")
+    parser.add_argument("--verbose", action="store_true")
+    args = parser.parse_args()
+
+    names = []
+    for build in CASES:
+        case, verify = build()
+        names.append(case.name)
+        if args.only and case.name not in args.only:
+            continue
+        sim = Simulation(case).run()
+        if args.verbose:
+            for edge, text in sim.log:
+                print(f"  {edge:7d} {text}")
+            for edge, index, use in sim.transfers:
+                print(f"  {edge:7d} word {index} {use}")
+        if verify:
+            verify(sim)
+        pixels = sim.expected()
+        write_case(case, sim, pixels, args.out)
+        cut = sum(access.cut for access in case.accesses)
+        print(f"{case.name:14s} cycles {sim.cycles:6d}  pixels {len(pixels):6d}  "
+              f"words {len(case.words):4d}  accesses {len(case.accesses):3d} ({cut} cut)  "
+              f"windows {len(sim.windows)}")
+    if args.runs:
+        with open(args.runs, "w") as handle:
+            for name in names:
+                handle.write(f"+test={name}\n")
+
+
+if __name__ == "__main__":
+    main()
