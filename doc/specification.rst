@@ -216,9 +216,12 @@ floor of a negative quotient rounds towards minus infinity (an arithmetic
 shift). When ``CTRL.ENABLE`` is 0, Y' = P[0][0]. The output chroma is the
 input chroma of the same pixel.
 
-The clamp makes the output equal to the input wherever every tap equals the
-centre, so a zero vector, a reliability of 0 and a gain of 0 each pass the
-luma unchanged.
+A reliability of 0 and a gain of 0 each pass the luma unchanged. A zero
+vector does so too when ``MARGIN`` is 0, because the clamp then holds the
+output at the centre. With a margin above 0 it also does so for N of 7, 9
+and 11, where A equals C whenever every tap does. With N = 13, N * R is
+65533, so A can fall one sixteenth below C and a margin lets the output
+rise by one step.
 
 5 Latency and Throughput
 ========================
