@@ -216,9 +216,9 @@ Edges                    Behaviour
 up to A + 1              Normal operation; a handshake at A + 1 completes, and its write
                          takes effect
 A + 2 to E + 1           In reset. ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
-                         ``s_axi_arready`` and ``s_axi_rvalid`` are 0 from edge A + 2.
-                         Every register is at its reset value. A response that was due
-                         is dropped
+                         ``s_axi_arready`` and ``s_axi_rvalid`` are 0 from edge A + 2,
+                         and so are ``s_axi_bresp`` and ``s_axi_rresp``. Every register
+                         is at its reset value. A response that was due is dropped
 E + 2                    First edge out of reset. A request that is valid at this edge is
                          taken as in section 5.1, so its ready rises after E + 2 and its
                          handshake edge is E + 3

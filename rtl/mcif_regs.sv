@@ -126,7 +126,9 @@ module mcif_regs #(
   assign write_high   = write_fire & write_strobe[1];
 
   always_ff @(posedge clk) begin
-    if (write_fire) begin
+    if (rst) begin
+      s_axi_bresp <= RESP_OKAY;
+    end else if (write_fire) begin
       s_axi_bresp <= write_mapped ? RESP_OKAY : RESP_DECERR;
     end
   end
@@ -234,6 +236,13 @@ module mcif_regs #(
   always_ff @(posedge clk) begin
     if (read_fire) begin
       s_axi_rdata <= read_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s_axi_rresp <= RESP_OKAY;
+    end else if (read_fire) begin
       s_axi_rresp <= read_mapped ? RESP_OKAY : RESP_DECERR;
     end
   end
