@@ -1,0 +1,329 @@
+# ============================================================================
+# test_checks.py : the project's own checks on good and bad inputs
+# ============================================================================
+
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPTS = os.path.join(ROOT, "scripts")
+LIMITS = os.path.join(ROOT, "signoff", "mcif.limits.toml")
+
+
+def make_variable(name):
+    result = subprocess.run(
+        ["make", "--no-print-directory", "-s", "-f", "tools/tools.mk",
+         "--eval", f"print-variable: ; @echo $({name})", "print-variable"],
+        cwd=ROOT, capture_output=True, text=True, check=True)
+    value = result.stdout.strip()
+    assert value, f"tools/tools.mk gives no {name}"
+    return value
+
+
+@pytest.fixture(scope="module")
+def environment():
+    values = dict(os.environ)
+    values["PLATFORM_DIR"] = os.environ.get("PLATFORM_DIR") or make_variable("PLATFORM_DIR")
+    values["GATE_SIM"] = make_variable("GATE_SIM")
+    return values
+
+
+def run(script, arguments, environment, folder):
+    result = subprocess.run([sys.executable, os.path.join(SCRIPTS, script)] + [str(a) for a in arguments],
+                            cwd=folder, env=environment, capture_output=True, text=True, timeout=300)
+    lines = result.stdout.strip().splitlines()
+    assert lines, result.stderr
+    return result.returncode, lines
+
+
+def passes(outcome):
+    code, lines = outcome
+    return code == 0 and lines[-1] == "PASS"
+
+
+def fails(outcome):
+    code, lines = outcome
+    return code != 0 and lines[-1] == "FAIL"
+
+
+# ----------------------------------------------------------------------------
+# Small netlists
+# ----------------------------------------------------------------------------
+
+def flop(name, clock, data, output, vt="L"):
+    return f"  DFFHQNx1_ASAP7_75t_{vt} {name} (.CLK({clock}), .D({data}), .QN({output}));"
+
+
+def gating_netlist(ungated=0, clock_cell="BUFx2_ASAP7_75t_L"):
+    pins = 40
+    lines = ["module mcif (clk_pix, clk_reg, enable, d, q);",
+             "  input clk_pix;", "  input clk_reg;", "  input enable;", "  input d;",
+             f"  output [{pins + 9}:0] q;",
+             "  wire tree, gated_pix, gated_reg;",
+             f"  {clock_cell} \\u_tree.root  (.A(clk_pix), .B(enable), .Y(tree));"
+             if clock_cell.startswith("NAND") else
+             f"  {clock_cell} \\u_tree.root  (.A(clk_pix), .Y(tree));",
+             "  ICGx1_ASAP7_75t_L u_gate_pix (.CLK(tree), .ENA(enable), .SE(1'b0), .GCLK(gated_pix));",
+             "  ICGx1_ASAP7_75t_L u_gate_reg (.CLK(clk_reg), .ENA(enable), .SE(1'b0), .GCLK(gated_reg));"]
+    for k in range(pins):
+        lines.append(flop(f"\\u_pix.bank[{k}]$_DFFE_PP_ ", "tree" if k < ungated else "gated_pix", "d", f"q[{k}]"))
+    for k in range(10):
+        lines.append(flop(f"u_reg_{k}", "gated_reg", "d", f"q[{pins + k}]"))
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def scan_netlist(fault=None):
+    """Two chains: five gated clk_pix flops with a buffer and inverters on the
+    links, and four clk_reg flops."""
+    lines = ["module mcif (clk_pix, clk_reg, rst_pix_n, scan_en, scan_in, scan_out, q);",
+             "  input clk_pix;", "  input clk_reg;", "  input rst_pix_n;", "  input scan_en;",
+             "  input [1:0] scan_in;", "  output [1:0] scan_out;", "  output q;",
+             "  wire gated, link_a, link_c;",
+             "  wire [4:0] pix;", "  wire [3:0] reg_q;"]
+    test_enable = "1'b0" if fault == "tie" else "scan_en"
+    lines.append(f"  ICGx1_ASAP7_75t_L u_gate (.CLK(clk_pix), .ENA(rst_pix_n), .SE({test_enable}), .GCLK(gated));")
+    chain0 = ["scan_in[0]", "pix[0]", "link_a", "pix[2]", "link_c"]
+    if fault == "cut":
+        chain0[3] = "1'b0"
+    for k in range(5):
+        lines.append(f"  SDFHx1_ASAP7_75t_L \\u_pix.data[{k}]$_DFF_P_  (.CLK(gated), .D(1'b0), "
+                     f".SE(scan_en), .SI({chain0[k]}), .QN(pix[{k}]));")
+    lines.append("  INVx1_ASAP7_75t_L u_link_a (.A(pix[1]), .Y(link_a));")
+    lines.append("  BUFx2_ASAP7_75t_L u_link_c (.A(pix[3]), .Y(link_c));")
+    lines.append("  INVx1_ASAP7_75t_L u_out (.A(pix[4]), .Y(scan_out[0]));")
+    chain1 = ["scan_in[1]", "reg_q[0]", "reg_q[1]", "reg_q[2]"]
+    if fault == "swap":
+        chain1 = ["scan_in[1]", "reg_q[2]", "reg_q[0]", "reg_q[1]"]
+    for k in range(4):
+        lines.append(f"  SDFHx1_ASAP7_75t_SL u_reg_{k} (.CLK(clk_reg), .D(1'b0), .SE(scan_en), "
+                     f".SI({chain1[k]}), .QN(reg_q[{k}]));")
+    lines.append("  assign scan_out[1] = reg_q[3];")
+    lines.append("  assign q = pix[0];")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def scan_record():
+    rows = ["chain\tdomain\tposition\tinstance"]
+    rows += [f"0\tclk_pix\t{k}\tu_pix.data[{k}]$_DFF_P_" for k in range(5)]
+    rows += [f"1\tclk_reg\t{k}\tu_reg_{k}" for k in range(4)]
+    return "\n".join(rows) + "\n"
+
+
+RESET_OUTPUTS = ["mv_ready", "s_axi_awready", "s_axi_wready", "s_axi_bvalid",
+                 "s_axi_arready", "s_axi_rvalid", "vo_valid", "vo_sof", "vo_eol"]
+
+
+def reset_netlist(held=None):
+    """Every output comes from a flop that loads 0; a held one keeps its value."""
+    ports = [("input", "clk_pix", 1), ("input", "clk_reg", 1), ("input", "rst_pix_n", 1),
+             ("input", "rst_reg_n", 1), ("input", "vi_valid", 1), ("input", "vi_sof", 1),
+             ("input", "vi_eol", 1), ("input", "vi_data", 20), ("input", "mv_valid", 1),
+             ("input", "mv_data", 24), ("output", "mv_ready", 1), ("input", "s_axi_awaddr", 12),
+             ("input", "s_axi_awvalid", 1), ("output", "s_axi_awready", 1),
+             ("input", "s_axi_wdata", 32), ("input", "s_axi_wstrb", 4), ("input", "s_axi_wvalid", 1),
+             ("output", "s_axi_wready", 1), ("output", "s_axi_bresp", 2), ("output", "s_axi_bvalid", 1),
+             ("input", "s_axi_bready", 1), ("input", "s_axi_araddr", 12), ("input", "s_axi_arvalid", 1),
+             ("output", "s_axi_arready", 1), ("output", "s_axi_rdata", 32), ("output", "s_axi_rresp", 2),
+             ("output", "s_axi_rvalid", 1), ("input", "s_axi_rready", 1), ("output", "vo_valid", 1),
+             ("output", "vo_sof", 1), ("output", "vo_eol", 1), ("output", "vo_data", 20),
+             ("input", "scan_en", 1), ("input", "scan_in", 16), ("output", "scan_out", 16)]
+    lines = [f"module mcif ({', '.join(name for _, name, _ in ports)});"]
+    for direction, name, width in ports:
+        span = f"[{width - 1}:0] " if width > 1 else ""
+        lines.append(f"  {direction} {span}{name};")
+    lines.append("  wire zero_q, zero;")
+    lines.append(flop("u_zero", "clk_pix", "1'b0", "zero_q"))
+    lines.append("  INVx1_ASAP7_75t_L u_zero_out (.A(zero_q), .Y(zero));")
+    for name in RESET_OUTPUTS:
+        clock = "clk_reg" if name.startswith("s_axi_") else "clk_pix"
+        data = name if name == held else "1'b0"
+        lines.append(f"  wire {name}_q;")
+        lines.append(flop(f"u_{name}", clock, data, f"{name}_q"))
+        lines.append(f"  INVx1_ASAP7_75t_L u_{name}_out (.A({name}_q), .Y({name}));")
+    for name, width in (("s_axi_bresp", 2), ("s_axi_rresp", 2), ("s_axi_rdata", 32),
+                        ("vo_data", 20), ("scan_out", 16)):
+        lines.append(f"  assign {name} = {{{width}{{zero}}}};")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+# ----------------------------------------------------------------------------
+# Vt mix
+# ----------------------------------------------------------------------------
+
+def vt_netlist(slvt, lvt):
+    lines = ["module mcif (a, y);", "  input a;", "  output y;", "  wire n;"]
+    lines += [f"  INVx1_ASAP7_75t_SL u_fast_{k} (.A(a), .Y(n));" for k in range(slvt)]
+    lines += [f"  INVx1_ASAP7_75t_L u_slow_{k} (.A(a), .Y(y));" for k in range(lvt)]
+    lines += ["  fakeram_256x64 u_ram (.clk(a));", "  TAPCELL_ASAP7_75t_L u_tap ();", "endmodule"]
+    return "\n".join(lines) + "\n"
+
+
+def test_vt_mix_at_the_limit_passes(tmp_path, environment):
+    (tmp_path / "good.v").write_text(vt_netlist(1, 3))
+    outcome = run("check_vt_mix.py", ["good.v"], environment, tmp_path)
+    assert passes(outcome), outcome
+
+
+def test_vt_mix_over_the_limit_fails(tmp_path, environment):
+    (tmp_path / "bad.v").write_text(vt_netlist(2, 3))
+    outcome = run("check_vt_mix.py", ["bad.v"], environment, tmp_path)
+    assert fails(outcome), outcome
+    assert any(line.startswith("SLVT share 40.00%") for line in outcome[1])
+
+
+def test_vt_mix_reads_def_and_fails_without_components(tmp_path, environment):
+    good = ("VERSION 5.8 ;\nDESIGN mcif ;\nCOMPONENTS 3 ;\n"
+            "    - u_a INVx1_ASAP7_75t_L + PLACED ( 0 0 ) N ;\n"
+            "    - u_b INVx1_ASAP7_75t_SL\n      + PLACED ( 54 0 ) N ;\n"
+            "    - u_c FILLER_ASAP7_75t_R + SOURCE DIST ;\nEND COMPONENTS\nEND DESIGN\n")
+    (tmp_path / "good.def").write_text(good)
+    outcome = run("check_vt_mix.py", ["good.def"], environment, tmp_path)
+    assert fails(outcome), outcome
+    assert "SLVT share 50.00% of 2 cells, at most 25%   FAIL" in outcome[1]
+    (tmp_path / "empty.def").write_text("VERSION 5.8 ;\nDESIGN mcif ;\nEND DESIGN\n")
+    assert fails(run("check_vt_mix.py", ["empty.def"], environment, tmp_path))
+
+
+def test_vt_mix_fails_on_unknown_cell_and_bad_line(tmp_path, environment):
+    (tmp_path / "odd.v").write_text(vt_netlist(0, 3).replace("TAPCELL_ASAP7_75t_L", "MYSTERY"))
+    assert fails(run("check_vt_mix.py", ["odd.v"], environment, tmp_path))
+    (tmp_path / "broken.v").write_text(vt_netlist(0, 3).replace("(.A(a), .Y(y));", "(.A(a) .Y(y));", 1))
+    outcome = run("check_vt_mix.py", ["broken.v"], environment, tmp_path)
+    assert fails(outcome) and "broken.v:" in outcome[1][0], outcome
+    assert fails(run("check_vt_mix.py", ["missing.v"], environment, tmp_path))
+
+
+# ----------------------------------------------------------------------------
+# Clock gating
+# ----------------------------------------------------------------------------
+
+def test_clock_gating_full_coverage_passes(tmp_path, environment):
+    (tmp_path / "good.v").write_text(gating_netlist())
+    outcome = run("check_clock_gating.py", ["good.v"], environment, tmp_path)
+    assert passes(outcome), outcome
+
+
+def test_clock_gating_lost_gate_fails(tmp_path, environment):
+    (tmp_path / "bad.v").write_text(gating_netlist(ungated=3))
+    outcome = run("check_clock_gating.py", ["bad.v"], environment, tmp_path)
+    assert fails(outcome), outcome
+    assert any(line.startswith("clk_pix") and "92.5%" in line and line.endswith("FAIL")
+               for line in outcome[1])
+
+
+def test_clock_gating_clock_through_logic_fails(tmp_path, environment):
+    (tmp_path / "bad.v").write_text(gating_netlist(clock_cell="NAND2xp33_ASAP7_75t_L"))
+    outcome = run("check_clock_gating.py", ["bad.v"], environment, tmp_path)
+    assert fails(outcome), outcome
+
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+def scan_run(tmp_path, environment, fault=None, record=True):
+    (tmp_path / "mcif.v").write_text(scan_netlist(fault))
+    (tmp_path / "chains.tsv").write_text(scan_record())
+    arguments = ["--netlist", "mcif.v", "--work", "work"]
+    if record:
+        arguments += ["--chains", "chains.tsv"]
+    return run("scan_shift.py", arguments, environment, tmp_path)
+
+
+def test_scan_shift_passes(tmp_path, environment):
+    outcome = scan_run(tmp_path, environment)
+    assert passes(outcome), outcome
+    assert "      SCAN PASS" in outcome[1]
+
+
+def test_scan_shift_passes_without_record(tmp_path, environment):
+    outcome = scan_run(tmp_path, environment, record=False)
+    assert passes(outcome), outcome
+
+
+def test_scan_shift_swapped_flops_fail(tmp_path, environment):
+    outcome = scan_run(tmp_path, environment, fault="swap")
+    assert fails(outcome), outcome
+    assert any("differs from the record" in line for line in outcome[1])
+    assert "      SCAN FAIL" in outcome[1]
+
+
+def test_scan_shift_cut_link_fails(tmp_path, environment):
+    outcome = scan_run(tmp_path, environment, fault="cut")
+    assert fails(outcome), outcome
+    assert "      SCAN FAIL" in outcome[1]
+    outcome = scan_run(tmp_path, environment, fault="cut", record=False)
+    assert fails(outcome), outcome
+
+
+def test_scan_shift_gate_without_test_enable_fails(tmp_path, environment):
+    outcome = scan_run(tmp_path, environment, fault="tie")
+    assert fails(outcome), outcome
+    assert "      SCAN FAIL" in outcome[1]
+
+
+# ----------------------------------------------------------------------------
+# Reset from X
+# ----------------------------------------------------------------------------
+
+def reset_run(tmp_path, environment, held=None):
+    (tmp_path / "mcif.v").write_text(reset_netlist(held))
+    return run("reset_x.py", ["--netlist", "mcif.v", "--work", "work"], environment, tmp_path)
+
+
+def test_reset_x_passes(tmp_path, environment):
+    outcome = reset_run(tmp_path, environment)
+    assert passes(outcome), outcome
+
+
+def test_reset_x_output_without_reset_fails(tmp_path, environment):
+    outcome = reset_run(tmp_path, environment, held="s_axi_arready")
+    assert fails(outcome), outcome
+    assert any(line.startswith("FAIL  s_axi_arready unknown") for line in outcome[1])
+
+
+# ----------------------------------------------------------------------------
+# IR by region
+# ----------------------------------------------------------------------------
+
+HEADER = "Instance,Terminal,Layer,X location,Y location,Voltage\n"
+REGIONS = ["--region", "west=0,0,100,100", "--region", "east=100,0,200,100"]
+
+
+def write_rails(folder, vdd_east, vss_east):
+    (folder / "VDD.voltage.csv").write_text(
+        HEADER + f"u_a,VDD,M1,10.0,10.0,0.6250\nu_b,VDD,M1,150.0,50.0,{vdd_east}\n")
+    (folder / "VSS.voltage.csv").write_text(
+        HEADER + f"u_a,VSS,M1,10.0,10.0,0.0040\nu_b,VSS,M1,150.0,50.0,{vss_east}\n")
+
+
+def test_ir_regions_within_limit_passes(tmp_path, environment):
+    write_rails(tmp_path, 0.6150, 0.0100)
+    outcome = run("ir_regions.py", [tmp_path, "--limits", LIMITS] + REGIONS, environment, tmp_path)
+    assert passes(outcome), outcome
+    assert any(line.startswith("VDD    east") and "15.00" in line for line in outcome[1])
+
+
+def test_ir_regions_over_limit_fails(tmp_path, environment):
+    write_rails(tmp_path, 0.6150, 0.0200)
+    outcome = run("ir_regions.py", [tmp_path, "--limits", LIMITS] + REGIONS, environment, tmp_path)
+    assert fails(outcome), outcome
+    assert any(line.startswith("VSS    east") and line.endswith("FAIL") for line in outcome[1])
+
+
+def test_ir_regions_bad_inputs_fail(tmp_path, environment):
+    write_rails(tmp_path, 0.6150, 0.0100)
+    arguments = [tmp_path, "--limits", LIMITS]
+    assert fails(run("ir_regions.py", arguments + REGIONS + ["--region", "north=0,100,200,200"],
+                     environment, tmp_path))
+    assert fails(run("ir_regions.py", arguments, environment, tmp_path))
+    (tmp_path / "VSS.voltage.csv").write_text("Instance,Voltage\nu_a,0.001\n")
+    assert fails(run("ir_regions.py", arguments + REGIONS, environment, tmp_path))
+    (tmp_path / "VSS.voltage.csv").write_text(HEADER + "u_a,VSS,M1,10.0,ten,0.001\n")
+    assert fails(run("ir_regions.py", arguments + REGIONS, environment, tmp_path))
