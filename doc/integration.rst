@@ -56,7 +56,8 @@ relies on.
 * It leaves ``mv_valid`` low for at least 16 clocks before each ``vi_sof``.
 * It holds a word on the link until ``mv_ready`` takes it.
 
-The video source must keep at least 40 clocks of horizontal blanking, and
+The video source must keep at least 40 clocks of horizontal blanking and a
+line period of at most 32,767 clocks, and
 a vertical blanking long enough for the three flush lines (functional
 specification, section 7.4). The panel output stage receives ``vo_*`` with
 no back-pressure.

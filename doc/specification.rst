@@ -68,7 +68,9 @@ An input line is a run of exactly ``WIDTH`` consecutive clocks with
 high on the first pixel of line 0 only. Between two lines of one frame,
 ``vi_valid`` is low for at least ``HBLANK`` clocks (section 8). Between the
 last line of a frame and the next ``vi_sof`` there is the vertical blanking,
-whose minimum is given in section 7.4.
+whose minimum is given in section 7.4. The line period, from the first pixel
+of a line to the first pixel of the next line of the same frame, must not
+exceed 32,767 clocks, because the flush lines are timed by it (section 5).
 
 Pixel (x, y) is the pixel in column x of line y, counted from 0 at the top
 left.

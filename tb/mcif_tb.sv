@@ -10,10 +10,10 @@ module mcif_tb;
   // Case storage
   // ==========================================================================
 
-  localparam int MAX_CYCLES   = 65536;
+  localparam int MAX_CYCLES   = 131072;
   localparam int MAX_WORDS    = 4096;
   localparam int MAX_ACCESSES = 512;
-  localparam int MAX_PIXELS   = 32768;
+  localparam int MAX_PIXELS   = 65536;
   localparam int MAX_WINDOWS  = 64;
   localparam int MAX_LATENCY  = 40;
   localparam int REPORT_LIMIT = 12;

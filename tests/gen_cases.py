@@ -91,7 +91,8 @@ def picture(width, height, index):
             v = y + 2 * index
             block = ((u // 5) + (v // 4)) & 1
             grain = (x * 37 + y * 91 + index * 53) % 61
-            slope = (x * 2) if index % 2 else (x // 2)
+            # The slope is a sawtooth to keep full-width lines from clipping at 1023
+            slope = (x * 2) % 384 if index % 2 else (x // 2) % 192
             luma_row.append(min(1023, 150 + 560 * block + grain + slope))
             if x % 2 == 0:
                 chroma_row.append((64 + 8 * x + 3 * y + 5 * index) % 1024)
@@ -287,6 +288,7 @@ class BlockFrame:
         self.rows_used = {}
         self.cut = None
         self.underruns = []
+        self.aborted = False
 
     @property
     def width(self):
@@ -620,7 +622,7 @@ class Simulation:
                 rec = starts.pop(n)
                 rec.shadow = dict(self.regs)
                 link_words = rec.width // 8
-                if link == "in" or (link == "out" and rec.idle >= 16):
+                if not rec.aborted and (link == "in" or (link == "out" and rec.idle >= 16)):
                     link = "in"
                     rows = {0: []}
                     fill_row = 0
@@ -652,6 +654,12 @@ class Simulation:
                     self.records.append(record)
                     starts[n + 1] = record
                     state = "lines"
+                    if eol:
+                        # A vi_sof pixel with vi_eol starts a frame that its own error
+                        # ends at once, so the start edge leaves the link out of step
+                        errors.append(LINE_LENGTH)
+                        record.aborted = True
+                        state = "wait"
                 elif state == "flush":
                     if pix_valid:
                         errors.append(FRAME_LENGTH)
@@ -958,20 +966,33 @@ def case_underrun():
     frame = case.send_frame(t, 72, 24, 33)
     case.send_vectors(frame)
     case.write(STATUS, 0x1F, frame.first[1])
-    case.read(STATUS, frame.first[20])
+    cleared = case.read(STATUS, frame.first[20])
     t = next_sof(frame)
 
+    # the late rest of row 0 ends at the edge of swap 1, which finds row 1 empty
+    frame = case.send_frame(t, 72, 24, 34)
+    meet = frame.swap_edge(1)
+    case.send_vectors(frame, when={(0, block): meet - 8 + block for block in range(4, 9)})
+    met = case.read(STATUS, frame.first[22])
+
     def verify(sim):
-        check(sim.case.accesses[-1].expect == 0, "underrun: STATUS not clear at the end")
+        check(cleared.expect == 0, "underrun: STATUS not clear")
         check(clear.handshake in (underrun_edge, underrun_edge + 1),
               f"underrun: clear at {clear.handshake}, underrun at {underrun_edge}")
+        record = sim.records[-1]
+        sent = vector_rows(72, 24, 34)
+        short = [(row, count) for row, count, _ in record.underruns]
+        check(met.expect == UNDERRUN and short == [(0, 4), (1, 0)], f"underrun: short rows {short}")
+        check(record.rows_used[2] == sent[2], "underrun: row 2 after an empty row")
+        rest = [edge for edge, _, use in sim.transfers if use == "rest"]
+        check(meet in rest, "underrun: last word of the rest not at swap 1")
     return case, verify
 
 
 def case_odd_blocks():
     case = Case("odd_blocks")
     t = prologue(case, ctrl=1, width=24, height=16, hblank=40, duty=255, gain=48, noise=1, margin=0)
-    sizes = [(24, 16), (72, 8), (24, 8), (72, 16), (24, 16)]
+    sizes = [(24, 16), (72, 8), (24, 8), (72, 16), (24, 16), (168, 16)]
     for index, (width, height) in enumerate(sizes):
         frame = case.send_frame(t, width, height, 40 + index)
         when = {}
@@ -1009,6 +1030,11 @@ def case_reach():
         if index < 2:
             case.write(DUTY, (255, 128)[index], frame.first[3])
         t = next_sof(frame)
+    case.write(MARGIN, 200, t - 300)
+
+    # a wide margin lets the boost run into the output clamp at 0 and 1023
+    frame = case.send_frame(t, 96, 16, 53)
+    case.send_vectors(frame)
     return case, None
 
 
@@ -1181,6 +1207,18 @@ def case_reg_midframe():
     case.read(0x100, at)
     case.read(0xFFC, at, delay=1)
 
+    # Unlisted addresses one bit away from a register. They are read while every
+    # register, STATUS included, holds a nonzero value and MARGIN all ones, so a
+    # decode that lets an alias through shows in the data as well as in the
+    # response. The writes carry what would change the register they alias.
+    at = frame2.first[8]
+    case.write(MARGIN, 0x3FF, at)
+    aliases = [(addr ^ (1 << bit), addr) for addr in sorted(FIELD_MASK) for bit in range(2, 12)
+               if addr ^ (1 << bit) not in FIELD_MASK]
+    alias_reads = [case.read(alias, at) for alias, _ in aliases]
+    alias_writes = [case.write(alias, 0x1F if addr == STATUS else 0, at) for alias, addr in aliases]
+    readback = [case.read(addr, at) for addr in sorted(FIELD_MASK)]
+
     # STATUS: strobe off and zero written leave the bit, a real clear removes it
     at = frame2.first[10]
     held = case.read(STATUS, at)
@@ -1207,6 +1245,13 @@ def case_reg_midframe():
         check((held.expect, still.expect, gone.expect) == (UNDERRUN, UNDERRUN, 0),
               "reg_midframe: STATUS reads")
         check(held.mask & still.mask & gone.mask & UNDERRUN, "reg_midframe: STATUS masked")
+        check(all(access.resp == DECERR and access.expect == 0 for access in alias_reads),
+              "reg_midframe: alias read answered")
+        check(all(access.resp == DECERR for access in alias_writes), "reg_midframe: alias write answered")
+        values = [access.expect for access in readback[2:]]
+        check(values == [1, 48, 16, 40, 100, 52, 4, 0x3FF, UNDERRUN],
+              f"reg_midframe: registers after aliases {values}")
+        check(readback[-1].mask & UNDERRUN, "reg_midframe: STATUS masked after aliases")
     return case, verify
 
 
@@ -1242,8 +1287,10 @@ def case_errors():
     status_check(LINE_LENGTH, f.first[9])
     t = next_sof(f)
 
+    # row 1 holds three words when the line breaks, and its rest comes out of step
     f = frame(4, hole=(7, 10))
-    case.send_vectors(f)
+    late = f.first[7] + 40
+    case.send_vectors(f, when={(1, block): late for block in range(3, 6)})
     status_check(LINE_LENGTH, f.first[11])
     t = next_sof(f)
 
@@ -1290,18 +1337,27 @@ def case_errors():
     f = frame(11)
     case.send_vectors(f)
     reads.append(case.read(STATUS, f.first[12]))
+    t = next_sof(f)
+
+    # vi_eol on the vi_sof pixel, no word on the link, then a frame in step
+    f = frame(12, lines=1, eol_early=(0, 0))
+    status_check(LINE_LENGTH, f.start + 300)
+    t = f.start + 400
+    f = frame(13)
+    case.send_vectors(f)
 
     def verify(sim):
         got = [read.expect for read in reads]
         want = [LINE_LENGTH, LINE_LENGTH, LINE_LENGTH, HBLANK_ERROR, FRAME_LENGTH,
-                FRAME_LENGTH, FLUSH | UNDERRUN, 0]
+                FRAME_LENGTH, FLUSH | UNDERRUN, 0, LINE_LENGTH]
         check(got == want, f"errors: STATUS reads {got}, want {want}")
         masks = [read.mask & 0x1F for read in reads]
-        check(masks == [0x1F] * 8, f"errors: STATUS masks {masks}")
+        check(masks == [0x1F] * 9, f"errors: STATUS masks {masks}")
         check(clash.handshake == error_edge, f"errors: clear at {clash.handshake}, "
                                              f"error at {error_edge}")
         filtered = [rec.filtered for rec in sim.records]
-        check(filtered == [True] * 8 + [False, True, False, True], f"errors: filtered {filtered}")
+        check(filtered == [True] * 8 + [False, True, False, True, False, True],
+              f"errors: filtered {filtered}")
     return case, verify
 
 
@@ -1362,9 +1418,31 @@ def case_swap_edges():
     return case, verify
 
 
+def case_full_width():
+    case = Case("full_width")
+    t = prologue(case, ctrl=1, width=3840, height=16, hblank=0, duty=220, gain=40, noise=2, margin=2)
+
+    # rows of 480 blocks, row 0 short by 123 (357 arrived, 356 used), row 1 complete
+    frame = case.send_frame(t, 3840, 16, 110, gap=40)
+    edge = frame.swap_edge(0)
+    case.send_vectors(frame, when={(0, block): edge + 3 for block in range(357, 480)})
+    flagged = case.read(STATUS, frame.first[4])
+    case.write(STATUS, UNDERRUN, frame.first[4] + 100)
+    clean = case.read(STATUS, frame.first[15])
+
+    def verify(sim):
+        check(flagged.expect == UNDERRUN and clean.expect == 0, "full_width: STATUS reads")
+        record = sim.records[0]
+        sent = vector_rows(3840, 16, 110)
+        check(record.filtered and record.underruns == [(0, 357, edge)], "full_width: underrun")
+        check(record.rows_used[0] == sent[0][:356] + [0] * 124, "full_width: row 0")
+        check(record.rows_used[1] == sent[1], "full_width: row 1 not aligned")
+    return case, verify
+
+
 CASES = [case_workload, case_min_blank, case_width_change, case_underrun, case_odd_blocks,
          case_reach, case_reset_pix, case_reset_reg, case_reg_midframe, case_errors,
-         case_swap_edges]
+         case_swap_edges, case_full_width]
 
 
 # =============================================================================
