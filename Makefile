@@ -1,0 +1,212 @@
+# ============================================================================
+# Makefile : build, layout and checks of mcif
+# ============================================================================
+
+include tools/tools.mk
+
+TOP       := mcif
+BUILD     := build
+THREADS   := 8
+FILE_LIST := rtl/files.f
+RTL       := $(shell sed -E -e '/^\s*(#|\/\/|$$)/d' $(FILE_LIST) 2>/dev/null)
+FUNC_SDC  := constraints/mcif_func.sdc
+SHIFT_SDC := constraints/mcif_shift.sdc
+CONFIG    := signoff/mcif.toml
+SIGNOFF   := signoff run -j $(THREADS)
+PYTHON    ?= python3
+
+# Equivalence proof of the last netlist of the CI flow
+EQUIV_SECONDS := 1200
+
+export THREADS
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE help model-test cases bench synth early eqcheck check-floorplan \
+        ci ci-signoff ci-place signoff clean
+
+FORCE:
+
+help:
+	@echo "make ci | synth | floorplan | place | cts | route | fix | finish | signoff"
+	@echo "make model-test | cases | bench | early | eqcheck | check-floorplan"
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage reruns when the content of its inputs or its settings changes. The
+# stamp keeps its date while the hash stays the same, whatever the files'
+# dates are. Inputs that are products of an earlier stage are made first.
+
+.SECONDEXPANSION:
+$(BUILD)/stamps/%.sha: FORCE $$(INPUTS.$$*)
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(INPUTS.$*)) && echo '$(SETTINGS.$*)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+# Model and testbench
+# ----------------------------------------------------------------------------
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+BENCH_TOP   := mcif_tb
+BENCH_FILES  = $(sort $(wildcard tb/models/*.v)) $(sort $(wildcard tb/mcif_tb*.sv))
+
+INPUTS.bench   = $(FILE_LIST) $(RTL) $(BENCH_FILES)
+SETTINGS.bench = $(SIM_BUILD) $(SIM_VERSION)
+
+$(BUILD)/bench/obj/$(SIM_PROGRAM): $(BUILD)/stamps/bench.sha
+	rm -rf $(BUILD)/bench
+	mkdir -p $(BUILD)/bench
+	$(SIM_BUILD) $(BUILD)/bench/obj --top-module $(BENCH_TOP) -Irtl $(RTL) $(BENCH_FILES) \
+	    > $(BUILD)/bench/build.log 2>&1 || { tail -20 $(BUILD)/bench/build.log; exit 1; }
+
+# Every run of tb/runs.txt must end with BENCH PASS.
+bench: $(BUILD)/bench/obj/$(SIM_PROGRAM)
+	@failed=0; \
+	while read -r arguments; do \
+	    case "$$arguments" in ""|\#*) continue;; esac; \
+	    name=$$(echo "$$arguments" | sed -e 's/^+//' -e 's/[^A-Za-z0-9_=]/_/g'); \
+	    log=$(BUILD)/bench/$$name.log; \
+	    $< $$arguments +period_ns=0.842 > $$log 2>&1; \
+	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
+	        echo "PASS $$arguments"; \
+	    else \
+	        echo "FAIL $$arguments (see $$log)"; failed=1; \
+	    fi; \
+	done < tb/runs.txt; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+INPUTS.synth   = $(FILE_LIST) $(RTL) $(FUNC_SDC) tools/synth.tcl
+SETTINGS.synth = $(SYNTH) $(THREADS) $(SYNTH_VERSION)
+
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+
+$(SYNTH_NETLIST): $(BUILD)/stamps/synth.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(SYNTH) $(@D) $(FILE_LIST) $(FUNC_SDC) $(THREADS) $(TOP) > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h -E '^(cells|registers|area|worst slack)' $(@D)/results.rpt
+
+synth: $(SYNTH_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# flow/layout.mk gives floorplan and place, with CI_DEF and CI_NETLIST naming
+# the placed DEF and netlist that CI stops at. flow/backend.mk gives cts,
+# route, fix and finish.
+
+-include flow/layout.mk
+-include flow/backend.mk
+
+ci-place: $(CI_DEF) $(CI_NETLIST)
+	@test -n "$(CI_DEF)" -a -n "$(CI_NETLIST)" || { echo "flow/layout.mk names no CI_DEF or CI_NETLIST"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+early: $(CI_DEF)
+	$(SIGNOFF) $(CONFIG) --early $(CI_DEF)
+
+eqcheck: $(CI_NETLIST) $(SYNTH_NETLIST)
+	$(EQUIV) $(CI_NETLIST) $(BUILD)/synth/hints $(BUILD)/equivalence $(FILE_LIST) \
+	    $(THREADS) $(EQUIV_SECONDS) $(TOP)
+
+check-floorplan: $(CI_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_FLOORPLAN_ARGS)
+
+# Tests of the project's own check scripts, each fed a bad input
+script-test:
+	$(PYTHON) -m pytest -q scripts/test_check_floorplan.py tests/test_checks.py
+
+# Checks of the finished layout that the sign-off command does not make.
+# They name their inputs without dependencies, so a missing file fails.
+FINAL_NETLIST := $(BUILD)/finish/mcif.v
+FINAL_DEF     := $(BUILD)/finish/mcif.def
+CHAIN_RECORD  := $(BUILD)/place/mcif.scan_chains.tsv
+MACRO_MODELS  := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+IR_REGIONS    := --region line_store=0,0,155,195 --region vector_regs=155,97.5,195,195 \
+                 --region crossbar=155,0,330,97.5 --region boost_output=330,0,390,97.5
+CHECKS        := check-vt check-cg check-scan check-reset check-ir
+
+.PHONY: script-test checks $(CHECKS)
+
+check-vt:
+	$(PYTHON) scripts/check_vt_mix.py $(FINAL_DEF)
+
+check-cg:
+	$(PYTHON) scripts/check_clock_gating.py $(FINAL_NETLIST)
+
+check-scan:
+	$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(CHAIN_RECORD) \
+	    --work $(BUILD)/checks/scan --simulator "$(GATE_SIM)" --macro-models $(MACRO_MODELS)
+
+check-reset:
+	$(PYTHON) scripts/reset_x.py --netlist $(FINAL_NETLIST) --work $(BUILD)/checks/reset \
+	    --simulator "$(GATE_SIM)" --macro-models $(MACRO_MODELS)
+
+check-ir:
+	$(PYTHON) scripts/ir_regions.py $(BUILD)/signoff/mcif/ir --limits signoff/mcif.limits.toml $(IR_REGIONS)
+
+# Every check runs and counts once, whatever the others gave
+checks:
+	@passed=0; failed=0; \
+	for check in $(CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else echo "==== $$check FAIL"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Each step runs whatever the others gave, and counts once.
+
+CI_STEPS := model-test script-test ci-signoff synth ci-place early eqcheck check-floorplan
+
+# Mutants run from the first landing whose testbench passes.
+ci-signoff:
+	$(SIGNOFF) $(CONFIG) --only lock,design,bench,mutants
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        verdict=PASS; passed=$$((passed + 1)); \
+	    else \
+	        verdict=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    echo "==== $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole sign-off, then the project's own checks on the same layout
+signoff: finish views
+	$(SIGNOFF) $(CONFIG) || status=$$?; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $${status:-0}
+
+clean:
+	rm -rf $(BUILD)/*
