@@ -1,0 +1,150 @@
+# ============================================================================
+# backend.mk : clock tree, routing, fix, finish and hand-off views
+# ============================================================================
+# Included by the Makefile after layout.mk, whose placed database and common
+# inputs these stages start from.
+
+CTS_DIR    := $(BUILD)/cts
+ROUTE_DIR  := $(BUILD)/route
+FIX_DIR    := $(BUILD)/fix
+FINISH_DIR := $(BUILD)/finish
+VIEWS_DIR  := $(BUILD)/views
+
+BACKEND_HOOKS ?= tools/backend_hooks.tcl
+
+# Platform files of the GDS merge
+LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+               $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS    := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+               $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl $(BACKEND_HOOKS) $(FUNC_SDC) $(SHIFT_SDC)
+
+.PHONY: cts route fix finish views clock-report route-pictures
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+INPUTS.cts   = $(BACKEND_COMMON) flow/cts.tcl $(PLACE_DIR)/mcif.odb
+SETTINGS.cts = $(PNR) $(PNR_VERSION) $(PLATFORM_DIR)
+
+$(CTS_DIR)/mcif.odb: $(BUILD)/stamps/cts.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	INPUT=$(PLACE_DIR)/mcif.odb SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) RESULTS=$(@D) HOOKS=$(BACKEND_HOOKS) \
+	    $(PNR) -log $(@D)/cts.log flow/cts.tcl > /dev/null \
+	    || { tail -20 $(@D)/cts.log; exit 1; }
+	@cat $(@D)/cts.rpt
+
+cts: $(CTS_DIR)/mcif.odb
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+INPUTS.route   = $(BACKEND_COMMON) flow/route.tcl $(CTS_DIR)/mcif.odb
+SETTINGS.route = $(PNR) $(PNR_VERSION) $(PLATFORM_DIR)
+
+$(ROUTE_DIR)/mcif.odb: $(BUILD)/stamps/route.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	INPUT=$(CTS_DIR)/mcif.odb SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) RESULTS=$(@D) HOOKS=$(BACKEND_HOOKS) \
+	    $(PNR) -log $(@D)/route.log flow/route.tcl > /dev/null \
+	    || { tail -20 $(@D)/route.log; exit 1; }
+	@cat $(@D)/route.rpt
+
+route: $(ROUTE_DIR)/mcif.odb
+
+# ----------------------------------------------------------------------------
+# Fix
+# ----------------------------------------------------------------------------
+
+INPUTS.fix   = $(BACKEND_COMMON) flow/fix.tcl $(ROUTE_DIR)/mcif.odb
+SETTINGS.fix = $(PNR) $(PNR_VERSION) $(PLATFORM_DIR)
+
+$(FIX_DIR)/mcif.odb: $(BUILD)/stamps/fix.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	INPUT=$(ROUTE_DIR)/mcif.odb SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) RESULTS=$(@D) HOOKS=$(BACKEND_HOOKS) \
+	    $(PNR) -log $(@D)/fix.log flow/fix.tcl > /dev/null \
+	    || { tail -20 $(@D)/fix.log; exit 1; }
+	@cat $(@D)/fix.rpt
+
+fix: $(FIX_DIR)/mcif.odb
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+INPUTS.finish   = $(FLOW_COMMON) flow/backend.tcl $(FUNC_SDC) $(SHIFT_SDC) flow/finish.tcl flow/stream_gds.py \
+                  $(FIX_DIR)/mcif.odb
+SETTINGS.finish = $(PNR) $(PNR_VERSION) $(PLATFORM_DIR) $(shell klayout -v)
+
+$(FINISH_DIR)/mcif.odb: $(BUILD)/stamps/finish.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	INPUT=$(FIX_DIR)/mcif.odb SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) RESULTS=$(@D) \
+	    $(PNR) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
+	    || { tail -20 $(@D)/finish.log; exit 1; }
+	klayout -zz -r flow/stream_gds.py \
+	    -rd def_file=$(@D)/mcif.def -rd gds_file=$(@D)/mcif.gds -rd tech_file=$(LAYOUT_TECH) \
+	    -rd lef_files="$(LAYOUT_LEFS)" -rd cell_gds="$(CELL_GDS)" > $(@D)/gds.log 2>&1 \
+	    || { tail -20 $(@D)/gds.log; exit 1; }
+	@cat $(@D)/finish.rpt
+
+$(FINISH_DIR)/mcif.def $(FINISH_DIR)/mcif.gds $(FINISH_DIR)/mcif.v: $(FINISH_DIR)/mcif.odb
+
+finish: $(FINISH_DIR)/mcif.odb
+
+# Insertion delay and skew of each clock on the final layout, one corner a
+# session
+$(FINISH_DIR)/clock.rpt: $(FINISH_DIR)/mcif.odb scripts/clock_report.tcl $(FLOW_COMMON) $(FUNC_SDC)
+	for corner in slow fast; do \
+	    INPUT=$(FINISH_DIR)/mcif.odb SPEF=$(FINISH_DIR)/mcif_$$corner.spef SDC=$(FUNC_SDC) \
+	        CORNER=$$corner REPORT=$(FINISH_DIR)/clock_$$corner.rpt \
+	        $(PNR) -log $(FINISH_DIR)/clock_$$corner.log scripts/clock_report.tcl > /dev/null \
+	        || { tail -20 $(FINISH_DIR)/clock_$$corner.log; exit 1; }; \
+	done
+	cat $(FINISH_DIR)/clock_slow.rpt $(FINISH_DIR)/clock_fast.rpt > $@
+	@cat $@
+
+clock-report: $(FINISH_DIR)/clock.rpt
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Abstract, one timing view per corner, each written in a session of its own,
+# and the final layout, netlist, parasitics and constraints beside them.
+
+$(VIEWS_DIR)/mcif.lef: $(FINISH_DIR)/mcif.odb flow/views.tcl $(FLOW_COMMON) $(FUNC_SDC)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for corner in slow fast; do \
+	    INPUT=$(FINISH_DIR)/mcif.odb SPEF=$(FINISH_DIR)/mcif_$$corner.spef SDC=$(FUNC_SDC) \
+	        CORNER=$$corner RESULTS=$(@D) \
+	        $(PNR) -log $(@D)/views_$$corner.log flow/views.tcl > /dev/null \
+	        || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINISH_DIR)/mcif.gds $(FINISH_DIR)/mcif.def $(FINISH_DIR)/mcif.v \
+	    $(FINISH_DIR)/mcif.sdc $(FINISH_DIR)/mcif_shift.sdc \
+	    $(FINISH_DIR)/mcif_slow.spef $(FINISH_DIR)/mcif_fast.spef $(@D)/
+	@ls $(@D)
+
+views: $(VIEWS_DIR)/mcif.lef $(FINISH_DIR)/clock.rpt
+
+# ----------------------------------------------------------------------------
+# Pictures of the routed block
+# ----------------------------------------------------------------------------
+# The congestion map is that of a global route of the clock-tree stage's
+# layout, with the routing stage's settings.
+
+route-pictures: $(ROUTE_DIR)/mcif.odb $(CTS_DIR)/mcif.odb flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(ROUTE_DIR)/mcif.def IMAGE=$(ROUTE_DIR)/mcif_route.png \
+	    VIEW=route openroad -no_splash -exit flow/route_picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(CTS_DIR)/mcif.def IMAGE=$(ROUTE_DIR)/mcif_congestion.png \
+	    VIEW=congestion openroad -no_splash -exit flow/route_picture.tcl > $(ROUTE_DIR)/congestion.log 2>&1
