@@ -3,7 +3,7 @@
 // ============================================================================
 
 module mcif #(
-  parameter int TAPS = 9
+  parameter int TAPS = 13
 ) (
   input  logic        clk_pix,
   input  logic        clk_reg,

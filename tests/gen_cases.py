@@ -56,7 +56,9 @@ RESET_VALUE = {
 }
 
 ID_VALUE = 0x4D434946
-TAPS = 9
+
+# The tap count that mcif is built with (its TAPS parameter)
+TAPS = 13
 
 OKAY = 0
 DECERR = 3
