@@ -107,6 +107,7 @@ set rows [list \
 # pin edges face the shared channel, and the pairs stand back to back.
 set west_x [expr {round($west_band * $dbu)}]
 set halo_x [expr {round($macro_halo_x * $dbu)}]
+set back_gap [expr {round($macro_back_gap * $dbu)}]
 set channels {}
 foreach {y names} $rows {
     set x [expr {($west_x + $site - 1) / $site * $site}]
@@ -116,7 +117,7 @@ foreach {y names} $rows {
         place_macro -macro_name $east -location [microns $x $y] -orientation R0 -exact
         lappend channels [list $west $east \
             [expr {$x - $channel + $halo_x}] $y [expr {$x - $halo_x}] [expr {$y + $macro_h}]]
-        set x [expr {($x + $macro_w + $site - 1) / $site * $site}]
+        set x [expr {($x + $macro_w + $back_gap + $site - 1) / $site * $site}]
     }
 }
 

@@ -30,6 +30,11 @@ set_routing_layers -signal $routing_layer_min-$routing_layer_max \
 
 estimate_parasitics -placement
 
+# The AXI valid and ready inputs meet handshake gates before their registers,
+# and sign-off wants a cell at every switching port, so every input gets a
+# buffer beside its pin.
+buffer_ports -inputs
+
 # The functional constraints hold scan_en at 0, and repair leaves a constant
 # net unbuffered. The case is lifted here so that scan_en gets a buffer tree.
 unset_case_analysis [get_ports $scan_enable]

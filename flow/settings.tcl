@@ -49,8 +49,10 @@ set layout_threads  8
 # ----------------------------------------------------------------------------
 
 # Bounding box of the L-shaped die, W = 2H. The quarter x > W/2, y > H/2 is
-# cut away. Re-derive H from the routed cell area before the outline freezes.
-set die_height      195.0
+# cut away. H is frozen from the first routed layout at 13 taps, which held
+# 8,860 um2 of cells and taps beside 18,258 um2 of macros: 48 % of the L core
+# needs 56,496 um2, which H = 196.29 um gives with whole rows.
+set die_height      196.29
 set die_width       [expr {2 * $die_height}]
 
 set site_name       asap7sc7p5t
@@ -73,6 +75,11 @@ set west_band       15.0
 set channel_width   12.96
 set macro_halo_x    1.08
 set macro_halo_y    2.16
+
+# Macros that stand back to back were 40 nm apart after rounding to the site
+# grid, which left M4 spacing markers between their obstructions. They now
+# stand 1.08 um apart, too narrow for a row, so the gap takes no cells.
+set macro_back_gap  1.08
 
 # Row pieces narrower than this hold no useful cell and are removed
 set min_row_width   4.32

@@ -2,7 +2,7 @@
 # mcif.toml : sign-off configuration of mcif, revision A
 # ============================================================================
 
-include = "signoff/mcif.limits.toml"
+include = ["signoff/mcif.limits.toml", "signoff/mcif_bumps.toml"]
 design = "design.json"
 
 # clk_reg is clk_pix divided by two outside the block, with its rising edges
