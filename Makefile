@@ -179,9 +179,10 @@ checks:
 
 CI_STEPS := model-test script-test ci-signoff synth ci-place early eqcheck check-floorplan
 
-# Mutants run from the first landing whose testbench passes.
+# Mutants run from the first landing whose testbench passes, and coverage
+# from the RTL freeze (commit 97c6588) on.
 ci-signoff:
-	$(SIGNOFF) $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) $(CONFIG) --only lock,design,bench,coverage,mutants
 
 ci:
 	@passed=0; failed=0; \

@@ -1,0 +1,32 @@
+..
+   ===========================================================================
+   runs.rst : table of layout and sign-off runs
+   ===========================================================================
+
+==============
+Runs of mcif
+==============
+
+Each row below is a run that decided something. Slack is setup WNS at SS
+and hold at FF as the flow reports it, or sign-off's figure where the stage
+is sign-off. Area is the standard-cell area without taps and fill. Overflow
+counts global-route edges over capacity, and DRC counts the router's
+markers. Every run used 8 threads for layout and 4 for sign-off.
+
+====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
+Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
+====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
+01a   5821119   9       placement           390 x 195     +8.9      0          n/a        n/a       n/a    6,632
+01b   5821119   11      placement           390 x 195     +17.6     0          n/a        n/a       n/a    7,375
+01c   5821119   13      placement           390 x 195     -40.4     -120       n/a        n/a       n/a    7,862
+02a   94cdfd9   9       sign-off timing     390 x 195     +82.0     0          +3.3       0         7      n/a
+02b   97c6588   13      finish              390 x 195     +84.9     0          +5.8       1         1      8,710
+02c   62b3374   13      finish              392.58 x      +59.2     0          +7.5       0         1      8,874
+                                            196.29
+03    62b3374   13      whole sign-off      392.58 x      PASS      PASS       PASS       0         1      8,874
+                                            196.29
+====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
+
+Run 01 set the tap count (Run 01: First Placement and Tap Count). Run 02
+took the block through every stage (Run 02: First Routed Layouts). Run 03
+is the first whole sign-off run (Run 03: First Whole Sign-off).
