@@ -27,10 +27,12 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 
 # M6 and M8 both run east-west. Each M6 strap is centred in a gap between M8
 # straps, so that the M5 to M8 via stacks never land on an M6 strap of the
-# other net. M7 then holds only the via landings.
+# other net. M7 then holds only the via landings. The offsets place strap
+# centre lines, so the gap centres lie a quarter M8 pitch past the first M8
+# strap. Taken from strap edges, the ground M6 straps lay under power M8
+# straps and no power stack reached the core.
 set m8_offset 1.0
-set m8_gap    [expr {$m8_pitch / 2.0 - $m8_width}]
-set m6_offset [expr {$m8_offset + $m8_width + $m8_gap / 2.0 - $m6_width / 2.0}]
+set m6_offset [expr {$m8_offset + $m8_pitch / 4.0}]
 
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset
@@ -57,6 +59,60 @@ add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
 
 pdngen
+
+# Core stacks per net
+# A net whose core straps reach M8 only through a macro grid still passes
+# the connectivity check, so the M7 to M8 vias outside the macros are counted.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+foreach net_name [list $power_net $ground_net] {
+    set count 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$box getTechVia]
+            }
+            if {[[$via getTopLayer] getName] ne "M8"} {
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set inside 0
+            foreach macro $macro_boxes {
+                lassign $macro x1 y1 x2 y2
+                if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                incr count
+            }
+        }
+    }
+    set core_stacks($net_name) $count
+    puts "power grid: $count M7 to M8 vias of $net_name outside the macros"
+}
+
+# The counts can differ by a fifth where the core M5 straps of the two nets
+# fall differently beside the macros, so only a net with under half is
+# rejected.
+set fewer [expr {min($core_stacks($power_net), $core_stacks($ground_net))}]
+set more  [expr {max($core_stacks($power_net), $core_stacks($ground_net))}]
+if {$fewer < $more / 2.0} {
+    error "power grid: the core straps of one supply barely reach M8\
+        ($power_net $core_stacks($power_net), $ground_net $core_stacks($ground_net))"
+}
 
 # ----------------------------------------------------------------------------
 # Bump landings

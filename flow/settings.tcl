@@ -110,10 +110,13 @@ set tap_reach       25.0
 set power_net       VDD
 set ground_net      VSS
 
-# Straps below M8 stay sparse for the crossbar's routing
+# Straps below M8 stay sparse for the crossbar's routing. M5 runs at half
+# the M6 pitch to give each net two straps in every macro channel. With one,
+# the rails at the top of a channel ran 7.5 um to the nearest power strap
+# and dropped 3 %.
 set rail_width      0.018
 set m5_width        0.12
-set m5_pitch        10.8
+set m5_pitch        5.4
 set m6_width        0.288
 set m6_pitch        10.8
 
