@@ -42,7 +42,7 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset 1.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $stack_max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # ----------------------------------------------------------------------------
@@ -56,7 +56,7 @@ add_pdn_stripe -grid sram -layer M5 -width $m5_width -pitch $sram_m5_pitch -offs
 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $stack_max_rows
 
 pdngen
 

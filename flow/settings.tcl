@@ -133,6 +133,12 @@ set sram_m5_pitch   2.16
 set cut_pitch_m5_m8 0.078
 set cut_pitch_m8_m9 0.114
 
+# A full M5 to M8 stack under a 1.6 um M8 strap leaves M6 landings 1.5 um
+# tall, over the 640 nm that M6 allows across its direction (M6.W.2), and
+# one V7 cut more than V6 cuts, unenclosed on M7 (V7.M7.EN.1). Seven rows
+# of cuts keep the landings at 522 nm.
+set stack_max_rows  7
+
 # Chip bumps, one 16 um pad per rail every 50 um. The rails alternate along
 # each bump row, so both keep the same rows within the L.
 set bump_size       16.0
