@@ -81,6 +81,33 @@ proc repair_limits {args} {
     set_case_analysis 0 [get_ports $::scan_enable]
 }
 
+# Registers and clock gates are locked while the repairs after the tree run.
+# Setup repair moves a few cells off the supply rails that sag most, and a
+# register moved so can end up tens of microns from the leaf buffer that
+# clocks it, with a slow clock edge.
+proc lock_clock_sinks {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        foreach term [[$inst getMaster] getMTerms] {
+            if {[$term getSigType] eq "CLOCK"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+                break
+            }
+        }
+    }
+    return $locked
+}
+
+proc unlock_cells {insts} {
+    foreach inst $insts {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Pins over a slew, capacitance or fanout limit, scan_en's tree included
 proc limit_violations {file_name} {
     set_mode func

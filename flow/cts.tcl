@@ -25,6 +25,9 @@ set clock_rc_layer M5
 # Skew bound of each tree, ps
 set clock_skew_limit 30
 
+# Clock gates are recognized by name
+set clock_gate_pattern ICG*
+
 # clk_reg's tree is held to the mean insertion delay of clk_pix's within this
 # many ps, by delay buffers at its root
 set tree_balance      10
@@ -64,6 +67,72 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: [dict size $sram_clocks] SRAM clock pins taken off their nets"
+
+# ----------------------------------------------------------------------------
+# Clock cells in register regions
+# ----------------------------------------------------------------------------
+
+# The placer and the tree builder keep every cell outside a region that it
+# does not belong to, clock gates and tree buffers too. A gate of registers
+# in the register block then stood 50 to 70 um off, and its branch reached
+# the AXI read-data registers 170 ps after the rest of clk_reg. A gate or
+# tree buffer whose loads all lie in one region joins that region at the
+# centre of its loads, and the walk repeats up the tree.
+proc join_load_regions {} {
+    set block [ord::get_db_block]
+    set joined 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            set gate [string match $::clock_gate_pattern $master]
+            if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"
+                || (!$gate && $master ni $::clock_buffers)} {
+                continue
+            }
+            set net "NULL"
+            foreach term [$inst getITerms] {
+                if {[$term isOutputSignal]} {
+                    set net [$term getNet]
+                }
+            }
+            if {$net eq "NULL" || (!$gate && [$net getSigType] ne "CLOCK")} {
+                continue
+            }
+
+            set groups {}
+            set x_sum 0.0
+            set y_sum 0.0
+            set loads 0
+            foreach term [$net getITerms] {
+                set load [$term getInst]
+                if {$load eq $inst} {
+                    continue
+                }
+                set group [$load getGroup]
+                lappend groups [expr {$group eq "NULL" ? "" : [$group getName]}]
+                lassign [$load getLocation] x y
+                set x_sum [expr {$x_sum + $x}]
+                set y_sum [expr {$y_sum + $y}]
+                incr loads
+            }
+            set groups [lsort -unique $groups]
+            if {$loads == 0 || [llength $groups] != 1 || [lindex $groups 0] eq ""} {
+                continue
+            }
+
+            [$block findGroup [lindex $groups 0]] addInst $inst
+            $inst setLocation [expr {round($x_sum / $loads)}] [expr {round($y_sum / $loads)}]
+            incr joined
+            set found 1
+        }
+    }
+    return $joined
+}
+
+puts "cts: [join_load_regions] clock gates moved into the regions of their registers"
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -143,6 +212,8 @@ foreach root [lsort -unique [dict values $sram_clocks]] {
 if {$hung != [dict size $sram_clocks]} {
     error "cts: $hung of [dict size $sram_clocks] SRAM clock pins hung on the tree"
 }
+
+puts "cts: [join_load_regions] tree cells moved into the regions of their loads"
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -186,11 +257,14 @@ read_constraints
 # ----------------------------------------------------------------------------
 
 set_dont_use $repair_dont_use
+set clock_sinks [lock_clock_sinks]
 
 repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+unlock_cells $clock_sinks
 check_placement
 
 # ----------------------------------------------------------------------------

@@ -72,11 +72,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     set old [connections]
     global_route -start_incremental
+    set clock_sinks [lock_clock_sinks]
 
     repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
+    unlock_cells $clock_sinks
 
     set new [connections]
     set touched [dict create]

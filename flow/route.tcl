@@ -81,12 +81,14 @@ global_route -guide_file $results/mcif.guide \
 
 estimate_parasitics -global_routing
 global_route -start_incremental
+set clock_sinks [lock_clock_sinks]
 
 repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
+unlock_cells $clock_sinks
 global_route -end_incremental -congestion_report_file $results/congestion_repair.rpt
 check_placement
 
