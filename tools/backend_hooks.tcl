@@ -1,9 +1,8 @@
 # ============================================================================
 # backend_hooks.tcl : laypnr options of the back-end stages
 # ============================================================================
-# Sourced by the clock tree, routing and fix stages when HOOKS names it.
-# Each stage calls tool_options with the name of the command it is about to
-# run and appends what comes back. The values are the stage's own settings.
+# The back-end stages append what tool_options returns to the command it
+# names. The values come from the stages' own settings.
 
 proc tool_options {command} {
     switch $command {
