@@ -123,11 +123,14 @@ foreach {y names} $rows {
 
 # The vector banks stand as one more column at the east end of the north row,
 # with their pins facing east to the vector store and the register block.
+# The two banks stand one macro grid step apart, since an M4 wire at the
+# corner where their pin edges met kept a spacing marker. The lower bank
+# moves down by that step, so the column ends level with the row.
 set vector_x $x
-set north_y [lindex $rows 2]
+set north_y [expr {[lindex $rows 2] - $grid_y}]
 foreach name $vector_macros {
     place_macro -macro_name $name -location [microns $vector_x $north_y] -orientation MY -exact
-    set north_y [expr {$north_y + $vector_h}]
+    set north_y [expr {$north_y + $vector_h + $grid_y}]
 }
 if {$vector_x + $macro_w + $channel > $core_xn} {
     error "floorplan: no room for the register block east of the vector banks"
