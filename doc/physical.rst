@@ -47,9 +47,9 @@ row holds the four chroma macros and luma macros 6 and 7. Each row is three
 pairs, and the west macro of a pair is mirrored so that both pin edges face
 a 12.96 um channel. The channel holds the address, write-data and read
 registers of its two macros. Pairs stand 1.08 um apart, back to back. The
-two vector macros are stacked at the east end of the north row with their
-pins facing the register block, which fills the rest of the north half up
-to the notch.
+two vector macros are stacked 2.16 um apart at the east end of the north
+row, with their pins facing the register block, which fills the rest of
+the north half up to the notch.
 
 The window, the crossbar and the taps take the south strip east of the
 macro rows, with the window at its west end beside the luma read bus. The
@@ -71,10 +71,17 @@ edge near the centroid of the flops. ``rst_reg_n`` is on the north edge.
 4 Power Grid
 ============
 
-The grid has M1 and M2 rails, M5 and M6 straps at a 10.8 um pitch, and M8
-and M9 straps of 1.6 um at a 5.4 um pitch. M7 carries only the vias of the
-M5 to M8 stacks. Each macro gets M5 straps at a 2.16 um pitch over its M4
-supply pins. The grid follows the L and nothing of it enters the notch.
+The grid has M1 and M2 rails, M5 straps at a 5.4 um pitch, M6 straps at a
+10.8 um pitch, and M8 and M9 straps of 1.6 um at a 5.4 um pitch. Each M6
+strap is centred in a gap between M8 straps, so that the M5 to M8 stacks of
+one net never land on an M6 strap of the other. M7 carries only the vias of
+those stacks, each at most seven cuts long so that its M6 and M7 landings
+stay within the layers' width rules. The M5 pitch gives every macro channel
+two straps of each net. Each macro gets M5 straps at a 2.16 um pitch over
+its M4 supply pins. The grid follows the L and nothing of it enters the
+notch. The floorplan stops if one net has under half the other's M7 to M8
+vias in the core, because a net joined only through a macro strap still
+passes the connectivity check.
 
 The supplies are fed from bumps. Each rail has a bump every 50 um, a 16 um
 square pad landing on the M9 straps, as the integration notes state. The
