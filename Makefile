@@ -24,14 +24,14 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE help model-test cases bench synth early eqcheck check-floorplan \
+.PHONY: FORCE help model-test cases bench synth early equivalence check-floorplan \
         ci ci-signoff ci-place signoff clean
 
 FORCE:
 
 help:
 	@echo "make ci | synth | floorplan | place | cts | route | fix | finish | signoff"
-	@echo "make model-test | cases | bench | early | eqcheck | check-floorplan"
+	@echo "make model-test | cases | bench | early | equivalence | check-floorplan"
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -122,7 +122,7 @@ ci-place: $(CI_DEF) $(CI_NETLIST)
 early: $(CI_DEF)
 	$(SIGNOFF) $(CONFIG) --early $(CI_DEF)
 
-eqcheck: $(CI_NETLIST) $(SYNTH_NETLIST)
+equivalence: $(CI_NETLIST) $(SYNTH_NETLIST)
 	$(EQUIV) $(CI_NETLIST) $(BUILD)/synth/hints $(BUILD)/equivalence $(FILE_LIST) \
 	    $(THREADS) $(EQUIV_SECONDS) $(TOP)
 
@@ -177,7 +177,7 @@ checks:
 # ----------------------------------------------------------------------------
 # Each step runs whatever the others gave, and counts once.
 
-CI_STEPS := model-test script-test ci-signoff synth ci-place early eqcheck check-floorplan
+CI_STEPS := model-test script-test ci-signoff synth ci-place early equivalence check-floorplan
 
 # Mutants run from the first landing whose testbench passes, and coverage
 # from the RTL freeze (commit 97c6588) on.
