@@ -139,8 +139,8 @@ FINAL_NETLIST := $(BUILD)/finish/mcif.v
 FINAL_DEF     := $(BUILD)/finish/mcif.def
 CHAIN_RECORD  := $(BUILD)/place/mcif.scan_chains.tsv
 MACRO_MODELS  := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
-IR_REGIONS    := --region line_store=0,0,155,195 --region vector_regs=155,97.5,195,195 \
-                 --region crossbar=155,0,330,97.5 --region boost_output=330,0,390,97.5
+IR_REGIONS    := --region line_store=0,0,155,196.29 --region vector_regs=155,98.145,196.29,196.29 \
+                 --region crossbar=155,0,330,98.145 --region boost_output=330,0,392.58,98.145
 CHECKS        := check-vt check-cg check-scan check-reset check-ir
 
 .PHONY: script-test checks bumps whatif-b $(CHECKS)
