@@ -10,10 +10,10 @@ Panzhihua-MCIF Design Review
 1 Scope
 =======
 
-The block plan was reviewed against the requirements by reviewers who had no
-part in it. Each finding below was worked through as a concrete case, and
-the plan and the specification carry its fix. A second review of the plan
-added the cases S1 to S5. The test or run that covers each finding is named
+The findings below come from a review of the block plan against the
+requirements. Each was worked through as a concrete case, and the plan and
+the specification carry its fix. A second review of the plan added the
+cases S1 to S5. The test or run that covers each finding is named
 in the last column. Testbench runs are named by their ``+test`` value.
 
 2 Findings

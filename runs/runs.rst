@@ -11,7 +11,8 @@ Each row below is a run that decided something. Slack is setup WNS at SS
 and hold at FF as the flow reports it, or sign-off's figure where the stage
 is sign-off. Area is the standard-cell area without taps and fill. Overflow
 counts global-route edges over capacity, and DRC counts the router's
-markers. Every run used 8 threads for layout and 4 for sign-off.
+markers. Every layout run used 8 threads. Sign-off ran 4 jobs up to run
+04 and 10 in run 05.
 
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
@@ -23,10 +24,19 @@ Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   H
 02b   97c6588   13      finish              390 x 195     +84.9     0          +5.8       1         1      8,710
 02c   62b3374   13      finish              392.58 x      +59.2     0          +7.5       0         1      8,874
                                             196.29
-03    62b3374   13      whole sign-off      392.58 x      PASS      PASS       PASS       0         1      8,874
+03    62b3374   13      whole sign-off      392.58 x      +64.7     0          +6.2       0         1      8,874
+                                            196.29
+04    e554e42   13      finish              392.58 x      +36.9     0          +5.8       0         0      8,909
+                                            196.29
+05    4ee356b   13      whole sign-off      392.58 x      +39.3     0          +3.7       0         0      8,909
                                             196.29
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 
 Run 01 set the tap count (Run 01: First Placement and Tap Count). Run 02
 took the block through every stage (Run 02: First Routed Layouts). Run 03
-is the first whole sign-off run (Run 03: First Whole Sign-off).
+is the first whole sign-off run (Run 03: First Whole Sign-off), and run 04
+holds the fixes that followed it (Run 04: Grid, Clock and Routing Fixes).
+Run 05 signed off revision A (Run 05: Revision A Signed Off).
+
+The RTL was frozen at commit 97c6588, which set the tap count. Every later
+change is in the layout stages, the constraints or the documents.

@@ -1,0 +1,16 @@
+name,figure,value
+mcif,bench_clocks_per_pixel,1
+mcif,bench_extra_latency,25
+mcif,cell_area_um2,8908.83
+mcif,core_area_um2,75792.2
+mcif,die_area_um2,77059.5
+mcif,excepted_endpoints,40
+mcif,exceptions,12
+mcif,hold_slack_ns,0.00374
+mcif,max_delays_ns,2.526
+mcif,period_ns,0.842
+mcif,power_mw,107.822
+mcif,setup_slack_ns,0.039255
+mcif,synth_cells,41802
+mcif,timed_endpoints,51296
+mcif,wire_length_um,485319

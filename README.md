@@ -13,34 +13,53 @@ macros on an L-shaped die of 392.58 x 196.29 um.
 
 ## Status
 
-Revision A runs from RTL to GDS and hand-off views. It is **not signed
-off**: the whole sign-off run (run 03) fails on static IR drop of VDD,
-clock-port skew and clock-pin slew of a few registers, one M4 spacing
-marker, and the items listed in `signoff/pending`. Revision B, the pin-move
-ECO, is not started. The figures below come from commit 62b3374 and the
-runs named in the table.
+Revision A is **signed off**: the whole sign-off run 05 on commit 4ee356b
+ended in `SIGNOFF PASS`, in both modes at SS, TT and FF. The RTL has been
+frozen since commit 97c6588. Every figure below comes from the layout of
+commit 4ee356b and the run named in its row.
+
+Open items:
+
+* `scan_chain_balance` (in `signoff/pending`): the `clk_reg` domain has only
+  148 flops, so with one clock domain in each chain its chain cannot come
+  within 5 % of the 15 `clk_pix` chains of 778 to 779 flops.
+* The specification does not give the edge at which `mv_ready` rises after
+  a frame error, so the bench leaves four edges unchecked after each error,
+  and one mutant survives there (run 05, section 4).
+* Revision B, the pin-move ECO, is not started. Revision A timed with
+  revision B's port budgets has 173 ps to spare.
 
 ## Targets and Results
 
+The table compares each target with the measured figure.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Pixel clock, SS 0.63 V 100 C, 5 % OCV, 25 ps | 842 ps | setup +59 ps (flow), sign-off slack PASS | run 03 |
-| Register clock | 1684 ps | sign-off slack PASS | run 03 |
-| Hold at SS and FF, 8 ps | >= 0 | sign-off slack PASS, worst +7.5 ps (flow, FF) | run 03 |
-| Scan shift, both clocks | 10 ns | setup +771 ps, hold PASS | run 03 |
-| Throughput | 1 clock per pixel | 1.000 (`bench_clocks_per_pixel`) | run 03 |
-| Extra latency L | at most 40 clocks | 25 (`bench_extra_latency`) | run 03 |
-| Port budgets (video in/out 337, vector 380, AXI 760 ps) | met | sign-off slack and sdc PASS | run 03 |
-| Revision B budgets on revision A (video 421 ps) | met | video in +182 ps, video out +208 ps | `make whatif-b`, run 03 |
-| SLVT share | at most 25 % | 0.41 % | `make check-vt`, run 03 |
-| Utilization over the L core | 48 % | 48.3 % | run 02 |
-| Signal layers | M1 to M7 | PASS (sign-off routing) | run 03 |
-| Static IR drop per rail at SS | at most 3 % | VDD 478 % (open), VSS 1.66 % | run 03 |
-| Clock gating | every bank with an enable | 95.2 % of flops behind 269 gates | `make check-cg` |
-| Scan chains | 16, one clock each | 16 chains shift clean; clk_reg chain 148 flops against 689 | `make check-scan` |
-| No control output unknown after reset | none | PASS | `make check-reset` |
-| Coverage, lines and branches | 90 % | PASS | run 03 |
-| Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (13 taps) | `signoff --only mutants` |
+| Pixel clock, SS 0.63 V 100 C, 5 % OCV, 25 ps | 842 ps | setup +39.3 ps | sign-off, run 05 |
+| Register clock | 1684 ps | included in the worst setup slack above | sign-off, run 05 |
+| Hold at SS, TT and FF, 8 ps | >= 0 | +3.7 ps at FF, +9.9 ps at TT, +16.1 ps at SS | sign-off, run 05 |
+| Scan shift, both clocks | 10 ns | setup +774 ps, hold +3.7 ps | sign-off, run 05 |
+| Throughput | 1 clock per pixel | 1.000 (`bench_clocks_per_pixel`) | sign-off, run 05 |
+| Extra latency L | at most 40 clocks | 25 (`bench_extra_latency`) | sign-off, run 05 |
+| Port budgets (video in/out 337, vector 380, AXI 760 ps) | met | sign-off slack and sdc PASS | sign-off, run 05 |
+| Revision B budgets on revision A (video 421 ps) | met | video in +173.0 ps, video out +215.8 ps | `make whatif-b`, run 05 |
+| Clock skew and port skew | sign-off limits | 60.4 ps, 25.6 ps (clocks PASS) | sign-off, run 05 |
+| Insertion delay at SS, mean | balanced | `clk_pix` 267 ps, `clk_reg` 256 ps, `clk_reg` spread 17.7 ps | clock report, run 05 |
+| SLVT share | at most 25 % | 0.02 % | `make check-vt`, run 05 |
+| Utilization over the L core | 48 % | 48.4 % routed, 46.5 % placed | run 05, `make check-floorplan` |
+| Signal layers | M1 to M7 | M2 to M7 (routing PASS) | sign-off, run 05 |
+| DRC | no marker | 0 on 160 windows (drc PASS) | sign-off, run 05 |
+| Static IR drop per rail at SS | at most 3 % | VDD 0.95 %, VSS 0.90 % | sign-off ir and `make check-ir`, run 05 |
+| Clock gating | every bank with an enable | 95.2 % of flops behind 269 gates | `make check-cg`, run 05 |
+| Scan chains | 16, one clock each, within 5 % | 16 chains shift clean; 148 against 779 flops (open) | `make check-scan`, run 05 |
+| No control output unknown after reset | none | 12 of 12 outputs known | `make check-reset`, run 05 |
+| Coverage, lines and branches | 90 % | 100 %, 99.7 % | sign-off, run 05 |
+| Mutants, all and control | 85 %, 70 % | 93.3 %, 85.0 % (5 survivors, run 05 section 4) | sign-off, run 05 |
+| Power at the power corner | reported | 107.8 mW, of it 86.6 mW in the SRAMs | sign-off, run 05 |
+
+The block has 41,802 cells after synthesis, 44,427 placed instances and
+55,656 cells after routing (taps and fill aside), with 13 taps. The run
+records in `runs/` give the cause and fix behind each figure.
 
 ## Building
 
