@@ -141,7 +141,7 @@ CHAIN_RECORD  := $(BUILD)/place/mcif.scan_chains.tsv
 MACRO_MODELS  := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 IR_REGIONS    := --region line_store=0,0,155,196.29 --region vector_regs=155,98.145,196.29,196.29 \
                  --region crossbar=155,0,330,98.145 --region boost_output=330,0,392.58,98.145
-CHECKS        := check-vt check-cg check-scan check-reset check-ir
+CHECKS        := check-vt check-cg check-scan check-reset check-ir check-clocks
 
 .PHONY: script-test checks bumps whatif-b $(CHECKS)
 
@@ -161,6 +161,9 @@ check-reset:
 
 check-ir:
 	$(PYTHON) scripts/ir_regions.py $(BUILD)/signoff/mcif/ir --limits signoff/mcif.limits.toml $(IR_REGIONS)
+
+check-clocks:
+	$(PYTHON) scripts/check_clock_tree.py $(BUILD)/finish/clock_slow.rpt $(BUILD)/finish/clock_fast.rpt
 
 # Every check runs and counts once, whatever the others gave
 checks:

@@ -96,8 +96,9 @@ configuration. The static drop is analysed at SS with 3 mW for each
 The SRAMs' clock pins are taken off before the tree is built and are hung
 beside the register tree afterwards, so that they do not form a separate
 macro tree. The ``clk_reg`` tree is balanced to the mean insertion delay of
-the ``clk_pix`` tree, which keeps the hold repair of the crossings between
-the domains small. Clock wires are estimated on M5. The constraints are
+the ``clk_pix`` flops, within 20 ps at SS and at FF, which keeps the hold
+repair of the crossings between the domains small. The limit equals the
+skew that the chip may add between the clock ports. Clock wires are estimated on M5. The constraints are
 read again once the tree is built, so that the port budgets count from the
 mean clock arrival of the built tree.
 

@@ -123,7 +123,9 @@ four edges go unchecked after every error.
 ===================================
 
 The project's own checks ran on the final netlist and DEF, and the
-floorplan and scan check on the placed DEF that CI reads.
+floorplan and scan check on the placed DEF that CI reads. The clock tree
+check was added after the run and read the clock reports of the same
+layout.
 
 =========================  ========  ==========================================
 Check                      Result    Figure
@@ -138,6 +140,9 @@ IR by region               pass      VDD 0.95 % worst (crossbar), VSS 0.90 %
 Floorplan and scan         pass      9 of 9; 46.5 % of the L core at
                                      placement; 15 chains of 778 to 779 flops
                                      and 1 of 148
+Clock tree                 pass      ``clk_reg`` mean 11.4 ps below
+                                     ``clk_pix`` at SS, 3.1 ps at FF (limit
+                                     20 ps); 14 SRAM clock pins on ``clk_pix``
 =========================  ========  ==========================================
 
 The project's clock report at SS gives these insertion delays:

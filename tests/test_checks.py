@@ -327,3 +327,62 @@ def test_ir_regions_bad_inputs_fail(tmp_path, environment):
     assert fails(run("ir_regions.py", arguments + REGIONS, environment, tmp_path))
     (tmp_path / "VSS.voltage.csv").write_text(HEADER + "u_a,VSS,M1,10.0,ten,0.001\n")
     assert fails(run("ir_regions.py", arguments + REGIONS, environment, tmp_path))
+
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+def clock_report(corner, pix_mean, reg_mean, srams=14, row=None):
+    lines = [f"Clock latency at the {corner} corner (ps)",
+             "clock      sinks      count      min     mean      max   spread    early     late",
+             f"clk_pix    flops      11680    251.1    {pix_mean:.1f}    303.5     52.4    230.9    323.1",
+             f"clk_pix    SRAMs      {srams:5d}    171.7    262.0    321.5    149.9    161.0    344.2",
+             row or f"clk_reg    flops        148    247.0    {reg_mean:.1f}    264.7     17.7    229.7    281.3",
+             "", "Skew between connected registers"]
+    for kind in ("setup", "hold"):
+        for clock in ("clk_pix", "clk_reg"):
+            lines += [f"Clock {clock}", " 280.96 source latency a/CLK ^", "--------------",
+                      f"  97.91 {kind} skew", ""]
+    return "\n".join(lines) + "\n"
+
+
+def write_clock_reports(folder, slow, fast):
+    (folder / "clock_slow.rpt").write_text(slow)
+    (folder / "clock_fast.rpt").write_text(fast)
+    return ["clock_slow.rpt", "clock_fast.rpt"]
+
+
+def test_clock_tree_balanced_passes(tmp_path, environment):
+    reports = write_clock_reports(tmp_path, clock_report("slow", 267.3, 255.9),
+                                  clock_report("fast", 156.8, 153.7))
+    outcome = run("check_clock_tree.py", reports, environment, tmp_path)
+    assert passes(outcome), outcome
+
+
+def test_clock_tree_imbalance_fails(tmp_path, environment):
+    reports = write_clock_reports(tmp_path, clock_report("slow", 267.3, 240.0),
+                                  clock_report("fast", 156.8, 153.7))
+    outcome = run("check_clock_tree.py", reports, environment, tmp_path)
+    assert fails(outcome), outcome
+    assert any(line.startswith("slow") and line.endswith("FAIL") for line in outcome[1])
+
+
+def test_clock_tree_sram_off_the_tree_fails(tmp_path, environment):
+    reports = write_clock_reports(tmp_path, clock_report("slow", 267.3, 255.9, srams=13),
+                                  clock_report("fast", 156.8, 153.7))
+    assert fails(run("check_clock_tree.py", reports, environment, tmp_path))
+
+
+def test_clock_tree_bad_inputs_fail(tmp_path, environment):
+    slow = clock_report("slow", 267.3, 255.9)
+    reports = write_clock_reports(tmp_path, slow, clock_report("fast", 156.8, 153.7))
+    assert fails(run("check_clock_tree.py", reports[:1], environment, tmp_path))
+    assert fails(run("check_clock_tree.py", reports + ["missing.rpt"], environment, tmp_path))
+    row = "clk_reg    flops        148    247.0    n/a    264.7     17.7    229.7    281.3"
+    reports = write_clock_reports(tmp_path, clock_report("slow", 267.3, 255.9, row=row),
+                                  clock_report("fast", 156.8, 153.7))
+    assert fails(run("check_clock_tree.py", reports, environment, tmp_path))
+    reports = write_clock_reports(tmp_path, slow.replace("97.91 hold skew", "97.91 hold"),
+                                  clock_report("fast", 156.8, 153.7))
+    assert fails(run("check_clock_tree.py", reports, environment, tmp_path))

@@ -44,7 +44,7 @@ The table compares each target with the measured figure.
 | Port budgets (video in/out 337, vector 380, AXI 760 ps) | met | sign-off slack and sdc PASS | sign-off, run 05 |
 | Revision B budgets on revision A (video 421 ps) | met | video in +173.0 ps, video out +215.8 ps | `make whatif-b`, run 05 |
 | Clock skew and port skew | sign-off limits | 60.4 ps, 25.6 ps (clocks PASS) | sign-off, run 05 |
-| Insertion delay at SS, mean | balanced | `clk_pix` 267 ps, `clk_reg` 256 ps, `clk_reg` spread 17.7 ps | clock report, run 05 |
+| Insertion delay, `clk_reg` against `clk_pix` flops | within 20 ps at SS and FF | 267.3 and 255.9 ps at SS (-11.4 ps), -3.1 ps at FF | `make check-clocks`, run 05 |
 | SLVT share | at most 25 % | 0.02 % | `make check-vt`, run 05 |
 | Utilization over the L core | 48 % | 48.4 % routed, 46.5 % placed | run 05, `make check-floorplan` |
 | Signal layers | M1 to M7 | M2 to M7 (routing PASS) | sign-off, run 05 |
