@@ -91,6 +91,13 @@ during a pixel-domain reset. The converter's obligations and the bank rules
 are in the functional specification, section 6. A word transferred at a
 swap edge counts for the row being filled before that swap.
 
+After a frame error detected at edge n (functional specification,
+section 8), ``mv_ready`` is high from edge n + 2 on, for as long as the
+link is out of step. Where the error is a ``vi_sof`` that brings the link
+back in step, it is high at edge n + 2 and then follows the fill of row 0.
+At edges n and n + 1 it may still follow the fill that the error ends, and
+no word transferred from edge n on is used for that fill.
+
 5 Register Interface
 ====================
 

@@ -708,7 +708,9 @@ class Simulation:
                     for bit in errors:
                         self.status_set(bit, n)
                     link = "out"
-                    self.ready_mask.update(range(n + 1, n + 5))
+                    # mv_ready driven by the error edge and the next one still
+                    # follows the fill that the error ends
+                    self.ready_mask.update(range(n + 1, n + 3))
                     self.log.append((n, f"error {errors}"))
 
             # bank swap
@@ -1347,18 +1349,28 @@ def case_errors():
     t = f.start + 400
     f = frame(13)
     case.send_vectors(f)
+    t = next_sof(f)
+
+    # LINE_LENGTH while the last four words of row 1 are taken
+    f = frame(14, hole=(5, 20))
+    break_edge = f.first[5] + 20
+    case.send_vectors(f, when={(1, block): break_edge for block in range(2, 6)})
+    status_check(LINE_LENGTH, f.first[11])
+    t = next_sof(f)
+    f = frame(15)
+    case.send_vectors(f)
 
     def verify(sim):
         got = [read.expect for read in reads]
         want = [LINE_LENGTH, LINE_LENGTH, LINE_LENGTH, HBLANK_ERROR, FRAME_LENGTH,
-                FRAME_LENGTH, FLUSH | UNDERRUN, 0, LINE_LENGTH]
+                FRAME_LENGTH, FLUSH | UNDERRUN, 0, LINE_LENGTH, LINE_LENGTH]
         check(got == want, f"errors: STATUS reads {got}, want {want}")
         masks = [read.mask & 0x1F for read in reads]
-        check(masks == [0x1F] * 9, f"errors: STATUS masks {masks}")
+        check(masks == [0x1F] * 10, f"errors: STATUS masks {masks}")
         check(clash.handshake == error_edge, f"errors: clear at {clash.handshake}, "
                                              f"error at {error_edge}")
         filtered = [rec.filtered for rec in sim.records]
-        check(filtered == [True] * 8 + [False, True, False, True, False, True],
+        check(filtered == [True] * 8 + [False, True, False, True, False, True, True, True],
               f"errors: filtered {filtered}")
     return case, verify
 
