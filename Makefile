@@ -12,6 +12,7 @@ RTL       := $(shell sed -E -e '/^\s*(#|\/\/|$$)/d' $(FILE_LIST) 2>/dev/null)
 FUNC_SDC  := constraints/mcif_func.sdc
 SHIFT_SDC := constraints/mcif_shift.sdc
 CONFIG    := signoff/mcif.toml
+ECO_CONFIG := signoff/mcif_eco.toml
 SIGNOFF   := signoff run -j $(THREADS)
 PYTHON    ?= python3
 
@@ -143,7 +144,7 @@ IR_REGIONS    := --region line_store=0,0,155,196.29 --region vector_regs=155,98.
                  --region crossbar=155,0,330,98.145 --region boost_output=330,0,392.58,98.145
 CHECKS        := check-vt check-cg check-scan check-reset check-ir check-clocks
 
-.PHONY: script-test checks bumps whatif-b $(CHECKS)
+.PHONY: script-test checks eco-checks bumps whatif-b $(CHECKS) $(ECO_CHECKS)
 
 check-vt:
 	$(PYTHON) scripts/check_vt_mix.py $(FINAL_DEF)
@@ -164,6 +165,26 @@ check-ir:
 
 check-clocks:
 	$(PYTHON) scripts/check_clock_tree.py $(BUILD)/finish/clock_slow.rpt $(BUILD)/finish/clock_fast.rpt
+
+# Revision B shares the netlist and the clock tree of revision A, so only
+# the pins and the supplies are checked again on its layout.
+ECO_CHECKS := check-eco-floorplan check-eco-ir
+
+check-eco-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/eco/mcif.def --pins pins/mcif_b.pins \
+	    --settings flow/settings.tcl
+
+check-eco-ir:
+	$(PYTHON) scripts/ir_regions.py $(BUILD)/signoff/mcif_eco/ir --limits signoff/mcif.limits.toml $(IR_REGIONS)
+
+eco-checks:
+	@passed=0; failed=0; \
+	for check in $(ECO_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else echo "==== $$check FAIL"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "revision B checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Every check runs and counts once, whatever the others gave
 checks:
@@ -219,9 +240,11 @@ bumps: $(BUILD)/floorplan/mcif.odb
 	  cat $(BUILD)/floorplan/mcif.sources.toml; } > signoff/mcif_bumps.toml
 
 # The whole sign-off, then the project's own checks on the same layout
-signoff: finish views
+signoff: finish views eco eco-views
 	$(SIGNOFF) $(CONFIG) || status=$$?; \
+	$(SIGNOFF) $(ECO_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $${status:-0}
 
 clean:

@@ -24,7 +24,7 @@ CELL_GDS    := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 
 BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl $(BACKEND_HOOKS) $(FUNC_SDC) $(SHIFT_SDC)
 
-.PHONY: cts route fix finish views clock-report route-pictures
+.PHONY: cts route fix finish views clock-report route-pictures eco eco-views eco-picture
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -136,6 +136,60 @@ $(VIEWS_DIR)/mcif.lef: $(FINISH_DIR)/mcif.odb flow/views.tcl $(FLOW_COMMON) $(FU
 	@ls $(@D)
 
 views: $(VIEWS_DIR)/mcif.lef $(FINISH_DIR)/clock.rpt
+
+# ----------------------------------------------------------------------------
+# Revision B
+# ----------------------------------------------------------------------------
+# The pin move runs on the finished revision A layout, whose stages stay as
+# they are. Its outputs and views stand beside those of revision A.
+
+ECO_DIR       := $(BUILD)/eco
+ECO_VIEWS_DIR := $(BUILD)/eco_views
+ECO_PIN_ORDER := pins/mcif_b.pins
+ECO_SDC       := constraints/mcif_b_func.sdc
+
+INPUTS.eco   = $(BACKEND_COMMON) flow/eco.tcl flow/pins.tcl flow/stream_gds.py $(ECO_PIN_ORDER) \
+               $(ECO_SDC) $(FINISH_DIR)/mcif.odb
+SETTINGS.eco = $(PNR) $(PNR_VERSION) $(PLATFORM_DIR) $(shell klayout -v)
+
+$(ECO_DIR)/mcif.odb: $(BUILD)/stamps/eco.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	INPUT=$(FINISH_DIR)/mcif.odb PIN_ORDER=$(ECO_PIN_ORDER) SDC=$(ECO_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	    RESULTS=$(@D) HOOKS=$(BACKEND_HOOKS) \
+	    $(PNR) -log $(@D)/eco.log flow/eco.tcl > /dev/null \
+	    || { tail -20 $(@D)/eco.log; exit 1; }
+	klayout -zz -r flow/stream_gds.py \
+	    -rd def_file=$(@D)/mcif.def -rd gds_file=$(@D)/mcif.gds -rd tech_file=$(LAYOUT_TECH) \
+	    -rd lef_files="$(LAYOUT_LEFS)" -rd cell_gds="$(CELL_GDS)" > $(@D)/gds.log 2>&1 \
+	    || { tail -20 $(@D)/gds.log; exit 1; }
+	@cat $(@D)/eco.rpt
+
+$(ECO_DIR)/mcif.def $(ECO_DIR)/mcif.gds $(ECO_DIR)/mcif.v: $(ECO_DIR)/mcif.odb
+
+eco: $(ECO_DIR)/mcif.odb
+
+# The timing views read the constraints that the ECO wrote out in full,
+# since the revision B file sources those of revision A.
+$(ECO_VIEWS_DIR)/mcif.lef: $(ECO_DIR)/mcif.odb flow/views.tcl $(FLOW_COMMON) $(ECO_SDC)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for corner in slow fast; do \
+	    INPUT=$(ECO_DIR)/mcif.odb SPEF=$(ECO_DIR)/mcif_$$corner.spef SDC=$(ECO_DIR)/mcif.sdc \
+	        CORNER=$$corner RESULTS=$(@D) \
+	        $(PNR) -log $(@D)/views_$$corner.log flow/views.tcl > /dev/null \
+	        || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(ECO_DIR)/mcif.gds $(ECO_DIR)/mcif.def $(ECO_DIR)/mcif.v \
+	    $(ECO_DIR)/mcif.sdc $(ECO_DIR)/mcif_shift.sdc \
+	    $(ECO_DIR)/mcif_slow.spef $(ECO_DIR)/mcif_fast.spef $(@D)/
+	@ls $(@D)
+
+eco-views: $(ECO_VIEWS_DIR)/mcif.lef
+
+eco-picture: $(ECO_DIR)/mcif.odb flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_DIR)/mcif.def IMAGE=$(ECO_DIR)/mcif_eco.png \
+	    VIEW=eco openroad -no_splash -exit flow/route_picture.tcl > $(ECO_DIR)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Pictures of the routed block

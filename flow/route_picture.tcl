@@ -66,10 +66,29 @@ proc draw_picture {} {
         congestion {
             gui::set_display_controls "Heat Maps/Routing Congestion" visible true
         }
+        eco {
+            foreach layer {M2 M3 M4 M5 M6 M7} {
+                gui::set_display_controls "Layers/$layer" visible true
+            }
+        }
     }
 
+    # The pin move shows with the video out nets selected
+    if {$::env(VIEW) eq "eco"} {
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {[string match vo_* [$bterm getName]]} {
+                gui::selection_add_net [[$bterm getNet] getName]
+            }
+        }
+    }
+
+    # The revision B picture goes into the documents at half the scale
+    set resolution 0.25
+    if {$::env(VIEW) eq "eco"} {
+        set resolution 0.5
+    }
     gui::fit
-    save_image -resolution 0.25 $::env(IMAGE)
+    save_image -resolution $resolution $::env(IMAGE)
 }
 
 gui::show draw_picture false
