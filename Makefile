@@ -144,7 +144,7 @@ IR_REGIONS    := --region line_store=0,0,155,196.29 --region vector_regs=155,98.
                  --region crossbar=155,0,330,98.145 --region boost_output=330,0,392.58,98.145
 CHECKS        := check-vt check-cg check-scan check-reset check-ir check-clocks
 
-.PHONY: script-test checks eco-checks bumps whatif-b $(CHECKS) $(ECO_CHECKS)
+.PHONY: script-test checks eco-checks bumps whatif-b eco-ports $(CHECKS) $(ECO_CHECKS)
 
 check-vt:
 	$(PYTHON) scripts/check_vt_mix.py $(FINAL_DEF)
@@ -233,6 +233,13 @@ whatif-b: $(BUILD)/finish/mcif.odb
 	INPUT=$< SPEF=$(BUILD)/finish/mcif_slow.spef SDC=constraints/mcif_b_func.sdc \
 	    RESULTS=$(BUILD)/whatif $(PNR) -log $(BUILD)/whatif/whatif.log flow/whatif.tcl > /dev/null
 	cat $(BUILD)/whatif/whatif.rpt
+
+# Port slack of revision B on its own layout, as the what-if reports it
+eco-ports: $(BUILD)/eco/mcif.odb
+	mkdir -p $(BUILD)/eco_ports
+	INPUT=$< SPEF=$(BUILD)/eco/mcif_slow.spef SDC=constraints/mcif_b_func.sdc \
+	    RESULTS=$(BUILD)/eco_ports $(PNR) -log $(BUILD)/eco_ports/whatif.log flow/whatif.tcl > /dev/null
+	cat $(BUILD)/eco_ports/whatif.rpt
 
 # Bump landings that the IR analysis feeds from, written by the floorplan
 bumps: $(BUILD)/floorplan/mcif.odb

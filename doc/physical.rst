@@ -123,3 +123,23 @@ global placement into 16 chains, one clock domain each: 15 chains of the
 holds 148 flops, so its chain cannot reach the length of the others. Every
 clock gate takes ``scan_en`` as its test enable, and the SRAM chip enables
 are held off while ``scan_en`` is high.
+
+8 Revision B
+============
+
+Revision B is made as an ECO on the routed revision A layout, whose stages
+stay as they are. The ECO stage moves the 23 video out pins to M7 at the
+east end of the south edge, in the order of ``pins/mcif_b.pins`` and spread
+over the same 50 um span that the floorplan reserves there. It removes the
+wires of the 23 port nets and routes them again from the output inverters
+in the south-east corner. The corner lies within 40 um of both pin rows,
+so the new nets need no buffer. The stage fails if any other pin moves.
+
+The netlist, the clock tree, every cell and fill place and the outline are
+kept, and sign-off compares each of them with the revision A layout. At
+most 3 % of the 55,656 standard cells may be added or moved.
+
+The picture below shows revision B, with the video out nets selected.
+
+.. image:: images/mcif_eco.png
+   :width: 100%

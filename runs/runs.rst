@@ -12,7 +12,7 @@ and hold at FF as the flow reports it, or sign-off's figure where the stage
 is sign-off. Area is the standard-cell area without taps and fill. Overflow
 counts global-route edges over capacity, and DRC counts the router's
 markers. Every layout run used 8 threads. Sign-off ran 4 jobs up to run
-04 and 10 from run 05 on.
+04, 10 in runs 05 and 06 and 12 in run 07.
 
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
@@ -32,6 +32,8 @@ Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   H
                                             196.29
 06    6b8d40a   13      whole sign-off      392.58 x      +39.3     0          +3.7       0         0      8,909
                                             196.29
+07    e4cfd63   13      ECO, whole          392.58 x      +39.3     0          +3.7       0         0      8,909
+                        sign-off (B)        196.29
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 
 Run 01 set the tap count (Run 01: First Placement and Tap Count). Run 02
@@ -40,7 +42,9 @@ is the first whole sign-off run (Run 03: First Whole Sign-off), and run 04
 holds the fixes that followed it (Run 04: Grid, Clock and Routing Fixes).
 Run 05 signed off revision A (Run 05: Revision A Signed Off), and run 06
 repeated it with the vector link specified after frame errors (Run 06:
-Vector Link After Frame Errors).
+Vector Link After Frame Errors). Run 07 made revision B by the pin-move
+ECO and signed it off (Run 07: Revision B Signed Off).
 
 The RTL was frozen at commit 97c6588, which set the tap count. Every later
-change is in the layout stages, the constraints or the documents.
+change is in the layout stages, the constraints, the testbench or the
+documents.

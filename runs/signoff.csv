@@ -14,3 +14,18 @@ mcif,setup_slack_ns,0.039255
 mcif,synth_cells,41802
 mcif,timed_endpoints,51296
 mcif,wire_length_um,485319
+mcif_eco,bench_clocks_per_pixel,1
+mcif_eco,bench_extra_latency,25
+mcif_eco,cell_area_um2,8908.83
+mcif_eco,core_area_um2,75792.2
+mcif_eco,die_area_um2,77059.5
+mcif_eco,excepted_endpoints,40
+mcif_eco,exceptions,12
+mcif_eco,hold_slack_ns,0.00374
+mcif_eco,max_delays_ns,2.526
+mcif_eco,period_ns,0.842
+mcif_eco,power_mw,107.821
+mcif_eco,setup_slack_ns,0.03926
+mcif_eco,synth_cells,41802
+mcif_eco,timed_endpoints,51296
+mcif_eco,wire_length_um,485425

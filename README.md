@@ -13,19 +13,21 @@ macros on an L-shaped die of 392.58 x 196.29 um.
 
 ## Status
 
-Revision A is **signed off**: the whole sign-off runs 05 (commit 4ee356b)
-and 06 (commit 6b8d40a, same layout, stronger testbench) ended in
-`SIGNOFF PASS`, in both modes at SS, TT and FF. The RTL has been frozen
-since commit 97c6588. Every figure below comes from that layout and the
-run named in its row.
+Both revisions are **signed off**. Revision A passed the whole sign-off
+runs 05 (commit 4ee356b) and 06 (commit 6b8d40a, same layout, stronger
+testbench) with `SIGNOFF PASS`, in both modes at SS, TT and FF. Revision B,
+which moves video out to the east end of the south edge, was made as an ECO
+on the routed revision A layout (`make eco`) and passed run 07 (commit
+e4cfd63) with `SIGNOFF PASS`: 23 pins moved, 23 nets routed again, and no
+cell added, moved, resized or removed. The RTL has been frozen since commit
+97c6588. Every figure below comes from that layout and the run named in
+its row. The revision B layout is pictured in `doc/images/mcif_eco.png`.
 
-Open items:
+Open item:
 
 * `scan_chain_balance` (in `signoff/pending`): the `clk_reg` domain has only
   148 flops, so with one clock domain in each chain its chain cannot come
   within 5 % of the 15 `clk_pix` chains of 778 to 779 flops.
-* Revision B, the pin-move ECO, is not started. Revision A timed with
-  revision B's port budgets has 173 ps to spare.
 
 ## Targets and Results
 
@@ -41,6 +43,8 @@ The table compares each target with the measured figure.
 | Extra latency L | at most 40 clocks | 25 (`bench_extra_latency`) | sign-off, run 05 |
 | Port budgets (video in/out 337, vector 380, AXI 760 ps) | met | sign-off slack and sdc PASS | sign-off, run 05 |
 | Revision B budgets on revision A (video 421 ps) | met | video in +173.0 ps, video out +215.8 ps | `make whatif-b`, run 05 |
+| Revision B, signed off on its own layout | every target above | PASS; video out +211.3 ps at SS | sign-off and `make eco-ports`, run 07 |
+| Revision B cells added or moved | at most 3 % (1,669) | 0 added, 0 moved, 23 nets routed again | sign-off frozen, run 07 |
 | Clock skew and port skew | sign-off limits | 60.4 ps, 25.6 ps (clocks PASS) | sign-off, run 05 |
 | Insertion delay, `clk_reg` against `clk_pix` flops | within 20 ps at SS and FF | 267.3 and 255.9 ps at SS (-11.4 ps), -3.1 ps at FF | `make check-clocks`, run 05 |
 | SLVT share | at most 25 % | 0.02 % | `make check-vt`, run 05 |
@@ -70,9 +74,11 @@ the ASAP7 platform of the open flow. `build/` is a link to a folder under
 |---|---|
 | `make ci` | The test command: model and check-script tests, sign-off's lock, design, bench and mutant checks, synthesis, the flow through global placement, the early sign-off check, the equivalence proof and the floorplan and scan check |
 | `make finish views` | Every stage to GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make signoff` | The above, then the whole sign-off run and the project's own checks |
+| `make signoff` | The above and revision B, then the whole sign-off run of both revisions and the project's own checks |
 | `make bench` | The testbench on the RTL |
 | `make whatif-b` | Revision A timed with revision B's port budgets |
+| `make eco eco-views` | Revision B: the pin-move ECO on the finished revision A layout, and its views |
+| `make eco-checks eco-ports` | Revision B: floorplan, pin order and IR checks, and its port slack |
 
 ## Contents
 
