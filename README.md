@@ -20,8 +20,9 @@ which moves video out to the east end of the south edge, was made as an ECO
 on the routed revision A layout (`make eco`) and passed run 07 (commit
 e4cfd63) with `SIGNOFF PASS`: 23 pins moved, 23 nets routed again, and no
 cell added, moved, resized or removed. The RTL has been frozen since commit
-97c6588. Every figure below comes from that layout and the run named in
-its row. The revision B layout is pictured in `doc/images/mcif_eco.png`.
+97c6588. Every figure below comes from the revision A layout of commit
+4ee356b, except the revision B rows, and names the run that made it. The
+revision B layout is pictured in `doc/images/mcif_eco.png`.
 
 Open item:
 
@@ -60,7 +61,8 @@ The table compares each target with the measured figure.
 | Power at the power corner | reported | 107.8 mW, of it 86.6 mW in the SRAMs | sign-off, run 05 |
 
 The block has 41,802 cells after synthesis, 44,427 placed instances and
-55,656 cells after routing (taps and fill aside), with 13 taps. The run
+55,656 cells after routing (well taps and fill aside), with 13 filter
+taps. The run
 records in `runs/` give the cause and fix behind each figure.
 
 ## Building
