@@ -76,6 +76,8 @@ run 05 (``make eco-checks``).
 =============
 
 The DRC deck ran on 160 of the 800 windows, drawn by the same seed as in
-run 05, and the windows need not cover the rerouted corner. The router's
-own check found no marker on the whole layout after the ECO. The other
-limits of run 05 (section 3) hold here too.
+run 05, and the windows need not cover the rerouted corner. Two more draws
+of the DRC check alone (``--only drc --seed 2`` and ``--seed 3``) passed
+too, so at most 480 of the 800 windows have been checked. The router's own
+check found no marker on the whole layout after the ECO. The other limits
+of run 05 (section 3) hold here too.
