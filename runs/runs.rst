@@ -12,7 +12,7 @@ and hold at FF as the flow reports it, or sign-off's figure where the stage
 is sign-off. Area is the standard-cell area without taps and fill. Overflow
 counts global-route edges over capacity, and DRC counts the router's
 markers. Every layout run used 8 threads. Sign-off ran 4 jobs up to run
-04, 10 in runs 05 and 06 and 12 in run 07.
+04, 10 in runs 05 and 06, 12 in run 07 and 8 in run 08.
 
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
@@ -34,6 +34,8 @@ Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   H
                                             196.29
 07    e4cfd63   13      ECO, whole          392.58 x      +39.3     0          +3.7       0         0      8,909
                         sign-off (B)        196.29
+08    8418563   13      make signoff,       392.58 x      +39.3     0          +3.7       0         0      8,909
+                        clean checkout      196.29
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 
 Run 01 set the tap count (Run 01: First Placement and Tap Count). Run 02
@@ -43,7 +45,14 @@ holds the fixes that followed it (Run 04: Grid, Clock and Routing Fixes).
 Run 05 signed off revision A (Run 05: Revision A Signed Off), and run 06
 repeated it with the vector link specified after frame errors (Run 06:
 Vector Link After Frame Errors). Run 07 made revision B by the pin-move
-ECO and signed it off (Run 07: Revision B Signed Off).
+ECO and signed it off (Run 07: Revision B Signed Off). Run 08 ran
+``make signoff`` on a clean checkout of commit 8418563 with 8 threads. It
+rebuilt both revisions to GDS in 57 minutes with the sign-off runs
+included, and gave ``SIGNOFF PASS`` for ``mcif`` and ``mcif_eco``, the
+record check passing against ``runs/signoff.csv``, 6 of 6 project checks
+and 2 of 2 revision B checks. That checkout stood outside the project
+folder, so the lock check found no locked limits to compare with and did
+not apply.
 
 The RTL was frozen at commit 97c6588, which set the tap count. Every later
 change is in the layout stages, the constraints, the testbench or the
