@@ -79,3 +79,9 @@ max = 1.0
 [[goal]]
 figure = "bench_extra_latency"
 max = 40
+
+# Outline, frozen with the RTL: 48 % utilization over the L-shaped core gives
+# a 392.58 x 196.29 um bounding box, north-east quarter notched out
+[[goal]]
+figure = "die_area_um2"
+max = 77060
