@@ -252,6 +252,48 @@ proc drive_port {port_name net} {
     }
 }
 
+# The lockup latch between the clk_reg and clk_pix parts of the mixed chain.
+# It is transparent while its clock is low and takes the clock net of the
+# last clk_reg flop, so it holds that flop's output through the high phase
+# and passes it on the falling edge, half a period before the clk_pix flop
+# after it samples.
+proc lockup_latch {name launch} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::scan_lockup_cell]
+    if {$master eq "NULL"} {
+        error "scan: no cell $::scan_lockup_cell"
+    }
+    set latch [odb::dbInst_create $block $master $name]
+    [$latch findITerm D] connect [output_net $launch]
+    [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+    set net [odb::dbNet_create $block "${name}_q"]
+    [$latch findITerm Q] connect $net
+    set box [$launch getBBox]
+    $latch setLocation [$box xMin] [$box yMin]
+    $latch setPlacementStatus PLACED
+    return $net
+}
+
+# No chain may end on a synchronizer's first stage, and none may feed the
+# lockup latch, which is live in the functional mode: the last flop that no
+# pattern bars moves to the end.
+proc move_end {order} {
+    for {set end [expr {[llength $order] - 1}]} {$end >= 0} {incr end -1} {
+        set name [[lindex $order $end] getName]
+        set barred 0
+        foreach pattern $::scan_no_end {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            break
+        }
+    }
+    set last_flop [lindex $order $end]
+    return [concat [lreplace $order $end $end] [list $last_flop]]
+}
+
 proc scan_stitch {record} {
     set block [ord::get_db_block]
 
@@ -262,69 +304,84 @@ proc scan_stitch {record} {
             dict lappend domains [clock_root [$inst findITerm CLK]] $inst
         }
     }
-
-    # Every domain gets a chain, and each further chain goes to the domain
-    # whose chains are longest at that point.
-    set counts [dict create]
-    dict for {domain flops} $domains {
-        dict set counts $domain 1
-    }
-    if {[dict size $counts] > $::scan_chains} {
-        error "scan: [dict size $counts] clock domains for $::scan_chains chains"
-    }
-    for {set spare [expr {$::scan_chains - [dict size $counts]}]} {$spare > 0} {incr spare -1} {
-        set longest ""
-        set length 0
-        dict for {domain flops} $domains {
-            set each [expr {double([llength $flops]) / [dict get $counts $domain]}]
-            if {$each > $length} {
-                set longest $domain
-                set length $each
-            }
+    foreach domain [dict keys $domains] {
+        if {$domain ni [list $::scan_main_domain $::scan_mixed_domain]} {
+            error "scan: flops on $domain, which the chain plan does not name"
         }
-        dict incr counts $longest
+    }
+    set mixed [dict get $domains $::scan_mixed_domain]
+    set main  [dict get $domains $::scan_main_domain]
+
+    # Chain lengths within one flop of each other
+    set total [expr {[llength $mixed] + [llength $main]}]
+    set lengths {}
+    for {set k 0} {$k < $::scan_chains} {incr k} {
+        lappend lengths [expr {($k + 1) * $total / $::scan_chains - $k * $total / $::scan_chains}]
+    }
+    if {[lindex $lengths 0] <= [llength $mixed]} {
+        error "scan: the $::scan_mixed_domain domain holds a whole chain or more"
     }
 
-    # Stripes of equal flop count across each domain, west to east
+    # clk_pix flops west to east
+    set located {}
+    foreach inst $main {
+        set box [$inst getBBox]
+        lappend located [list $inst [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+    set sorted {}
+    set xs {}
+    foreach entry [lsort -integer -index 1 $located] {
+        lappend sorted [lindex $entry 0]
+        lappend xs [lindex $entry 1]
+    }
+    set mixed_x 0
+    foreach inst $mixed {
+        set box [$inst getBBox]
+        incr mixed_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    set mixed_x [expr {$mixed_x / [llength $mixed]}]
+
+    # The mixed chain takes the clk_pix stripe whose middle lies nearest to
+    # the clk_reg flops, so that the crossing is short.
+    set best ""
+    for {set m 0} {$m < $::scan_chains} {incr m} {
+        set first 0
+        for {set k 0} {$k < $m} {incr k} {
+            incr first [lindex $lengths $k]
+        }
+        set count [expr {[lindex $lengths $m] - [llength $mixed]}]
+        set middle [lindex $xs [expr {$first + $count / 2}]]
+        set distance [expr {abs($middle - $mixed_x)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set mixed_stripe $m
+        }
+    }
+
     set chains {}
-    dict for {domain flops} $domains {
-        set located {}
-        foreach inst $flops {
-            lappend located [list $inst [[$inst getBBox] xMin]]
+    set first 0
+    for {set k 0} {$k < $::scan_chains} {incr k} {
+        set count [lindex $lengths $k]
+        if {$k == $mixed_stripe} {
+            incr count [expr {-[llength $mixed]}]
         }
-        set sorted {}
-        foreach entry [lsort -integer -index 1 $located] {
-            lappend sorted [lindex $entry 0]
+        set stripe [lrange $sorted $first [expr {$first + $count - 1}]]
+        incr first $count
+        set order [move_end [chain_order $stripe]]
+        set parts [list [list $::scan_main_domain $order]]
+        if {$k == $mixed_stripe} {
+            set parts [list [list $::scan_mixed_domain [move_end [chain_order $mixed]]] \
+                [list $::scan_main_domain $order]]
         }
-        set count [dict get $counts $domain]
-        set total [llength $sorted]
-        for {set k 0} {$k < $count} {incr k} {
-            set first [expr {$k * $total / $count}]
-            set last  [expr {($k + 1) * $total / $count - 1}]
-            set order [chain_order [lrange $sorted $first $last]]
-
-            # The chain must not end on a synchronizer's first stage
-            for {set end [expr {[llength $order] - 1}]} {$end >= 0} {incr end -1} {
-                set name [[lindex $order $end] getName]
-                set barred 0
-                foreach pattern $::scan_no_end {
-                    if {[string match $pattern $name]} {
-                        set barred 1
-                    }
-                }
-                if {!$barred} {
-                    break
-                }
-            }
-            set last_flop [lindex $order $end]
-            set order [concat [lreplace $order $end $end] [list $last_flop]]
-
-            set sum 0
-            foreach inst $order {
+        set sum 0
+        set flops 0
+        foreach part $parts {
+            foreach inst [lindex $part 1] {
                 incr sum [[$inst getBBox] xMin]
+                incr flops
             }
-            lappend chains [list [expr {$sum / [llength $order]}] $domain $order]
         }
+        lappend chains [list [expr {$sum / $flops}] $parts]
     }
 
     # Chains pair with the scan pins from west to east
@@ -339,18 +396,30 @@ proc scan_stitch {record} {
     set file [open $record w]
     puts $file "chain\tdomain\tposition\tinstance"
     foreach chain $chains port $ports {
-        lassign $chain center domain order
+        lassign $chain center parts
         set i [lindex $port 0]
         set net [port_net "$::scan_in_port\[$i\]"]
         set position 0
-        foreach inst $order {
-            [$inst findITerm SI] connect $net
-            set net [output_net $inst]
-            puts $file "$i\t$domain\t$position\t[$inst getName]"
-            incr position
+        set last ""
+        set described {}
+        foreach part $parts {
+            lassign $part domain order
+            if {$last ne ""} {
+                set latch_name "${::scan_lockup_prefix}$i"
+                set net [lockup_latch $latch_name $last]
+                lappend described "lockup latch $latch_name"
+            }
+            foreach inst $order {
+                [$inst findITerm SI] connect $net
+                set net [output_net $inst]
+                puts $file "$i\t$domain\t$position\t[$inst getName]"
+                incr position
+                set last $inst
+            }
+            lappend described "[llength $order] flops on $domain"
         }
         drive_port "$::scan_out_port\[$i\]" $net
-        puts "scan: chain $i on $domain, [llength $order] flops"
+        puts "scan: chain $i, $position flops: [join $described {, }]"
     }
     close $file
 }

@@ -187,12 +187,21 @@ set clock_layer_min M4
 # Scan
 # ----------------------------------------------------------------------------
 
+# 16 chains within one flop of each other. The clk_reg domain is too small
+# for a chain of its own, so one chain shifts its flops first and then
+# clk_pix flops, through a lockup latch clocked from the last clk_reg flop's
+# clock net. Every other chain holds clk_pix flops only.
 set scan_chains     16
+set scan_main_domain  clk_pix
+set scan_mixed_domain clk_reg
+set scan_lockup_cell  DLLx1_ASAP7_75t_L
+set scan_lockup_prefix scan_lockup_
 set scan_enable     scan_en
 set scan_in_port    scan_in
 set scan_out_port   scan_out
 
-# No chain may end on the first stage of a reset synchronizer
+# No chain may end on the first stage of a reset synchronizer, nor feed the
+# lockup latch from one
 set scan_no_end     {*.stage1$*}
 
 # Height of the bands through which a chain zigzags, in um

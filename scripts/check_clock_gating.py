@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import glob
 import gzip
 import os
@@ -616,6 +617,8 @@ def main():
                              "(default: the ASAP7 platform's under PLATFORM_DIR)")
     parser.add_argument("--top", default=None)
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--lockup-latches", default="scan_lockup_*",
+                        help="instance names of the scan lockup latches, the only latches allowed")
     arguments = parser.parse_args()
 
     failures = 0
@@ -641,6 +644,7 @@ def main():
     inverted = Counter()
     reached = set()
     latches = 0
+    lockups = 0
     errors = []
     macro_clocks = Counter()
     gate_names = [name for name, instance in netlist.instances.items()
@@ -648,7 +652,10 @@ def main():
 
     for instance in netlist.instances.values():
         if LATCH_CELL.match(instance.master):
-            latches += 1
+            if fnmatch.fnmatchcase(display(instance.name), arguments.lockup_latches):
+                lockups += 1
+            else:
+                latches += 1
         is_flop = FLOP_CELL.match(instance.master)
         is_macro = instance.master in netlist.directions and "clk" in netlist.directions[instance.master]
         if not (is_flop or is_macro):
@@ -719,8 +726,9 @@ def main():
         print(f"flops on the falling edge of {domain}: {inverted[domain]}")
     for domain in sorted(macro_clocks):
         print(f"macro clock pins on {domain}: {macro_clocks[domain]}")
+    print(f"scan lockup latches: {lockups}")
     if latches:
-        print(f"FAIL  {latches} latches")
+        print(f"FAIL  {latches} latches besides the scan lockup latches")
         failures += 1
 
     print("PASS" if failures == 0 else "FAIL")

@@ -19,8 +19,9 @@ WEST_BAND = 15.0
 SOUTH_KEEPOUT = 60.0
 # Placement check of ASAP7: a tap within 30 um along the row
 TAP_LIMIT = 30.0
-# Scan chains of one clock domain may differ by this share of their length
+# Every scan chain within this share of the mean length
 CHAIN_SPREAD = 0.05
+LATCH_PREFIXES = ("DLL", "DHL")
 
 SETTINGS = [
     "die_height", "die_width", "core_margin", "site_width", "row_height",
@@ -511,20 +512,23 @@ def check_chains(design, cells, settings, report):
     def is_scan(inst):
         return components[inst]["master"].startswith("SDF")
 
+    def is_latch(inst):
+        return components[inst]["master"].startswith(LATCH_PREFIXES)
+
     def passes_through(inst):
         master = cells[components[inst]["master"]]
         inputs = [p for p, v in master["pins"].items()
                   if v["direction"] == "INPUT" and v["use"] == "SIGNAL"]
         outputs = [p for p, v in master["pins"].items() if v["direction"] == "OUTPUT"]
-        if len(inputs) == 1 and len(outputs) == 1 and not is_scan(inst):
+        if len(inputs) == 1 and len(outputs) == 1 and not is_scan(inst) and not is_latch(inst):
             return outputs[0]
         return None
 
     def followers(net, seen):
-        """Scan inputs and ports that a net reaches through buffers."""
+        """Scan inputs, latch inputs and ports that a net reaches through buffers."""
         found = [("PORT", port) for port in ports_on[net]]
         for inst, pin in loads[net]:
-            if is_scan(inst) and pin == "SI":
+            if (is_scan(inst) and pin == "SI") or (is_latch(inst) and pin == "D"):
                 found.append((inst, pin))
             else:
                 output = passes_through(inst)
@@ -561,58 +565,94 @@ def check_chains(design, cells, settings, report):
     problems = []
     chains = []
     in_chain = set()
+    lockups = []
     for index in range(settings["scan_chains"]):
         port = f"{settings['scan_in_port']}[{index}]"
         end_port = f"{settings['scan_out_port']}[{index}]"
         net = net_of_port.get(port)
-        flops = []
+        stages = []
         while net is not None:
             reached = followers(net, {net})
-            scan_inputs = [r for r in reached if r[0] != "PORT"]
-            if len(scan_inputs) > 1:
-                problems.append(f"chain {index} forks after {flops[-1] if flops else port}")
+            inputs = [r for r in reached if r[0] != "PORT"]
+            if len(inputs) > 1:
+                problems.append(f"chain {index} forks after {stages[-1] if stages else port}")
                 break
-            if not scan_inputs:
+            if not inputs:
                 if ("PORT", end_port) not in reached:
                     problems.append(f"chain {index} does not reach {end_port}")
-                    flops = []
+                    stages = []
                 break
-            inst = scan_inputs[0][0]
+            inst = inputs[0][0]
             if inst in in_chain:
                 problems.append(f"chain {index} runs into {inst} a second time")
-                flops = []
+                stages = []
                 break
-            flops.append(inst)
+            stages.append(inst)
             in_chain.add(inst)
             net = net_of.get((inst, "QN")) or net_of.get((inst, "Q"))
+        flops = [inst for inst in stages if is_scan(inst)]
         if not flops:
             if not problems or f"chain {index}" not in problems[-1]:
                 problems.append(f"chain {index} holds no flop")
             continue
-        clocks = {domains.setdefault(f, domain_of(f)) for f in flops}
-        if len(clocks) != 1 or None in clocks:
-            problems.append(f"chain {index} mixes clocks {sorted(map(str, clocks))}")
+
+        # A clock change only through one lockup latch on the launching clock
+        clocks = []
+        previous = None
+        latch = None
+        for inst in stages:
+            clock = domains.setdefault(inst, domain_of(inst))
+            if clock is None:
+                problems.append(f"chain {index}: no clock port found for {inst}")
+                continue
+            if is_latch(inst):
+                if previous is None or latch is not None:
+                    problems.append(f"chain {index}: latch {inst} is not between two flops")
+                elif clock != domains[previous]:
+                    problems.append(f"chain {index}: latch {inst} on {clock}, "
+                                    f"not on the launching clock {domains[previous]}")
+                latch = inst
+                continue
+            if clocks and clock != clocks[-1]:
+                if latch is None:
+                    problems.append(f"chain {index} changes from {clocks[-1]} to {clock} "
+                                    f"at {inst} without a lockup latch")
+                else:
+                    lockups.append(f"{latch} ({clocks[-1]} to {clock})")
+            elif latch is not None:
+                problems.append(f"chain {index}: latch {latch} inside the {clock} domain")
+            if not clocks or clock != clocks[-1]:
+                clocks.append(clock)
+            previous = inst
+            latch = None
+        if latch is not None:
+            problems.append(f"chain {index} ends on latch {latch}")
         if any(fnmatch.fnmatchcase(flops[-1], p) for p in settings["scan_no_end"]):
             problems.append(f"chain {index} ends on {flops[-1]}")
-        chains.append((index, clocks.pop() if len(clocks) == 1 else None, len(flops)))
+        chains.append((index, "+".join(map(str, clocks)), len(flops)))
 
     scan_flops = [n for n, c in components.items() if c["master"].startswith("SDF")]
-    left_out = len(scan_flops) - len(in_chain)
+    left_out = len(scan_flops) - len([i for i in in_chain if is_scan(i)])
     if left_out:
         problems.append(f"{left_out} scan flops in no chain")
 
-    by_domain = defaultdict(list)
-    for index, clock, length in chains:
-        by_domain[clock].append(length)
+    lengths = [length for _, _, length in chains]
     spreads = []
-    for clock, lengths in sorted(by_domain.items(), key=lambda item: -len(item[1])):
-        spread = (max(lengths) - min(lengths)) / max(lengths)
-        spreads.append(f"{clock}: {len(lengths)} of {min(lengths)} to {max(lengths)}")
-        if spread > CHAIN_SPREAD:
-            problems.append(f"{clock} chains differ by {100 * spread:.1f} %")
+    if lengths:
+        mean = sum(lengths) / len(lengths)
+        for index, clock, length in chains:
+            if abs(length - mean) > CHAIN_SPREAD * mean:
+                problems.append(f"chain {index} holds {length} flops, "
+                                f"{100 * (length - mean) / mean:+.1f} % from the mean of {mean:.1f}")
+        by_domain = defaultdict(list)
+        for _, clock, length in chains:
+            by_domain[clock].append(length)
+        for clock, group in sorted(by_domain.items(), key=lambda item: -len(item[1])):
+            spreads.append(f"{len(group)} on {clock} of {min(group)} to {max(group)}")
     ok = not problems and len(chains) == settings["scan_chains"]
     report.result("scan chains", ok,
-                  f"{len(chains)} chains ({'; '.join(spreads)})"
+                  f"{len(chains)} chains ({'; '.join(spreads)}), "
+                  f"lockup latches: {', '.join(lockups) if lockups else 'none'}"
                   + (f", {len(problems)} faults, first: {problems[0]}" if problems else ""))
 
 

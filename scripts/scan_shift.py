@@ -13,10 +13,15 @@ import time
 import traceback
 
 from check_clock_gating import (BUFFER_CELL, CLOCK_GATE_CELL, FLOP_CELL, INVERTER_CELL,
-                                NetlistError, buffered_from, default_lefs, display,
-                                read_netlist, verilog_name)
+                                LATCH_CELL, NetlistError, buffered_from, default_lefs,
+                                display, read_netlist, verilog_name)
 
 SHIFT_PERIOD_NS = 10.0
+
+# The capturing clock of a domain crossing runs this much behind the others,
+# far more than a flop's clock-to-output, so that a crossing without a
+# working lockup latch takes the new value and drops a bit.
+LATE_CLOCK_NS = 2.0
 SIGNATURE = 0xA500
 PEEK_EDGES = 8
 
@@ -123,7 +128,8 @@ def is_scan_flop(netlist, instance):
 
 
 def next_links(netlist, net, scan_out_bits, depth=0):
-    """Scan inputs and scan outputs that a net reaches through buffers and inverters."""
+    """Scan inputs, latch inputs and scan outputs that a net reaches through
+    buffers and inverters."""
     found = []
     if netlist.port_direction(net) == "output" and net in scan_out_bits:
         found.append(("port", net, 0))
@@ -132,6 +138,8 @@ def next_links(netlist, net, scan_out_bits, depth=0):
     for instance, pin in netlist.loads(net):
         if pin == "SI" and is_scan_flop(netlist, instance):
             found.append(("flop", instance, 0))
+        elif pin == "D" and LATCH_CELL.match(instance.master):
+            found.append(("latch", instance, 0))
         elif pin == "A" and (BUFFER_CELL.match(instance.master) or INVERTER_CELL.match(instance.master)):
             output = netlist.net(instance, "Y")
             if output is None:
@@ -142,8 +150,9 @@ def next_links(netlist, net, scan_out_bits, depth=0):
     return found
 
 
-def trace_chain(netlist, index, scan_in, scan_out, scan_out_bits):
-    """Flops of one chain in shift order, each with the inversions up to its QN."""
+def trace_chain(netlist, index, scan_in, scan_out, scan_out_bits, latches):
+    """Flops of one chain in shift order, each with the inversions up to its QN.
+    Latches on the way are appended to latches with the position they follow."""
     net = netlist.find(f"{scan_in}[{index}]")
     order = []
     parity = 0
@@ -155,7 +164,7 @@ def trace_chain(netlist, index, scan_in, scan_out, scan_out_bits):
         if not links:
             return order, None, f"open after {where}"
         if len(links) > 1:
-            names = ", ".join(display(target.name) if kind == "flop" else target
+            names = ", ".join(target if kind == "port" else display(target.name)
                               for kind, target, _ in links[:3])
             return order, None, f"forks after {where} into {names}"
         kind, target, flip = links[0]
@@ -167,6 +176,12 @@ def trace_chain(netlist, index, scan_in, scan_out, scan_out_bits):
         if target.name in seen:
             return order, None, f"loops back to {display(target.name)}"
         seen.add(target.name)
+        if kind == "latch":
+            latches.append((target, len(order) - 1))
+            net = netlist.net(target, "Q")
+            if net is None:
+                return order, None, f"latch {display(target.name)} has no Q net"
+            continue
         parity ^= 1
         order.append((target, parity))
         net = netlist.net(target, "QN")
@@ -223,7 +238,7 @@ def vector_literal(bits):
 # Testbench
 # ----------------------------------------------------------------------------
 
-def write_testbench(path, netlist, chains, clocks, scan_enable, scan_in, scan_out):
+def write_testbench(path, netlist, chains, clocks, late_clocks, scan_enable, scan_in, scan_out):
     """chains: {index: ([(instance, inversions up to its QN), ...], inversions to the port)}"""
     longest = max(len(flops) for flops, _ in chains.values())
     cycles = 2 * longest + 8
@@ -234,6 +249,8 @@ def write_testbench(path, netlist, chains, clocks, scan_enable, scan_in, scan_ou
     lines = [rule, "// scan_shift_tb.sv : generated scan shift testbench", rule, "",
              "`timescale 1ns/1ps", "", "module scan_shift_tb;", ""]
     lines.append("  reg clock = 1'b0;")
+    lines.append("  wire clock_late;")
+    lines.append(f"  assign #({LATE_CLOCK_NS}) clock_late = clock;")
     lines.append(f"  reg [{width - 1}:0] scan_data = '0;")
     lines.append(f"  wire [{width - 1}:0] scan_result;")
     lines.append("  integer edge_count = 0;")
@@ -243,7 +260,9 @@ def write_testbench(path, netlist, chains, clocks, scan_enable, scan_in, scan_ou
     connections = []
     for name, (direction, bits) in netlist.ports.items():
         port = verilog_name(name)
-        if name in clocks:
+        if name in late_clocks:
+            connections.append(f".{port}(clock_late)")
+        elif name in clocks:
             connections.append(f".{port}(clock)")
         elif name == scan_enable:
             connections.append(f".{port}(1'b1)")
@@ -334,6 +353,8 @@ def main():
     parser.add_argument("--lef", nargs="*", default=None)
     parser.add_argument("--top", default=None)
     parser.add_argument("--clocks", nargs="*", default=["clk_pix", "clk_reg"])
+    parser.add_argument("--late-clocks", nargs="*", default=["clk_pix"],
+                        help=f"clock ports driven {LATE_CLOCK_NS:g} ns after the others")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
@@ -370,7 +391,8 @@ def main():
     else:
         print("note  no chain record given, so the traced order is taken as intended")
 
-    for port in [arguments.scan_enable, arguments.scan_in, arguments.scan_out] + arguments.clocks:
+    for port in [arguments.scan_enable, arguments.scan_in, arguments.scan_out] + arguments.clocks \
+            + arguments.late_clocks:
         if port not in netlist.ports:
             fail(f"netlist has no port {port}")
     if failures:
@@ -409,8 +431,9 @@ def main():
     lengths = []
     chained = set()
     for index in range(width):
+        latches = []
         order, parity, problem = trace_chain(netlist, index, arguments.scan_in,
-                                             arguments.scan_out, scan_out_bits)
+                                             arguments.scan_out, scan_out_bits, latches)
         names = [display(instance.name) for instance, _ in order]
         lengths.append(len(names))
         chained.update(names)
@@ -424,6 +447,8 @@ def main():
                          min(len(recorded), len(names)))
             note = f"differs from the record at position {first}"
             fail(f"chain {index} {note}")
+        for latch, after in latches:
+            note += f", through latch {display(latch.name)} after position {after}"
         print(f"{index:>5} {len(order):>6} {len(recorded) if recorded is not None else '-':>7}  {note}")
 
         # The simulation expects the record's order, with the traced polarity
@@ -470,7 +495,7 @@ def main():
         fail(str(error))
         print("FAIL")
         return 1
-    cycles = write_testbench(bench, netlist, simulated, set(arguments.clocks),
+    cycles = write_testbench(bench, netlist, simulated, set(arguments.clocks), set(arguments.late_clocks),
                              arguments.scan_enable, arguments.scan_in, arguments.scan_out)
     with open(file_list, "w") as stream:
         for path in [models] + [os.path.abspath(p) for p in arguments.macro_models] \
@@ -478,7 +503,8 @@ def main():
             stream.write(path + "\n")
     print()
     print(f"wrote {bench}: {len(simulated)} chains, {cycles} shift cycles at "
-          f"{SHIFT_PERIOD_NS:g} ns, contents checked at {PEEK_EDGES} edges")
+          f"{SHIFT_PERIOD_NS:g} ns, contents checked at {PEEK_EDGES} edges, "
+          f"{' '.join(arguments.late_clocks) or 'no clock'} {LATE_CLOCK_NS:g} ns late")
     print(f"wrote {models}: {model_count} cell models, {stubs} empty physical cells")
 
     code, lines, seconds = run_simulation(command, file_list, log_path, arguments.timeout)

@@ -67,6 +67,20 @@ MACRO SDFHx1
     DIRECTION OUTPUT ;
   END QN
 END SDFHx1
+MACRO DLLx1
+  CLASS CORE ;
+  SIZE {FLOP_W} BY {ROW} ;
+  PIN D
+    DIRECTION INPUT ;
+  END D
+  PIN CLK
+    DIRECTION INPUT ;
+    USE CLOCK ;
+  END CLK
+  PIN Q
+    DIRECTION OUTPUT ;
+  END Q
+END DLLx1
 """
 
 
@@ -103,7 +117,7 @@ def pin_order():
     south = []
     for i in range(CHAINS):
         south += [f"scan_in[{i}]", f"scan_out[{i}]"]
-    south.append("clk")
+    south += ["clk", "clk_reg"]
     return ([("south", p) for p in south] + [("east", "vo_a"), ("east", "vo_b")]
             + [("north", "ax_0"), ("north", "ax_1")] + [("west", "vi_0"), ("west", "vi_1")])
 
@@ -123,7 +137,8 @@ def pin_place(edge, index):
     return 0.0, 40.0 - 10.0 * index
 
 
-def write_layout(folder, move_cell=None, pin_edges=None, stage1_last=False):
+def write_layout(folder, move_cell=None, pin_edges=None, stage1_last=False, lockup="launch",
+                 unbalanced=False):
     """A layout that meets every target, with one fault made on request."""
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "tech.lef").write_text("VERSION 5.8 ;\n")
@@ -175,10 +190,14 @@ set scan_no_end  {{*.stage1$*}}
         components.append((f"vector_{v}", "RAM_VEC", x, CORE_Y2 - LINE_H - 0.5 + v * VECTOR_H, "FN"))
         macro_area += LINE_W * VECTOR_H
 
-    # Scan flops, two to a chain
+    # Scan flops, two to a chain. Chain 1 shifts from a clk_reg flop into a
+    # clk flop, through a lockup latch unless a fault leaves it out.
     flops = []
     for i in range(CHAINS):
-        chain = [f"u_chain{i}.bit{b}" for b in range(CHAIN_LENGTH)]
+        length = CHAIN_LENGTH
+        if unbalanced and i in (2, 3):
+            length += 1 if i == 2 else -1
+        chain = [f"u_chain{i}.bit{b}" for b in range(length)]
         if i == 0:
             chain[0] = "u_sync.stage1$_DFF_P_"
             if stage1_last:
@@ -186,6 +205,10 @@ set scan_no_end  {{*.stage1$*}}
         flops.append(chain)
         for b, name in enumerate(chain):
             components.append((name, "SDFHx1", 102.0 + 3.0 * i, CORE_Y1 + (16 + b) * ROW, "N"))
+    register_flops = {flops[1][0]}
+    latch_clock = {"launch": "clk_reg", "capture": "clk"}.get(lockup)
+    if latch_clock:
+        components.append(("scan_lockup_1", "DLLx1", 105.0, CORE_Y1 + 15 * ROW, "N"))
 
     # Cells to bring the core to 48 %
     used = macro_area + sum(TAP_W * ROW for c in components if c[1] == "TAP") \
@@ -215,10 +238,20 @@ set scan_no_end  {{*.stage1$*}}
         pins.append(f"    - {port} + NET {port} + DIRECTION {direction} + USE SIGNAL\n"
                     f"      + LAYER M5 {pin_box(place_edge)} + PLACED ( {dbu(x)} {dbu(y)} ) N ;\n")
 
-    nets = ["    - clk ( PIN clk )" + "".join(f" ( {f} CLK )" for c in flops for f in c) + " + USE SIGNAL ;\n"]
+    sinks = {"clk": [f for c in flops for f in c if f not in register_flops],
+             "clk_reg": sorted(register_flops)}
+    nets = []
+    for clock, names in sinks.items():
+        latch = " ( scan_lockup_1 CLK )" if latch_clock == clock else ""
+        nets.append(f"    - {clock} ( PIN {clock} )" + "".join(f" ( {f} CLK )" for f in names)
+                    + latch + " + USE SIGNAL ;\n")
     for i, chain in enumerate(flops):
         nets.append(f"    - scan_in[{i}] ( PIN scan_in[{i}] ) ( {chain[0]} SI ) + USE SIGNAL ;\n")
         for a, b in zip(chain, chain[1:]):
+            if i == 1 and latch_clock:
+                nets.append(f"    - {a}_q ( {a} QN ) ( scan_lockup_1 D ) + USE SIGNAL ;\n")
+                nets.append(f"    - scan_lockup_1_q ( scan_lockup_1 Q ) ( {b} SI ) + USE SIGNAL ;\n")
+                continue
             nets.append(f"    - {a}_q ( {a} QN ) ( {b} SI ) + USE SIGNAL ;\n")
         nets.append(f"    - scan_out[{i}] ( {chain[-1]} QN ) ( PIN scan_out[{i}] ) + USE SIGNAL ;\n")
 
@@ -265,6 +298,9 @@ def test_good_layout_passes(tmp_path):
     ({"move_cell": (150.0, 70.0)}, "FAIL notch"),
     ({"pin_edges": {"vo_a": "north"}}, "FAIL pin sides and order"),
     ({"stage1_last": True}, "FAIL scan chains"),
+    ({"lockup": None}, "without a lockup latch"),
+    ({"lockup": "capture"}, "not on the launching clock"),
+    ({"unbalanced": True}, "from the mean"),
 ])
 def test_bad_layout_fails(tmp_path, fault, check):
     code, output = run_check(write_layout(tmp_path / "bad", **fault))

@@ -78,7 +78,8 @@ def gating_netlist(ungated=0, clock_cell="BUFx2_ASAP7_75t_L"):
 
 def scan_netlist(fault=None):
     """Two chains: five gated clk_pix flops with a buffer and inverters on the
-    links, and four clk_reg flops."""
+    links, and two clk_reg flops that shift into two clk_pix flops through a
+    lockup latch."""
     lines = ["module mcif (clk_pix, clk_reg, rst_pix_n, scan_en, scan_in, scan_out, q);",
              "  input clk_pix;", "  input clk_reg;", "  input rst_pix_n;", "  input scan_en;",
              "  input [1:0] scan_in;", "  output [1:0] scan_out;", "  output q;",
@@ -95,11 +96,18 @@ def scan_netlist(fault=None):
     lines.append("  INVx1_ASAP7_75t_L u_link_a (.A(pix[1]), .Y(link_a));")
     lines.append("  BUFx2_ASAP7_75t_L u_link_c (.A(pix[3]), .Y(link_c));")
     lines.append("  INVx1_ASAP7_75t_L u_out (.A(pix[4]), .Y(scan_out[0]));")
-    chain1 = ["scan_in[1]", "reg_q[0]", "reg_q[1]", "reg_q[2]"]
+    chain1 = ["scan_in[1]", "reg_q[0]", "lockup", "reg_q[2]"]
     if fault == "swap":
-        chain1 = ["scan_in[1]", "reg_q[2]", "reg_q[0]", "reg_q[1]"]
+        chain1 = ["reg_q[1]", "scan_in[1]", "lockup", "reg_q[2]"]
+    if fault == "no_latch":
+        chain1[2] = "reg_q[1]"
+    latch = "DHLx1" if fault == "latch_high" else "DLLx1"
+    launch = "reg_q[0]" if fault == "swap" else "reg_q[1]"
+    lines.append("  wire lockup;")
+    lines.append(f"  {latch}_ASAP7_75t_L scan_lockup_1 (.CLK(clk_reg), .D({launch}), .Q(lockup));")
     for k in range(4):
-        lines.append(f"  SDFHx1_ASAP7_75t_SL u_reg_{k} (.CLK(clk_reg), .D(1'b0), .SE(scan_en), "
+        clock = "clk_reg" if k < 2 else "clk_pix"
+        lines.append(f"  SDFHx1_ASAP7_75t_SL u_reg_{k} (.CLK({clock}), .D(1'b0), .SE(scan_en), "
                      f".SI({chain1[k]}), .QN(reg_q[{k}]));")
     lines.append("  assign scan_out[1] = reg_q[3];")
     lines.append("  assign q = pix[0];")
@@ -110,7 +118,7 @@ def scan_netlist(fault=None):
 def scan_record():
     rows = ["chain\tdomain\tposition\tinstance"]
     rows += [f"0\tclk_pix\t{k}\tu_pix.data[{k}]$_DFF_P_" for k in range(5)]
-    rows += [f"1\tclk_reg\t{k}\tu_reg_{k}" for k in range(4)]
+    rows += [f"1\t{'clk_reg' if k < 2 else 'clk_pix'}\t{k}\tu_reg_{k}" for k in range(4)]
     return "\n".join(rows) + "\n"
 
 
@@ -217,6 +225,19 @@ def test_clock_gating_lost_gate_fails(tmp_path, environment):
                for line in outcome[1])
 
 
+def test_clock_gating_lockup_latch_passes_and_other_latch_fails(tmp_path, environment):
+    latch = "  DLLx1_ASAP7_75t_L {} (.CLK(clk_reg), .D(d), .Q(q[49]));\nendmodule\n"
+    text = gating_netlist().replace("endmodule\n", "")
+    (tmp_path / "good.v").write_text(text + latch.format("scan_lockup_7"))
+    (tmp_path / "bad.v").write_text(text + latch.format("u_regs_hold"))
+    outcome = run("check_clock_gating.py", ["good.v"], environment, tmp_path)
+    assert passes(outcome), outcome
+    assert "scan lockup latches: 1" in outcome[1]
+    outcome = run("check_clock_gating.py", ["bad.v"], environment, tmp_path)
+    assert fails(outcome), outcome
+    assert "FAIL  1 latches besides the scan lockup latches" in outcome[1]
+
+
 def test_clock_gating_clock_through_logic_fails(tmp_path, environment):
     (tmp_path / "bad.v").write_text(gating_netlist(clock_cell="NAND2xp33_ASAP7_75t_L"))
     outcome = run("check_clock_gating.py", ["bad.v"], environment, tmp_path)
@@ -240,6 +261,14 @@ def test_scan_shift_passes(tmp_path, environment):
     outcome = scan_run(tmp_path, environment)
     assert passes(outcome), outcome
     assert "      SCAN PASS" in outcome[1]
+    assert any("through latch scan_lockup_1 after position 1" in line for line in outcome[1])
+
+
+@pytest.mark.parametrize("fault", ["latch_high", "no_latch"])
+def test_scan_shift_crossing_without_lockup_fails(tmp_path, environment, fault):
+    outcome = scan_run(tmp_path, environment, fault=fault)
+    assert fails(outcome), outcome
+    assert "      SCAN FAIL" in outcome[1]
 
 
 def test_scan_shift_passes_without_record(tmp_path, environment):
