@@ -11,6 +11,7 @@ export PLATFORM_DIR
 # $(SYNTH) OUT FILE_LIST SDC THREADS TOP
 
 SYNTH          = gatesyn tools/synth.tcl
+UNIT_COUNTS    = gatesyn tools/unit_counts.tcl
 SYNTH_VERSION  = $(shell gatesyn --version)
 
 # ----------------------------------------------------------------------------
