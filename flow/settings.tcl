@@ -211,5 +211,8 @@ set scan_band       5.0
 # Placement
 # ----------------------------------------------------------------------------
 
-# Denser placement shortened the crossbar's wires without global-route overflow
-set place_density   0.70
+# At 0.70 the placer packed the logic into a 100 x 100 um block over the
+# crossbar, where repair had too little room: the routed layout needed
+# 1,160 more instances and closed 45 ps worse than at 0.50, with 9 % less
+# wire at placement.
+set place_density   0.50
