@@ -144,7 +144,7 @@ IR_REGIONS    := --region line_store=0,0,155,196.29 --region vector_regs=155,98.
                  --region crossbar=155,0,330,98.145 --region boost_output=330,0,392.58,98.145
 CHECKS        := check-vt check-cg check-scan check-reset check-ir check-clocks
 
-.PHONY: script-test checks eco-checks bumps whatif-b eco-ports $(CHECKS) $(ECO_CHECKS)
+.PHONY: script-test checks eco-checks bumps whatif-b eco-ports region-report clock-groups eco-clock-groups unit-counts $(CHECKS) $(ECO_CHECKS)
 
 check-vt:
 	$(PYTHON) scripts/check_vt_mix.py $(FINAL_DEF)
@@ -165,6 +165,29 @@ check-ir:
 
 check-clocks:
 	$(PYTHON) scripts/check_clock_tree.py $(BUILD)/finish/clock_slow.rpt $(BUILD)/finish/clock_fast.rpt
+
+# Cells by unit, from a synthesis that keeps the units apart
+unit-counts:
+	mkdir -p $(BUILD)/units
+	$(UNIT_COUNTS) $(BUILD)/units $(FILE_LIST) $(FUNC_SDC) $(THREADS) $(TOP) > $(BUILD)/units/units.log 2>&1 \
+	    || { tail -20 $(BUILD)/units/units.log; exit 1; }
+	$(PYTHON) scripts/unit_table.py $(BUILD)/units/units.rpt
+
+# Worst slack by launch and capture clock, from the timing facts of the
+# last sign-off run of each revision
+clock-groups:
+	$(PYTHON) scripts/clock_groups.py $(BUILD)/signoff/mcif/timing --netlist $(FINAL_NETLIST)
+
+eco-clock-groups:
+	$(PYTHON) scripts/clock_groups.py $(BUILD)/signoff/mcif_eco/timing --netlist $(BUILD)/eco/mcif.v
+
+# Utilization and congestion of the standard-cell block over the crossbar,
+# beside the empty east end of the south strip, after make route-pictures
+REPORT_REGIONS := --region crossbar=180,0,280,100 --region east_strip=280,0,392.58,98.145
+
+region-report:
+	$(PYTHON) scripts/region_report.py --def $(BUILD)/route/mcif.def --settings flow/settings.tcl \
+	    --congestion $(BUILD)/route/congestion.csv $(REPORT_REGIONS)
 
 # Revision B shares the netlist and the clock tree of revision A, so only
 # the pins and the supplies are checked again on its layout.

@@ -201,4 +201,4 @@ route-pictures: $(ROUTE_DIR)/mcif.odb $(CTS_DIR)/mcif.odb flow/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(ROUTE_DIR)/mcif.def IMAGE=$(ROUTE_DIR)/mcif_route.png \
 	    VIEW=route openroad -no_splash -exit flow/route_picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen DEF=$(CTS_DIR)/mcif.def IMAGE=$(ROUTE_DIR)/mcif_congestion.png \
-	    VIEW=congestion openroad -no_splash -exit flow/route_picture.tcl > $(ROUTE_DIR)/congestion.log 2>&1
+	    HEATMAP=$(ROUTE_DIR)/congestion.csv VIEW=congestion openroad -no_splash -exit flow/route_picture.tcl > $(ROUTE_DIR)/congestion.log 2>&1

@@ -1,7 +1,8 @@
 # ============================================================================
 # route_picture.tcl : routed layout and global-route congestion pictures
 # ============================================================================
-# DEF, IMAGE and VIEW (route or congestion) come from the environment.
+# DEF, IMAGE and VIEW (route or congestion) come from the environment, and
+# HEATMAP names the congestion view's gcell table.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
@@ -65,6 +66,7 @@ proc draw_picture {} {
         }
         congestion {
             gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+            gui::dump_heatmap Routing $::env(HEATMAP)
         }
         eco {
             foreach layer {M2 M3 M4 M5 M6 M7} {

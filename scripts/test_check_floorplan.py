@@ -306,3 +306,35 @@ def test_bad_layout_fails(tmp_path, fault, check):
     code, output = run_check(write_layout(tmp_path / "bad", **fault))
     assert code != 0, output
     assert check in output, output
+
+
+# ----------------------------------------------------------------------------
+# Region report
+# ----------------------------------------------------------------------------
+
+REPORT = Path(__file__).with_name("region_report.py")
+
+
+def run_report(folder, congestion):
+    (folder / "congestion.csv").write_text(congestion)
+    result = subprocess.run(
+        [sys.executable, str(REPORT), "--def", str(folder / "mcif.def"),
+         "--settings", str(folder / "settings.tcl"), "--congestion", str(folder / "congestion.csv"),
+         "--region", "south=1,1,100,40"],
+        capture_output=True, text=True, check=False)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_region_report_reads_layout(tmp_path):
+    folder = write_layout(tmp_path / "good")
+    gcells = "".join(f"{x},{y},{x + 5},{y + 5},{(x + y) % 90}\n"
+                     for x in range(0, 200, 5) for y in range(0, 100, 5))
+    code, output = run_report(folder, "x0,y0,x1,y1,value (%)\n" + gcells)
+    assert code == 0, output
+    assert "south" in output and "FAIL" not in output
+
+
+def test_region_report_bad_table_fails(tmp_path):
+    folder = write_layout(tmp_path / "bad")
+    code, output = run_report(folder, "x0,y0,x1,y1,value (%)\n1,2,3\n")
+    assert code != 0 and output.strip().endswith("FAIL"), output

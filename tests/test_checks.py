@@ -298,6 +298,80 @@ def test_scan_shift_gate_without_test_enable_fails(tmp_path, environment):
 
 
 # ----------------------------------------------------------------------------
+# Clock groups
+# ----------------------------------------------------------------------------
+
+def timing_facts(worst_hold):
+    rows = ["sdc\tset_input_delay\t0.1\t-clock\tclocks:clk_pix\t-max\tports:d",
+            "slack\tmax\tsetup\t0\t0.300\tu_pix_b/D\tu_pix_a/Q",
+            "slack\tmax\tsetup\t0\t0.500\tu_pix_a/D\td",
+            "slack\tmax\tsetup\t0\t0.700\tu_reg_a/D\tu_pix_b/Q",
+            "slack\tmin\thold\t0\t0.020\tu_pix_b/D\tu_pix_a/Q",
+            "slack\tmin\thold\t0\t0.010\tu_reg_a/D\tu_pix_b/Q",
+            "worst\tmax\t0.300", f"worst\tmin\t{worst_hold}"]
+    return "\n".join(rows) + "\n"
+
+
+def groups_run(tmp_path, environment, worst_hold):
+    netlist = ["module mcif (clk_pix, clk_reg, d, q);", "  input clk_pix;", "  input clk_reg;",
+               "  input d;", "  output q;", "  wire a, b;",
+               flop("u_pix_a", "clk_pix", "d", "a"), flop("u_pix_b", "clk_pix", "a", "b"),
+               flop("u_reg_a", "clk_reg", "b", "q"), "endmodule"]
+    (tmp_path / "mcif.v").write_text("\n".join(netlist) + "\n")
+    for mode in ("func", "shift"):
+        for corner in ("SS", "TT", "FF"):
+            folder = tmp_path / "timing" / mode / corner
+            folder.mkdir(parents=True)
+            (folder / "sta.tsv").write_text(timing_facts(worst_hold))
+    return run("clock_groups.py", ["timing", "--netlist", "mcif.v"], environment, tmp_path)
+
+
+def test_clock_groups_passes(tmp_path, environment):
+    outcome = groups_run(tmp_path, environment, "0.010")
+    assert passes(outcome), outcome
+    assert any(line.split()[:2] == ["clk_pix", "clk_reg"] and "10.0" in line for line in outcome[1])
+
+
+def test_clock_groups_disagreeing_worst_fails(tmp_path, environment):
+    outcome = groups_run(tmp_path, environment, "0.005")
+    assert fails(outcome), outcome
+
+
+# ----------------------------------------------------------------------------
+# Unit table
+# ----------------------------------------------------------------------------
+
+UNIT_REPORT = """=== mcif_resampler__1 ===
+
+       10        2.000 cells
+        4        1.000   DFFHQNx1_ASAP7_75t_L
+        6        1.000   AND2x2_ASAP7_75t_L
+
+=== mcif_resampler__2 ===
+
+       12        2.500 cells
+        5        1.200   DFFHQNx1_ASAP7_75t_L
+        7        1.300   AND2x2_ASAP7_75t_L
+
+=== design hierarchy ===
+
+       22        4.500 cells
+"""
+
+
+def test_unit_table_adds_copies(tmp_path, environment):
+    (tmp_path / "units.rpt").write_text(UNIT_REPORT)
+    code, lines = run("unit_table.py", ["units.rpt"], environment, tmp_path)
+    assert code == 0, lines
+    assert lines[1].split()[:5] == ["mcif_resampler", "2", "22", "100.0%", "9"], lines
+
+
+def test_unit_table_without_totals_fails(tmp_path, environment):
+    (tmp_path / "units.rpt").write_text(UNIT_REPORT.replace(" cells\n", "\n"))
+    assert fails(run("unit_table.py", ["units.rpt"], environment, tmp_path))
+
+
+# ----------------------------------------------------------------------------
 # Reset from X
 # ----------------------------------------------------------------------------
 
