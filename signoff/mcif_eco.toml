@@ -2,7 +2,7 @@
 # mcif_eco.toml : sign-off configuration of mcif, revision B
 # ============================================================================
 
-include = ["signoff/mcif.limits.toml", "signoff/mcif_bumps.toml"]
+include = ["signoff/mcif_eco.limits.toml", "signoff/mcif.limits.toml", "signoff/mcif_bumps.toml"]
 design = "design.json"
 
 # clk_reg is clk_pix divided by two outside the block, with its rising edges
@@ -83,18 +83,6 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 # ----------------------------------------------------------------------------
 # Revision B
 # ----------------------------------------------------------------------------
-
-# Video in and video out take half of the period outside the block once the
-# display output neighbour has moved south.
-[[timing.port]]
-name      = "vi_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.421]
-
-[[timing.port]]
-name      = "vo_*"
-modes     = ["func"]
-output_ns = [0.0, 0.421]
 
 # The pin move is an ECO on the routed revision A layout: the netlist, the
 # clock tree, every cell and fill place and the outline stay as they were.
