@@ -97,7 +97,9 @@ $(FINISH_DIR)/mcif.odb: $(BUILD)/stamps/finish.sha
 	    || { tail -20 $(@D)/gds.log; exit 1; }
 	@cat $(@D)/finish.rpt
 
-$(FINISH_DIR)/mcif.def $(FINISH_DIR)/mcif.gds $(FINISH_DIR)/mcif.v: $(FINISH_DIR)/mcif.odb
+$(FINISH_DIR)/mcif.def $(FINISH_DIR)/mcif.gds $(FINISH_DIR)/mcif.v \
+$(FINISH_DIR)/mcif.sdc $(FINISH_DIR)/mcif_shift.sdc \
+$(FINISH_DIR)/mcif_slow.spef $(FINISH_DIR)/mcif_fast.spef: $(FINISH_DIR)/mcif.odb
 
 finish: $(FINISH_DIR)/mcif.odb
 
@@ -118,22 +120,47 @@ clock-report: $(FINISH_DIR)/clock.rpt
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Abstract, one timing view per corner, each written in a session of its own,
-# and the final layout, netlist, parasitics and constraints beside them.
+# Abstract, one timing model per mode and corner, each written in a tool run
+# of its own, and the final layout, netlist, parasitics and constraints
+# beside them. The platform has one set of extraction rules, so the typical
+# corner takes the parasitics of the slow one.
 
-$(VIEWS_DIR)/mcif.lef: $(FINISH_DIR)/mcif.odb flow/views.tcl $(FLOW_COMMON) $(FUNC_SDC)
+VIEW_CORNERS := slow typical fast
+VIEW_MODELS   = $(foreach corner,$(VIEW_CORNERS),mcif_$(corner) mcif_shift_$(corner))
+VIEW_FILES    = mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc \
+                $(foreach corner,$(VIEW_CORNERS),mcif_$(corner).spef) \
+                $(foreach model,$(VIEW_MODELS),$(model).lib $(model).arrival)
+
+# $(call write_views,LAYOUT_DIR,FUNC_SDC) in the recipe of OUT/mcif.lef
+define write_views
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	for corner in slow fast; do \
-	    INPUT=$(FINISH_DIR)/mcif.odb SPEF=$(FINISH_DIR)/mcif_$$corner.spef SDC=$(FUNC_SDC) \
-	        CORNER=$$corner RESULTS=$(@D) \
-	        $(PNR) -log $(@D)/views_$$corner.log flow/views.tcl > /dev/null \
-	        || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	cp $(1)/mcif_slow.spef $(@D)/mcif_slow.spef
+	cp $(1)/mcif_slow.spef $(@D)/mcif_typical.spef
+	cp $(1)/mcif_fast.spef $(@D)/mcif_fast.spef
+	for mode in func shift; do \
+	    if [ $$mode = func ]; then sdc=$(2); else sdc=$(SHIFT_SDC); fi; \
+	    for corner in $(VIEW_CORNERS); do \
+	        log=$(@D)/views_$${mode}_$$corner.log; \
+	        INPUT=$(1)/mcif.odb SPEF=$(@D)/mcif_$$corner.spef SDC=$$sdc \
+	            MODE=$$mode CORNER=$$corner RESULTS=$(@D) \
+	            $(PNR) -log $$log flow/views.tcl > /dev/null \
+	            || { tail -20 $$log; exit 1; }; \
+	    done; \
 	done
-	cp $(FINISH_DIR)/mcif.gds $(FINISH_DIR)/mcif.def $(FINISH_DIR)/mcif.v \
-	    $(FINISH_DIR)/mcif.sdc $(FINISH_DIR)/mcif_shift.sdc \
-	    $(FINISH_DIR)/mcif_slow.spef $(FINISH_DIR)/mcif_fast.spef $(@D)/
+	cp $(1)/mcif.gds $(1)/mcif.def $(1)/mcif.v $(1)/mcif.sdc $(1)/mcif_shift.sdc $(@D)/
 	@ls $(@D)
+endef
+
+INPUTS.views   = $(FLOW_COMMON) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+                 $(addprefix $(FINISH_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc \
+                                            mcif_slow.spef mcif_fast.spef)
+SETTINGS.views = $(PNR) $(PNR_VERSION) $(PLATFORM_DIR) $(VIEW_CORNERS)
+
+$(VIEWS_DIR)/mcif.lef: $(BUILD)/stamps/views.sha
+	$(call write_views,$(FINISH_DIR),$(FUNC_SDC))
+
+$(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)): $(VIEWS_DIR)/mcif.lef
 
 views: $(VIEWS_DIR)/mcif.lef $(FINISH_DIR)/clock.rpt
 
@@ -165,25 +192,23 @@ $(ECO_DIR)/mcif.odb: $(BUILD)/stamps/eco.sha
 	    || { tail -20 $(@D)/gds.log; exit 1; }
 	@cat $(@D)/eco.rpt
 
-$(ECO_DIR)/mcif.def $(ECO_DIR)/mcif.gds $(ECO_DIR)/mcif.v: $(ECO_DIR)/mcif.odb
+$(ECO_DIR)/mcif.def $(ECO_DIR)/mcif.gds $(ECO_DIR)/mcif.v \
+$(ECO_DIR)/mcif.sdc $(ECO_DIR)/mcif_shift.sdc \
+$(ECO_DIR)/mcif_slow.spef $(ECO_DIR)/mcif_fast.spef: $(ECO_DIR)/mcif.odb
 
 eco: $(ECO_DIR)/mcif.odb
 
-# The timing views read the constraints that the ECO wrote out in full,
+# The functional views read the constraints that the ECO wrote out in full,
 # since the revision B file sources those of revision A.
-$(ECO_VIEWS_DIR)/mcif.lef: $(ECO_DIR)/mcif.odb flow/views.tcl $(FLOW_COMMON) $(ECO_SDC)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	for corner in slow fast; do \
-	    INPUT=$(ECO_DIR)/mcif.odb SPEF=$(ECO_DIR)/mcif_$$corner.spef SDC=$(ECO_DIR)/mcif.sdc \
-	        CORNER=$$corner RESULTS=$(@D) \
-	        $(PNR) -log $(@D)/views_$$corner.log flow/views.tcl > /dev/null \
-	        || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(ECO_DIR)/mcif.gds $(ECO_DIR)/mcif.def $(ECO_DIR)/mcif.v \
-	    $(ECO_DIR)/mcif.sdc $(ECO_DIR)/mcif_shift.sdc \
-	    $(ECO_DIR)/mcif_slow.spef $(ECO_DIR)/mcif_fast.spef $(@D)/
-	@ls $(@D)
+INPUTS.eco-views   = $(FLOW_COMMON) flow/views.tcl $(SHIFT_SDC) \
+                     $(addprefix $(ECO_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc \
+                                             mcif_slow.spef mcif_fast.spef)
+SETTINGS.eco-views = $(SETTINGS.views)
+
+$(ECO_VIEWS_DIR)/mcif.lef: $(BUILD)/stamps/eco-views.sha
+	$(call write_views,$(ECO_DIR),$(ECO_DIR)/mcif.sdc)
+
+$(addprefix $(ECO_VIEWS_DIR)/,$(VIEW_FILES)): $(ECO_VIEWS_DIR)/mcif.lef
 
 eco-views: $(ECO_VIEWS_DIR)/mcif.lef
 

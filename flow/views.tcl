@@ -1,12 +1,21 @@
 # ============================================================================
-# views.tcl : abstract and timing view of one corner
+# views.tcl : abstract and timing view of one mode and corner
 # ============================================================================
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 set results $::env(RESULTS)
 set corner  $::env(CORNER)
+set mode    $::env(MODE)
 set start [clock seconds]
+
+# The functional views keep their names of one corner, the others carry the
+# mode as well
+if {$mode eq "func"} {
+    set name mcif_$corner
+} else {
+    set name mcif_${mode}_$corner
+}
 
 set_thread_count $layout_threads
 
@@ -18,21 +27,29 @@ set_thread_count $layout_threads
 # clock-to-output of the SRAMs' typical view and hides hold at the top.
 switch $corner {
     slow    { set corner_libs $slow_libs }
+    typical { set corner_libs [string map {_SS_ _TT_} $slow_libs] }
     fast    { set corner_libs [string map {_SS_ _FF_} $slow_libs] }
     default { error "views: unknown corner $corner" }
 }
 foreach lib $corner_libs {
+    if {![file exists $lib]} {
+        error "views: no library $lib for the $corner corner"
+    }
     read_liberty $lib
 }
 read_db $::env(INPUT)
 read_spef $::env(SPEF)
 
 # The driving cell of the clock port would be counted into every arc of the
-# model, so the constraints are read without set_driving_cell.
+# model, so the constraints are read without set_driving_cell. The lines are
+# kept for the clock arrival below.
+set drivers {}
 set source [open $::env(SDC)]
-set sdc [open $results/mcif_$corner.sdc w]
+set sdc [open $results/$name.sdc w]
 foreach line [split [read $source] \n] {
-    if {![string match "set_driving_cell *" [string trim $line]]} {
+    if {[string match "set_driving_cell *" [string trim $line]]} {
+        lappend drivers $line
+    } else {
         puts $sdc $line
     }
 }
@@ -40,18 +57,65 @@ close $source
 close $sdc
 
 set ::clock_tree_built 1
-read_sdc $results/mcif_$corner.sdc
+read_sdc $results/$name.sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name mcif_$corner $results/mcif_$corner.lib
+write_timing_model -library_name $name $results/$name.lib
+
+# Clock arrival
+# The port budgets count from the mean clock arrival at the registers, which
+# a black-box model does not carry. It is measured with the driving cells
+# back in place, as sign-off times the block, and handed off beside the
+# model. Macros, clock gates and dividers are left out, as the constraints
+# leave them out of the mean.
+# The constraints that layout writes out name the slow library of the
+# driver, which the other corners do not load, so the cell is found by its
+# name alone.
+foreach line $drivers {
+    eval [regsub -- {-library\s+\S+} $line ""]
+}
+set arrival [open $results/$name.arrival w]
+puts $arrival "# clock arrival at the registers in ps, $mode mode, $corner corner"
+puts $arrival [format "%-8s %9s %9s %9s %9s" clock registers early late mean]
+foreach clock [all_clocks] {
+    set early 0.0
+    set late  0.0
+    set count 0
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        set drives_clock 0
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[get_property $output is_clock]} {
+                set drives_clock 1
+            }
+        }
+        if {$drives_clock} {
+            continue
+        }
+        set early [expr {$early + [get_property $pin arrival_min_rise]}]
+        set late  [expr {$late + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    if {$count == 0} {
+        error "views: no register on [get_name $clock]"
+    }
+    set early [expr {$early / $count}]
+    set late  [expr {$late / $count}]
+    puts $arrival [format "%-8s %9d %9.3f %9.3f %9.3f" [get_name $clock] $count $early $late \
+        [expr {($early + $late) / 2}]]
+}
+close $arrival
 
 # The abstract blocks every layer over the die, less the notch, where the
 # chip places the converter's vector cache.
-if {$corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $results/mcif_box.lef
 
     set block [ord::get_db_block]
@@ -77,4 +141,4 @@ if {$corner eq "slow"} {
     file delete $results/mcif_box.lef
 }
 
-puts "views: $corner in [expr {[clock seconds] - $start}] s"
+puts "views: $mode $corner in [expr {[clock seconds] - $start}] s"
