@@ -227,3 +227,55 @@ route-pictures: $(ROUTE_DIR)/mcif.odb $(CTS_DIR)/mcif.odb flow/route_picture.tcl
 	    VIEW=route openroad -no_splash -exit flow/route_picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen DEF=$(CTS_DIR)/mcif.def IMAGE=$(ROUTE_DIR)/mcif_congestion.png \
 	    VIEW=congestion openroad -no_splash -exit flow/route_picture.tcl > $(ROUTE_DIR)/congestion.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Hand-off folders
+# ----------------------------------------------------------------------------
+# One folder a revision, with every view that chip integration takes and a
+# manifest of each file, its checksum and the stage that made it.
+
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: handoff handoff-a handoff-b
+
+# NAME=STAGE:SOURCE for each file of a folder
+# $(call handoff_files,LAYOUT_STAGE,LAYOUT_DIR,VIEWS_STAGE,VIEWS_DIR,PIN_ORDER)
+handoff_files = \
+    $(foreach name,mcif.odb mcif.def mcif.gds mcif.v mcif_slow.spef mcif_fast.spef,$(name)=$(1):$(2)/$(name)) \
+    mcif_func.sdc=$(1):$(2)/mcif.sdc mcif_shift.sdc=$(1):$(2)/mcif_shift.sdc \
+    $(foreach name,mcif.lef mcif_typical.spef $(foreach model,$(VIEW_MODELS),$(model).lib $(model).arrival), \
+        $(name)=$(3):$(4)/$(name)) \
+    $(notdir $(5))=committed:$(5)
+
+HANDOFF.a = $(call handoff_files,finish,$(FINISH_DIR),views,$(VIEWS_DIR),pins/mcif_a.pins)
+HANDOFF.b = $(call handoff_files,eco,$(ECO_DIR),eco-views,$(ECO_VIEWS_DIR),$(ECO_PIN_ORDER))
+
+INPUTS.handoff-a = $(foreach entry,$(HANDOFF.a),$(lastword $(subst :, ,$(entry))))
+INPUTS.handoff-b = $(foreach entry,$(HANDOFF.b),$(lastword $(subst :, ,$(entry))))
+
+# $(call gather_handoff,REVISION,LETTER) in the recipe of OUT/manifest.txt
+define gather_handoff
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	{ echo "# mcif revision $(2): hand-off views gathered by make handoff at commit" \
+	      "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ', with local changes')"; \
+	  printf '%-26s %-64s %-10s %s\n' file sha256 stage source; \
+	  for entry in $(HANDOFF.$(1)); do \
+	      name=$${entry%%=*}; rest=$${entry#*=}; stage=$${rest%%:*}; source=$${rest#*:}; \
+	      cp $$source $(@D)/$$name; \
+	      sum=$$(sha256sum $(@D)/$$name | cut -d ' ' -f 1); \
+	      printf '%-26s %-64s %-10s %s\n' $$name $$sum $$stage $$source; \
+	  done; } > $(@D)/manifest.new
+	mv $(@D)/manifest.new $@
+	@cat $@
+endef
+
+$(HANDOFF_DIR)/mcif_a/manifest.txt: $(BUILD)/stamps/handoff-a.sha
+	$(call gather_handoff,a,A)
+
+$(HANDOFF_DIR)/mcif_b/manifest.txt: $(BUILD)/stamps/handoff-b.sha
+	$(call gather_handoff,b,B)
+
+handoff-a: $(HANDOFF_DIR)/mcif_a/manifest.txt
+handoff-b: $(HANDOFF_DIR)/mcif_b/manifest.txt
+handoff: handoff-a handoff-b
