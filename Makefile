@@ -144,7 +144,8 @@ IR_REGIONS    := --region line_store=0,0,155,196.29 --region vector_regs=155,98.
                  --region crossbar=155,0,330,98.145 --region boost_output=330,0,392.58,98.145
 CHECKS        := check-vt check-cg check-scan check-reset check-ir check-clocks
 
-.PHONY: script-test checks eco-checks bumps whatif-b eco-ports $(CHECKS) $(ECO_CHECKS)
+.PHONY: script-test checks eco-checks bumps whatif-b eco-ports check-handoff check-handoff-a check-handoff-b \
+        $(CHECKS) $(ECO_CHECKS)
 
 check-vt:
 	$(PYTHON) scripts/check_vt_mix.py $(FINAL_DEF)
@@ -184,6 +185,41 @@ eco-checks:
 	    else echo "==== $$check FAIL"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "revision B checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Hand-off views of each revision: the abstract's pins against the pin order,
+# and the timing models as black boxes against sign-off's port slack. The
+# sign-off folders can be given on the command line.
+HANDOFF_SIGNOFF.a ?= $(BUILD)/signoff/mcif
+HANDOFF_SIGNOFF.b ?= $(BUILD)/signoff/mcif_eco
+HANDOFF_SDC.a      = $(FUNC_SDC)
+HANDOFF_SDC.b      = $(ECO_SDC)
+
+check-handoff-a check-handoff-b: check-handoff-%:
+	@folder=$(BUILD)/handoff/mcif_$*; work=$(BUILD)/checks/handoff/mcif_$*; \
+	rm -rf $$work; mkdir -p $$work; \
+	$(PYTHON) scripts/check_handoff.py pins --lef $$folder/mcif.lef --pins $$folder/mcif_$*.pins \
+	    --settings flow/settings.tcl || status=1; \
+	for mode in func shift; do \
+	    if [ $$mode = func ]; then sdc=$(HANDOFF_SDC.$*); model=mcif; else sdc=$(SHIFT_SDC); model=mcif_shift; fi; \
+	    for corner in $(VIEW_CORNERS); do \
+	        log=$$work/boundary_$${mode}_$$corner.log; \
+	        LIBERTY=$$folder/$${model}_$$corner.lib ARRIVAL=$$folder/$${model}_$$corner.arrival \
+	            NETLIST=$$folder/mcif.v SDC=$$sdc MODE=$$mode CORNER=$$corner RESULTS=$$work \
+	            REPORT=$$work/$${mode}_$$corner.tsv $(PNR) -log $$log flow/boundary.tcl > /dev/null \
+	            || { tail -5 $$log; status=1; }; \
+	    done; \
+	done; \
+	$(PYTHON) scripts/check_handoff.py timing --boundary $$work --signoff $(HANDOFF_SIGNOFF.$*) || status=1; \
+	exit $${status:-0}
+
+check-handoff:
+	@passed=0; failed=0; \
+	for check in check-handoff-a check-handoff-b; do \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else echo "==== $$check FAIL"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "hand-off checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # Every check runs and counts once, whatever the others gave
