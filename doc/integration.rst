@@ -98,3 +98,60 @@ power only.
 The block has 16 scan chains between ``scan_in[15:0]`` and
 ``scan_out[15:0]``, shifted at 100 MHz with ``scan_en`` high. Clock gates
 open and the SRAM chip enables are held off while ``scan_en`` is high.
+
+8 Hand-off Views
+================
+
+``make handoff`` gathers the views of each revision in
+``build/handoff/mcif_a`` and ``build/handoff/mcif_b``. Each folder has a
+``manifest.txt`` that gives every file with its SHA-256 checksum and the
+make stage that made it. The files are listed in the table below.
+
+============================  ==============================================
+File                          Contents
+============================  ==============================================
+``mcif.odb``, ``mcif.def``    Routed layout, in the layout tool's database
+                              and as DEF
+``mcif.gds``                  Final GDS
+``mcif.lef``                  Abstract, with the notch left free
+``mcif.v``                    Final netlist, without fill
+``mcif_CORNER.lib``           Timing model of the functional mode
+``mcif_shift_CORNER.lib``     Timing model of scan shift
+``mcif_*CORNER.arrival``      Clock arrival at the registers of that model
+``mcif_CORNER.spef``          Parasitics
+``mcif_func.sdc``             Functional constraints as the layout wrote them
+``mcif_shift.sdc``            Scan shift constraints as the layout wrote them
+``mcif_a.pins``               Pin order (``mcif_b.pins`` for revision B)
+============================  ==============================================
+
+CORNER is ``slow`` (SS), ``typical`` (TT) or ``fast`` (FF). Each model
+was written with one corner loaded and without the boundary driving cells,
+so that the fast model keeps the fast clock-to-output and no arc holds the
+driver of the clock port. The models carry the block's on-chip variation
+derates, so the chip must not derate them again. The platform has one set
+of extraction rules, so every corner has the same parasitics. The written
+constraints name the registers that the budgets count from, so they serve
+flat timing with the netlist and parasitics.
+
+The port budgets of section 5 count from the mean clock arrival at the
+block's registers, which a timing model cannot carry. The ``.arrival``
+files give it for each clock, as the mean early and late arrival from the
+clock pin with the boundary driver of the constraints. The table below
+lists them for the functional mode of revision A. Revision B has the same
+figures.
+
+============  ======  =========  ==========  ==========
+Clock         Corner  Registers  Early (ps)  Late (ps)
+============  ======  =========  ==========  ==========
+``clk_pix``   SS      11,694     247.1       287.4
+``clk_reg``   SS      148        238.7       273.2
+``clk_pix``   TT      11,694     182.3       211.1
+``clk_reg``   TT      148        179.0       204.1
+``clk_pix``   FF      11,694     145.5       168.0
+``clk_reg``   FF      148        143.9       163.6
+============  ======  =========  ==========  ==========
+
+``make check-handoff`` times each model as a black box with these
+arrivals and compares every port group with sign-off. An input budget
+then starts at the late arrival for setup and the early one for hold, and
+an output budget ends at the mean of the two.

@@ -75,12 +75,14 @@ the ASAP7 platform of the open flow. `build/` is a link to a folder under
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model and check-script tests, sign-off's lock, design, bench and mutant checks, synthesis, the flow through global placement, the early sign-off check, the equivalence proof and the floorplan and scan check |
-| `make finish views` | Every stage to GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make finish views` | Every stage to GDS and the hand-off views (LEF, Liberty per mode and corner, clock arrival, netlist, SPEF, SDC) |
 | `make signoff` | The above and revision B, then the whole sign-off run of both revisions and the project's own checks (57 minutes with 8 threads from a clean checkout, run 08) |
 | `make bench` | The testbench on the RTL |
 | `make whatif-b` | Revision A timed with revision B's port budgets |
 | `make eco eco-views` | Revision B: the pin-move ECO on the finished revision A layout, and its views |
 | `make eco-checks eco-ports` | Revision B: floorplan, pin order and IR checks, and its port slack |
+| `make handoff` | Both revisions' views gathered in `build/handoff/mcif_a` and `mcif_b`, each with a manifest |
+| `make check-handoff` | The abstract's pins against the pin order, and the timing models as black boxes against sign-off's port slack |
 
 ## Contents
 
