@@ -14,8 +14,8 @@ from collections import defaultdict
 # The black-box model may differ from sign-off by this much on any group.
 # The model is written from the layout's own extraction, while sign-off
 # extracts afresh, and sign-off counts each budget from one register near the
-# mean clock arrival, where the model only knows the mean. On revision A the
-# largest difference was 12.8 ps, on the register interface at TT, where
+# mean clock arrival, where the model only knows the mean. On both revisions
+# the largest difference was 12.8 ps, on the register interface at TT, where
 # sign-off timed the path from s_axi_wvalid to s_axi_bvalid 15 ps faster than
 # the layout's parasitics do.
 TOLERANCE_PS = 15.0
