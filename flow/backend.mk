@@ -97,7 +97,9 @@ $(FINISH_DIR)/mcif.odb: $(BUILD)/stamps/finish.sha
 	    || { tail -20 $(@D)/gds.log; exit 1; }
 	@cat $(@D)/finish.rpt
 
-$(FINISH_DIR)/mcif.def $(FINISH_DIR)/mcif.gds $(FINISH_DIR)/mcif.v: $(FINISH_DIR)/mcif.odb
+$(FINISH_DIR)/mcif.def $(FINISH_DIR)/mcif.gds $(FINISH_DIR)/mcif.v \
+$(FINISH_DIR)/mcif.sdc $(FINISH_DIR)/mcif_shift.sdc \
+$(FINISH_DIR)/mcif_slow.spef $(FINISH_DIR)/mcif_fast.spef: $(FINISH_DIR)/mcif.odb
 
 finish: $(FINISH_DIR)/mcif.odb
 
@@ -118,22 +120,47 @@ clock-report: $(FINISH_DIR)/clock.rpt
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Abstract, one timing view per corner, each written in a session of its own,
-# and the final layout, netlist, parasitics and constraints beside them.
+# Abstract, one timing model per mode and corner, each written in a tool run
+# of its own, and the final layout, netlist, parasitics and constraints
+# beside them. The platform has one set of extraction rules, so the typical
+# corner takes the parasitics of the slow one.
 
-$(VIEWS_DIR)/mcif.lef: $(FINISH_DIR)/mcif.odb flow/views.tcl $(FLOW_COMMON) $(FUNC_SDC)
+VIEW_CORNERS := slow typical fast
+VIEW_MODELS   = $(foreach corner,$(VIEW_CORNERS),mcif_$(corner) mcif_shift_$(corner))
+VIEW_FILES    = mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc \
+                $(foreach corner,$(VIEW_CORNERS),mcif_$(corner).spef) \
+                $(foreach model,$(VIEW_MODELS),$(model).lib $(model).arrival)
+
+# $(call write_views,LAYOUT_DIR,FUNC_SDC) in the recipe of OUT/mcif.lef
+define write_views
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	for corner in slow fast; do \
-	    INPUT=$(FINISH_DIR)/mcif.odb SPEF=$(FINISH_DIR)/mcif_$$corner.spef SDC=$(FUNC_SDC) \
-	        CORNER=$$corner RESULTS=$(@D) \
-	        $(PNR) -log $(@D)/views_$$corner.log flow/views.tcl > /dev/null \
-	        || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	cp $(1)/mcif_slow.spef $(@D)/mcif_slow.spef
+	cp $(1)/mcif_slow.spef $(@D)/mcif_typical.spef
+	cp $(1)/mcif_fast.spef $(@D)/mcif_fast.spef
+	for mode in func shift; do \
+	    if [ $$mode = func ]; then sdc=$(2); else sdc=$(SHIFT_SDC); fi; \
+	    for corner in $(VIEW_CORNERS); do \
+	        log=$(@D)/views_$${mode}_$$corner.log; \
+	        INPUT=$(1)/mcif.odb SPEF=$(@D)/mcif_$$corner.spef SDC=$$sdc \
+	            MODE=$$mode CORNER=$$corner RESULTS=$(@D) \
+	            $(PNR) -log $$log flow/views.tcl > /dev/null \
+	            || { tail -20 $$log; exit 1; }; \
+	    done; \
 	done
-	cp $(FINISH_DIR)/mcif.gds $(FINISH_DIR)/mcif.def $(FINISH_DIR)/mcif.v \
-	    $(FINISH_DIR)/mcif.sdc $(FINISH_DIR)/mcif_shift.sdc \
-	    $(FINISH_DIR)/mcif_slow.spef $(FINISH_DIR)/mcif_fast.spef $(@D)/
+	cp $(1)/mcif.gds $(1)/mcif.def $(1)/mcif.v $(1)/mcif.sdc $(1)/mcif_shift.sdc $(@D)/
 	@ls $(@D)
+endef
+
+INPUTS.views   = $(FLOW_COMMON) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+                 $(addprefix $(FINISH_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc \
+                                            mcif_slow.spef mcif_fast.spef)
+SETTINGS.views = $(PNR) $(PNR_VERSION) $(PLATFORM_DIR) $(VIEW_CORNERS)
+
+$(VIEWS_DIR)/mcif.lef: $(BUILD)/stamps/views.sha
+	$(call write_views,$(FINISH_DIR),$(FUNC_SDC))
+
+$(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)): $(VIEWS_DIR)/mcif.lef
 
 views: $(VIEWS_DIR)/mcif.lef $(FINISH_DIR)/clock.rpt
 
@@ -165,25 +192,23 @@ $(ECO_DIR)/mcif.odb: $(BUILD)/stamps/eco.sha
 	    || { tail -20 $(@D)/gds.log; exit 1; }
 	@cat $(@D)/eco.rpt
 
-$(ECO_DIR)/mcif.def $(ECO_DIR)/mcif.gds $(ECO_DIR)/mcif.v: $(ECO_DIR)/mcif.odb
+$(ECO_DIR)/mcif.def $(ECO_DIR)/mcif.gds $(ECO_DIR)/mcif.v \
+$(ECO_DIR)/mcif.sdc $(ECO_DIR)/mcif_shift.sdc \
+$(ECO_DIR)/mcif_slow.spef $(ECO_DIR)/mcif_fast.spef: $(ECO_DIR)/mcif.odb
 
 eco: $(ECO_DIR)/mcif.odb
 
-# The timing views read the constraints that the ECO wrote out in full,
+# The functional views read the constraints that the ECO wrote out in full,
 # since the revision B file sources those of revision A.
-$(ECO_VIEWS_DIR)/mcif.lef: $(ECO_DIR)/mcif.odb flow/views.tcl $(FLOW_COMMON) $(ECO_SDC)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	for corner in slow fast; do \
-	    INPUT=$(ECO_DIR)/mcif.odb SPEF=$(ECO_DIR)/mcif_$$corner.spef SDC=$(ECO_DIR)/mcif.sdc \
-	        CORNER=$$corner RESULTS=$(@D) \
-	        $(PNR) -log $(@D)/views_$$corner.log flow/views.tcl > /dev/null \
-	        || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(ECO_DIR)/mcif.gds $(ECO_DIR)/mcif.def $(ECO_DIR)/mcif.v \
-	    $(ECO_DIR)/mcif.sdc $(ECO_DIR)/mcif_shift.sdc \
-	    $(ECO_DIR)/mcif_slow.spef $(ECO_DIR)/mcif_fast.spef $(@D)/
-	@ls $(@D)
+INPUTS.eco-views   = $(FLOW_COMMON) flow/views.tcl $(SHIFT_SDC) \
+                     $(addprefix $(ECO_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc \
+                                             mcif_slow.spef mcif_fast.spef)
+SETTINGS.eco-views = $(SETTINGS.views)
+
+$(ECO_VIEWS_DIR)/mcif.lef: $(BUILD)/stamps/eco-views.sha
+	$(call write_views,$(ECO_DIR),$(ECO_DIR)/mcif.sdc)
+
+$(addprefix $(ECO_VIEWS_DIR)/,$(VIEW_FILES)): $(ECO_VIEWS_DIR)/mcif.lef
 
 eco-views: $(ECO_VIEWS_DIR)/mcif.lef
 
@@ -202,3 +227,55 @@ route-pictures: $(ROUTE_DIR)/mcif.odb $(CTS_DIR)/mcif.odb flow/route_picture.tcl
 	    VIEW=route openroad -no_splash -exit flow/route_picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen DEF=$(CTS_DIR)/mcif.def IMAGE=$(ROUTE_DIR)/mcif_congestion.png \
 	    HEATMAP=$(ROUTE_DIR)/congestion.csv VIEW=congestion openroad -no_splash -exit flow/route_picture.tcl > $(ROUTE_DIR)/congestion.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Hand-off folders
+# ----------------------------------------------------------------------------
+# One folder a revision, with every view that chip integration takes and a
+# manifest of each file, its checksum and the stage that made it.
+
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: handoff handoff-a handoff-b
+
+# NAME=STAGE:SOURCE for each file of a folder
+# $(call handoff_files,LAYOUT_STAGE,LAYOUT_DIR,VIEWS_STAGE,VIEWS_DIR,PIN_ORDER)
+handoff_files = \
+    $(foreach name,mcif.odb mcif.def mcif.gds mcif.v mcif_slow.spef mcif_fast.spef,$(name)=$(1):$(2)/$(name)) \
+    mcif_func.sdc=$(1):$(2)/mcif.sdc mcif_shift.sdc=$(1):$(2)/mcif_shift.sdc \
+    $(foreach name,mcif.lef mcif_typical.spef $(foreach model,$(VIEW_MODELS),$(model).lib $(model).arrival), \
+        $(name)=$(3):$(4)/$(name)) \
+    $(notdir $(5))=committed:$(5)
+
+HANDOFF.a = $(call handoff_files,finish,$(FINISH_DIR),views,$(VIEWS_DIR),pins/mcif_a.pins)
+HANDOFF.b = $(call handoff_files,eco,$(ECO_DIR),eco-views,$(ECO_VIEWS_DIR),$(ECO_PIN_ORDER))
+
+INPUTS.handoff-a = $(foreach entry,$(HANDOFF.a),$(lastword $(subst :, ,$(entry))))
+INPUTS.handoff-b = $(foreach entry,$(HANDOFF.b),$(lastword $(subst :, ,$(entry))))
+
+# $(call gather_handoff,REVISION,LETTER) in the recipe of OUT/manifest.txt
+define gather_handoff
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	{ echo "# mcif revision $(2): hand-off views gathered by make handoff at commit" \
+	      "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ', with local changes')"; \
+	  printf '%-26s %-64s %-10s %s\n' file sha256 stage source; \
+	  for entry in $(HANDOFF.$(1)); do \
+	      name=$${entry%%=*}; rest=$${entry#*=}; stage=$${rest%%:*}; source=$${rest#*:}; \
+	      cp $$source $(@D)/$$name; \
+	      sum=$$(sha256sum $(@D)/$$name | cut -d ' ' -f 1); \
+	      printf '%-26s %-64s %-10s %s\n' $$name $$sum $$stage $$source; \
+	  done; } > $(@D)/manifest.new
+	mv $(@D)/manifest.new $@
+	@cat $@
+endef
+
+$(HANDOFF_DIR)/mcif_a/manifest.txt: $(BUILD)/stamps/handoff-a.sha
+	$(call gather_handoff,a,A)
+
+$(HANDOFF_DIR)/mcif_b/manifest.txt: $(BUILD)/stamps/handoff-b.sha
+	$(call gather_handoff,b,B)
+
+handoff-a: $(HANDOFF_DIR)/mcif_a/manifest.txt
+handoff-b: $(HANDOFF_DIR)/mcif_b/manifest.txt
+handoff: handoff-a handoff-b
