@@ -145,7 +145,7 @@ IR_REGIONS    := --region line_store=0,0,155,196.29 --region vector_regs=155,98.
 CHECKS        := check-vt check-cg check-scan check-reset check-ir check-clocks
 
 .PHONY: script-test checks eco-checks bumps whatif-b eco-ports region-report clock-groups eco-clock-groups \
-        unit-counts check-handoff check-handoff-a check-handoff-b $(CHECKS) $(ECO_CHECKS)
+        unit-counts drc-draw eco-drc-draw drc-windows eco-drc-windows check-handoff check-handoff-a check-handoff-b $(CHECKS) $(ECO_CHECKS)
 
 check-vt:
 	$(PYTHON) scripts/check_vt_mix.py $(FINAL_DEF)
@@ -181,6 +181,26 @@ clock-groups:
 
 eco-clock-groups:
 	$(PYTHON) scripts/clock_groups.py $(BUILD)/signoff/mcif_eco/timing --netlist $(BUILD)/eco/mcif.v
+
+# Further draws of the sampled DRC windows (make drc-draw SEED=2), and the
+# windows judged by all draws over the crossbar's densest windows, the macro
+# channel crossings and, in revision B, the rerouted video out nets
+SEED ?= 2
+CROSSBAR_BOX := 155,0,330,98.145
+
+drc-draw:
+	$(SIGNOFF) $(CONFIG) --only drc --seed $(SEED) --out $(BUILD)/signoff/mcif_seed$(SEED)
+
+eco-drc-draw:
+	$(SIGNOFF) $(ECO_CONFIG) --only drc --seed $(SEED) --out $(BUILD)/signoff/mcif_eco_seed$(SEED)
+
+drc-windows:
+	$(PYTHON) scripts/drc_windows.py --def $(FINAL_DEF) --settings flow/settings.tcl --crossbar $(CROSSBAR_BOX) \
+	    --drc $(BUILD)/signoff/mcif/drc $(wildcard $(BUILD)/signoff/mcif_seed*/drc)
+
+eco-drc-windows:
+	$(PYTHON) scripts/drc_windows.py --def $(BUILD)/eco/mcif.def --settings flow/settings.tcl --crossbar $(CROSSBAR_BOX) \
+	    --nets 'vo_*' --drc $(BUILD)/signoff/mcif_eco/drc $(wildcard $(BUILD)/signoff/mcif_eco_seed*/drc)
 
 # Utilization and congestion of the standard-cell block over the crossbar,
 # beside the empty east end of the south strip, after make route-pictures

@@ -338,3 +338,56 @@ def test_region_report_bad_table_fails(tmp_path):
     folder = write_layout(tmp_path / "bad")
     code, output = run_report(folder, "x0,y0,x1,y1,value (%)\n1,2,3\n")
     assert code != 0 and output.strip().endswith("FAIL"), output
+
+
+# ----------------------------------------------------------------------------
+# DRC windows
+# ----------------------------------------------------------------------------
+
+WINDOWS = Path(__file__).with_name("drc_windows.py")
+
+
+def write_window(path, centre):
+    import klayout.db as kdb
+
+    layout = kdb.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("mcif")
+    via = layout.layer(21, 0)
+    boundary = layout.layer(235, 0)
+    top.shapes(boundary).insert(kdb.DBox(0, 0, DIE_W, DIE_H))
+    for dx in (-4.5, 0.0, 4.5):
+        for dy in (-4.5, 0.0, 4.5):
+            x, y = centre[0] + dx, centre[1] + dy
+            top.shapes(via).insert(kdb.DBox(x - 0.01, y - 0.01, x + 0.01, y + 0.01))
+    layout.write(str(path))
+
+
+def run_windows(folder, drc):
+    result = subprocess.run(
+        [sys.executable, str(WINDOWS), "--def", str(folder / "mcif.def"),
+         "--settings", str(folder / "settings.tcl"), "--drc", str(drc), "--crossbar", "100,0,200,50"],
+        capture_output=True, text=True, check=False)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_drc_windows_places_window(tmp_path):
+    folder = write_layout(tmp_path / "good")
+    drc = tmp_path / "drc"
+    drc.mkdir()
+    write_window(drc / "window0.gds", (105.0, 15.0))
+    code, output = run_windows(folder, drc)
+    assert code == 0, output
+    assert "judged 1 of 200 windows" in output, output
+
+
+def test_drc_windows_empty_window_fails(tmp_path):
+    folder = write_layout(tmp_path / "bad")
+    drc = tmp_path / "drc"
+    drc.mkdir()
+    import klayout.db as kdb
+    layout = kdb.Layout()
+    layout.create_cell("mcif")
+    layout.write(str(drc / "window0.gds"))
+    code, output = run_windows(folder, drc)
+    assert code != 0 and output.strip().endswith("FAIL"), output
