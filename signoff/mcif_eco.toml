@@ -58,6 +58,11 @@ names  = [
            "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "no register field lies above bit 11, and bits that the register map does not list ignore writes"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latch where the mixed chain passes from its clk_reg flops to clk_pix flops; it is transparent while clk_reg is low and only its chain's next scan input reads it"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
