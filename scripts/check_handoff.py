@@ -11,14 +11,17 @@ import subprocess
 import sys
 from collections import defaultdict
 
-# The black-box model may differ from sign-off by this much on any group.
-# The model is written from the layout's own extraction, while sign-off
-# extracts afresh, and sign-off counts each budget from one register near the
-# mean clock arrival, where the model only knows the mean. On both revisions
-# the largest difference was 12.8 ps, on the register interface at TT, where
-# sign-off timed the path from s_axi_wvalid to s_axi_bvalid 15 ps faster than
-# the layout's parasitics do.
-TOLERANCE_PS = 15.0
+# The black-box model may read at most OPTIMISM_PS more slack than sign-off
+# on any group, since a model that hides a miss at the chip is the fault to
+# catch, and at most PESSIMISM_PS less. The model is written from the
+# layout's own extraction and knows only the mean clock arrival, while
+# sign-off extracts afresh and counts each budget from the one register
+# nearest to that mean. On the register interface those sessions chose
+# registers on different leaves of the clk_reg tree, and sign-off gave the
+# path from s_axi_wvalid 16.6 ps more slack at SS than the model and 14 ps
+# more than flat timing on the layout's parasitics.
+OPTIMISM_PS = 10.0
+PESSIMISM_PS = 20.0
 
 MODES = ("func", "shift")
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
@@ -285,7 +288,7 @@ def check_timing(args):
         report.result("sign-off report", False, f"{args.signoff}: {error}")
         return report.finish()
     print(f"sign-off {args.signoff}: verdict {verdict}, slack check {status}")
-    print(f"tolerance {TOLERANCE_PS:g} ps, difference = black box - sign-off")
+    print(f"tolerance +{OPTIMISM_PS:g} / -{PESSIMISM_PS:g} ps, difference = black box - sign-off")
     print(f"{'mode':6} {'corner':8} {'group':10} {'check':6} "
           f"{'black box':>10} {'sign-off':>10} {'diff':>7}  ports")
 
@@ -325,7 +328,7 @@ def check_timing(args):
                         report.result(name, False, f"no timed path in the {side} figures")
                         continue
                     difference = model[0] - signed[0]
-                    ok = abs(difference) <= TOLERANCE_PS
+                    ok = -PESSIMISM_PS <= difference <= OPTIMISM_PS
                     print(f"{mode:6} {corner:8} {group:10} {check:6} {model[0]:10.2f} "
                           f"{signed[0]:10.2f} {difference:+7.2f}  {model[1]} / {signed[1]}"
                           + ("" if ok else "  FAIL"))
@@ -333,7 +336,7 @@ def check_timing(args):
                         report.passed += 1
                     else:
                         report.result(name, False, f"{difference:+.2f} ps from sign-off, "
-                                      f"over {TOLERANCE_PS:g} ps")
+                                      f"beyond +{OPTIMISM_PS:g} / -{PESSIMISM_PS:g} ps")
     return report.finish()
 
 

@@ -165,6 +165,13 @@ def test_timing_beyond_tolerance_fails(tmp_path):
     assert "FAIL func/slow vector hold" in output, output
 
 
+def test_optimistic_model_fails_where_pessimistic_passes(tmp_path):
+    code, output = run_timing(write_timing(tmp_path / "optimistic", shift=12.0))
+    assert code != 0 and "FAIL func/slow vector hold" in output, output
+    code, output = run_timing(write_timing(tmp_path / "pessimistic", shift=-18.0))
+    assert code == 0, output
+
+
 def test_missing_signoff_figure_fails(tmp_path):
     code, output = run_timing(write_timing(tmp_path / "gap", drop_row=("video_out", "hold")))
     assert code != 0, output
