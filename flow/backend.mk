@@ -24,7 +24,7 @@ CELL_GDS    := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 
 BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl $(BACKEND_HOOKS) $(FUNC_SDC) $(SHIFT_SDC)
 
-.PHONY: cts route fix finish views clock-report route-pictures eco eco-views eco-picture
+.PHONY: cts route fix finish views clock-report route-pictures eco eco-views eco-picture doc-pictures
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -227,6 +227,12 @@ route-pictures: $(ROUTE_DIR)/mcif.odb $(CTS_DIR)/mcif.odb flow/route_picture.tcl
 	    VIEW=route openroad -no_splash -exit flow/route_picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen DEF=$(CTS_DIR)/mcif.def IMAGE=$(ROUTE_DIR)/mcif_congestion.png \
 	    HEATMAP=$(ROUTE_DIR)/congestion.csv VIEW=congestion openroad -no_splash -exit flow/route_picture.tcl > $(ROUTE_DIR)/congestion.log 2>&1
+
+# The pictures of the documents, 800 pixels wide
+doc-pictures: route-pictures eco-picture
+	convert $(ROUTE_DIR)/mcif_route.png -resize 800x doc/images/mcif_routed.png
+	convert $(ROUTE_DIR)/mcif_congestion.png -resize 800x doc/images/mcif_congestion.png
+	cp $(ECO_DIR)/mcif_eco.png doc/images/mcif_eco.png
 
 # ----------------------------------------------------------------------------
 # Hand-off folders
