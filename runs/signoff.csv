@@ -1,31 +1,31 @@
 name,figure,value
 mcif,bench_clocks_per_pixel,1
 mcif,bench_extra_latency,25
-mcif,cell_area_um2,8908.83
+mcif,cell_area_um2,8869.51
 mcif,core_area_um2,75792.2
 mcif,die_area_um2,77059.5
 mcif,excepted_endpoints,40
 mcif,exceptions,12
-mcif,hold_slack_ns,0.00374
+mcif,hold_slack_ns,0.004349
 mcif,max_delays_ns,2.526
 mcif,period_ns,0.842
-mcif,power_mw,107.822
-mcif,setup_slack_ns,0.039255
+mcif,power_mw,108.336
+mcif,setup_slack_ns,0.083469
 mcif,synth_cells,41802
-mcif,timed_endpoints,51296
-mcif,wire_length_um,485319
+mcif,timed_endpoints,51298
+mcif,wire_length_um,520129
 mcif_eco,bench_clocks_per_pixel,1
 mcif_eco,bench_extra_latency,25
-mcif_eco,cell_area_um2,8908.83
+mcif_eco,cell_area_um2,8869.51
 mcif_eco,core_area_um2,75792.2
 mcif_eco,die_area_um2,77059.5
 mcif_eco,excepted_endpoints,40
 mcif_eco,exceptions,12
-mcif_eco,hold_slack_ns,0.00374
+mcif_eco,hold_slack_ns,0.004349
 mcif_eco,max_delays_ns,2.526
 mcif_eco,period_ns,0.842
-mcif_eco,power_mw,107.821
-mcif_eco,setup_slack_ns,0.03926
+mcif_eco,power_mw,108.338
+mcif_eco,setup_slack_ns,0.083469
 mcif_eco,synth_cells,41802
-mcif_eco,timed_endpoints,51296
-mcif_eco,wire_length_um,485425
+mcif_eco,timed_endpoints,51298
+mcif_eco,wire_length_um,520557
