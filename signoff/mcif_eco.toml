@@ -96,12 +96,12 @@ start  = "build/finish/mcif.def"
 keep   = ["logic", "clock_tree", "placement", "base_layers", "outline"]
 reason = "revision B moves the video out pins and reroutes their nets only"
 
-# At most 3 % of the 55,656 standard cells of revision A, taps aside, may be
+# At most 3 % of the 54,843 standard cells of revision A, taps aside, may be
 # added or moved.
 [[goal]]
 figure = "cells_added"
-max    = 1669
+max    = 1645
 
 [[goal]]
 figure = "cells_moved"
-max    = 1669
+max    = 1645
