@@ -11,11 +11,13 @@ Panzhihua-MCIF Chip Integration Notes
 =======================
 
 ``mcif`` is a hard block between the frame-rate converter and the panel
-output stage. Its outline is an L. The bounding box is twice as wide as it
-is high, and its north-east quarter is left free for the converter's vector
-cache. No row, cell, wire, via or pin of the block enters that quarter on
-any layer, power included. The outline figures are in the physical design
-plan.
+output stage. Its outline is an L with a bounding box of 392.58 x 196.29 um
+(77,060 um2). The north-east quarter, x above 196.29 um and y above
+98.145 um, is left free for the converter's vector cache. No row, cell,
+wire, via or pin of the block enters that quarter on any layer, power
+included, and the abstract's obstructions cover the L alone, so the chip
+may place and route over the quarter on every layer. The derivation of the
+outline is in the Physical Design Plan, section 1.
 
 2 Clocks
 ========
@@ -45,6 +47,14 @@ cycle-by-cycle behaviour is in the interface specification, section 6.
 ``rst_reg_n`` is the AXI interface reset, so the AXI master must be reset
 with it.
 
+A reset of the pixel domain alone drops ``vo_valid`` and ``mv_ready``,
+empties both vector banks and clears the status, keeps the register file,
+and waits for the first ``vi_sof`` after it ends. A reset of the register
+domain alone returns the registers to their defaults and holds every AXI
+ready and valid output low, while the pixel domain runs on with its shadow
+copy until the next ``vi_sof`` loads the defaults (Functional
+Specification, section 10).
+
 4 Neighbours
 ============
 
@@ -62,12 +72,23 @@ a vertical blanking long enough for the three flush lines (functional
 specification, section 7.4). The panel output stage receives ``vo_*`` with
 no back-pressure.
 
-5 Port Budgets and Pin Order
-============================
+5 Pin Order and Port Timing
+===========================
 
-The port budgets of the table below count from the mean clock arrival at
-the block's registers. Revision B tightens video in and video out to 421 ps
-and moves video out to the east end of the south edge, in the same order.
+Each revision has its own pin order, in the files of the table below. Both
+give the same ports in the same order on every edge but the one of video
+out.
+
+==========  ====================  ===========================================
+Revision    Pin order             Video out
+==========  ====================  ===========================================
+A           ``pins/mcif_a.pins``  M4, east edge below the notch
+B           ``pins/mcif_b.pins``  M7, east end of the south edge
+==========  ====================  ===========================================
+
+The port budgets of the table below give the time outside the block, and
+count from the mean clock arrival at the block's registers. Every minimum
+delay is 0.
 
 ==================  ==================  ==================
 Ports               Revision A          Revision B
@@ -78,28 +99,84 @@ Ports               Revision A          Revision B
 ``s_axi_*``         760 ps              760 ps
 ==================  ==================  ==================
 
-The pin order of each revision is given by ``pins/mcif_a.pins`` and
-``pins/mcif_b.pins``.
+The table below gives the block's worst slack at its ports in the
+functional mode, setup at SS and hold at FF, from the sign-off runs of
+both revisions (run 09). A hold slack is the margin that the chip may
+spend on its own side of the port: an input may change that much before
+the mean clock arrival, and an output holds that much longer than the
+budget's minimum of 0 ps.
+
+==================================  =========  =========  =========  =========
+Ports                               Setup A    Hold A     Setup B    Hold B
+==================================  =========  =========  =========  =========
+Inputs on ``clk_pix`` (vi, mv)      +127.5 ps  +14.0 ps   +127.5 ps  +14.0 ps
+Inputs on ``clk_reg`` (s_axi)       +263.4 ps  +12.3 ps   +263.4 ps  +12.3 ps
+Outputs on ``clk_pix`` (vo, mv)     +219.8 ps  +47.6 ps   +212.8 ps  +46.9 ps
+Outputs on ``clk_reg`` (s_axi)      +470.2 ps  +95.9 ps   +470.2 ps  +95.9 ps
+==================================  =========  =========  =========  =========
+
+Hold inside the block is closed with +4.3 ps at FF, on the write data of a
+line-store SRAM, in both revisions. Flat timing of the chip with the
+block's netlist may read hold inside the block a few ps worse than the
+block alone, so the chip team should time the block flat at FF before tape
+out.
 
 6 Power
 =======
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow
-corner. It is fed from bumps on its M9 straps. The analysis assumes a
-bump of each rail every 50 um, each a 16 um square pad landing on the M9
-straps, which the chip's bump plan must provide. The static IR-drop limit
-of 3 % per rail is the block's own share. The drop of the chip's grid above
-the bumps adds to it and must be budgeted at the chip level. M8 and M9 carry
-power only.
+corner. Sign-off gives 108.3 mW at SS on the workload of the testbench,
+of which 86.7 mW is in the 14 SRAMs, 4.8 mW in the clock tree and 2.6 mW
+leakage. The SRAM figures come from their typical-only views and from the
+macro power given in the sign-off configuration (3 mW for each 256 x 128
+macro and 2 mW for each 256 x 64 macro), so the total and the IR drop are
+estimates until the memories have characterised views. Glitch power is
+left out, as the activity comes from a run without cell delays.
+
+The block is fed from bumps on its M9 straps. The analysis assumes a bump
+of each rail every 50 um, each a 16 um square pad landing on the M9 straps,
+which the chip's bump plan must provide; the landings are listed in
+``signoff/mcif_bumps.toml``. The static drop inside the block is 0.82 %
+(5.16 mV) on VSS and 0.59 % on VDD, at a vector-store SRAM. The limit of
+3 % per rail (18.9 mV) holds from the supply to the cells, and the drops of
+the levels add. With the block's 0.82 % from the bumps down, the chip's
+grid and package above the bumps may take at most 2.18 % (13.7 mV) of each
+rail. M8 and M9 carry power only.
 
 7 Scan
 ======
 
 The block has 16 scan chains between ``scan_in[15:0]`` and
-``scan_out[15:0]``, shifted at 100 MHz with ``scan_en`` high. Clock gates
-open and the SRAM chip enables are held off while ``scan_en`` is high.
+``scan_out[15:0]``, shifted at 100 MHz with ``scan_en`` high and both clock
+ports driven with their rising edges together. Clock gates open and the
+SRAM chip enables are held off while ``scan_en`` is high. The chains hold
+739 or 740 flops, so a full load takes 740 shift cycles. Chain 6 shifts the
+148 ``clk_reg`` flops first and then 591 ``clk_pix`` flops, through one
+lockup latch (``scan_lockup_6``) that is transparent while ``clk_reg`` is
+low. The crossing therefore holds for up to half a shift period of skew
+between the two clock ports. Every other chain holds ``clk_pix`` flops
+only. The flow's chain record (``mcif.scan_chains.tsv``) lists the flops of
+each chain in shift order, and each flop inverts, since the scan flops
+have only a QN output.
 
-8 Hand-off Views
+8 Revision B
+============
+
+Revision B is an ECO on the routed revision A layout that moves the 23
+video out pins. The table below gives its record against revision A.
+
+=================================  ========
+Figure                             Value
+=================================  ========
+Pins moved                         23
+Nets rerouted                      23
+Cells added                        0
+Cells moved                        0
+Cells resized or removed           0
+Netlist, clock tree, placement     unchanged (sign-off frozen check)
+=================================  ========
+
+9 Hand-off Views
 ================
 
 ``make handoff`` gathers the views of each revision in
@@ -143,12 +220,12 @@ figures.
 ============  ======  =========  ==========  ==========
 Clock         Corner  Registers  Early (ps)  Late (ps)
 ============  ======  =========  ==========  ==========
-``clk_pix``   SS      11,694     247.1       287.4
-``clk_reg``   SS      148        238.7       273.2
-``clk_pix``   TT      11,694     182.3       211.1
-``clk_reg``   TT      148        179.0       204.1
-``clk_pix``   FF      11,694     145.5       168.0
-``clk_reg``   FF      148        143.9       163.6
+``clk_pix``   SS      11,694     250.4       290.1
+``clk_reg``   SS      148        258.2       295.5
+``clk_pix``   TT      11,694     182.5       210.7
+``clk_reg``   TT      148        192.0       219.0
+``clk_pix``   FF      11,694     144.6       166.5
+``clk_reg``   FF      148        153.5       174.6
 ============  ======  =========  ==========  ==========
 
 ``make check-handoff`` times each model as a black box with these

@@ -57,7 +57,69 @@ video-out registers sit in a 25 um corner at the south-east, which serves
 the pins of both revisions. The last 60 um of the south edge hold no macro,
 pin or blockage.
 
-3 Pins
+3 Placement and Size
+====================
+
+The standard cells take the south strip east of the macro rows and the
+channels between the macros. The global placer is given a target density
+of 0.50. At 0.70 it packed the logic into a block of about 100 x 100 um
+over the crossbar and left the east end of the strip almost empty. Timing
+repair then had little room there. Both densities were laid out from the
+same floorplan and netlist, and the table below compares them. Region
+figures come from ``make region-report``: utilization is standard-cell
+area over the row area of the region, and congestion is the router's
+usage over capacity per gcell on the rows.
+
+=================================================  ==============  ==============
+Figure                                             0.70            0.50
+=================================================  ==============  ==============
+Wire length at placement (HPWL)                    395.8 mm        435.2 mm
+Instances after routing, taps and fill aside       56,003          54,843
+Global-route edges over capacity                   1               0
+Sign-off setup slack, SS                           +38.4 ps        +83.5 ps
+Sign-off hold slack, FF                            +4.4 ps         +4.3 ps
+Crossbar utilization, mean and fullest 10 um bin   57.6 %, 82.6 %  41.9 %, 55.6 %
+Crossbar congestion, mean and 95th percentile      49.0 %, 70.3 %  47.1 %, 66.7 %
+East strip utilization                             0.3 %           16.4 %
+=================================================  ==============  ==============
+
+The crossbar region is x 180 to 280 um and y 0 to 100 um, and the east
+strip is x 280 to 392.58 um south of the notch. At 0.50 no gcell of the
+crossbar is over capacity, and the fullest ones reach it.
+
+The plan estimates about 50,000 instances at the placement with repair,
+fill, taps and decap aside. At 13 taps, the largest tap count, the design
+has 41,802 cells from synthesis and 44,814 placed instances, and the
+routed layout has 54,843. No logic is added to reach a size. The table
+below gives the cells of each unit, from a synthesis that keeps the units
+apart (``make unit-counts``, 41,683 cells against 41,802 flat).
+
+======================  ======  =======  =========
+Unit                    Copies  Cells    Registers
+======================  ======  =======  =========
+Resampler (crossbar)    12      21,178   3,904
+Line store              1       7,821    4,320
+Boost                   1       4,194    973
+Window                  1       3,579    1,190
+Vector store            1       1,261    427
+Vector stage            1       1,239    219
+Frame control           1       1,039    279
+Output                  1       794      327
+Registers               1       438      146
+Top and synchronizers   3       140      43
+======================  ======  =======  =========
+
+The estimate counts 40,000 to 50,000 cells at 9 taps, with about 7,000
+flops and a third of the cells in the crossbar, and 7,000 to 11,000 more
+from layout. The resamplers come out at 1,765 cells each on average, in
+line with the crossbar's third at 9 taps. The shortfall lies in the other
+units, which hold 20,505 cells against the 27,000 to 33,000 that the rest of
+the estimate leaves them, although they hold more flops than estimated.
+The layout's share comes mostly after placement: repair adds 2,951 cells at
+placement, and the clock tree (1,038 buffers), the hold buffers at the SRAM
+inputs and elsewhere (8,763) and later repair add 10,043 more by routing.
+
+4 Pins
 ======
 
 Pins are placed from the pin-order files ``pins/mcif_a.pins`` and
@@ -68,7 +130,7 @@ revision A. Revision B moves video out to M7 at the east end of the south
 edge. Clocks, the pixel reset and the scan ports are on M7 on the south
 edge near the centroid of the flops. ``rst_reg_n`` is on the north edge.
 
-4 Power Grid
+5 Power Grid
 ============
 
 The grid has M1 and M2 rails, M5 straps at a 5.4 um pitch, M6 straps at a
@@ -89,7 +151,7 @@ landing points are written by the floorplan into the sign-off
 configuration. The static drop is analysed at SS with 3 mW for each
 256 x 128 macro and 2 mW for each 256 x 64 macro, and reported by region.
 
-5 Clocks
+6 Clocks
 ========
 
 ``clk_pix`` and ``clk_reg`` each get a tree from their own south-edge pin.
@@ -102,7 +164,7 @@ skew that the chip may add between the clock ports. Clock wires are estimated on
 read again once the tree is built, so that the port budgets count from the
 mean clock arrival of the built tree.
 
-6 Timing Budget
+7 Timing Budget
 ===============
 
 Every path is closed at SS, 0.63 V, 100 C with 5 % derates on cells and
@@ -114,17 +176,41 @@ registered, and every SRAM output is registered beside its macro. LVT is the
 first threshold voltage; repair may use SLVT, which must stay under 25 % of
 the instances.
 
-7 Scan
+8 Scan
 ======
 
-Every flop is a scan flop. They are stitched by location after a first
-global placement into 16 chains, one clock domain each: 15 chains of the
-``clk_pix`` domain and one of the ``clk_reg`` domain. The ``clk_reg`` domain
-holds 148 flops, so its chain cannot reach the length of the others. Every
+Every flop is swapped for a scan flop after the floorplan. The flops are
+stitched by location after the first global placement into 16 chains that
+differ by one flop at most. The ``clk_pix`` flops are cut west to east into
+16 stripes, and each chain zigzags through its stripe in 5 um bands with
+both ends near the scan pins on the south edge. The 148 ``clk_reg`` flops
+cannot fill a chain of 739, so they lead the chain whose stripe lies
+nearest to the register block, which then holds 591 ``clk_pix`` flops after
+them. Every other chain stays in the ``clk_pix`` domain. The table below
+gives the chains of the signed-off layout.
+
+=================  =====  ============================================
+Chains             Flops  Domains
+=================  =====  ============================================
+6                  739    148 ``clk_reg``, lockup latch, 591 ``clk_pix``
+3, 7, 11, 15       740    ``clk_pix``
+11 others          739    ``clk_pix``
+=================  =====  ============================================
+
+The domains meet at one lockup latch (``DLLx1_ASAP7_75t_L``,
+``scan_lockup_6``), which takes the clock net of the last ``clk_reg`` flop
+and is transparent while that clock is low. In shift the ``clk_pix`` flop
+after it then samples a value that has stood for half a period, so the
+crossing holds for any skew under half a shift period between the trees
+and the clock ports, which may differ by 20 ps. Shift-mode timing treats the latch as a ``clk_reg``
+register and the path from it as a crossing into ``clk_pix``, with the
+port skew in its uncertainty. In the functional mode ``scan_en`` holds the
+scan multiplexers, so the latch feeds no functional path. No chain ends on
+or feeds the latch from the first stage of a reset synchronizer. Every
 clock gate takes ``scan_en`` as its test enable, and the SRAM chip enables
 are held off while ``scan_en`` is high.
 
-8 Revision B
+9 Revision B
 ============
 
 Revision B is made as an ECO on the routed revision A layout, whose stages
@@ -137,7 +223,7 @@ so the new nets need no buffer. The stage fails if any other pin moves.
 
 The netlist, the clock tree, every cell and fill place and the outline are
 kept, and sign-off compares each of them with the revision A layout. At
-most 3 % of the 55,656 standard cells may be added or moved.
+most 3 % of the 54,843 standard cells (1,645) may be added or moved.
 
 The picture below shows revision B, with the video out nets selected.
 

@@ -408,3 +408,31 @@ register file, and waits for the first ``vi_sof`` after it ends. A reset of
 the register domain returns the registers to their defaults and holds every
 AXI ready and valid output low. The pixel domain keeps its shadow copy until
 the next ``vi_sof``, which loads the defaults.
+
+11 Scan
+=======
+
+Every flop is a scan flop, and the block has 16 chains between
+``scan_in[15:0]`` and ``scan_out[15:0]``. While ``scan_en`` is high every
+chain shifts one bit on each rising clock edge, every clock gate is open and
+the SRAM chip enables are held off. Both clock ports then run at 100 MHz
+with their rising edges together. The 11,828 flops are shared so that the
+chains differ by one flop at most, as the table below gives.
+
+=====================  ======  ====================================================
+Chains                 Flops   Clock domains, in shift order
+=====================  ======  ====================================================
+One (the mixed chain)  739     148 ``clk_reg`` flops, a lockup latch, 591 ``clk_pix`` flops
+Four                   740     ``clk_pix``
+Eleven                 739     ``clk_pix``
+=====================  ======  ====================================================
+
+The ``clk_reg`` domain is too small for a chain of its own, so its flops
+lead the mixed chain. The domains meet at one lockup latch between the last
+``clk_reg`` flop and the first ``clk_pix`` flop. The latch is transparent
+while ``clk_reg`` is low. It holds the last ``clk_reg`` bit through the high
+phase and passes it at the falling edge, so the ``clk_pix`` flop after it
+takes the bit at the next rising edge whatever the skew between the two
+clock trees, within half a shift period. The latch adds no shift cycle. In
+the signed-off layout the mixed chain is chain 6, and the layout's chain
+record lists the flops of every chain in shift order.

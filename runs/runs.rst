@@ -12,7 +12,8 @@ and hold at FF as the flow reports it, or sign-off's figure where the stage
 is sign-off. Area is the standard-cell area without taps and fill. Overflow
 counts global-route edges over capacity, and DRC counts the router's
 markers. Every layout run used 8 threads. Sign-off ran 4 jobs up to run
-04, 10 in runs 05 and 06, 12 in run 07 and 8 in run 08.
+04, 10 in runs 05 and 06, 12 in run 07, 8 in run 08, and 10 (revision A)
+and 12 (revision B) in run 09.
 
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
@@ -36,6 +37,8 @@ Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   H
                         sign-off (B)        196.29
 08    8418563   13      make signoff,       392.58 x      +39.3     0          +3.7       0         0      8,909
                         clean checkout      196.29
+09    05acb02   13      whole sign-off,     392.58 x      +83.5     0          +4.3       0         0      8,870
+                        A and B, release    196.29
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 
 Run 01 set the tap count (Run 01: First Placement and Tap Count). Run 02
@@ -52,7 +55,10 @@ included, and gave ``SIGNOFF PASS`` for ``mcif`` and ``mcif_eco``, the
 record check passing against ``runs/signoff.csv``, 6 of 6 project checks
 and 2 of 2 revision B checks. That checkout stood outside the project
 folder, so the lock check found no locked limits to compare with and did
-not apply.
+not apply. Run 09 balanced the scan chains with a lockup latch, placed at
+a target density of 0.50, gave revision B its own port budgets and signed
+off both revisions, with and without the release bars (Run 09: Balanced
+Scan Chains and Both Revisions Signed Off).
 
 The RTL was frozen at commit 97c6588, which set the tap count. Every later
 change is in the layout stages, the constraints, the testbench or the

@@ -11,24 +11,39 @@ macros on an L-shaped die of 392.58 x 196.29 um.
 
 ![Routed layout of revision A](doc/images/mcif_routed.png)
 
-## Status
+## Release 1.0
 
-Both revisions are **signed off**. Revision A passed the whole sign-off
-runs 05 (commit 4ee356b) and 06 (commit 6b8d40a, same layout, stronger
-testbench) with `SIGNOFF PASS`, in both modes at SS, TT and FF. Revision B,
-which moves video out to the east end of the south edge, was made as an ECO
-on the routed revision A layout (`make eco`) and passed run 07 (commit
-e4cfd63) with `SIGNOFF PASS`: 23 pins moved, 23 nets routed again, and no
-cell added, moved, resized or removed. The RTL has been frozen since commit
-97c6588. Every figure below comes from the revision A layout of commit
-4ee356b, except the revision B rows, and names the run that made it. The
-revision B layout is pictured in `doc/images/mcif_eco.png`.
+Release 1.0 hands chip integration both revisions of `mcif`: the routed
+databases with GDS, the constraints, the pin orders, the timing models,
+abstract, parasitics and netlists (`make handoff`), and the run records.
+The integration notes (`doc/integration.rst`) give the pin orders, the
+clock and reset rules, the port timing with the hold margins, the power
+and IR figures, the scan chains and the ECO record.
 
-Open item:
+Closed: both revisions are **signed off** with nothing pending. Run 09 is
+the whole sign-off of the layout of commit 05acb02, with 16 balanced scan
+chains and a placement density of 0.50: `SIGNOFF PASS` for `mcif`
+(revision A) and for `mcif_eco` (revision B), in both modes at SS, TT and
+FF, and again with `--release`, with 6 of 6 project checks and both
+revision B checks. The layout has not changed since. The RTL has been
+frozen since commit 97c6588. Every figure below comes from run 09 unless
+it names another run, and the release run of the release commit is listed
+in `runs/runs.rst`.
 
-* `scan_chain_balance` (in `signoff/pending`): the `clk_reg` domain has only
-  148 flops, so with one clock domain in each chain its chain cannot come
-  within 5 % of the 15 `clk_pix` chains of 778 to 779 flops.
+Open, or checked in part:
+
+* DRC judges a sample of the die's 800 windows of 10 um (160 a draw). The
+  windows that the draws judged over the crossbar's densest windows, the
+  macro channel crossings and the rerouted video out nets of revision B are
+  listed in `runs/r09_closure.rst`, section 6, with those that no draw
+  reached.
+* SRAM timing and power rest on typical-only views, so paths through the
+  SRAMs, the power figure and the IR drop are estimates.
+* Device-level LVS and antenna rules: the kit has neither.
+* Hold at FF is thin: +4.3 ps, on the write data of a line-store SRAM.
+* The hand-off check holds the black-box models to sign-off within +10 and
+  -20 ps; the register interface reads up to 16.6 ps pessimistic, because
+  sign-off counts its budget from another register of the `clk_reg` tree.
 
 ## Targets and Results
 
@@ -36,34 +51,50 @@ The table compares each target with the measured figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Pixel clock, SS 0.63 V 100 C, 5 % OCV, 25 ps | 842 ps | setup +39.3 ps | sign-off, run 05 |
-| Register clock | 1684 ps | included in the worst setup slack above | sign-off, run 05 |
-| Hold at SS, TT and FF, 8 ps | >= 0 | +3.7 ps at FF, +9.9 ps at TT, +16.1 ps at SS | sign-off, run 05 |
-| Scan shift, both clocks | 10 ns | setup +774 ps, hold +3.7 ps | sign-off, run 05 |
-| Throughput | 1 clock per pixel | 1.000 (`bench_clocks_per_pixel`) | sign-off, run 05 |
-| Extra latency L | at most 40 clocks | 25 (`bench_extra_latency`) | sign-off, run 05 |
-| Port budgets (video in/out 337, vector 380, AXI 760 ps) | met | sign-off slack and sdc PASS | sign-off, run 05 |
-| Revision B budgets on revision A (video 421 ps) | met | video in +173.0 ps, video out +215.8 ps | `make whatif-b`, run 05 |
-| Revision B, signed off on its own layout | every target above | PASS; video out +211.3 ps at SS | sign-off and `make eco-ports`, run 07 |
-| Revision B cells added or moved | at most 3 % (1,669) | 0 added, 0 moved, 23 nets routed again | sign-off frozen, run 07 |
-| Clock skew and port skew | sign-off limits | 60.4 ps, 25.6 ps (clocks PASS) | sign-off, run 05 |
-| Insertion delay, `clk_reg` against `clk_pix` flops | within 20 ps at SS and FF | 267.3 and 255.9 ps at SS (-11.4 ps), -3.1 ps at FF | `make check-clocks`, run 05 |
-| SLVT share | at most 25 % | 0.02 % | `make check-vt`, run 05 |
-| Utilization over the L core | 48 % | 48.4 % routed, 46.5 % placed | run 05, `make check-floorplan` |
-| Signal layers | M1 to M7 | M2 to M7 (routing PASS) | sign-off, run 05 |
-| DRC | no marker | 0 on 160 windows (drc PASS) | sign-off, run 05 |
-| Static IR drop per rail at SS | at most 3 % | VDD 0.95 %, VSS 0.90 % | sign-off ir and `make check-ir`, run 05 |
-| Clock gating | every bank with an enable | 95.2 % of flops behind 269 gates | `make check-cg`, run 05 |
-| Scan chains | 16, one clock each, within 5 % | 16 chains shift clean; 148 against 779 flops (open) | `make check-scan`, run 05 |
-| No control output unknown after reset | none | 12 of 12 outputs known | `make check-reset`, run 05 |
-| Coverage, lines and branches | 90 % | 100 %, 99.7 % | sign-off, run 05 |
-| Mutants, all and control | 85 %, 70 % | 96.7 %, 85.0 % (4 survivors, each unobservable at the ports) | sign-off, run 06 |
-| Power at the power corner | reported | 107.8 mW, of it 86.6 mW in the SRAMs | sign-off, run 05 |
+| Pixel clock, SS 0.63 V 100 C, 5 % OCV, 25 ps | 842 ps | setup +83.5 ps | sign-off, run 09 |
+| Worst setup and hold by clock group, SS / FF | >= 0 | see the table below | `make clock-groups`, run 09 |
+| Hold at SS, TT and FF, 8 ps | >= 0 | +20.1, +11.3, +4.3 ps | sign-off, run 09 |
+| Scan shift, both clocks | 10 ns | setup +756.2 ps, hold +4.3 ps | sign-off, run 09 |
+| Throughput | 1 clock per pixel | 1.000 (`bench_clocks_per_pixel`) | sign-off, run 09 |
+| Extra latency L | at most 40 clocks | 25 (`bench_extra_latency`) | sign-off, run 09 |
+| Port budgets (video in/out 337, vector 380, AXI 760 ps) | met | inputs +127.5 ps, outputs +219.8 ps at SS | sign-off, run 09 |
+| Revision B budgets (video in/out 421 ps), binding | met | inputs +127.5 ps, outputs +212.8 ps at SS | sign-off, run 09 |
+| Revision B cells added or moved | at most 3 % (1,645) | 0 added, 0 moved, 23 nets routed again | sign-off frozen, run 09 |
+| Instances | about 50,000 | 44,814 placed, 54,843 routed (13 taps, the largest tap count; no logic added for size) | layout, run 09 |
+| Outline, die area | 77,060 um2 | 77,059.5 um2 | sign-off goals, run 09 |
+| Clock skew and port skew | sign-off limits | 46.9 ps, 21.5 ps (clocks PASS) | sign-off, run 09 |
+| Insertion delay, `clk_reg` against `clk_pix` flops | within 20 ps at SS and FF | +6.6 ps at SS, +8.5 ps at FF | `make check-clocks`, run 09 |
+| SLVT share | at most 25 % | 1.63 % | `make check-vt`, run 09 |
+| Utilization over the L core | 48 % | 46.5 % at placement | `make check-floorplan`, run 09 |
+| Signal layers | M1 to M7 | M2 to M7 (routing PASS) | sign-off, run 09 |
+| DRC | no marker | 0 on 160 windows a draw (drc PASS) | sign-off, run 09 |
+| Static IR drop per rail at SS | at most 3 % | VSS 0.82 %, VDD 0.59 % | sign-off ir and `make check-ir`, run 09 |
+| Clock gating | every bank with an enable | 95.2 % of flops behind 269 gates | `make check-cg`, run 09 |
+| Scan chains | 16, within 5 % | 739 to 740 flops, one lockup latch, 0 mismatches in shift | `make check-floorplan check-scan`, run 09 |
+| No control output unknown after reset | none | 12 of 12 outputs known | `make check-reset`, run 09 |
+| Coverage, lines and branches | 90 % | 100 %, 99.7 % | sign-off, run 09 |
+| Mutants, all and control | 85 %, 70 % | 96.7 %, 85.0 % (4 survivors, each unobservable at the ports) | sign-off, run 09 |
+| Power at the power corner | reported | 108.3 mW, of it 86.7 mW in the SRAMs (estimate) | sign-off, run 09 |
 
-The block has 41,802 cells after synthesis, 44,427 placed instances and
-55,656 cells after routing (well taps and fill aside), with 13 filter
-taps. The run
-records in `runs/` give the cause and fix behind each figure.
+The instance count is the size of the design at 13 taps, which is the
+largest tap count. Its gap to the estimate of 50,000 comes from the units
+outside the crossbar and from the hold and clock-tree cells that arrive
+only after placement (Physical Design Plan, section 3).
+
+The worst slack of each clock group, from sign-off's timing facts, is
+given below in ps. Revision B has the same figures, but for outputs on
+`clk_pix` (+212.8 at SS and +46.9 at FF).
+
+| Launch | Capture | Setup SS | Hold SS | Setup FF | Hold FF |
+|---|---|---|---|---|---|
+| `clk_pix` | `clk_pix` | +83.5 | +20.1 | +418.5 | +4.3 |
+| `clk_reg` | `clk_reg` | +761.2 | +31.7 | +782.6 | +9.7 |
+| `clk_pix` | `clk_reg` | +491.3 | +104.7 | +639.7 | +34.4 |
+| `clk_reg` | `clk_pix` | +145.3 | +58.4 | +451.9 | +12.8 |
+| inputs | `clk_pix` / `clk_reg` | +127.5 / +263.4 | +38.7 / +31.6 | +262.5 / +499.2 | +14.0 / +12.3 |
+| `clk_pix` / `clk_reg` | outputs | +219.8 / +470.2 | +93.1 / +190.0 | +311.1 / +656.9 | +47.6 / +95.9 |
+
+The run records in `runs/` give the cause and fix behind each figure.
 
 ## Building
 
@@ -75,14 +106,13 @@ the ASAP7 platform of the open flow. `build/` is a link to a folder under
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model and check-script tests, sign-off's lock, design, bench and mutant checks, synthesis, the flow through global placement, the early sign-off check, the equivalence proof and the floorplan and scan check |
-| `make finish views` | Every stage to GDS and the hand-off views (LEF, Liberty per mode and corner, clock arrival, netlist, SPEF, SDC) |
-| `make signoff` | The above and revision B, then the whole sign-off run of both revisions and the project's own checks (57 minutes with 8 threads from a clean checkout, run 08) |
-| `make bench` | The testbench on the RTL |
-| `make whatif-b` | Revision A timed with revision B's port budgets |
+| `make finish views` | Every stage to GDS and the timing models, abstract, netlist, SPEF and SDC |
 | `make eco eco-views` | Revision B: the pin-move ECO on the finished revision A layout, and its views |
-| `make eco-checks eco-ports` | Revision B: floorplan, pin order and IR checks, and its port slack |
-| `make handoff` | Both revisions' views gathered in `build/handoff/mcif_a` and `mcif_b`, each with a manifest |
-| `make check-handoff` | The abstract's pins against the pin order, and the timing models as black boxes against sign-off's port slack |
+| `make handoff check-handoff` | The hand-off folder of each revision with its manifest, and the check of its abstract and timing models |
+| `make signoff` | Both revisions to GDS with their hand-off folders, the whole sign-off run of each (`SIGNOFF_FLAGS=--release` for the release bars), the project's own checks, the hand-off check and the clock-group reports |
+| `make checks eco-checks` | The project's checks of the finished layouts |
+| `make clock-groups region-report unit-counts drc-windows` | Reports: slack by clock group, utilization and congestion by region, cells by unit, DRC windows judged |
+| `make bench` | The testbench on the RTL |
 
 ## Contents
 
@@ -94,7 +124,7 @@ the ASAP7 platform of the open flow. `build/` is a link to a folder under
 | `tb/`, `tests/` | Testbench, case generator and generated cases |
 | `constraints/` | SDC by mode and revision |
 | `flow/`, `pins/` | Layout stages and pin-order files |
-| `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration, locked limits, open items |
+| `scripts/` | The project's own checks and reports |
+| `signoff/` | Sign-off configurations, locked limits, revision B budgets |
 | `runs/` | Run table and run records |
 | `tools/` | Everything that names the tools, with their versions |
