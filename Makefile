@@ -326,11 +326,16 @@ bumps: $(BUILD)/floorplan/mcif.odb
 	  cat $(BUILD)/floorplan/mcif.sources.toml; } > signoff/mcif_bumps.toml
 
 # The whole sign-off, then the project's own checks on the same layout
-signoff: finish views eco eco-views
-	$(SIGNOFF) $(CONFIG) || status=$$?; \
-	$(SIGNOFF) $(ECO_CONFIG) || status=1; \
+# SIGNOFF_FLAGS=--release applies the release bars to both runs
+SIGNOFF_FLAGS ?=
+
+signoff: finish views eco eco-views handoff
+	$(SIGNOFF) $(SIGNOFF_FLAGS) $(CONFIG) || status=$$?; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) $(ECO_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory check-handoff || status=1; \
+	$(MAKE) --no-print-directory clock-groups eco-clock-groups || status=1; \
 	exit $${status:-0}
 
 clean:
