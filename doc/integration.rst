@@ -125,23 +125,23 @@ out.
 =======
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow
-corner. Sign-off gives 108.3 mW at SS on the workload of the testbench,
-of which 86.7 mW is in the 14 SRAMs, 4.8 mW in the clock tree and 2.6 mW
-leakage. The SRAM figures come from their typical-only views and from the
-macro power given in the sign-off configuration (3 mW for each 256 x 128
-macro and 2 mW for each 256 x 64 macro), so the total and the IR drop are
-estimates until the memories have characterised views. Glitch power is
-left out, as the activity comes from a run without cell delays.
+corner. Sign-off gives 108.3 mW at SS on the workload of the testbench
+(run 09), of which 86.7 mW is in the 14 SRAMs, 4.8 mW in the clock tree
+and 2.6 mW leakage. The SRAM figures come from their typical-only views and
+from the macro power given in the sign-off configuration (3 mW for each
+256 x 128 macro and 2 mW for each 256 x 64 macro), so the total and the IR
+drop are estimates until the memories have characterised views. Glitch
+power is left out, as the activity comes from a run without cell delays.
 
 The block is fed from bumps on its M9 straps. The analysis assumes a bump
 of each rail every 50 um, each a 16 um square pad landing on the M9 straps,
-which the chip's bump plan must provide; the landings are listed in
+which the chip's bump plan must provide. The landings are listed in
 ``signoff/mcif_bumps.toml``. The static drop inside the block is 0.82 %
-(5.16 mV) on VSS and 0.59 % on VDD, at a vector-store SRAM. The limit of
-3 % per rail (18.9 mV) holds from the supply to the cells, and the drops of
-the levels add. With the block's 0.82 % from the bumps down, the chip's
-grid and package above the bumps may take at most 2.18 % (13.7 mV) of each
-rail. M8 and M9 carry power only.
+(5.16 mV) on VSS and 0.59 % on VDD, at a vector-store SRAM (run 09). The
+limit of 3 % per rail (18.9 mV) holds from the supply to the cells, and
+the drops of the levels add. With the block's 0.82 % from the bumps down,
+the chip's grid and package above the bumps may take at most 2.18 %
+(13.7 mV) of each rail. M8 and M9 carry power only.
 
 7 Scan
 ======

@@ -13,7 +13,7 @@ is sign-off. Area is the standard-cell area without taps and fill. Overflow
 counts global-route edges over capacity, and DRC counts the router's
 markers. Every layout run used 8 threads. Sign-off ran 4 jobs up to run
 04, 10 in runs 05 and 06, 12 in run 07, 8 in run 08, and 10 (revision A)
-and 12 (revision B) in run 09.
+and 12 (revision B) in run 09, and 8 in run 10.
 
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
@@ -39,6 +39,8 @@ Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   H
                         clean checkout      196.29
 09    05acb02   13      whole sign-off,     392.58 x      +83.5     0          +4.3       0         0      8,870
                         A and B, release    196.29
+10    47121e5   13      release 1.0,        392.58 x      +83.5     0          +4.3       0         0      8,870
+                        clean checkout      196.29
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 
 Run 01 set the tap count (Run 01: First Placement and Tap Count). Run 02
@@ -59,6 +61,12 @@ not apply. Run 09 balanced the scan chains with a lockup latch, placed at
 a target density of 0.50, gave revision B its own port budgets and signed
 off both revisions, with and without the release bars (Run 09: Balanced
 Scan Chains and Both Revisions Signed Off).
+
+Version 1.0 is commit 47121e5. Run 10 is its release run: ``make signoff``
+with 8 threads and the release bars, from a fresh clone beside the locked
+limits, in 60 minutes. Both revisions gave ``SIGNOFF PASS``, the record
+and lock checks passed, and so did 6 of 6 project checks, 2 of 2
+revision B checks and both hand-off checks (Run 10: Release 1.0).
 
 The RTL was frozen at commit 97c6588, which set the tap count. Every later
 change is in the layout stages, the constraints, the testbench or the

@@ -13,7 +13,12 @@ macros on an L-shaped die of 392.58 x 196.29 um.
 
 ## Release 1.0
 
-Release 1.0 hands chip integration both revisions of `mcif`: the routed
+Version 1.0 is commit 47121e5. Its release run (run 10, `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release` from a fresh clone beside the locked
+limits, 60 minutes) gave `SIGNOFF PASS` for both revisions with the record
+and lock checks passing, 6 of 6 project checks, 2 of 2 revision B checks
+and both hand-off checks, with the figures of run 09 below. It hands chip
+integration both revisions of `mcif`: the routed
 databases with GDS, the constraints, the pin orders, the timing models,
 abstract, parasitics and netlists (`make handoff`), and the run records.
 The integration notes (`doc/integration.rst`) give the pin orders, the
@@ -27,16 +32,16 @@ chains and a placement density of 0.50: `SIGNOFF PASS` for `mcif`
 FF, and again with `--release`, with 6 of 6 project checks and both
 revision B checks. The layout has not changed since. The RTL has been
 frozen since commit 97c6588. Every figure below comes from run 09 unless
-it names another run, and the release run of the release commit is listed
-in `runs/runs.rst`.
+it names another run. Commits after 47121e5 add run records and run
+names to the documents alone.
 
 Open, or checked in part:
 
-* DRC judges a sample of the die's 800 windows of 10 um (160 a draw). The
-  windows that the draws judged over the crossbar's densest windows, the
-  macro channel crossings and the rerouted video out nets of revision B are
-  listed in `runs/r09_closure.rst`, section 6, with those that no draw
-  reached.
+* DRC judges a sample of the die's 800 windows of 10 um (160 a draw). Two
+  draws of each revision judged 227: the crossbar's 8 densest windows, 24
+  of the 28 macro channel crossings, and only 1 of the 19 windows that
+  revision B's rerouted video out nets cross. The windows that no draw
+  reached are listed in `runs/r09_closure.rst`, section 6.
 * SRAM timing and power rest on typical-only views, so paths through the
   SRAMs, the power figure and the IR drop are estimates.
 * Device-level LVS and antenna rules: the kit has neither.
