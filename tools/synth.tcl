@@ -1,9 +1,9 @@
 # ============================================================================
 # synth.tcl : gatesyn synthesis of mcif
 # ============================================================================
-# gatesyn tools/synth.tcl OUT FILE_LIST SDC THREADS TOP
+# gatesyn tools/synth.tcl OUT FILE_LIST SDC THREADS TOP [UNGATED]
 
-lassign $argv out file_list sdc threads top
+lassign $argv out file_list sdc threads top ungated
 set nldm    $::env(PLATFORM_DIR)/lib/NLDM
 set sdc_dir /opt/signoff
 
@@ -73,6 +73,19 @@ set_design_rules -same_polarity
 
 # Register banks with an enable get clock gates on top of the RTL's own.
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
+
+# Registers that a layout change adds keep their load-enable multiplexers,
+# one name a line, since no clock gate can be added to a routed layout.
+if {$ungated ne ""} {
+    set names {}
+    foreach line [split [read [open $ungated]] \n] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match "#*" $line]} {
+            lappend names $line
+        }
+    }
+    set_clock_gating -except $names
+}
 
 read_sdc -read_dir $sdc_dir $sdc
 
