@@ -174,7 +174,16 @@ Address  Name        Access  Field        Reset      Meaning
                              [2]          0          HBLANK error seen
                              [3]          0          FLUSH error seen
                              [4]          0          UNDERRUN seen
+0x02C    ``REL_MIN`` RW      [3:0]        0          S: least reliability that is filtered (revision C
+                                                     only)
 =======  ==========  ======  ===========  =========  ======================================================
+
+Revision C adds ``REL_MIN``. In revisions A and B the address 0x02C is not
+in the map and gives DECERR. In revision C a block vector whose reliability
+is below ``REL_MIN`` is filtered as if its reliability were 0, so its pixels
+leave with their luma unchanged (functional specification, section 4.8).
+With ``REL_MIN`` at 0 the output of revision C equals that of revisions A
+and B.
 
 ``STATUS`` bits are set by the pixel domain and cleared by writing 1. A
 clear takes effect within two ``clk_pix`` periods of its handshake edge. The

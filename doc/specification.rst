@@ -193,11 +193,15 @@ The box average A and the local noise measure n are
 --------
 
 The gain g, in units of 1/16, is the register gain ``GAIN`` reduced linearly
-by the block's reliability and by the noise measure:
+by the block's reliability and by the noise measure. In revision C a
+reliability below the register field ``REL_MIN`` counts as 0. Revisions A
+and B have no ``REL_MIN`` and behave as revision C with ``REL_MIN`` at 0, its
+reset value.
 
 .. code-block:: text
 
-   q = rel + floor(rel / 8)                          0 to 16
+   r = 0 if rel < REL_MIN, else rel                  0 to 15
+   q = r + floor(r / 8)                              0 to 16
    a = 64 - min(64, floor(n / 2^NOISE_SHIFT))        0 to 64
    g = floor( GAIN * q * a / 1024 )                  0 to 255
 
@@ -218,7 +222,8 @@ floor of a negative quotient rounds towards minus infinity (an arithmetic
 shift). When ``CTRL.ENABLE`` is 0, Y' = P[0][0]. The output chroma is the
 input chroma of the same pixel.
 
-A reliability of 0 and a gain of 0 each pass the luma unchanged. A zero
+A reliability of 0, a reliability below ``REL_MIN`` and a gain of 0 each
+pass the luma unchanged, since q or g is then 0. A zero
 vector does so too when ``MARGIN`` is 0, because the clamp then holds the
 output at the centre. With a margin above 0 it also does so for N of 7, 9
 and 11, where A equals C whenever every tap does. With N = 13, N * R is
