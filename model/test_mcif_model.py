@@ -2,6 +2,7 @@
 # test_mcif_model.py : tests of the luma filter model
 # ============================================================================
 
+import hashlib
 import random
 import time
 
@@ -9,7 +10,7 @@ import pytest
 
 from model.mcif_model import (
     Registers, TAPS_DEFAULT, average, bilinear, blur_vector, boost, filter_frame,
-    filter_pixel, flush_end, gain, geometry_supported, line_gap_minimum, noise,
+    filter_pixel, flush_end, gain, geometry_supported, kept_reliability, line_gap_minimum, noise,
     outer_offset, output_line_edges, pixel_fields, pixel_word, reciprocal, shorten,
     split_position, step_zero_edges, tap_geometry, tap_positions, vector_fields,
     window_at, window_column,
@@ -153,6 +154,163 @@ def test_zero_vectors_pass_frame():
     regs = Registers(enable=1, width=48, height=16, gain=255, noise_shift=7)
     luma_out, _ = filter_frame(luma, luma, vectors, regs)
     assert luma_out == luma
+
+
+# ----------------------------------------------------------------------------
+# REL_MIN (revision C): a reliability below REL_MIN counts as 0
+# ----------------------------------------------------------------------------
+
+# The pixel of test_reliability_zero_passes: noise 0, so a = 64 and g = q.
+# C = 9600 and A = 7467, so rel r >= 1 gives Y' > 600 and rel 0 gives 600.
+REL_WINDOW_CENTRE = 600
+
+
+def rel_window():
+    return horizontal_taps_window(REL_WINDOW_CENTRE, 400)
+
+
+def rel_registers(rel_min):
+    return filtering(duty=WHOLE_COLUMN_DUTY, gain=16, margin=200, rel_min=rel_min)
+
+
+def old_gain(register_gain, rel, noise_measure, noise_shift):
+    # The gain of revisions A and B, without REL_MIN
+    q = rel + rel // 8
+    a = 64 - min(64, noise_measure >> noise_shift)
+    return register_gain * q * a // 1024
+
+
+def test_rel_min_default_is_zero():
+    assert Registers().rel_min == 0
+    assert filtering().rel_min == 0
+
+
+def test_rel_min_zero_gain_unchanged():
+    for rel in range(16):
+        assert kept_reliability(rel) == rel and kept_reliability(rel, 0) == rel
+        for register_gain in (0, 1, 16, 100, 255):
+            for noise_measure in (0, 1, 85, 256, 1023):
+                for shift in range(8):
+                    want = old_gain(register_gain, rel, noise_measure, shift)
+                    assert gain(register_gain, rel, noise_measure, shift) == want
+                    assert gain(register_gain, rel, noise_measure, shift, 0) == want
+
+
+def rel_min_frames():
+    rng = random.Random(SEED + 300)
+    frames = []
+    for index, taps in enumerate(ALL_TAPS):
+        luma = [[rng.randrange(1024) if index % 2 else (x * 29 + y * 53 + (x // 5) * 300) % 1024
+                 for x in range(48)] for y in range(16)]
+        vectors = [[rng.randrange(1 << 24) for _ in range(6)] for _ in range(2)]
+        regs = Registers(enable=1, width=48, height=16, duty=rng.randrange(256),
+                         gain=rng.randrange(256), noise_shift=rng.randrange(8),
+                         margin=rng.randrange(64))
+        frames.append((luma, vectors, regs, taps))
+    return frames
+
+
+# SHA-256 of the luma of rel_min_frames() as the model of revisions A and B
+# (before REL_MIN) computed it
+REL_MIN_ZERO_DIGEST = "d3afb554f72cfd2c17ae6d154aee63f322f85ca15b30d102ebc6c59cc5ce6ecf"
+
+
+def test_rel_min_zero_frames_unchanged():
+    digest = hashlib.sha256()
+    changed = 0
+    for luma, vectors, regs, taps in rel_min_frames():
+        assert regs.rel_min == 0
+        luma_out, _ = filter_frame(luma, luma, vectors, regs, taps)
+        regs.rel_min = 0
+        assert filter_frame(luma, luma, vectors, regs, taps)[0] == luma_out
+        digest.update(repr(luma_out).encode())
+        changed += sum(a != b for out, row in zip(luma_out, luma) for a, b in zip(out, row))
+    assert digest.hexdigest() == REL_MIN_ZERO_DIGEST
+    assert changed > 0
+
+
+@pytest.mark.parametrize("rel_min", range(1, 16))
+def test_rel_min_boundary(rel_min):
+    window = rel_window()
+    unfiltered = filter_pixel(window, word(128, 0, rel_min), rel_registers(0))
+    assert unfiltered > REL_WINDOW_CENTRE
+    # rel == REL_MIN is filtered as before, rel == REL_MIN - 1 passes unchanged
+    assert filter_pixel(window, word(128, 0, rel_min), rel_registers(rel_min)) == unfiltered
+    assert filter_pixel(window, word(128, 0, rel_min - 1), rel_registers(rel_min)) == \
+        REL_WINDOW_CENTRE
+    for rel in range(16):
+        register_gain, noise_measure, shift = 200, 40, 1
+        want = 0 if rel < rel_min else old_gain(register_gain, rel, noise_measure, shift)
+        assert gain(register_gain, rel, noise_measure, shift, rel_min) == want
+
+
+def test_rel_min_fifteen():
+    window = rel_window()
+    regs = rel_registers(15)
+    for rel in range(15):
+        assert kept_reliability(rel, 15) == 0
+        assert filter_pixel(window, word(128, 0, rel), regs) == REL_WINDOW_CENTRE
+    assert kept_reliability(15, 15) == 15
+    assert filter_pixel(window, word(128, 0, 15), regs) == 733
+
+
+def test_rel_min_above_every_rel_passes_frame():
+    # Reliabilities 0 to 9 only: REL_MIN 10 and 15 pass every pixel, REL_MIN 9
+    # filters the blocks of reliability 9 only.
+    rng = random.Random(SEED + 301)
+    luma = [[(x * 37 + y * 91) % 61 + 560 * (((x // 5) + (y // 4)) & 1) + 150
+             for x in range(48)] for y in range(16)]
+    vectors = [[word(rng.randrange(-80, 81), rng.randrange(-30, 31), (block + 6 * row) % 10)
+                for block in range(6)] for row in range(2)]
+    for rel_min in (10, 15):
+        regs = Registers(enable=1, width=48, height=16, duty=200, gain=255, noise_shift=7,
+                         rel_min=rel_min)
+        luma_out, _ = filter_frame(luma, luma, vectors, regs)
+        assert luma_out == luma
+    regs = Registers(enable=1, width=48, height=16, duty=200, gain=255, noise_shift=7, rel_min=9)
+    luma_out, _ = filter_frame(luma, luma, vectors, regs)
+    reference, _ = filter_frame(luma, luma, vectors,
+                                Registers(enable=1, width=48, height=16, duty=200, gain=255,
+                                          noise_shift=7))
+    for y in range(16):
+        for x in range(48):
+            rel = vector_fields(vectors[y // 8][x // 8])[2]
+            assert luma_out[y][x] == (reference[y][x] if rel >= 9 else luma[y][x])
+    assert luma_out != luma
+
+
+def test_rel_min_frame_splits_blocks():
+    # Reliability cycling 0 to 15 over the blocks: every block below REL_MIN
+    # passes, every other block equals the frame at REL_MIN 0.
+    luma = [[(x * 37 + y * 91) % 61 + 560 * (((x // 5) + (y // 4)) & 1) + 150
+             for x in range(96)] for y in range(16)]
+    vectors = [[word((block * 29 + row * 53) % 161 - 80, (block * 13 + row * 31) % 61 - 30,
+                     (block + 12 * row) % 16) for block in range(12)] for row in range(2)]
+    base = dict(enable=1, width=96, height=16, duty=230, gain=200, noise_shift=7)
+    reference, _ = filter_frame(luma, luma, vectors, Registers(**base), 13)
+    for rel_min in (1, 6, 9, 15):
+        luma_out, _ = filter_frame(luma, luma, vectors, Registers(rel_min=rel_min, **base), 13)
+        kept = dropped = 0
+        for y in range(16):
+            for x in range(96):
+                rel = vector_fields(vectors[y // 8][x // 8])[2]
+                if rel < rel_min:
+                    assert luma_out[y][x] == luma[y][x]
+                    dropped += reference[y][x] != luma[y][x]
+                else:
+                    assert luma_out[y][x] == reference[y][x]
+                    kept += reference[y][x] != luma[y][x]
+        # Reliability 0 passes anyway, so REL_MIN 1 changes nothing
+        assert kept > 0 and (dropped > 0) == (rel_min > 1)
+        assert (luma_out == reference) == (rel_min == 1)
+
+
+def test_rel_min_field_is_four_bits():
+    # Like the other fields, only the register's bits count: 16 acts as 0
+    window = rel_window()
+    assert filter_pixel(window, word(128, 0, 3), rel_registers(16)) == \
+        filter_pixel(window, word(128, 0, 3), rel_registers(0))
+    assert filter_pixel(window, word(128, 0, 3), rel_registers(0x14)) == REL_WINDOW_CENTRE
 
 
 # ----------------------------------------------------------------------------

@@ -29,6 +29,7 @@ GAIN = 0x01C
 NOISE = 0x020
 MARGIN = 0x024
 STATUS = 0x028
+REL_MIN = 0x02C   # revision C only
 
 FIELD_MASK = {
     ID:     0xFFFFFFFF,
@@ -54,6 +55,25 @@ RESET_VALUE = {
     NOISE:  2,
     MARGIN: 0,
 }
+
+# Revisions A and B share the map above. Revision C adds REL_MIN, an S field
+# whose reliability threshold applies in the gain (specification, section 4.8).
+REVISIONS = ("A", "B", "C")
+
+FIELD_MASK_C = dict(FIELD_MASK)
+FIELD_MASK_C[REL_MIN] = 0x0000000F
+
+RESET_VALUE_C = dict(RESET_VALUE)
+RESET_VALUE_C[REL_MIN] = 0
+
+
+def register_map(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown layout revision {revision}")
+    if revision == "C":
+        return FIELD_MASK_C, RESET_VALUE_C
+    return FIELD_MASK, RESET_VALUE
+
 
 ID_VALUE = 0x4D434946
 
@@ -179,8 +199,11 @@ class Access:
 
 
 class Case:
-    def __init__(self, name):
+    def __init__(self, name, revision="A"):
         self.name = name
+        # The register map of the layout revision the case is written for
+        self.revision = revision
+        self.field_mask, self.reset_value = register_map(revision)
         self.video = {}
         self.pix_resets = []
         self.reg_resets = []
@@ -257,7 +280,10 @@ class Case:
 
     def program(self, at, **values):
         names = {"ctrl": CTRL, "width": WIDTH, "height": HEIGHT, "hblank": HBLANK,
-                 "duty": DUTY, "gain": GAIN, "noise": NOISE, "margin": MARGIN}
+                 "duty": DUTY, "gain": GAIN, "noise": NOISE, "margin": MARGIN,
+                 "rel_min": REL_MIN}
+        if any(names[key] not in self.field_mask for key in values):
+            raise ValueError(f"{self.name}: register not in the map of revision {self.revision}")
         return [self.write(names[key], value, at) for key, value in values.items()]
 
     def length(self):
@@ -307,7 +333,9 @@ class Simulation:
         self.cycles = case.length()
         self.stim = [0] * self.cycles
         self.build_inputs()
-        self.regs = dict(RESET_VALUE)
+        self.field_mask = case.field_mask
+        self.reset_value = case.reset_value
+        self.regs = dict(self.reset_value)
         self.status = 0
         self.status_last_set = {}
         self.status_events = []
@@ -353,22 +381,22 @@ class Simulation:
     # register file
     def reg_write(self, addr, data, strobe, edge):
         addr &= 0xFFC
-        if addr not in FIELD_MASK:
+        if addr not in self.field_mask:
             return DECERR
         mask = 0
         for byte in range(4):
             if strobe >> byte & 1:
                 mask |= 0xFF << (8 * byte)
         if addr == STATUS:
-            self.status_clear(data & mask & FIELD_MASK[STATUS], edge)
+            self.status_clear(data & mask & self.field_mask[STATUS], edge)
         elif addr in self.regs:
             value = (self.regs[addr] & ~mask) | (data & mask)
-            self.regs[addr] = value & FIELD_MASK[addr]
+            self.regs[addr] = value & self.field_mask[addr]
         return OKAY
 
     def reg_read(self, addr):
         addr &= 0xFFC
-        if addr not in FIELD_MASK:
+        if addr not in self.field_mask:
             return 0, DECERR
         if addr == ID:
             return ID_VALUE, OKAY
@@ -407,7 +435,7 @@ class Simulation:
         if slave_reset:
             new = dict(awready=0, wready=0, bvalid=0, bresp=0, arready=0, rvalid=0,
                        rdata=0, rresp=0)
-            self.regs = dict(RESET_VALUE)
+            self.regs = dict(self.reset_value)
         else:
             new = dict(slave)
             if hs_ar:
@@ -794,7 +822,8 @@ class Simulation:
             shadow = rec.shadow
             regs = Registers(enable=shadow[CTRL] & 1, width=width, height=height,
                              hblank=shadow[HBLANK], duty=shadow[DUTY], gain=shadow[GAIN],
-                             noise_shift=shadow[NOISE], margin=shadow[MARGIN])
+                             noise_shift=shadow[NOISE], margin=shadow[MARGIN],
+                             rel_min=shadow.get(REL_MIN, 0))
             luma, chroma = filter_frame(source.luma, source.chroma, vectors, regs, taps=TAPS)
             for y in range(height):
                 if y <= height - 4:
@@ -1154,13 +1183,20 @@ def case_reset_reg():
     return case, verify
 
 
-def case_reg_midframe():
-    case = Case("reg_midframe")
+def reg_midframe_accesses(case):
+    # Every access and frame of reg_midframe, under the register map of the
+    # case's revision: its initial reads, DECERR checks, aliases and read-backs
+    # follow that map. Returns the last frame and the checks.
+    fields = case.field_mask
+    listed = sorted(fields)
+    # the first address past the map of the revision (0x02C in A and B, 0x030 in C)
+    past = listed[-1] + 4
     case.reset_pix(0, 64)
     case.reset_reg(0, 17)
     case.read(INFO, 20)
     for addr in (ID, CTRL, WIDTH, HEIGHT, HBLANK, DUTY, GAIN, NOISE, MARGIN, STATUS):
         case.read(addr, 20)
+    rel_min_default = case.read(REL_MIN, 20) if REL_MIN in fields else None
     case.program(120, ctrl=1, width=48, height=16, hblank=40, duty=200, gain=24, noise=2, margin=0)
     t = 260
 
@@ -1205,9 +1241,9 @@ def case_reg_midframe():
     case.read(0x00E, at)
     case.write(0x01F, 52, at)
     case.read(GAIN, at)
-    case.write(0x02C, 0x1F, at)
+    case.write(past, 0x1F, at)
     case.write(0x800, 0x1F, at)
-    case.read(0x02C, at)
+    case.read(past, at)
     case.read(0x100, at)
     case.read(0xFFC, at, delay=1)
 
@@ -1215,13 +1251,15 @@ def case_reg_midframe():
     # register, STATUS included, holds a nonzero value and MARGIN all ones, so a
     # decode that lets an alias through shows in the data as well as in the
     # response. The writes carry what would change the register they alias.
+    # REL_MIN, where the map has it, is all ones too, written in mid-frame 2.
     at = frame2.first[8]
     case.write(MARGIN, 0x3FF, at)
-    aliases = [(addr ^ (1 << bit), addr) for addr in sorted(FIELD_MASK) for bit in range(2, 12)
-               if addr ^ (1 << bit) not in FIELD_MASK]
+    rel_min_ones = case.write(REL_MIN, 0xF, at) if REL_MIN in fields else None
+    aliases = [(addr ^ (1 << bit), addr) for addr in listed for bit in range(2, 12)
+               if addr ^ (1 << bit) not in fields]
     alias_reads = [case.read(alias, at) for alias, _ in aliases]
     alias_writes = [case.write(alias, 0x1F if addr == STATUS else 0, at) for alias, addr in aliases]
-    readback = [case.read(addr, at) for addr in sorted(FIELD_MASK)]
+    readback = [case.read(addr, at) for addr in listed]
 
     # STATUS: strobe off and zero written leave the bit, a real clear removes it
     at = frame2.first[10]
@@ -1236,27 +1274,186 @@ def case_reg_midframe():
     frame3 = case.send_frame(t, 48, 16, 83)
     case.send_vectors(frame3)
 
+    name = case.name
+
     def verify(sim):
-        check(duty.handshake == start2, f"reg_midframe: DUTY write at {duty.handshake}, "
+        check(duty.handshake == start2, f"{name}: DUTY write at {duty.handshake}, "
                                         f"frame start {start2}")
-        check(duty_read.handshake == start2, "reg_midframe: DUTY read not at the frame start")
-        check(duty_read.expect == 200, "reg_midframe: DUTY read not the old value")
-        check(noise.handshake < start2, "reg_midframe: NOISE write late")
+        check(duty_read.handshake == start2, f"{name}: DUTY read not at the frame start")
+        check(duty_read.expect == 200, f"{name}: DUTY read not the old value")
+        check(noise.handshake < start2, f"{name}: NOISE write late")
         shadows = [rec.shadow for rec in sim.records]
-        check(shadows[0][GAIN] == 24 and shadows[1][GAIN] == 60, "reg_midframe: GAIN shadow")
-        check(shadows[2][DUTY] == 200 and shadows[3][DUTY] == 100, "reg_midframe: DUTY shadow")
-        check(shadows[2][NOISE] == 0 and shadows[3][NOISE] == 4, "reg_midframe: NOISE shadow")
+        check(shadows[0][GAIN] == 24 and shadows[1][GAIN] == 60, f"{name}: GAIN shadow")
+        check(shadows[2][DUTY] == 200 and shadows[3][DUTY] == 100, f"{name}: DUTY shadow")
+        check(shadows[2][NOISE] == 0 and shadows[3][NOISE] == 4, f"{name}: NOISE shadow")
         check((held.expect, still.expect, gone.expect) == (UNDERRUN, UNDERRUN, 0),
-              "reg_midframe: STATUS reads")
-        check(held.mask & still.mask & gone.mask & UNDERRUN, "reg_midframe: STATUS masked")
+              f"{name}: STATUS reads")
+        check(held.mask & still.mask & gone.mask & UNDERRUN, f"{name}: STATUS masked")
         check(all(access.resp == DECERR and access.expect == 0 for access in alias_reads),
-              "reg_midframe: alias read answered")
-        check(all(access.resp == DECERR for access in alias_writes), "reg_midframe: alias write answered")
+              f"{name}: alias read answered")
+        check(all(access.resp == DECERR for access in alias_writes), f"{name}: alias write answered")
         values = [access.expect for access in readback[2:]]
-        check(values == [1, 48, 16, 40, 100, 52, 4, 0x3FF, UNDERRUN],
-              f"reg_midframe: registers after aliases {values}")
-        check(readback[-1].mask & UNDERRUN, "reg_midframe: STATUS masked after aliases")
+        want = [1, 48, 16, 40, 100, 52, 4, 0x3FF, UNDERRUN]
+        if REL_MIN in fields:
+            want.append(0xF)
+        check(values == want, f"{name}: registers after aliases {values}")
+        check(all(value != 0 for value in values), f"{name}: a register at 0 during the aliases")
+        check(readback[listed.index(STATUS)].mask & UNDERRUN,
+              f"{name}: STATUS masked after aliases")
+        if REL_MIN in fields:
+            check(past not in fields and past == 0x030, f"{name}: DECERR address {past:#05x}")
+            check(rel_min_default.expect == 0 and rel_min_default.resp == OKAY,
+                  f"{name}: REL_MIN after reset")
+            check(all(rec.shadow[REL_MIN] == 0 for rec in sim.records[:3]) and
+                  shadows[3][REL_MIN] == 0xF, f"{name}: REL_MIN shadow of frames 0 to 3")
+            record2 = sim.records[2]
+            check(record2.start < rel_min_ones.handshake < record2.first[-1],
+                  f"{name}: REL_MIN write at {rel_min_ones.handshake} not inside frame 2")
+            check(all(alias != REL_MIN for alias, _ in aliases), f"{name}: REL_MIN taken as an alias")
+
+    return frame3, verify
+
+
+def case_reg_midframe():
+    case = Case("reg_midframe")
+    _, verify = reg_midframe_accesses(case)
     return case, verify
+
+
+def rel_min_rows(width, height, index):
+    # Motion as vector_rows, and a reliability that runs through 0 to 15 over
+    # the blocks of a frame in raster order, from a start that moves by frame.
+    blocks = width // 8
+    rows = []
+    for row in range(height // 8):
+        words = []
+        for block in range(blocks):
+            vx = (block * 29 + row * 53 + index * 17) % 161 - 80
+            vy = (block * 13 + row * 31 + index * 7) % 61 - 30
+            rel = (row * blocks + block + 5 * index) % 16
+            words.append(vector_word(vx, vy, rel))
+        rows.append(words)
+    return rows
+
+
+def case_rel_min():
+    # Revision C runs this case in place of reg_midframe: all of reg_midframe
+    # under the revision C map, and then the frames of REL_MIN.
+    case = Case("rel_min", revision="C")
+    frame3, midframe_verify = reg_midframe_accesses(case)
+
+    # frame 3 holds REL_MIN 15. In mid-frame the frames that follow are set up,
+    # REL_MIN 0 among them.
+    at = frame3.first[4]
+    clear = case.program(at, width=96, gain=64, margin=2, rel_min=0)[-1]
+    t = next_sof(frame3)
+    width, height = 96, 16
+
+    def rel_frame(index):
+        frame = case.send_frame(t, width, height, index)
+        case.send_vectors(frame, rows=rel_min_rows(width, height, index))
+        return frame
+
+    # frame 4, REL_MIN 0: bits [31:4] written with ones read 0, a write with
+    # wstrb[0] 0 changes nothing, and the last write leaves 1 for frame 5
+    f4 = rel_frame(120)
+    at = f4.first[3]
+    reads = [case.read(REL_MIN, at)]
+    case.write(REL_MIN, 0xFFFFFFFA, at)
+    reads.append(case.read(REL_MIN, at))
+    case.write(REL_MIN, 0xFFFFFFF5, at, strobe=0xE)
+    reads.append(case.read(REL_MIN, at))
+    case.write(REL_MIN, 0xFFFFFF05, at, strobe=0x0)
+    reads.append(case.read(REL_MIN, at))
+    case.write(REL_MIN, 0xFFFFFFF1, at, strobe=0x1)
+    reads.append(case.read(REL_MIN, at))
+    t = next_sof(f4)
+
+    # frame 5, REL_MIN 1: 6 written in line 3 applies from frame 6
+    f5 = rel_frame(121)
+    six = case.write(REL_MIN, 6, f5.first[3])
+    reads.append(case.read(REL_MIN, f5.first[3]))
+    t = next_sof(f5)
+
+    # frame 6, REL_MIN 6: 9 written in line 3 applies from frame 7
+    f6 = rel_frame(122)
+    nine = case.write(REL_MIN, 9, f6.first[3])
+    reads.append(case.read(REL_MIN, f6.first[3]))
+    t = next_sof(f6)
+    t += 1 - t % 2
+    start7 = t + 1
+
+    # frame 7, REL_MIN 9: 15 written at its frame start edge, with a read at the
+    # same handshake edge, applies from frame 8
+    f7 = rel_frame(123)
+    fifteen = case.write(REL_MIN, 15, start7 - 2, pair=True)
+    edge_read = case.read(REL_MIN, start7 - 2)
+    t = next_sof(f7)
+
+    # frame 8, REL_MIN 15
+    f8 = rel_frame(124)
+    final = case.read(REL_MIN, f8.first[4])
+    sent = {frame.index: rel_min_rows(width, height, frame.index) for frame in (f4, f5, f6, f7, f8)}
+
+    def verify(sim):
+        midframe_verify(sim)
+        recs = sim.records
+        check(len(recs) == 9 and all(rec.filtered for rec in recs), "rel_min: frames")
+        levels = [rec.shadow[REL_MIN] for rec in recs[3:]]
+        check(levels == [15, 0, 1, 6, 9, 15], f"rel_min: REL_MIN shadows {levels}")
+        values = [read.expect for read in reads]
+        check(values == [0, 0xA, 0xA, 0xA, 1, 6, 9], f"rel_min: REL_MIN reads {values}")
+        check(all(read.resp == OKAY for read in reads + [edge_read, final]), "rel_min: responses")
+        check(edge_read.expect == 9 and final.expect == 15, "rel_min: REL_MIN at frame 7 and 8")
+        check(fifteen.handshake == start7 and edge_read.handshake == start7 == recs[7].start,
+              f"rel_min: write at {fifteen.handshake}, frame start {start7}")
+        for access, rec in ((clear, recs[3]), (six, recs[5]), (nine, recs[6])):
+            check(rec.start + 2 < access.handshake < rec.first[-1],
+                  f"rel_min: write at {access.handshake} not inside frame {rec.source.index}")
+        # every bit of REL_MIN is 1 in one frame and 0 in another
+        for bit in range(4):
+            check({level >> bit & 1 for level in levels} == {0, 1}, f"rel_min: bit {bit}")
+        for rec in recs[4:]:
+            check_rel_min_frame(rec, sent[rec.source.index])
+    return case, verify
+
+
+def check_rel_min_frame(rec, sent):
+    # Every reliability occurs, both sides of the comparison show in the
+    # output, and so do the blocks at rel == REL_MIN and rel == REL_MIN - 1.
+    shadow = rec.shadow
+    level = shadow[REL_MIN]
+    index = rec.source.index
+    check(rec.rows_used == dict(enumerate(sent)) and not rec.underruns,
+          f"rel_min: frame {index} vectors")
+    check(shadow[CTRL] & 1 and shadow[GAIN] > 0, f"rel_min: frame {index} not filtered")
+    regs = Registers(enable=1, width=rec.width, height=rec.height, hblank=shadow[HBLANK],
+                     duty=shadow[DUTY], gain=shadow[GAIN], noise_shift=shadow[NOISE],
+                     margin=shadow[MARGIN], rel_min=level)
+    luma = rec.source.luma
+    out, _ = filter_frame(luma, rec.source.chroma, sent, regs, taps=TAPS)
+    regs.rel_min = 0
+    full, _ = filter_frame(luma, rec.source.chroma, sent, regs, taps=TAPS)
+    changed = {}
+    dropped = {}
+    for y in range(rec.height):
+        for x in range(rec.width):
+            rel = (sent[y // 8][x // 8] >> 20) & 0xF
+            changed[rel] = changed.get(rel, 0) + (out[y][x] != luma[y][x])
+            dropped[rel] = dropped.get(rel, 0) + (out[y][x] != full[y][x])
+    check(sorted(changed) == list(range(16)), f"rel_min: frame {index} reliabilities")
+    for rel in range(16):
+        if rel < level:
+            check(changed[rel] == 0, f"rel_min: frame {index} rel {rel} filtered")
+            check(rel == 0 or dropped[rel] > 0, f"rel_min: frame {index} rel {rel} shows nothing")
+        else:
+            check(dropped[rel] == 0, f"rel_min: frame {index} rel {rel} dropped")
+            check(rel == 0 or changed[rel] > 0, f"rel_min: frame {index} rel {rel} unchanged")
+    passed = sum(changed[rel] == 0 for rel in range(16))
+    check(0 < passed < 16, f"rel_min: frame {index} filtered and unfiltered blocks")
+    if level > 0:
+        check(changed[level] > 0 and (level == 1 or dropped[level - 1] > 0),
+              f"rel_min: frame {index} boundary not visible")
 
 
 def case_errors():
@@ -1456,7 +1653,12 @@ def case_full_width():
 
 CASES = [case_workload, case_min_blank, case_width_change, case_underrun, case_odd_blocks,
          case_reach, case_reset_pix, case_reset_reg, case_reg_midframe, case_errors,
-         case_swap_edges, case_full_width]
+         case_swap_edges, case_full_width, case_rel_min]
+
+# The testbench takes 12 runs per configuration. Revisions A and B run the
+# cases of their map; revision C runs the same list with rel_min in place of
+# reg_midframe, which rel_min holds under the revision C map.
+REVISION_C_IN_PLACE = {"reg_midframe": "rel_min"}
 
 
 # =============================================================================
@@ -1467,14 +1669,16 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--only", nargs="*")
-    parser.add_argument("--runs", help="also write the plusargs list to this file")
+    parser.add_argument("--runs", help="also write the plusargs list of revisions A and B to this file")
+    parser.add_argument("--runs-c", help="also write the plusargs list of revision C to this file")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
     names = []
     for build in CASES:
         case, verify = build()
-        names.append(case.name)
+        if case.revision != "C":
+            names.append(case.name)
         if args.only and case.name not in args.only:
             continue
         sim = Simulation(case).run()
@@ -1495,6 +1699,10 @@ def main():
         with open(args.runs, "w") as handle:
             for name in names:
                 handle.write(f"+test={name}\n")
+    if args.runs_c:
+        with open(args.runs_c, "w") as handle:
+            for name in names:
+                handle.write(f"+test={REVISION_C_IN_PLACE.get(name, name)}\n")
 
 
 if __name__ == "__main__":
