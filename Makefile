@@ -112,6 +112,7 @@ synth: $(SYNTH_NETLIST)
 
 -include flow/layout.mk
 -include flow/backend.mk
+-include flow/revision_c.mk
 
 ci-place: $(CI_DEF) $(CI_NETLIST)
 	@test -n "$(CI_DEF)" -a -n "$(CI_NETLIST)" || { echo "flow/layout.mk names no CI_DEF or CI_NETLIST"; exit 1; }
@@ -182,6 +183,9 @@ clock-groups:
 eco-clock-groups:
 	$(PYTHON) scripts/clock_groups.py $(BUILD)/signoff/mcif_eco/timing --netlist $(BUILD)/eco/mcif.v
 
+eco-c-clock-groups:
+	$(PYTHON) scripts/clock_groups.py $(BUILD)/signoff/mcif_c/timing --netlist $(ECO_C_DIR)/mcif.v
+
 # Further draws of the sampled DRC windows (make drc-draw SEED=2), and the
 # windows judged by all draws over the crossbar's densest windows, the macro
 # channel crossings and, in revision B, the rerouted video out nets
@@ -194,6 +198,9 @@ drc-draw:
 eco-drc-draw:
 	$(SIGNOFF) $(ECO_CONFIG) --only drc --seed $(SEED) --out $(BUILD)/signoff/mcif_eco_seed$(SEED)
 
+eco-c-drc-draw:
+	$(SIGNOFF) $(REV_C_CONFIG) --only drc --seed $(SEED) --out $(BUILD)/signoff/mcif_c_seed$(SEED)
+
 drc-windows:
 	$(PYTHON) scripts/drc_windows.py --def $(FINAL_DEF) --settings flow/settings.tcl --crossbar $(CROSSBAR_BOX) \
 	    --drc $(BUILD)/signoff/mcif/drc $(wildcard $(BUILD)/signoff/mcif_seed*/drc)
@@ -201,6 +208,13 @@ drc-windows:
 eco-drc-windows:
 	$(PYTHON) scripts/drc_windows.py --def $(BUILD)/eco/mcif.def --settings flow/settings.tcl --crossbar $(CROSSBAR_BOX) \
 	    --nets 'vo_*' --drc $(BUILD)/signoff/mcif_eco/drc $(wildcard $(BUILD)/signoff/mcif_eco_seed*/drc)
+
+# Revision C: the windows of the ECO's cells and rerouted nets, and those of
+# the video out nets that it keeps from revision B
+eco-c-drc-windows:
+	$(PYTHON) scripts/drc_windows.py --def $(ECO_C_DIR)/mcif.def --settings flow/settings.tcl --crossbar $(CROSSBAR_BOX) \
+	    --nets 'vo_*' --changed $(ECO_C_DIR)/changed.txt \
+	    --drc $(BUILD)/signoff/mcif_c/drc $(wildcard $(BUILD)/signoff/mcif_c_seed*/drc)
 
 # Utilization and congestion of the standard-cell block over the crossbar,
 # beside the empty east end of the south strip, after make route-pictures
@@ -230,18 +244,62 @@ eco-checks:
 	echo "revision B checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Revision C has a netlist, chains and supplies of its own, so every check
+# of the finished layout runs on it again.
+C_CHECKS := check-c-floorplan check-c-vt check-c-cg check-c-scan check-c-reset check-c-ir check-c-clocks
+
+.PHONY: checks-c eco-c-clock-groups eco-c-drc-draw eco-c-drc-windows $(C_CHECKS)
+
+check-c-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_C_DIR)/mcif.def --pins $(ECO_PIN_ORDER) \
+	    --settings flow/settings.tcl
+
+check-c-vt:
+	$(PYTHON) scripts/check_vt_mix.py $(ECO_C_DIR)/mcif.def
+
+check-c-cg:
+	$(PYTHON) scripts/check_clock_gating.py $(ECO_C_DIR)/mcif.v
+
+check-c-scan:
+	$(PYTHON) scripts/scan_shift.py --netlist $(ECO_C_DIR)/mcif.v --chains $(ECO_C_DIR)/mcif.scan_chains.tsv \
+	    --work $(BUILD)/checks/scan_c --simulator "$(GATE_SIM)" --macro-models $(MACRO_MODELS)
+
+check-c-reset:
+	$(PYTHON) scripts/reset_x.py --netlist $(ECO_C_DIR)/mcif.v --work $(BUILD)/checks/reset_c \
+	    --simulator "$(GATE_SIM)" --macro-models $(MACRO_MODELS)
+
+check-c-ir:
+	$(PYTHON) scripts/ir_regions.py $(BUILD)/signoff/mcif_c/ir --limits signoff/mcif.limits.toml $(IR_REGIONS)
+
+check-c-clocks:
+	$(PYTHON) scripts/check_clock_tree.py $(ECO_C_DIR)/clock_slow.rpt $(ECO_C_DIR)/clock_fast.rpt
+
+checks-c:
+	@passed=0; failed=0; \
+	for check in $(C_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else echo "==== $$check FAIL"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "revision C checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # Hand-off views of each revision: the abstract's pins against the pin order,
 # and the timing models as black boxes against sign-off's port slack. The
 # sign-off folders can be given on the command line.
 HANDOFF_SIGNOFF.a ?= $(BUILD)/signoff/mcif
 HANDOFF_SIGNOFF.b ?= $(BUILD)/signoff/mcif_eco
+HANDOFF_SIGNOFF.c ?= $(BUILD)/signoff/mcif_c
 HANDOFF_SDC.a      = $(FUNC_SDC)
 HANDOFF_SDC.b      = $(ECO_SDC)
+HANDOFF_SDC.c      = $(ECO_SDC)
+HANDOFF_PINS.a     = mcif_a.pins
+HANDOFF_PINS.b     = mcif_b.pins
+HANDOFF_PINS.c     = mcif_b.pins
 
-check-handoff-a check-handoff-b: check-handoff-%:
+check-handoff-a check-handoff-b check-handoff-c: check-handoff-%:
 	@folder=$(BUILD)/handoff/mcif_$*; work=$(BUILD)/checks/handoff/mcif_$*; \
 	rm -rf $$work; mkdir -p $$work; \
-	$(PYTHON) scripts/check_handoff.py pins --lef $$folder/mcif.lef --pins $$folder/mcif_$*.pins \
+	$(PYTHON) scripts/check_handoff.py pins --lef $$folder/mcif.lef --pins $$folder/$(HANDOFF_PINS.$*) \
 	    --settings flow/settings.tcl || status=1; \
 	for mode in func shift; do \
 	    if [ $$mode = func ]; then sdc=$(HANDOFF_SDC.$*); model=mcif; else sdc=$(SHIFT_SDC); model=mcif_shift; fi; \
@@ -258,7 +316,7 @@ check-handoff-a check-handoff-b: check-handoff-%:
 
 check-handoff:
 	@passed=0; failed=0; \
-	for check in check-handoff-a check-handoff-b; do \
+	for check in check-handoff-a check-handoff-b check-handoff-c; do \
 	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	    else echo "==== $$check FAIL"; failed=$$((failed + 1)); fi; \
 	done; \
@@ -280,12 +338,16 @@ checks:
 # ----------------------------------------------------------------------------
 # Each step runs whatever the others gave, and counts once.
 
-CI_STEPS := model-test script-test ci-signoff synth ci-place early equivalence check-floorplan
+CI_STEPS := model-test script-test ci-signoff ci-signoff-c synth ci-place early equivalence check-floorplan
 
 # Mutants run from the first landing whose testbench passes, and coverage
 # from the RTL freeze (commit 97c6588) on.
 ci-signoff:
 	$(SIGNOFF) $(CONFIG) --only lock,design,bench,coverage,mutants
+
+# Revision C's patched RTL and its twelve runs
+ci-signoff-c: $(REV_C_LIST)
+	$(SIGNOFF) $(REV_C_CONFIG) --only lock,design,bench
 
 ci:
 	@passed=0; failed=0; \
@@ -326,16 +388,18 @@ bumps: $(BUILD)/floorplan/mcif.odb
 	  cat $(BUILD)/floorplan/mcif.sources.toml; } > signoff/mcif_bumps.toml
 
 # The whole sign-off, then the project's own checks on the same layout
-# SIGNOFF_FLAGS=--release applies the release bars to both runs
+# SIGNOFF_FLAGS=--release applies the release bars to every run
 SIGNOFF_FLAGS ?=
 
-signoff: finish views eco eco-views handoff
+signoff: finish views eco eco-views eco-c eco-c-views handoff
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(CONFIG) || status=$$?; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(ECO_CONFIG) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_C_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory checks-c || status=1; \
 	$(MAKE) --no-print-directory check-handoff || status=1; \
-	$(MAKE) --no-print-directory clock-groups eco-clock-groups || status=1; \
+	$(MAKE) --no-print-directory clock-groups eco-clock-groups eco-c-clock-groups || status=1; \
 	exit $${status:-0}
 
 clean:

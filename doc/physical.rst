@@ -229,3 +229,57 @@ The picture below shows revision B, with the video out nets selected.
 
 .. image:: images/mcif_eco.png
    :width: 100%
+
+10 Revision C
+=============
+
+Revision C adds the ``REL_MIN`` register (interface specification, section
+5.3) as a functional ECO on the routed revision B layout, whose stages stay
+as they are. The RTL change is a patch (``eco/rev_c/rtl.patch``) that make
+applies to a copy of ``rtl/``. That copy is synthesized with the script and
+constraints of revision B, and ``REL_MIN`` is kept off the inferred clock
+gates, so that its load-enable multiplexer stands in the netlist.
+
+The change touches the registers below. Each new register takes its clock
+from a leaf that exists, and no clock buffer or gate is added, moved or
+resized.
+
+=============================  =====  =======  ===========================================
+Register                       Bits   Kind     Clock
+=============================  =====  =======  ===========================================
+``u_regs.cfg_rel_min``         4      new      ``clk_reg`` leaf of a register-block flop
+``u_frame.rel_min``            4      new      leaf of the shadow copy's clock gates
+``u_filter.line_rel_min``      4      new      leaf of the line copy's clock gate
+``u_filter.u_boost``           5      changed  as before
+``.block_weight``
+``u_regs.s_axi_rdata[3:0]``    4      changed  as before
+``u_regs.s_axi_bresp``         2      changed  as before
+``u_regs.s_axi_rresp``         2      changed  as before
+=============================  =====  =======  ===========================================
+
+The ECO stage (``make eco-c``) copies the fan-in cone of each listed
+register from the new netlist into the database, from its data input back
+to registers and input ports, whose port buffers stand in for them. Register
+names match between the two, while gate and net names do not. A new
+register is made as the scan flop of its cell and joins the clock leaf and
+scan enable net of the nearest register that shares its clock in the new
+netlist. Gates that drive nothing afterwards are removed, until none is
+left.
+
+Each new cell starts at the middle of the placed cells on its nets, with
+wide nets such as the resets left out, and only new cells are then
+legalized into free sites, with every cell of revision B locked. The new
+``clk_reg`` flops join the ``clk_reg`` part of chain 6, ahead of its lockup
+latch, and each group of new ``clk_pix`` flops a ``clk_pix`` chain, after
+the flop whose clock leaf it shares. The nets whose pins changed are routed
+again incrementally. Two repair rounds may then add cells and size new ones,
+but move no cell, touch no clock cell and pad only the ends that miss the
+hold margin. Fill goes for the edit and comes back at the end.
+
+The change's limits are those of the requirements' ECO rules, with its own
+tighter goals: at most 1 % of revision B's 54,843 standard cells (548) may be
+added, and as many moved, while the plan moves none. The frozen-design check
+of sign-off holds the clock tree, the pins, their order and the outline to
+revision B, with the twelve new registers as the only new clock sinks. The
+equivalence check proves the layout's netlist equal to the synthesized
+revision C netlist, clock gates as enables.

@@ -89,6 +89,8 @@ def main(argv=None):
     parser.add_argument("--drc", nargs="+", required=True, help="drc folders of sign-off runs")
     parser.add_argument("--crossbar", required=True, help="X0,Y0,X1,Y1 of the crossbar in um")
     parser.add_argument("--nets", default=None, help="pattern of nets whose wiring was changed")
+    parser.add_argument("--changed", default=None,
+                        help="file of 'cell NAME' and 'net NAME' lines that an ECO added, moved or routed again")
     arguments = parser.parse_args(argv)
 
     settings = read_settings(arguments.settings)
@@ -154,6 +156,36 @@ def main(argv=None):
         for _, x1, y1, x2, y2 in wires:
             crossed |= touched((x1, y1, x2, y2), pitch_x, pitch_y, columns, rows)
         targets[f"nets {arguments.nets}"] = sorted(crossed)
+
+    # Windows of the cells and nets that an ECO changed
+    if arguments.changed:
+        names = {"cell": set(), "net": set()}
+        for number, line in enumerate(open(arguments.changed), 1):
+            fields = line.split()
+            if len(fields) != 2 or fields[0] not in names:
+                raise ValueError(f"{arguments.changed}:{number}: cannot read '{line.rstrip()}'")
+            names[fields[0]].add(fields[1])
+        if not names["cell"] and not names["net"]:
+            raise ValueError(f"{arguments.changed}: no cell and no net")
+        boxes = []
+        for name in names["cell"]:
+            component = design["components"].get(name)
+            if component is None or component["at"] is None:
+                raise ValueError(f"{arguments.changed}: cell {name} is not placed in the DEF")
+            size_x, size_y = cells[component["master"]]["size"]
+            if component["orient"] in ("E", "W", "FE", "FW"):
+                size_x, size_y = size_y, size_x
+            x, y = component["at"]
+            boxes.append((x, y, x + size_x, y + size_y))
+        text = section(open(arguments.def_path).read(), "NETS")
+        picked = [item for item in statements(text) if item.split()[1] in names["net"]]
+        if len(picked) != len(names["net"]):
+            raise ValueError(f"{arguments.changed}: {len(names['net']) - len(picked)} nets are not in the DEF")
+        boxes += [tuple(wire[1:]) for wire in read_wiring(";\n".join(picked) + ";\n", design["scale"], design["vias"])]
+        changed = set()
+        for box in boxes:
+            changed |= touched(box, pitch_x, pitch_y, columns, rows)
+        targets[f"changed by the ECO"] = sorted(changed)
 
     print()
     print(f"{'area':<26} {'windows':>7} {'judged':>6}   not judged (column, row)")

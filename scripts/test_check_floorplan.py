@@ -363,10 +363,10 @@ def write_window(path, centre):
     layout.write(str(path))
 
 
-def run_windows(folder, drc):
+def run_windows(folder, drc, *extra):
     result = subprocess.run(
         [sys.executable, str(WINDOWS), "--def", str(folder / "mcif.def"),
-         "--settings", str(folder / "settings.tcl"), "--drc", str(drc), "--crossbar", "100,0,200,50"],
+         "--settings", str(folder / "settings.tcl"), "--drc", str(drc), "--crossbar", "100,0,200,50", *extra],
         capture_output=True, text=True, check=False)
     return result.returncode, result.stdout + result.stderr
 
@@ -390,4 +390,27 @@ def test_drc_windows_empty_window_fails(tmp_path):
     layout.create_cell("mcif")
     layout.write(str(drc / "window0.gds"))
     code, output = run_windows(folder, drc)
+    assert code != 0 and output.strip().endswith("FAIL"), output
+
+
+def test_drc_windows_changed_cells(tmp_path):
+    folder = write_layout(tmp_path / "good")
+    drc = tmp_path / "drc"
+    drc.mkdir()
+    write_window(drc / "window0.gds", (105.0, 15.0))
+    changed = tmp_path / "changed.txt"
+    changed.write_text("cell cell_0\n")
+    code, output = run_windows(folder, drc, "--changed", str(changed))
+    assert code == 0, output
+    assert "changed by the ECO" in output, output
+
+
+def test_drc_windows_changed_unknown_cell_fails(tmp_path):
+    folder = write_layout(tmp_path / "bad")
+    drc = tmp_path / "drc"
+    drc.mkdir()
+    write_window(drc / "window0.gds", (105.0, 15.0))
+    changed = tmp_path / "changed.txt"
+    changed.write_text("cell no_such_cell\n")
+    code, output = run_windows(folder, drc, "--changed", str(changed))
     assert code != 0 and output.strip().endswith("FAIL"), output
