@@ -399,7 +399,7 @@ signoff: finish views eco eco-views eco-c eco-c-views handoff
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory checks-c || status=1; \
 	$(MAKE) --no-print-directory check-handoff || status=1; \
-	$(MAKE) --no-print-directory clock-groups eco-clock-groups eco-c-clock-groups || status=1; \
+	$(MAKE) --no-print-directory clock-groups eco-clock-groups eco-c-clock-groups eco-c-paths || status=1; \
 	exit $${status:-0}
 
 clean:

@@ -159,3 +159,21 @@ handoff: handoff-c
 eco-c-picture: $(ECO_C_DIR)/mcif.odb flow/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_C_DIR)/mcif.def IMAGE=$(ECO_C_DIR)/mcif_eco_c.png \
 	    VIEW=eco openroad -no_splash -exit flow/route_picture.tcl > $(ECO_C_DIR)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Paths of the change
+# ----------------------------------------------------------------------------
+
+# Setup and hold of the REL_MIN paths at SS and FF, on the parasitics of the
+# last sign-off run of revision C, one corner a session
+.PHONY: eco-c-paths
+
+eco-c-paths:
+	@for corner in slow fast; do \
+	    case $$corner in slow) spef=SS;; fast) spef=FF;; esac; \
+	    INPUT=$(ECO_C_DIR)/mcif.odb SPEF=$(BUILD)/signoff/mcif_c/parasitics/$$spef.spef SDC=$(ECO_SDC) \
+	        CORNER=$$corner PATHS=eco/rev_c/paths.txt REPORT=$(ECO_C_DIR)/paths_$$corner.rpt \
+	        $(PNR) -log $(ECO_C_DIR)/paths_$$corner.log scripts/path_report.tcl > /dev/null \
+	        || { tail -5 $(ECO_C_DIR)/paths_$$corner.log; exit 1; }; \
+	done
+	@cat $(ECO_C_DIR)/paths_slow.rpt; tail -n +2 $(ECO_C_DIR)/paths_fast.rpt
