@@ -36,7 +36,7 @@ class Registers:
     gain:        int = 16
     noise_shift: int = 2
     margin:      int = 0
-    rel_min:     int = 0      # revision C only; 0 behaves as revisions A and B
+    rel_min:     int = 0      # revision C only
 
 
 # ----------------------------------------------------------------------------
@@ -199,8 +199,6 @@ def noise(window):
 # ----------------------------------------------------------------------------
 
 def kept_reliability(rel, rel_min=0):
-    # Revision C: a reliability below REL_MIN counts as 0. With REL_MIN 0
-    # (its reset value, and revisions A and B) every reliability is kept.
     return 0 if rel < rel_min else rel
 
 
@@ -250,7 +248,8 @@ def filter_geometry(window, rel, geometry, regs, taps):
 
     tap_values = [bilinear(window, ix, fx, iy, fy) for ix, fx, iy, fy in geometry]
     box_average = average(tap_values, taps)
-    g = gain(regs.gain & 0xFF, rel, noise(window), regs.noise_shift & 0x7, regs.rel_min & 0xF)
+    g = gain(regs.gain & 0xFF, rel, noise(window), regs.noise_shift & 0x7,
+             regs.rel_min & 0xF)
     return boost(16 * centre_sample, box_average, g, tap_values, regs.margin & 0x3FF)
 
 

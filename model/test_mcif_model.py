@@ -10,10 +10,10 @@ import pytest
 
 from model.mcif_model import (
     Registers, TAPS_DEFAULT, average, bilinear, blur_vector, boost, filter_frame,
-    filter_pixel, flush_end, gain, geometry_supported, kept_reliability, line_gap_minimum, noise,
-    outer_offset, output_line_edges, pixel_fields, pixel_word, reciprocal, shorten,
-    split_position, step_zero_edges, tap_geometry, tap_positions, vector_fields,
-    window_at, window_column,
+    filter_pixel, flush_end, gain, geometry_supported, kept_reliability,
+    line_gap_minimum, noise, outer_offset, output_line_edges, pixel_fields, pixel_word,
+    reciprocal, shorten, split_position, step_zero_edges, tap_geometry, tap_positions,
+    vector_fields, window_at, window_column,
 )
 
 ALL_TAPS = (7, 9, 11, 13)
@@ -157,24 +157,23 @@ def test_zero_vectors_pass_frame():
 
 
 # ----------------------------------------------------------------------------
-# REL_MIN (revision C): a reliability below REL_MIN counts as 0
+# Reliability threshold (REL_MIN)
 # ----------------------------------------------------------------------------
 
-# The pixel of test_reliability_zero_passes: noise 0, so a = 64 and g = q.
-# C = 9600 and A = 7467, so rel r >= 1 gives Y' > 600 and rel 0 gives 600.
-REL_WINDOW_CENTRE = 600
+# The pixel of test_reliability_zero_passes. Its noise measure is 0, so g = q,
+# and with C = 9600 and A = 7467 any reliability from 1 up lifts it above 600.
+CENTRE_LUMA = 600
 
 
-def rel_window():
-    return horizontal_taps_window(REL_WINDOW_CENTRE, 400)
+def rel_min_window():
+    return horizontal_taps_window(CENTRE_LUMA, 400)
 
 
-def rel_registers(rel_min):
+def rel_min_registers(rel_min):
     return filtering(duty=WHOLE_COLUMN_DUTY, gain=16, margin=200, rel_min=rel_min)
 
 
-def old_gain(register_gain, rel, noise_measure, noise_shift):
-    # The gain of revisions A and B, without REL_MIN
+def gain_before_rel_min(register_gain, rel, noise_measure, noise_shift):
     q = rel + rel // 8
     a = 64 - min(64, noise_measure >> noise_shift)
     return register_gain * q * a // 1024
@@ -191,7 +190,7 @@ def test_rel_min_zero_gain_unchanged():
         for register_gain in (0, 1, 16, 100, 255):
             for noise_measure in (0, 1, 85, 256, 1023):
                 for shift in range(8):
-                    want = old_gain(register_gain, rel, noise_measure, shift)
+                    want = gain_before_rel_min(register_gain, rel, noise_measure, shift)
                     assert gain(register_gain, rel, noise_measure, shift) == want
                     assert gain(register_gain, rel, noise_measure, shift, 0) == want
 
@@ -200,7 +199,8 @@ def rel_min_frames():
     rng = random.Random(SEED + 300)
     frames = []
     for index, taps in enumerate(ALL_TAPS):
-        luma = [[rng.randrange(1024) if index % 2 else (x * 29 + y * 53 + (x // 5) * 300) % 1024
+        luma = [[rng.randrange(1024) if index % 2
+                 else (x * 29 + y * 53 + (x // 5) * 300) % 1024
                  for x in range(48)] for y in range(16)]
         vectors = [[rng.randrange(1 << 24) for _ in range(6)] for _ in range(2)]
         regs = Registers(enable=1, width=48, height=16, duty=rng.randrange(256),
@@ -210,8 +210,8 @@ def rel_min_frames():
     return frames
 
 
-# SHA-256 of the luma of rel_min_frames() as the model of revisions A and B
-# (before REL_MIN) computed it
+# SHA-256 of the output luma of rel_min_frames(), as computed by the model of
+# revisions A and B
 REL_MIN_ZERO_DIGEST = "d3afb554f72cfd2c17ae6d154aee63f322f85ca15b30d102ebc6c59cc5ce6ecf"
 
 
@@ -231,47 +231,51 @@ def test_rel_min_zero_frames_unchanged():
 
 @pytest.mark.parametrize("rel_min", range(1, 16))
 def test_rel_min_boundary(rel_min):
-    window = rel_window()
-    unfiltered = filter_pixel(window, word(128, 0, rel_min), rel_registers(0))
-    assert unfiltered > REL_WINDOW_CENTRE
-    # rel == REL_MIN is filtered as before, rel == REL_MIN - 1 passes unchanged
-    assert filter_pixel(window, word(128, 0, rel_min), rel_registers(rel_min)) == unfiltered
-    assert filter_pixel(window, word(128, 0, rel_min - 1), rel_registers(rel_min)) == \
-        REL_WINDOW_CENTRE
+    window = rel_min_window()
+    filtered = filter_pixel(window, word(128, 0, rel_min), rel_min_registers(0))
+    assert filtered > CENTRE_LUMA
+
+    # Reliabilities REL_MIN and REL_MIN - 1
+    regs = rel_min_registers(rel_min)
+    assert filter_pixel(window, word(128, 0, rel_min), regs) == filtered
+    assert filter_pixel(window, word(128, 0, rel_min - 1), regs) == CENTRE_LUMA
+
+    # Gain over every reliability
+    register_gain, noise_measure, shift = 200, 40, 1
     for rel in range(16):
-        register_gain, noise_measure, shift = 200, 40, 1
-        want = 0 if rel < rel_min else old_gain(register_gain, rel, noise_measure, shift)
+        want = (0 if rel < rel_min
+                else gain_before_rel_min(register_gain, rel, noise_measure, shift))
         assert gain(register_gain, rel, noise_measure, shift, rel_min) == want
 
 
 def test_rel_min_fifteen():
-    window = rel_window()
-    regs = rel_registers(15)
+    window = rel_min_window()
+    regs = rel_min_registers(15)
     for rel in range(15):
         assert kept_reliability(rel, 15) == 0
-        assert filter_pixel(window, word(128, 0, rel), regs) == REL_WINDOW_CENTRE
+        assert filter_pixel(window, word(128, 0, rel), regs) == CENTRE_LUMA
     assert kept_reliability(15, 15) == 15
     assert filter_pixel(window, word(128, 0, 15), regs) == 733
 
 
 def test_rel_min_above_every_rel_passes_frame():
-    # Reliabilities 0 to 9 only: REL_MIN 10 and 15 pass every pixel, REL_MIN 9
-    # filters the blocks of reliability 9 only.
     rng = random.Random(SEED + 301)
     luma = [[(x * 37 + y * 91) % 61 + 560 * (((x // 5) + (y // 4)) & 1) + 150
              for x in range(48)] for y in range(16)]
+    base = dict(enable=1, width=48, height=16, duty=200, gain=255, noise_shift=7)
+
+    # Reliabilities 0 to 9 only
     vectors = [[word(rng.randrange(-80, 81), rng.randrange(-30, 31), (block + 6 * row) % 10)
                 for block in range(6)] for row in range(2)]
+
+    # REL_MIN above every reliability
     for rel_min in (10, 15):
-        regs = Registers(enable=1, width=48, height=16, duty=200, gain=255, noise_shift=7,
-                         rel_min=rel_min)
-        luma_out, _ = filter_frame(luma, luma, vectors, regs)
+        luma_out, _ = filter_frame(luma, luma, vectors, Registers(rel_min=rel_min, **base))
         assert luma_out == luma
-    regs = Registers(enable=1, width=48, height=16, duty=200, gain=255, noise_shift=7, rel_min=9)
-    luma_out, _ = filter_frame(luma, luma, vectors, regs)
-    reference, _ = filter_frame(luma, luma, vectors,
-                                Registers(enable=1, width=48, height=16, duty=200, gain=255,
-                                          noise_shift=7))
+
+    # REL_MIN 9 filters reliability 9 only
+    luma_out, _ = filter_frame(luma, luma, vectors, Registers(rel_min=9, **base))
+    reference, _ = filter_frame(luma, luma, vectors, Registers(**base))
     for y in range(16):
         for x in range(48):
             rel = vector_fields(vectors[y // 8][x // 8])[2]
@@ -280,16 +284,18 @@ def test_rel_min_above_every_rel_passes_frame():
 
 
 def test_rel_min_frame_splits_blocks():
-    # Reliability cycling 0 to 15 over the blocks: every block below REL_MIN
-    # passes, every other block equals the frame at REL_MIN 0.
     luma = [[(x * 37 + y * 91) % 61 + 560 * (((x // 5) + (y // 4)) & 1) + 150
              for x in range(96)] for y in range(16)]
+
+    # Reliabilities 0 to 15 over the blocks
     vectors = [[word((block * 29 + row * 53) % 161 - 80, (block * 13 + row * 31) % 61 - 30,
                      (block + 12 * row) % 16) for block in range(12)] for row in range(2)]
+
     base = dict(enable=1, width=96, height=16, duty=230, gain=200, noise_shift=7)
     reference, _ = filter_frame(luma, luma, vectors, Registers(**base), 13)
     for rel_min in (1, 6, 9, 15):
-        luma_out, _ = filter_frame(luma, luma, vectors, Registers(rel_min=rel_min, **base), 13)
+        regs = Registers(rel_min=rel_min, **base)
+        luma_out, _ = filter_frame(luma, luma, vectors, regs, 13)
         kept = dropped = 0
         for y in range(16):
             for x in range(96):
@@ -300,17 +306,18 @@ def test_rel_min_frame_splits_blocks():
                 else:
                     assert luma_out[y][x] == reference[y][x]
                     kept += reference[y][x] != luma[y][x]
-        # Reliability 0 passes anyway, so REL_MIN 1 changes nothing
+
+        # REL_MIN 1 changes nothing, because reliability 0 passes anyway.
         assert kept > 0 and (dropped > 0) == (rel_min > 1)
         assert (luma_out == reference) == (rel_min == 1)
 
 
 def test_rel_min_field_is_four_bits():
-    # Like the other fields, only the register's bits count: 16 acts as 0
-    window = rel_window()
-    assert filter_pixel(window, word(128, 0, 3), rel_registers(16)) == \
-        filter_pixel(window, word(128, 0, 3), rel_registers(0))
-    assert filter_pixel(window, word(128, 0, 3), rel_registers(0x14)) == REL_WINDOW_CENTRE
+    # Bits above [3:0] are ignored (16 acts as 0, 0x14 as 4)
+    window = rel_min_window()
+    assert filter_pixel(window, word(128, 0, 3), rel_min_registers(16)) == \
+        filter_pixel(window, word(128, 0, 3), rel_min_registers(0))
+    assert filter_pixel(window, word(128, 0, 3), rel_min_registers(0x14)) == CENTRE_LUMA
 
 
 # ----------------------------------------------------------------------------

@@ -56,8 +56,7 @@ RESET_VALUE = {
     MARGIN: 0,
 }
 
-# Revisions A and B share the map above. Revision C adds REL_MIN, an S field
-# whose reliability threshold applies in the gain (specification, section 4.8).
+# Revisions A and B use the map above, and revision C adds REL_MIN.
 REVISIONS = ("A", "B", "C")
 
 FIELD_MASK_C = dict(FIELD_MASK)
@@ -201,7 +200,6 @@ class Access:
 class Case:
     def __init__(self, name, revision="A"):
         self.name = name
-        # The register map of the layout revision the case is written for
         self.revision = revision
         self.field_mask, self.reset_value = register_map(revision)
         self.video = {}
@@ -1184,13 +1182,11 @@ def case_reset_reg():
 
 
 def reg_midframe_accesses(case):
-    # Every access and frame of reg_midframe, under the register map of the
-    # case's revision: its initial reads, DECERR checks, aliases and read-backs
-    # follow that map. Returns the last frame and the checks.
+    # The reads, DECERR checks and aliases follow the register map of the case.
     fields = case.field_mask
     listed = sorted(fields)
-    # the first address past the map of the revision (0x02C in A and B, 0x030 in C)
-    past = listed[-1] + 4
+    past_end = listed[-1] + 4   # 0x030 in revision C
+
     case.reset_pix(0, 64)
     case.reset_reg(0, 17)
     case.read(INFO, 20)
@@ -1241,9 +1237,9 @@ def reg_midframe_accesses(case):
     case.read(0x00E, at)
     case.write(0x01F, 52, at)
     case.read(GAIN, at)
-    case.write(past, 0x1F, at)
+    case.write(past_end, 0x1F, at)
     case.write(0x800, 0x1F, at)
-    case.read(past, at)
+    case.read(past_end, at)
     case.read(0x100, at)
     case.read(0xFFC, at, delay=1)
 
@@ -1251,7 +1247,7 @@ def reg_midframe_accesses(case):
     # register, STATUS included, holds a nonzero value and MARGIN all ones, so a
     # decode that lets an alias through shows in the data as well as in the
     # response. The writes carry what would change the register they alias.
-    # REL_MIN, where the map has it, is all ones too, written in mid-frame 2.
+    # Where the map holds REL_MIN, it is set to all ones here as well.
     at = frame2.first[8]
     case.write(MARGIN, 0x3FF, at)
     rel_min_ones = case.write(REL_MIN, 0xF, at) if REL_MIN in fields else None
@@ -1301,7 +1297,8 @@ def reg_midframe_accesses(case):
         check(readback[listed.index(STATUS)].mask & UNDERRUN,
               f"{name}: STATUS masked after aliases")
         if REL_MIN in fields:
-            check(past not in fields and past == 0x030, f"{name}: DECERR address {past:#05x}")
+            check(past_end not in fields and past_end == 0x030,
+                  f"{name}: DECERR address {past_end:#05x}")
             check(rel_min_default.expect == 0 and rel_min_default.resp == OKAY,
                   f"{name}: REL_MIN after reset")
             check(all(rec.shadow[REL_MIN] == 0 for rec in sim.records[:3]) and
@@ -1309,7 +1306,8 @@ def reg_midframe_accesses(case):
             record2 = sim.records[2]
             check(record2.start < rel_min_ones.handshake < record2.first[-1],
                   f"{name}: REL_MIN write at {rel_min_ones.handshake} not inside frame 2")
-            check(all(alias != REL_MIN for alias, _ in aliases), f"{name}: REL_MIN taken as an alias")
+            check(all(alias != REL_MIN for alias, _ in aliases),
+                  f"{name}: REL_MIN taken as an alias")
 
     return frame3, verify
 
@@ -1321,8 +1319,7 @@ def case_reg_midframe():
 
 
 def rel_min_rows(width, height, index):
-    # Motion as vector_rows, and a reliability that runs through 0 to 15 over
-    # the blocks of a frame in raster order, from a start that moves by frame.
+    # Motion as in vector_rows, reliabilities 0 to 15 in raster order
     blocks = width // 8
     rows = []
     for row in range(height // 8):
@@ -1337,27 +1334,24 @@ def rel_min_rows(width, height, index):
 
 
 def case_rel_min():
-    # Revision C runs this case in place of reg_midframe: all of reg_midframe
-    # under the revision C map, and then the frames of REL_MIN.
+    # Revision C runs this case in place of reg_midframe, which it repeats first.
     case = Case("rel_min", revision="C")
     frame3, midframe_verify = reg_midframe_accesses(case)
 
-    # frame 3 holds REL_MIN 15. In mid-frame the frames that follow are set up,
-    # REL_MIN 0 among them.
+    # frames 4 to 8 set up during frame 3
     at = frame3.first[4]
-    clear = case.program(at, width=96, gain=64, margin=2, rel_min=0)[-1]
+    zero = case.program(at, width=96, gain=64, margin=2, rel_min=0)[-1]
     t = next_sof(frame3)
     width, height = 96, 16
 
-    def rel_frame(index):
+    def send_rel_min_frame(index):
         frame = case.send_frame(t, width, height, index)
         case.send_vectors(frame, rows=rel_min_rows(width, height, index))
         return frame
 
-    # frame 4, REL_MIN 0: bits [31:4] written with ones read 0, a write with
-    # wstrb[0] 0 changes nothing, and the last write leaves 1 for frame 5
-    f4 = rel_frame(120)
-    at = f4.first[3]
+    # frame 4 at REL_MIN 0, upper bits and strobes
+    frame4 = send_rel_min_frame(120)
+    at = frame4.first[3]
     reads = [case.read(REL_MIN, at)]
     case.write(REL_MIN, 0xFFFFFFFA, at)
     reads.append(case.read(REL_MIN, at))
@@ -1367,60 +1361,63 @@ def case_rel_min():
     reads.append(case.read(REL_MIN, at))
     case.write(REL_MIN, 0xFFFFFFF1, at, strobe=0x1)
     reads.append(case.read(REL_MIN, at))
-    t = next_sof(f4)
+    t = next_sof(frame4)
 
-    # frame 5, REL_MIN 1: 6 written in line 3 applies from frame 6
-    f5 = rel_frame(121)
-    six = case.write(REL_MIN, 6, f5.first[3])
-    reads.append(case.read(REL_MIN, f5.first[3]))
-    t = next_sof(f5)
+    # frame 5 at REL_MIN 1
+    frame5 = send_rel_min_frame(121)
+    six = case.write(REL_MIN, 6, frame5.first[3])
+    reads.append(case.read(REL_MIN, frame5.first[3]))
+    t = next_sof(frame5)
 
-    # frame 6, REL_MIN 6: 9 written in line 3 applies from frame 7
-    f6 = rel_frame(122)
-    nine = case.write(REL_MIN, 9, f6.first[3])
-    reads.append(case.read(REL_MIN, f6.first[3]))
-    t = next_sof(f6)
+    # frame 6 at REL_MIN 6
+    frame6 = send_rel_min_frame(122)
+    nine = case.write(REL_MIN, 9, frame6.first[3])
+    reads.append(case.read(REL_MIN, frame6.first[3]))
+    t = next_sof(frame6)
+
+    # frame 7 at REL_MIN 9. Its start edge is placed on a clk_reg edge, which
+    # is where the write of 15 and a read of REL_MIN have their handshakes.
     t += 1 - t % 2
     start7 = t + 1
-
-    # frame 7, REL_MIN 9: 15 written at its frame start edge, with a read at the
-    # same handshake edge, applies from frame 8
-    f7 = rel_frame(123)
+    frame7 = send_rel_min_frame(123)
     fifteen = case.write(REL_MIN, 15, start7 - 2, pair=True)
     edge_read = case.read(REL_MIN, start7 - 2)
-    t = next_sof(f7)
+    t = next_sof(frame7)
 
-    # frame 8, REL_MIN 15
-    f8 = rel_frame(124)
-    final = case.read(REL_MIN, f8.first[4])
-    sent = {frame.index: rel_min_rows(width, height, frame.index) for frame in (f4, f5, f6, f7, f8)}
+    # frame 8 at REL_MIN 15
+    frame8 = send_rel_min_frame(124)
+    final = case.read(REL_MIN, frame8.first[4])
+    sent = {frame.index: rel_min_rows(width, height, frame.index)
+            for frame in (frame4, frame5, frame6, frame7, frame8)}
 
     def verify(sim):
         midframe_verify(sim)
-        recs = sim.records
-        check(len(recs) == 9 and all(rec.filtered for rec in recs), "rel_min: frames")
-        levels = [rec.shadow[REL_MIN] for rec in recs[3:]]
+        records = sim.records
+        check(len(records) == 9 and all(rec.filtered for rec in records), "rel_min: frames")
+        levels = [rec.shadow[REL_MIN] for rec in records[3:]]
         check(levels == [15, 0, 1, 6, 9, 15], f"rel_min: REL_MIN shadows {levels}")
         values = [read.expect for read in reads]
         check(values == [0, 0xA, 0xA, 0xA, 1, 6, 9], f"rel_min: REL_MIN reads {values}")
         check(all(read.resp == OKAY for read in reads + [edge_read, final]), "rel_min: responses")
         check(edge_read.expect == 9 and final.expect == 15, "rel_min: REL_MIN at frame 7 and 8")
-        check(fifteen.handshake == start7 and edge_read.handshake == start7 == recs[7].start,
+        check(fifteen.handshake == start7 and edge_read.handshake == start7 == records[7].start,
               f"rel_min: write at {fifteen.handshake}, frame start {start7}")
-        for access, rec in ((clear, recs[3]), (six, recs[5]), (nine, recs[6])):
+        for access, rec in ((zero, records[3]), (six, records[5]), (nine, records[6])):
             check(rec.start + 2 < access.handshake < rec.first[-1],
                   f"rel_min: write at {access.handshake} not inside frame {rec.source.index}")
-        # every bit of REL_MIN is 1 in one frame and 0 in another
+
+        # every bit of REL_MIN toggled
         for bit in range(4):
             check({level >> bit & 1 for level in levels} == {0, 1}, f"rel_min: bit {bit}")
-        for rec in recs[4:]:
+
+        for rec in records[4:]:
             check_rel_min_frame(rec, sent[rec.source.index])
     return case, verify
 
 
 def check_rel_min_frame(rec, sent):
-    # Every reliability occurs, both sides of the comparison show in the
-    # output, and so do the blocks at rel == REL_MIN and rel == REL_MIN - 1.
+    # Every reliability must occur, and blocks on both sides of REL_MIN, those
+    # at REL_MIN and REL_MIN - 1 included, must show in the output.
     shadow = rec.shadow
     level = shadow[REL_MIN]
     index = rec.source.index
@@ -1655,9 +1652,8 @@ CASES = [case_workload, case_min_blank, case_width_change, case_underrun, case_o
          case_reach, case_reset_pix, case_reset_reg, case_reg_midframe, case_errors,
          case_swap_edges, case_full_width, case_rel_min]
 
-# The testbench takes 12 runs per configuration. Revisions A and B run the
-# cases of their map; revision C runs the same list with rel_min in place of
-# reg_midframe, which rel_min holds under the revision C map.
+# Revision C replaces reg_midframe with rel_min to stay within the 12 runs the
+# testbench takes per configuration.
 REVISION_C_IN_PLACE = {"reg_midframe": "rel_min"}
 
 
