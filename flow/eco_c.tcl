@@ -64,6 +64,27 @@ set before [cell_state]
 set start_cells [dict keys $before]
 
 # ----------------------------------------------------------------------------
+# Notch
+# ----------------------------------------------------------------------------
+
+# The finish stage of revision A took the notch's blockages out. The first
+# layout of revision C then had an M5 wire 42 nm from the notch's edge,
+# which the router passed and sign-off's checker failed on spacing to the
+# die's outline. The notch is blocked again while the ECO routes, with a
+# margin, and opened before the layout is written.
+set notch_margin [expr {round(0.2 * $dbu)}]
+set die [$block getDieArea]
+set notch_x [expr {([$die xMin] + [$die xMax]) / 2 - $notch_margin}]
+set notch_y [expr {([$die yMin] + [$die yMax]) / 2 - $notch_margin}]
+set notch_blockages {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        lappend notch_blockages \
+            [odb::dbObstruction_create $block $layer $notch_x $notch_y [$die xMax] [$die yMax]]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Patch
 # ----------------------------------------------------------------------------
 
@@ -633,6 +654,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # ----------------------------------------------------------------------------
 # Fill and checks
 # ----------------------------------------------------------------------------
+
+foreach obstruction $notch_blockages {
+    odb::dbObstruction_destroy $obstruction
+}
 
 filler_placement $fill_cells
 global_connect
