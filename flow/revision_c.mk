@@ -158,7 +158,8 @@ handoff: handoff-c
 
 eco-c-picture: $(ECO_C_DIR)/mcif.odb flow/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_C_DIR)/mcif.def IMAGE=$(ECO_C_DIR)/mcif_eco_c.png \
-	    VIEW=eco openroad -no_splash -exit flow/route_picture.tcl > $(ECO_C_DIR)/picture.log 2>&1
+	    CHANGED=$(ECO_C_DIR)/changed.txt VIEW=eco_c openroad -no_splash -exit flow/route_picture.tcl \
+	    > $(ECO_C_DIR)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Paths of the change

@@ -1,8 +1,9 @@
 # ============================================================================
 # route_picture.tcl : routed layout and global-route congestion pictures
 # ============================================================================
-# DEF, IMAGE and VIEW (route or congestion) come from the environment, and
-# HEATMAP names the congestion view's gcell table.
+# DEF, IMAGE and VIEW (route, congestion, eco or eco_c) come from the
+# environment. HEATMAP names the congestion view's gcell table, and CHANGED
+# the cells and nets of the revision C ECO.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
@@ -68,7 +69,7 @@ proc draw_picture {} {
             gui::set_display_controls "Heat Maps/Routing Congestion" visible true
             gui::dump_heatmap Routing $::env(HEATMAP)
         }
-        eco {
+        eco - eco_c {
             foreach layer {M2 M3 M4 M5 M6 M7} {
                 gui::set_display_controls "Layers/$layer" visible true
             }
@@ -84,9 +85,22 @@ proc draw_picture {} {
         }
     }
 
-    # The revision B picture goes into the documents at half the scale
+    # Revision C shows its new cells and the nets that it routed again
+    if {$::env(VIEW) eq "eco_c"} {
+        set file [open $::env(CHANGED)]
+        foreach line [split [read $file] \n] {
+            lassign $line kind name
+            switch $kind {
+                cell { gui::selection_add_inst $name }
+                net  { gui::selection_add_net $name }
+            }
+        }
+        close $file
+    }
+
+    # The pictures of the revisions go into the documents at half the scale
     set resolution 0.25
-    if {$::env(VIEW) eq "eco"} {
+    if {$::env(VIEW) in {eco eco_c}} {
         set resolution 0.5
     }
     gui::fit
