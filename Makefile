@@ -252,13 +252,13 @@ C_CHECKS := check-c-floorplan check-c-vt check-c-cg check-c-scan check-c-reset c
 
 check-c-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_C_DIR)/mcif.def --pins $(ECO_PIN_ORDER) \
-	    --settings flow/settings.tcl
+	    --settings flow/settings.tcl --frozen-macros $(ECO_DIR)/mcif.def
 
 check-c-vt:
 	$(PYTHON) scripts/check_vt_mix.py $(ECO_C_DIR)/mcif.def
 
 check-c-cg:
-	$(PYTHON) scripts/check_clock_gating.py $(ECO_C_DIR)/mcif.v
+	$(PYTHON) scripts/check_clock_gating.py $(ECO_C_DIR)/mcif.v --ungated $(REV_C_UNGATED)
 
 check-c-scan:
 	$(PYTHON) scripts/scan_shift.py --netlist $(ECO_C_DIR)/mcif.v --chains $(ECO_C_DIR)/mcif.scan_chains.tsv \

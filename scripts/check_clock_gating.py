@@ -619,6 +619,9 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--lockup-latches", default="scan_lockup_*",
                         help="instance names of the scan lockup latches, the only latches allowed")
+    parser.add_argument("--ungated", default=None,
+                        help="file of registers, by source name, that are kept off clock gates "
+                             "and left out of the shares")
     arguments = parser.parse_args()
 
     failures = 0
@@ -637,6 +640,29 @@ def main():
     print(f"read  {arguments.netlist}: module {display(netlist.module)}, "
           f"{len(netlist.instances)} instances, {len(netlist.ports)} ports")
     print(f"read  {len(lefs)} LEF files, {len(netlist.directions)} cells")
+
+    # Registers held off clock gates by design, one source name a line
+    ungated_names = []
+    if arguments.ungated:
+        try:
+            with open(arguments.ungated) as stream:
+                ungated_names = [line.strip() for line in stream
+                                 if line.strip() and not line.lstrip().startswith("#")]
+        except OSError as error:
+            print(f"FAIL  {error}")
+            print("FAIL")
+            return 1
+        if not ungated_names:
+            print(f"FAIL  {arguments.ungated} names no register")
+            print("FAIL")
+            return 1
+    ungated_found = Counter()
+
+    def listed_ungated(name):
+        for register in ungated_names:
+            if name == register or name.startswith((register + "[", register + "$")):
+                return register
+        return None
 
     tracer = ClockTracer(netlist)
     flops = Counter()
@@ -670,11 +696,24 @@ def main():
             macro_clocks[display(root)] += 1
             continue
         domain = display(root)
+        register = listed_ungated(display(instance.name))
+        if register is not None:
+            ungated_found[register] += 1
+            if gates:
+                errors.append(f"{display(instance.name)}: listed as ungated, but behind {len(gates)} gates")
+            continue
         flops[domain] += 1
         if gates:
             gated[domain] += 1
         if flipped:
             inverted[domain] += 1
+
+    for register in ungated_names:
+        if ungated_found[register] == 0:
+            print(f"FAIL  {register} is listed as ungated, but no flop has its name")
+            failures += 1
+        else:
+            print(f"ungated by design: {register}, {ungated_found[register]} flops, left out of the shares")
 
     for error in errors[:10]:
         print(f"FAIL  clock path of {error}")

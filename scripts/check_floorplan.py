@@ -464,6 +464,20 @@ def check_macros(design, cells, settings, report):
                                              if problems else ", upright, pins facing free channels"))
 
 
+def check_frozen_macros(design, start, cells, report):
+    """Every macro of an ECO's start layout stands where it stood, as it stood."""
+    def macros(layout):
+        return {name: (c["master"], c["at"], c["orient"]) for name, c in layout["components"].items()
+                if c["master"] in cells and cells[c["master"]]["class"].startswith("BLOCK")}
+
+    before, after = macros(start), macros(design)
+    problems = [f"{name} {'is gone' if name not in after else 'is new' if name not in before else 'moved'}"
+                for name in sorted(before.keys() | after.keys()) if before.get(name) != after.get(name)]
+    report.result("frozen macros", bool(before) and not problems,
+                  f"{len(before)} macros of the start layout" +
+                  (f", {len(problems)} changed, first: {problems[0]}" if problems else ", each in its place"))
+
+
 def check_taps(design, cells, settings, report):
     taps = defaultdict(list)
     for component in design["components"].values():
@@ -694,6 +708,8 @@ def main(argv=None):
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--frozen-macros", default=None,
+                        help="DEF of an ECO's start layout, whose macros must not move")
     parser.add_argument("--tolerance", type=float, default=4.0,
                         help="utilization tolerance in points (default 4, the cells that the "
                              "clock tree and hold repair add after placement)")
@@ -717,6 +733,8 @@ def main(argv=None):
     check_pins(design, order, settings, report)
     check_keepouts(design, cells, settings, report)
     check_macros(design, cells, settings, report)
+    if args.frozen_macros:
+        check_frozen_macros(design, read_def(args.frozen_macros), cells, report)
     check_taps(design, cells, settings, report)
     check_chains(design, cells, settings, report)
     check_layers(design, settings, report)

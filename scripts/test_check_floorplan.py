@@ -280,10 +280,10 @@ END DESIGN
     return folder
 
 
-def run_check(folder):
+def run_check(folder, *extra):
     result = subprocess.run(
         [sys.executable, str(SCRIPT), "--def", str(folder / "mcif.def"),
-         "--pins", str(folder / "mcif.pins"), "--settings", str(folder / "settings.tcl")],
+         "--pins", str(folder / "mcif.pins"), "--settings", str(folder / "settings.tcl"), *extra],
         capture_output=True, text=True, check=False)
     return result.returncode, result.stdout + result.stderr
 
@@ -414,3 +414,22 @@ def test_drc_windows_changed_unknown_cell_fails(tmp_path):
     changed.write_text("cell no_such_cell\n")
     code, output = run_windows(folder, drc, "--changed", str(changed))
     assert code != 0 and output.strip().endswith("FAIL"), output
+
+
+def test_frozen_macros_in_place_pass(tmp_path):
+    folder = write_layout(tmp_path / "good")
+    code, output = run_check(folder, "--frozen-macros", str(folder / "mcif.def"))
+    assert code == 0, output
+    assert "PASS frozen macros: 14 macros of the start layout, each in its place" in output, output
+
+
+def test_frozen_macro_moved_fails(tmp_path):
+    folder = write_layout(tmp_path / "good")
+    start = tmp_path / "start.def"
+    text = (folder / "mcif.def").read_text()
+    line = next(line for line in text.splitlines() if line.strip().startswith("- vector_0 "))
+    moved = line.replace("PLACED ( ", "PLACED ( 54", 1)
+    start.write_text(text.replace(line, moved))
+    code, output = run_check(folder, "--frozen-macros", str(start))
+    assert code != 0, output
+    assert "FAIL frozen macros: 14 macros of the start layout, 1 changed, first: vector_0 moved" in output, output

@@ -238,6 +238,32 @@ def test_clock_gating_lockup_latch_passes_and_other_latch_fails(tmp_path, enviro
     assert "FAIL  1 latches besides the scan lockup latches" in outcome[1]
 
 
+def test_clock_gating_listed_ungated_register_left_out(tmp_path, environment):
+    (tmp_path / "good.v").write_text(gating_netlist(ungated=3))
+    (tmp_path / "ungated.txt").write_text("# held off gates\nu_pix.bank\n")
+    outcome = run("check_clock_gating.py", ["good.v", "--ungated", "ungated.txt"], environment, tmp_path)
+    assert fails(outcome), outcome
+    assert any("listed as ungated, but behind" in line for line in outcome[1]), outcome
+    (tmp_path / "gated.v").write_text(gating_netlist())
+    (tmp_path / "none.txt").write_text("u_pix.missing\n")
+    outcome = run("check_clock_gating.py", ["gated.v", "--ungated", "none.txt"], environment, tmp_path)
+    assert fails(outcome), outcome
+    assert "FAIL  u_pix.missing is listed as ungated, but no flop has its name" in outcome[1]
+
+
+def test_clock_gating_ungated_bank_passes_when_listed(tmp_path, environment):
+    text = gating_netlist().replace("endmodule\n", "")
+    extra = "".join(f"  wire extra_{k};\n" + flop(f"\\u_regs.extra[{k}]$_DFF_P_ ", "clk_reg", "d", f"extra_{k}")
+                    + "\n" for k in range(8))
+    (tmp_path / "bad.v").write_text(text + extra + "endmodule\n")
+    outcome = run("check_clock_gating.py", ["bad.v"], environment, tmp_path)
+    assert fails(outcome), outcome
+    (tmp_path / "ungated.txt").write_text("u_regs.extra\n")
+    outcome = run("check_clock_gating.py", ["bad.v", "--ungated", "ungated.txt"], environment, tmp_path)
+    assert passes(outcome), outcome
+    assert "ungated by design: u_regs.extra, 8 flops, left out of the shares" in outcome[1]
+
+
 def test_clock_gating_clock_through_logic_fails(tmp_path, environment):
     (tmp_path / "bad.v").write_text(gating_netlist(clock_cell="NAND2xp33_ASAP7_75t_L"))
     outcome = run("check_clock_gating.py", ["bad.v"], environment, tmp_path)
