@@ -441,3 +441,15 @@ takes the bit at the next rising edge whatever the skew between the two
 clock trees, within half a shift period. The latch adds no shift cycle. In
 the signed-off layout the mixed chain is chain 6, and the layout's chain
 record lists the flops of every chain in shift order.
+
+Revision C adds 12 flops to three chains and leaves the other 13 as they
+are, so a full load takes 744 shift cycles. The table below gives its
+changed chains.
+
+=====  ======  ============================================================
+Chain  Flops   Added flops
+=====  ======  ============================================================
+6      743     ``u_regs.cfg_rel_min``, 4 ``clk_reg`` flops ahead of the latch
+7      744     ``u_frame.rel_min``, 4 ``clk_pix`` flops
+8      743     ``u_filter.line_rel_min``, 4 ``clk_pix`` flops
+=====  ======  ============================================================
