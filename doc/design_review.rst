@@ -13,8 +13,11 @@ Panzhihua-MCIF Design Review
 The findings below come from a review of the block plan against the
 requirements. Each was worked through as a concrete case, and the plan and
 the specification carry its fix. A second review of the plan added the
-cases S1 to S5. The test or run that covers each finding is named
-in the last column. Testbench runs are named by their ``+test`` value.
+cases S1 to S5. The revision C change (``REL_MIN``) was reviewed before its
+ECO was signed off, against its specification text, its RTL difference and
+the ECO plan, by a reviewer with no part in the change, which added C1 to
+C3. The test or run that covers each finding is named in the last column.
+Testbench runs are named by their ``+test`` value.
 
 2 Findings
 ==========
@@ -148,3 +151,32 @@ test or run that covers it.
      - An underrun continues the frame; an early ``vi_sof`` starts the new
        frame itself (specification, section 8).
      - ``errors``, ``underrun``.
+   * - C1
+     - ``REL_MIN`` is kept off clock gates, since the ECO may add none. Its
+       4 flops took the ``clk_reg`` share behind gates from 62.2 % to
+       60.5 %, under the clock-gating check's bar of 62.0 %, so the checks
+       of revision C failed.
+     - Medium
+     - The check leaves out the registers listed as kept off gates
+       (``eco/rev_c/ungated.txt``), and fails on a listed register that no
+       flop carries or that stands behind a gate.
+     - ``make check-c-cg``; two script tests of the option.
+   * - C2
+     - The documents gave 740 shift cycles and 148 ``clk_reg`` flops, while
+       revision C's chains 6, 7 and 8 hold 743, 744 and 743 flops. A tester
+       loading 740 cycles would leave the last flops of those chains with
+       the previous pattern, and every unload would fail.
+     - Medium
+     - The specification (section 11), the physical design plan
+       (section 10) and the integration notes give revision C's chains and
+       its 744 shift cycles.
+     - ``make check-c-scan``: the shift simulation through every chain of
+       the revision C netlist; the chain check of ``make check-c-floorplan``.
+   * - C3
+     - Sign-off's frozen table of revision C keeps no placement, since the
+       ECO removes cells, and the moved-cell goal counts macros like other
+       cells, so an SRAM moved by one site would pass.
+     - Low
+     - The floorplan check of revision C compares every macro's place and
+       orientation with revision B's layout.
+     - ``make check-c-floorplan``; a script test with one macro moved.

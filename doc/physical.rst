@@ -271,8 +271,11 @@ wide nets such as the resets left out, and only new cells are then
 legalized into free sites, with every cell of revision B locked. The new
 ``clk_reg`` flops join the ``clk_reg`` part of chain 6, ahead of its lockup
 latch, and each group of new ``clk_pix`` flops a ``clk_pix`` chain, after
-the flop whose clock leaf it shares. The nets whose pins changed are routed
-again incrementally. Two repair rounds may then add cells and size new ones,
+the flop whose clock leaf it shares. Chains 6, 7 and 8 then hold 743, 744
+and 743 flops, and the other chains keep 739 or 740, all within 1 % of the
+mean of 740. The nets whose pins changed are routed again incrementally,
+with the notch blocked 0.2 um wider than the die's outline, since the
+finish stage of revision A left it open. Two repair rounds may then add cells and size new ones,
 but move no cell, touch no clock cell and pad only the ends that miss the
 hold margin. Fill goes for the edit and comes back at the end.
 
