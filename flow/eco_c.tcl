@@ -22,6 +22,9 @@ set rounds      2
 set placement_pins {CLK SE SI}
 set wide_net        16
 
+# Buffer of the new cones' branch at a port
+set port_branch_cell BUFx2_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
@@ -198,13 +201,33 @@ proc leaf_net {entry} {
             if {[llength $loads] == 1} {
                 set buffer [[lindex $loads 0] getInst]
                 if {[string match BUF* [[$buffer getMaster] getName]]} {
-                    return [[$buffer findITerm Y] getNet]
+                    return [port_branch $buffer]
                 }
             }
             return $net
         }
     }
     error "eco: unknown leaf $entry"
+}
+
+# The cones take a port through a buffer of their own beside the port's
+# buffer, so that the paths that the port already drives keep their load.
+# Hung on the port buffer itself, the new cones added 8 fF to the AXI valid
+# inputs and took 21 ps of their setup slack.
+set port_buffers {}
+proc port_branch {buffer} {
+    set name "$::eco_prefix[$buffer getName]_branch"
+    set block [ord::get_db_block]
+    set branch [$block findInst $name]
+    if {$branch eq "NULL"} {
+        set branch [odb::dbInst_create $block [[ord::get_db] findMaster $::port_branch_cell] $name]
+        [$branch findITerm A] connect [[$buffer findITerm Y] getNet]
+        [$branch findITerm Y] connect [new_net]
+        $branch setLocation {*}[$buffer getLocation]
+        $branch setPlacementStatus PLACED
+        lappend ::port_buffers $branch
+    }
+    return [[$branch findITerm Y] getNet]
 }
 
 dict for {name entry} $leaves {
@@ -229,14 +252,47 @@ proc net_for {name} {
 set new_cells {}
 set cell_count 0
 foreach entry $cone_cells {
-    lassign $entry name master pins
+    lassign $entry name master pins owners
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${eco_prefix}$cell_count"]
     incr cell_count
     foreach {pin net_name} $pins {
         [$inst findITerm $pin] connect [net_for $net_name]
     }
     lappend new_cells $inst
+    dict set cell_owners $inst $owners
 }
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+# A new register joins the region that the floorplan gives registers of its
+# name, and a cone cell the region of every register that it feeds. Left
+# outside, the cones of the register block were legalized up to 140 um away
+# from it, and the AXI inputs lost 21 ps of setup.
+set region_patterns [list register_block $register_block output_corner $output_registers]
+foreach entry $new_registers {
+    set inst [lindex $entry 0]
+    foreach {region pattern} $region_patterns {
+        if {[string match $pattern [$inst getName]]} {
+            [$block findGroup $region] addInst $inst
+        }
+    }
+}
+set joined 0
+foreach inst $new_cells {
+    set groups {}
+    foreach name [dict get $cell_owners $inst] {
+        set group [[$block findInst $name] getGroup]
+        lappend groups [expr {$group eq "NULL" ? "" : [$group getName]}]
+    }
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1 && [lindex $groups 0] ne ""} {
+        [$block findGroup [lindex $groups 0]] addInst $inst
+        incr joined
+    }
+}
+puts "eco: $joined cone cells joined the regions of their registers"
 
 foreach entry $registers {
     set name [lindex $entry 0]

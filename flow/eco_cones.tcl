@@ -107,47 +107,49 @@ proc signal_pins {inst} {
     return $pins
 }
 
+# Each register's cone is walked alone, so that every cell knows the
+# registers that it feeds.
 set cells  [dict create]
+set owners [dict create]
 set leaves [dict create]
-set queue  {}
-foreach inst $registers {
-    lappend queue [[$inst findITerm D] getNet]
-}
-while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set name [$net getName]
-    if {[dict exists $leaves $name]} {
-        continue
-    }
-    set port ""
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            set port [$bterm getName]
+foreach register $registers {
+    set seen  [dict create]
+    set queue [list [[$register findITerm D] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set name [$net getName]
+        if {[dict exists $seen $name]} {
+            continue
         }
-    }
-    if {$port ne ""} {
-        dict set leaves $name [list port $port]
-        continue
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-        error "eco: net $name in a cone has no driver"
-    }
-    set inst [$driver getInst]
-    if {[is_sequential $inst]} {
-        dict set leaves $name [list register [$inst getName] [[$driver getMTerm] getName]]
-        continue
-    }
-    dict set leaves $name [list cell]
-    if {[dict exists $cells [$inst getName]]} {
-        continue
-    }
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [signal_pins $inst]]
-    foreach term [$inst getITerms] {
-        set input [$term getNet]
-        if {[$term isInputSignal] && $input ne "NULL" && [$input getSigType] ni {POWER GROUND}} {
-            lappend queue $input
+        dict set seen $name 1
+        set port ""
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set port [$bterm getName]
+            }
+        }
+        if {$port ne ""} {
+            dict set leaves $name [list port $port]
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            error "eco: net $name in a cone has no driver"
+        }
+        set inst [$driver getInst]
+        if {[is_sequential $inst]} {
+            dict set leaves $name [list register [$inst getName] [[$driver getMTerm] getName]]
+            continue
+        }
+        dict set leaves $name [list cell]
+        dict lappend owners [$inst getName] [$register getName]
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [signal_pins $inst]]
+        foreach term [$inst getITerms] {
+            set input [$term getNet]
+            if {[$term isInputSignal] && $input ne "NULL" && [$input getSigType] ni {POWER GROUND}} {
+                lappend queue $input
+            }
         }
     }
 }
@@ -156,9 +158,10 @@ while {[llength $queue]} {
 # Patch
 # ----------------------------------------------------------------------------
 
-# One line for each register, cone cell and leaf. A new register also names
-# what clocks it in this netlist and the registers that share that clock, so
-# that the layout can hang it on the leaf of one of them.
+# One line for each register, cone cell and leaf. A cone cell names the
+# registers that it feeds, and a new register
+# names what clocks it in this netlist and the registers that share that
+# clock, so that the layout can hang it on the leaf of one of them.
 set out [open $::env(PATCH) w]
 set new_count 0
 foreach inst $registers {
@@ -186,7 +189,7 @@ foreach inst $registers {
     }
 }
 dict for {name entry} $cells {
-    puts $out [list cell $name {*}$entry]
+    puts $out [list cell $name {*}$entry [lsort -unique [dict get $owners $name]]]
 }
 dict for {name entry} $leaves {
     if {[lindex $entry 0] ne "cell"} {
