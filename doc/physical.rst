@@ -266,9 +266,14 @@ scan enable net of the nearest register that shares its clock in the new
 netlist. Gates that drive nothing afterwards are removed, until none is
 left.
 
-Each new cell starts at the middle of the placed cells on its nets, with
-wide nets such as the resets left out, and only new cells are then
-legalized into free sites, with every cell of revision B locked. The new
+A new register joins the region that the floorplan gives registers of its
+name, and a cone cell the region of every register that it feeds, so the
+cones of the register block stand inside its fence beside its flops. The
+cones take each input port through a buffer of their own beside the
+port's buffer, which keeps the load of the paths that the port already
+drives. Each new cell starts at the middle of the placed cells on its
+nets, with wide nets such as the resets left out, and only new cells are
+then legalized into free sites, with every cell of revision B locked. The new
 ``clk_reg`` flops join the ``clk_reg`` part of chain 6, ahead of its lockup
 latch, and each group of new ``clk_pix`` flops a ``clk_pix`` chain, after
 the flop whose clock leaf it shares. Chains 6, 7 and 8 then hold 743, 744
