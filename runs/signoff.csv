@@ -16,19 +16,19 @@ mcif,timed_endpoints,51298
 mcif,wire_length_um,520129
 mcif_c,bench_clocks_per_pixel,1
 mcif_c,bench_extra_latency,25
-mcif_c,cell_area_um2,8880.52
+mcif_c,cell_area_um2,8879.66
 mcif_c,core_area_um2,75792.2
 mcif_c,die_area_um2,77059.5
 mcif_c,excepted_endpoints,40
 mcif_c,exceptions,12
-mcif_c,hold_slack_ns,0.004141
+mcif_c,hold_slack_ns,0.004458
 mcif_c,max_delays_ns,2.526
 mcif_c,period_ns,0.842
-mcif_c,power_mw,108.348
+mcif_c,power_mw,108.344
 mcif_c,setup_slack_ns,0.083469
 mcif_c,synth_cells,41840
 mcif_c,timed_endpoints,51346
-mcif_c,wire_length_um,525128
+mcif_c,wire_length_um,523835
 mcif_eco,bench_clocks_per_pixel,1
 mcif_eco,bench_extra_latency,25
 mcif_eco,cell_area_um2,8869.51
