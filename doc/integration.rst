@@ -75,20 +75,21 @@ no back-pressure.
 5 Pin Order and Port Timing
 ===========================
 
-Each revision has its own pin order, in the files of the table below. Both
+Each revision has its own pin order, in the files of the table below. They
 give the same ports in the same order on every edge but the one of video
-out.
+out. Revision C keeps the pins of revision B.
 
 ==========  ====================  ===========================================
 Revision    Pin order             Video out
 ==========  ====================  ===========================================
 A           ``pins/mcif_a.pins``  M4, east edge below the notch
 B           ``pins/mcif_b.pins``  M7, east end of the south edge
+C           ``pins/mcif_b.pins``  M7, east end of the south edge
 ==========  ====================  ===========================================
 
 The port budgets of the table below give the time outside the block, and
 count from the mean clock arrival at the block's registers. Every minimum
-delay is 0.
+delay is 0. Revision C has the budgets of revision B.
 
 ==================  ==================  ==================
 Ports               Revision A          Revision B
@@ -115,8 +116,21 @@ Outputs on ``clk_pix`` (vo, mv)     +219.8 ps  +47.6 ps   +212.8 ps  +46.9 ps
 Outputs on ``clk_reg`` (s_axi)      +470.2 ps  +95.9 ps   +470.2 ps  +95.9 ps
 ==================================  =========  =========  =========  =========
 
+Revision C has the port slack of the table below (run 11c). The new
+register logic takes the AXI inputs through buffers of its own, so they
+lose only 3.3 ps of setup and 0.4 ps of hold against revision B.
+
+==================================  =========  =========
+Ports                               Setup C    Hold C
+==================================  =========  =========
+Inputs on ``clk_pix`` (vi, mv)      +127.6 ps  +14.0 ps
+Inputs on ``clk_reg`` (s_axi)       +260.1 ps  +11.9 ps
+Outputs on ``clk_pix`` (vo, mv)     +212.7 ps  +46.9 ps
+Outputs on ``clk_reg`` (s_axi)      +471.1 ps  +89.1 ps
+==================================  =========  =========
+
 Hold inside the block is closed with +4.3 ps at FF, on the write data of a
-line-store SRAM, in both revisions. Flat timing of the chip with the
+line-store SRAM, in revisions A and B, and with +4.5 ps in revision C. Flat timing of the chip with the
 block's netlist may read hold inside the block a few ps worse than the
 block alone, so the chip team should time the block flat at FF before tape
 out.
@@ -132,6 +146,7 @@ from the macro power given in the sign-off configuration (3 mW for each
 256 x 128 macro and 2 mW for each 256 x 64 macro), so the total and the IR
 drop are estimates until the memories have characterised views. Glitch
 power is left out, as the activity comes from a run without cell delays.
+Revision C gives the same 108.3 mW and the same drop (run 11c).
 
 The block is fed from bumps on its M9 straps. The analysis assumes a bump
 of each rail every 50 um, each a 16 um square pad landing on the M9 straps,
@@ -153,7 +168,9 @@ SRAM chip enables are held off while ``scan_en`` is high. The chains hold
 739 or 740 flops, so a full load takes 740 shift cycles. Chain 6 shifts the
 148 ``clk_reg`` flops first and then 591 ``clk_pix`` flops, through one
 lockup latch (``scan_lockup_6``) that is transparent while ``clk_reg`` is
-low. The crossing therefore holds for up to half a shift period of skew
+low. In revision C chains 6, 7 and 8 hold 743, 744 and 743 flops, with 152
+``clk_reg`` flops ahead of the latch, so a full load takes 744 shift
+cycles (Functional Specification, section 11). The crossing therefore holds for up to half a shift period of skew
 between the two clock ports. Every other chain holds ``clk_pix`` flops
 only. The flow's chain record (``mcif.scan_chains.tsv``) lists the flops of
 each chain in shift order, and each flop inverts, since the scan flops
@@ -176,11 +193,40 @@ Cells resized or removed           0
 Netlist, clock tree, placement     unchanged (sign-off frozen check)
 =================================  ========
 
-9 Hand-off Views
-================
+9 Revision C
+============
+
+Revision C adds the register ``REL_MIN`` at 0x02C (interface specification,
+section 5.3). A block vector whose reliability is below it is not filtered.
+At its reset value 0 the block's output equals that of revisions A and B,
+so software written for them runs unchanged, and 0x02C answers OKAY where
+A and B give DECERR. Revision C is an ECO on the routed revision B layout,
+with revision B's pins, pin order, budgets and outline. The table below
+gives its record against revision B.
+
+=================================  ========
+Figure                             Value
+=================================  ========
+Registers added                    12 (``REL_MIN``, its shadow and line copies)
+Registers whose logic changed      13
+Cells added                        163
+Cells removed                      55
+Cells moved or resized             0
+Nets routed again                  343
+Clock tree, pins, outline          unchanged (sign-off frozen check)
+=================================  ========
+
+The new registers hang on existing clock leaves, so the clock tree gains
+12 sinks and no cell. Sign-off counts 404 nets with changed wiring, the
+343 that the ECO routed again and neighbours that the router moved. The
+port slack of revision C is in section 5.
+
+10 Hand-off Views
+=================
 
 ``make handoff`` gathers the views of each revision in
-``build/handoff/mcif_a`` and ``build/handoff/mcif_b``. Each folder has a
+``build/handoff/mcif_a``, ``build/handoff/mcif_b`` and
+``build/handoff/mcif_c``. Each folder has a
 ``manifest.txt`` that gives every file with its SHA-256 checksum and the
 make stage that made it. The files are listed in the table below.
 
@@ -198,7 +244,8 @@ File                          Contents
 ``mcif_CORNER.spef``          Parasitics
 ``mcif_func.sdc``             Functional constraints as the layout wrote them
 ``mcif_shift.sdc``            Scan shift constraints as the layout wrote them
-``mcif_a.pins``               Pin order (``mcif_b.pins`` for revision B)
+``mcif_a.pins``               Pin order (``mcif_b.pins`` for revisions B
+                              and C)
 ============================  ==============================================
 
 CORNER is ``slow`` (SS), ``typical`` (TT) or ``fast`` (FF). Each model
@@ -215,7 +262,8 @@ block's registers, which a timing model cannot carry. The ``.arrival``
 files give it for each clock, as the mean early and late arrival from the
 clock pin with the boundary driver of the constraints. The table below
 lists them for the functional mode of revision A. Revision B has the same
-figures.
+figures. Revision C has 11,702 ``clk_pix`` and 152 ``clk_reg`` registers,
+with the arrivals of the table below.
 
 ============  ======  =========  ==========  ==========
 Clock         Corner  Registers  Early (ps)  Late (ps)
@@ -226,6 +274,17 @@ Clock         Corner  Registers  Early (ps)  Late (ps)
 ``clk_reg``   TT      148        192.0       219.0
 ``clk_pix``   FF      11,694     144.6       166.5
 ``clk_reg``   FF      148        153.5       174.6
+============  ======  =========  ==========  ==========
+
+============  ======  =========  ==========  ==========
+Clock         Corner  Registers  Early (ps)  Late (ps)
+============  ======  =========  ==========  ==========
+``clk_pix``   SS      11,702     250.4       290.1
+``clk_reg``   SS      152        258.1       295.4
+``clk_pix``   TT      11,702     182.5       210.7
+``clk_reg``   TT      152        191.9       218.9
+``clk_pix``   FF      11,702     144.6       166.5
+``clk_reg``   FF      152        153.4       174.5
 ============  ======  =========  ==========  ==========
 
 ``make check-handoff`` times each model as a black box with these

@@ -7,9 +7,79 @@ pixel along its motion vector: 13 bilinear taps along the vector, a box
 average, and a gain that reliability and local noise reduce. It runs one
 pixel per clock at 1.188 GHz in ASAP7 and emits every pixel three lines plus
 25 clocks after it entered. The block `mcif` is one flat level with 14 SRAM
-macros on an L-shaped die of 392.58 x 196.29 um.
+macros on an L-shaped die of 392.58 x 196.29 um. It is built in three
+revisions: A, the base layout; B, which moves video out to the south edge
+by a pin-move ECO; and C, which adds the `REL_MIN` register by a functional
+ECO on the routed layout of B.
 
 ![Routed layout of revision A](doc/images/mcif_routed.png)
+
+## Release 1.1
+
+Release 1.1 adds revision C. It brings one new register, `REL_MIN` at
+0x02C (field [3:0], reset 0, loaded into the shadow copy at each frame
+start): a block vector whose reliability lies below it is not filtered, so
+its pixels leave with their luma unchanged. At the reset value the output
+equals that of release 1.0 bit for bit. The change is a patch on a copy of
+the released RTL (`eco/rev_c/`) and a functional ECO on the routed revision
+B database (`make eco-c`). The ECO copies the fan-in cones of the 25
+changed or new register bits from the new netlist, hangs the 12 new flops
+on existing clock leaves and in existing scan chains, removes the gates
+that drive nothing, places the new cells with every old cell locked,
+routes the touched nets again and repairs with new cells only. Revisions A
+and B still build from `rtl/`, to the same synthesized netlist, byte for
+byte, and the same layouts.
+
+Revision C's figures below come from run 11c, the whole sign-off with
+`--record` of the layout of commit dc5a248, which has not changed since
+(`runs/r11_revision_c.rst`).
+
+| Target | Limit | Revision C | Source |
+|---|---|---|---|
+| Pixel clock, SS, 5 % OCV, 25 ps | 842 ps | setup +83.5 ps | sign-off, run 11c |
+| Hold at SS, TT and FF, 8 ps | >= 0 | +20.1, +11.3, +4.5 ps | sign-off, run 11c |
+| Scan shift | 10 ns | setup +756.2 ps, hold +4.5 ps | sign-off, run 11c |
+| Throughput, extra latency L | 1 clock per pixel, at most 40 | 1.000, 25 | sign-off bench, run 11c |
+| Port budgets (video in/out 421 ps, vector 380, AXI 760) | met | inputs +127.6 / +260.1 ps, outputs +212.7 / +471.1 ps at SS (`clk_pix` / `clk_reg`) | `make eco-c-clock-groups`, run 11c |
+| Cells added | at most 1 % (548) | 163 (55 removed, 0 resized) | sign-off frozen, run 11c |
+| Cells moved | at most 1 % (548), none planned | 0 | sign-off frozen, run 11c |
+| Clock tree, pins, pin order, outline | unchanged | unchanged, 12 new sinks on existing leaves | sign-off frozen, run 11c |
+| `REL_MIN` paths, setup SS / hold FF | >= 0 | shadow load +529.1 / +15.1 ps, `REL_MIN` to the gain +339.1 / +45.9 ps | `make eco-c-paths`, run 11c |
+| Scan chains | 16, within 5 % | 739 to 744 flops, 0 mismatches in shift | `make checks-c`, run 11c |
+| Outline, die area | 77,060 um2 | 77,059.5 um2 | sign-off goals, run 11c |
+| SLVT share | at most 25 % | 1.63 % | `make checks-c`, run 11c |
+| Static IR drop per rail at SS | at most 3 % | VSS 0.82 %, VDD 0.59 % | sign-off ir and `make checks-c`, run 11c |
+| Coverage, lines and branches | 90 % | 100 %, 99.7 % | sign-off, run 11c |
+| Mutants, all and control | 85 %, 70 % | 96.7 %, 85.0 % (the 4 survivors of release 1.0) | sign-off, run 11c |
+| Power at the power corner | reported | 108.3 mW, of it 86.7 mW in the SRAMs (estimate) | sign-off, run 11c |
+
+The worst slack of each clock group of revision C is given below in ps
+(`make eco-c-clock-groups`, run 11c).
+
+| Launch | Capture | Setup SS | Hold SS | Setup FF | Hold FF |
+|---|---|---|---|---|---|
+| `clk_pix` | `clk_pix` | +83.5 | +20.1 | +418.9 | +4.5 |
+| `clk_reg` | `clk_reg` | +729.3 | +32.3 | +780.4 | +9.8 |
+| `clk_pix` | `clk_reg` | +484.7 | +63.3 | +644.6 | +7.4 |
+| `clk_reg` | `clk_pix` | +141.2 | +58.3 | +449.3 | +12.6 |
+| inputs | `clk_pix` / `clk_reg` | +127.6 / +260.1 | +38.9 / +30.8 | +262.4 / +503.6 | +14.0 / +11.9 |
+| `clk_pix` / `clk_reg` | outputs | +212.7 / +471.1 | +91.9 / +175.9 | +302.3 / +657.4 | +46.9 / +89.1 |
+
+Closed: revision C gives `SIGNOFF PASS` with `--record` (run 11c), with
+7 of 7 project checks (`make checks-c`) and its hand-off check (pins 5 of
+5, timing 60 of 60). The review of the change found three faults (a
+clock-gating bar that `REL_MIN` broke, the scan cycle count of the
+documents, SRAM placement left unchecked), each fixed and covered
+(`doc/design_review.rst`, C1 to C3).
+
+Open, or checked in part, for revision C:
+
+* DRC judges 160 sampled windows a draw. The windows that the ECO's cells
+  and rerouted nets touch, and those that the draws reached, are listed in
+  `runs/r11_revision_c.rst`, section 6.
+* 35 new cells stand more than 12 rows from their start, the farthest
+  89 um, since no site nearer was free. Timing is met with them there.
+* The items that release 1.0 leaves open below hold for revision C too.
 
 ## Release 1.0
 
@@ -30,10 +100,9 @@ the whole sign-off of the layout of commit 05acb02, with 16 balanced scan
 chains and a placement density of 0.50: `SIGNOFF PASS` for `mcif`
 (revision A) and for `mcif_eco` (revision B), in both modes at SS, TT and
 FF, and again with `--release`, with 6 of 6 project checks and both
-revision B checks. The layout has not changed since. The RTL has been
-frozen since commit 97c6588. Every figure below comes from run 09 unless
-it names another run. Commits after 47121e5 add run records and run
-names to the documents alone.
+revision B checks. The layouts of both revisions have not changed since,
+and their RTL has been frozen since commit 97c6588 (revision C patches a
+copy). Every figure below comes from run 09 unless it names another run.
 
 Open, or checked in part:
 
@@ -110,11 +179,13 @@ the ASAP7 platform of the open flow. `build/` is a link to a folder under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and check-script tests, sign-off's lock, design, bench and mutant checks, synthesis, the flow through global placement, the early sign-off check, the equivalence proof and the floorplan and scan check |
+| `make ci` | The test command: model and check-script tests, sign-off's lock, design, bench and mutant checks (and lock, design and bench of revision C), synthesis, the flow through global placement, the early sign-off check, the equivalence proof and the floorplan and scan check |
 | `make finish views` | Every stage to GDS and the timing models, abstract, netlist, SPEF and SDC |
 | `make eco eco-views` | Revision B: the pin-move ECO on the finished revision A layout, and its views |
+| `make eco-c eco-c-views` | Revision C: the patched RTL, its synthesis, the functional ECO on the routed revision B layout, and its views |
+| `make bench-c checks-c eco-c-paths` | Revision C: its twelve testbench runs, its project checks, and the slack of its new paths |
 | `make handoff check-handoff` | The hand-off folder of each revision with its manifest, and the check of its abstract and timing models |
-| `make signoff` | Both revisions to GDS with their hand-off folders, the whole sign-off run of each (`SIGNOFF_FLAGS=--release` for the release bars), the project's own checks, the hand-off check and the clock-group reports |
+| `make signoff` | The three revisions to GDS with their hand-off folders, the whole sign-off run of each (`SIGNOFF_FLAGS=--release` for the release bars), the project's own checks, the hand-off checks and the clock-group reports |
 | `make checks eco-checks` | The project's checks of the finished layouts |
 | `make clock-groups region-report unit-counts drc-windows` | Reports: slack by clock group, utilization and congestion by region, cells by unit, DRC windows judged |
 | `make bench` | The testbench on the RTL |
@@ -124,7 +195,9 @@ the ASAP7 platform of the open flow. `build/` is a link to a folder under
 | Folder | Contents |
 |---|---|
 | `doc/` | Specification, interface, physical design plan, integration notes, design review |
-| `rtl/` | SystemVerilog, one module per file (`rtl/files.f`) |
+| `rtl/` | SystemVerilog, one module per file (`rtl/files.f`), as released for revisions A and B |
+| `eco/` | Revision C: the RTL patch, its registers and its named paths |
+| `designs/` | The design description of revision C |
 | `model/` | Bit-exact reference model and its tests |
 | `tb/`, `tests/` | Testbench, case generator and generated cases |
 | `constraints/` | SDC by mode and revision |
