@@ -13,7 +13,7 @@ is sign-off. Area is the standard-cell area without taps and fill. Overflow
 counts global-route edges over capacity, and DRC counts the router's
 markers. Every layout run used 8 threads. Sign-off ran 4 jobs up to run
 04, 10 in runs 05 and 06, 12 in run 07, 8 in run 08, and 10 (revision A)
-and 12 (revision B) in run 09, and 8 in run 10.
+and 12 (revision B) in run 09, 8 in run 10, and 8 or 9 in run 11.
 
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
@@ -41,6 +41,12 @@ Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   H
                         A and B, release    196.29
 10    47121e5   13      release 1.0,        392.58 x      +83.5     0          +4.3       0         0      8,870
                         clean checkout      196.29
+11a   54e73c9   13      ECO, whole          392.58 x      +83.5     0          +4.8       0         3      8,881
+                        sign-off (C)        196.29
+11b   04e8feb   13      ECO, whole          392.58 x      +83.5     0          +4.1       0         0      8,881
+                        sign-off (C)        196.29
+11c   dc5a248   13      ECO, whole          392.58 x      +83.5     0          +4.5       0         0      8,880
+                        sign-off (C)        196.29
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 
 Run 01 set the tap count (Run 01: First Placement and Tap Count). Run 02
@@ -62,6 +68,13 @@ a target density of 0.50, gave revision B its own port budgets and signed
 off both revisions, with and without the release bars (Run 09: Balanced
 Scan Chains and Both Revisions Signed Off).
 
+Run 11 made revision C, the ``REL_MIN`` register, by a functional ECO on the
+routed revision B layout and signed it off (Run 11: Revision C Signed
+Off). Run 11a failed on three spacing markers of one new wire along the
+notch, run 11b passed but left the AXI inputs 21 ps slower, and run 11c
+on the final layout passed with the AXI inputs within 3.3 ps of revision
+B. Its DRC column counts sign-off's routing markers.
+
 Version 1.0 is commit 47121e5. Run 10 is its release run: ``make signoff``
 with 8 threads and the release bars, from a fresh clone beside the locked
 limits, in 60 minutes. Both revisions gave ``SIGNOFF PASS``, the record
@@ -70,4 +83,4 @@ revision B checks and both hand-off checks (Run 10: Release 1.0).
 
 The RTL was frozen at commit 97c6588, which set the tap count. Every later
 change is in the layout stages, the constraints, the testbench or the
-documents.
+documents, but for the patch of revision C on a copy of the RTL.
