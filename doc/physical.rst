@@ -291,3 +291,10 @@ of sign-off holds the clock tree, the pins, their order and the outline to
 revision B, with the twelve new registers as the only new clock sinks. The
 equivalence check proves the layout's netlist equal to the synthesized
 revision C netlist, clock gates as enables.
+
+The picture below shows revision C, with the new cells and the nets that
+the ECO routed again selected. Besides the cones, these include the clock
+leaves, scan enable nets and reset net that the new flops joined.
+
+.. image:: images/mcif_eco_c.png
+   :width: 100%
