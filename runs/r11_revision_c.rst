@@ -172,21 +172,45 @@ there, and they were left.
 6 DRC Windows
 =============
 
-The DRC deck of sign-off judges 160 of the die's 800 windows a draw. The
-windows that the ECO's new cells and rerouted nets touch are found from
-the stage's change list (``make eco-c-drc-windows``), beside the densest
-crossbar windows, the macro channel crossings and the windows of revision
-B's video out nets, which revision C keeps. The draw of run 11c judged the
-windows of the table below.
+The DRC deck of sign-off judges 160 of the die's 800 windows a draw, and
+the draw favours windows that hold more signal wire. The windows that the
+ECO's new cells and rerouted nets touch are found from the stage's change
+list (``make eco-c-drc-windows``), beside the densest crossbar windows, the
+macro channel crossings and the windows of revision B's video out nets,
+which revision C keeps. Besides the draw of run 11c, five draws of the DRC
+check alone ran on the same layout, each with its own output folder
+(``make eco-c-drc-draw SEED=2`` to ``SEED=6``). All six passed with no
+marker in a judged rule. The table below gives the windows that they
+judged together, 328 of the 800.
 
-=========================  =======  ======
-Area                       Windows  Judged
-=========================  =======  ======
-Crossbar, densest          8        6
-Macro channel crossings    28       17
-Video out nets (``vo_*``)  19       1
-Changed by the ECO         141      38
-=========================  =======  ======
+=========================  =======  =======  =========
+Area                       Windows  Run 11c  Six draws
+=========================  =======  =======  =========
+Crossbar, densest          8        6        8
+Macro channel crossings    28       17       24
+Video out nets (``vo_*``)  19       1        2
+Changed by the ECO         141      38       79
+=========================  =======  =======  =========
 
 The 404 nets of the change include clock leaf, reset and scan enable nets
-that cross much of the north half, so the change touches 141 windows.
+that cross much of the north half, so the change touches 141 windows. The
+windows that no draw judged are listed below by column and row, counted
+in 9.81 um steps from the south-west corner.
+
+* Changed by the ECO, 62: (4,13) (4,15) (4,16) (5,11) (6,11) (7,19) (8,15)
+  (8,18) (9,12) (9,13) (9,14) (9,16) (9,17) (10,10) (10,11) (10,15)
+  (10,16) (10,19) (11,11) (11,16) (12,11) (12,12) (12,13) (12,14) (12,15)
+  (12,17) (12,18) (12,19) (13,15) (13,17) (13,18) (14,11) (14,13) (14,16)
+  (14,17) (14,18) (15,11) (15,12) (15,16) (15,17) (15,18) (16,11) (16,13)
+  (16,16) (16,17) (16,18) (16,19) (17,14) (17,16) (17,18) (18,13) (18,14)
+  (18,15) (18,16) (19,12) (19,14) (19,15) (19,16) (19,17) (19,18) (21,8)
+  (24,9).
+* Video out nets, 17: (34,0) (34,1) (35,0) (35,1) (35,2) (36,1) (36,2)
+  (37,0) (37,1) (37,2) (38,0) (38,1) (38,3) (39,0) (39,1) (39,2) (39,3).
+  The south-east corner holds little signal wire besides these nets, so
+  the draw seldom takes it. Window (38,2) is the only one of revision B's
+  18 that a draw has reached.
+* Macro channel crossings, 4: (3,9) (4,9) (12,11) (14,11).
+
+The router's own check found no marker on the whole layout after the ECO,
+and sign-off's routing check, which reads every wire, passed.

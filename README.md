@@ -74,9 +74,13 @@ documents, SRAM placement left unchecked), each fixed and covered
 
 Open, or checked in part, for revision C:
 
-* DRC judges 160 sampled windows a draw. The windows that the ECO's cells
-  and rerouted nets touch, and those that the draws reached, are listed in
-  `runs/r11_revision_c.rst`, section 6.
+* DRC judges 160 sampled windows a draw, favouring those with more wire.
+  Six draws of revision C passed and judged 328 of the 800 windows: 79 of
+  the 141 that the ECO's cells and rerouted nets touch, all 8 densest
+  crossbar windows, 24 of 28 macro channel crossings, and 2 of the 19
+  windows of the video out nets. The 62, 17 and 4 windows that no draw
+  reached are listed in `runs/r11_revision_c.rst`, section 6. The router's
+  check and sign-off's routing check, which read every wire, found nothing.
 * 35 new cells stand more than 12 rows from their start, the farthest
   89 um, since no site nearer was free. Timing is met with them there.
 * The items that release 1.0 leaves open below hold for revision C too.
