@@ -13,7 +13,7 @@ is sign-off. Area is the standard-cell area without taps and fill. Overflow
 counts global-route edges over capacity, and DRC counts the router's
 markers. Every layout run used 8 threads. Sign-off ran 4 jobs up to run
 04, 10 in runs 05 and 06, 12 in run 07, 8 in run 08, and 10 (revision A)
-and 12 (revision B) in run 09, 8 in run 10, and 8 or 9 in run 11.
+and 12 (revision B) in run 09, 8 in runs 10 and 12, and 8 or 9 in run 11.
 
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
@@ -47,6 +47,9 @@ Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   H
                         sign-off (C)        196.29
 11c   dc5a248   13      ECO, whole          392.58 x      +83.5     0          +4.5       0         0      8,880
                         sign-off (C)        196.29
+12    bb13ddf   13      release 1.1,        392.58 x      +83.5     0          +4.3 (A,   0         0      8,870 (A,
+                        clean checkout      196.29                             B), +4.5                     B), 8,880
+                                                                               (C)                          (C)
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 
 Run 01 set the tap count (Run 01: First Placement and Tap Count). Run 02
@@ -80,6 +83,13 @@ with 8 threads and the release bars, from a fresh clone beside the locked
 limits, in 60 minutes. Both revisions gave ``SIGNOFF PASS``, the record
 and lock checks passed, and so did 6 of 6 project checks, 2 of 2
 revision B checks and both hand-off checks (Run 10: Release 1.0).
+
+Version 1.1 is commit bb13ddf. Run 12 is its release run: ``make signoff``
+with 8 threads and the release bars, from a fresh clone beside the locked
+limits, in 59 minutes. All three revisions gave ``SIGNOFF PASS``, the
+record and lock checks passed, and so did 6 of 6 project checks of
+revision A, 2 of 2 of revision B, 7 of 7 of revision C and 3 of 3 hand-off
+checks (Run 12: Release 1.1).
 
 The RTL was frozen at commit 97c6588, which set the tap count. Every later
 change is in the layout stages, the constraints, the testbench or the

@@ -16,6 +16,14 @@ ECO on the routed layout of B.
 
 ## Release 1.1
 
+Version 1.1 is commit bb13ddf. Its release run (run 12, `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release` from a fresh clone beside the locked
+limits, 59 minutes) gave `SIGNOFF PASS` for all three revisions with the
+record and lock checks passing, 6 of 6 project checks of revision A, 2 of
+2 of revision B, 7 of 7 of revision C and 3 of 3 hand-off checks, with the
+figures below (`runs/r12_release.rst`). Commits after bb13ddf add run
+records to the documents alone.
+
 Release 1.1 adds revision C. It brings one new register, `REL_MIN` at
 0x02C (field [3:0], reset 0, loaded into the shadow copy at each frame
 start): a block vector whose reliability lies below it is not filtered, so
@@ -65,9 +73,11 @@ The worst slack of each clock group of revision C is given below in ps
 | inputs | `clk_pix` / `clk_reg` | +127.6 / +260.1 | +38.9 / +30.8 | +262.4 / +503.6 | +14.0 / +11.9 |
 | `clk_pix` / `clk_reg` | outputs | +212.7 / +471.1 | +91.9 / +175.9 | +302.3 / +657.4 | +46.9 / +89.1 |
 
-Closed: revision C gives `SIGNOFF PASS` with `--record` (run 11c), with
-7 of 7 project checks (`make checks-c`) and its hand-off check (pins 5 of
-5, timing 60 of 60). The review of the change found three faults (a
+Closed: revision C is **signed off** with nothing pending: `SIGNOFF PASS`
+with `--record` (run 11c) and with `--release` (run 12), with 7 of 7
+project checks (`make checks-c`) and its hand-off check (pins 5 of 5,
+timing 60 of 60). Revisions A and B keep their release 1.0 figures, and
+their layouts are the same files as in release 1.0. The review of the change found three faults (a
 clock-gating bar that `REL_MIN` broke, the scan cycle count of the
 documents, SRAM placement left unchecked), each fixed and covered
 (`doc/design_review.rst`, C1 to C3).
