@@ -174,8 +174,8 @@ Address  Name        Access  Field        Reset      Meaning
                              [2]          0          HBLANK error seen
                              [3]          0          FLUSH error seen
                              [4]          0          UNDERRUN seen
-0x02C    ``REL_MIN`` RW      [3:0]        0          S: least reliability that is filtered (revision C
-                                                     only)
+0x02C    ``REL_MIN`` RW      [3:0]        0          S: block vectors of a lower reliability are not
+                                                     filtered (revision C only)
 =======  ==========  ======  ===========  =========  ======================================================
 
 Revision C adds ``REL_MIN``. In revisions A and B the address 0x02C is not
@@ -183,7 +183,8 @@ in the map and gives DECERR. In revision C a block vector whose reliability
 is below ``REL_MIN`` is filtered as if its reliability were 0, so its pixels
 leave with their luma unchanged (functional specification, section 4.8).
 With ``REL_MIN`` at 0 the output of revision C equals that of revisions A
-and B.
+and B. No register gives the revision, so software tells revision C apart
+by the OKAY response of a read of 0x02C.
 
 ``STATUS`` bits are set by the pixel domain and cleared by writing 1. A
 clear takes effect within two ``clk_pix`` periods of its handshake edge. The
