@@ -3,9 +3,9 @@
    interface.rst : ports, registers and reset behaviour of mcif
    ===========================================================================
 
-=====================================
+======================================
 Panzhihua-MCIF Interface Specification
-=====================================
+======================================
 
 1 Ports
 =======
@@ -131,21 +131,21 @@ register is ignored and answered with OKAY.
 The table below gives the outcome wherever two requests meet on one
 register or resource.
 
-==================================================  ==========================================================
-Case                                                Outcome
-==================================================  ==========================================================
-Read and write of one register, same handshake edge The read returns the value from before the write
-Write address before its data, or data before       The write waits for both, and its outcome is the same
+====================================================  ==========================================================
+Case                                                  Outcome
+====================================================  ==========================================================
+Read and write of one register, same handshake edge   The read returns the value from before the write
+Write address before its data, or data before         The write waits for both, and its outcome is the same
 its address
-Register write at the frame start edge, the         The shadow copy takes the old value; the new one applies
-``clk_pix`` edge after ``vi_sof`` is sampled        from the next frame
-``STATUS`` clear at the edge where the same error   The bit stays set
+Register write at the frame start edge, the           The shadow copy takes the old value; the new one applies
+``clk_pix`` edge after ``vi_sof`` is sampled          from the next frame
+``STATUS`` clear at the edge where the same error     The bit stays set
 sets the bit, or in the following ``clk_pix``
 period
-Vector word at a swap edge                          It counts for the row being filled before the swap
-Vector word at the frame start edge                 It belongs to the state before the frame start: taken
-                                                    only while the link is out of step, and then discarded
-==================================================  ==========================================================
+Vector word at a swap edge                            It counts for the row being filled before the swap
+Vector word at the frame start edge                   It belongs to the state before the frame start: taken
+                                                      only while the link is out of step, and then discarded
+====================================================  ==========================================================
 
 5.3 Register Map
 ----------------
@@ -154,29 +154,29 @@ The registers are listed below. Addresses are byte addresses. The fields
 marked with S are copied into the shadow copy at each frame start edge
 (functional specification, section 9).
 
-=======  ==========  ======  ===========  =========  ======================================================
-Address  Name        Access  Field        Reset      Meaning
-=======  ==========  ======  ===========  =========  ======================================================
-0x000    ``ID``      RO      [31:0]       0x4D434946 Block identifier
-0x004    ``INFO``    RO      [3:0] TAPS   N          Tap count
-                             [15:8]       L          Pipeline latency in clocks
-                             LATENCY
-0x008    ``CTRL``    RW      [0] ENABLE   0          S: 1 filters luma, 0 passes it unchanged
-0x00C    ``WIDTH``   RW      [11:0]       3840       S: active width, multiple of 24, 24 to 3840
-0x010    ``HEIGHT``  RW      [11:0]       2160       S: active height, multiple of 8, 8 to 4088
-0x014    ``HBLANK``  RW      [11:0]       560        S: minimum horizontal blanking; below 40 acts as 40
-0x018    ``DUTY``    RW      [7:0]        255        S: hold duty, 1/256
-0x01C    ``GAIN``    RW      [7:0]        16         S: boost gain, 1/16
-0x020    ``NOISE``   RW      [2:0] SHIFT  2          S: noise measure shift
-0x024    ``MARGIN``  RW      [9:0]        0          S: overshoot margin, luma steps
-0x028    ``STATUS``  W1C     [0]          0          LINE_LENGTH error seen
-                             [1]          0          FRAME_LENGTH error seen
-                             [2]          0          HBLANK error seen
-                             [3]          0          FLUSH error seen
-                             [4]          0          UNDERRUN seen
-0x02C    ``REL_MIN`` RW      [3:0]        0          S: block vectors of a lower reliability are not
-                                                     filtered (revision C only)
-=======  ==========  ======  ===========  =========  ======================================================
+=======  ===========  ======  ===========  ==========  ======================================================
+Address  Name         Access  Field        Reset       Meaning
+=======  ===========  ======  ===========  ==========  ======================================================
+0x000    ``ID``       RO      [31:0]       0x4D434946  Block identifier
+0x004    ``INFO``     RO      [3:0] TAPS   N           Tap count
+                              [15:8]       L           Pipeline latency in clocks
+                              LATENCY
+0x008    ``CTRL``     RW      [0] ENABLE   0           S: 1 filters luma, 0 passes it unchanged
+0x00C    ``WIDTH``    RW      [11:0]       3840        S: active width, multiple of 24, 24 to 3840
+0x010    ``HEIGHT``   RW      [11:0]       2160        S: active height, multiple of 8, 8 to 4088
+0x014    ``HBLANK``   RW      [11:0]       560         S: minimum horizontal blanking; below 40 acts as 40
+0x018    ``DUTY``     RW      [7:0]        255         S: hold duty, 1/256
+0x01C    ``GAIN``     RW      [7:0]        16          S: boost gain, 1/16
+0x020    ``NOISE``    RW      [2:0] SHIFT  2           S: noise measure shift
+0x024    ``MARGIN``   RW      [9:0]        0           S: overshoot margin, luma steps
+0x028    ``STATUS``   W1C     [0]          0           LINE_LENGTH error seen
+                              [1]          0           FRAME_LENGTH error seen
+                              [2]          0           HBLANK error seen
+                              [3]          0           FLUSH error seen
+                              [4]          0           UNDERRUN seen
+0x02C    ``REL_MIN``  RW      [3:0]        0           S: block vectors of a lower reliability are not
+                                                       filtered (revision C only)
+=======  ===========  ======  ===========  ==========  ======================================================
 
 Revision C adds ``REL_MIN``. In revisions A and B the address 0x02C is not
 in the map and gives DECERR. In revision C a block vector whose reliability
