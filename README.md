@@ -21,8 +21,8 @@ THREADS=8 SIGNOFF_FLAGS=--release` from a fresh clone beside the locked
 limits, 59 minutes) gave `SIGNOFF PASS` for all three revisions with the
 record and lock checks passing, 6 of 6 project checks of revision A, 2 of
 2 of revision B, 7 of 7 of revision C and 3 of 3 hand-off checks, with the
-figures below (`runs/r12_release.rst`). Commits after bb13ddf add run
-records to the documents alone.
+figures below (`runs/r12_release.rst`). Commits after bb13ddf change
+documents and run records alone, and no input of a build or check.
 
 Release 1.1 adds revision C. It brings one new register, `REL_MIN` at
 0x02C (field [3:0], reset 0, loaded into the shadow copy at each frame
