@@ -77,10 +77,10 @@ Closed: revision C is **signed off** with nothing pending: `SIGNOFF PASS`
 with `--record` (run 11c) and with `--release` (run 12), with 7 of 7
 project checks (`make checks-c`) and its hand-off check (pins 5 of 5,
 timing 60 of 60). Revisions A and B keep their release 1.0 figures, and
-their layouts are the same files as in release 1.0. The review of the change found three faults (a
-clock-gating bar that `REL_MIN` broke, the scan cycle count of the
-documents, SRAM placement left unchecked), each fixed and covered
-(`doc/design_review.rst`, C1 to C3).
+their layouts are the same files as in release 1.0. The review of the
+change found three faults (a clock-gating bar that `REL_MIN` broke, the
+scan cycle count of the documents, SRAM placement left unchecked), each
+fixed and covered (`doc/design_review.rst`, C1 to C3).
 
 Open, or checked in part, for revision C:
 
