@@ -108,6 +108,11 @@ proc unlock_cells {insts} {
     }
 }
 
+# Hold repair of every back-end stage
+proc repair_hold {} {
+    repair_timing -hold -hold_margin $::hold_margin
+}
+
 # Pins over a slew, capacitance or fanout limit, scan_en's tree included
 proc limit_violations {file_name} {
     set_mode func

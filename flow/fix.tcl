@@ -17,6 +17,8 @@ set_thread_count $layout_threads
 # Most repair rounds, each a detailed route of the touched nets
 set rounds 2
 
+apply_variant
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
@@ -76,7 +78,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold
     detailed_placement
     unlock_cells $clock_sinks
 

@@ -6,6 +6,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/scan.tcl
 set results $::env(RESULTS)
+apply_variant
 set start [clock seconds]
 
 set_thread_count $layout_threads

@@ -6,6 +6,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/scan.tcl
 set results $::env(RESULTS)
+apply_variant
 set start [clock seconds]
 
 set_thread_count $layout_threads
@@ -36,6 +37,7 @@ global_placement -timing_driven -density $place_density
 # ----------------------------------------------------------------------------
 
 scan_stitch $results/mcif.scan_chains.tsv
+stage_step scan
 global_connect
 
 # ----------------------------------------------------------------------------

@@ -29,6 +29,8 @@ set layer_adjustments {
     M7 0.25
 }
 
+apply_variant
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
@@ -85,7 +87,7 @@ set clock_sinks [lock_clock_sinks]
 
 repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 
 unlock_cells $clock_sinks

@@ -216,3 +216,18 @@ set scan_band       5.0
 # 1,160 more instances and closed 45 ps worse than at 0.50, with 9 % less
 # wire at placement.
 set place_density   0.50
+
+# ----------------------------------------------------------------------------
+# Variant
+# ----------------------------------------------------------------------------
+
+# A revision laid out with settings or steps of its own names its variant in
+# FLOW_VARIANT. Each stage sources flow/variant_NAME.tcl after its own
+# settings, and calls stage_step where a variant may add a step.
+proc stage_step {name} {}
+
+proc apply_variant {} {
+    if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+        uplevel #0 [list source [file join $::flow_dir variant_$::env(FLOW_VARIANT).tcl]]
+    }
+}
