@@ -504,7 +504,7 @@ def check_taps(design, cells, settings, report):
     report.result("taps", ok, detail)
 
 
-def check_chains(design, cells, settings, report):
+def check_chains(design, cells, settings, report, spares=None):
     components = design["components"]
     loads = defaultdict(list)
     drivers = {}
@@ -646,7 +646,11 @@ def check_chains(design, cells, settings, report):
         chains.append((index, "+".join(map(str, clocks)), len(flops)))
 
     scan_flops = [n for n, c in components.items() if c["master"].startswith("SDF")]
-    left_out = len(scan_flops) - len([i for i in in_chain if is_scan(i)])
+    spare_flops = [n for n in scan_flops if spares and fnmatch.fnmatchcase(n, spares)]
+    chained_spares = [n for n in spare_flops if n in in_chain]
+    if chained_spares:
+        problems.append(f"spare flop {chained_spares[0]} in a chain")
+    left_out = len(scan_flops) - len(spare_flops) - len([i for i in in_chain if is_scan(i)])
     if left_out:
         problems.append(f"{left_out} scan flops in no chain")
 
@@ -667,6 +671,7 @@ def check_chains(design, cells, settings, report):
     report.result("scan chains", ok,
                   f"{len(chains)} chains ({'; '.join(spreads)}), "
                   f"lockup latches: {', '.join(lockups) if lockups else 'none'}"
+                  + (f", {len(spare_flops)} spare flops left out" if spare_flops else "")
                   + (f", {len(problems)} faults, first: {problems[0]}" if problems else ""))
 
 
@@ -713,6 +718,8 @@ def main(argv=None):
     parser.add_argument("--tolerance", type=float, default=4.0,
                         help="utilization tolerance in points (default 4, the cells that the "
                              "clock tree and hold repair add after placement)")
+    parser.add_argument("--spares", default=None,
+                        help="name pattern of spare flops, which belong to no chain")
     args = parser.parse_args(argv)
 
     settings = read_settings(args.settings)
@@ -736,7 +743,7 @@ def main(argv=None):
     if args.frozen_macros:
         check_frozen_macros(design, read_def(args.frozen_macros), cells, report)
     check_taps(design, cells, settings, report)
-    check_chains(design, cells, settings, report)
+    check_chains(design, cells, settings, report, args.spares)
     check_layers(design, settings, report)
     print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

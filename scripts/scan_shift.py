@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import shlex
@@ -359,6 +360,8 @@ def main():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--timeout", type=float, default=900.0, help="seconds for the simulation")
+    parser.add_argument("--spares", default=None,
+                        help="name pattern of spare flops, which belong to no chain")
     arguments = parser.parse_args()
 
     failures = 0
@@ -403,6 +406,10 @@ def main():
 
     # Flops and scan enable
     scan_flops = [i for i in netlist.instances.values() if is_scan_flop(netlist, i)]
+    if arguments.spares:
+        spare_flops = [i for i in scan_flops if fnmatch.fnmatchcase(display(i.name), arguments.spares)]
+        scan_flops = [i for i in scan_flops if i not in spare_flops]
+        print(f"spare flops {len(spare_flops)}, left out of the chains")
     plain_flops = [i for i in netlist.instances.values()
                    if FLOP_CELL.match(i.master) and not is_scan_flop(netlist, i)]
     print(f"scan flops {len(scan_flops)}, flops without scan {len(plain_flops)}")

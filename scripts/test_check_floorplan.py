@@ -138,7 +138,7 @@ def pin_place(edge, index):
 
 
 def write_layout(folder, move_cell=None, pin_edges=None, stage1_last=False, lockup="launch",
-                 unbalanced=False):
+                 unbalanced=False, spare_flop=False):
     """A layout that meets every target, with one fault made on request."""
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "tech.lef").write_text("VERSION 5.8 ;\n")
@@ -219,6 +219,8 @@ set scan_no_end  {{*.stage1$*}}
     for n in range(count):
         x, y = spots[n]
         components.append((f"cell_{n}", "BIG", x, y, "N"))
+    if spare_flop:
+        components.append(("spare_0_flop", "SDFHx1", 160.0, CORE_Y1 + 10 * ROW, "N"))
     if move_cell:
         name, master, _, _, orient = components[-1]
         components[-1] = (name, master, *move_cell, orient)
@@ -306,6 +308,15 @@ def test_bad_layout_fails(tmp_path, fault, check):
     code, output = run_check(write_layout(tmp_path / "bad", **fault))
     assert code != 0, output
     assert check in output, output
+
+
+def test_spare_flop_passes_only_when_named(tmp_path):
+    folder = write_layout(tmp_path / "spare", spare_flop=True)
+    code, output = run_check(folder, "--spares", "spare_*")
+    assert code == 0, output
+    assert "1 spare flops left out" in output
+    code, output = run_check(folder)
+    assert code != 0 and "1 scan flops in no chain" in output, output
 
 
 # ----------------------------------------------------------------------------

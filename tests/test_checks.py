@@ -109,6 +109,8 @@ def scan_netlist(fault=None):
         clock = "clk_reg" if k < 2 else "clk_pix"
         lines.append(f"  SDFHx1_ASAP7_75t_SL u_reg_{k} (.CLK({clock}), .D(1'b0), .SE(scan_en), "
                      f".SI({chain1[k]}), .QN(reg_q[{k}]));")
+    if fault == "spare":
+        lines.append("  SDFHx1_ASAP7_75t_L spare_0_flop (.CLK(clk_pix), .D(1'b0), .SE(1'b0), .SI(1'b0));")
     lines.append("  assign scan_out[1] = reg_q[3];")
     lines.append("  assign q = pix[0];")
     lines.append("endmodule")
@@ -274,12 +276,14 @@ def test_clock_gating_clock_through_logic_fails(tmp_path, environment):
 # Scan shift
 # ----------------------------------------------------------------------------
 
-def scan_run(tmp_path, environment, fault=None, record=True):
+def scan_run(tmp_path, environment, fault=None, record=True, spares=None):
     (tmp_path / "mcif.v").write_text(scan_netlist(fault))
     (tmp_path / "chains.tsv").write_text(scan_record())
     arguments = ["--netlist", "mcif.v", "--work", "work"]
     if record:
         arguments += ["--chains", "chains.tsv"]
+    if spares:
+        arguments += ["--spares", spares]
     return run("scan_shift.py", arguments, environment, tmp_path)
 
 
@@ -314,6 +318,16 @@ def test_scan_shift_cut_link_fails(tmp_path, environment):
     assert fails(outcome), outcome
     assert "      SCAN FAIL" in outcome[1]
     outcome = scan_run(tmp_path, environment, fault="cut", record=False)
+    assert fails(outcome), outcome
+
+
+def test_scan_shift_spare_flop_passes_only_when_named(tmp_path, environment):
+    outcome = scan_run(tmp_path, environment, fault="spare", spares="spare_*")
+    assert passes(outcome), outcome
+    assert "spare flops 1, left out of the chains" in outcome[1]
+    outcome = scan_run(tmp_path, environment, fault="spare")
+    assert fails(outcome), outcome
+    outcome = scan_run(tmp_path, environment, fault="spare", spares="other_*")
     assert fails(outcome), outcome
 
 
