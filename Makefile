@@ -113,6 +113,7 @@ synth: $(SYNTH_NETLIST)
 -include flow/layout.mk
 -include flow/backend.mk
 -include flow/revision_c.mk
+-include flow/revision_d.mk
 
 ci-place: $(CI_DEF) $(CI_NETLIST)
 	@test -n "$(CI_DEF)" -a -n "$(CI_NETLIST)" || { echo "flow/layout.mk names no CI_DEF or CI_NETLIST"; exit 1; }
@@ -289,14 +290,17 @@ checks-c:
 HANDOFF_SIGNOFF.a ?= $(BUILD)/signoff/mcif
 HANDOFF_SIGNOFF.b ?= $(BUILD)/signoff/mcif_eco
 HANDOFF_SIGNOFF.c ?= $(BUILD)/signoff/mcif_c
+HANDOFF_SIGNOFF.d ?= $(BUILD)/signoff/mcif_d
 HANDOFF_SDC.a      = $(FUNC_SDC)
 HANDOFF_SDC.b      = $(ECO_SDC)
 HANDOFF_SDC.c      = $(ECO_SDC)
+HANDOFF_SDC.d      = $(ECO_SDC)
 HANDOFF_PINS.a     = mcif_a.pins
 HANDOFF_PINS.b     = mcif_b.pins
 HANDOFF_PINS.c     = mcif_b.pins
+HANDOFF_PINS.d     = mcif_b.pins
 
-check-handoff-a check-handoff-b check-handoff-c: check-handoff-%:
+check-handoff-a check-handoff-b check-handoff-c check-handoff-d: check-handoff-%:
 	@folder=$(BUILD)/handoff/mcif_$*; work=$(BUILD)/checks/handoff/mcif_$*; \
 	rm -rf $$work; mkdir -p $$work; \
 	$(PYTHON) scripts/check_handoff.py pins --lef $$folder/mcif.lef --pins $$folder/$(HANDOFF_PINS.$*) \
@@ -316,7 +320,7 @@ check-handoff-a check-handoff-b check-handoff-c: check-handoff-%:
 
 check-handoff:
 	@passed=0; failed=0; \
-	for check in check-handoff-a check-handoff-b check-handoff-c; do \
+	for check in check-handoff-a check-handoff-b check-handoff-c check-handoff-d; do \
 	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	    else echo "==== $$check FAIL"; failed=$$((failed + 1)); fi; \
 	done; \
@@ -391,15 +395,18 @@ bumps: $(BUILD)/floorplan/mcif.odb
 # SIGNOFF_FLAGS=--release applies the release bars to every run
 SIGNOFF_FLAGS ?=
 
-signoff: finish views eco eco-views eco-c eco-c-views handoff
+signoff: finish views eco eco-views eco-c eco-c-views views-d handoff
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(CONFIG) || status=$$?; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(ECO_CONFIG) || status=1; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_C_CONFIG) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_D_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory checks-c || status=1; \
+	$(MAKE) --no-print-directory checks-d || status=1; \
 	$(MAKE) --no-print-directory check-handoff || status=1; \
-	$(MAKE) --no-print-directory clock-groups eco-clock-groups eco-c-clock-groups eco-c-paths || status=1; \
+	$(MAKE) --no-print-directory clock-groups eco-clock-groups eco-c-clock-groups eco-c-paths \
+	    d-clock-groups || status=1; \
 	exit $${status:-0}
 
 clean:

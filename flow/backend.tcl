@@ -108,8 +108,8 @@ proc unlock_cells {insts} {
     }
 }
 
-# Hold repair of every back-end stage
-proc repair_hold {} {
+# Hold repair of every back-end stage, which names itself
+proc repair_hold {stage} {
     repair_timing -hold -hold_margin $::hold_margin
 }
 

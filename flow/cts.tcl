@@ -33,10 +33,6 @@ set clock_gate_pattern ICG*
 set tree_balance      10
 set tree_delay_buffer BUFx4_ASAP7_75t_L
 
-# Lead in ps, at the slow corner, of each SRAM's clock over the mean arrival
-# at the registers of its clock. At 0 an SRAM takes the nearest tree buffer.
-set sram_clock_lead   0
-
 apply_variant
 
 # ----------------------------------------------------------------------------
@@ -174,14 +170,6 @@ proc tree_nets {root_name} {
 set sram_leaf_buffer BUFx8_ASAP7_75t_L
 set dbu [$block getDbUnitsPerMicron]
 
-# With a lead, only tree buffers that the clock reaches early enough may
-# feed an SRAM, judged on the placement's wires
-if {$sram_clock_lead > 0} {
-    set ::clock_tree_built 1
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-}
-
 set hung 0
 foreach root [lsort -unique [dict values $sram_clocks]] {
     set tree_buffers {}
@@ -191,19 +179,6 @@ foreach root [lsort -unique [dict values $sram_clocks]] {
                 lappend tree_buffers [$term getInst]
             }
         }
-    }
-    if {$sram_clock_lead > 0} {
-        set latest [expr {[mean_clock_arrival $root func_slow] - $sram_clock_lead}]
-        set early_buffers {}
-        foreach tree_buffer $tree_buffers {
-            set arrival [get_property [get_pins [$tree_buffer getName]/A] arrival_max_rise]
-            if {$arrival ne "" && $arrival <= $latest} {
-                lappend early_buffers $tree_buffer
-            }
-        }
-        puts [format "cts: %d of %d tree buffers of %s reached by %.1f ps" \
-            [llength $early_buffers] [llength $tree_buffers] $root $latest]
-        set tree_buffers $early_buffers
     }
     if {![llength $tree_buffers]} {
         error "cts: the tree of $root has no buffer"
@@ -289,7 +264,7 @@ set clock_sinks [lock_clock_sinks]
 
 repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_hold
+repair_hold cts
 detailed_placement
 
 unlock_cells $clock_sinks

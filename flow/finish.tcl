@@ -47,8 +47,9 @@ set block [ord::get_db_block]
 # The routing blockages over the notch are taken out, since the notch belongs
 # to the chip. The routing check of sign-off finds any wire left in it.
 set die [$block getDieArea]
-set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set notch_inset [expr {round($notch_margin * [$block getDbUnitsPerMicron])}]
+set notch_x [expr {([$die xMin] + [$die xMax]) / 2 - $notch_inset}]
+set notch_y [expr {([$die yMin] + [$die yMax]) / 2 - $notch_inset}]
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[$box xMin] >= $notch_x && [$box yMin] >= $notch_y} {

@@ -78,7 +78,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin
-    repair_hold
+    repair_hold fix
     detailed_placement
     unlock_cells $clock_sinks
 

@@ -57,8 +57,9 @@ set tech  [ord::get_db_tech]
 # repaired, so that no wire can enter it. The finish stage takes the
 # blockages out again, since the notch belongs to the chip.
 set die [$block getDieArea]
-set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set notch_inset [expr {round($notch_margin * [$block getDbUnitsPerMicron])}]
+set notch_x [expr {([$die xMin] + [$die xMax]) / 2 - $notch_inset}]
+set notch_y [expr {([$die yMin] + [$die yMax]) / 2 - $notch_inset}]
 foreach layer [$tech getLayers] {
     if {[$layer getType] eq "ROUTING"} {
         odb::dbObstruction_create $block $layer $notch_x $notch_y [$die xMax] [$die yMax]
@@ -87,7 +88,7 @@ set clock_sinks [lock_clock_sinks]
 
 repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_hold
+repair_hold route
 detailed_placement
 
 unlock_cells $clock_sinks

@@ -1,7 +1,7 @@
 # ============================================================================
 # route_picture.tcl : routed layout and global-route congestion pictures
 # ============================================================================
-# DEF, IMAGE and VIEW (route, congestion, eco or eco_c) come from the
+# DEF, IMAGE and VIEW (route, congestion, eco, eco_c or spares) come from the
 # environment. HEATMAP names the congestion view's gcell table, and CHANGED
 # the cells and nets of the revision C ECO.
 
@@ -69,7 +69,7 @@ proc draw_picture {} {
             gui::set_display_controls "Heat Maps/Routing Congestion" visible true
             gui::dump_heatmap Routing $::env(HEATMAP)
         }
-        eco - eco_c {
+        eco - eco_c - spares {
             foreach layer {M2 M3 M4 M5 M6 M7} {
                 gui::set_display_controls "Layers/$layer" visible true
             }
@@ -98,9 +98,18 @@ proc draw_picture {} {
         close $file
     }
 
+    # Revision D shows its spare cells
+    if {$::env(VIEW) eq "spares"} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match spare_* [$inst getName]]} {
+                gui::selection_add_inst [$inst getName]
+            }
+        }
+    }
+
     # The pictures of the revisions go into the documents at half the scale
     set resolution 0.25
-    if {$::env(VIEW) in {eco eco_c}} {
+    if {$::env(VIEW) in {eco eco_c spares}} {
         set resolution 0.5
     }
     gui::fit

@@ -183,6 +183,9 @@ set routing_layer_min M2
 set routing_layer_max M7
 set clock_layer_min M4
 
+# Width in um by which the notch's routing blockages reach into the core
+set notch_margin    0.0
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 set results $::env(RESULTS)
+apply_variant
 set corner  $::env(CORNER)
 set mode    $::env(MODE)
 set start [clock seconds]
