@@ -619,6 +619,8 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--lockup-latches", default="scan_lockup_*",
                         help="instance names of the scan lockup latches, the only latches allowed")
+    parser.add_argument("--spares", default=None,
+                        help="name pattern of spare flops, which carry no function and are left out")
     parser.add_argument("--ungated", default=None,
                         help="file of registers, by source name, that are kept off clock gates "
                              "and left out of the shares")
@@ -657,6 +659,7 @@ def main():
             print("FAIL")
             return 1
     ungated_found = Counter()
+    spares = 0
 
     def listed_ungated(name):
         for register in ungated_names:
@@ -696,6 +699,9 @@ def main():
             macro_clocks[display(root)] += 1
             continue
         domain = display(root)
+        if arguments.spares and fnmatch.fnmatchcase(display(instance.name), arguments.spares):
+            spares += 1
+            continue
         register = listed_ungated(display(instance.name))
         if register is not None:
             ungated_found[register] += 1
@@ -708,6 +714,8 @@ def main():
         if flipped:
             inverted[domain] += 1
 
+    if arguments.spares:
+        print(f"spare flops: {spares}, left out of the shares")
     for register in ungated_names:
         if ungated_found[register] == 0:
             print(f"FAIL  {register} is listed as ungated, but no flop has its name")

@@ -4,7 +4,9 @@
 # INPUT, SPEF, SDC, CORNER (slow or fast) and REPORT come from the
 # environment. One corner is loaded a session, so that no latency mixes two.
 
-source [file dirname [info script]]/../flow/settings.tcl
+set flow_dir [file join [file dirname [info script]] .. flow]
+source $flow_dir/settings.tcl
+apply_variant
 set corner $::env(CORNER)
 
 switch $corner {

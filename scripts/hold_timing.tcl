@@ -5,7 +5,9 @@
 # ENDS and REPORT come from the environment, and DELAYS and SLACKS
 # optionally. One corner is loaded a session, so that no latency mixes two.
 
-source [file dirname [info script]]/../flow/settings.tcl
+set flow_dir [file join [file dirname [info script]] .. flow]
+source $flow_dir/settings.tcl
+apply_variant
 set corner $::env(CORNER)
 set mode $::env(MODE)
 if {$mode ni {func shift}} {

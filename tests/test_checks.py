@@ -253,6 +253,18 @@ def test_clock_gating_listed_ungated_register_left_out(tmp_path, environment):
     assert "FAIL  u_pix.missing is listed as ungated, but no flop has its name" in outcome[1]
 
 
+def test_clock_gating_spare_flops_left_out_only_when_named(tmp_path, environment):
+    text = gating_netlist().replace("endmodule\n", "")
+    extra = "".join(f"  wire spare_q_{k};\n" + flop(f"spare_{k:02d}_flop", "clk_pix", "1'b0", f"spare_q_{k}")
+                    + "\n" for k in range(8))
+    (tmp_path / "spares.v").write_text(text + extra + "endmodule\n")
+    outcome = run("check_clock_gating.py", ["spares.v"], environment, tmp_path)
+    assert fails(outcome), outcome
+    outcome = run("check_clock_gating.py", ["spares.v", "--spares", "spare_*"], environment, tmp_path)
+    assert passes(outcome), outcome
+    assert "spare flops: 8, left out of the shares" in outcome[1]
+
+
 def test_clock_gating_ungated_bank_passes_when_listed(tmp_path, environment):
     text = gating_netlist().replace("endmodule\n", "")
     extra = "".join(f"  wire extra_{k};\n" + flop(f"\\u_regs.extra[{k}]$_DFF_P_ ", "clk_reg", "d", f"extra_{k}")
@@ -529,3 +541,41 @@ def test_clock_tree_bad_inputs_fail(tmp_path, environment):
     reports = write_clock_reports(tmp_path, slow.replace("97.91 hold skew", "97.91 hold"),
                                   clock_report("fast", 156.8, 153.7))
     assert fails(run("check_clock_tree.py", reports, environment, tmp_path))
+
+
+# ----------------------------------------------------------------------------
+# Recovery figures
+# ----------------------------------------------------------------------------
+
+def power_table(hold_cells=2, cut=False):
+    rows = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w",
+            "u_ram\tfakeram_256x64\t1e-3\t0\t1e-4\t1.1e-3",
+            "spare_00_nand2\tNAND2x1_ASAP7_75t_L\t0\t0\t1e-8\t1e-8",
+            "u_logic\tNAND2x1_ASAP7_75t_R\t1e-6\t1e-6\t2e-8\t2.02e-6"]
+    rows += [f"hold{k}\tHB1xp67_ASAP7_75t_L\t1e-7\t1e-7\t5e-9\t2.05e-7" for k in range(hold_cells)]
+    text = "\n".join(rows) + "\n"
+    return text[:-20] if cut else text
+
+
+def recovery_run(tmp_path, environment, **table):
+    (tmp_path / "instances.tsv").write_text(power_table(**table))
+    return run("recovery_figures.py", ["instances.tsv", "--hold-max", "2", "--leakage-max-mw", "0.2",
+                                       "--macros", "1"], environment, tmp_path)
+
+
+def test_recovery_figures_within_bars_pass(tmp_path, environment):
+    outcome = recovery_run(tmp_path, environment)
+    assert passes(outcome), outcome
+    assert "hold cells 2: HB1xp67_ASAP7_75t_L 2" in outcome[1]
+    assert "spare cells 1, leakage 0.0000 mW" in outcome[1]
+
+
+def test_recovery_figures_over_hold_bar_fails(tmp_path, environment):
+    outcome = recovery_run(tmp_path, environment, hold_cells=3)
+    assert fails(outcome), outcome
+    assert "FAIL hold cells: 3 against at most 2" in outcome[1]
+
+
+def test_recovery_figures_cut_table_fails(tmp_path, environment):
+    outcome = recovery_run(tmp_path, environment, cut=True)
+    assert fails(outcome), outcome
