@@ -26,7 +26,7 @@ SHELL       := /bin/bash
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE help model-test cases bench synth early equivalence check-floorplan \
-        ci ci-signoff ci-place signoff clean
+        ci ci-signoff ci-signoff-c ci-signoff-d ci-place ci-place-d signoff clean
 
 FORCE:
 
@@ -342,7 +342,8 @@ checks:
 # ----------------------------------------------------------------------------
 # Each step runs whatever the others gave, and counts once.
 
-CI_STEPS := model-test script-test ci-signoff ci-signoff-c synth ci-place early equivalence check-floorplan
+CI_STEPS := model-test script-test ci-signoff ci-signoff-c ci-signoff-d synth ci-place early equivalence \
+            check-floorplan ci-place-d
 
 # Mutants run from the first landing whose testbench passes, and coverage
 # from the RTL freeze (commit 97c6588) on.
@@ -352,6 +353,15 @@ ci-signoff:
 # Revision C's patched RTL and its twelve runs
 ci-signoff-c: $(REV_C_LIST)
 	$(SIGNOFF) $(REV_C_CONFIG) --only lock,design,bench
+
+# Revision D shares revision C's design and bench
+ci-signoff-d: $(REV_C_LIST)
+	$(SIGNOFF) $(REV_D_CONFIG) --only lock,design
+
+# Revision D's placement with its spare islands, every logic cell in reach
+ci-place-d: $(D_PLACE_DIR)/mcif_global.odb
+	mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/spare_list.py --def $(D_PLACE_DIR)/mcif_global.def --out $(BUILD)/checks/mcif_d_spares_placed.tsv
 
 ci:
 	@passed=0; failed=0; \
