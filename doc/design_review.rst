@@ -16,7 +16,12 @@ the specification carry its fix. A second review of the plan added the
 cases S1 to S5. The revision C change (``REL_MIN``) was reviewed before its
 ECO was signed off, against its specification text, its RTL difference and
 the ECO plan, by a reviewer with no part in the change, which added C1 to
-C3. The test or run that covers each finding is named in the last column.
+C3. Revision D's analysis, its recovery plan and spare-cell plan, its flow
+pieces and the region and port-branch refinement of the revision C ECO
+(commit dc5a248) were reviewed before the first routed run of revision D,
+by a reviewer with no part in them, which added D1 to D15 and found no
+failing case in the refinement. The test or run that covers each finding is
+named in the last column.
 Testbench runs are named by their ``+test`` value.
 
 2 Findings
@@ -180,3 +185,120 @@ test or run that covers it.
      - The floorplan check of revision C compares every macro's place and
        orientation with revision B's layout.
      - ``make check-c-floorplan``; a script test with one macro moved.
+   * - D1
+     - The goal of at most 60 % of revision C's 2.563 mW of leakage at SS
+       (1.538 mW) lies below the 1.805 mW that the 14 SRAMs leak by their
+       typical view, so no layout change can meet it.
+     - High
+     - The goal stays as set and is listed open with its best figure. The
+       recovery check reports the SRAMs' and the standard cells' leakage
+       apart and fails on the goal.
+     - ``make check-d-recovery``; run 14.
+   * - D2
+     - The plan's own savings (hold cells 0.78 mW, RVT 0.45 mW, less 0.06 mW
+       counted twice and 0.06 mW for the spare flops) left 107.24 mW against
+       the goal of 107.0 mW.
+     - High
+     - Hold is repaired after the move to RVT, which leaves a seventh of
+       revision C's hold cells, and flops and gates move to RVT too, whose
+       internal energy in Liberty lies 5 to 10 % under LVT's.
+     - The ``power_mw`` goal of sign-off run 14.
+   * - D3
+     - The SRAM clock lead was judged at the input of the chosen tree
+       buffer within 40 um, so the SRAM's own buffer and wire (64 to
+       109 ps at SS) came after it, and six SRAMs stayed clocked after their
+       write registers with no step failing.
+     - High
+     - The lead code left the clock-tree stage. ``flow/sram_clocks.tcl``
+       moves each SRAM clock buffer to the feed whose arrival at the SRAM,
+       with the buffer and the wire, comes nearest to 20 ps ahead of the
+       registers' mean, and reports each estimate. The routed arrivals are
+       in the run record.
+     - Run 14, SRAM clock table.
+   * - D4
+     - The hold repair after the tree padded 1,243 ends on placement
+       estimates, which read the SRAM clocks 50 to 60 ps late, before any
+       routing.
+     - High
+     - Revision D repairs hold once, in the fix stage on extracted wires
+       after the move to RVT. The clock-tree and global-route stages leave
+       it out.
+     - ``make check-d-recovery`` (hold cells against 4,378); run 14.
+   * - D5
+     - Delay cells placed by hold repair drove long wires, such as 131 um
+       to vector bank 1, and broke the slew limit at 191 pins.
+     - Medium
+     - Each hold repair of revision D sizes up the cells over a limit and
+       pads the few ends that this leaves short with buffers.
+     - Pins over a limit in ``fix.rpt``; sign-off's electrical check.
+   * - D6
+     - Setup repair pads hold misses that it meets with the buffers of the
+       common list, 146 after the tree.
+     - Medium
+     - Every cell named as a hold cell counts in the recovery figures,
+       whichever repair placed it.
+     - ``make check-d-recovery``.
+   * - D7
+     - The 47 spare flops on free ``clk_pix`` leaves took the gated share
+       from 95.6 % to 95.25 %, under the bar of 95.5 %.
+     - Medium
+     - The clock-gating check takes a pattern of spare flops and leaves
+       them out of the shares.
+     - ``make check-d-cg``; a script test with spare flops, which fails
+       without the pattern.
+   * - D8
+     - The hand-off views and the clock report read no RVT timing, so cells
+       moved to RVT would have no view there.
+     - Medium
+     - Both scripts apply the variant's settings, and with them its
+       libraries.
+     - ``make check-handoff-d``; ``make check-d-clocks``.
+   * - D9
+     - The analysis counts a cell by the share of its end's padding that the
+       end needs, so its estimates of needed cells ran low.
+     - Medium
+     - The plan gives no count from the analysis. The recovery figures count
+       whole cells in the layout.
+     - ``make check-d-recovery``.
+   * - D10
+     - Nothing held revision D to revision B's pins, order and outline, and
+       no project check ran on revision D.
+     - Medium
+     - Sign-off's frozen check keeps revision B's pins, pin order and
+       outline, and ``make checks-d`` runs every check of the finished
+       layout on revision D, with its macros against revision B's places.
+     - Sign-off frozen check; ``make checks-d``.
+   * - D11
+     - Only 2 of 47 spare flops lay within 25 um of a ``clk_reg`` leaf, so a
+       ``clk_reg`` function could not use them as the plan said.
+     - Medium
+     - The islands in the register block have their flop on ``clk_reg``, and
+       the plan says which islands serve ``clk_reg``.
+     - Spare list of run 14 (``doc/mcif_d_spares.tsv``).
+   * - D12
+     - The skew between ``clk_pix`` leaves, the cause at all 647 needing
+       ``clk_pix`` data ends of revision C, is left to the tree builder's
+       30 ps bound.
+     - Medium
+     - Open. The move to RVT meets most of those ends, and the run record
+       gives what remains.
+     - Run 14, hold cells by class.
+   * - D13
+     - The plan named the tree level as the cause of the late SRAMs, while
+       in revision C their clock buffers stood 87 to 103 um from the pin.
+     - Low
+     - Section 11.1 of the physical design plan gives the wire and the
+       estimates as the cause.
+     - Physical design plan, section 11.1.
+   * - D14
+     - The island figures of the plan were revision A's, and the plan
+       misstated what the tree builder does with a dont_touch flop.
+     - Low
+     - Section 11.3 gives revision D's figures and says that a dont_touch
+       flop stops the tree builder.
+     - Physical design plan, section 11.3; ``make check-d-spares``.
+   * - D15
+     - ``make spares-d`` wrote the committed list before checking it.
+     - Low
+     - The list is written under ``build/`` and copied only when it passes.
+     - ``make spares-d``.

@@ -225,8 +225,8 @@ port slack of revision C is in section 5.
 =================
 
 ``make handoff`` gathers the views of each revision in
-``build/handoff/mcif_a``, ``build/handoff/mcif_b`` and
-``build/handoff/mcif_c``. Each folder has a
+``build/handoff/mcif_a``, ``build/handoff/mcif_b``,
+``build/handoff/mcif_c`` and ``build/handoff/mcif_d``. Each folder has a
 ``manifest.txt`` that gives every file with its SHA-256 checksum and the
 make stage that made it. The files are listed in the table below.
 
@@ -244,8 +244,9 @@ File                          Contents
 ``mcif_CORNER.spef``          Parasitics
 ``mcif_func.sdc``             Functional constraints as the layout wrote them
 ``mcif_shift.sdc``            Scan shift constraints as the layout wrote them
-``mcif_a.pins``               Pin order (``mcif_b.pins`` for revisions B
-                              and C)
+``mcif_a.pins``               Pin order (``mcif_b.pins`` for revisions B,
+                              C and D)
+``mcif.spares.tsv``           Spare cells and their places (revision D)
 ============================  ==============================================
 
 CORNER is ``slow`` (SS), ``typical`` (TT) or ``fast`` (FF). Each model
@@ -291,3 +292,45 @@ Clock         Corner  Registers  Early (ps)  Late (ps)
 arrivals and compares every port group with sign-off. An input budget
 then starts at the late arrival for setup and the early one for hold, and
 an output budget ends at the mean of the two.
+
+11 Revision D
+=============
+
+Revision D is the revision to integrate. It has revision C's function,
+register map and bench, and revision B's pins, pin order, port budgets and
+outline, so it drops into the place of revision C with no change at the
+chip. Its layout is new: the scan chains are stitched by clock leaf, the
+SRAM clocks lead their registers, most cells are RVT, hold is padded far
+less and spare cells stand in islands for metal-only changes. The folder
+``build/handoff/mcif_d`` holds its views.
+
+Every chain holds 740 flops, so a full load takes 740 shift cycles. Chain 6
+shifts its 152 ``clk_reg`` flops first and then 588 ``clk_pix`` flops,
+through its lockup latch. The chains follow the clock leaves, so the flops
+of a chain and their order differ from revision C's, and test patterns
+must be made again from revision D's netlist and chain record.
+
+The spare cells are listed, with their places, in ``mcif.spares.tsv`` of
+the hand-off folder (``doc/mcif_d_spares.tsv``). Each of the 47 islands
+holds a flop, a multiplexer (an AO22 with the island's inverter), an
+inverter, a buffer, NAND2, NOR2, AOI21, AOI22, OAI21 and OAI22, with every
+input tied low. The flops of islands 37, 40 and 46, in the register block,
+are clocked by ``clk_reg``, the others by ``clk_pix``. The physical design
+plan (section 11.3) says how a metal-only change uses them. The spare
+flops are clock sinks like any other, and the ``.arrival`` files count
+them with the registers.
+
+The table below gives revision D's clock arrivals at its registers in the
+functional mode, with the spare flops, from the ``.arrival`` files of its
+hand-off folder.
+
+============  ======  =========  ==========  ==========
+Clock         Corner  Registers  Early (ps)  Late (ps)
+============  ======  =========  ==========  ==========
+``clk_pix``   SS      11,746     244.0       283.2
+``clk_reg``   SS      155        246.1       282.0
+``clk_pix``   TT      11,746     177.5       205.3
+``clk_reg``   TT      155        183.8       210.0
+``clk_pix``   FF      11,746     140.6       162.2
+``clk_reg``   FF      155        147.6       168.1
+============  ======  =========  ==========  ==========

@@ -298,3 +298,167 @@ leaves, scan enable nets and reset net that the new flops joined.
 
 .. image:: images/mcif_eco_c.png
    :width: 100%
+
+11 Revision D
+=============
+
+Revision D carries the function of revision C, laid out anew from the
+synthesized revision C netlist with revision B's pins, pin order, outline
+and die area, and with the floorplan of section 2 as its start. Revision
+C's layout is that of revision A with two ECOs on top, and its records show
+hold repair of 8,756 cells, 16 % of the routed cells, and no spare cells
+(Run 13: Hold, Leakage and Clock Power of Revision C). Revision D removes
+the causes of the hold padding, moves cells with setup slack to RVT and
+adds spare cells. It uses the flow of revisions A to C with the variant
+``flow/variant_d.tcl`` (``FLOW_VARIANT=d``), whose settings and steps apply
+to revision D alone, and builds in ``build/rev_d`` (``make layout-d``).
+
+11.1 Causes and Fixes
+---------------------
+
+The table below gives each cause that the analysis of revision C found and
+the change of revision D.
+
+=================================  =============================================
+Cause                              Change in revision D
+=================================  =============================================
+Scan hops cross clock leaves       The chains are stitched again once the tree
+(skew, 2,993 of 3,008 padded       stands, leaf by leaf within each chain's
+hops)                              stripe (``flow/scan_leaves.tcl``)
+Four SRAMs clocked 22 to 60 ps     Each SRAM's clock buffer moves to the tree
+after their write registers        feed whose estimated arrival at the SRAM
+                                   comes nearest to 20 ps ahead of the
+                                   registers' mean (``flow/sram_clocks.tcl``)
+Padding on estimated wires, past   Hold is repaired once, on the routed and
+the need                           extracted layout after the move to RVT, with
+                                   a 3 ps margin against the flow's 1 ps of
+                                   optimism at FF
+Buffers as delay                   Hold repair takes the kit's delay cells
+                                   HB1xp67 to HB4xp67, and plain buffers only
+                                   for ends that a slew repair leaves short
+LVT cells with setup slack         Cells move to RVT by slack on the routed
+                                   layout (section 11.2)
+=================================  =============================================
+
+The ``clk_reg`` to ``clk_pix`` ends and the input ports keep their padding.
+The first carry the 28 ps of hold uncertainty between the clocks, and the
+second meet the budget of a port without a common clock path. The skew
+between ``clk_pix`` leaves is that of the tree builder with its 30 ps bound,
+as in revision C.
+
+The SRAM clock step estimates the arrival at an SRAM as the arrival at a
+feed's input plus 40 ps for the SRAM's own buffer and 0.5 ps for each um of
+wire, both at SS. These figures come from the routed trials of revision D,
+on which the placement's estimates read the SRAM clocks 50 to 100 ps later
+than the router's wires. A feed more than 120 um from the SRAM is not
+taken.
+
+Revision C's hold cells were placed by repairs on the clock tree's and the
+global route's wire estimates, which read the SRAM clocks late and padded
+ends that the routed layout meets. In revision D the move to RVT slows most
+short paths past their hold bar, so the one repair after it pads far fewer
+ends.
+
+11.2 Threshold Voltage
+----------------------
+
+After routing, ``flow/vt_recover.tcl`` moves LVT cells to their RVT twins,
+which have the same footprint and pins, so no wire changes. A pass first
+moves every cell with 200 ps of setup slack or more and takes back the moves
+on paths that fall under 15 ps, the setup margin with 10 ps to spare, and
+further passes at 120, 80, 50 and 30 ps time each move on its own. Hold at
+FF and the slew and capacitance limits are timed again, and moves that break
+them are taken back. Clock tree cells, clock gates, tie cells, the lockup
+latch and the spare cells stay as they are. The GDS merge of revision D
+takes the RVT cells' layouts, and the fill steps its RVT fill cells.
+
+11.3 Spare Cells
+----------------
+
+Revision D carries islands of spare cells, so that a later logic fix can be
+made by a metal-only change. Every logic cell must lie within 25 um of an
+island cell, measured in a straight line from the centre of the logic cell
+to the centre of the nearest island cell. Taps, fill, decaps and the spares
+themselves are not counted.
+
+Islands
+~~~~~~~
+
+The islands are placed in the global placement stage, after the scan chains
+are stitched and before the placement is legalized. Candidate sites lie on
+a 4.32 um grid over row pairs, at least 2.16 um from the ends of a row
+piece and clear of taps, macro halos, placement blockages and the cut-away
+quarter of the die. An island that falls inside a register region joins its
+group, and one that would cross a region's edge is not used. The sites are
+chosen from a hexagonal pattern, with more islands added where rows near
+logic or pins are still out of reach. Each island is locked in place, so
+the detailed placer legalizes the logic around it and no later stage moves
+it.
+
+On the placement of revision A the step places 46 islands of 14 cells,
+644 cells and 68.4 um2 in all, which is 1.2 % of the 54,843 standard cells
+of the finished layout. The six macro channels, the west band and the
+channel between the macro rows each need islands of their own, which takes
+the count above 1 %. After legalization the farthest logic cell lies
+23.0 um from an island cell.
+
+The table below lists the cells of one island, row 1 being the lower of
+its two rows. Instances are named
+``spare_<island>_<kind>`` and each tie net after its tie cell with ``_low`` added. The
+libraries hold no multiplexer, so the AO22 serves as one with the island's
+inverter on its select (``Y = A1 A2 + B1 B2`` with ``A2 = S`` and
+``B2 = !S``).
+
+=========  ========================  ======  ====  ==================================
+Kind       Cell                      Inputs  Row   Use
+=========  ========================  ======  ====  ==================================
+flop       ``SDFHx1_ASAP7_75t_L``    3       1     Register, clocked by ``clk_pix``
+mux        ``AO22x1_ASAP7_75t_L``    4       1     Multiplexer with ``inv``
+inv        ``INVx1_ASAP7_75t_L``     1       1     Inverter or multiplexer select
+buf        ``BUFx2_ASAP7_75t_L``     1       1     Buffer
+nand2      ``NAND2x1_ASAP7_75t_L``   2       2     NAND
+nor2       ``NOR2x1_ASAP7_75t_L``    2       2     NOR
+aoi21      ``AOI21x1_ASAP7_75t_L``   3       2     AND-OR-invert
+aoi22      ``AOI22x1_ASAP7_75t_L``   4       2     AND-OR-invert
+oai21      ``OAI21x1_ASAP7_75t_L``   3       2     OR-AND-invert
+oai22      ``OAI22x1_ASAP7_75t_L``   4       2     OR-AND-invert
+tie0..3    ``TIELOx1_ASAP7_75t_L``   0       1, 2  Low level for 4 to 8 inputs each
+=========  ========================  ======  ====  ==================================
+
+Every input of an island is tied low and every output is left open. The
+flop's clock pin is on the ``clk_pix`` port net when the island is placed,
+so the tree builder clocks it as an ordinary sink. Islands inside the
+register block, where the ``clk_reg`` leaves lie, have their flop on
+``clk_reg`` instead. Its D, SI and SE inputs
+are tied low, and it is in no scan chain. All other island cells, the ties
+and the tie nets are marked dont_touch, so that no repair resizes or
+removes them. The flops are not, because a dont_touch flop stops the tree
+builder.
+
+Metal-Only Changes
+~~~~~~~~~~~~~~~~~~
+
+A change uses the island nearest to the logic that it alters. The spare
+list, which the flow writes from the final layout of each revision, gives
+every island cell with its place and checks the distance rule. Each input
+that the change uses is first taken off its tie, which only needs the tie
+net's wire to be cut. The other inputs of that tie stay low. New
+connections to inputs and outputs are drawn on M2 and above, down through
+V1 to the cell pins, so the base layers and M1 stay as they are.
+
+A spare flop is already on a leaf net of its clock. A function in the
+``clk_reg`` domain takes the flop of an island in the register block, which
+is on ``clk_reg``. Elsewhere a flop's clock pin can be moved by metal to a
+``clk_reg`` leaf net only where one lies near, and the hold and skew of that
+leaf must then be timed again.
+
+A spare flop is in no scan chain. A change can leave it unscanned, in
+which case it is listed as such in the test description. It can instead
+join a chain by breaking one hop by metal, with QN of the previous flop
+going to the spare's SI and the spare's QN going to the next flop's SI.
+That hop must then be timed again for hold in the shift mode. The flop's
+SE stays tied low while it is unscanned, and is joined to ``scan_en`` by
+metal when it joins a chain.
+
+After a change the timing of both modes is run again at both corners, and
+the spare list is written again from the changed layout.
