@@ -29,6 +29,21 @@ mcif_c,setup_slack_ns,0.083469
 mcif_c,synth_cells,41840
 mcif_c,timed_endpoints,51346
 mcif_c,wire_length_um,523835
+mcif_d,bench_clocks_per_pixel,1
+mcif_d,bench_extra_latency,25
+mcif_d,cell_area_um2,8265.27
+mcif_d,core_area_um2,75792.2
+mcif_d,die_area_um2,77059.5
+mcif_d,excepted_endpoints,40
+mcif_d,exceptions,12
+mcif_d,hold_slack_ns,0.002824
+mcif_d,max_delays_ns,2.526
+mcif_d,period_ns,0.842
+mcif_d,power_mw,105.796
+mcif_d,setup_slack_ns,0.00937
+mcif_d,synth_cells,41840
+mcif_d,timed_endpoints,51346
+mcif_d,wire_length_um,505120
 mcif_eco,bench_clocks_per_pixel,1
 mcif_eco,bench_extra_latency,25
 mcif_eco,cell_area_um2,8869.51
