@@ -331,8 +331,9 @@ after their write registers        feed whose estimated arrival at the SRAM
                                    registers' mean (``flow/sram_clocks.tcl``)
 Padding on estimated wires, past   Hold is repaired once, on the routed and
 the need                           extracted layout after the move to RVT, with
-                                   a 3 ps margin against the flow's 1 ps of
-                                   optimism at FF
+                                   a 3 ps margin against the 1 to 2 ps by
+                                   which the flow reads hold at FF better
+                                   than sign-off
 Buffers as delay                   Hold repair takes the kit's delay cells
                                    HB1xp67 to HB4xp67, and plain buffers only
                                    for ends that a slew repair leaves short
@@ -395,12 +396,12 @@ logic or pins are still out of reach. Each island is locked in place, so
 the detailed placer legalizes the logic around it and no later stage moves
 it.
 
-On the placement of revision A the step places 46 islands of 14 cells,
-644 cells and 68.4 um2 in all, which is 1.2 % of the 54,843 standard cells
-of the finished layout. The six macro channels, the west band and the
+In revision D the step places 47 islands of 14 cells, 658 cells and
+69.9 um2 in all, which is 1.4 % of the 48,500 standard cells of the
+finished layout, taps aside. The six macro channels, the west band and the
 channel between the macro rows each need islands of their own, which takes
-the count above 1 %. After legalization the farthest logic cell lies
-23.0 um from an island cell.
+the count above 1 %. In the finished layout the farthest logic cell lies
+22.95 um from an island cell (``make check-d-spares``).
 
 The table below lists the cells of one island, row 1 being the lower of
 its two rows. Instances are named

@@ -229,11 +229,12 @@ route-pictures: $(ROUTE_DIR)/mcif.odb $(CTS_DIR)/mcif.odb flow/route_picture.tcl
 	    HEATMAP=$(ROUTE_DIR)/congestion.csv VIEW=congestion openroad -no_splash -exit flow/route_picture.tcl > $(ROUTE_DIR)/congestion.log 2>&1
 
 # The pictures of the documents, 800 pixels wide
-doc-pictures: route-pictures eco-picture eco-c-picture
+doc-pictures: route-pictures eco-picture eco-c-picture picture-d
 	convert $(ROUTE_DIR)/mcif_route.png -resize 800x doc/images/mcif_routed.png
 	convert $(ROUTE_DIR)/mcif_congestion.png -resize 800x doc/images/mcif_congestion.png
 	cp $(ECO_DIR)/mcif_eco.png doc/images/mcif_eco.png
 	cp $(ECO_C_DIR)/mcif_eco_c.png doc/images/mcif_eco_c.png
+	cp $(D_FINISH_DIR)/mcif_d.png doc/images/mcif_d.png
 
 # ----------------------------------------------------------------------------
 # Hand-off folders

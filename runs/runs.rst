@@ -13,7 +13,8 @@ is sign-off. Area is the standard-cell area without taps and fill. Overflow
 counts global-route edges over capacity, and DRC counts the router's
 markers. Every layout run used 8 threads. Sign-off ran 4 jobs up to run
 04, 10 in runs 05 and 06, 12 in run 07, 8 in run 08, and 10 (revision A)
-and 12 (revision B) in run 09, 8 in runs 10 and 12, and 8 or 9 in run 11.
+and 12 (revision B) in run 09, 8 in runs 10 and 12, 8 or 9 in run 11, and
+8 in run 14.
 
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
@@ -50,6 +51,14 @@ Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   H
 12    bb13ddf   13      release 1.1,        392.58 x      +83.5     0          +4.3 (A,   0         0      8,870 (A,
                         clean checkout      196.29                             B), +4.5                     B), 8,880
                                                                                (C)                          (C)
+13    94e0468   13      analysis of C       392.58 x      +83.5     0          +4.5       0         0      8,880
+                                            196.29
+14    fa03c97   13      layout D, whole     392.58 x      +9.4      0          +2.8       0         0      8,265
+                        sign-off (D)        196.29
+15    603950f   13      release 1.2,        392.58 x      +83.5     0          +4.3 (A,   0         0      8,870 (A,
+                        clean checkout      196.29        (A-C),               B), +4.5                    B), 8,880
+                                                          +9.4 (D)             (C), +2.8                   (C), 8,265
+                                                                               (D)                         (D)
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 
 Run 01 set the tap count (Run 01: First Placement and Tap Count). Run 02
@@ -90,6 +99,21 @@ limits, in 59 minutes. All three revisions gave ``SIGNOFF PASS``, the
 record and lock checks passed, and so did 6 of 6 project checks of
 revision A, 2 of 2 of revision B, 7 of 7 of revision C and 3 of 3 hand-off
 checks (Run 12: Release 1.1).
+
+Run 13 read revision C's routed layout and sign-off reports, and changed
+nothing (Run 13: Hold, Leakage and Clock Power of Revision C). Run 14 laid
+revision C's netlist out anew as revision D and signed it off with
+``--record`` (Run 14: Revision D Signed Off). Its trials before the
+sign-off are listed in that record, and its DRC column counts sign-off's
+routing markers.
+
+Version 1.2 is commit 603950f. Run 15 is its release run: ``make signoff``
+with 8 threads and the release bars, from a fresh clone beside the locked
+limits, in 87 minutes. All four revisions gave ``SIGNOFF PASS``, the
+record and lock checks passed, and so did 6 of 6 project checks of
+revision A, 2 of 2 of revision B, 7 of 7 of revision C, 8 of 9 of revision
+D and 3 of 4 hand-off checks. The misses are revision D's leakage goal and
+one group of its hand-off check (Run 15: Release 1.2).
 
 The RTL was frozen at commit 97c6588, which set the tap count. Every later
 change is in the layout stages, the constraints, the testbench or the

@@ -7,12 +7,99 @@ pixel along its motion vector: 13 bilinear taps along the vector, a box
 average, and a gain that reliability and local noise reduce. It runs one
 pixel per clock at 1.188 GHz in ASAP7 and emits every pixel three lines plus
 25 clocks after it entered. The block `mcif` is one flat level with 14 SRAM
-macros on an L-shaped die of 392.58 x 196.29 um. It is built in three
+macros on an L-shaped die of 392.58 x 196.29 um. It is built in four
 revisions: A, the base layout; B, which moves video out to the south edge
-by a pin-move ECO; and C, which adds the `REL_MIN` register by a functional
-ECO on the routed layout of B.
+by a pin-move ECO; C, which adds the `REL_MIN` register by a functional
+ECO on the routed layout of B; and D, revision C's function laid out anew
+for less power and area, with spare cells.
 
 ![Routed layout of revision A](doc/images/mcif_routed.png)
+
+## Release 1.2
+
+Version 1.2 is commit 603950f. Its release run (run 15, `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release` from a fresh clone beside the locked
+limits, 87 minutes) gave `SIGNOFF PASS` for all four revisions with the
+record and lock checks passing, 6 of 6 project checks of revision A, 2 of
+2 of revision B, 7 of 7 of revision C, 8 of 9 of revision D and 3 of 4
+hand-off checks, with the figures below (`runs/r15_release.rst`). The two
+failed checks are revision D's leakage goal and one hand-off group, both
+listed below. The layouts of A, B and C are the same files as in release
+1.1, and that of D as in run 14. Commits after 603950f change documents,
+run records and the picture target alone, and no input of a build or
+check.
+
+Release 1.2 adds revision D, the revision to integrate. It carries
+revision C's function, register map and bench with revision B's pins, pin
+order, port budgets and outline, and lays revision C's synthesized netlist
+out anew (`make layout-d`, flow variant `flow/variant_d.tcl`). The analysis
+of revision C (`runs/r13_analysis.rst`) found its 8,756 hold cells spent on
+scan hops across clock leaves, on SRAMs clocked after their write
+registers, and on padding from estimated wires. Revision D stitches the
+chains again by clock leaf once the tree stands, moves each SRAM's clock
+buffer to a feed that clocks it ahead of its registers, moves cells to RVT
+by slack on the routed layout and repairs hold only after that, with the
+kit's delay cells. 47 islands of spare cells (NAND2, NOR2, inverter,
+buffer, AOI, OAI, a multiplexer and a flop each, 658 cells) give every
+logic cell an island within 25 um for metal-only changes
+(`doc/mcif_d_spares.tsv`, physical design plan section 11).
+
+![Routed layout of revision D, spare cells selected](doc/images/mcif_d.png)
+
+Revision D's figures come from run 14, the whole sign-off with `--record`
+of the layout of commit fa03c97, which has not changed since
+(`runs/r14_revision_d.rst`). Revision C's come from run 11c.
+
+| Target or goal | Limit | Revision D | Revision C | Source |
+|---|---|---|---|---|
+| Pixel clock, SS, 5 % OCV, 25 ps | 842 ps | setup +9.4 ps | +83.5 ps | sign-off, runs 14 and 11c |
+| Hold at SS, TT and FF, 8 ps | >= 0 | +28.5, +12.4, +2.8 ps | +20.1, +11.3, +4.5 ps | sign-off |
+| Scan shift | 10 ns | setup +746.0 ps, hold +2.8 ps | +756.2, +4.5 ps | sign-off |
+| Port budgets (video in/out 421 ps, vector 380, AXI 760) | met | inputs +128.4 / +167.9 ps, outputs +120.4 / +304.7 ps at SS (`clk_pix` / `clk_reg`) | +127.6 / +260.1, +212.7 / +471.1 | `make d-clock-groups`, run 14 |
+| Power at SS (goal) | at most 107.0 mW | 105.80 mW | 108.34 mW | sign-off goal |
+| Cell area with spares (goal) | at most 8,700 um2 | 8,265.3 um2 (spares 69.9) | 8,879.7 um2 | sign-off goal |
+| Hold cells (goal) | at most 4,378, half of C | 1,646 | 8,756 | `make check-d-recovery` |
+| Leakage at SS (goal) | at most 1.538 mW, 60 % of C | 1.991 mW (standard cells 0.186) | 2.563 mW (0.758) | `make check-d-recovery`, **missed** |
+| Clock tree power | reported | 4.79 mW | 4.78 mW | sign-off |
+| Routed cells, taps aside | reported | 48,500 (658 spares) | 54,951 | sign-off |
+| Wire length | reported | 505,120 um | 523,835 um | sign-off |
+| Pins, pin order, outline | revision B's | unchanged | unchanged | sign-off frozen check, run 14 |
+| Scan chains | 16, within 5 % | 740 flops each, 0 mismatches in shift | 739 to 744 | `make checks-d` |
+| SLVT share | at most 25 % | 0.67 % | 1.63 % | `make check-d-vt` |
+| Static IR drop per rail at SS | at most 3 % | VSS 0.99 %, VDD 0.62 % | 0.82 %, 0.59 % | `make check-d-ir` |
+| Clock gating | bars of the check | `clk_pix` 95.6 %, `clk_reg` 62.2 % | same | `make check-d-cg` |
+| Spare cells in reach | every logic cell within 25 um | farthest 22.95 um | none | `make check-d-spares` |
+
+Closed: revision D is **signed off**: `SIGNOFF PASS` with `--record` (run
+14, 29 passed) in both modes at SS, TT and FF. Its power, area and hold
+cell goals are met. The review of the plan found fifteen faults (D1 to D15
+in `doc/design_review.rst`), and the region and port-branch refinement of
+revision C's ECO showed none. Revisions A, B and C keep their release 1.1
+figures.
+
+Open, or checked in part, for revision D:
+
+* The leakage goal is missed and cannot be met by a layout: the SRAMs'
+  typical view leaks 1.805 mW, more than the goal's 1.538 mW. The standard
+  cells leak 0.186 mW, 24.5 % of revision C's.
+* The hand-off check passes 59 of 60 groups. The slow functional model
+  gives `mv_valid` +28.6 ps of setup, which is right: the flow's flat
+  timing of the same path, from `mv_valid` to the `mv_ready` register,
+  gives +27.9 ps. Sign-off keeps only the worst path of each register,
+  which at that register starts at the reset synchronizer (+21.5 ps), so
+  its figure for the vector ports (+120.4 ps) leaves the path out, and the
+  check reads the model 92 ps pessimistic. The check's reference is at
+  fault, not the model; it stays failed.
+* Setup at SS is +9.4 ps, since the move to RVT spends slack down to 15 ps
+  in the flow's timing, and hold at FF is +2.8 ps.
+* About 1,600 of the 1,646 hold cells serve ends that sign-off finds to
+  need none: the flow's hold repair times both corners in one session,
+  where it reads hold misses that one corner a session does not show.
+* The skew between `clk_pix` leaves is left to the tree builder's 30 ps
+  bound.
+* DRC is sampled; the draws and the windows that they judged are in
+  `runs/r14_revision_d.rst`.
+* The items that release 1.0 leaves open below hold for revision D too.
 
 ## Release 1.1
 
@@ -193,13 +280,15 @@ the ASAP7 platform of the open flow. `build/` is a link to a folder under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and check-script tests, sign-off's lock, design, bench and mutant checks (and lock, design and bench of revision C), synthesis, the flow through global placement, the early sign-off check, the equivalence proof and the floorplan and scan check |
+| `make ci` | The test command: model and check-script tests, sign-off's lock, design, bench and mutant checks (and lock, design and bench of revision C, lock and design of revision D), synthesis, the flow through global placement, the early sign-off check, the equivalence proof, the floorplan and scan check, and revision D's placement with its spare check |
 | `make finish views` | Every stage to GDS and the timing models, abstract, netlist, SPEF and SDC |
 | `make eco eco-views` | Revision B: the pin-move ECO on the finished revision A layout, and its views |
 | `make eco-c eco-c-views` | Revision C: the patched RTL, its synthesis, the functional ECO on the routed revision B layout, and its views |
 | `make bench-c checks-c eco-c-paths` | Revision C: its twelve testbench runs, its project checks, and the slack of its new paths |
+| `make layout-d views-d checks-d` | Revision D: every stage to GDS from revision C's netlist, its views, and its project checks |
+| `make analysis-c analysis-d sram-clocks-d spares-d` | Hold cells by class with their need, power by kind, SRAM clock leads, and the list of spare cells |
 | `make handoff check-handoff` | The hand-off folder of each revision with its manifest, and the check of its abstract and timing models |
-| `make signoff` | The three revisions to GDS with their hand-off folders, the whole sign-off run of each (`SIGNOFF_FLAGS=--release` for the release bars), the project's own checks, the hand-off checks and the clock-group reports |
+| `make signoff` | The four revisions to GDS with their hand-off folders, the whole sign-off run of each (`SIGNOFF_FLAGS=--release` for the release bars), the project's own checks, the hand-off checks and the clock-group reports |
 | `make checks eco-checks` | The project's checks of the finished layouts |
 | `make clock-groups region-report unit-counts drc-windows` | Reports: slack by clock group, utilization and congestion by region, cells by unit, DRC windows judged |
 | `make bench` | The testbench on the RTL |
@@ -211,7 +300,7 @@ the ASAP7 platform of the open flow. `build/` is a link to a folder under
 | `doc/` | Specification, interface, physical design plan, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file (`rtl/files.f`), as released for revisions A and B |
 | `eco/` | Revision C: the RTL patch, its registers and its named paths |
-| `designs/` | The design description of revision C |
+| `designs/` | The design description of revisions C and D |
 | `model/` | Bit-exact reference model and its tests |
 | `tb/`, `tests/` | Testbench, case generator and generated cases |
 | `constraints/` | SDC by mode and revision |
