@@ -28,6 +28,8 @@ TOOL_ROWS = [
     ("rebuffer", re.compile(r"^rebuffer\d+$")),
     ("split", re.compile(r"^split\d+$")),
     ("load_slew", re.compile(r"^load_slew\d+$")),
+    ("remap", re.compile(r"^remap\d+$")),
+    ("spare", re.compile(r"^spare_\d+_")),
     ("input", re.compile(r"^input\d+$")),
     ("output", re.compile(r"^output\d+$")),
     ("wire", re.compile(r"^wire\d+$")),
@@ -39,7 +41,7 @@ TOOL_ROWS = [
     ("taps", re.compile(r"^TAP_")),
     ("fill", re.compile(r"^FILLER_")),
 ]
-REPAIR_ROWS = {"rebuffer", "split", "load_slew", "input", "output", "wire"}
+REPAIR_ROWS = {"rebuffer", "split", "load_slew", "remap", "input", "output", "wire"}
 SYNTHESIZED = re.compile(r"^(_\d+_|clockgate\$_\d+)$")
 UNIT = re.compile(r"^(u_[A-Za-z0-9_]+)\.")
 
@@ -318,6 +320,8 @@ def main(argv=None):
     def kind(name, master):
         if MACRO_CELL.match(master):
             return "macros"
+        if tool_row(name) == "spare":
+            return "spare cells"
         if PHYSICAL_CELL.match(master):
             return "physical"
         if FLOP_CELL.match(master) or LATCH_CELL.match(master):

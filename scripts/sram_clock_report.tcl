@@ -35,10 +35,15 @@ set mean [mean_clock_arrival clk_pix]
 set report [open $::env(REPORT) w]
 puts $report [format "%-40s %10s %12s %10s %10s" "SRAM ($corner)" "clock" "registers" "lead" "mean lead"]
 set count 0
-foreach inst [lsort [get_full_name [get_cells -hierarchical *u_ram.u_ram]]] {
-    set clock [get_property [get_pins $inst/clk] arrival_max_rise]
+set srams {}
+foreach cell [get_cells -hierarchical *u_ram.u_ram] {
+    lappend srams [list [get_full_name $cell] $cell]
+}
+foreach entry [lsort -index 0 $srams] {
+    lassign $entry inst cell
+    set clock [get_property [get_pins -of_objects $cell -filter "name == clk"] arrival_max_rise]
     set starts {}
-    foreach path [find_timing_paths -path_delay min -through [get_pins $inst/wd_in*] \
+    foreach path [find_timing_paths -path_delay min -through [get_pins -of_objects $cell -filter "name =~ wd_in*"] \
                       -group_path_count 64 -endpoint_path_count 1] {
         set start [get_property $path startpoint]
         if {[get_property $start is_port]} {
