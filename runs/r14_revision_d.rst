@@ -231,6 +231,10 @@ Vector bank 0         237.4    +55.9     141.6    +25.8
 Vector bank 1         234.3    +59.0     148.8    +18.6
 ====================  =======  ========  =======  ========
 
+The same report on revision C's layout, with its own extraction, gives
+chroma SRAMs 0, 1 and 3 clocked 48 to 52 ps after their write registers at
+SS.
+
 Of the 1,646 hold cells, ``make analysis-d`` finds that the ends need about
 27 at sign-off's bar, counted as in Run 13. Before its hold repair, the fix
 stage read hold at SS as -20.6 ps in the flow's session, which loads both

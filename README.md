@@ -26,7 +26,8 @@ hand-off checks, with the figures below (`runs/r15_release.rst`). The two
 failed checks are revision D's leakage goal and one hand-off group, both
 listed below. The layouts of A, B and C are the same files as in release
 1.1, and that of D as in run 14. Commits after 603950f change documents,
-run records and the picture target alone, and no input of a build or
+run records, the picture target and two reports that run after sign-off
+(`make analysis-d` and `make sram-clocks-d`), and no input of a build or
 check.
 
 Release 1.2 adds revision D, the revision to integrate. It carries
