@@ -72,7 +72,8 @@ of the layout of commit fa03c97, which has not changed since
 | Spare cells in reach | every logic cell within 25 um | farthest 22.95 um | none | `make check-d-spares` |
 
 Closed: revision D is **signed off**: `SIGNOFF PASS` with `--record` (run
-14, 29 passed) in both modes at SS, TT and FF. Its power, area and hold
+14, 29 passed) and with `--release` (run 15, 30 passed), in both modes at
+SS, TT and FF. Its power, area and hold
 cell goals are met. The review of the plan found fifteen faults (D1 to D15
 in `doc/design_review.rst`), and the region and port-branch refinement of
 revision C's ECO showed none. Revisions A, B and C keep their release 1.1
