@@ -140,8 +140,8 @@ its address
 Register write at the frame start edge, the           The shadow copy takes the old value; the new one applies
 ``clk_pix`` edge after ``vi_sof`` is sampled          from the next frame
 ``STATUS`` clear at the edge where the same error     The bit stays set
-sets the bit, or in the following ``clk_pix``
-period
+(or, for ``REL_LOW``, the same event) sets the bit,
+or in the following ``clk_pix`` period
 Vector word at a swap edge                            It counts for the row being filled before the swap
 Vector word at the frame start edge                   It belongs to the state before the frame start: taken
                                                       only while the link is out of step, and then discarded
@@ -161,6 +161,8 @@ Address  Name         Access  Field        Reset       Meaning
 0x004    ``INFO``     RO      [3:0] TAPS   N           Tap count
                               [15:8]       L           Pipeline latency in clocks
                               LATENCY
+                              [23:16]      0x45        Layout revision, the letter E (revision E only;
+                              REVISION                 0 in revisions A to D)
 0x008    ``CTRL``     RW      [0] ENABLE   0           S: 1 filters luma, 0 passes it unchanged
 0x00C    ``WIDTH``    RW      [11:0]       3840        S: active width, multiple of 24, 24 to 3840
 0x010    ``HEIGHT``   RW      [11:0]       2160        S: active height, multiple of 8, 8 to 4088
@@ -174,8 +176,10 @@ Address  Name         Access  Field        Reset       Meaning
                               [2]          0           HBLANK error seen
                               [3]          0           FLUSH error seen
                               [4]          0           UNDERRUN seen
+                              [5]          0           REL_LOW: a block vector was taken as
+                                                       reliability 0 under ``REL_MIN`` (revision E only)
 0x02C    ``REL_MIN``  RW      [3:0]        0           S: block vectors of a lower reliability are not
-                                                       filtered (revision C only)
+                                                       filtered (revisions C and E)
 =======  ===========  ======  ===========  ==========  ======================================================
 
 Revision C adds ``REL_MIN``. In revisions A and B the address 0x02C is not
@@ -183,8 +187,18 @@ in the map and gives DECERR. In revision C a block vector whose reliability
 is below ``REL_MIN`` is filtered as if its reliability were 0, so its pixels
 leave with their luma unchanged (functional specification, section 4.8).
 With ``REL_MIN`` at 0 the output of revision C equals that of revisions A
-and B. No register gives the revision, so software tells revision C apart
-by the OKAY response of a read of 0x02C.
+and B. Revisions A to D have no register that gives the revision, so
+software tells revision C (and D, which has C's function) apart by the OKAY
+response of a read of 0x02C.
+
+Revision E has the function of revision C and adds two fields. ``INFO``
+bits [23:16], ``REVISION``, read 0x45, the letter E; revisions A to D read
+0 there. ``STATUS`` bit 5, ``REL_LOW``, is set when a block vector is
+filtered as if its reliability were 0 because it lies below a nonzero
+``REL_MIN`` (functional specification, section 8). It follows the rules of
+bits 0 to 4 below. The video output of revision E equals that of revision C
+for every input and register setting. Software reads ``REVISION`` to tell
+revision E from the earlier ones, which all read 0 there.
 
 ``STATUS`` bits are set by the pixel domain and cleared by writing 1. A
 clear takes effect within two ``clk_pix`` periods of its handshake edge. The

@@ -193,10 +193,11 @@ The box average A and the local noise measure n are
 --------
 
 The gain g, in units of 1/16, is the register gain ``GAIN`` reduced linearly
-by the block's reliability and by the noise measure. In revision C a
-reliability below the register field ``REL_MIN`` counts as 0. Revisions A
+by the block's reliability and by the noise measure. In revisions C and E
+a reliability below the register field ``REL_MIN`` counts as 0. Revisions A
 and B have no ``REL_MIN`` and behave as revision C with ``REL_MIN`` at 0, its
-reset value.
+reset value. Revision E reports each block whose reliability this rule sets
+to 0 in ``STATUS.REL_LOW`` (section 8.1); its output equals revision C's.
 
 .. code-block:: text
 
@@ -391,6 +392,48 @@ when it was itself the error. After any other error the block ignores
 ``vi_valid`` until the next ``vi_sof``.
 
 ``UNDERRUN`` leaves the frame running, as section 6.3 describes.
+
+8.1 Reliability Floor Status
+----------------------------
+
+Revision E has one more sticky bit in ``STATUS``, bit 5, ``REL_LOW``. It is
+not an error and changes nothing in the frame. It is set when a block
+vector is filtered as if its reliability were 0 because it lies below a
+nonzero ``REL_MIN``, that is, when the gain of section 4.8 is computed for
+a block whose word has ``0 < rel < REL_MIN``.
+
+The block's vector is taken on each of the eight output lines of its block
+row. For block b of output line y, let t be the reference edge of output
+pixel (8b, y): the edge that samples input pixel (8b, y + 3), or that of
+the virtual line of section 5 for the last three lines. ``REL_LOW`` is set
+at edge t + 11, which comes before the pixel leaves (edge t + L). It is set
+again by each later such block, which has no effect while it is set. The
+cases are:
+
+* ``REL_MIN`` at 0, or at 1, never sets it, since no reliability is below 0
+  and a reliability of 0 is not raised to 0 by the floor.
+* A block that uses the all-zero word (a vector not received in time, the
+  blocks of an underrun row past its used words, and every block of a frame
+  that starts while the link is out of step, section 6) has a reliability
+  of 0 and never sets it.
+* ``REL_MIN`` comes from the frame's shadow copy (section 9). A write of
+  ``REL_MIN`` in mid-frame, or at the frame start edge, acts from the next
+  frame on.
+* A vector word transferred at a frame start edge belongs to the state
+  before the frame start (section 6.2) and is discarded, so it sets
+  nothing. A word transferred at a swap edge counts for the row being
+  filled before the swap and sets the bit on the lines of that row.
+* ``CTRL.ENABLE`` at 0 passes the luma unchanged, but the gain is still
+  computed, so ``REL_LOW`` is set as with ``ENABLE`` at 1.
+* After a frame error the column steps stop within two edges of the error
+  edge (section 8). A block whose edge t + 11 lies after that may or may
+  not set the bit.
+
+``REL_LOW`` is cleared by writing 1 to ``STATUS`` bit 5 and reset by the
+pixel-domain reset, with the timing of bits 0 to 4: a clear takes effect
+within two ``clk_pix`` periods of its handshake edge, and a clear at the
+edge where the bit is set, or in the following ``clk_pix`` period, leaves
+it set (interface specification, section 5.2).
 
 9 Registers and Shadow Copy
 ===========================
