@@ -1,9 +1,9 @@
 # ============================================================================
 # route_picture.tcl : routed layout and global-route congestion pictures
 # ============================================================================
-# DEF, IMAGE and VIEW (route, congestion, eco, eco_c or spares) come from the
-# environment. HEATMAP names the congestion view's gcell table, and CHANGED
-# the cells and nets of the revision C ECO.
+# DEF, IMAGE and VIEW (route, congestion, eco, eco_c, eco_e or spares) come
+# from the environment. HEATMAP names the congestion view's gcell table, and
+# CHANGED the cells and nets of the revision C or E change.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
@@ -69,7 +69,7 @@ proc draw_picture {} {
             gui::set_display_controls "Heat Maps/Routing Congestion" visible true
             gui::dump_heatmap Routing $::env(HEATMAP)
         }
-        eco - eco_c - spares {
+        eco - eco_c - eco_e - spares {
             foreach layer {M2 M3 M4 M5 M6 M7} {
                 gui::set_display_controls "Layers/$layer" visible true
             }
@@ -85,8 +85,9 @@ proc draw_picture {} {
         }
     }
 
-    # Revision C shows its new cells and the nets that it routed again
-    if {$::env(VIEW) eq "eco_c"} {
+    # Revisions C and E show the cells that they added or used and the nets
+    # that they routed again
+    if {$::env(VIEW) in {eco_c eco_e}} {
         set file [open $::env(CHANGED)]
         foreach line [split [read $file] \n] {
             lassign $line kind name
@@ -109,7 +110,7 @@ proc draw_picture {} {
 
     # The pictures of the revisions go into the documents at half the scale
     set resolution 0.25
-    if {$::env(VIEW) in {eco eco_c spares}} {
+    if {$::env(VIEW) in {eco eco_c eco_e spares}} {
         set resolution 0.5
     }
     gui::fit

@@ -609,6 +609,14 @@ def buffered_from(netlist, net, port, limit=64):
 # Check
 # ----------------------------------------------------------------------------
 
+
+def read_used(path):
+    """Spare cells that a metal-only change has put to use, one a line."""
+    if not path:
+        return set()
+    with open(path) as listing:
+        return {line.split()[0] for line in listing if line.strip() and not line.startswith("#")}
+
 def main():
     parser = argparse.ArgumentParser(description="Clock-gating coverage per clock domain")
     parser.add_argument("netlist", help="flat gate-level netlist")
@@ -621,11 +629,14 @@ def main():
                         help="instance names of the scan lockup latches, the only latches allowed")
     parser.add_argument("--spares", default=None,
                         help="name pattern of spare flops, which carry no function and are left out")
+    parser.add_argument("--used-spares", default=None,
+                        help="file of spare cells that a change has put to use, counted as registers")
     parser.add_argument("--ungated", default=None,
                         help="file of registers, by source name, that are kept off clock gates "
                              "and left out of the shares")
     arguments = parser.parse_args()
 
+    used_spares = read_used(arguments.used_spares)
     failures = 0
     lefs = arguments.lef if arguments.lef is not None else default_lefs()
     if not lefs:
@@ -699,7 +710,8 @@ def main():
             macro_clocks[display(root)] += 1
             continue
         domain = display(root)
-        if arguments.spares and fnmatch.fnmatchcase(display(instance.name), arguments.spares):
+        if arguments.spares and fnmatch.fnmatchcase(display(instance.name), arguments.spares) \
+                and display(instance.name) not in used_spares:
             spares += 1
             continue
         register = listed_ungated(display(instance.name))

@@ -504,7 +504,7 @@ def check_taps(design, cells, settings, report):
     report.result("taps", ok, detail)
 
 
-def check_chains(design, cells, settings, report, spares=None):
+def check_chains(design, cells, settings, report, spares=None, used=()):
     components = design["components"]
     loads = defaultdict(list)
     drivers = {}
@@ -646,7 +646,7 @@ def check_chains(design, cells, settings, report, spares=None):
         chains.append((index, "+".join(map(str, clocks)), len(flops)))
 
     scan_flops = [n for n, c in components.items() if c["master"].startswith("SDF")]
-    spare_flops = [n for n in scan_flops if spares and fnmatch.fnmatchcase(n, spares)]
+    spare_flops = [n for n in scan_flops if spares and fnmatch.fnmatchcase(n, spares) and n not in used]
     chained_spares = [n for n in spare_flops if n in in_chain]
     if chained_spares:
         problems.append(f"spare flop {chained_spares[0]} in a chain")
@@ -708,6 +708,14 @@ def check_rows_inside(design, settings, report):
 # Main
 # ----------------------------------------------------------------------------
 
+
+def read_used(path):
+    """Spare cells that a metal-only change has put to use, one a line."""
+    if not path:
+        return set()
+    with open(path) as listing:
+        return {line.split()[0] for line in listing if line.strip() and not line.startswith("#")}
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Check a placed DEF against the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True)
@@ -718,6 +726,8 @@ def main(argv=None):
     parser.add_argument("--tolerance", type=float, default=4.0,
                         help="utilization tolerance in points (default 4, the cells that the "
                              "clock tree and hold repair add after placement)")
+    parser.add_argument("--used-spares", default=None,
+                        help="file of spare cells that a change has joined to the chains")
     parser.add_argument("--spares", default=None,
                         help="name pattern of spare flops, which belong to no chain")
     args = parser.parse_args(argv)
@@ -743,7 +753,7 @@ def main(argv=None):
     if args.frozen_macros:
         check_frozen_macros(design, read_def(args.frozen_macros), cells, report)
     check_taps(design, cells, settings, report)
-    check_chains(design, cells, settings, report, args.spares)
+    check_chains(design, cells, settings, report, args.spares, read_used(args.used_spares))
     check_layers(design, settings, report)
     print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

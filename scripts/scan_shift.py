@@ -342,6 +342,14 @@ def write_testbench(path, netlist, chains, clocks, late_clocks, scan_enable, sca
 # Check
 # ----------------------------------------------------------------------------
 
+
+def read_used(path):
+    """Spare cells that a metal-only change has put to use, one a line."""
+    if not path:
+        return set()
+    with open(path) as listing:
+        return {line.split()[0] for line in listing if line.strip() and not line.startswith("#")}
+
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation through every chain")
     parser.add_argument("--netlist", required=True, help="stitched flat netlist")
@@ -362,6 +370,8 @@ def main():
     parser.add_argument("--timeout", type=float, default=900.0, help="seconds for the simulation")
     parser.add_argument("--spares", default=None,
                         help="name pattern of spare flops, which belong to no chain")
+    parser.add_argument("--used-spares", default=None,
+                        help="file of spare cells that a change has joined to the chains")
     arguments = parser.parse_args()
 
     failures = 0
@@ -407,9 +417,13 @@ def main():
     # Flops and scan enable
     scan_flops = [i for i in netlist.instances.values() if is_scan_flop(netlist, i)]
     if arguments.spares:
-        spare_flops = [i for i in scan_flops if fnmatch.fnmatchcase(display(i.name), arguments.spares)]
+        used = read_used(arguments.used_spares)
+        spare_flops = [i for i in scan_flops if fnmatch.fnmatchcase(display(i.name), arguments.spares)
+                       and display(i.name) not in used]
         scan_flops = [i for i in scan_flops if i not in spare_flops]
         print(f"spare flops {len(spare_flops)}, left out of the chains")
+        if used:
+            print(f"spare flops in use {len([n for n in used if n.endswith('_flop')])}, in the chains")
     plain_flops = [i for i in netlist.instances.values()
                    if FLOP_CELL.match(i.master) and not is_scan_flop(netlist, i)]
     print(f"scan flops {len(scan_flops)}, flops without scan {len(plain_flops)}")

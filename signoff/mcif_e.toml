@@ -1,0 +1,127 @@
+# ============================================================================
+# mcif_e.toml : sign-off configuration of mcif, revision E
+# ============================================================================
+
+include = ["signoff/mcif_eco.limits.toml", "signoff/mcif.limits.toml", "signoff/mcif_bumps.toml"]
+design = "designs/mcif_e.json"
+
+# clk_reg is clk_pix divided by two outside the block, with its rising edges
+# aligned, so the domains are timed together and need no synchronizers.
+related_clocks = [["clk_pix", "clk_reg"]]
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/rev_e/synth/mcif.v"
+def   = "build/rev_e/eco/mcif.def"
+gds   = "build/rev_e/eco/mcif.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mcif_b_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mcif_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "register addresses are byte addresses of 32-bit words, and address bits [1:0] are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+           "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]",
+           "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]",
+           "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]",
+           "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+           "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]",
+           "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+           "s_axi_wdata[30]", "s_axi_wdata[31]",
+           "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "no register field lies above bit 11, and bits that the register map does not list ignore writes"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latch where the mixed chain passes from its clk_reg flops to clk_pix flops; it is transparent while clk_reg is low and only its chain's next scan input reads it"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Shift mode only moves the scan chains, so the resets are judged in the
+# functional mode alone.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_pix_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each entering a two-flop synchronizer in its own domain"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+# ----------------------------------------------------------------------------
+# Revision E
+# ----------------------------------------------------------------------------
+
+# A metal-only change on revision D's routed layout: every cell, fill cell
+# and clock tree element stays as it was, and so do the pins and the die.
+# The change is routed on M2 to M4, so M1 and every layer from V4 up keep
+# every shape, the power layers M8 and M9 among them.
+[frozen]
+start  = "build/rev_d/finish/mcif.def"
+keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "revision E changes revision D's function by connecting spare cells in metal and vias alone, so its base layers, clock tree, pins and die are those of revision D"
+
+# No cell is added, removed, moved or resized, and power and area stay
+# within revision D's goals
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "power_mw"
+max    = 107.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 8700.0
