@@ -140,8 +140,11 @@ its address
 Register write at the frame start edge, the           The shadow copy takes the old value; the new one applies
 ``clk_pix`` edge after ``vi_sof`` is sampled          from the next frame
 ``STATUS`` clear at the edge where the same error     The bit stays set
-(or, for ``REL_LOW``, the same event) sets the bit,
-or in the following ``clk_pix`` period
+sets the bit, or in the following ``clk_pix``
+period
+``STATUS`` clear at the edge where ``REL_LOW`` is     The bit stays set; a clear at a later edge
+set (functional specification, section 8.1), or       clears it
+before it
 Vector word at a swap edge                            It counts for the row being filled before the swap
 Vector word at the frame start edge                   It belongs to the state before the frame start: taken
                                                       only while the link is out of step, and then discarded

@@ -425,15 +425,18 @@ cases are:
   filled before the swap and sets the bit on the lines of that row.
 * ``CTRL.ENABLE`` at 0 passes the luma unchanged, but the gain is still
   computed, so ``REL_LOW`` is set as with ``ENABLE`` at 1.
-* After a frame error the column steps stop within two edges of the error
-  edge (section 8). A block whose edge t + 11 lies after that may or may
-  not set the bit.
+* After a frame error detected at edge n, the column steps stop within two
+  edges (section 8), so a block whose edge t + 11 is n - 2 or later may or
+  may not set the bit.
 
 ``REL_LOW`` is cleared by writing 1 to ``STATUS`` bit 5 and reset by the
-pixel-domain reset, with the timing of bits 0 to 4: a clear takes effect
-within two ``clk_pix`` periods of its handshake edge, and a clear at the
-edge where the bit is set, or in the following ``clk_pix`` period, leaves
-it set (interface specification, section 5.2).
+pixel-domain reset, with the timing of bits 0 to 4. A clear takes effect
+within two ``clk_pix`` periods of its handshake edge. A clear whose
+handshake edge is the setting edge t + 11, or an earlier one, leaves the
+bit set, and a clear at a later edge removes it. This is the rule of bits
+0 to 4 (interface specification, section 5.2), whose detection edge comes
+one edge before ``STATUS`` shows them set, where t + 11 is already the edge
+at which ``STATUS`` shows ``REL_LOW``.
 
 9 Registers and Shadow Copy
 ===========================

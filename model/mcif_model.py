@@ -210,6 +210,21 @@ def gain(register_gain, rel, noise_measure, noise_shift, rel_min=0):
 
 
 # ----------------------------------------------------------------------------
+# Reliability floor status (revision E)
+# ----------------------------------------------------------------------------
+
+def reliability_floored(rel, rel_min=0):
+    # A reliability of 0 stays 0 without the floor, so it never counts.
+    return 0 < rel < (rel_min & 0xF)
+
+
+def rel_low_blocks(vectors, rel_min):
+    return [(row, block) for row, words in enumerate(vectors)
+            for block, word in enumerate(words)
+            if reliability_floored(vector_fields(word)[2], rel_min)]
+
+
+# ----------------------------------------------------------------------------
 # Boost and clamp
 # ----------------------------------------------------------------------------
 

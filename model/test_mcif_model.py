@@ -15,6 +15,7 @@ from model.mcif_model import (
     reciprocal, shorten, split_position, step_zero_edges, tap_geometry, tap_positions,
     vector_fields, window_at, window_column,
 )
+from model.mcif_model import rel_low_blocks, reliability_floored
 
 ALL_TAPS = (7, 9, 11, 13)
 SEED     = 20240
@@ -318,6 +319,67 @@ def test_rel_min_field_is_four_bits():
     assert filter_pixel(window, word(128, 0, 3), rel_min_registers(16)) == \
         filter_pixel(window, word(128, 0, 3), rel_min_registers(0))
     assert filter_pixel(window, word(128, 0, 3), rel_min_registers(0x14)) == CENTRE_LUMA
+
+
+# ----------------------------------------------------------------------------
+# Reliability floor status (REL_LOW)
+# ----------------------------------------------------------------------------
+
+def test_rel_low_follows_the_floor():
+    for rel_min in range(16):
+        for rel in range(16):
+            floored = rel != 0 and kept_reliability(rel, rel_min) == 0
+            assert reliability_floored(rel, rel_min) == floored
+
+
+def test_rel_low_never_at_rel_min_zero_or_one():
+    for rel_min in (0, 1):
+        assert not any(reliability_floored(rel, rel_min) for rel in range(16))
+
+
+def test_rel_low_never_for_reliability_zero():
+    assert not any(reliability_floored(0, rel_min) for rel_min in range(16))
+    assert rel_low_blocks([[0] * 6, [word(5, -3, 0)] * 6], 15) == []
+
+
+def test_rel_low_boundary():
+    for rel_min in range(2, 16):
+        assert reliability_floored(rel_min - 1, rel_min)
+        assert not reliability_floored(rel_min, rel_min)
+
+
+def test_rel_low_field_is_four_bits():
+    # As for the gain, bits above [3:0] of REL_MIN are ignored.
+    assert not reliability_floored(3, 16)
+    assert reliability_floored(3, 0x14) and not reliability_floored(4, 0x14)
+
+
+def test_rel_low_blocks_of_frame():
+    vectors = [[word(10 * block, -block, rel) for block, rel in enumerate((0, 1, 5, 6, 15, 2))],
+               [word(-7, 3, rel) for rel in (6, 0, 9, 4, 1, 6)]]
+    assert rel_low_blocks(vectors, 6) == [(0, 1), (0, 2), (0, 5), (1, 3), (1, 4)]
+    assert rel_low_blocks(vectors, 0) == rel_low_blocks(vectors, 1) == []
+    assert len(rel_low_blocks(vectors, 15)) == 9
+
+
+def test_rel_low_blocks_are_the_unfiltered_ones():
+    luma = [[(x * 37 + y * 91) % 61 + 560 * (((x // 5) + (y // 4)) & 1) + 150
+             for x in range(96)] for y in range(16)]
+    vectors = [[word((block * 29 + row * 53) % 161 - 80, (block * 13 + row * 31) % 61 - 30,
+                     (block + 12 * row) % 16) for block in range(12)] for row in range(2)]
+    base = dict(enable=1, width=96, height=16, duty=230, gain=200, noise_shift=7)
+    reference, _ = filter_frame(luma, luma, vectors, Registers(**base), 13)
+
+    # Row 0 holds reliabilities 0 to 11, row 1 12 to 15 and 0 to 7
+    for rel_min, count in ((2, 2), (6, 10), (9, 15), (15, 21)):
+        luma_out, _ = filter_frame(luma, luma, vectors, Registers(rel_min=rel_min, **base), 13)
+        low = set(rel_low_blocks(vectors, rel_min))
+        assert len(low) == count
+        for row, block in low:
+            lines = range(8 * row, 8 * row + 8)
+            columns = range(8 * block, 8 * block + 8)
+            assert all(luma_out[y][x] == luma[y][x] for y in lines for x in columns)
+            assert any(reference[y][x] != luma[y][x] for y in lines for x in columns)
 
 
 # ----------------------------------------------------------------------------

@@ -11,7 +11,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 if ROOT not in sys.path:
     sys.path.insert(0, ROOT)
 
-from model.mcif_model import Registers, filter_frame  # noqa: E402
+from model.mcif_model import Registers, filter_frame, rel_low_blocks  # noqa: E402
 
 
 # =============================================================================
@@ -29,7 +29,7 @@ GAIN = 0x01C
 NOISE = 0x020
 MARGIN = 0x024
 STATUS = 0x028
-REL_MIN = 0x02C   # revision C only
+REL_MIN = 0x02C   # revisions C and E
 
 FIELD_MASK = {
     ID:     0xFFFFFFFF,
@@ -56,8 +56,9 @@ RESET_VALUE = {
     MARGIN: 0,
 }
 
-# Revisions A and B use the map above, and revision C adds REL_MIN.
-REVISIONS = ("A", "B", "C")
+# Revisions A and B use the map above, and revision C adds REL_MIN. Revision E
+# adds INFO.REVISION and STATUS.REL_LOW to the map of revision C.
+REVISIONS = ("A", "B", "C", "E")
 
 FIELD_MASK_C = dict(FIELD_MASK)
 FIELD_MASK_C[REL_MIN] = 0x0000000F
@@ -65,13 +66,28 @@ FIELD_MASK_C[REL_MIN] = 0x0000000F
 RESET_VALUE_C = dict(RESET_VALUE)
 RESET_VALUE_C[REL_MIN] = 0
 
+FIELD_MASK_E = dict(FIELD_MASK_C)
+FIELD_MASK_E[INFO] = 0x00FFFF0F
+FIELD_MASK_E[STATUS] = 0x0000003F
+
+RESET_VALUE_E = dict(RESET_VALUE_C)
+
+# INFO.REVISION, the letter of the revision where the map has the field
+REVISION_CODE = {"E": 0x45}
+
 
 def register_map(revision):
     if revision not in REVISIONS:
         raise ValueError(f"unknown layout revision {revision}")
     if revision == "C":
         return FIELD_MASK_C, RESET_VALUE_C
+    if revision == "E":
+        return FIELD_MASK_E, RESET_VALUE_E
     return FIELD_MASK, RESET_VALUE
+
+
+def info_value(revision):
+    return TAPS | REVISION_CODE.get(revision, 0) << 16
 
 
 ID_VALUE = 0x4D434946
@@ -87,6 +103,11 @@ FRAME_LENGTH = 0x02
 HBLANK_ERROR = 0x04
 FLUSH = 0x08
 UNDERRUN = 0x10
+REL_LOW = 0x20
+
+# REL_LOW is set this many edges after the reference edge of the block's
+# first output pixel.
+REL_LOW_DELAY = 11
 
 # A STATUS bit is compared only when its last set or reset lies this many
 # edges before the read, because the crossing delay is not specified.
@@ -315,6 +336,7 @@ class BlockFrame:
         self.cut = None
         self.underruns = []
         self.aborted = False
+        self.rel_low_edges = []
 
     @property
     def width(self):
@@ -342,6 +364,7 @@ class Simulation:
         self.records = []
         self.transfers = []
         self.ready_mask = set()
+        self.rel_low_sets = []
         self.log = []
 
     # inputs of every cycle
@@ -364,14 +387,18 @@ class Simulation:
     # STATUS
     def status_set(self, bits, edge):
         self.status |= bits
-        for bit in range(5):
+        for bit in range(6):
             if bits >> bit & 1:
                 self.status_last_set[bit] = edge
         self.status_events.append((edge, bits, "set"))
 
     def status_clear(self, bits, edge):
-        for bit in range(5):
-            if bits >> bit & 1 and self.status_last_set.get(bit, -99) <= edge - 2:
+        for bit in range(6):
+            # An error bit is kept by a clear at its detection edge or the edge
+            # after it. REL_LOW's edge is the one at which STATUS shows it set,
+            # so a clear after that edge removes it.
+            guard = 1 if 1 << bit == REL_LOW else 2
+            if bits >> bit & 1 and self.status_last_set.get(bit, -99) <= edge - guard:
                 self.status &= ~(1 << bit)
         self.unknown_bits &= ~bits
         self.status_events.append((edge, bits, "clear"))
@@ -399,7 +426,7 @@ class Simulation:
         if addr == ID:
             return ID_VALUE, OKAY
         if addr == INFO:
-            return TAPS, OKAY
+            return info_value(self.case.revision), OKAY
         if addr == STATUS:
             return self.status, OKAY
         return self.regs[addr], OKAY
@@ -574,6 +601,8 @@ class Simulation:
         swaps = {}
         starts = {}
         previous_reset = True
+        rel_low_due = {}
+        has_rel_low = self.field_mask[STATUS] & REL_LOW
 
         def cut(rec, limit, window, edge):
             if rec is None:
@@ -582,6 +611,28 @@ class Simulation:
             for swap_edge in [e for e, (r, _) in swaps.items() if r is rec and e >= edge]:
                 del swaps[swap_edge]
             self.windows.append(window)
+
+            # Blocks at or after the cut may or may not set REL_LOW.
+            late = [e for e in rec.rel_low_edges if e >= edge - 2]
+            if late:
+                self.unknown_bits |= REL_LOW
+            for due_edge in late:
+                if rel_low_due.get(due_edge) is rec:
+                    del rel_low_due[due_edge]
+
+        # REL_LOW edges of output line y, from its reference edge step0
+        def schedule_rel_low(rec, y, step0):
+            if not has_rel_low or not rec.filtered:
+                return
+            words = rec.rows_used.get(y // 8)
+            if words is None:
+                raise RuntimeError(f"{case.name}: line {y} before its block row at {step0}")
+            for _, block in rel_low_blocks([words], rec.shadow[REL_MIN]):
+                edge = step0 + 8 * block + REL_LOW_DELAY
+                if rel_low_due.get(edge, rec) is not rec:
+                    raise RuntimeError(f"{case.name}: two frames set REL_LOW at {edge}")
+                rel_low_due[edge] = rec
+                rec.rel_low_edges.append(edge)
 
         for n in range(self.cycles):
             in_reset = n < 2 or self.rst_pix[n - 2] == 0
@@ -627,7 +678,9 @@ class Simulation:
                 cut(record, reset_edge + 1, (reset_edge + 2, reset_edge + 2 + MAX_LATENCY + 1, 0), n)
                 self.status = 0
                 self.unknown_bits = 0
-                self.status_events.append((n, 0x1F, "set"))
+                self.status_events.append((n, self.field_mask[STATUS], "set"))
+                for due_edge in [e for e in rel_low_due if e >= n]:
+                    del rel_low_due[due_edge]
                 for edge in (n - 1, n, n + 1):
                     if edge in swaps or edge in starts:
                         raise RuntimeError(f"{case.name}: swap or frame start beside reset at {n}")
@@ -644,6 +697,11 @@ class Simulation:
             elif previous_reset:
                 link = "out"
             previous_reset = in_reset
+
+            if n in rel_low_due:
+                del rel_low_due[n]
+                self.status_set(REL_LOW, n)
+                self.rel_low_sets.append(n)
 
             # frame start edge: shadow load and link
             if n in starts:
@@ -713,6 +771,9 @@ class Simulation:
                                     last = record.first[-1]
                                     period = last - record.first[-2]
                                     record.flush_end = last + 3 * period + width + 8
+                                    for k in range(1, 4):
+                                        schedule_rel_low(record, record.height - 4 + k,
+                                                         last + k * period)
                     elif pix_valid:
                         blank = max(record.shadow[HBLANK], 40)
                         if n - record.last_end < blank + 1:
@@ -722,6 +783,8 @@ class Simulation:
                             record.in_line = True
                             record.count = 1
                             line = len(record.first) - 1
+                            if line >= 3:
+                                schedule_rel_low(record, line - 3, n)
                             if line >= 10 and (line - 10) % 8 == 0:
                                 row = (line - 10) // 8
                                 if row <= record.height // 8 - 2:
@@ -893,6 +956,10 @@ def write_case(case, sim, pixels, out_dir):
 # Cases
 # =============================================================================
 
+def case_name(base, revision):
+    return f"e_{base}" if revision == "E" else base
+
+
 def prologue(case, **values):
     case.reset_pix(0, 64)
     case.reset_reg(0, 17)
@@ -910,8 +977,8 @@ def check(condition, message):
         raise RuntimeError(message)
 
 
-def case_workload():
-    case = Case("workload")
+def case_workload(revision="A"):
+    case = Case(case_name("workload", revision), revision)
     t = prologue(case, ctrl=1, width=96, height=24, hblank=40, duty=200, gain=40, noise=3, margin=4)
     for index in range(4):
         frame = case.send_frame(t, 96, 24, index, gap=44)
@@ -921,8 +988,8 @@ def case_workload():
     return case, None
 
 
-def case_min_blank():
-    case = Case("min_blank")
+def case_min_blank(revision="A"):
+    case = Case(case_name("min_blank", revision), revision)
     t = prologue(case, ctrl=1, width=48, height=16, hblank=40, duty=230, gain=36, noise=2, margin=1)
     for index in range(4):
         gaps = {15: 57} if index == 1 else None
@@ -939,8 +1006,8 @@ def case_min_blank():
     return case, verify
 
 
-def case_width_change():
-    case = Case("width_change")
+def case_width_change(revision="A"):
+    case = Case(case_name("width_change", revision), revision)
     t = prologue(case, ctrl=1, width=96, height=16, hblank=40, duty=255, gain=30, noise=2, margin=0)
     sizes = [(96, 16), (48, 24), (96, 8), (72, 16), (24, 16)]
     for index, (width, height) in enumerate(sizes):
@@ -958,8 +1025,8 @@ def case_width_change():
     return case, verify
 
 
-def case_underrun():
-    case = Case("underrun")
+def case_underrun(revision="A"):
+    case = Case(case_name("underrun", revision), revision)
     t = prologue(case, ctrl=1, width=96, height=24, hblank=40, duty=210, gain=44, noise=2, margin=2)
 
     def late(frame, row, arrived, delay):
@@ -1004,24 +1071,53 @@ def case_underrun():
     frame = case.send_frame(t, 72, 24, 34)
     meet = frame.swap_edge(1)
     case.send_vectors(frame, when={(0, block): meet - 8 + block for block in range(4, 9)})
+    if revision == "E":
+        case.write(REL_MIN, 8, frame.first[4])
     met = case.read(STATUS, frame.first[22])
+
+    # At REL_MIN 8 the words of the underrun rows that are not used carry
+    # reliabilities 1 to 7, one of them arrived in time, and the words used
+    # are 0 or at least 8. No block sets REL_LOW.
+    if revision == "E":
+        t = next_sof(frame)
+        frame35 = case.send_frame(t, 72, 24, 35)
+        rels = (8, 0, 9, 15, 0, 12, 8, 10, 0,
+                11, 13, 8, 0, 3, 2, 7, 1, 5,
+                6, 1, 4, 3, 2, 7, 5, 1, 4)
+        rows35 = floor_rows(72, 24, 35, rels)
+        when = {(1, block): frame35.swap_edge(1) + 3 for block in range(5, 9)}
+        when.update({(2, block): frame35.swap_edge(2) + 3 for block in range(9)})
+        case.send_vectors(frame35, rows=rows35, when=when)
+        unused = case.read(STATUS, frame35.flush_end() + 10)
 
     def verify(sim):
         check(cleared.expect == 0, "underrun: STATUS not clear")
         check(clear.handshake in (underrun_edge, underrun_edge + 1),
               f"underrun: clear at {clear.handshake}, underrun at {underrun_edge}")
-        record = sim.records[-1]
+        record = sim.records[4]
         sent = vector_rows(72, 24, 34)
         short = [(row, count) for row, count, _ in record.underruns]
         check(met.expect == UNDERRUN and short == [(0, 4), (1, 0)], f"underrun: short rows {short}")
         check(record.rows_used[2] == sent[2], "underrun: row 2 after an empty row")
         rest = [edge for edge, _, use in sim.transfers if use == "rest"]
         check(meet in rest, "underrun: last word of the rest not at swap 1")
+
+        if revision == "E":
+            record = sim.records[5]
+            check(record.shadow[REL_MIN] == 8 and not record.rel_low_edges,
+                  "underrun: REL_LOW set by the unused words")
+            short = [(row, count) for row, count, _ in record.underruns]
+            check(short == [(1, 5), (2, 0)], f"underrun: frame 35 short rows {short}")
+            check(record.rows_used == {0: rows35[0], 1: rows35[1][:4] + [0] * 5, 2: [0] * 9},
+                  "underrun: frame 35 vectors")
+            check(rel_low_blocks(rows35[1:], 8) and not rel_low_blocks(rows35[:1], 8),
+                  "underrun: frame 35 reliabilities")
+            check(unused.expect == UNDERRUN and unused.mask & REL_LOW, "underrun: REL_LOW read")
     return case, verify
 
 
-def case_odd_blocks():
-    case = Case("odd_blocks")
+def case_odd_blocks(revision="A"):
+    case = Case(case_name("odd_blocks", revision), revision)
     t = prologue(case, ctrl=1, width=24, height=16, hblank=40, duty=255, gain=48, noise=1, margin=0)
     sizes = [(24, 16), (72, 8), (24, 8), (72, 16), (24, 16), (168, 16)]
     for index, (width, height) in enumerate(sizes):
@@ -1039,8 +1135,8 @@ def case_odd_blocks():
     return case, None
 
 
-def case_reach():
-    case = Case("reach")
+def case_reach(revision="A"):
+    case = Case(case_name("reach", revision), revision)
     t = prologue(case, ctrl=1, width=96, height=16, hblank=40, duty=128, gain=255, noise=7, margin=0)
     reach = [(127, 0), (-127, 0), (0, 47), (0, -47), (127, 47), (-127, 47), (127, -47),
              (-127, -47), (128, 0), (0, 48), (-128, -48), (64, 24)]
@@ -1069,15 +1165,18 @@ def case_reach():
     return case, None
 
 
-def case_reset_pix():
-    case = Case("reset_pix")
-    t = prologue(case, ctrl=1, width=48, height=16, hblank=40, duty=220, gain=40, noise=2, margin=1)
+def case_reset_pix(revision="A"):
+    case = Case(case_name("reset_pix", revision), revision)
+    floor_setting = {"rel_min": 4} if revision == "E" else {}
+    t = prologue(case, ctrl=1, width=48, height=16, hblank=40, duty=220, gain=40, noise=2, margin=1,
+                 **floor_setting)
+    rel_low = []
 
     # a normal frame with an underrun, so that STATUS holds a bit
     frame = case.send_frame(t, 48, 16, 60)
     edge = frame.swap_edge(1)
     case.send_vectors(frame, when={(1, block): edge + 2 for block in range(3, 6)})
-    case.read(STATUS, frame.first[14])
+    rel_low.append(case.read(STATUS, frame.first[14]))
     t = next_sof(frame)
 
     # reset in line 2 while row 1 waits on the link, vi_sof at E+2
@@ -1097,19 +1196,30 @@ def case_reset_pix():
 
     # in step again
     frame = case.send_frame(t, 48, 16, 63)
+    if revision == "E":
+        # frame 62 discarded its words, those below REL_MIN included
+        rel_low.append(case.read(STATUS, frame.first[1]))
     case.send_vectors(frame)
     t = next_sof(frame)
 
     # reset in the vertical blanking, vi_sof 11 counted idle edges later
+    if revision == "E":
+        rel_low.append(case.read(STATUS, frame.flush_end() + 14))
     low = t + 20
     high = low + 60
     case.reset_pix(low, high)
+    if revision == "E":
+        rel_low.append(case.read(STATUS, high + 4))
     sof = high + 2 + 10
     frame = case.send_frame(sof, 48, 16, 64)
     case.send_vectors(frame)
     t = next_sof(frame)
     frame = case.send_frame(t, 48, 16, 65)
+    if revision == "E":
+        rel_low.append(case.read(STATUS, frame.first[1]))
     case.send_vectors(frame)
+    if revision == "E":
+        rel_low.append(case.read(STATUS, frame.flush_end() + 10))
 
     def verify(sim):
         filtered = [rec.filtered for rec in sim.records]
@@ -1117,12 +1227,29 @@ def case_reset_pix():
         check(kept.expect == 48 and cleared.expect == 0, "reset_pix: register reads")
         held = [t for t in sim.transfers if t[0] == first_sof + 1]
         check(held and held[0][2] == "discard", "reset_pix: held word not taken at E+3")
+
+        # REL_LOW: cleared by both resets, never set by the unfiltered frames
+        if revision == "E":
+            setting = [bool(rec.rel_low_edges) for rec in sim.records]
+            check(setting == [True, False, False, True, False, True],
+                  f"reset_pix: frames that set REL_LOW {setting}")
+            for rec in (sim.records[2], sim.records[4]):
+                rows = vector_rows(48, 16, rec.source.index)
+                check(rel_low_blocks(rows, rec.shadow[REL_MIN]),
+                      f"reset_pix: frame {rec.source.index} sent no word below REL_MIN")
+            reads = [rel_low[0], cleared] + rel_low[1:]
+            values = [read.expect & REL_LOW for read in reads]
+            check(values == [REL_LOW, 0, 0, REL_LOW, 0, 0, REL_LOW],
+                  f"reset_pix: REL_LOW reads {values}")
+            check(all(read.mask & REL_LOW for read in reads), "reset_pix: REL_LOW masked")
     return case, verify
 
 
-def case_reset_reg():
-    case = Case("reset_reg")
-    t = prologue(case, ctrl=1, width=48, height=16, hblank=40, duty=180, gain=40, noise=1, margin=3)
+def case_reset_reg(revision="A"):
+    case = Case(case_name("reset_reg", revision), revision)
+    floor_setting = {"rel_min": 4} if revision == "E" else {}
+    t = prologue(case, ctrl=1, width=48, height=16, hblank=40, duty=180, gain=40, noise=1, margin=3,
+                 **floor_setting)
 
     frame = case.send_frame(t, 48, 16, 70)
     edge = frame.swap_edge(1)
@@ -1143,11 +1270,18 @@ def case_reset_reg():
     defaults = [case.read(addr, first_high + 5)
                 for addr in (WIDTH, GAIN, DUTY, NOISE, MARGIN, HBLANK)]
     kept = case.read(STATUS, first_high + 5)
+    if revision == "E":
+        # The rest of frame 71 keeps the shadow REL_MIN of 4 and sets REL_LOW
+        # again after this clear.
+        rel_min_default = case.read(REL_MIN, first_high + 5)
+        refloor = case.write(STATUS, REL_LOW, first_high + 5)
     case.program(first_high + 80, ctrl=1, width=48, height=16, hblank=40)
     t = next_sof(frame)
 
     # this frame loads the reset values of GAIN, DUTY, NOISE and MARGIN
     frame = case.send_frame(t, 48, 16, 72)
+    if revision == "E":
+        before = case.read(STATUS, frame.first[2])
     case.send_vectors(frame)
     t = next_sof(frame)
 
@@ -1157,6 +1291,8 @@ def case_reset_reg():
     second_high = low + 40
     case.reset_reg(low, second_high)
     early = case.read(HEIGHT, second_high + 1)
+    if revision == "E":
+        after = case.read(STATUS, second_high + 1)
     case.program(second_high + 40, gain=24, width=48, height=16, hblank=40, ctrl=1)
     frame = case.send_frame(t, 48, 16, 73)
     case.send_vectors(frame)
@@ -1170,7 +1306,7 @@ def case_reset_reg():
         check(first.expect == 0, "reset_reg: CTRL not at reset value")
         check([read.expect for read in defaults] == [3840, 16, 255, 2, 0, 560],
               "reset_reg: register defaults")
-        check(kept.expect == UNDERRUN, "reset_reg: STATUS lost its bit")
+        check(kept.expect & ~REL_LOW == UNDERRUN, "reset_reg: STATUS lost its bit")
         check(early.start == second_high + 3 and early.handshake == second_high + 7,
               f"reset_reg: early read {early.start} {early.handshake}")
         check(early.expect == 2160, "reset_reg: HEIGHT not at reset value")
@@ -1178,6 +1314,21 @@ def case_reset_reg():
         check((shadow[GAIN], shadow[DUTY], shadow[NOISE], shadow[MARGIN]) == (16, 255, 2, 0),
               "reset_reg: shadow after reset")
         check(sim.records[3].shadow[GAIN] == 24, "reset_reg: last frame GAIN")
+
+        # REL_LOW stays through both resets, and frame 71 keeps its REL_MIN
+        if revision == "E":
+            levels = [rec.shadow[REL_MIN] for rec in sim.records]
+            check(levels == [4, 4, 0, 0] and rel_min_default.expect == 0,
+                  f"reset_reg: REL_MIN {levels}, {rel_min_default.expect} after reset")
+            sets = sim.records[1].rel_low_edges
+            check(min(sets) < busy + 10 and max(sets) > refloor.handshake and
+                  not [e for e in sets if refloor.handshake - 1 <= e <= refloor.handshake],
+                  f"reset_reg: clear at {refloor.handshake}, frame 71 sets {sets}")
+            check(not sim.records[2].rel_low_edges and not sim.records[3].rel_low_edges,
+                  "reset_reg: REL_LOW set after the defaults")
+            check(all(read.expect == UNDERRUN | REL_LOW and read.mask & REL_LOW
+                      for read in (before, after)), "reset_reg: REL_LOW reads")
+            check(before.handshake < low < after.handshake, "reset_reg: reads around the reset")
     return case, verify
 
 
@@ -1312,8 +1463,8 @@ def reg_midframe_accesses(case):
     return frame3, verify
 
 
-def case_reg_midframe():
-    case = Case("reg_midframe")
+def case_reg_midframe(revision="A"):
+    case = Case(case_name("reg_midframe", revision), revision)
     _, verify = reg_midframe_accesses(case)
     return case, verify
 
@@ -1333,9 +1484,35 @@ def rel_min_rows(width, height, index):
     return rows
 
 
-def case_rel_min():
+def floor_rows(width, height, index, rels):
+    # Motion as in vector_rows, reliabilities taken from rels in raster order
+    rows = vector_rows(width, height, index)
+    blocks = width // 8
+    return [[(word & 0xFFFFF) | rels[(row * blocks + block) % len(rels)] << 20
+             for block, word in enumerate(words)] for row, words in enumerate(rows)]
+
+
+def rel_low_edges(frame, rows, level):
+    # Edges at which the blocks of a frame set REL_LOW, with every word used
+    height = frame.height
+    edges = []
+    for y in range(height):
+        if y <= height - 4:
+            step0 = frame.first[y + 3]
+        else:
+            step0 = frame.first[height - 1] + (y - (height - 4)) * frame.period()
+        edges += [step0 + 8 * block + REL_LOW_DELAY
+                  for _, block in rel_low_blocks([rows[y // 8]], level)]
+    return edges
+
+
+def next_even(edge):
+    return edge + edge % 2
+
+
+def case_rel_min(revision="C"):
     # Revision C runs this case in place of reg_midframe, which it repeats first.
-    case = Case("rel_min", revision="C")
+    case = Case(case_name("rel_min", revision), revision)
     frame3, midframe_verify = reg_midframe_accesses(case)
 
     # frames 4 to 8 set up during frame 3
@@ -1351,6 +1528,18 @@ def case_rel_min():
 
     # frame 4 at REL_MIN 0, upper bits and strobes
     frame4 = send_rel_min_frame(120)
+    floor = []
+    if revision == "E":
+        # Frame 3 ran at REL_MIN 15. Writes with the strobe off, of 0 and of the
+        # other bits leave REL_LOW, and a 1 in bit 5 clears it.
+        at = frame3.flush_end() + 14
+        floor.append(case.read(STATUS, at))
+        case.write(STATUS, REL_LOW, at, strobe=0)
+        case.write(STATUS, 0, at)
+        case.write(STATUS, 0x1F, at)
+        floor.append(case.read(STATUS, at))
+        case.write(STATUS, REL_LOW, at)
+        floor.append(case.read(STATUS, at))
     at = frame4.first[3]
     reads = [case.read(REL_MIN, at)]
     case.write(REL_MIN, 0xFFFFFFFA, at)
@@ -1365,12 +1554,16 @@ def case_rel_min():
 
     # frame 5 at REL_MIN 1
     frame5 = send_rel_min_frame(121)
+    if revision == "E":
+        floor.append(case.read(STATUS, frame5.first[1]))
     six = case.write(REL_MIN, 6, frame5.first[3])
     reads.append(case.read(REL_MIN, frame5.first[3]))
     t = next_sof(frame5)
 
     # frame 6 at REL_MIN 6
     frame6 = send_rel_min_frame(122)
+    if revision == "E":
+        floor.append(case.read(STATUS, frame6.first[1]))
     nine = case.write(REL_MIN, 9, frame6.first[3])
     reads.append(case.read(REL_MIN, frame6.first[3]))
     t = next_sof(frame6)
@@ -1389,12 +1582,16 @@ def case_rel_min():
     final = case.read(REL_MIN, frame8.first[4])
     sent = {frame.index: rel_min_rows(width, height, frame.index)
             for frame in (frame4, frame5, frame6, frame7, frame8)}
+    if revision == "E":
+        case.program(frame8.first[6], width=48, height=8, rel_min=5)
+        floor_verify = rel_low_frames(case, frame8, sent[124], next_sof(frame8))
 
     def verify(sim):
         midframe_verify(sim)
         records = sim.records
-        check(len(records) == 9 and all(rec.filtered for rec in records), "rel_min: frames")
-        levels = [rec.shadow[REL_MIN] for rec in records[3:]]
+        check(len(records) == (13 if revision == "E" else 9) and
+              all(rec.filtered for rec in records), "rel_min: frames")
+        levels = [rec.shadow[REL_MIN] for rec in records[3:9]]
         check(levels == [15, 0, 1, 6, 9, 15], f"rel_min: REL_MIN shadows {levels}")
         values = [read.expect for read in reads]
         check(values == [0, 0xA, 0xA, 0xA, 1, 6, 9], f"rel_min: REL_MIN reads {values}")
@@ -1410,9 +1607,106 @@ def case_rel_min():
         for bit in range(4):
             check({level >> bit & 1 for level in levels} == {0, 1}, f"rel_min: bit {bit}")
 
-        for rec in records[4:]:
+        for rec in records[4:9]:
             check_rel_min_frame(rec, sent[rec.source.index])
+
+        if revision == "E":
+            setting = [bool(rec.rel_low_edges) for rec in records[:9]]
+            check(setting == [False] * 3 + [True, False, False, True, True, True],
+                  f"rel_min: frames that set REL_LOW {setting}")
+            values = [read.expect & REL_LOW for read in floor]
+            check(values == [REL_LOW, REL_LOW, 0, 0, 0], f"rel_min: REL_LOW reads {values}")
+            check(all(read.mask & REL_LOW for read in floor), "rel_min: REL_LOW masked")
+            floor_verify(sim)
     return case, verify
+
+
+def rel_low_frames(case, frame8, rows8, t):
+    # Four frames of 48 x 8 after frame 8 of rel_min, on the revision E map
+    reads = []
+
+    def read_status(at):
+        access = case.read(STATUS, at)
+        reads.append(access)
+        return access
+
+    # frame 8 ran at REL_MIN 15, and a clear two or three edges after its last
+    # block still removes the bit
+    last8 = max(rel_low_edges(frame8, rows8, 15))
+    late_clear = case.write(STATUS, REL_LOW, next_even(last8 + 2) - 2)
+
+    # frame 9 at REL_MIN 5 sets nothing: reliabilities 0 and from 5 up, and a
+    # word of 3 that arrives in time but is not used, since its row underruns
+    # by one word. REL_MIN 6 written in mid-frame acts from frame 10.
+    frame9 = case.send_frame(t, 48, 8, 125)
+    rows9 = floor_rows(48, 8, 125, (5, 0, 9, 5, 3, 2))
+    case.send_vectors(frame9, rows=rows9, when={(0, 5): frame9.swap_edge(0) + 3})
+    read_status(frame9.first[1])
+    case.write(REL_MIN, 6, frame9.first[3])
+
+    # frame 10 at REL_MIN 6 sets REL_LOW with reliability 5. REL_MIN 5 written
+    # at its frame start edge acts from frame 11.
+    t = next_sof(frame9)
+    t += 1 - t % 2
+    start10 = t + 1
+    frame10 = case.send_frame(t, 48, 8, 126)
+    rows = floor_rows(48, 8, 126, (5, 0, 9, 5, 15, 5))
+    case.send_vectors(frame10, rows=rows)
+    at_start = case.write(REL_MIN, 5, start10 - 2)
+    read_status(frame10.first[1])
+
+    # a clear at the edge of the last block that sets the bit leaves it set
+    last10 = max(rel_low_edges(frame10, rows, 6))
+    check(last10 % 2 == 0, f"{case.name}: frame 10 sets REL_LOW at an odd edge {last10}")
+    at_set = case.write(STATUS, REL_LOW, last10 - 2)
+    read_status(last10 + 16)
+    case.write(STATUS, 0x3F, last10 + 40)
+    read_status(last10 + 40)
+
+    # frame 11 at REL_MIN 5 sets nothing. CTRL.ENABLE 0 and REL_MIN 6 are
+    # written in mid-frame.
+    t = next_sof(frame10)
+    frame11 = case.send_frame(t, 48, 8, 127)
+    case.send_vectors(frame11, rows=floor_rows(48, 8, 127, (5, 0, 9, 5, 15, 5)))
+    case.program(frame11.first[3], ctrl=0, rel_min=6)
+
+    # frame 12 unfiltered by CTRL.ENABLE 0 still sets REL_LOW
+    t = next_sof(frame11)
+    frame12 = case.send_frame(t, 48, 8, 128)
+    rows = floor_rows(48, 8, 128, (5, 0, 9, 5, 15, 5))
+    case.send_vectors(frame12, rows=rows)
+    read_status(frame12.first[1])
+    last12 = max(rel_low_edges(frame12, rows, 6))
+    read_status(last12 + 17)
+    case.write(STATUS, REL_LOW, last12 + 40)
+    read_status(last12 + 40)
+
+    name = case.name
+
+    def verify(sim):
+        records = sim.records[9:]
+        shadows = [(rec.shadow[REL_MIN], rec.shadow[CTRL]) for rec in records]
+        check(shadows == [(5, 1), (6, 1), (5, 1), (6, 0)], f"{name}: frames 9 to 12 {shadows}")
+        check(at_start.handshake == start10 == records[1].start,
+              f"{name}: REL_MIN write at {at_start.handshake}, frame start {start10}")
+        check(records[0].underruns == [(0, 5, frame9.swap_edge(0))], f"{name}: frame 9 underrun")
+        setting = [bool(rec.rel_low_edges) for rec in records]
+        check(setting == [False, True, False, True], f"{name}: frames 9 to 12 setting {setting}")
+        check(max(sim.records[8].rel_low_edges) == last8 and
+              max(records[1].rel_low_edges) == last10 and
+              max(records[3].rel_low_edges) == last12, f"{name}: last REL_LOW edges")
+
+        # where each clear meets the last set
+        for access, offset in ((late_clear, (2, 3)), (at_set, (0,))):
+            last = max(edge for edge in sim.rel_low_sets if edge <= access.handshake + 2)
+            check(access.handshake - last in offset,
+                  f"{name}: clear at {access.handshake}, REL_LOW set at {last}")
+
+        values = [read.expect & REL_LOW for read in reads]
+        want = [0, 0, REL_LOW, 0, 0, REL_LOW, 0]
+        check(values == want, f"{name}: REL_LOW reads {values}, want {want}")
+        check(all(read.mask & REL_LOW for read in reads), f"{name}: REL_LOW masked")
+    return verify
 
 
 def check_rel_min_frame(rec, sent):
@@ -1453,8 +1747,8 @@ def check_rel_min_frame(rec, sent):
               f"rel_min: frame {index} boundary not visible")
 
 
-def case_errors():
-    case = Case("errors")
+def case_errors(revision="A"):
+    case = Case(case_name("errors", revision), revision)
     t = prologue(case, ctrl=1, width=48, height=16, hblank=48, duty=240, gain=36, noise=2, margin=1)
     gap = 48
     reads = []
@@ -1554,6 +1848,24 @@ def case_errors():
     f = frame(15)
     case.send_vectors(f)
 
+    # REL_MIN 6 and one block row from frame 16, whose reliability 5 sets
+    # REL_LOW. A clear in the clk_pix period after the last block sets it
+    # removes the bit, since its setting edge is the one at which STATUS
+    # shows it.
+    if revision == "E":
+        case.program(f.first[4], height=8, rel_min=6)
+        t = next_sof(f)
+        t += t % 2
+        f16 = case.send_frame(t, 48, 8, 106, gap=gap)
+        rows = floor_rows(48, 8, 106, (5, 0, 9, 5, 15, 5))
+        case.send_vectors(f16, rows=rows)
+        edges = sorted(rel_low_edges(f16, rows, 6))
+        last = edges[-1]
+        check(last % 2 == 1, f"errors: frame 16 sets REL_LOW at an even edge {last}")
+        set_before = case.read(STATUS, edges[-4] + 16)
+        after_set = case.write(STATUS, REL_LOW, last - 1)
+        cleared_after = case.read(STATUS, last + 17)
+
     def verify(sim):
         got = [read.expect for read in reads]
         want = [LINE_LENGTH, LINE_LENGTH, LINE_LENGTH, HBLANK_ERROR, FRAME_LENGTH,
@@ -1564,13 +1876,25 @@ def case_errors():
         check(clash.handshake == error_edge, f"errors: clear at {clash.handshake}, "
                                              f"error at {error_edge}")
         filtered = [rec.filtered for rec in sim.records]
-        check(filtered == [True] * 8 + [False, True, False, True, False, True, True, True],
-              f"errors: filtered {filtered}")
+        want = [True] * 8 + [False, True, False, True, False, True, True, True]
+        if revision == "E":
+            want.append(True)
+        check(filtered == want, f"errors: filtered {filtered}")
+
+        if revision == "E":
+            check(not any(rec.rel_low_edges for rec in sim.records[:-1]) and
+                  max(sim.records[-1].rel_low_edges) == last, "errors: REL_LOW sets")
+            check(after_set.handshake == last + 1 and
+                  max(e for e in sim.rel_low_sets if e <= last + 3) == last,
+                  f"errors: clear at {after_set.handshake}, REL_LOW set at {last}")
+            check(set_before.expect & REL_LOW and set_before.mask & REL_LOW and
+                  not cleared_after.expect & REL_LOW and cleared_after.mask & REL_LOW,
+                  "errors: REL_LOW reads")
     return case, verify
 
 
-def case_swap_edges():
-    case = Case("swap_edges")
+def case_swap_edges(revision="A"):
+    case = Case(case_name("swap_edges", revision), revision)
     t = prologue(case, ctrl=1, width=48, height=16, hblank=40, duty=250, gain=32, noise=2, margin=0)
 
     # last word of rows 0 and 1 transferred at the swap edges themselves
@@ -1611,7 +1935,20 @@ def case_swap_edges():
     # the late rest of frame 4 is dropped at this frame start edge
     f5 = case.send_frame(t, 48, 24, 105)
     case.send_vectors(f5, when={(2, 5): f5.swap_edge(2)})
+    if revision == "E":
+        case.program(f5.first[4], height=16, rel_min=2)
     final = case.read(STATUS, f5.flush_end() + 10)
+
+    # At REL_MIN 2 only the word at swap 0, of reliability 1, sets REL_LOW. It
+    # counts for row 0 and sets the bit on the lines of that row.
+    if revision == "E":
+        t = next_sof(f5)
+        f6 = case.send_frame(t, 48, 16, 106)
+        rows6 = floor_rows(48, 16, 106, (2, 9, 15, 4, 7, 1, 12, 3, 2, 14, 6, 10))
+        swap0 = f6.swap_edge(0)
+        case.send_vectors(f6, rows=rows6, when={(0, 5): swap0, (1, 5): f6.swap_edge(1)})
+        before = case.read(STATUS, f6.first[2])
+        after = case.read(STATUS, f6.flush_end() + 10)
 
     def verify(sim):
         check(clean.expect == 0, "swap_edges: underrun with words at the swap edges")
@@ -1623,11 +1960,22 @@ def case_swap_edges():
         shifted = recs[4].rows_used[0]
         sent = vector_rows(48, 16, 104)
         check(shifted == sent[0][1:] + sent[1][:1], "swap_edges: frame 4 row 0")
+
+        if revision == "E":
+            rec = recs[6]
+            check(rec.filtered and rec.rows_used == dict(enumerate(rows6)) and not rec.underruns,
+                  "swap_edges: frame 6 vectors")
+            check(rel_low_blocks(rows6, 2) == [(0, 5)], "swap_edges: frame 6 reliabilities")
+            check(len(rec.rel_low_edges) == 8 and
+                  [use for edge, _, use in sim.transfers if edge == swap0] == ["row 0"],
+                  "swap_edges: word at swap 0")
+            check((before.expect, after.expect) == (0, REL_LOW) and
+                  before.mask & after.mask & REL_LOW, "swap_edges: REL_LOW reads")
     return case, verify
 
 
-def case_full_width():
-    case = Case("full_width")
+def case_full_width(revision="A"):
+    case = Case(case_name("full_width", revision), revision)
     t = prologue(case, ctrl=1, width=3840, height=16, hblank=0, duty=220, gain=40, noise=2, margin=2)
 
     # rows of 480 blocks, row 0 short by 123 (357 arrived, 356 used), row 1 complete
@@ -1648,13 +1996,21 @@ def case_full_width():
     return case, verify
 
 
-CASES = [case_workload, case_min_blank, case_width_change, case_underrun, case_odd_blocks,
-         case_reach, case_reset_pix, case_reset_reg, case_reg_midframe, case_errors,
-         case_swap_edges, case_full_width, case_rel_min]
+# The runs of revisions A and B, in the order of their plusargs list
+RUNS_AB = [case_workload, case_min_blank, case_width_change, case_underrun, case_odd_blocks,
+           case_reach, case_reset_pix, case_reset_reg, case_reg_midframe, case_errors,
+           case_swap_edges, case_full_width]
 
 # Revision C replaces reg_midframe with rel_min to stay within the 12 runs the
 # testbench takes per configuration.
 REVISION_C_IN_PLACE = {"reg_midframe": "rel_min"}
+
+# Revision E reads INFO differently, so it has a case of its own for every run
+# of revision C.
+RUNS_E = [case_rel_min if build is case_reg_midframe else build for build in RUNS_AB]
+
+CASES = ([(build, "A") for build in RUNS_AB] + [(case_rel_min, "C")] +
+         [(build, "E") for build in RUNS_E])
 
 
 # =============================================================================
@@ -1667,14 +2023,18 @@ def main():
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--runs", help="also write the plusargs list of revisions A and B to this file")
     parser.add_argument("--runs-c", help="also write the plusargs list of revision C to this file")
+    parser.add_argument("--runs-e", help="also write the plusargs list of revision E to this file")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
     names = []
-    for build in CASES:
-        case, verify = build()
-        if case.revision != "C":
+    names_e = []
+    for build, revision in CASES:
+        case, verify = build(revision)
+        if revision == "A":
             names.append(case.name)
+        if revision == "E":
+            names_e.append(case.name)
         if args.only and case.name not in args.only:
             continue
         sim = Simulation(case).run()
@@ -1699,6 +2059,10 @@ def main():
         with open(args.runs_c, "w") as handle:
             for name in names:
                 handle.write(f"+test={REVISION_C_IN_PLACE.get(name, name)}\n")
+    if args.runs_e:
+        with open(args.runs_e, "w") as handle:
+            for name in names_e:
+                handle.write(f"+test={name}\n")
 
 
 if __name__ == "__main__":
