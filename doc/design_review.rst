@@ -20,8 +20,18 @@ C3. Revision D's analysis, its recovery plan and spare-cell plan, its flow
 pieces and the region and port-branch refinement of the revision C ECO
 (commit dc5a248) were reviewed before the first routed run of revision D,
 by a reviewer with no part in them, which added D1 to D15 and found no
-failing case in the refinement. The test or run that covers each finding is
-named in the last column.
+failing case in the refinement. Revision E (``INFO.REVISION`` and
+``STATUS.REL_LOW`` made from revision D's spare cells in metal) was
+reviewed before its sign-off runs, after two trial routes of the change had
+settled its method, by a reviewer with no part in it, which added E1 to E5
+and found no failing case in the logic of the spare cells against the RTL
+difference, in the setting edge t + 11 and the other cases of the
+functional specification (section 8.1), in the read paths of ``INFO`` and
+``STATUS``, in the scan joins and chain lengths, in the cells (none added,
+moved or resized), in the routed change (new wire on M2 to M4 only, every
+changed net joined to all its pins, no shape on another net's pin or wire)
+or in the timing of the two paths between the clocks. The test or run that
+covers each finding is named in the last column.
 Testbench runs are named by their ``+test`` value.
 
 2 Findings
@@ -302,3 +312,70 @@ test or run that covers it.
      - Low
      - The list is written under ``build/`` and copied only when it passes.
      - ``make spares-d``.
+   * - E1
+     - The first text of the functional specification (section 8.1) and of
+       the interface table (section 5.2) kept ``REL_LOW`` set after a clear
+       in the ``clk_pix`` period after its setting edge t + 11. The RTL
+       guards the set edge and the two edges after it, as for bits 0 to 4,
+       so a clear whose handshake is at t + 12, with t + 11 odd, is taken at
+       t + 14 and removes the bit. The run ``e_errors`` read 0x00 at edge
+       28094 where the text gave 0x20.
+     - Medium
+     - Both texts give the rule of the RTL. A clear whose handshake is at
+       t + 11 or earlier leaves the bit set, and a later one removes it.
+       Commit 52e0741 made this change, with the case's expectation, before
+       the review closed.
+     - ``e_errors`` (clear at t + 12 with t + 11 odd), ``e_rel_min`` (clear
+       at t + 11).
+   * - E2
+     - The hand-off check compares only the worst port of each group, and a
+       port with no timed path drops out of its group. A model whose
+       Liberty lacks the arcs of one ``vo_data`` bit that is not the worst
+       port of ``video_out``, or that reads such a port 30 ps optimistic,
+       passes ``make check-handoff``.
+     - Medium
+     - The black-box timing writes the worst slack of each port, as the new
+       reference already does, and the check compares port by port and
+       fails a port that one side times and the other does not.
+     - To be added: two script tests of ``scripts/check_handoff.py``, one
+       with a port missing from the model and one with a port 30 ps
+       optimistic under a group worst that matches.
+   * - E3
+     - The pruning in ``flow/eco_e.tcl`` keeps every wire element whose two
+       ends still lead to pins, and finds pins by their bounding box on any
+       layer. The D, SI and SE pins of ``SDFHx1`` carry M2 shapes, so an M2
+       wire that crosses such a pin on its way to another pin stays after
+       the pin has left the net, and shorts the pin's new net. The stage only
+       counts DRC markers and wiring faults, so ``make eco-e`` would still
+       pass. Eight such pins left their nets in revision E (SI of five chain
+       flops and D of ``s_axi_rdata`` bits 16, 18 and 22), and a shape check
+       of the routed layout found none of them crossed.
+     - Low
+     - After routing, every shape of a net that lost pins is tested against
+       the shapes of those pins on its own layer, and the stage stops on an
+       overlap and on any DRC marker, antenna violation or wiring fault. The
+       test belongs after routing because the router moves a pruned wire
+       off a lost pin: run on the pruned wires before routing, it found the
+       tie net of island 24 over ``spare_24_flop/D``, which the routed
+       layout no longer has.
+     - ``make eco-e`` (report line "lost pins overlapped", 0 in revision E;
+       the stage fails on any overlap, marker or fault).
+   * - E4
+     - The RTL difference connects ``rel_low`` to ``u_frame`` in ``mcif.sv``
+       ahead of its declaration. The simulator warns, and a compiler that
+       keeps to the language standard takes the first use as an implicit
+       net and rejects the later declaration.
+     - Low
+     - ``rel_low`` is declared with the other signals ahead of ``u_frame``.
+     - No test was added: the simulator and the sign-off command's readers
+       took the first patch without an error. ``make bench-e`` and sign-off
+       run on the corrected patch.
+   * - E5
+     - The register map (interface specification, section 5.3) gives
+       ``REL_MIN`` to revisions C and E, and the functional specification
+       (section 4.8) applies the floor in revisions C and E. Revision D, the
+       revision of release 1.2, has ``REL_MIN`` too, so software written
+       from the map would take 0x02C as unmapped there.
+     - Low
+     - Both texts name revisions C, D and E.
+     - ``rel_min`` (``make bench-c``), on the RTL that revision D lays out.

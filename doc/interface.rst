@@ -182,7 +182,7 @@ Address  Name         Access  Field        Reset       Meaning
                               [5]          0           REL_LOW: a block vector was taken as
                                                        reliability 0 under ``REL_MIN`` (revision E only)
 0x02C    ``REL_MIN``  RW      [3:0]        0           S: block vectors of a lower reliability are not
-                                                       filtered (revisions C and E)
+                                                       filtered (revisions C to E)
 =======  ===========  ======  ===========  ==========  ======================================================
 
 Revision C adds ``REL_MIN``. In revisions A and B the address 0x02C is not

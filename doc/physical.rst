@@ -444,8 +444,24 @@ list, which the flow writes from the final layout of each revision, gives
 every island cell with its place and checks the distance rule. Each input
 that the change uses is first taken off its tie, which only needs the tie
 net's wire to be cut. The other inputs of that tie stay low. New
-connections to inputs and outputs are drawn on M2 and above, down through
-V1 to the cell pins, so the base layers and M1 stay as they are.
+connections to inputs and outputs are drawn on M2 to M4, down through V1
+to the cell pins, so the base layers and M1 stay as they are.
+
+A net of the layout that the change touches keeps its wire as far as it
+still serves. Where a pin leaves a net, only the branches of the net's
+wire that led to that pin alone are cut, back to the nearest point that
+still joins two pins. Where a pin joins a net, the net keeps its whole
+wire and the router draws the new branch from it. Only the change's new
+nets are routed from nothing. Routing a touched net again from nothing is
+not a metal-only method: revision E's first trial did so, and one net
+whose wire crossed the register block on M5 to M7 changed those masks
+although the change never needed them (section 12).
+
+The island cells give more functions than their names. An AOI or OAI cell
+with two inputs on one net is a NOR or a NAND, and the AO22 with both
+inputs of a pair on one net is an AND-OR. The spare flop has only QN, so
+it holds the register's own value at D and its readers take the inverse
+from QN, as every flop of the layout does.
 
 A spare flop is already on a leaf net of its clock. A function in the
 ``clk_reg`` domain takes the flop of an island in the register block, which
@@ -458,8 +474,11 @@ which case it is listed as such in the test description. It can instead
 join a chain by breaking one hop by metal, with QN of the previous flop
 going to the spare's SI and the spare's QN going to the next flop's SI.
 That hop must then be timed again for hold in the shift mode. The flop's
-SE stays tied low while it is unscanned, and is joined to ``scan_en`` by
-metal when it joins a chain.
+SE stays tied low while it is unscanned, and is joined by metal to the
+nearest leaf net of the ``scan_en`` tree, one whose wire stays on M4 or
+below, when it joins a chain. A hop on the spare's own clock leaf is
+taken where one lies near, so that the shift hold does not meet the skew
+between leaves.
 
 After a change the timing of both modes is run again at both corners, and
 the spare list is written again from the changed layout.

@@ -193,8 +193,8 @@ The box average A and the local noise measure n are
 --------
 
 The gain g, in units of 1/16, is the register gain ``GAIN`` reduced linearly
-by the block's reliability and by the noise measure. In revisions C and E
-a reliability below the register field ``REL_MIN`` counts as 0. Revisions A
+by the block's reliability and by the noise measure. In revisions C to E a
+reliability below the register field ``REL_MIN`` counts as 0. Revisions A
 and B have no ``REL_MIN`` and behave as revision C with ``REL_MIN`` at 0, its
 reset value. Revision E reports each block whose reliability this rule sets
 to 0 in ``STATUS.REL_LOW`` (section 8.1); its output equals revision C's.
@@ -498,4 +498,20 @@ Chain  Flops   Added flops
 6      743     ``u_regs.cfg_rel_min``, 4 ``clk_reg`` flops ahead of the latch
 7      744     ``u_frame.rel_min``, 4 ``clk_pix`` flops
 8      743     ``u_filter.line_rel_min``, 4 ``clk_pix`` flops
+=====  ======  ============================================================
+
+Revision D stitches the chains anew by clock leaf, 740 flops each, with 152
+``clk_reg`` flops ahead of the latch in chain 6. Revision E joins its five
+new registers, which are spare flops of revision D, to four of those chains
+by metal, so a full load takes 742 shift cycles. The table below gives its
+changed chains.
+
+=====  ======  ============================================================
+Chain  Flops   Added flops
+=====  ======  ============================================================
+4      741     ``u_frame.set_older[5]``
+6      741     ``u_regs.status_clear[5]``, a ``clk_reg`` flop ahead of the
+               latch
+8      741     ``u_frame.set_recent[5]``
+9      742     ``u_filter.rel_low_seen`` and ``u_frame.status[5]``
 =====  ======  ============================================================

@@ -384,7 +384,54 @@ proc prune_wire {net removed} {
         }
     }
     $encoder end
+
     return $removed_count
+}
+
+# Shapes of a net's wire that overlap, on their own layer, a pin that has
+# left the net, where they would short to the pin's new net
+proc lost_pin_overlaps {net removed} {
+    set tech [ord::get_db_tech]
+    set overlaps 0
+    if {[$net getWire] eq "NULL"} {
+        return 0
+    }
+    set elements [wire_elements [$net getWire]]
+    foreach term $removed {
+        foreach geometry [$term getGeometries] {
+            lassign $geometry pin_layer rect
+            set pin_name [$pin_layer getName]
+            foreach element $elements {
+                set via [dict get $element via]
+                set points [dict get $element points]
+                if {$via ne ""} {
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                    set half 0
+                } else {
+                    set layers [list [dict get $element layer]]
+                    set half [expr {[[$tech findLayer [dict get $element layer]] getWidth] / 2}]
+                }
+                if {$pin_name ni $layers} {
+                    continue
+                }
+                set xs {}
+                set ys {}
+                foreach point $points {
+                    lappend xs [lindex $point 0]
+                    lappend ys [lindex $point 1]
+                }
+                if {[tcl::mathfunc::max {*}$xs] + $half > [$rect xMin] &&
+                    [tcl::mathfunc::min {*}$xs] - $half < [$rect xMax] &&
+                    [tcl::mathfunc::max {*}$ys] + $half > [$rect yMin] &&
+                    [tcl::mathfunc::min {*}$ys] - $half < [$rect yMax]} {
+                    puts "eco: wire of [$net getName] on $pin_name overlaps\
+                          [[$term getInst] getName]/[[$term getMTerm] getName], which left the net"
+                    incr overlaps
+                }
+            }
+        }
+    }
+    return $overlaps
 }
 
 set changed_nets {}
@@ -435,6 +482,12 @@ global_connect
 check_placement
 set antenna_violations [check_antennas -report_file $results/antenna.rpt]
 set wiring_faults [wiring_faults]
+
+# A pruned wire that the router kept over a lost pin would short to it
+set overlaps 0
+dict for {name terms} $lost {
+    incr overlaps [lost_pin_overlaps [$block findNet $name] $terms]
+}
 drt::check_drc -output_file $results/drc.rpt
 
 # ----------------------------------------------------------------------------
@@ -533,4 +586,12 @@ write_report $results/eco.rpt [list \
     "DRC markers"         [count_entries $results/drc.rpt] \
     "antenna violations"  $antenna_violations \
     "wiring faults"       $wiring_faults \
+    "lost pins overlapped" $overlaps \
     "run time (s)"        [expr {[clock seconds] - $start}]]
+
+# The change must route clean: no marker, antenna violation or open
+set markers [count_entries $results/drc.rpt]
+if {$markers || $antenna_violations || $wiring_faults || $overlaps} {
+    error "eco: $markers DRC markers, $antenna_violations antenna violations, $wiring_faults wiring\
+           faults and $overlaps wires over lost pins"
+}

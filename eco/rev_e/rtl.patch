@@ -1,7 +1,6 @@
-diff -ru a/rtl/mcif.sv b/rtl/mcif.sv
---- a/rtl/mcif.sv	2026-12-22 02:16:40.572879847 +0000
-+++ b/rtl/mcif.sv	2026-12-22 02:16:40.759468185 +0000
-@@ -82,8 +82,8 @@
+--- a/rtl/mcif.sv
++++ b/rtl/mcif.sv
+@@ -82,8 +82,9 @@
    logic [2:0]  cfg_noise_shift;
    logic [9:0]  cfg_margin;
    logic [3:0]  cfg_rel_min;
@@ -9,10 +8,11 @@ diff -ru a/rtl/mcif.sv b/rtl/mcif.sv
 -  logic [4:0]  status_clear;
 +  logic [5:0]  status;
 +  logic [5:0]  status_clear;
++  logic        rel_low;
  
    mcif_regs #(
      .TAPS    (TAPS),
-@@ -183,6 +183,7 @@
+@@ -183,6 +184,7 @@
      .cfg_margin        (cfg_margin),
      .cfg_rel_min       (cfg_rel_min),
      .status            (status),
@@ -20,14 +20,6 @@ diff -ru a/rtl/mcif.sv b/rtl/mcif.sv
      .status_clear      (status_clear),
      .enable            (enable),
      .duty              (duty),
-@@ -303,6 +304,7 @@
-   // ==========================================================================
- 
-   logic [9:0] luma_out;
-+  logic       rel_low;
- 
-   mcif_filter #(
-     .TAPS (TAPS)
 @@ -323,6 +325,7 @@
      .vec_ready   (vec_ready),
      .vec_data    (vec_data),
@@ -36,9 +28,8 @@ diff -ru a/rtl/mcif.sv b/rtl/mcif.sv
      .luma_out    (luma_out)
    );
  
-diff -ru a/rtl/mcif_filter.sv b/rtl/mcif_filter.sv
---- a/rtl/mcif_filter.sv	2026-12-22 02:16:40.570796561 +0000
-+++ b/rtl/mcif_filter.sv	2026-12-22 02:16:40.760082177 +0000
+--- a/rtl/mcif_filter.sv
++++ b/rtl/mcif_filter.sv
 @@ -23,6 +23,7 @@
    output logic        vec_ready,
    input  logic [23:0] vec_data,
@@ -65,9 +56,8 @@ diff -ru a/rtl/mcif_filter.sv b/rtl/mcif_filter.sv
    // ==========================================================================
    // Resamplers, taps -M .. -1 then 1 .. M
    // ==========================================================================
-diff -ru a/rtl/mcif_frame_ctrl.sv b/rtl/mcif_frame_ctrl.sv
---- a/rtl/mcif_frame_ctrl.sv	2026-12-22 02:16:40.571163218 +0000
-+++ b/rtl/mcif_frame_ctrl.sv	2026-12-22 02:16:40.761535972 +0000
+--- a/rtl/mcif_frame_ctrl.sv
++++ b/rtl/mcif_frame_ctrl.sv
 @@ -22,8 +22,9 @@
    input  logic [2:0]  cfg_noise_shift,
    input  logic [9:0]  cfg_margin,
@@ -110,9 +100,8 @@ diff -ru a/rtl/mcif_frame_ctrl.sv b/rtl/mcif_frame_ctrl.sv
  
    assign clear_ok = status_clear & ~set_recent & ~set_older;
  
-diff -ru a/rtl/mcif_regs.sv b/rtl/mcif_regs.sv
---- a/rtl/mcif_regs.sv	2026-12-22 02:16:40.571233971 +0000
-+++ b/rtl/mcif_regs.sv	2026-12-22 02:16:40.762838976 +0000
+--- a/rtl/mcif_regs.sv
++++ b/rtl/mcif_regs.sv
 @@ -34,8 +34,8 @@
    output logic [2:0]  cfg_noise_shift,
    output logic [9:0]  cfg_margin,
