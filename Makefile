@@ -76,7 +76,7 @@ bench: $(BUILD)/bench/obj/$(SIM_PROGRAM)
 	    case "$$arguments" in ""|\#*) continue;; esac; \
 	    name=$$(echo "$$arguments" | sed -e 's/^+//' -e 's/[^A-Za-z0-9_=]/_/g'); \
 	    log=$(BUILD)/bench/$$name.log; \
-	    $< $$arguments +period_ns=0.842 > $$log 2>&1; \
+	    $< $$arguments +period_ns=0.842 > $$log 2>&1 || true; \
 	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
 	        echo "PASS $$arguments"; \
 	    else \
@@ -135,7 +135,7 @@ check-floorplan: $(CI_DEF)
 
 # Tests of the project's own check scripts, each fed a bad input
 script-test:
-	$(PYTHON) -m pytest -q scripts/test_check_floorplan.py scripts/test_check_handoff.py tests/test_checks.py
+	$(PYTHON) -m pytest -q scripts/test_check_floorplan.py scripts/test_check_handoff.py scripts/test_eco_e.py tests/test_checks.py
 
 # Checks of the finished layout that the sign-off command does not make.
 # They name their inputs without dependencies, so a missing file fails.
@@ -286,8 +286,9 @@ checks-c:
 	test $$failed -eq 0
 
 # Hand-off views of each revision: the abstract's pins against the pin order,
-# and the timing models as black boxes against sign-off's port slack. The
-# sign-off folders can be given on the command line.
+# and the timing models as black boxes against the port slack of the layout
+# as its sign-off run times it. Every revision that names a sign-off folder
+# gets a check, and the folders can be given on the command line.
 HANDOFF_SIGNOFF.a ?= $(BUILD)/signoff/mcif
 HANDOFF_SIGNOFF.b ?= $(BUILD)/signoff/mcif_eco
 HANDOFF_SIGNOFF.c ?= $(BUILD)/signoff/mcif_c
@@ -300,12 +301,41 @@ HANDOFF_PINS.a     = mcif_a.pins
 HANDOFF_PINS.b     = mcif_b.pins
 HANDOFF_PINS.c     = mcif_b.pins
 HANDOFF_PINS.d     = mcif_b.pins
+HANDOFF_LAYOUT.a   = $(FINISH_DIR)
+HANDOFF_LAYOUT.b   = $(ECO_DIR)
+HANDOFF_LAYOUT.c   = $(ECO_C_DIR)
+HANDOFF_LAYOUT.d   = $(D_FINISH_DIR)
 
-check-handoff-a check-handoff-b check-handoff-c check-handoff-d: check-handoff-%:
+HANDOFF_REVISIONS = $(sort $(patsubst HANDOFF_SIGNOFF.%,%,$(filter HANDOFF_SIGNOFF.%,$(.VARIABLES))))
+HANDOFF_CHECKS    = $(addprefix check-handoff-,$(HANDOFF_REVISIONS))
+
+.PHONY: $(HANDOFF_CHECKS)
+
+# The reference of each port is the worst path through it in sign-off's own
+# timer, loaded as sign-off loads it from the layout, libraries and
+# parasitics that its run left in its folder, one corner a session. The six
+# sessions of a revision run side by side, one thread each. The
+# layout tool's timer is not used, because its output budgets differed from
+# sign-off's by 31.7 ps on revision D. The sign-off report vouches that its
+# run passed the layout of the hand-off folder.
+HANDOFF_TIMER := openroad -no_splash -no_init -threads 1 -exit
+
+$(HANDOFF_CHECKS): check-handoff-%:
 	@folder=$(BUILD)/handoff/mcif_$*; work=$(BUILD)/checks/handoff/mcif_$*; \
+	layout=$(HANDOFF_LAYOUT.$*); signoff=$(HANDOFF_SIGNOFF.$*); \
 	rm -rf $$work; mkdir -p $$work; \
 	$(PYTHON) scripts/check_handoff.py pins --lef $$folder/mcif.lef --pins $$folder/$(HANDOFF_PINS.$*) \
 	    --settings flow/settings.tcl || status=1; \
+	jobs=""; \
+	for mode in func shift; do \
+	    if [ $$mode = func ]; then sdc=$(HANDOFF_SDC.$*); model=mcif; else sdc=$(SHIFT_SDC); model=mcif_shift; fi; \
+	    for corner in $(VIEW_CORNERS); do \
+	        log=$$work/layout_$${mode}_$$corner.log; \
+	        ( SIGNOFF=$$signoff SDC=$$sdc MODE=$$mode CORNER=$$corner REPORT=$$work/layout_$${mode}_$$corner.tsv \
+	            $(HANDOFF_TIMER) -log $$log scripts/port_timing.tcl > /dev/null || { tail -5 $$log; exit 1; } ) & \
+	        jobs="$$jobs $$!"; \
+	    done; \
+	done; \
 	for mode in func shift; do \
 	    if [ $$mode = func ]; then sdc=$(HANDOFF_SDC.$*); model=mcif; else sdc=$(SHIFT_SDC); model=mcif_shift; fi; \
 	    for corner in $(VIEW_CORNERS); do \
@@ -316,12 +346,14 @@ check-handoff-a check-handoff-b check-handoff-c check-handoff-d: check-handoff-%
 	            || { tail -5 $$log; status=1; }; \
 	    done; \
 	done; \
-	$(PYTHON) scripts/check_handoff.py timing --boundary $$work --signoff $(HANDOFF_SIGNOFF.$*) || status=1; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	$(PYTHON) scripts/check_handoff.py timing --boundary $$work --layout $$work --database $$layout/mcif.odb \
+	    --handoff $$folder --signoff $$signoff || status=1; \
 	exit $${status:-0}
 
 check-handoff:
 	@passed=0; failed=0; \
-	for check in check-handoff-a check-handoff-b check-handoff-c check-handoff-d; do \
+	for check in $(HANDOFF_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	    else echo "==== $$check FAIL"; failed=$$((failed + 1)); fi; \
 	done; \
@@ -343,8 +375,8 @@ checks:
 # ----------------------------------------------------------------------------
 # Each step runs whatever the others gave, and counts once.
 
-CI_STEPS := model-test script-test ci-signoff ci-signoff-c ci-signoff-d synth ci-place early equivalence \
-            check-floorplan ci-place-d
+CI_STEPS := model-test script-test ci-signoff ci-signoff-c ci-signoff-d ci-signoff-e synth ci-place early \
+            equivalence check-floorplan ci-place-d
 
 # Mutants run from the first landing whose testbench passes, and coverage
 # from the RTL freeze (commit 97c6588) on.
@@ -358,6 +390,10 @@ ci-signoff-c: $(REV_C_LIST)
 # Revision D shares revision C's design and bench
 ci-signoff-d: $(REV_C_LIST)
 	$(SIGNOFF) $(REV_D_CONFIG) --only lock,design
+
+# Revision E's patched RTL and its twelve runs
+ci-signoff-e: $(REV_E_LIST)
+	$(SIGNOFF) $(REV_E_CONFIG) --only lock,design,bench
 
 # Revision D's placement with its spare islands, every logic cell in reach
 ci-place-d: $(D_PLACE_DIR)/mcif_global.odb
@@ -384,16 +420,18 @@ ci:
 # ----------------------------------------------------------------------------
 
 # Revision A's finished layout timed with revision B's port budgets
-whatif-b: $(BUILD)/finish/mcif.odb
+whatif-b:
+	$(call built,$(BUILD)/finish/mcif.odb $(BUILD)/finish/mcif_slow.spef)
 	mkdir -p $(BUILD)/whatif
-	INPUT=$< SPEF=$(BUILD)/finish/mcif_slow.spef SDC=constraints/mcif_b_func.sdc \
+	INPUT=$(BUILD)/finish/mcif.odb SPEF=$(BUILD)/finish/mcif_slow.spef SDC=constraints/mcif_b_func.sdc \
 	    RESULTS=$(BUILD)/whatif $(PNR) -log $(BUILD)/whatif/whatif.log flow/whatif.tcl > /dev/null
 	cat $(BUILD)/whatif/whatif.rpt
 
 # Port slack of revision B on its own layout, as the what-if reports it
-eco-ports: $(BUILD)/eco/mcif.odb
+eco-ports:
+	$(call built,$(BUILD)/eco/mcif.odb $(BUILD)/eco/mcif_slow.spef)
 	mkdir -p $(BUILD)/eco_ports
-	INPUT=$< SPEF=$(BUILD)/eco/mcif_slow.spef SDC=constraints/mcif_b_func.sdc \
+	INPUT=$(BUILD)/eco/mcif.odb SPEF=$(BUILD)/eco/mcif_slow.spef SDC=constraints/mcif_b_func.sdc \
 	    RESULTS=$(BUILD)/eco_ports $(PNR) -log $(BUILD)/eco_ports/whatif.log flow/whatif.tcl > /dev/null
 	cat $(BUILD)/eco_ports/whatif.rpt
 
@@ -406,18 +444,20 @@ bumps: $(BUILD)/floorplan/mcif.odb
 # SIGNOFF_FLAGS=--release applies the release bars to every run
 SIGNOFF_FLAGS ?=
 
-signoff: finish views eco eco-views eco-c eco-c-views views-d handoff
+signoff: finish views eco eco-views eco-c eco-c-views views-d synth-e views-e handoff
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(CONFIG) || status=$$?; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(ECO_CONFIG) || status=1; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_C_CONFIG) || status=1; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_D_CONFIG) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_E_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory checks-c || status=1; \
 	$(MAKE) --no-print-directory checks-d || status=1; \
+	$(MAKE) --no-print-directory checks-e || status=1; \
 	$(MAKE) --no-print-directory check-handoff || status=1; \
 	$(MAKE) --no-print-directory clock-groups eco-clock-groups eco-c-clock-groups eco-c-paths \
-	    d-clock-groups || status=1; \
+	    d-clock-groups e-clock-groups e-net-slack || status=1; \
 	exit $${status:-0}
 
 clean:

@@ -288,10 +288,57 @@ Clock         Corner  Registers  Early (ps)  Late (ps)
 ``clk_reg``   FF      152        153.4       174.5
 ============  ======  =========  ==========  ==========
 
+10.1 Check of the Timing Models
+-------------------------------
+
 ``make check-handoff`` times each model as a black box with these
-arrivals and compares every port group with sign-off. An input budget
-then starts at the late arrival for setup and the early one for hold, and
-an output budget ends at the mean of the two.
+arrivals. An input budget then starts at the late arrival for setup and
+the early one for hold, and an output budget ends at the mean of the two.
+The worst slack of each port group is compared with a reference from the
+layout itself.
+
+The reference is sign-off's own timing of the revision's layout. The open
+timer that sign-off runs is loaded as sign-off loads it, from the files
+that the revision's sign-off run left in its folder
+(``build/signoff/mcif_d`` for revision D): its export of the layout, the
+parasitics of the corner, and the corner's libraries in all three
+threshold voltages, with sign-off's own copies of the flop libraries. The
+constraints of the mode are those of the model, read after the parasitics
+with the clock tree taken as built, and the parasitics are read again
+after them. Each corner is timed in a session of its own. The slack of an
+input is that of the worst path from it, and the slack of an output that
+of the worst path to it, over every register that the port reaches. The
+worst port of a group gives the group's reference. A net that has a load
+but no parasitics stops the run. The layout tool's timer is not used,
+because it counts an output budget from its register's clock on the
+capture side and gave revision D's outputs 31.7 ps less slack than
+sign-off.
+
+The model may read at most 10 ps more slack than the reference, because
+an optimistic model can hide a miss at the chip, and at most 20 ps less.
+The groups are listed in the table below. The clock and reset ports
+belong to no group.
+
+============  ==============  ===============================================
+Group         Ports           Modes compared
+============  ==============  ===============================================
+video_in      ``vi_*``        Functional and scan shift
+vector        ``mv_*``        Functional and scan shift
+video_out     ``vo_*``        Functional and scan shift
+register      ``s_axi_*``     Functional and scan shift
+scan          ``scan_*``      Scan shift (the functional mode must time none)
+============  ==============  ===============================================
+
+The sign-off report vouches for the layout. Its verdict must be PASS, the
+DEF that it passed must be the one in the manifest of the hand-off folder,
+the revision's database must have the checksum that the manifest gives,
+and every port report must name the layout and parasitics of that sign-off
+run. Those files must be older than the sign-off report and the port
+reports newer, so that a sign-off run that starts again while the check
+reads its folder fails the check. Sign-off's own list of paths is not the
+reference, because it keeps only the worst path of each register. At
+revision D's ``mv_ready`` register that path starts at the reset
+synchronizer, so the list had no path from ``mv_valid``.
 
 11 Revision D
 =============
@@ -331,6 +378,57 @@ Clock         Corner  Registers  Early (ps)  Late (ps)
 ``clk_reg``   SS      155        246.1       282.0
 ``clk_pix``   TT      11,746     177.5       205.3
 ``clk_reg``   TT      155        183.8       210.0
+``clk_pix``   FF      11,746     140.6       162.2
+``clk_reg``   FF      155        147.6       168.1
+============  ======  =========  ==========  ==========
+
+12 Revision E
+=============
+
+Revision E is the revision to integrate. It is revision D with two fields
+that software reads, made by a metal-only change from revision D's spare
+cells: its cells, pins, pin order, outline, port budgets and clock tree are
+revision D's, so it drops into revision D's place with no change at the
+chip, and its video output equals that of revisions C and D for every input
+and register setting. The folder ``build/handoff/mcif_e`` holds its views,
+with ``mcif.eco.tsv``, the record of the change, and ``mcif.spares.tsv``,
+the spare list with the used cells marked.
+
+Software tells the revisions apart by ``INFO`` bits [23:16], ``REVISION``,
+which read 0x45 (the letter E) in revision E and 0 in revisions A to D.
+Revisions C and D, which have ``REL_MIN``, still differ from A and B by the
+OKAY response of a read of 0x02C. ``STATUS`` bit 5, ``REL_LOW``, is set
+when the filter takes a block whose reliability is nonzero and below the
+frame's ``REL_MIN`` and so filters it as if its reliability were 0. It is
+cleared by writing 1 and reset by the pixel-domain reset, like bits 0 to 4,
+and it never sets with ``REL_MIN`` at 0 or 1. Software that tunes
+``REL_MIN`` clears the bit, runs a frame and reads it to learn whether the
+floor acted in that frame (functional specification, section 8.1).
+
+The five new registers are spare flops joined to chains 4, 6, 8 and 9 by
+metal, so the chains hold 740 to 742 flops and a full load takes 742
+shift cycles. Chain 6 shifts 153 ``clk_reg`` flops ahead of its lockup
+latch. Test patterns must be made again from revision E's netlist and
+chain record.
+
+The change used 28 of the 658 spare cells, in islands 24, 25, 26, 31, 37
+and 40, and leaves 630 (physical design plan, section 12.1). Islands 46
+with its ``clk_reg`` flop, and every ``clk_pix`` island but 24, 25, 26 and
+31, are whole, and every logic cell still lies within 25 um of a free
+island cell. The next metal-only change takes its cells from
+``mcif.spares.tsv``, whose ``state`` column marks the used ones.
+
+The table below gives revision E's clock arrivals at its registers in the
+functional mode, from the ``.arrival`` files of its hand-off folder. They
+differ from revision D's by less than 0.1 ps.
+
+============  ======  =========  ==========  ==========
+Clock         Corner  Registers  Early (ps)  Late (ps)
+============  ======  =========  ==========  ==========
+``clk_pix``   SS      11,746     244.1       283.2
+``clk_reg``   SS      155        246.1       282.1
+``clk_pix``   TT      11,746     177.5       205.3
+``clk_reg``   TT      155        183.9       210.1
 ``clk_pix``   FF      11,746     140.6       162.2
 ``clk_reg``   FF      155        147.6       168.1
 ============  ======  =========  ==========  ==========

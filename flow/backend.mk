@@ -212,7 +212,8 @@ $(addprefix $(ECO_VIEWS_DIR)/,$(VIEW_FILES)): $(ECO_VIEWS_DIR)/mcif.lef
 
 eco-views: $(ECO_VIEWS_DIR)/mcif.lef
 
-eco-picture: $(ECO_DIR)/mcif.odb flow/route_picture.tcl
+eco-picture: flow/route_picture.tcl
+	$(call built,$(ECO_DIR)/mcif.def)
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_DIR)/mcif.def IMAGE=$(ECO_DIR)/mcif_eco.png \
 	    VIEW=eco openroad -no_splash -exit flow/route_picture.tcl > $(ECO_DIR)/picture.log 2>&1
 
@@ -222,7 +223,8 @@ eco-picture: $(ECO_DIR)/mcif.odb flow/route_picture.tcl
 # The congestion map is that of a global route of the clock-tree stage's
 # layout, with the routing stage's settings.
 
-route-pictures: $(ROUTE_DIR)/mcif.odb $(CTS_DIR)/mcif.odb flow/route_picture.tcl
+route-pictures: flow/route_picture.tcl
+	$(call built,$(ROUTE_DIR)/mcif.def $(CTS_DIR)/mcif.def)
 	QT_QPA_PLATFORM=offscreen DEF=$(ROUTE_DIR)/mcif.def IMAGE=$(ROUTE_DIR)/mcif_route.png \
 	    VIEW=route openroad -no_splash -exit flow/route_picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen DEF=$(CTS_DIR)/mcif.def IMAGE=$(ROUTE_DIR)/mcif_congestion.png \

@@ -95,7 +95,8 @@ place: $(PLACE_DIR)/mcif.odb
 # Drawn by the open tool from the DEFs
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
-pictures: $(FLOORPLAN_DIR)/mcif.odb $(PLACE_DIR)/mcif.odb
+pictures:
+	$(call built,$(FLOORPLAN_DIR)/mcif.def $(PLACE_DIR)/mcif.def)
 	DEF=$(FLOORPLAN_DIR)/mcif.def IMAGE=$(abspath $(FLOORPLAN_DIR))/mcif_floorplan.png VIEW=floorplan \
 	    $(PICTURE) > $(FLOORPLAN_DIR)/picture.log 2>&1
 	DEF=$(PLACE_DIR)/mcif.def IMAGE=$(abspath $(PLACE_DIR))/mcif_place.png VIEW=place \

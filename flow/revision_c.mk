@@ -20,6 +20,14 @@ REV_C_CONFIG    := signoff/mcif_c.toml
 
 .PHONY: rtl-c synth-c bench-c eco-c eco-c-views eco-c-picture handoff-c
 
+# A report reads a built layout and never remakes it, so it takes no stage
+# product as a prerequisite: through the stamps, a thread count or tool
+# version other than the build's would lay the layout out again. Its recipe
+# starts with $(call built,FILES) instead, which fails on a missing file.
+built = @for file in $(1); do \
+            test -e $$file || { echo "$$file is missing, and a report does not make it"; exit 1; }; \
+        done
+
 # ----------------------------------------------------------------------------
 # RTL
 # ----------------------------------------------------------------------------
@@ -59,7 +67,7 @@ bench-c: $(REV_C_DIR)/bench/obj/$(SIM_PROGRAM)
 	    case "$$arguments" in ""|\#*) continue;; esac; \
 	    name=$$(echo "$$arguments" | sed -e 's/^+//' -e 's/[^A-Za-z0-9_=]/_/g'); \
 	    log=$(REV_C_DIR)/bench/$$name.log; \
-	    $< $$arguments +period_ns=0.842 > $$log 2>&1; \
+	    $< $$arguments +period_ns=0.842 > $$log 2>&1 || true; \
 	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
 	        echo "PASS $$arguments"; \
 	    else \
@@ -156,7 +164,8 @@ $(HANDOFF_DIR)/mcif_c/manifest.txt: $(BUILD)/stamps/handoff-c.sha
 handoff-c: $(HANDOFF_DIR)/mcif_c/manifest.txt
 handoff: handoff-c
 
-eco-c-picture: $(ECO_C_DIR)/mcif.odb flow/route_picture.tcl
+eco-c-picture: flow/route_picture.tcl
+	$(call built,$(ECO_C_DIR)/mcif.def $(ECO_C_DIR)/changed.txt)
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_C_DIR)/mcif.def IMAGE=$(ECO_C_DIR)/mcif_eco_c.png \
 	    CHANGED=$(ECO_C_DIR)/changed.txt VIEW=eco_c openroad -no_splash -exit flow/route_picture.tcl \
 	    > $(ECO_C_DIR)/picture.log 2>&1
@@ -170,6 +179,7 @@ eco-c-picture: $(ECO_C_DIR)/mcif.odb flow/route_picture.tcl
 .PHONY: eco-c-paths
 
 eco-c-paths:
+	$(call built,$(ECO_C_DIR)/mcif.odb $(foreach corner,SS FF,$(BUILD)/signoff/mcif_c/parasitics/$(corner).spef))
 	@for corner in slow fast; do \
 	    case $$corner in slow) spef=SS;; fast) spef=FF;; esac; \
 	    INPUT=$(ECO_C_DIR)/mcif.odb SPEF=$(BUILD)/signoff/mcif_c/parasitics/$$spef.spef SDC=$(ECO_SDC) \

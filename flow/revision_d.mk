@@ -203,13 +203,15 @@ handoff: handoff-d
 # Pictures and the list of spares
 # ----------------------------------------------------------------------------
 
-picture-d: $(D_FINISH_DIR)/mcif.odb flow/route_picture.tcl
+picture-d: flow/route_picture.tcl
+	$(call built,$(D_FINISH_DIR)/mcif.def)
 	QT_QPA_PLATFORM=offscreen DEF=$(D_FINISH_DIR)/mcif.def IMAGE=$(D_FINISH_DIR)/mcif_d.png \
 	    VIEW=spares openroad -no_splash -exit flow/route_picture.tcl > $(D_FINISH_DIR)/picture.log 2>&1
 
 # The committed list of spares is generated from the final layout, and only
 # once the list passes its checks
-spares-d: $(D_FINISH_DIR)/mcif.def scripts/spare_list.py
+spares-d: scripts/spare_list.py
+	$(call built,$(D_FINISH_DIR)/mcif.def)
 	mkdir -p $(BUILD)/checks
 	$(PYTHON) scripts/spare_list.py --def $(D_FINISH_DIR)/mcif.def --out $(BUILD)/checks/mcif_d_spares.tsv
 	cp $(BUILD)/checks/mcif_d_spares.tsv doc/mcif_d_spares.tsv
@@ -273,6 +275,7 @@ checks-d:
 	test $$failed -eq 0
 
 d-clock-groups:
+	$(call built,$(BUILD)/signoff/mcif_d/timing $(D_FINISH_DIR)/mcif.v)
 	$(PYTHON) scripts/clock_groups.py $(BUILD)/signoff/mcif_d/timing --netlist $(D_FINISH_DIR)/mcif.v
 
 # Further DRC draws (make d-drc-draw SEED=2) and the windows that the draws
@@ -281,12 +284,14 @@ d-drc-draw:
 	$(SIGNOFF) $(REV_D_CONFIG) --only drc --seed $(SEED) --out $(BUILD)/signoff/mcif_d_seed$(SEED)
 
 d-drc-windows:
+	$(call built,$(D_FINISH_DIR)/mcif.def $(BUILD)/signoff/mcif_d/drc)
 	$(PYTHON) scripts/drc_windows.py --def $(D_FINISH_DIR)/mcif.def --settings flow/settings.tcl --crossbar $(CROSSBAR_BOX) \
 	    --nets 'vo_*' --drc $(BUILD)/signoff/mcif_d/drc $(wildcard $(BUILD)/signoff/mcif_d_seed*/drc)
 
 # Clock arrival at each SRAM against the registers that write it, one corner
 # a session
-sram-clocks-d: $(D_FINISH_DIR)/mcif.odb scripts/sram_clock_report.tcl
+sram-clocks-d: scripts/sram_clock_report.tcl
+	$(call built,$(addprefix $(D_FINISH_DIR)/,mcif.odb mcif_slow.spef mcif_fast.spef))
 	@for corner in slow fast; do \
 	    $(REV_D_ENV) INPUT=$(D_FINISH_DIR)/mcif.odb SPEF=$(D_FINISH_DIR)/mcif_$$corner.spef SDC=$(ECO_SDC) \
 	        CORNER=$$corner REPORT=$(D_FINISH_DIR)/sram_clocks_$$corner.rpt \
@@ -308,6 +313,7 @@ ANALYSIS.d = $(D_FINISH_DIR)/mcif.v $(D_FINISH_DIR)/mcif.scan_chains.tsv $(D_FIN
 .PHONY: analysis-c analysis-d
 
 analysis-c analysis-d: analysis-%:
+	$(call built,$(ANALYSIS.$*))
 	@set -- $(ANALYSIS.$*); netlist=$$1; chains=$$2; odb=$$3; so=$$4; work=$(BUILD)/analysis/$*; \
 	rm -rf $$work; mkdir -p $$work; \
 	$(PYTHON) scripts/hold_classes.py $$netlist --chains $$chains --ends $$work/hold_ends.tsv \

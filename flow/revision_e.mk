@@ -54,7 +54,7 @@ bench-e: $(REV_E_DIR)/bench/obj/$(SIM_PROGRAM)
 	    case "$$arguments" in ""|\#*) continue;; esac; \
 	    name=$$(echo "$$arguments" | sed -e 's/^+//' -e 's/[^A-Za-z0-9_=]/_/g'); \
 	    log=$(REV_E_DIR)/bench/$$name.log; \
-	    $< $$arguments +period_ns=0.842 > $$log 2>&1; \
+	    $< $$arguments +period_ns=0.842 > $$log 2>&1 || true; \
 	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
 	        echo "PASS $$arguments"; \
 	    else \
@@ -189,7 +189,8 @@ $(HANDOFF_DIR)/mcif_e/manifest.txt: $(BUILD)/stamps/handoff-e.sha
 handoff-e: $(HANDOFF_DIR)/mcif_e/manifest.txt
 handoff: handoff-e
 
-picture-e: $(E_ECO_DIR)/mcif.odb flow/route_picture.tcl
+picture-e: flow/route_picture.tcl
+	$(call built,$(E_ECO_DIR)/mcif.def $(E_ECO_DIR)/changed.txt)
 	QT_QPA_PLATFORM=offscreen DEF=$(E_ECO_DIR)/mcif.def IMAGE=$(E_ECO_DIR)/mcif_e.png \
 	    CHANGED=$(E_ECO_DIR)/changed.txt VIEW=eco_e openroad -no_splash -exit flow/route_picture.tcl \
 	    > $(E_ECO_DIR)/picture.log 2>&1
@@ -266,7 +267,7 @@ e-drc-draw:
 
 e-drc-windows:
 	$(PYTHON) scripts/drc_windows.py --def $(E_ECO_DIR)/mcif.def --settings flow/settings.tcl --crossbar $(CROSSBAR_BOX) \
-	    --nets 'vo_*' --drc $(BUILD)/signoff/mcif_e/drc $(wildcard $(BUILD)/signoff/mcif_e_seed*/drc)
+	    --changed $(E_ECO_DIR)/changed.txt --drc $(BUILD)/signoff/mcif_e/drc $(wildcard $(BUILD)/signoff/mcif_e_seed*/drc)
 
 # Setup and hold slack through every net that the change connected or
 # routed again, in both modes and at each corner, one corner a session, on
@@ -288,3 +289,17 @@ e-net-slack:
 	    done; \
 	done
 	$(PYTHON) scripts/net_slack_table.py $(E_ECO_DIR)
+
+# ----------------------------------------------------------------------------
+# Hand-off check
+# ----------------------------------------------------------------------------
+
+HANDOFF_SIGNOFF.e ?= $(BUILD)/signoff/mcif_e
+HANDOFF_SDC.e      = $(ECO_SDC)
+HANDOFF_PINS.e     = mcif_b.pins
+HANDOFF_LAYOUT.e   = $(E_ECO_DIR)
+
+# Faults in the revision E changes against its runs (tests/mutants_e.py)
+.PHONY: mutants-e
+mutants-e: $(REV_E_LIST)
+	$(PYTHON) tests/mutants_e.py --work $(REV_E_DIR)/mutants --threads 4

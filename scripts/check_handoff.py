@@ -1,29 +1,28 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_handoff.py : hand-off views against pin order and sign-off
+# check_handoff.py : hand-off views against pin order and sign-off timing
 # ============================================================================
 
 import argparse
 import fnmatch
+import hashlib
 import json
 import os
 import subprocess
 import sys
 from collections import defaultdict
 
-# The black-box model may read at most OPTIMISM_PS more slack than sign-off
-# on any group, since a model that hides a miss at the chip is the fault to
-# catch, and at most PESSIMISM_PS less. The model is written from the
-# layout's own extraction and knows only the mean clock arrival, while
-# sign-off extracts afresh and counts each budget from the one register
-# nearest to that mean. On the register interface those sessions chose
-# registers on different leaves of the clk_reg tree, and sign-off gave the
-# path from s_axi_wvalid 16.6 ps more slack at SS than the model and 14 ps
-# more than flat timing on the layout's parasitics.
+# The black-box model may read at most OPTIMISM_PS more slack than the
+# layout on any group, since a model that hides a miss at the chip is the
+# fault to catch, and at most PESSIMISM_PS less. The model is written from
+# the layout's own extraction and knows only the mean clock arrival, while
+# the reference is sign-off's timer on sign-off's export of the layout and
+# counts each budget from the one register nearest to that mean.
 OPTIMISM_PS = 10.0
 PESSIMISM_PS = 20.0
 
 MODES = ("func", "shift")
+CHECKS = ("setup", "hold")
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
 # The functional constraints cut every path of the scan ports, so in that
@@ -240,58 +239,140 @@ def port_group(port, groups):
     return None
 
 
-def read_signoff(folder, mode, corner, groups):
-    """Worst slack of each port group in sign-off's endpoint list, in ps.
-
-    Each row holds an endpoint's worst path. A row counts for the output
-    port that it ends at, or for the input port that it starts from.
-    """
-    path = os.path.join(folder, "timing", mode, corner, "sta.tsv")
-    worst = {}
-    rows = 0
-    with open(path) as table:
-        for number, raw in enumerate(table, 1):
+def read_layout(path, mode, corner):
+    """Worst slack of every port on the layout, in ps, or None for no timed
+    path, and the files that were timed."""
+    ports = defaultdict(dict)
+    header = {}
+    with open(path) as report:
+        for number, raw in enumerate(report, 1):
             fields = raw.rstrip("\n").split("\t")
-            if fields[0] != "slack":
-                continue
-            if len(fields) != 7 or fields[1] not in ("max", "min") or fields[3] not in ("0", "1"):
-                raise ValueError(f"{path}, line {number}: unread slack row")
-            rows += 1
-            check = "setup" if fields[1] == "max" else "hold"
-            port = fields[5] if fields[3] == "1" else fields[6]
-            if "/" in port:
-                continue
-            group = port_group(port, groups)
-            if group is None:
-                continue
-            slack = float(fields[4]) * 1000.0
-            key = (group, check)
-            if key not in worst or slack < worst[key][0]:
-                worst[key] = (slack, port)
-    if rows == 0:
-        raise ValueError(f"{path}: no slack rows")
+            if fields[0] in ("mode", "corner", "layout", "parasitics") and len(fields) == 2:
+                header[fields[0]] = fields[1]
+            elif fields[0] == "port" and len(fields) == 5 and fields[3] in CHECKS and fields[4] == "none":
+                ports[fields[1]][fields[3]] = None
+            elif fields[0] == "port" and len(fields) == 6 and fields[3] in CHECKS:
+                try:
+                    ports[fields[1]][fields[3]] = (float(fields[4]), fields[1])
+                except ValueError:
+                    raise ValueError(f"{path}, line {number}: slack '{fields[4]}' is no number") from None
+            else:
+                raise ValueError(f"{path}, line {number}: unread line '{raw.strip()}'")
+    made_for = {key: header.get(key) for key in ("mode", "corner")}
+    if made_for != {"mode": mode, "corner": corner}:
+        raise ValueError(f"{path}: made for {made_for}, not {mode} {corner}")
+    for key in ("layout", "parasitics"):
+        if key not in header:
+            raise ValueError(f"{path}: names no {key}")
+    if not ports:
+        raise ValueError(f"{path}: no ports")
+    for port, checks in ports.items():
+        if set(checks) != set(CHECKS):
+            raise ValueError(f"{path}: {port} lacks a setup or hold line")
+    return ports, header
+
+
+def check_timed_files(path, header, signoff, signoff_corner):
+    """The reference timed the layout and parasitics of the sign-off run
+    whose report is read."""
+    expected = {"layout": os.path.join(signoff, "layout", "final.odb"),
+                "parasitics": os.path.join(signoff, "parasitics", f"{signoff_corner}.spef")}
+    for key, name in expected.items():
+        if os.path.normpath(header[key]) != os.path.normpath(name):
+            raise ValueError(f"{path}: timed {header[key]}, not the {key} of the sign-off run, {name}")
+
+    # Sign-off can run again in the shared build folder while the timer reads
+    # from it, so the files must predate the report and the timing follow it.
+    finished = os.path.getmtime(os.path.join(signoff, "report.json"))
+    for name in expected.values():
+        if os.path.getmtime(name) > finished:
+            raise ValueError(f"{name} was written after the sign-off report")
+    if os.path.getmtime(path) < finished:
+        raise ValueError(f"{path} was timed before the sign-off report was written")
+
+
+def layout_groups(path, ports, groups):
+    """Worst slack of each port group over its ports on the layout."""
+    worst = {}
+    for group in groups:
+        members = [port for port in ports if port_group(port, groups) == group]
+        if not members:
+            raise ValueError(f"{path}: no port of group {group}")
+        for check in CHECKS:
+            timed = [ports[port][check] for port in members if ports[port][check] is not None]
+            worst[(group, check)] = min(timed) if timed else None
     return worst
 
 
-def signoff_items(folder):
-    with open(os.path.join(folder, "report.json")) as report:
-        data = json.load(report)
-    slack = data["checks"]["slack"]
-    return data.get("verdict", "?"), slack["status"], {item["name"] for item in slack["items"]}
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def read_manifest(path):
+    """Checksum and source of each file of a hand-off folder."""
+    files = {}
+    with open(path) as manifest:
+        for raw in manifest:
+            words = raw.split()
+            if len(words) == 4 and len(words[1]) == 64 and not words[0].startswith("#"):
+                files[words[0]] = (words[1], words[3])
+    for name in ("mcif.odb", "mcif.def"):
+        if name not in files:
+            raise ValueError(f"{path} lists no {name}")
+    return files
+
+
+def check_signed_layout(report, signoff, database, handoff):
+    """The revision's database is the hand-off's, whose DEF sign-off passed.
+
+    Returns the slack items that sign-off timed, or None if its report
+    cannot be read.
+    """
+    try:
+        with open(os.path.join(signoff, "report.json")) as stream:
+            data = json.load(stream)
+        verdict = data.get("verdict", "?")
+        slack = data["checks"]["slack"]
+        items = {item["name"] for item in slack["items"]}
+        signed = {os.path.normpath(name): digest for name, digest in data["inputs"].items()}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        report.result("sign-off report", False, f"{signoff}: {error}")
+        return None
+    print(f"sign-off {signoff}: verdict {verdict}, slack check {slack.get('status', '?')}")
+
+    problems = []
+    if verdict != "PASS":
+        problems.append(f"sign-off gave {verdict}, not PASS")
+    try:
+        files = read_manifest(os.path.join(handoff, "manifest.txt"))
+        database_sum = sha256(database)
+    except (OSError, ValueError) as error:
+        report.result("signed layout", False, str(error))
+        return items
+    def_sum, def_source = files["mcif.def"]
+    if os.path.normpath(def_source) not in signed:
+        problems.append(f"sign-off read no {def_source}")
+    elif signed[os.path.normpath(def_source)] != def_sum:
+        problems.append(f"{def_source} of the hand-off folder is not the DEF that sign-off passed")
+    if database_sum != files["mcif.odb"][0]:
+        problems.append(f"{database} is not the database of the hand-off folder")
+    report.result("signed layout", not problems,
+                  "; ".join(problems) if problems
+                  else f"{database} is the hand-off's, and sign-off passed its {def_source}")
+    return items
 
 
 def check_timing(args):
     report = Report("timing")
-    try:
-        verdict, status, items = signoff_items(args.signoff)
-    except (OSError, ValueError, KeyError, TypeError) as error:
-        report.result("sign-off report", False, f"{args.signoff}: {error}")
+    items = check_signed_layout(report, args.signoff, args.database, args.handoff)
+    if items is None:
         return report.finish()
-    print(f"sign-off {args.signoff}: verdict {verdict}, slack check {status}")
-    print(f"tolerance +{OPTIMISM_PS:g} / -{PESSIMISM_PS:g} ps, difference = black box - sign-off")
-    print(f"{'mode':6} {'corner':8} {'group':10} {'check':6} "
-          f"{'black box':>10} {'sign-off':>10} {'diff':>7}  ports")
 
+    compared = {}
     for mode in MODES:
         for corner, signoff_corner in CORNERS.items():
             label = f"{mode}/{corner}"
@@ -303,40 +384,53 @@ def check_timing(args):
             try:
                 groups, boundary = read_boundary(
                     os.path.join(args.boundary, f"{mode}_{corner}.tsv"), mode, corner)
-                signoff = read_signoff(args.signoff, mode, signoff_corner, groups)
+                path = os.path.join(args.layout, f"layout_{mode}_{corner}.tsv")
+                ports, header = read_layout(path, mode, corner)
+                check_timed_files(path, header, args.signoff, signoff_corner)
+                layout = layout_groups(path, ports, groups)
             except (OSError, ValueError) as error:
                 report.result(label, False, str(error))
                 continue
-            for group in groups:
-                for check in ("setup", "hold"):
-                    model = boundary[(group, check)]
-                    signed = signoff.get((group, check))
-                    name = f"{label} {group} {check}"
-                    if (mode, group) in CUT:
-                        ok = model is None and signed is None
-                        print(f"{mode:6} {corner:8} {group:10} {check:6} "
-                              f"{'cut' if model is None else f'{model[0]:.2f}':>10} "
-                              f"{'cut' if signed is None else f'{signed[0]:.2f}':>10}")
-                        if not ok:
-                            report.result(name, False, "the constraints cut this group, "
-                                          "yet a path is timed")
-                        else:
-                            report.passed += 1
-                        continue
-                    if model is None or signed is None:
-                        side = "black box" if model is None else "sign-off"
-                        report.result(name, False, f"no timed path in the {side} figures")
-                        continue
-                    difference = model[0] - signed[0]
-                    ok = -PESSIMISM_PS <= difference <= OPTIMISM_PS
-                    print(f"{mode:6} {corner:8} {group:10} {check:6} {model[0]:10.2f} "
-                          f"{signed[0]:10.2f} {difference:+7.2f}  {model[1]} / {signed[1]}"
-                          + ("" if ok else "  FAIL"))
-                    if ok:
+            compared[(mode, corner)] = (groups, boundary, layout)
+
+    # A group that one black-box report lacks fails there
+    names = list(dict.fromkeys(group for groups, _, _ in compared.values() for group in groups))
+    print(f"tolerance +{OPTIMISM_PS:g} / -{PESSIMISM_PS:g} ps, difference = black box - layout")
+    print(f"{'mode':6} {'corner':8} {'group':10} {'check':6} "
+          f"{'black box':>10} {'layout':>10} {'diff':>7}  ports")
+    for (mode, corner), (groups, boundary, layout) in compared.items():
+        label = f"{mode}/{corner}"
+        for group in names:
+            if group not in groups:
+                report.result(f"{label} {group}", False, "the black-box report has no such group")
+                continue
+            for check in CHECKS:
+                model = boundary[(group, check)]
+                timed = layout[(group, check)]
+                name = f"{label} {group} {check}"
+                if (mode, group) in CUT:
+                    print(f"{mode:6} {corner:8} {group:10} {check:6} "
+                          f"{'cut' if model is None else f'{model[0]:.2f}':>10} "
+                          f"{'cut' if timed is None else f'{timed[0]:.2f}':>10}")
+                    if model is None and timed is None:
                         report.passed += 1
                     else:
-                        report.result(name, False, f"{difference:+.2f} ps from sign-off, "
-                                      f"beyond +{OPTIMISM_PS:g} / -{PESSIMISM_PS:g} ps")
+                        report.result(name, False, "the constraints cut this group, yet a path is timed")
+                    continue
+                if model is None or timed is None:
+                    side = "black box" if model is None else "layout"
+                    report.result(name, False, f"no timed path in the {side} figures")
+                    continue
+                difference = model[0] - timed[0]
+                ok = -PESSIMISM_PS <= difference <= OPTIMISM_PS
+                print(f"{mode:6} {corner:8} {group:10} {check:6} {model[0]:10.2f} "
+                      f"{timed[0]:10.2f} {difference:+7.2f}  {model[1]} / {timed[1]}"
+                      + ("" if ok else "  FAIL"))
+                if ok:
+                    report.passed += 1
+                else:
+                    report.result(name, False, f"{difference:+.2f} ps from the layout, "
+                                  f"beyond +{OPTIMISM_PS:g} / -{PESSIMISM_PS:g} ps")
     return report.finish()
 
 
@@ -353,8 +447,11 @@ def main(argv=None):
     pins.add_argument("--pins", required=True)
     pins.add_argument("--settings", required=True)
 
-    timing = commands.add_parser("timing", help="black-box port slack against sign-off")
+    timing = commands.add_parser("timing", help="black-box port slack against the layout's")
     timing.add_argument("--boundary", required=True, help="folder of the black-box reports")
+    timing.add_argument("--layout", required=True, help="folder of the layout's port reports")
+    timing.add_argument("--database", required=True, help="layout database of the revision")
+    timing.add_argument("--handoff", required=True, help="hand-off folder with its manifest")
     timing.add_argument("--signoff", required=True, help="sign-off output folder")
 
     args = parser.parse_args(argv)

@@ -2,9 +2,14 @@
 # test_check_handoff.py : hand-off check on small made-up views
 # ============================================================================
 
+import fnmatch
+import hashlib
+import importlib.util
 import json
+import os
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 import pytest
@@ -113,69 +118,145 @@ FIGURES = {("video_in", "setup"): (250.0, "vi_valid"), ("video_in", "hold"): (40
            ("register", "setup"): (420.0, "s_axi_wvalid"), ("register", "hold"): (33.0, "s_axi_wvalid"),
            ("scan", "setup"): (5700.0, "scan_in[0]"), ("scan", "hold"): (40.0, "scan_in[0]")}
 
+# Ports of the layout reports. A port that FIGURES names has its figure,
+# every other port 60 ps more, and rst_pix_n is in no group.
+PORTS = {"vi_valid": "input", "vi_data[0]": "input", "mv_valid": "input", "mv_ready": "output",
+         "vo_valid": "output", "vo_data[0]": "output", "s_axi_wvalid": "input",
+         "s_axi_rdata[0]": "output", "scan_in[0]": "input", "scan_out[0]": "output",
+         "rst_pix_n": "input"}
 
-def write_timing(folder, shift=0.0, drop_row=None):
-    """Black-box reports and a sign-off folder that agree, but for a shift."""
+
+SPEC = importlib.util.spec_from_file_location("check_handoff", SCRIPT)
+CHECK = importlib.util.module_from_spec(SPEC)
+SPEC.loader.exec_module(CHECK)
+
+
+def write_timing(folder, shift=None, drop_group=None, drop_port=None, verdict="PASS", timed=None,
+                 signed_again=False):
+    """Black-box and layout reports, a hand-off folder and a sign-off run
+    that agree but for the faults asked for."""
+    shift = shift or {}
+    signoff = folder / "signoff"
     boundary = folder / "boundary"
-    boundary.mkdir(parents=True)
+    layout = folder / "layout"
+    handoff = folder / "handoff"
+    for path in (boundary, layout, handoff):
+        path.mkdir(parents=True)
+    database = folder / "finish" / "mcif.odb"
+    database.parent.mkdir()
+    database.write_bytes(b"routed layout")
+    layout_def = folder / "finish" / "mcif.def"
+    layout_def.write_text("DESIGN mcif ;\n")
+    digests = {path: hashlib.sha256(path.read_bytes()).hexdigest() for path in (database, layout_def)}
+    (handoff / "manifest.txt").write_text(
+        "# mcif revision D: hand-off views\n"
+        + f"{'file':26} {'sha256':64} {'stage':10} source\n"
+        + "".join(f"{path.name:26} {digest} finish-d   {path}\n" for path, digest in digests.items()))
+
     items = []
     for mode in ("func", "shift"):
         for corner, signoff_corner in CORNERS.items():
             lines = [f"mode\t{mode}", f"corner\t{corner}"]
-            lines += [f"group\t{group}\t{pattern}" for group, pattern in GROUPS.items()]
-            rows = ["sdc\tcreate_clock\t-name\tclk_pix"]
+            lines += [f"group\t{group}\t{pattern}" for group, pattern in GROUPS.items()
+                      if (mode, corner, group) != drop_group]
+            ports = [f"mode\t{mode}", f"corner\t{corner}",
+                     f"layout\t{timed or signoff / 'layout' / 'final.odb'}",
+                     f"parasitics\t{signoff / 'parasitics' / (signoff_corner + '.spef')}"]
             for (group, check), (slack, port) in FIGURES.items():
+                if (mode, corner, group) == drop_group:
+                    continue
                 if mode == "func" and group == "scan":
                     lines.append(f"slack\t{group}\t{check}\tnone")
                     continue
-                model = slack + (shift if (group, check) == ("vector", "hold") else 0.0)
+                model = slack + shift.get((mode, corner, group, check), 0.0)
                 lines.append(f"slack\t{group}\t{check}\t{model:.2f}\t{port}")
-                if (group, check) == drop_row:
+            for port, direction in PORTS.items():
+                if port == drop_port:
                     continue
-                side = "max" if check == "setup" else "min"
-                rows.append(f"slack\t{side}\t{check}\t0\t{slack / 1000:.6f}\tu_reg/D\t{port}")
+                group = next((name for name, pattern in GROUPS.items()
+                              if fnmatch.fnmatchcase(port, pattern)), None)
+                for check in ("setup", "hold"):
+                    if (mode == "func" and group == "scan") or (group is None and check == "hold"):
+                        ports.append(f"port\t{port}\t{direction}\t{check}\tnone")
+                        continue
+                    slack, worst = FIGURES.get((group, check), (700.0, None))
+                    if port != worst:
+                        slack += 60.0
+                    ports.append(f"port\t{port}\t{direction}\t{check}\t{slack:.2f}\tu_reg/D")
             (boundary / f"{mode}_{corner}.tsv").write_text("\n".join(lines) + "\n")
-            timing = folder / "signoff" / "timing" / mode / signoff_corner
-            timing.mkdir(parents=True)
-            (timing / "sta.tsv").write_text("\n".join(rows) + "\n")
+            (layout / f"layout_{mode}_{corner}.tsv").write_text("\n".join(ports) + "\n")
             items += [{"name": f"{check}/{mode}/{signoff_corner}", "status": "pass", "text": ""}
                       for check in ("setup", "hold")]
-    report = {"verdict": "PARTIAL", "checks": {"slack": {"status": "pass", "items": items}}}
-    (folder / "signoff" / "report.json").write_text(json.dumps(report))
+    report = {"verdict": verdict, "checks": {"slack": {"status": "pass", "items": items}},
+              "inputs": {str(layout_def): digests[layout_def]}}
+    exported = [signoff / "layout" / "final.odb"] \
+        + [signoff / "parasitics" / f"{corner}.spef" for corner in CORNERS.values()]
+    for path in exported:
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_text("exported by sign-off\n")
+    (signoff / "report.json").write_text(json.dumps(report))
+
+    # Sign-off exports, then reports, and the reference is timed after it
+    now = time.time()
+    for path in exported:
+        os.utime(path, (now - 200, now - 200))
+    for path in layout.iterdir():
+        os.utime(path, (now - 100, now - 100))
+    finished = now if signed_again else now - 150
+    os.utime(signoff / "report.json", (finished, finished))
     return folder
 
 
 def run_timing(folder):
     result = subprocess.run(
         [sys.executable, str(SCRIPT), "timing", "--boundary", str(folder / "boundary"),
-         "--signoff", str(folder / "signoff")],
+         "--layout", str(folder / "layout"), "--database", str(folder / "finish" / "mcif.odb"),
+         "--handoff", str(folder / "handoff"), "--signoff", str(folder / "signoff")],
         capture_output=True, text=True, check=False)
     return result.returncode, result.stdout + result.stderr
 
 
 def test_matching_timing_passes(tmp_path):
-    code, output = run_timing(write_timing(tmp_path / "good", shift=3.0))
+    code, output = run_timing(write_timing(tmp_path / "good", shift={("func", "slow", "vector", "hold"): 3.0}))
     assert code == 0, output
-    assert "60 passed, 0 failed" in output
+    assert "61 passed, 0 failed" in output
 
 
 def test_timing_beyond_tolerance_fails(tmp_path):
-    code, output = run_timing(write_timing(tmp_path / "far", shift=25.0))
+    code, output = run_timing(write_timing(tmp_path / "far", shift={("func", "slow", "vector", "hold"): 25.0}))
     assert code != 0, output
     assert "FAIL func/slow vector hold" in output, output
 
 
+def test_optimistic_group_fails(tmp_path):
+    shift = {("func", "slow", "video_out", "setup"): CHECK.OPTIMISM_PS + 5.0}
+    code, output = run_timing(write_timing(tmp_path / "optimistic", shift=shift))
+    assert code != 0, output
+    assert f"FAIL func/slow video_out setup: +{CHECK.OPTIMISM_PS + 5.0:.2f} ps from the layout" in output, output
+    assert "60 passed, 1 failed" in output, output
+
+
 def test_optimistic_model_fails_where_pessimistic_passes(tmp_path):
-    code, output = run_timing(write_timing(tmp_path / "optimistic", shift=12.0))
+    code, output = run_timing(write_timing(tmp_path / "optimistic",
+                                           shift={("func", "slow", "vector", "hold"): 12.0}))
     assert code != 0 and "FAIL func/slow vector hold" in output, output
-    code, output = run_timing(write_timing(tmp_path / "pessimistic", shift=-18.0))
+    code, output = run_timing(write_timing(tmp_path / "pessimistic",
+                                           shift={("func", "slow", "vector", "hold"): -18.0}))
     assert code == 0, output
 
 
-def test_missing_signoff_figure_fails(tmp_path):
-    code, output = run_timing(write_timing(tmp_path / "gap", drop_row=("video_out", "hold")))
+def test_missing_group_fails(tmp_path):
+    code, output = run_timing(write_timing(tmp_path / "gap", drop_group=("shift", "fast", "register")))
     assert code != 0, output
-    assert "no timed path in the sign-off figures" in output, output
+    assert "FAIL shift/fast register: the black-box report has no such group" in output, output
+
+
+def test_group_takes_its_worst_port(tmp_path):
+    code, output = run_timing(write_timing(tmp_path / "other", drop_port="mv_ready"))
+    assert code == 0, output
+    code, output = run_timing(write_timing(tmp_path / "worst", drop_port="mv_valid"))
+    assert code != 0, output
+    assert "FAIL func/slow vector setup: -60.00 ps from the layout" in output, output
 
 
 def test_missing_report_fails(tmp_path):
@@ -184,3 +265,48 @@ def test_missing_report_fails(tmp_path):
     code, output = run_timing(folder)
     assert code != 0, output
     assert "FAIL shift/fast" in output, output
+
+
+def test_missing_layout_report_fails(tmp_path):
+    folder = write_timing(tmp_path / "lost")
+    (folder / "layout" / "layout_func_typical.tsv").unlink()
+    code, output = run_timing(folder)
+    assert code != 0, output
+    assert "FAIL func/typical" in output, output
+
+
+def test_failed_signoff_fails(tmp_path):
+    code, output = run_timing(write_timing(tmp_path / "verdict", verdict="FAIL"))
+    assert code != 0, output
+    assert "FAIL signed layout: sign-off gave FAIL, not PASS" in output, output
+
+
+def test_rebuilt_layout_fails(tmp_path):
+    folder = write_timing(tmp_path / "rebuilt")
+    (folder / "finish" / "mcif.odb").write_bytes(b"routed layout, rebuilt")
+    code, output = run_timing(folder)
+    assert code != 0, output
+    assert "is not the database of the hand-off folder" in output, output
+
+
+def test_other_database_fails(tmp_path):
+    folder = write_timing(tmp_path / "elsewhere", timed=tmp_path / "elsewhere" / "finish" / "mcif.odb")
+    code, output = run_timing(folder)
+    assert code != 0, output
+    assert "not the layout of the sign-off run" in output, output
+
+
+def test_signoff_run_after_timing_fails(tmp_path):
+    code, output = run_timing(write_timing(tmp_path / "again", signed_again=True))
+    assert code != 0, output
+    assert "was timed before the sign-off report was written" in output, output
+
+
+def test_def_not_signed_off_fails(tmp_path):
+    folder = write_timing(tmp_path / "unsigned")
+    report = json.loads((folder / "signoff" / "report.json").read_text())
+    report["inputs"] = {name: "0" * 64 for name in report["inputs"]}
+    (folder / "signoff" / "report.json").write_text(json.dumps(report))
+    code, output = run_timing(folder)
+    assert code != 0, output
+    assert "is not the DEF that sign-off passed" in output, output
