@@ -294,7 +294,9 @@ Clock         Corner  Registers  Early (ps)  Late (ps)
 ``make check-handoff`` times each model as a black box with these
 arrivals. An input budget then starts at the late arrival for setup and
 the early one for hold, and an output budget ends at the mean of the two.
-The worst slack of each port group is compared with a reference from the
+The reset bounds ignore clock latency, so the slack of a reset is moved by
+the early arrival of its clock instead. The worst setup and hold slack of
+every port other than the clocks is compared with a reference from the
 layout itself.
 
 The reference is sign-off's own timing of the revision's layout. The open
@@ -307,17 +309,20 @@ constraints of the mode are those of the model, read after the parasitics
 with the clock tree taken as built, and the parasitics are read again
 after them. Each corner is timed in a session of its own. The slack of an
 input is that of the worst path from it, and the slack of an output that
-of the worst path to it, over every register that the port reaches. The
-worst port of a group gives the group's reference. A net that has a load
-but no parasitics stops the run. The layout tool's timer is not used,
-because it counts an output budget from its register's clock on the
-capture side and gave revision D's outputs 31.7 ps less slack than
-sign-off.
+of the worst path to it, over every register that the port reaches. A
+net that has a load but no parasitics stops the run. The layout tool's
+timer is not used, because it counts an output budget from its register's
+clock on the capture side and gave revision D's outputs 31.7 ps less
+slack than sign-off.
 
-The model may read at most 10 ps more slack than the reference, because
-an optimistic model can hide a miss at the chip, and at most 20 ps less.
-The groups are listed in the table below. The clock and reset ports
-belong to no group.
+The comparison is made port by port. At each port the model may read at
+most 10 ps more slack than the reference, because an optimistic model can
+hide a miss at the chip, and at most 20 ps less. A port that one side
+times and the other does not fails. The port groups in the table below
+only summarize the result. For each group and check, the output gives the
+worst port on either side and the port difference nearest its bound, and
+then lists every port that fails. Every port other than the clocks must
+belong to a group.
 
 ============  ==============  ===============================================
 Group         Ports           Modes compared
@@ -327,6 +332,7 @@ vector        ``mv_*``        Functional and scan shift
 video_out     ``vo_*``        Functional and scan shift
 register      ``s_axi_*``     Functional and scan shift
 scan          ``scan_*``      Scan shift (the functional mode must time none)
+reset         ``rst_*``       Functional and scan shift, setup only
 ============  ==============  ===============================================
 
 The sign-off report vouches for the layout. Its verdict must be PASS, the
@@ -412,10 +418,10 @@ latch. Test patterns must be made again from revision E's netlist and
 chain record.
 
 The change used 28 of the 658 spare cells, in islands 24, 25, 26, 31, 37
-and 40, and leaves 630 (physical design plan, section 12.1). Islands 46
-with its ``clk_reg`` flop, and every ``clk_pix`` island but 24, 25, 26 and
-31, are whole, and every logic cell still lies within 25 um of a free
-island cell. The next metal-only change takes its cells from
+and 40, and leaves 630 (physical design plan, section 12.1). Island 46,
+with its ``clk_reg`` flop, is whole, and so is every ``clk_pix`` island
+other than 24, 25, 26 and 31. Every logic cell still lies within 25 um of
+a free island cell. The next metal-only change takes its cells from
 ``mcif.spares.tsv``, whose ``state`` column marks the used ones.
 
 The table below gives revision E's clock arrivals at its registers in the

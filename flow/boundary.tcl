@@ -11,13 +11,14 @@ set start [clock seconds]
 
 set_thread_count $layout_threads
 
-# Groups of ports compared with sign-off
+# Port groups of the summary
 set port_groups {
     video_in  {vi_*}
     vector    {mv_*}
     video_out {vo_*}
     register  {s_axi_*}
     scan      {scan_*}
+    reset     {rst_*}
 }
 
 # ----------------------------------------------------------------------------
@@ -112,6 +113,11 @@ close $source
 # setup and at its early one for hold. An output budget ends at the mean,
 # since the common part of the launch and reference clock paths is credited
 # back there.
+#
+# The reset bounds start at no clock and ignore clock latency, but the
+# model's setup arc of a reset is shortened by the synchronizer's early clock
+# arrival. That arrival is taken off the slack here, with the mean early
+# arrival standing in for the synchronizer's own.
 set report [open $::env(REPORT) w]
 puts $report "mode\t$mode"
 puts $report "corner\t$corner"
@@ -119,24 +125,29 @@ foreach {group patterns} $port_groups {
     puts $report "group\t$group\t[join $patterns { }]"
 }
 
-foreach {group patterns} $port_groups {
-    foreach check {setup hold} side {max min} {
-        set worst ""
-        set worst_port ""
-        foreach port [get_ports $patterns] {
-            set direction [get_property $port direction]
+# Every port but the clocks, as the reference lists them. Each row names the
+# clock of the model's register at the worst path.
+foreach direction {input output} ports [list [all_inputs -no_clocks] [all_outputs]] {
+    foreach port $ports {
+        set name [get_full_name $port]
+        foreach check {setup hold} delay {max min} {
             if {$direction eq "input"} {
-                set paths [find_timing_paths -from $port -path_delay $side]
+                set paths [find_timing_paths -from $port -path_delay $delay]
             } else {
-                set paths [find_timing_paths -to $port -path_delay $side]
+                set paths [find_timing_paths -to $port -path_delay $delay]
             }
+            set worst ""
+            set worst_clock ""
             foreach path $paths {
-                if {$direction eq "input"} {
+                if {$direction eq "output"} {
+                    set clock [get_property $path endpoint_clock]
+                    set shift [expr {$check eq "setup" ? "mean" : "-mean"}]
+                } elseif {[get_property $path startpoint_clock] ne ""} {
                     set clock [get_property $path startpoint_clock]
                     set shift [expr {$check eq "setup" ? "-late" : "early"}]
                 } else {
                     set clock [get_property $path endpoint_clock]
-                    set shift [expr {$check eq "setup" ? "mean" : "-mean"}]
+                    set shift [expr {$check eq "setup" ? "-early" : "late"}]
                 }
                 set clock_name [get_name $clock]
                 if {![dict exists $arrival $clock_name]} {
@@ -147,14 +158,14 @@ foreach {group patterns} $port_groups {
                 set slack [expr {[get_property $path slack] + $sign * $time}]
                 if {$worst eq "" || $slack < $worst} {
                     set worst $slack
-                    set worst_port [get_full_name $port]
+                    set worst_clock $clock_name
                 }
             }
-        }
-        if {$worst eq ""} {
-            puts $report "slack\t$group\t$check\tnone"
-        } else {
-            puts $report [format "slack\t%s\t%s\t%.2f\t%s" $group $check $worst $worst_port]
+            if {$worst eq ""} {
+                puts $report "port\t$name\t$direction\t$check\tnone"
+            } else {
+                puts $report [format "port\t%s\t%s\t%s\t%.2f\t%s" $name $direction $check $worst $worst_clock]
+            }
         }
     }
 }

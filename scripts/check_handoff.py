@@ -13,7 +13,7 @@ import sys
 from collections import defaultdict
 
 # The black-box model may read at most OPTIMISM_PS more slack than the
-# layout on any group, since a model that hides a miss at the chip is the
+# layout at any port, since a model that hides a miss at the chip is the
 # fault to catch, and at most PESSIMISM_PS less. The model is written from
 # the layout's own extraction and knows only the mean clock arrival, while
 # the reference is sign-off's timer on sign-off's export of the layout and
@@ -25,9 +25,11 @@ MODES = ("func", "shift")
 CHECKS = ("setup", "hold")
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
-# The functional constraints cut every path of the scan ports, so in that
-# mode the group must have no timed path on either side.
-CUT = {("func", "scan")}
+# The functional constraints cut every path of the scan ports, and both modes
+# cut the hold checks of the resets, so these must have no timed path on
+# either side.
+CUT = {("func", "scan", "setup"), ("func", "scan", "hold"),
+       ("func", "reset", "hold"), ("shift", "reset", "hold")}
 
 EDGES = ("north", "east", "south", "west")
 
@@ -44,6 +46,12 @@ class Report:
             self.passed += 1
         else:
             self.failed += 1
+
+    def fail(self, name, faults):
+        """One failed check with each of its faults on a line."""
+        for fault in faults:
+            print(f"FAIL {name}: {fault}")
+        self.failed += 1
 
     def finish(self):
         print(f"check_handoff {self.name}: {self.passed} passed, {self.failed} failed")
@@ -203,57 +211,24 @@ def check_pins(args):
 # Timing
 # ----------------------------------------------------------------------------
 
-def read_boundary(path, mode, corner):
-    """Worst slack of each port group, in ps, or None for no timed path."""
-    groups = {}
-    slacks = {}
+def read_ports(path, keys, mode, corner):
+    """Header lines, port groups and the worst setup and hold slack of every
+    port, in ps, or None for no timed path."""
     header = {}
+    groups = {}
+    ports = defaultdict(dict)
     with open(path) as report:
         for number, raw in enumerate(report, 1):
             fields = raw.rstrip("\n").split("\t")
-            if fields[0] in ("mode", "corner") and len(fields) == 2:
+            if fields[0] in keys and len(fields) == 2:
                 header[fields[0]] = fields[1]
             elif fields[0] == "group" and len(fields) == 3:
                 groups[fields[1]] = fields[2].split()
-            elif fields[0] == "slack" and len(fields) == 4 and fields[3] == "none":
-                slacks[(fields[1], fields[2])] = None
-            elif fields[0] == "slack" and len(fields) == 5:
-                slacks[(fields[1], fields[2])] = (float(fields[3]), fields[4])
-            else:
-                raise ValueError(f"{path}, line {number}: unread line '{raw.strip()}'")
-    if header != {"mode": mode, "corner": corner}:
-        raise ValueError(f"{path}: made for {header}, not {mode} {corner}")
-    for group in groups:
-        for check in ("setup", "hold"):
-            if (group, check) not in slacks:
-                raise ValueError(f"{path}: no {check} line for {group}")
-    if not groups:
-        raise ValueError(f"{path}: no port groups")
-    return groups, slacks
-
-
-def port_group(port, groups):
-    for group, patterns in groups.items():
-        if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
-            return group
-    return None
-
-
-def read_layout(path, mode, corner):
-    """Worst slack of every port on the layout, in ps, or None for no timed
-    path, and the files that were timed."""
-    ports = defaultdict(dict)
-    header = {}
-    with open(path) as report:
-        for number, raw in enumerate(report, 1):
-            fields = raw.rstrip("\n").split("\t")
-            if fields[0] in ("mode", "corner", "layout", "parasitics") and len(fields) == 2:
-                header[fields[0]] = fields[1]
             elif fields[0] == "port" and len(fields) == 5 and fields[3] in CHECKS and fields[4] == "none":
                 ports[fields[1]][fields[3]] = None
             elif fields[0] == "port" and len(fields) == 6 and fields[3] in CHECKS:
                 try:
-                    ports[fields[1]][fields[3]] = (float(fields[4]), fields[1])
+                    ports[fields[1]][fields[3]] = float(fields[4])
                 except ValueError:
                     raise ValueError(f"{path}, line {number}: slack '{fields[4]}' is no number") from None
             else:
@@ -261,7 +236,7 @@ def read_layout(path, mode, corner):
     made_for = {key: header.get(key) for key in ("mode", "corner")}
     if made_for != {"mode": mode, "corner": corner}:
         raise ValueError(f"{path}: made for {made_for}, not {mode} {corner}")
-    for key in ("layout", "parasitics"):
+    for key in keys:
         if key not in header:
             raise ValueError(f"{path}: names no {key}")
     if not ports:
@@ -269,7 +244,30 @@ def read_layout(path, mode, corner):
     for port, checks in ports.items():
         if set(checks) != set(CHECKS):
             raise ValueError(f"{path}: {port} lacks a setup or hold line")
+    return header, groups, dict(ports)
+
+
+def read_boundary(path, mode, corner):
+    """Port groups and the slack of every port of the black box."""
+    _, groups, ports = read_ports(path, ("mode", "corner"), mode, corner)
+    if not groups:
+        raise ValueError(f"{path}: no port groups")
+    return groups, ports
+
+
+def read_layout(path, mode, corner):
+    """Slack of every port on the layout, and the files that were timed."""
+    header, groups, ports = read_ports(path, ("mode", "corner", "layout", "parasitics"), mode, corner)
+    if groups:
+        raise ValueError(f"{path}: port groups belong in the black-box report")
     return ports, header
+
+
+def port_group(port, groups):
+    for group, patterns in groups.items():
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
+            return group
+    return None
 
 
 def check_timed_files(path, header, signoff, signoff_corner):
@@ -289,19 +287,6 @@ def check_timed_files(path, header, signoff, signoff_corner):
             raise ValueError(f"{name} was written after the sign-off report")
     if os.path.getmtime(path) < finished:
         raise ValueError(f"{path} was timed before the sign-off report was written")
-
-
-def layout_groups(path, ports, groups):
-    """Worst slack of each port group over its ports on the layout."""
-    worst = {}
-    for group in groups:
-        members = [port for port in ports if port_group(port, groups) == group]
-        if not members:
-            raise ValueError(f"{path}: no port of group {group}")
-        for check in CHECKS:
-            timed = [ports[port][check] for port in members if ports[port][check] is not None]
-            worst[(group, check)] = min(timed) if timed else None
-    return worst
 
 
 def sha256(path):
@@ -366,6 +351,50 @@ def check_signed_layout(report, signoff, database, handoff):
     return items
 
 
+def worst_port(figures, ports, check):
+    """Worst slack and its port among the ports, or None for no timed path."""
+    timed = [(figures[port][check], port) for port in ports
+             if port in figures and figures[port][check] is not None]
+    return min(timed) if timed else None
+
+
+def compare_group(mode, group, check, ports, boundary, layout):
+    """Faults of the group's ports in one check, and the port difference
+    nearest its bound as (difference, port), or None."""
+    cut = (mode, group, check) in CUT
+    faults = []
+    differences = []
+    for port in ports:
+        if port not in boundary:
+            faults.append(f"{port} is not in the black-box report")
+            continue
+        if port not in layout:
+            faults.append(f"{port} is not in the layout report")
+            continue
+        model = boundary[port][check]
+        timed = layout[port][check]
+        if cut:
+            if model is not None or timed is not None:
+                side = "black box" if model is not None else "layout"
+                faults.append(f"the constraints cut this group, yet the {side} times {port}")
+        elif model is None and timed is not None:
+            faults.append(f"{port} has no timed path in the black box, {timed:.2f} ps on the layout")
+        elif timed is None and model is not None:
+            faults.append(f"{port} has no timed path on the layout, {model:.2f} ps in the black box")
+        elif model is not None:
+            difference = model - timed
+            differences.append((difference, port))
+            if not -PESSIMISM_PS <= difference <= OPTIMISM_PS:
+                faults.append(f"{difference:+.2f} ps from the layout at {port}, "
+                              f"beyond +{OPTIMISM_PS:g} / -{PESSIMISM_PS:g} ps")
+
+    if not cut and worst_port(boundary, ports, check) is None and worst_port(layout, ports, check) is None:
+        faults.append("no timed path in the black box or layout figures")
+    nearest = max(differences, default=None,
+                  key=lambda item: item[0] / OPTIMISM_PS if item[0] > 0 else -item[0] / PESSIMISM_PS)
+    return faults, nearest
+
+
 def check_timing(args):
     report = Report("timing")
     items = check_signed_layout(report, args.signoff, args.database, args.handoff)
@@ -385,52 +414,62 @@ def check_timing(args):
                 groups, boundary = read_boundary(
                     os.path.join(args.boundary, f"{mode}_{corner}.tsv"), mode, corner)
                 path = os.path.join(args.layout, f"layout_{mode}_{corner}.tsv")
-                ports, header = read_layout(path, mode, corner)
+                layout, header = read_layout(path, mode, corner)
                 check_timed_files(path, header, args.signoff, signoff_corner)
-                layout = layout_groups(path, ports, groups)
             except (OSError, ValueError) as error:
                 report.result(label, False, str(error))
                 continue
             compared[(mode, corner)] = (groups, boundary, layout)
 
-    # A group that one black-box report lacks fails there
+    # Every port is compared, and the table gives each group's worst port on
+    # either side and the port difference nearest its bound
     names = list(dict.fromkeys(group for groups, _, _ in compared.values() for group in groups))
-    print(f"tolerance +{OPTIMISM_PS:g} / -{PESSIMISM_PS:g} ps, difference = black box - layout")
+    print(f"tolerance +{OPTIMISM_PS:g} / -{PESSIMISM_PS:g} ps, difference = black box - layout, "
+          "nearest = the port difference nearest its bound")
     print(f"{'mode':6} {'corner':8} {'group':10} {'check':6} "
-          f"{'black box':>10} {'layout':>10} {'diff':>7}  ports")
+          f"{'black box':>10} {'layout':>10} {'diff':>7}  {'worst ports':34} {'nearest':>7}  port")
     for (mode, corner), (groups, boundary, layout) in compared.items():
         label = f"{mode}/{corner}"
+        members = defaultdict(list)
+        loose = []
+        for port in sorted(set(boundary) | set(layout)):
+            group = port_group(port, groups)
+            if group is None:
+                loose.append(port)
+            else:
+                members[group].append(port)
+        if loose:
+            report.result(label, False, f"{len(loose)} ports are in no group of the black-box report, "
+                          f"first {loose[0]}")
+
         for group in names:
             if group not in groups:
                 report.result(f"{label} {group}", False, "the black-box report has no such group")
                 continue
-            for check in CHECKS:
-                model = boundary[(group, check)]
-                timed = layout[(group, check)]
-                name = f"{label} {group} {check}"
-                if (mode, group) in CUT:
-                    print(f"{mode:6} {corner:8} {group:10} {check:6} "
-                          f"{'cut' if model is None else f'{model[0]:.2f}':>10} "
-                          f"{'cut' if timed is None else f'{timed[0]:.2f}':>10}")
-                    if model is None and timed is None:
-                        report.passed += 1
+            ports = members[group]
+            for side, figures in (("black-box", boundary), ("layout", layout)):
+                if not any(port in figures for port in ports):
+                    report.result(f"{label} {group}", False, f"the {side} report has no port of the group")
+                    break
+            else:
+                for check in CHECKS:
+                    name = f"{label} {group} {check}"
+                    faults, nearest = compare_group(mode, group, check, ports, boundary, layout)
+                    model = worst_port(boundary, ports, check)
+                    timed = worst_port(layout, ports, check)
+                    blank = "cut" if (mode, group, check) in CUT else "none"
+                    row = (f"{mode:6} {corner:8} {group:10} {check:6} "
+                           f"{blank if model is None else f'{model[0]:.2f}':>10} "
+                           f"{blank if timed is None else f'{timed[0]:.2f}':>10}")
+                    if model is not None and timed is not None:
+                        row += f" {model[0] - timed[0]:+7.2f}  {model[1] + ' / ' + timed[1]:34}"
+                    if nearest is not None:
+                        row += f" {nearest[0]:+7.2f}  {nearest[1]}"
+                    print(row + ("  FAIL" if faults else ""))
+                    if faults:
+                        report.fail(name, faults)
                     else:
-                        report.result(name, False, "the constraints cut this group, yet a path is timed")
-                    continue
-                if model is None or timed is None:
-                    side = "black box" if model is None else "layout"
-                    report.result(name, False, f"no timed path in the {side} figures")
-                    continue
-                difference = model[0] - timed[0]
-                ok = -PESSIMISM_PS <= difference <= OPTIMISM_PS
-                print(f"{mode:6} {corner:8} {group:10} {check:6} {model[0]:10.2f} "
-                      f"{timed[0]:10.2f} {difference:+7.2f}  {model[1]} / {timed[1]}"
-                      + ("" if ok else "  FAIL"))
-                if ok:
-                    report.passed += 1
-                else:
-                    report.result(name, False, f"{difference:+.2f} ps from the layout, "
-                                  f"beyond +{OPTIMISM_PS:g} / -{PESSIMISM_PS:g} ps")
+                        report.passed += 1
     return report.finish()
 
 

@@ -7,6 +7,7 @@ import hashlib
 import importlib.util
 import json
 import os
+import re
 import subprocess
 import sys
 import time
@@ -108,18 +109,20 @@ def test_missing_lef_fails(tmp_path):
 # ----------------------------------------------------------------------------
 
 GROUPS = {"video_in": "vi_*", "vector": "mv_*", "video_out": "vo_*",
-          "register": "s_axi_*", "scan": "scan_*"}
+          "register": "s_axi_*", "scan": "scan_*", "reset": "rst_*"}
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
-# (group, check): slack in ps and the port, on both sides
+# (group, check): slack in ps of the group's worst port, on both sides
 FIGURES = {("video_in", "setup"): (250.0, "vi_valid"), ("video_in", "hold"): (40.0, "vi_valid"),
            ("vector", "setup"): (120.0, "mv_valid"), ("vector", "hold"): (50.0, "mv_valid"),
            ("video_out", "setup"): (330.0, "vo_valid"), ("video_out", "hold"): (86.0, "vo_valid"),
            ("register", "setup"): (420.0, "s_axi_wvalid"), ("register", "hold"): (33.0, "s_axi_wvalid"),
-           ("scan", "setup"): (5700.0, "scan_in[0]"), ("scan", "hold"): (40.0, "scan_in[0]")}
+           ("scan", "setup"): (5700.0, "scan_in[0]"), ("scan", "hold"): (40.0, "scan_in[0]"),
+           ("reset", "setup"): (700.0, "rst_pix_n")}
 
-# Ports of the layout reports. A port that FIGURES names has its figure,
-# every other port 60 ps more, and rst_pix_n is in no group.
+# Ports of both reports. A port other than its group's worst has 60 ps
+# more, the functional mode cuts the scan ports, and the resets have no
+# hold check.
 PORTS = {"vi_valid": "input", "vi_data[0]": "input", "mv_valid": "input", "mv_ready": "output",
          "vo_valid": "output", "vo_data[0]": "output", "s_axi_wvalid": "input",
          "s_axi_rdata[0]": "output", "scan_in[0]": "input", "scan_out[0]": "output",
@@ -131,11 +134,29 @@ CHECK = importlib.util.module_from_spec(SPEC)
 SPEC.loader.exec_module(CHECK)
 
 
-def write_timing(folder, shift=None, drop_group=None, drop_port=None, verdict="PASS", timed=None,
-                 signed_again=False):
+def layout_slack(mode, port, check):
+    group = next(name for name, pattern in GROUPS.items() if fnmatch.fnmatchcase(port, pattern))
+    if (mode == "func" and group == "scan") or (group, check) not in FIGURES:
+        return group, None
+    slack, worst = FIGURES[(group, check)]
+    return group, slack if port == worst else slack + 60.0
+
+
+def port_line(port, check, slack, other):
+    if slack is None:
+        return f"port\t{port}\t{PORTS.get(port, 'input')}\t{check}\tnone"
+    return f"port\t{port}\t{PORTS.get(port, 'input')}\t{check}\t{slack:.2f}\t{other}"
+
+
+def write_timing(folder, shift=None, model=None, drop_group=None, drop_port=None, extra_port=None,
+                 verdict="PASS", timed=None, signed_again=False, layout_figures=None):
     """Black-box and layout reports, a hand-off folder and a sign-off run
-    that agree but for the faults asked for."""
+    that agree but for the faults asked for. A shift moves the worst port
+    of a group in the black box, and model and layout_figures set the slack
+    of one port, keyed by (mode, corner, port, check)."""
     shift = shift or {}
+    model = model or {}
+    layout_figures = layout_figures or {}
     signoff = folder / "signoff"
     boundary = folder / "boundary"
     layout = folder / "layout"
@@ -162,27 +183,22 @@ def write_timing(folder, shift=None, drop_group=None, drop_port=None, verdict="P
             ports = [f"mode\t{mode}", f"corner\t{corner}",
                      f"layout\t{timed or signoff / 'layout' / 'final.odb'}",
                      f"parasitics\t{signoff / 'parasitics' / (signoff_corner + '.spef')}"]
-            for (group, check), (slack, port) in FIGURES.items():
-                if (mode, corner, group) == drop_group:
-                    continue
-                if mode == "func" and group == "scan":
-                    lines.append(f"slack\t{group}\t{check}\tnone")
-                    continue
-                model = slack + shift.get((mode, corner, group, check), 0.0)
-                lines.append(f"slack\t{group}\t{check}\t{model:.2f}\t{port}")
-            for port, direction in PORTS.items():
-                if port == drop_port:
-                    continue
-                group = next((name for name, pattern in GROUPS.items()
-                              if fnmatch.fnmatchcase(port, pattern)), None)
+            for port in list(PORTS) + ([extra_port] if extra_port else []):
                 for check in ("setup", "hold"):
-                    if (mode == "func" and group == "scan") or (group is None and check == "hold"):
-                        ports.append(f"port\t{port}\t{direction}\t{check}\tnone")
-                        continue
-                    slack, worst = FIGURES.get((group, check), (700.0, None))
-                    if port != worst:
-                        slack += 60.0
-                    ports.append(f"port\t{port}\t{direction}\t{check}\t{slack:.2f}\tu_reg/D")
+                    if port == extra_port:
+                        group, slack = None, 500.0
+                    else:
+                        group, slack = layout_slack(mode, port, check)
+                    key = (mode, corner, port, check)
+                    reference = layout_figures.get(key, slack)
+                    black_box = slack
+                    worst = FIGURES.get((group, check), (None, None))[1]
+                    if port == worst and slack is not None:
+                        black_box = slack + shift.get((mode, corner, group, check), 0.0)
+                    black_box = model.get(key, black_box)
+                    lines.append(port_line(port, check, black_box, "clk_pix"))
+                    if port != drop_port:
+                        ports.append(port_line(port, check, reference, "u_reg/D"))
             (boundary / f"{mode}_{corner}.tsv").write_text("\n".join(lines) + "\n")
             (layout / f"layout_{mode}_{corner}.tsv").write_text("\n".join(ports) + "\n")
             items += [{"name": f"{check}/{mode}/{signoff_corner}", "status": "pass", "text": ""}
@@ -219,7 +235,7 @@ def run_timing(folder):
 def test_matching_timing_passes(tmp_path):
     code, output = run_timing(write_timing(tmp_path / "good", shift={("func", "slow", "vector", "hold"): 3.0}))
     assert code == 0, output
-    assert "61 passed, 0 failed" in output
+    assert "73 passed, 0 failed" in output
 
 
 def test_timing_beyond_tolerance_fails(tmp_path):
@@ -233,7 +249,7 @@ def test_optimistic_group_fails(tmp_path):
     code, output = run_timing(write_timing(tmp_path / "optimistic", shift=shift))
     assert code != 0, output
     assert f"FAIL func/slow video_out setup: +{CHECK.OPTIMISM_PS + 5.0:.2f} ps from the layout" in output, output
-    assert "60 passed, 1 failed" in output, output
+    assert "72 passed, 1 failed" in output, output
 
 
 def test_optimistic_model_fails_where_pessimistic_passes(tmp_path):
@@ -251,12 +267,56 @@ def test_missing_group_fails(tmp_path):
     assert "FAIL shift/fast register: the black-box report has no such group" in output, output
 
 
-def test_group_takes_its_worst_port(tmp_path):
-    code, output = run_timing(write_timing(tmp_path / "other", drop_port="mv_ready"))
-    assert code == 0, output
-    code, output = run_timing(write_timing(tmp_path / "worst", drop_port="mv_valid"))
+def test_port_missing_from_layout_fails(tmp_path):
+    for port in ("mv_ready", "mv_valid"):
+        code, output = run_timing(write_timing(tmp_path / port, drop_port=port))
+        assert code != 0, output
+        assert f"FAIL func/slow vector setup: {port} is not in the layout report" in output, output
+
+
+def test_port_without_arcs_fails(tmp_path):
+    """vo_data[0] is not the worst port of video_out, so the group's summary
+    still agrees."""
+    model = {("func", "slow", "vo_data[0]", "setup"): None, ("func", "slow", "vo_data[0]", "hold"): None}
+    code, output = run_timing(write_timing(tmp_path / "arcs", model=model))
     assert code != 0, output
-    assert "FAIL func/slow vector setup: -60.00 ps from the layout" in output, output
+    assert re.search(r"func +slow +video_out +setup +330\.00 +330\.00 +\+0\.00  vo_valid / vo_valid", output), output
+    assert "FAIL func/slow video_out setup: vo_data[0] has no timed path in the black box, " \
+        "390.00 ps on the layout" in output, output
+    assert "FAIL func/slow video_out hold: vo_data[0] has no timed path in the black box" in output, output
+    assert "71 passed, 2 failed" in output, output
+
+
+@pytest.mark.parametrize("offset", [30.0, -30.0])
+def test_port_beyond_tolerance_fails(tmp_path, offset):
+    model = {("func", "slow", "vo_data[0]", "setup"): 390.0 + offset}
+    code, output = run_timing(write_timing(tmp_path / "port", model=model))
+    assert code != 0, output
+    assert re.search(r"func +slow +video_out +setup +330\.00 +330\.00 +\+0\.00  vo_valid / vo_valid +"
+                     + re.escape(f"{offset:+.2f}  vo_data[0]  FAIL"), output), output
+    assert f"FAIL func/slow video_out setup: {offset:+.2f} ps from the layout at vo_data[0]" in output, output
+    assert "72 passed, 1 failed" in output, output
+
+
+def test_port_timed_by_model_only_fails(tmp_path):
+    layout_figures = {("shift", "fast", "s_axi_rdata[0]", "hold"): None}
+    code, output = run_timing(write_timing(tmp_path / "model_only", layout_figures=layout_figures))
+    assert code != 0, output
+    assert "FAIL shift/fast register hold: s_axi_rdata[0] has no timed path on the layout" in output, output
+
+
+def test_cut_group_timed_fails(tmp_path):
+    layout_figures = {("func", "typical", "scan_out[0]", "setup"): 400.0}
+    code, output = run_timing(write_timing(tmp_path / "cut", layout_figures=layout_figures))
+    assert code != 0, output
+    assert "FAIL func/typical scan setup: the constraints cut this group, yet the layout times scan_out[0]" \
+        in output, output
+
+
+def test_port_in_no_group_fails(tmp_path):
+    code, output = run_timing(write_timing(tmp_path / "loose", extra_port="test_mode"))
+    assert code != 0, output
+    assert "ports are in no group of the black-box report, first test_mode" in output, output
 
 
 def test_missing_report_fails(tmp_path):
