@@ -336,10 +336,14 @@ test or run that covers it.
      - Medium
      - The black-box timing writes the worst slack of each port, as the new
        reference already does, and the check compares port by port and
-       fails a port that one side times and the other does not.
-     - To be added: two script tests of ``scripts/check_handoff.py``, one
-       with a port missing from the model and one with a port 30 ps
-       optimistic under a group worst that matches.
+       fails a port that one side times and the other does not. Compared
+       so, revision D's models fail 27 of 72 group checks, mostly the hold
+       of the AXI read data, which they read up to 59 ps optimistic; the
+       group comparison had hidden it. The failures stay listed.
+     - Script tests of ``scripts/check_handoff.py`` (a port missing from
+       the model, a port 30 ps optimistic, each under a group worst that
+       matches); ``make check-handoff-d`` with the arcs of ``vo_data[3]``
+       removed from a copy of the slow model fails.
    * - E3
      - The pruning in ``flow/eco_e.tcl`` keeps every wire element whose two
        ends still lead to pins, and finds pins by their bounding box on any

@@ -44,6 +44,21 @@ mcif_d,setup_slack_ns,0.00937
 mcif_d,synth_cells,41840
 mcif_d,timed_endpoints,51346
 mcif_d,wire_length_um,505120
+mcif_e,bench_clocks_per_pixel,1
+mcif_e,bench_extra_latency,25
+mcif_e,cell_area_um2,8265.27
+mcif_e,core_area_um2,75792.2
+mcif_e,die_area_um2,77059.5
+mcif_e,excepted_endpoints,40
+mcif_e,exceptions,12
+mcif_e,hold_slack_ns,0.002824
+mcif_e,max_delays_ns,2.526
+mcif_e,period_ns,0.842
+mcif_e,power_mw,105.799
+mcif_e,setup_slack_ns,0.009133
+mcif_e,synth_cells,41890
+mcif_e,timed_endpoints,51368
+mcif_e,wire_length_um,506191
 mcif_eco,bench_clocks_per_pixel,1
 mcif_eco,bench_extra_latency,25
 mcif_eco,cell_area_um2,8869.51
