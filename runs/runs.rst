@@ -14,7 +14,7 @@ counts global-route edges over capacity, and DRC counts the router's
 markers. Every layout run used 8 threads. Sign-off ran 4 jobs up to run
 04, 10 in runs 05 and 06, 12 in run 07, 8 in run 08, and 10 (revision A)
 and 12 (revision B) in run 09, 8 in runs 10 and 12, 8 or 9 in run 11, and
-8 in runs 14 and 16.
+8 in runs 14, 16 and 17.
 
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
@@ -58,11 +58,15 @@ Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   H
 15    603950f   13      release 1.2,        392.58 x      +83.5     0          +4.3 (A,   0         0      8,870 (A,
                         clean checkout      196.29        (A-C),               B), +4.5                    B), 8,880
                                                           +9.4 (D)             (C), +2.8                   (C), 8,265
+                                                                               (D)                         (D)
 16a   9a95db6   13      metal change E,     392.58 x      +9.1      0          +2.8       0         0      8,265
                         whole sign-off (E)  196.29
 16b   3bb2d2a   13      metal change E,     392.58 x      +9.1      0          +2.8       0         0      8,265
                         whole sign-off (E)  196.29
-                                                                               (D)                         (D)
+17    fd9f489   13      release 1.3,        392.58 x      +83.5     0          +4.3 (A,   0         0      8,870 (A,
+                        clean checkout      196.29        (A-C),               B), +4.5                    B), 8,880
+                                                          +9.4 (D)             (C), +2.8                   (C), 8,265
+                                                          +9.1 (E)             (D, E)                      (D, E)
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 
 Run 01 set the tap count (Run 01: First Placement and Tap Count). Run 02
@@ -124,6 +128,15 @@ change from its spare cells and signed it off with ``--record`` (Run 16:
 Revision E Signed Off). Run 16a failed the frozen check on M1 alone, whose
 V1 vias sign-off counts as M1 shapes; run 16b, with M1 out of the frozen
 layers, passed. The trials of the change stage are listed in that record.
+
+Version 1.3 is commit fd9f489. Run 17 is its release run: ``make signoff``
+with 8 threads and the release bars, from a fresh clone beside the locked
+limits, in 140 minutes. All five revisions gave ``SIGNOFF PASS``, the
+record and lock checks passed, and so did 6 of 6 project checks of
+revision A, 2 of 2 of revision B, 7 of 7 of revision C, 8 of 9 of revision
+D and 9 of 9 of revision E. The hand-off checks, which now compare each
+port, failed in all five revisions, on the models' AXI and reset ports
+(Run 17: Release 1.3).
 
 The RTL was frozen at commit 97c6588, which set the tap count. Every later
 change is in the layout stages, the constraints, the testbench or the

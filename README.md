@@ -7,13 +7,109 @@ pixel along its motion vector: 13 bilinear taps along the vector, a box
 average, and a gain that reliability and local noise reduce. It runs one
 pixel per clock at 1.188 GHz in ASAP7 and emits every pixel three lines plus
 25 clocks after it entered. The block `mcif` is one flat level with 14 SRAM
-macros on an L-shaped die of 392.58 x 196.29 um. It is built in four
+macros on an L-shaped die of 392.58 x 196.29 um. It is built in five
 revisions: A, the base layout; B, which moves video out to the south edge
 by a pin-move ECO; C, which adds the `REL_MIN` register by a functional
-ECO on the routed layout of B; and D, revision C's function laid out anew
-for less power and area, with spare cells.
+ECO on the routed layout of B; D, revision C's function laid out anew
+for less power and area, with spare cells; and E, which adds the
+`INFO.REVISION` and `STATUS.REL_LOW` fields to D by a metal-only change
+from D's spare cells.
 
 ![Routed layout of revision A](doc/images/mcif_routed.png)
+
+## Release 1.3
+
+Version 1.3 is commit fd9f489. Its release run (run 17, `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release` from a fresh clone beside the locked
+limits, 140 minutes) gave `SIGNOFF PASS` for all five revisions with the
+record and lock checks passing, 6 of 6 project checks of revision A, 2 of
+2 of revision B, 7 of 7 of revision C, 8 of 9 of revision D and 9 of 9 of
+revision E, with the figures below (`runs/r17_release.rst`). The hand-off
+checks, which now compare the timing models port by port with sign-off's
+timing, failed in all five revisions, as listed below. The layouts of A to
+D are the same files as in release 1.2, and that of E as in run 16b.
+Commits after fd9f489 change documents and run records only.
+
+Release 1.3 adds revision E, the revision to integrate. It gives software
+the two fields it lacked: `INFO` bits [23:16], `REVISION`, read 0x45 (the
+letter E; revisions A to D read 0), and `STATUS` bit 5, `REL_LOW`, which is
+set when a block vector is filtered as if its reliability were 0 because
+it lies below a nonzero `REL_MIN`, and cleared by writing 1
+(functional specification, section 8.1; interface specification, section
+5.3). Everything else, the video output included, is revision D's.
+Revision E was made in metal alone, as it would be once revision D's base
+layers had gone to the mask shop: `make eco-e` restarts from revision D's
+routed database, connects 28 of its 658 spare cells in six islands (five
+spare flops among them, joined to four scan chains), cuts 68 tie inputs,
+and routes the 70 changed nets on M2 to M4, keeping the wires of the nets
+it touches where they still serve. No cell is added, removed, moved or
+resized, the clock tree is revision D's, and the GDS differs from revision
+D's on M2, M3, M4, V1, V2 and V3 alone. The record of the change is
+`doc/mcif_e_eco.tsv`, and `doc/mcif_e_spares.tsv` is revision D's spare
+list with the used cells marked (physical design plan, section 12;
+integration notes, section 12).
+
+![Routed layout of revision E, changed nets and used spares selected](doc/images/mcif_e.png)
+
+Revision E's figures come from run 16b, the whole sign-off with `--record`
+of the layout of commit 3bb2d2a, which has not changed since
+(`runs/r16_revision_e.rst`). Revision D's come from run 14.
+
+| Target or goal | Limit | Revision E | Revision D | Source |
+|---|---|---|---|---|
+| Pixel clock, SS, 5 % OCV, 25 ps | 842 ps | setup +9.1 ps | +9.4 ps | sign-off, runs 16b and 14 |
+| Setup at TT and FF | >= 0 | +157.3, +226.2 ps | +156.8, +225.7 ps | sign-off |
+| Hold at SS, TT and FF, 8 ps | >= 0 | +27.2, +12.4, +2.8 ps | +28.5, +12.4, +2.8 ps | sign-off |
+| Scan shift | 10 ns | setup +746.0 ps, hold +2.8 ps | same | sign-off |
+| Port budgets (video in/out 421 ps, vector 380, AXI 760) | met | inputs +128.7 / +171.1 ps, outputs +120.1 / +301.5 ps at SS (`clk_pix` / `clk_reg`) | +128.4 / +167.9, +120.4 / +304.7 | `make e-clock-groups`, run 16b |
+| Cells added, removed, moved, resized (goals) | 0 each | 0, 0, 0, 0 | | sign-off frozen and goals |
+| Base layers, clock tree, pins, pin order, outline, V4 to V8 and M5 to M9 | revision D's | unchanged | | sign-off frozen check |
+| Masks that differ from revision D | fewest | M2, M3, M4, V1, V2, V3 | | `make check-e-masks` |
+| Power at SS (goal) | at most 107.0 mW | 105.80 mW | 105.80 mW | sign-off goal |
+| Cell area with spares (goal) | at most 8,700 um2 | 8,265.3 um2 | 8,265.3 um2 | sign-off goal |
+| Spare cells used, left | reported | 28 used, 630 left | 658 | `make eco-record-e` |
+| Spare cells in reach | every logic cell within 25 um of a free one | farthest 22.98 um | 22.95 um | `make check-e-spares` |
+| Nets routed again | reported | 70 | | sign-off frozen |
+| Wire length | reported | 506,191 um (+1,071, on M2 to M4) | 505,120 um | sign-off |
+| Changed nets' worst slack | >= 0 | setup +33.5 ps at SS, hold +21.9 ps at FF | | `make e-net-slack`, run 16b |
+| Scan chains | within 5 % | 740 to 742 flops, 0 mismatches in shift | 740 | `make checks-e` |
+| SLVT share | at most 25 % | 0.67 % | 0.67 % | `make check-e-vt` |
+| Static IR drop per rail at SS | at most 3 % | 0.99 % | 0.99 % | `make check-e-ir` |
+| Clock gating | bars of the check | `clk_pix` 95.6 %, `clk_reg` 62.2 % | same | `make check-e-cg` |
+| Mutants of the change | every one caught | 35 of 35 | | `make mutants-e` |
+
+Closed: revision E is **signed off**: `SIGNOFF PASS` with `--record` (run
+16b, 29 passed) and with `--release` (run 17, 30 passed, nothing open), in
+both modes at SS, TT and FF. All nine
+project checks of revision E pass, and its twelve testbench runs catch all
+35 mutants of the change. The review of the change found five faults (E1 to
+E5 in `doc/design_review.rst`); E1, E3, E4 and E5 are fixed, and E2 made the
+hand-off check compare port by port, which the models fail (below). Revisions A to D keep their release
+1.2 layouts, byte for byte.
+
+Open, or checked in part:
+
+* The hand-off check now takes its reference from sign-off's own timer and
+  compares each port. Compared group by group (`make check-handoff-d` at
+  commit 9ad8fa1), revision D passed all 61 checks, the group that release
+  1.2 failed included (`mv_valid` now agrees within 4.5 ps). Compared port
+  by port, the check fails 27 of 72 group checks on revisions D and E and
+  14 on revisions A to C (run 17): the timing models read the hold of the
+  AXI read data up to 59 ps optimistic (the model's early clock-to-output of
+  `s_axi_rdata[11]` is 730.9 ps, sign-off's early path 655.5 ps), and some
+  input ports up to 23 ps apart. These ports keep about 400 ps of hold at
+  the block, but an integrator must not trust the models' early arcs on
+  them. The cause in the model writer is not traced.
+* Setup at SS is +9.1 ps, 0.24 ps less than revision D's, on revision D's
+  worst path (the pixel reset synchronizer to the line store's clock gate),
+  which no changed net lies on; the cause of the difference was not traced.
+  Hold at FF is +2.8 ps.
+* DRC is sampled: the main draw and five more seeds judged 325 of 800
+  windows with no violation, 32 of the 42 windows that the change touches
+  among them; the ten others are listed in `runs/r16_revision_e.rst`.
+* The leakage goal of revision D stays missed in revision E (1.991 mW), for
+  the reason given under release 1.2.
+* The items that release 1.0 leaves open below hold for revision E too.
 
 ## Release 1.2
 
@@ -282,15 +378,17 @@ the ASAP7 platform of the open flow. `build/` is a link to a folder under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and check-script tests, sign-off's lock, design, bench and mutant checks (and lock, design and bench of revision C, lock and design of revision D), synthesis, the flow through global placement, the early sign-off check, the equivalence proof, the floorplan and scan check, and revision D's placement with its spare check |
+| `make ci` | The test command: model and check-script tests, sign-off's lock, design, bench and mutant checks (and lock, design and bench of revisions C and E, lock and design of revision D), synthesis, the flow through global placement, the early sign-off check, the equivalence proof, the floorplan and scan check, and revision D's placement with its spare check |
 | `make finish views` | Every stage to GDS and the timing models, abstract, netlist, SPEF and SDC |
 | `make eco eco-views` | Revision B: the pin-move ECO on the finished revision A layout, and its views |
 | `make eco-c eco-c-views` | Revision C: the patched RTL, its synthesis, the functional ECO on the routed revision B layout, and its views |
 | `make bench-c checks-c eco-c-paths` | Revision C: its twelve testbench runs, its project checks, and the slack of its new paths |
 | `make layout-d views-d checks-d` | Revision D: every stage to GDS from revision C's netlist, its views, and its project checks |
+| `make bench-e eco-e views-e checks-e` | Revision E: its twelve testbench runs, the metal-only change on revision D's routed layout, its views, and its project checks |
+| `make eco-record-e e-net-slack mutants-e` | Revision E: the record of the spares, pins and ties of the change, the slack of every changed net, and the mutants of its RTL change |
 | `make analysis-c analysis-d sram-clocks-d spares-d` | Hold cells by class with their need, power by kind, SRAM clock leads, and the list of spare cells |
 | `make handoff check-handoff` | The hand-off folder of each revision with its manifest, and the check of its abstract and timing models |
-| `make signoff` | The four revisions to GDS with their hand-off folders, the whole sign-off run of each (`SIGNOFF_FLAGS=--release` for the release bars), the project's own checks, the hand-off checks and the clock-group reports |
+| `make signoff` | The five revisions to GDS with their hand-off folders, the whole sign-off run of each (`SIGNOFF_FLAGS=--release` for the release bars), the project's own checks, the hand-off checks and the clock-group reports |
 | `make checks eco-checks` | The project's checks of the finished layouts |
 | `make clock-groups region-report unit-counts drc-windows` | Reports: slack by clock group, utilization and congestion by region, cells by unit, DRC windows judged |
 | `make bench` | The testbench on the RTL |
@@ -301,8 +399,8 @@ the ASAP7 platform of the open flow. `build/` is a link to a folder under
 |---|---|
 | `doc/` | Specification, interface, physical design plan, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file (`rtl/files.f`), as released for revisions A and B |
-| `eco/` | Revision C: the RTL patch, its registers and its named paths |
-| `designs/` | The design description of revisions C and D |
+| `eco/` | Revision C: the RTL patch, its registers and its named paths; revision E: the RTL patch, the spare connections and scan joins |
+| `designs/` | The design descriptions of revisions C (also D) and E |
 | `model/` | Bit-exact reference model and its tests |
 | `tb/`, `tests/` | Testbench, case generator and generated cases |
 | `constraints/` | SDC by mode and revision |
