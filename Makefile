@@ -320,8 +320,16 @@ HANDOFF_CHECKS    = $(addprefix check-handoff-,$(HANDOFF_REVISIONS))
 # run passed the layout of the hand-off folder.
 HANDOFF_TIMER := openroad -no_splash -no_init -threads 1 -exit
 
+# The chip-level comparison times a wrapper top with the block as one
+# instance, once with the timing model and once with the final netlist and
+# the sign-off run's parasitics under the instance path, in the open timer
+# that sign-off runs. Each mode and corner is a session of its own.
+CHIP_TIMER := sta -no_splash -no_init -threads 1 -exit
+
+# HANDOFF_FOLDER and HANDOFF_WORK point a check at another hand-off folder,
+# as the probes below do.
 $(HANDOFF_CHECKS): check-handoff-%:
-	@folder=$(BUILD)/handoff/mcif_$*; work=$(BUILD)/checks/handoff/mcif_$*; \
+	@folder=$(or $(HANDOFF_FOLDER),$(BUILD)/handoff/mcif_$*); work=$(or $(HANDOFF_WORK),$(BUILD)/checks/handoff/mcif_$*); \
 	layout=$(HANDOFF_LAYOUT.$*); signoff=$(HANDOFF_SIGNOFF.$*); \
 	rm -rf $$work; mkdir -p $$work; \
 	$(PYTHON) scripts/check_handoff.py pins --lef $$folder/mcif.lef --pins $$folder/$(HANDOFF_PINS.$*) \
@@ -349,7 +357,51 @@ $(HANDOFF_CHECKS): check-handoff-%:
 	for job in $$jobs; do wait $$job || status=1; done; \
 	$(PYTHON) scripts/check_handoff.py timing --boundary $$work --layout $$work --database $$layout/mcif.odb \
 	    --handoff $$folder --signoff $$signoff || status=1; \
+	jobs=""; \
+	for spef in SS TT FF; do \
+	    $(PYTHON) scripts/port_parasitics.py $$signoff/parasitics/$$spef.spef --instance u_block \
+	        --out $$work/ports_$$spef.spef || status=1; \
+	done; \
+	for mode in func shift; do \
+	    for corner in $(VIEW_CORNERS); do \
+	        case $$corner in slow) spef=SS;; typical) spef=TT;; fast) spef=FF;; esac; \
+	        for view in model netlist; do \
+	            log=$$work/chip_$${view}_$${mode}_$$corner.log; \
+	            ( VIEW=$$view MODE=$$mode CORNER=$$corner HANDOFF=$$folder SIGNOFF=$$signoff RESULTS=$$work \
+	                PORT_SPEF=$$work/ports_$$spef.spef REPORT=$$work/chip_$${view}_$${mode}_$$corner.tsv \
+	                $(CHIP_TIMER) scripts/chip_timing.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; } ) & \
+	            jobs="$$jobs $$!"; \
+	        done; \
+	    done; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	$(PYTHON) scripts/check_handoff.py chip --boundary $$work --chip $$work --signoff $$signoff || status=1; \
 	exit $${status:-0}
+
+# The probes: a copy of a hand-off folder whose models are made wrong on
+# purpose, once with the early clock-to-output arcs 10 % too slow and once
+# with the arcs of one port removed. Each must fail both comparisons on the
+# ports, with its pins and its signed-layout guard passing.
+PROBE_REVISION ?= e
+PROBES         := slow-early drop-port
+
+.PHONY: check-handoff-probes
+check-handoff-probes:
+	@status=0; \
+	for probe in $(PROBES); do \
+	    dir=$(BUILD)/checks/probes/$$probe; folder=$$dir/handoff; \
+	    rm -rf $$dir; mkdir -p $$dir; cp -r $(BUILD)/handoff/mcif_$(PROBE_REVISION) $$folder; \
+	    for model in mcif mcif_shift; do \
+	        for corner in $(VIEW_CORNERS); do \
+	            $(PYTHON) scripts/bad_model.py $$probe $(BUILD)/handoff/mcif_$(PROBE_REVISION)/$${model}_$$corner.lib \
+	                --out $$folder/$${model}_$$corner.lib || status=1; \
+	        done; \
+	    done; \
+	    $(MAKE) --no-print-directory check-handoff-$(PROBE_REVISION) HANDOFF_FOLDER=$$folder HANDOFF_WORK=$$dir/work \
+	        > $$dir/check.log 2>&1 && { echo "probe $$probe: the hand-off check passed a wrong model"; status=1; }; \
+	    $(PYTHON) scripts/check_probe.py $$dir/check.log --probe $$probe || status=1; \
+	done; \
+	exit $$status
 
 check-handoff:
 	@passed=0; failed=0; \
@@ -444,12 +496,16 @@ bumps: $(BUILD)/floorplan/mcif.odb
 # SIGNOFF_FLAGS=--release applies the release bars to every run
 SIGNOFF_FLAGS ?=
 
-signoff: finish views eco eco-views eco-c eco-c-views views-d synth-e views-e handoff
+# The timing models are written from the parasitics of each sign-off run, so
+# the views and hand-off folders follow the runs.
+signoff: finish eco eco-c synth-e $(FINISH_DIR)/clock.rpt $(ECO_C_DIR)/clock.rpt \
+         $(D_FINISH_DIR)/clock.rpt $(E_ECO_DIR)/clock.rpt
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(CONFIG) || status=$$?; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(ECO_CONFIG) || status=1; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_C_CONFIG) || status=1; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_D_CONFIG) || status=1; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_E_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory views eco-views eco-c-views views-d views-e handoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory checks-c || status=1; \

@@ -131,34 +131,44 @@ VIEW_FILES    = mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc \
                 $(foreach corner,$(VIEW_CORNERS),mcif_$(corner).spef) \
                 $(foreach model,$(VIEW_MODELS),$(model).lib $(model).arrival)
 
-# $(call write_views,LAYOUT_DIR,FUNC_SDC) in the recipe of OUT/mcif.lef
+# $(call write_views,LAYOUT_DIR,FUNC_SDC,SIGNOFF_DIR) in the recipe of OUT/mcif.lef
+# The models are written from the parasitics of the revision's sign-off run,
+# so that their arcs follow sign-off's extraction. The writer leaves the
+# derates off its delay arcs and cannot express a bound that ignores clock
+# latency, so each model is corrected after it is written.
 define write_views
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp $(1)/mcif_slow.spef $(@D)/mcif_slow.spef
-	cp $(1)/mcif_slow.spef $(@D)/mcif_typical.spef
-	cp $(1)/mcif_fast.spef $(@D)/mcif_fast.spef
+	cp $(3)/parasitics/SS.spef $(@D)/mcif_slow.spef
+	cp $(3)/parasitics/TT.spef $(@D)/mcif_typical.spef
+	cp $(3)/parasitics/FF.spef $(@D)/mcif_fast.spef
 	for mode in func shift; do \
-	    if [ $$mode = func ]; then sdc=$(2); else sdc=$(SHIFT_SDC); fi; \
+	    if [ $$mode = func ]; then sdc=$(2); prefix=mcif; else sdc=$(SHIFT_SDC); prefix=mcif_shift; fi; \
 	    for corner in $(VIEW_CORNERS); do \
-	        log=$(@D)/views_$${mode}_$$corner.log; \
+	        log=$(@D)/views_$${mode}_$$corner.log; model=$(@D)/$${prefix}_$$corner; \
 	        INPUT=$(1)/mcif.odb SPEF=$(@D)/mcif_$$corner.spef SDC=$$sdc \
 	            MODE=$$mode CORNER=$$corner RESULTS=$(@D) \
 	            $(PNR) -log $$log flow/views.tcl > /dev/null \
 	            || { tail -20 $$log; exit 1; }; \
+	        $(PYTHON) scripts/correct_model.py --writer $$model.writer.lib --ideal $$model.ideal.lib \
+	            --step $$model.step --out $$model.lib >> $$log 2>&1 \
+	            || { tail -5 $$log; exit 1; }; \
 	    done; \
 	done
 	cp $(1)/mcif.gds $(1)/mcif.def $(1)/mcif.v $(1)/mcif.sdc $(1)/mcif_shift.sdc $(@D)/
 	@ls $(@D)
 endef
 
-INPUTS.views   = $(FLOW_COMMON) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) \
-                 $(addprefix $(FINISH_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc \
-                                            mcif_slow.spef mcif_fast.spef)
+# Parasitics of a sign-off run, which the models are written from
+signoff_parasitics = $(addprefix $(1)/parasitics/,SS.spef TT.spef FF.spef)
+
+INPUTS.views   = $(FLOW_COMMON) flow/views.tcl scripts/correct_model.py $(FUNC_SDC) $(SHIFT_SDC) \
+                 $(addprefix $(FINISH_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc) \
+                 $(call signoff_parasitics,$(HANDOFF_SIGNOFF.a))
 SETTINGS.views = $(PNR) $(PNR_VERSION) $(PLATFORM_DIR) $(VIEW_CORNERS)
 
 $(VIEWS_DIR)/mcif.lef: $(BUILD)/stamps/views.sha
-	$(call write_views,$(FINISH_DIR),$(FUNC_SDC))
+	$(call write_views,$(FINISH_DIR),$(FUNC_SDC),$(HANDOFF_SIGNOFF.a))
 
 $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)): $(VIEWS_DIR)/mcif.lef
 
@@ -200,13 +210,13 @@ eco: $(ECO_DIR)/mcif.odb
 
 # The functional views read the constraints that the ECO wrote out in full,
 # since the revision B file sources those of revision A.
-INPUTS.eco-views   = $(FLOW_COMMON) flow/views.tcl $(SHIFT_SDC) \
-                     $(addprefix $(ECO_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc \
-                                             mcif_slow.spef mcif_fast.spef)
+INPUTS.eco-views   = $(FLOW_COMMON) flow/views.tcl scripts/correct_model.py $(SHIFT_SDC) \
+                     $(addprefix $(ECO_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc) \
+                     $(call signoff_parasitics,$(HANDOFF_SIGNOFF.b))
 SETTINGS.eco-views = $(SETTINGS.views)
 
 $(ECO_VIEWS_DIR)/mcif.lef: $(BUILD)/stamps/eco-views.sha
-	$(call write_views,$(ECO_DIR),$(ECO_DIR)/mcif.sdc)
+	$(call write_views,$(ECO_DIR),$(ECO_DIR)/mcif.sdc,$(HANDOFF_SIGNOFF.b))
 
 $(addprefix $(ECO_VIEWS_DIR)/,$(VIEW_FILES)): $(ECO_VIEWS_DIR)/mcif.lef
 

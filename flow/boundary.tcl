@@ -109,15 +109,14 @@ close $source
 
 # Sign-off counts each budget from a register near the mean clock arrival,
 # here from the clock edge at the block's pin, so every slack is moved by
-# that register's arrival. An input budget starts at its late arrival for
-# setup and at its early one for hold. An output budget ends at the mean,
-# since the common part of the launch and reference clock paths is credited
-# back there.
+# that register's arrival. Sign-off's timer takes the reference register's
+# late arrival for setup and its early one for hold, on inputs and outputs
+# alike, and credits no common clock path between it and the block's own
+# register, so the early and late mean arrivals stand in for it here.
 #
-# The reset bounds start at no clock and ignore clock latency, but the
-# model's setup arc of a reset is shortened by the synchronizer's early clock
-# arrival. That arrival is taken off the slack here, with the mean early
-# arrival standing in for the synchronizer's own.
+# The reset bounds start at no clock and ignore clock latency. The model
+# step writes the arcs of these inputs with ideal clocks, so their slack is
+# taken as it stands.
 set report [open $::env(REPORT) w]
 puts $report "mode\t$mode"
 puts $report "corner\t$corner"
@@ -141,21 +140,23 @@ foreach direction {input output} ports [list [all_inputs -no_clocks] [all_output
             foreach path $paths {
                 if {$direction eq "output"} {
                     set clock [get_property $path endpoint_clock]
-                    set shift [expr {$check eq "setup" ? "mean" : "-mean"}]
+                    set shift [expr {$check eq "setup" ? "late" : "-early"}]
                 } elseif {[get_property $path startpoint_clock] ne ""} {
                     set clock [get_property $path startpoint_clock]
                     set shift [expr {$check eq "setup" ? "-late" : "early"}]
                 } else {
                     set clock [get_property $path endpoint_clock]
-                    set shift [expr {$check eq "setup" ? "-early" : "late"}]
+                    set shift none
                 }
                 set clock_name [get_name $clock]
                 if {![dict exists $arrival $clock_name]} {
                     error "boundary: no clock arrival for $clock_name"
                 }
-                set sign [expr {[string index $shift 0] eq "-" ? -1 : 1}]
-                set time [dict get $arrival $clock_name [string trimleft $shift -]]
-                set slack [expr {[get_property $path slack] + $sign * $time}]
+                set slack [get_property $path slack]
+                if {$shift ne "none"} {
+                    set sign [expr {[string index $shift 0] eq "-" ? -1 : 1}]
+                    set slack [expr {$slack + $sign * [dict get $arrival $clock_name [string trimleft $shift -]]}]
+                }
                 if {$worst eq "" || $slack < $worst} {
                     set worst $slack
                     set worst_clock $clock_name

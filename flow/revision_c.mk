@@ -143,13 +143,13 @@ $(ECO_C_DIR)/clock.rpt: $(ECO_C_DIR)/mcif.odb scripts/clock_report.tcl $(FLOW_CO
 # Views and hand-off
 # ----------------------------------------------------------------------------
 
-INPUTS.eco-c-views   = $(FLOW_COMMON) flow/views.tcl $(SHIFT_SDC) \
-                       $(addprefix $(ECO_C_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc \
-                                                 mcif_slow.spef mcif_fast.spef)
+INPUTS.eco-c-views   = $(FLOW_COMMON) flow/views.tcl scripts/correct_model.py $(SHIFT_SDC) \
+                       $(addprefix $(ECO_C_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc) \
+                       $(call signoff_parasitics,$(HANDOFF_SIGNOFF.c))
 SETTINGS.eco-c-views = $(SETTINGS.views)
 
 $(ECO_C_VIEWS_DIR)/mcif.lef: $(BUILD)/stamps/eco-c-views.sha
-	$(call write_views,$(ECO_C_DIR),$(ECO_C_DIR)/mcif.sdc)
+	$(call write_views,$(ECO_C_DIR),$(ECO_C_DIR)/mcif.sdc,$(HANDOFF_SIGNOFF.c))
 
 $(addprefix $(ECO_C_VIEWS_DIR)/,$(VIEW_FILES)): $(ECO_C_VIEWS_DIR)/mcif.lef
 

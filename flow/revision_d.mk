@@ -175,15 +175,15 @@ $(D_FINISH_DIR)/clock.rpt: $(D_FINISH_DIR)/mcif.odb scripts/clock_report.tcl $(R
 # Views and hand-off
 # ----------------------------------------------------------------------------
 
-INPUTS.views-d   = $(REV_D_COMMON) flow/views.tcl $(SHIFT_SDC) \
-                   $(addprefix $(D_FINISH_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc \
-                                                mcif_slow.spef mcif_fast.spef)
+INPUTS.views-d   = $(REV_D_COMMON) flow/views.tcl scripts/correct_model.py $(SHIFT_SDC) \
+                   $(addprefix $(D_FINISH_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc) \
+                   $(call signoff_parasitics,$(HANDOFF_SIGNOFF.d))
 SETTINGS.views-d = $(SETTINGS.views) d
 
 # Each tool run of the views reads revision D's libraries
 $(D_VIEWS_DIR)/mcif.lef: export FLOW_VARIANT = d
 $(D_VIEWS_DIR)/mcif.lef: $(BUILD)/stamps/views-d.sha
-	$(call write_views,$(D_FINISH_DIR),$(D_FINISH_DIR)/mcif.sdc)
+	$(call write_views,$(D_FINISH_DIR),$(D_FINISH_DIR)/mcif.sdc,$(HANDOFF_SIGNOFF.d))
 
 $(addprefix $(D_VIEWS_DIR)/,$(VIEW_FILES)): $(D_VIEWS_DIR)/mcif.lef
 

@@ -166,14 +166,14 @@ eco-record-e:
 
 E_VIEWS_DIR := $(REV_E_DIR)/views
 
-INPUTS.views-e   = $(REV_D_COMMON) flow/variant_e.tcl flow/views.tcl $(SHIFT_SDC) \
-                   $(addprefix $(E_ECO_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc \
-                                             mcif_slow.spef mcif_fast.spef)
+INPUTS.views-e   = $(REV_D_COMMON) flow/variant_e.tcl flow/views.tcl scripts/correct_model.py $(SHIFT_SDC) \
+                   $(addprefix $(E_ECO_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc) \
+                   $(call signoff_parasitics,$(HANDOFF_SIGNOFF.e))
 SETTINGS.views-e = $(SETTINGS.views) e
 
 $(E_VIEWS_DIR)/mcif.lef: export FLOW_VARIANT = e
 $(E_VIEWS_DIR)/mcif.lef: $(BUILD)/stamps/views-e.sha
-	$(call write_views,$(E_ECO_DIR),$(E_ECO_DIR)/mcif.sdc)
+	$(call write_views,$(E_ECO_DIR),$(E_ECO_DIR)/mcif.sdc,$(HANDOFF_SIGNOFF.e))
 
 $(addprefix $(E_VIEWS_DIR)/,$(VIEW_FILES)): $(E_VIEWS_DIR)/mcif.lef
 

@@ -46,26 +46,62 @@ read_spef $::env(SPEF)
 # kept for the clock arrival below.
 set drivers {}
 set source [open $::env(SDC)]
+set text [read $source]
+close $source
 set sdc [open $results/$name.sdc w]
-foreach line [split [read $source] \n] {
+foreach line [split $text \n] {
     if {[string match "set_driving_cell *" [string trim $line]]} {
         lappend drivers $line
     } else {
         puts $sdc $line
     }
 }
-close $source
 close $sdc
 
 set ::clock_tree_built 1
 read_sdc $results/$name.sdc
 set_propagated_clock [all_clocks]
 
+# Derates and clockless bounds of the constraints
+# The model step applies the design-wide derates to the arcs that the
+# writer leaves underated, and takes the arcs of inputs that are bounded
+# with -ignore_clock_latency from a model with ideal clocks.
+set early {}
+set late {}
+set unclocked {}
+foreach line [split [string map [list "\\\n" " "] $text] \n] {
+    set line [string trim $line]
+    if {[regexp {^set_timing_derate\s} $line] && ![string match {*\[get_*} $line]} {
+        set side [expr {[string match "* -early *" "$line "] ? "early" : "late"}]
+        lappend $side [lindex $line end]
+    }
+    if {[regexp {^set_max_delay\s} $line] && [string match "*-ignore_clock_latency*" $line]} {
+        foreach {match braced bare} [regexp -all -inline {\-from\s+\[get_ports\s+(?:\{([^\}]*)\}|(\S+?))\]} $line] {
+            lappend unclocked {*}$braced {*}$bare
+        }
+    }
+}
+foreach side {early late} {
+    set values [lsort -unique -real [set $side]]
+    if {[llength $values] != 1} {
+        error "views: expected one design-wide $side derate, found '[set $side]'"
+    }
+    set $side [lindex $values 0]
+}
+set step [open $results/$name.step w]
+puts $step "early $early"
+puts $step "late $late"
+puts $step "unclocked [lsort -unique $unclocked]"
+close $step
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name $name $results/$name.lib
+write_timing_model -library_name $name $results/$name.writer.lib
+unset_propagated_clock [all_clocks]
+write_timing_model -library_name $name $results/$name.ideal.lib
+set_propagated_clock [all_clocks]
 
 # Clock arrival
 # The port budgets count from the mean clock arrival at the registers, which

@@ -358,41 +358,97 @@ def worst_port(figures, ports, check):
     return min(timed) if timed else None
 
 
-def compare_group(mode, group, check, ports, boundary, layout):
+def compare_group(mode, group, check, ports, boundary, layout, names=("black box", "layout")):
     """Faults of the group's ports in one check, and the port difference
-    nearest its bound as (difference, port), or None."""
+    nearest its bound as (difference, port), or None. The names are those of
+    the two reports, the one judged first."""
+    left, right = names
     cut = (mode, group, check) in CUT
     faults = []
     differences = []
     for port in ports:
         if port not in boundary:
-            faults.append(f"{port} is not in the black-box report")
+            faults.append(f"{port} is not in the {left} report")
             continue
         if port not in layout:
-            faults.append(f"{port} is not in the layout report")
+            faults.append(f"{port} is not in the {right} report")
             continue
         model = boundary[port][check]
         timed = layout[port][check]
         if cut:
             if model is not None or timed is not None:
-                side = "black box" if model is not None else "layout"
+                side = left if model is not None else right
                 faults.append(f"the constraints cut this group, yet the {side} times {port}")
         elif model is None and timed is not None:
-            faults.append(f"{port} has no timed path in the black box, {timed:.2f} ps on the layout")
+            faults.append(f"{port} has no timed path in the {left}, {timed:.2f} ps in the {right}")
         elif timed is None and model is not None:
-            faults.append(f"{port} has no timed path on the layout, {model:.2f} ps in the black box")
+            faults.append(f"{port} has no timed path in the {right}, {model:.2f} ps in the {left}")
         elif model is not None:
             difference = model - timed
             differences.append((difference, port))
             if not -PESSIMISM_PS <= difference <= OPTIMISM_PS:
-                faults.append(f"{difference:+.2f} ps from the layout at {port}, "
+                faults.append(f"{difference:+.2f} ps from the {right} at {port}, "
                               f"beyond +{OPTIMISM_PS:g} / -{PESSIMISM_PS:g} ps")
 
     if not cut and worst_port(boundary, ports, check) is None and worst_port(layout, ports, check) is None:
-        faults.append("no timed path in the black box or layout figures")
+        faults.append(f"no timed path in the {left} or {right} figures")
     nearest = max(differences, default=None,
                   key=lambda item: item[0] / OPTIMISM_PS if item[0] > 0 else -item[0] / PESSIMISM_PS)
     return faults, nearest
+
+
+def compare_views(report, compared, left_name, right_name):
+    """Port-by-port comparison of two reports for each mode and corner, with
+    the table of each group's worst port on either side and the port
+    difference nearest its bound."""
+    names = list(dict.fromkeys(group for groups, _, _ in compared.values() for group in groups))
+    print(f"tolerance +{OPTIMISM_PS:g} / -{PESSIMISM_PS:g} ps, difference = {left_name} - {right_name}, "
+          "nearest = the port difference nearest its bound")
+    print(f"{'mode':6} {'corner':8} {'group':10} {'check':6} "
+          f"{left_name:>10} {right_name:>10} {'diff':>7}  {'worst ports':34} {'nearest':>7}  port")
+    for (mode, corner), (groups, boundary, layout) in compared.items():
+        label = f"{mode}/{corner}"
+        members = defaultdict(list)
+        loose = []
+        for port in sorted(set(boundary) | set(layout)):
+            group = port_group(port, groups)
+            if group is None:
+                loose.append(port)
+            else:
+                members[group].append(port)
+        if loose:
+            report.result(label, False, f"{len(loose)} ports are in no group of the black-box report, "
+                          f"first {loose[0]}")
+
+        for group in names:
+            if group not in groups:
+                report.result(f"{label} {group}", False, "the black-box report has no such group")
+                continue
+            ports = members[group]
+            for side, figures in ((left_name, boundary), (right_name, layout)):
+                if not any(port in figures for port in ports):
+                    report.result(f"{label} {group}", False, f"the {side} report has no port of the group")
+                    break
+            else:
+                for check in CHECKS:
+                    name = f"{label} {group} {check}"
+                    faults, nearest = compare_group(mode, group, check, ports, boundary, layout,
+                                                    (left_name, right_name))
+                    model = worst_port(boundary, ports, check)
+                    timed = worst_port(layout, ports, check)
+                    blank = "cut" if (mode, group, check) in CUT else "none"
+                    row = (f"{mode:6} {corner:8} {group:10} {check:6} "
+                           f"{blank if model is None else f'{model[0]:.2f}':>10} "
+                           f"{blank if timed is None else f'{timed[0]:.2f}':>10}")
+                    if model is not None and timed is not None:
+                        row += f" {model[0] - timed[0]:+7.2f}  {model[1] + ' / ' + timed[1]:34}"
+                    if nearest is not None:
+                        row += f" {nearest[0]:+7.2f}  {nearest[1]}"
+                    print(row + ("  FAIL" if faults else ""))
+                    if faults:
+                        report.fail(name, faults)
+                    else:
+                        report.passed += 1
 
 
 def check_timing(args):
@@ -421,55 +477,46 @@ def check_timing(args):
                 continue
             compared[(mode, corner)] = (groups, boundary, layout)
 
-    # Every port is compared, and the table gives each group's worst port on
-    # either side and the port difference nearest its bound
-    names = list(dict.fromkeys(group for groups, _, _ in compared.values() for group in groups))
-    print(f"tolerance +{OPTIMISM_PS:g} / -{PESSIMISM_PS:g} ps, difference = black box - layout, "
-          "nearest = the port difference nearest its bound")
-    print(f"{'mode':6} {'corner':8} {'group':10} {'check':6} "
-          f"{'black box':>10} {'layout':>10} {'diff':>7}  {'worst ports':34} {'nearest':>7}  port")
-    for (mode, corner), (groups, boundary, layout) in compared.items():
-        label = f"{mode}/{corner}"
-        members = defaultdict(list)
-        loose = []
-        for port in sorted(set(boundary) | set(layout)):
-            group = port_group(port, groups)
-            if group is None:
-                loose.append(port)
-            else:
-                members[group].append(port)
-        if loose:
-            report.result(label, False, f"{len(loose)} ports are in no group of the black-box report, "
-                          f"first {loose[0]}")
+    compare_views(report, compared, "black box", "layout")
+    return report.finish()
 
-        for group in names:
-            if group not in groups:
-                report.result(f"{label} {group}", False, "the black-box report has no such group")
+
+def read_chip(path, view, mode, corner):
+    """Slack of every port in the chip wrapper, and the report's header."""
+    keys = ("mode", "corner", "view", "constraints", "model" if view == "model" else "parasitics")
+    header, groups, ports = read_ports(path, keys, mode, corner)
+    if header["view"] != view:
+        raise ValueError(f"{path}: made for the {header['view']} view, not the {view} view")
+    if groups:
+        raise ValueError(f"{path}: port groups belong in the black-box report")
+    return ports, header
+
+
+def check_chip(args):
+    """The model against the final netlist with sign-off's parasitics, both
+    in a chip wrapper under the hand-off constraints."""
+    report = Report("chip")
+    compared = {}
+    for mode in MODES:
+        for corner, signoff_corner in CORNERS.items():
+            label = f"{mode}/{corner}"
+            try:
+                groups, _ = read_boundary(os.path.join(args.boundary, f"{mode}_{corner}.tsv"), mode, corner)
+                model, _ = read_chip(os.path.join(args.chip, f"chip_model_{mode}_{corner}.tsv"),
+                                     "model", mode, corner)
+                path = os.path.join(args.chip, f"chip_netlist_{mode}_{corner}.tsv")
+                netlist, header = read_chip(path, "netlist", mode, corner)
+                expected = os.path.join(args.signoff, "parasitics", f"{signoff_corner}.spef")
+                if os.path.normpath(header["parasitics"]) != os.path.normpath(expected):
+                    raise ValueError(f"{path}: timed {header['parasitics']}, not the parasitics "
+                                     f"of the sign-off run, {expected}")
+                if os.path.getmtime(expected) > os.path.getmtime(os.path.join(args.signoff, "report.json")):
+                    raise ValueError(f"{expected} was written after the sign-off report")
+            except (OSError, ValueError) as error:
+                report.result(label, False, str(error))
                 continue
-            ports = members[group]
-            for side, figures in (("black-box", boundary), ("layout", layout)):
-                if not any(port in figures for port in ports):
-                    report.result(f"{label} {group}", False, f"the {side} report has no port of the group")
-                    break
-            else:
-                for check in CHECKS:
-                    name = f"{label} {group} {check}"
-                    faults, nearest = compare_group(mode, group, check, ports, boundary, layout)
-                    model = worst_port(boundary, ports, check)
-                    timed = worst_port(layout, ports, check)
-                    blank = "cut" if (mode, group, check) in CUT else "none"
-                    row = (f"{mode:6} {corner:8} {group:10} {check:6} "
-                           f"{blank if model is None else f'{model[0]:.2f}':>10} "
-                           f"{blank if timed is None else f'{timed[0]:.2f}':>10}")
-                    if model is not None and timed is not None:
-                        row += f" {model[0] - timed[0]:+7.2f}  {model[1] + ' / ' + timed[1]:34}"
-                    if nearest is not None:
-                        row += f" {nearest[0]:+7.2f}  {nearest[1]}"
-                    print(row + ("  FAIL" if faults else ""))
-                    if faults:
-                        report.fail(name, faults)
-                    else:
-                        report.passed += 1
+            compared[(mode, corner)] = (groups, model, netlist)
+    compare_views(report, compared, "model", "netlist")
     return report.finish()
 
 
@@ -493,9 +540,16 @@ def main(argv=None):
     timing.add_argument("--handoff", required=True, help="hand-off folder with its manifest")
     timing.add_argument("--signoff", required=True, help="sign-off output folder")
 
+    chip = commands.add_parser("chip", help="model against the netlist in a chip wrapper")
+    chip.add_argument("--boundary", required=True, help="folder of the black-box reports, for the port groups")
+    chip.add_argument("--chip", required=True, help="folder of the wrapper reports")
+    chip.add_argument("--signoff", required=True, help="sign-off output folder")
+
     args = parser.parse_args(argv)
     if args.command == "pins":
         return check_pins(args)
+    if args.command == "chip":
+        return check_chip(args)
     return check_timing(args)
 
 

@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_probe.py : a hand-off check on a wrong model failed for that reason
+# ============================================================================
+# Reads the log of a hand-off check that ran on a model made wrong on
+# purpose. The probe holds when the pins and the signed-layout guard passed
+# and both comparisons, the one against sign-off's timing and the one in the
+# chip wrapper, failed on port faults alone, the port of a drop-port probe
+# among them. Any other failure means a comparison did not run to its end,
+# and fails the probe.
+
+import argparse
+import re
+import sys
+
+SUMMARY = re.compile(r"^check_handoff (\w+): (\d+) passed, (\d+) failed$")
+FAULT = re.compile(r"^FAIL (\w+)/(\w+) (\w+) (setup|hold): (.*)$")
+DIFFERENCE = re.compile(r"^([-+]\d+\.\d+) ps from the (?:layout|netlist) at (\S+),")
+UNTIMED = re.compile(r"^(\S+) has no timed path in the (?:black box|model),")
+COMPARISONS = ("timing", "chip")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Judge a hand-off check run on a wrong model.")
+    parser.add_argument("log")
+    parser.add_argument("--probe", required=True, choices=("slow-early", "drop-port"))
+    parser.add_argument("--port", default="vo_data[3]", help="the port of a drop-port probe")
+    args = parser.parse_args(argv)
+
+    try:
+        with open(args.log) as stream:
+            lines = [line.rstrip("\n") for line in stream]
+    except OSError as error:
+        print(f"probe {args.probe}: {error}")
+        return 1
+
+    summaries = {}
+    section = None
+    faults = {name: [] for name in COMPARISONS}
+    problems = []
+    guard = False
+    for line in lines:
+        summary = SUMMARY.match(line)
+        if summary:
+            summaries[summary.group(1)] = (int(summary.group(2)), int(summary.group(3)))
+            section = None
+            continue
+        if line.startswith("tolerance "):
+            section = "timing" if "timing" not in summaries else "chip"
+            continue
+        if line.startswith("PASS signed layout"):
+            guard = True
+            continue
+        if not line.startswith("FAIL "):
+            continue
+        fault = FAULT.match(line)
+        if section is None or not fault:
+            problems.append(line)
+            continue
+        detail = fault.group(5)
+        difference = DIFFERENCE.match(detail)
+        untimed = UNTIMED.match(detail)
+        if difference:
+            faults[section].append((float(difference.group(1)), difference.group(2), fault.group(4),
+                                    fault.group(1), fault.group(2)))
+        elif untimed:
+            faults[section].append((None, untimed.group(1), fault.group(4), fault.group(1), fault.group(2)))
+        else:
+            problems.append(line)
+
+    if summaries.get("pins", (0, 1))[1] or "pins" not in summaries:
+        problems.append("the pins check did not pass")
+    if not guard:
+        problems.append("the signed-layout guard did not pass")
+    for name in COMPARISONS:
+        if name not in summaries:
+            problems.append(f"the {name} comparison gave no summary")
+        elif not faults[name]:
+            problems.append(f"the {name} comparison found no port fault")
+        if args.probe == "drop-port" and not any(port == args.port for _, port, *_ in faults[name]):
+            problems.append(f"the {name} comparison did not fault {args.port}")
+        if args.probe == "slow-early" and not any(check == "hold" and value is not None and value > 0
+                                                  for value, _, check, *_ in faults[name]):
+            problems.append(f"the {name} comparison found no optimistic hold")
+
+    for name in COMPARISONS:
+        timed = [fault for fault in faults[name] if fault[0] is not None]
+        worst = max(timed, default=None, key=lambda fault: abs(fault[0]))
+        text = f"{len(faults[name])} port faults"
+        if worst:
+            text += f", largest {worst[0]:+.2f} ps at {worst[1]} {worst[2]} ({worst[3]} {worst[4]})"
+        untimed = sorted({fault[1] for fault in faults[name] if fault[0] is None})
+        if untimed:
+            text += f", untimed {' '.join(untimed)}"
+        print(f"probe {args.probe}: {name} comparison: {text}")
+    for problem in problems:
+        print(f"probe {args.probe}: FAIL {problem}")
+    print(f"probe {args.probe}: {'FAIL' if problems else 'PASS'}")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
