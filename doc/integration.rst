@@ -250,13 +250,31 @@ File                          Contents
 ============================  ==============================================
 
 CORNER is ``slow`` (SS), ``typical`` (TT) or ``fast`` (FF). Each model
-was written with one corner loaded and without the boundary driving cells,
-so that the fast model keeps the fast clock-to-output and no arc holds the
-driver of the clock port. The models carry the block's on-chip variation
-derates, so the chip must not derate them again. The platform has one set
-of extraction rules, so every corner has the same parasitics. The written
-constraints name the registers that the budgets count from, so they serve
-flat timing with the netlist and parasitics.
+is written for one mode and one corner in a session of its own, from the
+parasitics that the revision's sign-off run extracted for that corner
+(``mcif_CORNER.spef`` is a copy of them), and without the boundary driving
+cells, so that no arc holds the driver of the clock port. The model step
+then puts the block's on-chip variation derates on the clock-to-output and
+clock-tree arcs, which the layout tool's writer leaves underated, and
+gives the reset inputs the arcs of ideal clocks (physical design plan,
+section 13). A chip uses the models as follows:
+
+- Derates: every arc carries the block's derates, so the chip sets
+  ``set_timing_derate -early -cell_delay 1.0`` and ``-late -cell_delay
+  1.0`` on the model cell, and keeps its own derates for its own cells.
+- Clocks: the chip drives ``clk_pix`` and ``clk_reg`` from its own tree
+  and propagates its clocks; the model's clock-tree arcs add the block's
+  own insertion from the clock pin, so no latency is set on the block's
+  clock pins. The chip's clock slew at the pins applies.
+- Drivers and loads: the tables are indexed by the input slew that the
+  chip's driver gives and by the total load on the output, the chip's
+  wire and pins. The port budgets of section 5 assume a ``BUFx4`` driver
+  and a 10 fF load.
+- Resets: ``rst_pix_n`` and ``rst_reg_n`` are timed with the block's bound
+  as ``set_max_delay`` with ``-ignore_clock_latency`` and a false path for
+  hold, as in the hand-off constraints.
+- Corners: each corner is timed in a session of its own, with the
+  model and the kit's libraries of that corner alone.
 
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers, which a timing model cannot carry. The ``.arrival``
@@ -345,6 +363,27 @@ reads its folder fails the check. Sign-off's own list of paths is not the
 reference, because it keeps only the worst path of each register. At
 revision D's ``mv_ready`` register that path starts at the reset
 synchronizer, so the list had no path from ``mv_valid``.
+
+10.2 Chip-Context Comparison
+----------------------------
+
+``make check-handoff`` also times the block as the chip does. A wrapper
+top, ``mcif_chip``, has the block's ports, each wired to one instance
+``u_block``. The constraints are the hand-off constraints of the mode with
+each external delay moved to count from the block's mean clock arrival of
+the ``.arrival`` file, the chip's neighbours being clocked there, with the
+``BUFx4`` drivers and 10 fF loads of the constraints and the requirements'
+derates. The wrapper is timed once with the model, derate 1.0 on the model
+cell, and once with the block's final netlist and the parasitics of its
+sign-off run, read under the instance path, with the port nets read as
+nets of the top. Each mode and corner is a session of its own in the open
+timer that sign-off runs. Each port's worst setup and hold slack must
+agree between the two within +10 ps (model optimistic) and -20 ps, with
+no port left out. ``make check-handoff-probes`` runs both comparisons on
+revision E's hand-off folder with its models made wrong on purpose, once
+with the early clock-to-output arcs 10 % slow and once with the arcs of
+``vo_data[3]`` removed, and passes only if both comparisons fail on the
+ports while the pins and the signed-layout guard pass.
 
 11 Revision D
 =============

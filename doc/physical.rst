@@ -556,3 +556,97 @@ counts the layout's V1 vias, which stand on M1 in the layout's terms, as
 M1 shapes, and found the 61 vias that reach the changed pins (Run 16:
 Revision E Signed Off), although the M1 mask is the same. The router's check leaves no marker, no antenna
 violation and no open, and no wire of a net overlaps a pin that left it.
+
+13 Hand-off Timing Models
+=========================
+
+Release 1.3's hand-off check compared each port of the timing models with
+sign-off's timing of that port and failed in every revision: the slow
+functional model of revision E gave ``s_axi_rdata[11]`` an early
+clock-to-output of 730.9 ps where sign-off's early path is 655.5 ps, so
+the model read that port's hold up to 59.4 ps optimistic. The figures in
+this section are of revision E, functional mode, SS, unless a line says
+otherwise. They were taken from the layout tool's session that writes the
+model, from sign-off's timer loaded as sign-off loads it, and from the
+model timed as a black box; the short path excerpts are from those
+sessions.
+
+13.1 Causes, Arc by Arc
+-----------------------
+
+Four causes account for the differences. Each was confirmed on the arc,
+and the other candidates were ruled out.
+
+1. The model writer leaves the on-chip variation derates off its delay
+   arcs. Written with the derates at 1.0/1.0, 0.95/0.95, 1.05/1.05 and
+   0.95/1.05, the clock-to-output arcs (both the early group, which the
+   writer marks with an ``sdf_cond``, and the late group) and the
+   ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs are the same
+   number for number, while the setup and hold arcs follow the derates
+   (``vi_data[4]`` hold, rise: 76.88, 70.93, 82.82 and 94.76 ps). At
+   ``s_axi_rdata[11]`` the writer's own session gives an early path of
+   690.92 ps with the 0.95 derate; 690.92 / 0.95 = 727.3 ps is the
+   model's early arc, 727.2 ps at the slew and load of the check. The late
+   path of 793.80 ps with the 1.05 derate gives 793.80 / 1.05 = 756.0 ps,
+   the model's late arc of 755.9 ps. No setting of the writer derates
+   these arcs. This is a fault of the layout tool and stands as a pending
+   row whose reason starts with ``tool:``.
+2. The models were written from the layout tool's own extraction, and the
+   typical model from the slow parasitics, not from the parasitics that
+   sign-off extracts. The output net of ``s_axi_rdata[11]`` has 13.52 fF
+   in the layout tool's extraction and 11.01 fF in sign-off's, about 34 ps
+   on that path. This is the AXI input setup difference of -33 ps and
+   hold difference of +31 ps, and ``vi_data[4]``'s -23 ps setup and
+   +16 ps hold.
+3. The comparison's own reference: the black-box budgets ended an output
+   at the mean clock arrival, while sign-off's timer takes the reference
+   register's late arrival for setup and its early arrival for hold, with
+   no clock reconvergence pessimism removal between them. For the
+   ``u_regs.cfg_width[1]`` register of ``clk_reg`` these are 282.16 ps and
+   246.57 ps; the mean arrivals of the ``.arrival`` file are 282.10 ps
+   late and 246.12 ps early for ``clk_reg`` and 283.25 ps and 244.05 ps
+   for ``clk_pix``, within 1.5 ps of the reference register. Inputs are
+   timed the same way (``s_axi_wdata[2]`` launches at 282.16 + 760 ps and
+   is captured at the early arrival).
+4. The old check set the model's derate to 1.0 on the belief that every
+   arc carried the derates, which held for the check arcs alone.
+
+The reset inputs are bounded by ``set_max_delay`` with
+``-ignore_clock_latency``. The written setup arc of ``rst_*`` is the data
+path plus the library setup less the synchronizer's early clock
+insertion, while sign-off's required time is the bound less the library
+setup, with no latency. The old comparison subtracted the mean early
+arrival instead of the synchronizer's, hence ``rst_pix_n``'s -28.5 ps in
+revisions A to C. A chip that timed such a model under the block's reset
+bound would see the arc about 250 ps short.
+
+Ruled out: an early arc timed with a late clock arrival (the early arcs
+equal the writer's early path less its derate); the clock port's driving
+cell or input slew (the views are written without the boundary driving
+cells, and the chip adds its own driver); the output load counted twice
+(the load axis of the tables is the total load, pin capacitance included,
+and matches the path's load).
+
+13.2 The Model Step
+-------------------
+
+Each model is written for one mode and one corner in a session of its own,
+from the final database and the parasitics that the revision's sign-off
+run extracted. The session reads the constraints' design-wide derates
+(one early and one late value) and the inputs bounded with
+``-ignore_clock_latency``, and writes two models: one with the clock tree
+propagated and one with ideal clocks. ``scripts/correct_model.py`` then
+multiplies the delay tables of every clock-to-output arc by the early
+derate in its early group and by the late derate in its late group, and
+the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs by the early
+and late derates, and takes the arcs of the reset inputs from the model
+with ideal clocks, so that their setup arc is the data path plus the
+library setup and matches a bound that ignores clock latency. The setup
+and hold arcs are left as written. The corrected model carries the
+block's derates on every arc, so the chip sets a derate of 1.0 on the
+model cell (integration notes, section 10).
+
+The black-box comparison now ends an output budget at the late arrival
+for setup and the early arrival for hold, as sign-off's timer does, and
+leaves the reset bounds unmoved. The changed reference is seen to fail on
+wrong models (``make check-handoff-probes``).

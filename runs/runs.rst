@@ -14,7 +14,7 @@ counts global-route edges over capacity, and DRC counts the router's
 markers. Every layout run used 8 threads. Sign-off ran 4 jobs up to run
 04, 10 in runs 05 and 06, 12 in run 07, 8 in run 08, and 10 (revision A)
 and 12 (revision B) in run 09, 8 in runs 10 and 12, 8 or 9 in run 11, and
-8 in runs 14, 16 and 17.
+8 in runs 14, 16 and 17, and 3 (B, C, E) or 6 (A, D) in run 18.
 
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
@@ -65,6 +65,10 @@ Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   H
                         whole sign-off (E)  196.29
 17    fd9f489   13      release 1.3,        392.58 x      +83.5     0          +4.3 (A,   0         0      8,870 (A,
                         clean checkout      196.29        (A-C),               B), +4.5                    B), 8,880
+                                                          +9.4 (D)             (C), +2.8                   (C), 8,265
+                                                          +9.1 (E)             (D, E)                      (D, E)
+18    10fdce0   13      layouts A-E, whole  392.58 x      +83.5     0          +4.3 (A,   0         0      8,870 (A,
+                        sign-off, models    196.29        (A-C),               B), +4.5                    B), 8,880
                                                           +9.4 (D)             (C), +2.8                   (C), 8,265
                                                           +9.1 (E)             (D, E)                      (D, E)
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
@@ -141,3 +145,9 @@ port, failed in all five revisions, on the models' AXI and reset ports
 The RTL was frozen at commit 97c6588, which set the tap count. Every later
 change is in the layout stages, the constraints, the testbench or the
 documents, but for the patches of revisions C and E on a copy of the RTL.
+
+Run 18 built revisions A to E again from nothing at commit 10fdce0, signed
+off each without the release bars (all ``SIGNOFF PASS``, with run 17's
+wire lengths and areas), and wrote the corrected timing models from the
+sign-off parasitics (Run 18: Corrected Timing Models). Its sign-off
+reports give the same setup and hold slack as run 17's.

@@ -1,0 +1,71 @@
+..
+   ===========================================================================
+   r18_models.rst : corrected timing models, development run
+   ===========================================================================
+
+==========================================
+Run 18: Corrected Timing Models
+==========================================
+
+1 Run
+=====
+
+Run 18 built the layouts of revisions A to E from nothing in an empty
+build folder, from commit 10fdce0's flow (the layout stages are those of
+release 1.3), with 8 threads: ``make finish eco eco-c synth-e`` and the
+clock reports, 10 minutes 23 seconds. It then ran the whole sign-off of
+each revision without the release bars. Five sign-offs side by side at 3
+threads each ran out of memory (47 GB): the sign-off processes of
+revisions A and D were killed at about 8 GB each, while those of B, C and
+E finished. Revisions A and D were then signed off again, two side by side
+at 6 threads. All five gave ``SIGNOFF PASS``:
+
+.. code-block:: text
+
+   SIGNOFF PASS mcif: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mcif_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mcif_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mcif_d: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mcif_e: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The wire lengths and cell areas equal those of run 17 (A 520,129 um,
+B 520,557 um, C 523,835 um, D 505,120 um, E 506,191 um; cell area 8,869.5,
+8,869.5, 8,879.7, 8,265.3 and 8,265.3 um2). Run 17's files are not kept
+on this machine, so the layouts were compared with run 17 by these
+figures alone, not byte for byte.
+
+2 Revision E Hand-off
+=====================
+
+Revision E's views were written by the corrected model step from its
+sign-off parasitics, and ``make check-handoff-e`` ran on them (commit
+10fdce0). Pins 5 of 5 and the signed-layout guard passed; the sign-off
+comparison passed 73 of 73 checks and the chip-context comparison 72 of
+72, both modes and all three corners. The lines of both comparisons are
+in ``runs/r18_check_handoff_e.txt``. The port differences nearest their
+bounds, over both modes and the three corners:
+
+==========  ======  ===========================  ===========================
+Group       Check   Sign-off comparison          Chip-context comparison
+==========  ======  ===========================  ===========================
+video_in    setup   -2.99 ps ``vi_eol``          -2.69 ps ``vi_eol``
+video_in    hold    +2.20 ps ``vi_eol``          +2.57 ps ``vi_eol``
+vector      setup   -4.12 ps ``mv_valid``        -3.82 ps ``mv_valid``
+vector      hold    +1.33 ps ``mv_data[18]``     +1.39 ps ``mv_data[18]``
+video_out   setup   -1.61 ps ``vo_data[19]``     -1.86 ps ``vo_data[6]``
+video_out   hold    +1.45 ps ``vo_data[7]``      +1.10 ps ``vo_data[7]``
+register    setup   -8.27 ps ``s_axi_wdata[8]``  -6.90 ps ``s_axi_wdata[8]``
+register    hold    +7.05 ps ``s_axi_wdata[8]``  +6.42 ps ``s_axi_wdata[8]``
+scan        setup   -1.67 ps ``scan_out[4]``     +1.13 ps ``scan_in[11]``
+scan        hold    +1.52 ps ``scan_out[10]``    +1.17 ps ``scan_out[10]``
+reset       setup   -16.77 ps ``rst_reg_n``      -16.77 ps ``rst_reg_n``
+==========  ======  ===========================  ===========================
+
+The reset hold is cut by the constraints in both. ``rst_reg_n`` reads up
+to 16.8 ps pessimistic (TT), within the -20 ps bound.
+
+3 Not Run Here
+==============
+
+The views, hand-off checks and probes of revisions A to D, and the release
+run, are listed in the README as they stand.

@@ -17,6 +17,56 @@ from D's spare cells.
 
 ![Routed layout of revision A](doc/images/mcif_routed.png)
 
+## Release 1.4 (in progress)
+
+Release 1.4 corrects the timing models of revisions A to E; the layouts
+do not change. Release 1.3's models differed from sign-off's timing of the
+layout by up to +59.4 ps (hold optimistic, `s_axi_rdata[11]`, revision E).
+Four causes were found on the arcs (physical design plan, section 13):
+
+1. The layout tool's model writer leaves the on-chip variation derates off
+   clock-to-output and clock-tree arcs while it derates the setup and hold
+   arcs. No setting changes this; it stands in `signoff/pending` as a
+   `tool:` row, and the project's model step applies the derates.
+2. The models were written from the layout tool's own parasitics (13.52 fF
+   on `s_axi_rdata[11]`'s net against sign-off's 11.01 fF); they are now
+   written from the parasitics of each revision's sign-off run.
+3. The comparison ended output budgets at the mean clock arrival, where
+   sign-off's timer takes the reference register's late arrival for setup
+   and early arrival for hold; it now does the same.
+4. Reset inputs are bounded ignoring clock latency; their arcs now come
+   from a model with ideal clocks.
+
+A second comparison times the block as a chip does: a wrapper top with the
+block as one instance, once with the model and once with the final netlist
+and the sign-off parasitics, each mode and corner in its own session
+(integration notes, sections 10 and 10.2, which also say how an integrator
+uses the models: derate 1.0 on the model cell, propagated clocks, the
+chip's drivers and loads).
+
+Figures so far come from run 18 (commit 10fdce0, `runs/r18_models.rst`):
+all five revisions rebuilt and gave `SIGNOFF PASS` with run 17's wire
+lengths, areas and slack. Revision E's hand-off check passed pins, the
+signed-layout guard, the sign-off comparison (73 of 73) and the
+chip-context comparison (72 of 72); its largest port differences are
+-16.77 ps (`rst_reg_n` setup, TT), -8.27 / +7.05 ps (`s_axi_wdata[8]`
+setup / hold) and within ±4.2 ps elsewhere.
+
+Open:
+
+- The hand-off checks of revisions A to D and the probes on wrong models
+  (`make check-handoff-probes`) have not yet been recorded.
+- The release run of 1.4 (fresh clone, `make signoff` with the release
+  bars) has not been made; release 1.3 (below) is the released version.
+- The trace of the 0.24 ps by which revision E's setup at SS is below
+  revision D's is recorded in the revision E record only when the
+  release lands; its cause was found on the path reports: the launch clock
+  net `clknet_leaf_12_clk_pix` gains 0.249 fF of ground capacitance from
+  three new ECO nets on M4 beneath its M6 branch, which moves the launch
+  clock at `u_reset_pix.stage2` by +0.236 ps.
+- An independent review of the model step and both comparisons has not
+  been made.
+
 ## Release 1.3
 
 Version 1.3 is commit fd9f489. Its release run (run 17, `make signoff
