@@ -227,6 +227,24 @@ from -34.5 ps (``s_axi_bready``) to +30.7 ps (``s_axi_wready``). Compared
 group by group, as release 1.2 did, every group agrees within -8.7 and
 +3.6 ps at SS. These failures stay listed.
 
+8.1 Setup at SS Below Revision D's
+----------------------------------
+
+Revision E's setup at SS is 9.133 ps on revision D's worst path, from
+``u_reset_pix.stage2`` to the clock gate ``u_line_store.u_pack_gate.u_icg``,
+where revision D's is 9.370 ps. No changed net lies on that path. The two
+sign-off path reports differ only in the launch clock: the leaf net
+``clknet_leaf_12_clk_pix`` has 13.983 fF of wire capacitance in revision E
+and 13.734 fF in revision D. The 0.249 fF is ground capacitance on its M6
+branch to ``clkbuf_leaf_29`` and ``clkbuf_leaf_32`` at y = 79.312 um, x =
+176.1 to 185.4 um, from three new nets of the change routed on M4 beneath
+it (``eco_status_reset``, ``eco_recent_n`` and ``eco_older_n``, which
+shield parts of that branch from the layers below: -0.158, -0.104 and
+-0.042 fF of their own coupling taken one at a time). It delays the launch
+clock at ``u_reset_pix.stage2`` by 0.236 ps; the capture clock is
+unchanged, and the spare flops that the change used add no load to a clock
+pin, since their clock pins were connected in revision D already.
+
 9 Open
 ======
 

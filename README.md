@@ -50,7 +50,9 @@ lengths, areas and slack. Revision E's hand-off check passed pins, the
 signed-layout guard, the sign-off comparison (73 of 73) and the
 chip-context comparison (72 of 72); its largest port differences are
 -16.77 ps (`rst_reg_n` setup, TT), -8.27 / +7.05 ps (`s_axi_wdata[8]`
-setup / hold) and within ±4.2 ps elsewhere.
+setup / hold) and within ±4.2 ps elsewhere. The 0.24 ps by which revision E's setup at SS is
+below revision D's is a launch-clock change from coupling of new M4 nets
+beneath a clock branch (`runs/r16_revision_e.rst`, section 8.1).
 
 Open:
 
@@ -58,12 +60,6 @@ Open:
   (`make check-handoff-probes`) have not yet been recorded.
 - The release run of 1.4 (fresh clone, `make signoff` with the release
   bars) has not been made; release 1.3 (below) is the released version.
-- The trace of the 0.24 ps by which revision E's setup at SS is below
-  revision D's is recorded in the revision E record only when the
-  release lands; its cause was found on the path reports: the launch clock
-  net `clknet_leaf_12_clk_pix` gains 0.249 fF of ground capacitance from
-  three new ECO nets on M4 beneath its M6 branch, which moves the launch
-  clock at `u_reset_pix.stage2` by +0.236 ps.
 - An independent review of the model step and both comparisons has not
   been made.
 
