@@ -135,7 +135,7 @@ check-floorplan: $(CI_DEF)
 
 # Tests of the project's own check scripts, each fed a bad input
 script-test:
-	$(PYTHON) -m pytest -q scripts/test_check_floorplan.py scripts/test_check_handoff.py scripts/test_eco_e.py tests/test_checks.py
+	$(PYTHON) -m pytest -q scripts/test_check_floorplan.py scripts/test_check_handoff.py scripts/test_model_step.py scripts/test_eco_e.py tests/test_checks.py
 
 # Checks of the finished layout that the sign-off command does not make.
 # They name their inputs without dependencies, so a missing file fails.

@@ -64,8 +64,60 @@ reset       setup   -16.77 ps ``rst_reg_n``      -16.77 ps ``rst_reg_n``
 The reset hold is cut by the constraints in both. ``rst_reg_n`` reads up
 to 16.8 ps pessimistic (TT), within the -20 ps bound.
 
-3 Not Run Here
+3 Revisions A to E
+==================
+
+``make check-handoff`` then ran on all five revisions
+(``runs/r18_check_handoff.txt``). Every revision passed its pins and its
+signed-layout guard. Revisions D and E passed both comparisons (73 of 73
+and 72 of 72). Revisions A, B and C failed both on a few AXI inputs at SS
+alone, in both modes, while every other group, corner and port agreed:
+
+The table below gives the checks passed and the port differences beyond
+the bounds (model minus reference, SS).
+
+========  ==========  ==========  ===================  =========  =========
+Revision  Sign-off    Chip        Port                 Sign-off   Chip
+========  ==========  ==========  ===================  =========  =========
+A, B      69 of 73    68 of 72    ``s_axi_awvalid``    -22.33     -20.39
+                                  setup
+A, B                              ``s_axi_wvalid``     -21.10     within
+                                  setup
+A, B                              ``s_axi_araddr[5]``  +11.95     +11.49
+                                  hold
+A, B                              ``s_axi_awaddr[9]``  +11.10     +10.64
+                                  hold
+C         69 of 73    70 of 72    ``s_axi_awvalid``    -20.42     within
+                                  setup
+C                                 ``s_axi_araddr[5]``  +11.79     +11.45
+                                  hold
+C                                 ``s_axi_awaddr[9]``  +10.97     +10.65
+                                  hold
+D, E      73 of 73    72 of 72    none
+========  ==========  ==========  ===================  =========  =========
+
+In D and E the nearest port differences are -16.77 ps (``rst_reg_n``
+setup, TT) and -8.27 / +7.05 ps (``s_axi_wdata[8]``); in A to C the other
+groups are within -12.0 / +2.6 ps.
+
+The chip-context comparison times the same constraints on both sides, so
+the AXI failures of A to C are errors of the models' input arcs at SS,
+not of the comparison's reference. Their cause has not been traced. They
+are 0.4 to 2.3 ps beyond the bounds and are listed as open.
+
+4 Probes
+========
+
+``make check-handoff-probes`` ran both comparisons on revision E's
+hand-off folder with wrong models (``runs/r18_probes.txt``). Both probes
+passed: with the early clock-to-output arcs 10 % slow, each comparison
+found 438 port faults, the largest +73.86 ps (sign-off comparison) and
++74.71 ps (chip context) at ``s_axi_rdata[16]`` hold, and with the arcs of
+``vo_data[3]`` removed each found that port untimed in 12 checks. The pins
+and the signed-layout guard passed in both.
+
+5 Not Run Here
 ==============
 
-The views, hand-off checks and probes of revisions A to D, and the release
-run, are listed in the README as they stand.
+The release run of 1.4 was not made. The cause of the AXI input
+differences of revisions A to C at SS was not traced.

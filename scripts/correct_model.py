@@ -9,6 +9,7 @@ import sys
 
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
 HEADER = re.compile(r"^\s*([A-Za-z_]\w*)\s*\(([^)]*)\)\s*\{\s*$")
+ONE_LINE = re.compile(r"^\s*([A-Za-z_]\w*)\s*\(([^)]*)\)\s*\{.*\}")
 
 
 class Group:
@@ -52,6 +53,8 @@ def parse(path):
     library = None
     for number, line in enumerate(lines, 1):
         header = HEADER.match(line)
+        if not header and ONE_LINE.match(line):
+            raise ValueError(f"{path}, line {number}: a group on one line is not read")
         if header:
             group = Group(header.group(1), header.group(2), line)
             if stack:

@@ -282,7 +282,7 @@ def test_port_without_arcs_fails(tmp_path):
     assert code != 0, output
     assert re.search(r"func +slow +video_out +setup +330\.00 +330\.00 +\+0\.00  vo_valid / vo_valid", output), output
     assert "FAIL func/slow video_out setup: vo_data[0] has no timed path in the black box, " \
-        "390.00 ps on the layout" in output, output
+        "390.00 ps in the layout" in output, output
     assert "FAIL func/slow video_out hold: vo_data[0] has no timed path in the black box" in output, output
     assert "71 passed, 2 failed" in output, output
 
@@ -302,7 +302,7 @@ def test_port_timed_by_model_only_fails(tmp_path):
     layout_figures = {("shift", "fast", "s_axi_rdata[0]", "hold"): None}
     code, output = run_timing(write_timing(tmp_path / "model_only", layout_figures=layout_figures))
     assert code != 0, output
-    assert "FAIL shift/fast register hold: s_axi_rdata[0] has no timed path on the layout" in output, output
+    assert "FAIL shift/fast register hold: s_axi_rdata[0] has no timed path in the layout" in output, output
 
 
 def test_cut_group_timed_fails(tmp_path):

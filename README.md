@@ -54,10 +54,23 @@ setup / hold) and within ±4.2 ps elsewhere. The 0.24 ps by which revision E's s
 below revision D's is a launch-clock change from coupling of new M4 nets
 beneath a clock branch (`runs/r16_revision_e.rst`, section 8.1).
 
+Run 18's hand-off checks of all five revisions (`runs/r18_check_handoff.txt`):
+pins and the signed-layout guard passed in every revision. Revisions D
+and E passed both comparisons. Revisions A, B and C failed both on a few
+AXI inputs at SS, by 0.4 to 2.3 ps beyond the bounds: `s_axi_awvalid`
+setup -22.33 ps, `s_axi_wvalid` -21.10 ps, `s_axi_araddr[5]` hold
++11.95 ps and `s_axi_awaddr[9]` +11.10 ps in A and B (sign-off
+comparison; the chip-context comparison gives -20.39 to +11.49 ps), and
+-20.42 / +11.79 ps in C. The probes passed: both comparisons failed on
+models with early clock-to-output arcs 10 % slow (438 port faults, up to
++74.71 ps) and on a model without the arcs of `vo_data[3]`
+(`runs/r18_probes.txt`).
+
 Open:
 
-- The hand-off checks of revisions A to D and the probes on wrong models
-  (`make check-handoff-probes`) have not yet been recorded.
+- The AXI input differences of revisions A to C at SS, whose cause in the
+  models' input arcs has not been traced (the chip-context comparison,
+  which times the same constraints on both sides, shows them too).
 - The release run of 1.4 (fresh clone, `make signoff` with the release
   bars) has not been made; release 1.3 (below) is the released version.
 - An independent review of the model step and both comparisons has not
