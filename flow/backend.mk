@@ -261,9 +261,9 @@ HANDOFF_DIR := $(BUILD)/handoff
 # NAME=STAGE:SOURCE for each file of a folder
 # $(call handoff_files,LAYOUT_STAGE,LAYOUT_DIR,VIEWS_STAGE,VIEWS_DIR,PIN_ORDER)
 handoff_files = \
-    $(foreach name,mcif.odb mcif.def mcif.gds mcif.v mcif_slow.spef mcif_fast.spef,$(name)=$(1):$(2)/$(name)) \
+    $(foreach name,mcif.odb mcif.def mcif.gds mcif.v,$(name)=$(1):$(2)/$(name)) \
     mcif_func.sdc=$(1):$(2)/mcif.sdc mcif_shift.sdc=$(1):$(2)/mcif_shift.sdc \
-    $(foreach name,mcif.lef mcif_typical.spef $(foreach model,$(VIEW_MODELS),$(model).lib $(model).arrival), \
+    $(foreach name,mcif.lef $(foreach corner,$(VIEW_CORNERS),mcif_$(corner).spef) $(foreach model,$(VIEW_MODELS),$(model).lib $(model).arrival), \
         $(name)=$(3):$(4)/$(name)) \
     $(notdir $(5))=committed:$(5)
 
