@@ -30,7 +30,13 @@ functional specification (section 8.1), in the read paths of ``INFO`` and
 ``STATUS``, in the scan joins and chain lengths, in the cells (none added,
 moved or resized), in the routed change (new wire on M2 to M4 only, every
 changed net joined to all its pins, no shape on another net's pin or wire)
-or in the timing of the two paths between the clocks. The test or run that
+or in the timing of the two paths between the clocks. The corrected timing
+models of release 1.4 (the cause analysis, the model step, both hand-off
+comparisons and the integration notes' instructions) were reviewed after
+run 18 by a reviewer with no part in them, within a 40-minute limit, which
+added M1 to M8; the reviewer did not run an integrator session of its own
+or the probes, and did not read ``port_parasitics.py`` line by line. The
+test or run that
 covers each finding is named in the last column.
 Testbench runs are named by their ``+test`` value.
 
@@ -383,3 +389,68 @@ test or run that covers it.
      - Low
      - Both texts name revisions C, D and E.
      - ``rel_min`` (``make bench-c``), on the RTL that revision D lays out.
+   * - M1
+     - The hand-off folders took the slow and fast parasitics from the
+       layout stage, so ``mcif_slow.spef`` held the layout tool's
+       extraction (13.52 fF on ``s_axi_rdata[11]``'s net against
+       sign-off's 11.01 fF), while the models came from sign-off's.
+     - High
+     - Every corner's parasitics are gathered from the views folder, which
+       holds sign-off's (commit of this finding).
+     - ``make handoff`` after run 18: revision E's three SPEF files have
+       the checksum of sign-off's. A check of the manifest against
+       sign-off's checksums is open.
+   * - M2
+     - The integration notes do not say how the hand-off constraints
+       apply to a model instance: the ``-reference_pin`` registers and
+       ``current_design`` do not exist there, the driving cells name the
+       slow library, the external delays must move by the mean arrival,
+       and the chip's divider must reach ``clk_reg``.
+     - Medium
+     - Open: the notes are to give these steps, or the hand-off is to
+       carry the constraints that the chip-context comparison writes.
+     - Open.
+   * - M3
+     - The check's description ended output budgets at the mean arrival,
+       which the code no longer does, and listed no folder for revision E.
+     - Medium
+     - Integration notes, section 10.1 and 10, corrected.
+     - Document change.
+   * - M4
+     - The chip-context comparison checks the parasitics that the netlist
+       side names, but not the model or netlist that each report names,
+       nor that the reports are newer than the sign-off report.
+     - Medium
+     - Open: name and check the model's checksum and the time order.
+     - Open (``make`` empties the work folder first, so the gap shows only
+       when the script runs alone).
+   * - M5
+     - The probes exercise the early clock-to-output arcs and a removed
+       port, not the late derate, the clock-tree arcs or the reset arcs.
+     - Medium
+     - Open: probes with the uncorrected model, the reset arcs of the
+       writer and swapped derates.
+     - Open.
+   * - M6
+     - The view step finds the inputs bounded with
+       ``-ignore_clock_latency`` only in the ``[get_ports ...]`` form; a
+       ``[list ...]`` form yields none, and the reset arcs would stay
+       uncorrected without an error.
+     - Low
+     - Open: parse the list form and fail on a bound with no port.
+     - Open.
+   * - M7
+     - 26 ports that no path reaches (``s_axi_araddr[1:0]``,
+       ``s_axi_awaddr[1:0]``, ``s_axi_wdata[31:12]``,
+       ``s_axi_wstrb[3:2]``) are untimed on both sides and pass.
+     - Low
+     - Open: a list of ports expected untimed, and a failure on any
+       change to it.
+     - Open.
+   * - M8
+     - The model step reads the design-wide derates alone and not the SRAM
+       derates of 0.9 and 1.1; an output path through an SRAM would be
+       under-derated. Whether such a path exists was not checked.
+     - Low
+     - Open.
+     - Open.

@@ -226,7 +226,8 @@ port slack of revision C is in section 5.
 
 ``make handoff`` gathers the views of each revision in
 ``build/handoff/mcif_a``, ``build/handoff/mcif_b``,
-``build/handoff/mcif_c`` and ``build/handoff/mcif_d``. Each folder has a
+``build/handoff/mcif_c``, ``build/handoff/mcif_d`` and
+``build/handoff/mcif_e``. Each folder has a
 ``manifest.txt`` that gives every file with its SHA-256 checksum and the
 make stage that made it. The files are listed in the table below.
 
@@ -311,7 +312,8 @@ Clock         Corner  Registers  Early (ps)  Late (ps)
 
 ``make check-handoff`` times each model as a black box with these
 arrivals. An input budget then starts at the late arrival for setup and
-the early one for hold, and an output budget ends at the mean of the two.
+the early one for hold, and an output budget ends at the late arrival for
+setup and the early one for hold, as sign-off's timer ends it.
 The reset bounds ignore clock latency, so the slack of a reset is moved by
 the early arrival of its clock instead. The worst setup and hold slack of
 every port other than the clocks is compared with a reference from the

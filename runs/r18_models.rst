@@ -102,8 +102,15 @@ groups are within -12.0 / +2.6 ps.
 
 The chip-context comparison times the same constraints on both sides, so
 the AXI failures of A to C are errors of the models' input arcs at SS,
-not of the comparison's reference. Their cause has not been traced. They
-are 0.4 to 2.3 ps beyond the bounds and are listed as open.
+not of the comparison's reference. They are 0.4 to 2.3 ps beyond the
+bounds and are listed as open. One path was read in the chip wrapper
+(revision A, functional, SS, ``s_axi_awvalid`` setup): the model's setup
+arc is 331.19 ps at a 58.10 ps input slew, while the netlist's path to
+``u_regs.s_axi_bresp[1]`` gives 516.28 ps from the port to D, plus 41.53 ps
+of library setup, less 252.19 ps of capture clock insertion, 305.62 ps in
+all at a 64.25 ps slew. The port's driver is 5.2 ps faster on the model's
+lumped 13.70 fF than on the netlist's RC net (27.08 against 32.30 ps).
+The 25.6 ps of the arc is not yet explained.
 
 4 Probes
 ========
