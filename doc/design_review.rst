@@ -437,8 +437,12 @@ test or run that covers it.
        ``[list ...]`` form yields none, and the reset arcs would stay
        uncorrected without an error.
      - Low
-     - Open: parse the list form and fail on a bound with no port.
-     - Open.
+     - The view step reads every ``[get_ports ...]`` after ``-from``, the
+       list form included, and stops on a bound from which it reads no
+       port.
+     - The parse gave ``rst_pix_n rst_reg_n`` on the list form and stopped
+       on a bound with ``-to`` alone; revision E's 24 model files were
+       written again and came out the same.
    * - M7
      - 26 ports that no path reaches (``s_axi_araddr[1:0]``,
        ``s_axi_awaddr[1:0]``, ``s_axi_wdata[31:12]``,

@@ -76,9 +76,19 @@ foreach line [split [string map [list "\\\n" " "] $text] \n] {
         lappend $side [lindex $line end]
     }
     if {[regexp {^set_max_delay\s} $line] && [string match "*-ignore_clock_latency*" $line]} {
-        foreach {match braced bare} [regexp -all -inline {\-from\s+\[get_ports\s+(?:\{([^\}]*)\}|(\S+?))\]} $line] {
-            lappend unclocked {*}$braced {*}$bare
+        set from [string range $line [string first " -from " $line] end]
+        set to [string first " -to " $from]
+        if {$to > 0} {
+            set from [string range $from 0 $to]
         }
+        set found {}
+        foreach {match braced bare} [regexp -all -inline {\[get_ports\s+(?:\{([^\}]*)\}|([^\]\s]+))\]} $from] {
+            lappend found {*}$braced {*}$bare
+        }
+        if {![string match "* -from *" $line] || ![llength $found]} {
+            error "views: no port in the bound '$line'"
+        }
+        lappend unclocked {*}$found
     }
 }
 foreach side {early late} {
