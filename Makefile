@@ -375,7 +375,8 @@ $(HANDOFF_CHECKS): check-handoff-%:
 	    done; \
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
-	$(PYTHON) scripts/check_handoff.py chip --boundary $$work --chip $$work --signoff $$signoff || status=1; \
+	$(PYTHON) scripts/check_handoff.py chip --boundary $$work --chip $$work --signoff $$signoff \
+	    --handoff $$folder || status=1; \
 	exit $${status:-0}
 
 # The probes: a copy of a hand-off folder whose models are made wrong on

@@ -421,9 +421,11 @@ test or run that covers it.
        side names, but not the model or netlist that each report names,
        nor that the reports are newer than the sign-off report.
      - Medium
-     - Open: name and check the model's checksum and the time order.
-     - Open (``make`` empties the work folder first, so the gap shows only
-       when the script runs alone).
+     - The comparison is given the hand-off folder; the model report must
+       name that folder's model, and both reports must be newer than the
+       sign-off report and the model.
+     - ``scripts/test_check_handoff.py``: a stale report and a report of
+       another model fail.
    * - M5
      - The probes exercise the early clock-to-output arcs and a removed
        port, not the late derate, the clock-tree arcs or the reset arcs.

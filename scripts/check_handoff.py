@@ -502,16 +502,26 @@ def check_chip(args):
             label = f"{mode}/{corner}"
             try:
                 groups, _ = read_boundary(os.path.join(args.boundary, f"{mode}_{corner}.tsv"), mode, corner)
-                model, _ = read_chip(os.path.join(args.chip, f"chip_model_{mode}_{corner}.tsv"),
-                                     "model", mode, corner)
+                model, model_header = read_chip(os.path.join(args.chip, f"chip_model_{mode}_{corner}.tsv"),
+                                                "model", mode, corner)
                 path = os.path.join(args.chip, f"chip_netlist_{mode}_{corner}.tsv")
                 netlist, header = read_chip(path, "netlist", mode, corner)
                 expected = os.path.join(args.signoff, "parasitics", f"{signoff_corner}.spef")
                 if os.path.normpath(header["parasitics"]) != os.path.normpath(expected):
                     raise ValueError(f"{path}: timed {header['parasitics']}, not the parasitics "
                                      f"of the sign-off run, {expected}")
-                if os.path.getmtime(expected) > os.path.getmtime(os.path.join(args.signoff, "report.json")):
+                finished = os.path.getmtime(os.path.join(args.signoff, "report.json"))
+                if os.path.getmtime(expected) > finished:
                     raise ValueError(f"{expected} was written after the sign-off report")
+                name = "mcif" if mode == "func" else "mcif_shift"
+                library = os.path.join(args.handoff, f"{name}_{corner}.lib")
+                model_path = os.path.join(args.chip, f"chip_model_{mode}_{corner}.tsv")
+                if os.path.normpath(model_header["model"]) != os.path.normpath(library):
+                    raise ValueError(f"{model_path}: timed {model_header['model']}, not the model "
+                                     f"of the hand-off folder, {library}")
+                for timed in (model_path, path):
+                    if os.path.getmtime(timed) < max(finished, os.path.getmtime(library)):
+                        raise ValueError(f"{timed} is older than the sign-off report or the model")
             except (OSError, ValueError) as error:
                 report.result(label, False, str(error))
                 continue
@@ -544,6 +554,7 @@ def main(argv=None):
     chip.add_argument("--boundary", required=True, help="folder of the black-box reports, for the port groups")
     chip.add_argument("--chip", required=True, help="folder of the wrapper reports")
     chip.add_argument("--signoff", required=True, help="sign-off output folder")
+    chip.add_argument("--handoff", required=True, help="hand-off folder whose models were timed")
 
     args = parser.parse_args(argv)
     if args.command == "pins":

@@ -370,3 +370,80 @@ def test_def_not_signed_off_fails(tmp_path):
     code, output = run_timing(folder)
     assert code != 0, output
     assert "is not the DEF that sign-off passed" in output, output
+
+
+# ----------------------------------------------------------------------------
+# Chip context
+# ----------------------------------------------------------------------------
+
+def write_chip(folder, stale=None, other_model=False, offset=None):
+    """Chip reports made from the layout reports of write_timing: the model
+    side from the black box, the netlist side from the layout, each naming
+    its model or parasitics. A stale report is older than the sign-off
+    report, and an offset moves one port of the model side."""
+    write_timing(folder)
+    chip = folder / "chip"
+    chip.mkdir()
+    handoff = folder / "handoff"
+    now = time.time()
+    for mode in ("func", "shift"):
+        name = "mcif" if mode == "func" else "mcif_shift"
+        for corner, signoff_corner in CORNERS.items():
+            library = handoff / f"{name}_{corner}.lib"
+            library.write_text("library (mcif) {\n}\n")
+            os.utime(library, (now - 120, now - 120))
+            boundary = (folder / "boundary" / f"{mode}_{corner}.tsv").read_text().splitlines()
+            layout = (folder / "layout" / f"layout_{mode}_{corner}.tsv").read_text().splitlines()
+            named = folder / "other.lib" if other_model else library
+            model_lines = [f"mode\t{mode}", f"corner\t{corner}", "view\tmodel",
+                           f"constraints\t{handoff / f'mcif_{mode}.sdc'}", f"model\t{named}"]
+            for line in boundary:
+                if line.startswith("port\t"):
+                    fields = line.split("\t")
+                    if offset and (mode, corner, fields[1], fields[3]) == offset[0] and fields[4] != "none":
+                        fields[4] = f"{float(fields[4]) + offset[1]:.2f}"
+                    model_lines.append("\t".join(fields[:5] + ["model"] if fields[4] != "none" else fields))
+            netlist_lines = [f"mode\t{mode}", f"corner\t{corner}", "view\tnetlist",
+                             f"constraints\t{handoff / f'mcif_{mode}.sdc'}",
+                             f"parasitics\t{folder / 'signoff' / 'parasitics' / (signoff_corner + '.spef')}"]
+            netlist_lines += [line.rsplit("\t", 1)[0] + "\tnetlist" if not line.endswith("none") else line
+                              for line in layout if line.startswith("port\t")]
+            for view, lines in (("model", model_lines), ("netlist", netlist_lines)):
+                path = chip / f"chip_{view}_{mode}_{corner}.tsv"
+                path.write_text("\n".join(lines) + "\n")
+                age = now - 300 if stale == (view, mode, corner) else now - 60
+                os.utime(path, (age, age))
+    return folder
+
+
+def run_chip(folder):
+    result = subprocess.run(
+        [sys.executable, str(SCRIPT), "chip", "--boundary", str(folder / "boundary"),
+         "--chip", str(folder / "chip"), "--signoff", str(folder / "signoff"),
+         "--handoff", str(folder / "handoff")],
+        capture_output=True, text=True, check=False)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_matching_chip_reports_pass(tmp_path):
+    code, output = run_chip(write_chip(tmp_path))
+    assert code == 0, output
+
+
+def test_chip_port_beyond_tolerance_fails(tmp_path):
+    folder = write_chip(tmp_path, offset=(("func", "slow", "vo_valid", "hold"), 12.0))
+    code, output = run_chip(folder)
+    assert code != 0
+    assert "FAIL func/slow video_out hold: +12.00 ps from the netlist at vo_valid" in output, output
+
+
+def test_stale_chip_report_fails(tmp_path):
+    code, output = run_chip(write_chip(tmp_path, stale=("model", "shift", "fast")))
+    assert code != 0
+    assert "chip_model_shift_fast.tsv is older than the sign-off report or the model" in output, output
+
+
+def test_chip_report_of_other_model_fails(tmp_path):
+    code, output = run_chip(write_chip(tmp_path, other_model=True))
+    assert code != 0
+    assert "not the model of the hand-off folder" in output, output
