@@ -72,8 +72,8 @@ Open:
   models' input arcs has not been traced (the chip-context comparison,
   which times the same constraints on both sides, shows them too).
 - Review findings M2, M5, M7 and M8 (`doc/design_review.rst`): integrator
-  steps for the hand-off constraints, probes of the late, clock-tree and reset corrections, ports untimed on
-  both sides, and the SRAM derates. M1 (the slow and fast parasitics of
+  steps for the hand-off constraints, probes of the late, clock-tree and
+  reset corrections, ports untimed on both sides, and the SRAM derates. M1 (the slow and fast parasitics of
   the hand-off folders were the layout tool's), M3, M4 and M6 are fixed.
 - The release run of 1.4 (fresh clone, `make signoff` with the release
   bars) has not been made; release 1.3 (below) is the released version.
