@@ -123,6 +123,15 @@ found 438 port faults, the largest +73.86 ps (sign-off comparison) and
 ``vo_data[3]`` removed each found that port untimed in 12 checks. The pins
 and the signed-layout guard passed in both.
 
+After the review's fixes (commit fa6c7d0: every corner's parasitics of the
+hand-off folders from sign-off, the list form of a clockless bound, and
+the chip comparison's guard on the model and report ages), revision E's
+hand-off folder was gathered again and ``make check-handoff-e`` ran once
+more: pins 5 of 5, the signed-layout guard, the sign-off comparison 73 of
+73 and the chip-context comparison 72 of 72 passed. Revision E's 24 model
+files came out the same. Revisions A to D and the probes were not run
+again after these fixes.
+
 5 Not Run Here
 ==============
 

@@ -75,6 +75,9 @@ Open:
   steps for the hand-off constraints, probes of the late, clock-tree and
   reset corrections, ports untimed on both sides, and the SRAM derates. M1 (the slow and fast parasitics of
   the hand-off folders were the layout tool's), M3, M4 and M6 are fixed.
+- After the review's fixes (commit fa6c7d0) revision E's hand-off check
+  passed again (73 of 73, 72 of 72); A to D and the probes were not run
+  again.
 - The release run of 1.4 (fresh clone, `make signoff` with the release
   bars) has not been made; release 1.3 (below) is the released version.
 - An independent review of the model step and both comparisons has not
