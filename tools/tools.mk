@@ -22,6 +22,9 @@ SYNTH_VERSION  = $(shell gatesyn --version)
 PNR            = laypnr -exit -no_init -no_splash -threads $(THREADS)
 PNR_VERSION    = $(shell laypnr --version)
 
+# Timer settings of the sessions that write the timing views
+VIEW_HOOKS     = tools/view_hooks.tcl
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
