@@ -380,11 +380,14 @@ $(HANDOFF_CHECKS): check-handoff-%:
 	exit $${status:-0}
 
 # The probes: a copy of a hand-off folder whose models are made wrong on
-# purpose, once with the early clock-to-output arcs 10 % too slow and once
-# with the arcs of one port removed. Each must fail both comparisons on the
-# ports, with its pins and its signed-layout guard passing.
+# purpose, each in one way: early clock-to-output arcs 10 % too slow, the
+# arcs of one port removed, each correction of the model step undone (late
+# and clock-tree derates, the clockless resets) and the derates swapped.
+# Each must fail both comparisons on the ports, with its pins and its
+# signed-layout guard passing.
 PROBE_REVISION ?= e
-PROBES         := slow-early drop-port
+PROBE_VIEWS    ?= $(E_VIEWS_DIR)
+PROBES         := slow-early drop-port late-underated tree-underated swapped-derates writer-resets
 
 .PHONY: check-handoff-probes
 check-handoff-probes:
@@ -394,8 +397,10 @@ check-handoff-probes:
 	    rm -rf $$dir; mkdir -p $$dir; cp -r $(BUILD)/handoff/mcif_$(PROBE_REVISION) $$folder; \
 	    for model in mcif mcif_shift; do \
 	        for corner in $(VIEW_CORNERS); do \
+	            writer=""; \
+	            if [ $$probe = writer-resets ]; then writer="--writer $(PROBE_VIEWS)/$${model}_$$corner.writer.lib"; fi; \
 	            $(PYTHON) scripts/bad_model.py $$probe $(BUILD)/handoff/mcif_$(PROBE_REVISION)/$${model}_$$corner.lib \
-	                --out $$folder/$${model}_$$corner.lib || status=1; \
+	                $$writer --out $$folder/$${model}_$$corner.lib || status=1; \
 	        done; \
 	    done; \
 	    $(MAKE) --no-print-directory check-handoff-$(PROBE_REVISION) HANDOFF_FOLDER=$$folder HANDOFF_WORK=$$dir/work \

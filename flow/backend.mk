@@ -129,7 +129,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_MODELS   = $(foreach corner,$(VIEW_CORNERS),mcif_$(corner) mcif_shift_$(corner))
 VIEW_FILES    = mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc \
                 $(foreach corner,$(VIEW_CORNERS),mcif_$(corner).spef) \
-                $(foreach model,$(VIEW_MODELS),$(model).lib $(model).arrival)
+                $(foreach model,$(VIEW_MODELS),$(model).lib $(model).arrival $(model)_chip.sdc)
 
 # $(call write_views,LAYOUT_DIR,FUNC_SDC,SIGNOFF_DIR) in the recipe of OUT/mcif.lef
 # The models are written from the parasitics of the revision's sign-off run,
@@ -147,7 +147,7 @@ define write_views
 	    for corner in $(VIEW_CORNERS); do \
 	        log=$(@D)/views_$${mode}_$$corner.log; model=$(@D)/$${prefix}_$$corner; \
 	        INPUT=$(1)/mcif.odb SPEF=$(@D)/mcif_$$corner.spef SDC=$$sdc \
-	            MODE=$$mode CORNER=$$corner RESULTS=$(@D) \
+	            MODE=$$mode CORNER=$$corner RESULTS=$(@D) HOOKS=$(VIEW_HOOKS) \
 	            $(PNR) -log $$log flow/views.tcl > /dev/null \
 	            || { tail -20 $$log; exit 1; }; \
 	        $(PYTHON) scripts/correct_model.py --writer $$model.writer.lib --ideal $$model.ideal.lib \
@@ -156,13 +156,18 @@ define write_views
 	    done; \
 	done
 	cp $(1)/mcif.gds $(1)/mcif.def $(1)/mcif.v $(1)/mcif.sdc $(1)/mcif_shift.sdc $(@D)/
+	for model in $(VIEW_MODELS); do \
+	    case $$model in mcif_shift_*) sdc=mcif_shift.sdc;; *) sdc=mcif.sdc;; esac; \
+	    $(PYTHON) scripts/chip_constraints.py $(@D)/$$sdc --arrival $(@D)/$$model.arrival \
+	        --out $(@D)/$${model}_chip.sdc || exit 1; \
+	done
 	@ls $(@D)
 endef
 
 # Parasitics of a sign-off run, which the models are written from
 signoff_parasitics = $(addprefix $(1)/parasitics/,SS.spef TT.spef FF.spef)
 
-INPUTS.views   = $(FLOW_COMMON) flow/views.tcl scripts/correct_model.py $(FUNC_SDC) $(SHIFT_SDC) \
+INPUTS.views   = $(FLOW_COMMON) flow/views.tcl scripts/correct_model.py scripts/chip_constraints.py $(VIEW_HOOKS) $(FUNC_SDC) $(SHIFT_SDC) \
                  $(addprefix $(FINISH_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc) \
                  $(call signoff_parasitics,$(HANDOFF_SIGNOFF.a))
 SETTINGS.views = $(PNR) $(PNR_VERSION) $(PLATFORM_DIR) $(VIEW_CORNERS)
@@ -210,7 +215,7 @@ eco: $(ECO_DIR)/mcif.odb
 
 # The functional views read the constraints that the ECO wrote out in full,
 # since the revision B file sources those of revision A.
-INPUTS.eco-views   = $(FLOW_COMMON) flow/views.tcl scripts/correct_model.py $(SHIFT_SDC) \
+INPUTS.eco-views   = $(FLOW_COMMON) flow/views.tcl scripts/correct_model.py scripts/chip_constraints.py $(VIEW_HOOKS) $(SHIFT_SDC) \
                      $(addprefix $(ECO_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc) \
                      $(call signoff_parasitics,$(HANDOFF_SIGNOFF.b))
 SETTINGS.eco-views = $(SETTINGS.views)
@@ -263,7 +268,7 @@ HANDOFF_DIR := $(BUILD)/handoff
 handoff_files = \
     $(foreach name,mcif.odb mcif.def mcif.gds mcif.v,$(name)=$(1):$(2)/$(name)) \
     mcif_func.sdc=$(1):$(2)/mcif.sdc mcif_shift.sdc=$(1):$(2)/mcif_shift.sdc \
-    $(foreach name,mcif.lef $(foreach corner,$(VIEW_CORNERS),mcif_$(corner).spef) $(foreach model,$(VIEW_MODELS),$(model).lib $(model).arrival), \
+    $(foreach name,mcif.lef $(foreach corner,$(VIEW_CORNERS),mcif_$(corner).spef) $(foreach model,$(VIEW_MODELS),$(model).lib $(model).arrival $(model)_chip.sdc), \
         $(name)=$(3):$(4)/$(name)) \
     $(notdir $(5))=committed:$(5)
 

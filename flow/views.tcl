@@ -40,6 +40,8 @@ foreach lib $corner_libs {
 }
 read_db $::env(INPUT)
 read_spef $::env(SPEF)
+source $::env(HOOKS)
+view_timer_settings
 
 # The driving cell of the clock port would be counted into every arc of the
 # model, so the constraints are read without set_driving_cell. The lines are

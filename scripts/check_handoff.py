@@ -519,7 +519,11 @@ def check_chip(args):
                 if os.path.normpath(model_header["model"]) != os.path.normpath(library):
                     raise ValueError(f"{model_path}: timed {model_header['model']}, not the model "
                                      f"of the hand-off folder, {library}")
-                for timed in (model_path, path):
+                constraints = os.path.join(args.handoff, f"{name}_{corner}_chip.sdc")
+                for timed, header_of in ((model_path, model_header), (path, header)):
+                    if os.path.normpath(header_of["constraints"]) != os.path.normpath(constraints):
+                        raise ValueError(f"{timed}: timed under {header_of['constraints']}, not the chip "
+                                         f"constraints of the hand-off folder, {constraints}")
                     if os.path.getmtime(timed) < max(finished, os.path.getmtime(library)):
                         raise ValueError(f"{timed} is older than the sign-off report or the model")
             except (OSError, ValueError) as error:

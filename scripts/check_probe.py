@@ -5,8 +5,8 @@
 # Reads the log of a hand-off check that ran on a model made wrong on
 # purpose. The probe holds when the pins and the signed-layout guard passed
 # and both comparisons, the one against sign-off's timing and the one in the
-# chip wrapper, failed on port faults alone, the port of a drop-port probe
-# among them. Any other failure means a comparison did not run to its end,
+# chip wrapper, failed on port faults alone, of the kind that the probe
+# provokes. Any other failure means a comparison did not run to its end,
 # and fails the probe.
 
 import argparse
@@ -19,12 +19,24 @@ DIFFERENCE = re.compile(r"^([-+]\d+\.\d+) ps from the (?:layout|netlist) at (\S+
 UNTIMED = re.compile(r"^(\S+) has no timed path in the (?:black box|model),")
 COMPARISONS = ("timing", "chip")
 
+# The faults that each probe must provoke in both comparisons: optimistic
+# slack in a check, or a fault at one of the ports
+OPTIMISTIC = {
+    "slow-early": ("hold",),
+    "late-underated": ("setup",),
+    "tree-underated": (),
+    "swapped-derates": ("hold", "setup"),
+    "drop-port": (),
+    "writer-resets": (),
+}
+PORTS = {"drop-port": ("vo_data[3]",), "writer-resets": ("rst_pix_n", "rst_reg_n")}
+
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Judge a hand-off check run on a wrong model.")
     parser.add_argument("log")
-    parser.add_argument("--probe", required=True, choices=("slow-early", "drop-port"))
-    parser.add_argument("--port", default="vo_data[3]", help="the port of a drop-port probe")
+    parser.add_argument("--probe", required=True, choices=sorted(OPTIMISTIC))
+    parser.add_argument("--ports", nargs="+", help="ports of which one must be faulted")
     args = parser.parse_args(argv)
 
     try:
@@ -77,11 +89,12 @@ def main(argv=None):
             problems.append(f"the {name} comparison gave no summary")
         elif not faults[name]:
             problems.append(f"the {name} comparison found no port fault")
-        if args.probe == "drop-port" and not any(port == args.port for _, port, *_ in faults[name]):
-            problems.append(f"the {name} comparison did not fault {args.port}")
-        if args.probe == "slow-early" and not any(check == "hold" and value is not None and value > 0
-                                                  for value, _, check, *_ in faults[name]):
-            problems.append(f"the {name} comparison found no optimistic hold")
+        ports = args.ports or PORTS.get(args.probe)
+        if ports and not any(port in ports for _, port, *_ in faults[name]):
+            problems.append(f"the {name} comparison did not fault {' or '.join(ports)}")
+        for check in OPTIMISTIC[args.probe]:
+            if not any(kind == check and value is not None and value > 0 for value, _, kind, *_ in faults[name]):
+                problems.append(f"the {name} comparison found no optimistic {check}")
 
     for name in COMPARISONS:
         timed = [fault for fault in faults[name] if fault[0] is not None]

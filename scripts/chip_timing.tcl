@@ -101,51 +101,12 @@ set parasitics $signoff/parasitics/$kit_corner.spef
 # Constraints
 # ----------------------------------------------------------------------------
 
-# The chip places the neighbours' registers at the block's mean clock
-# arrival, so each external delay of the hand-off constraints counts from
-# that arrival instead of from a register inside the block. The driving
-# cells name the slow library, which the other corners do not load.
-set mean [dict create]
-set source [open $handoff/${model_name}_$corner.arrival]
-foreach line [split [read $source] \n] {
-    set line [string trim $line]
-    if {$line eq "" || [string match "#*" $line] || [string match "clock *" $line]} {
-        continue
-    }
-    if {[llength $line] != 5 || ![string is double -strict [lindex $line 4]]} {
-        error "chip timing: bad clock arrival line '$line'"
-    }
-    dict set mean [lindex $line 0] [lindex $line 4]
-}
-close $source
-
-set source [open $handoff/mcif_$mode.sdc]
-set text [string map [list "\\\n" " "] [read $source]]
-close $source
-set constraints_file $::env(RESULTS)/chip_${view}_${mode}_$corner.sdc
-set constraints [open $constraints_file w]
-set moved 0
-foreach line [split $text \n] {
-    if {[regexp {^\s*current_design\s} $line]} {
-        continue
-    }
-    if {[regexp {^\s*(set_input_delay|set_output_delay)\s+(-?[0-9.]+)\s+(.*)$} $line -> command value rest]} {
-        if {![regexp {\-clock\s+\[get_clocks\s+\{([^\}]+)\}\]} $rest -> clock] || ![dict exists $mean $clock]} {
-            error "chip timing: no clock arrival for '$line'"
-        }
-        regsub {\s*-reference_pin\s+\[get_pins\s+\{[^\}]*\}\]} $rest "" rest
-        set arrival [dict get $mean $clock]
-        set value [expr {$command eq "set_input_delay" ? $value + $arrival : $value - $arrival}]
-        set line [format "%s %.4f %s" $command $value $rest]
-        incr moved
-    } elseif {[string match "set_driving_cell *" [string trim $line]]} {
-        regsub -- {-library\s+\S+} $line "" line
-    }
-    puts $constraints $line
-}
-close $constraints
-if {!$moved} {
-    error "chip timing: no external delay in $handoff/mcif_$mode.sdc"
+# The hand-off carries the constraints as the chip applies them to a model
+# instance, with each external delay counted from the block's mean clock
+# arrival. Both views are timed under that file.
+set constraints_file $handoff/${model_name}_${corner}_chip.sdc
+if {![file exists $constraints_file]} {
+    error "chip timing: no chip constraints $constraints_file"
 }
 read_sdc $constraints_file
 
@@ -214,7 +175,7 @@ set report [open $::env(REPORT) w]
 puts $report "mode\t$mode"
 puts $report "corner\t$corner"
 puts $report "view\t$view"
-puts $report "constraints\t$handoff/mcif_$mode.sdc"
+puts $report "constraints\t$constraints_file"
 if {$view eq "model"} {
     puts $report "model\t$handoff/${model_name}_$corner.lib"
 } else {

@@ -376,7 +376,7 @@ def test_def_not_signed_off_fails(tmp_path):
 # Chip context
 # ----------------------------------------------------------------------------
 
-def write_chip(folder, stale=None, other_model=False, offset=None):
+def write_chip(folder, stale=None, other_model=False, offset=None, other_constraints=False):
     """Chip reports made from the layout reports of write_timing: the model
     side from the black box, the netlist side from the layout, each naming
     its model or parasitics. A stale report is older than the sign-off
@@ -395,8 +395,9 @@ def write_chip(folder, stale=None, other_model=False, offset=None):
             boundary = (folder / "boundary" / f"{mode}_{corner}.tsv").read_text().splitlines()
             layout = (folder / "layout" / f"layout_{mode}_{corner}.tsv").read_text().splitlines()
             named = folder / "other.lib" if other_model else library
+            constraints = handoff / (f"mcif_{mode}.sdc" if other_constraints else f"{name}_{corner}_chip.sdc")
             model_lines = [f"mode\t{mode}", f"corner\t{corner}", "view\tmodel",
-                           f"constraints\t{handoff / f'mcif_{mode}.sdc'}", f"model\t{named}"]
+                           f"constraints\t{constraints}", f"model\t{named}"]
             for line in boundary:
                 if line.startswith("port\t"):
                     fields = line.split("\t")
@@ -404,7 +405,7 @@ def write_chip(folder, stale=None, other_model=False, offset=None):
                         fields[4] = f"{float(fields[4]) + offset[1]:.2f}"
                     model_lines.append("\t".join(fields[:5] + ["model"] if fields[4] != "none" else fields))
             netlist_lines = [f"mode\t{mode}", f"corner\t{corner}", "view\tnetlist",
-                             f"constraints\t{handoff / f'mcif_{mode}.sdc'}",
+                             f"constraints\t{constraints}",
                              f"parasitics\t{folder / 'signoff' / 'parasitics' / (signoff_corner + '.spef')}"]
             netlist_lines += [line.rsplit("\t", 1)[0] + "\tnetlist" if not line.endswith("none") else line
                               for line in layout if line.startswith("port\t")]
@@ -447,3 +448,9 @@ def test_chip_report_of_other_model_fails(tmp_path):
     code, output = run_chip(write_chip(tmp_path, other_model=True))
     assert code != 0
     assert "not the model of the hand-off folder" in output, output
+
+
+def test_chip_report_under_other_constraints_fails(tmp_path):
+    code, output = run_chip(write_chip(tmp_path, other_constraints=True))
+    assert code != 0
+    assert "not the chip constraints of the hand-off folder" in output, output

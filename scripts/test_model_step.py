@@ -163,6 +163,98 @@ def test_drop_of_unknown_port_fails(tmp_path):
     assert "0 pins named vo_data[30]" in output, output
 
 
+def test_late_underated_divides_late_arcs_alone(tmp_path):
+    out = tmp_path / "bad.lib"
+    code, output = run("bad_model.py", "late-underated", write_model(tmp_path / "good.lib"), "--out", out)
+    assert code == 0, output
+    text = out.read_text()
+    assert '"190.48, 200.00"' in text and '"100.0, 110.0"' in text and '"300.0"' in text, text
+
+
+def test_tree_underated_divides_tree_arcs_alone(tmp_path):
+    code, output = run("bad_model.py", "tree-underated", write_model(tmp_path / "good.lib"),
+                       "--out", tmp_path / "bad.lib")
+    assert code != 0
+    assert "no early tree arc" in output, output
+    good = write_model(tmp_path / "good.lib")
+    early_tree = ("      timing () {\n        timing_type : min_clock_tree_path;\n"
+                  "        cell_rise (scalar) {\n          values (\"190.0\");\n        }\n      }\n")
+    good.write_text(good.read_text().replace(
+        "      timing () {\n        timing_type : max_clock_tree_path;",
+        early_tree + "      timing () {\n        timing_type : max_clock_tree_path;"))
+    out = tmp_path / "bad.lib"
+    code, output = run("bad_model.py", "tree-underated", good, "--out", out)
+    assert code == 0, output
+    text = out.read_text()
+    assert '"200.00"' in text and '"285.71"' in text and '"200.0, 210.0"' in text, text
+
+
+def test_swapped_derates_scale_both_sides(tmp_path):
+    good = write_model(tmp_path / "good.lib")
+    good.write_text(good.read_text().replace("max_clock_tree_path", "min_clock_tree_path"))
+    code, output = run("bad_model.py", "swapped-derates", good, "--out", tmp_path / "bad.lib")
+    assert code != 0
+    assert "no late tree arc" in output, output
+
+
+def test_writer_resets_take_the_writer_arcs(tmp_path):
+    good = write_model(tmp_path / "good.lib", reset="330.0")
+    writer = write_model(tmp_path / "writer.lib", reset="50.0")
+    out = tmp_path / "bad.lib"
+    code, output = run("bad_model.py", "writer-resets", good, "--writer", writer, "--ports", "rst_pix_n",
+                       "--out", out)
+    assert code == 0, output
+    text = out.read_text()
+    assert '"50.0"' in text and '"330.0"' not in text, text
+    code, output = run("bad_model.py", "writer-resets", good, "--out", out)
+    assert code != 0
+    assert "needs --writer" in output, output
+
+
+# ----------------------------------------------------------------------------
+# Chip constraints
+# ----------------------------------------------------------------------------
+
+SDC = """current_design mcif
+create_clock -name clk_pix -period 842.0000 [get_ports {clk_pix}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -library asap7sc7p5t_INVBUF_RVT_SS_220122 -pin {Y} [get_ports {vi_valid}]
+set_input_delay 337.0000 -clock [get_clocks {clk_pix}] -max -add_delay \\
+    -reference_pin [get_pins {u_a/CLK}] [get_ports {vi_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_b/CLK}] [get_ports {vo_valid}]
+"""
+
+
+def chip_constraints(tmp_path, sdc=SDC, arrival="clock registers early late mean\nclk_pix 10 200.0 260.0 250.00\n"):
+    (tmp_path / "mcif.sdc").write_text(sdc)
+    (tmp_path / "mcif.arrival").write_text("# clock arrival\n" + arrival)
+    out = tmp_path / "chip.sdc"
+    code, output = run("chip_constraints.py", tmp_path / "mcif.sdc", "--arrival", tmp_path / "mcif.arrival",
+                       "--out", out)
+    return code, output, out
+
+
+def test_chip_constraints_move_the_external_delays(tmp_path):
+    code, output, out = chip_constraints(tmp_path)
+    assert code == 0, output
+    text = out.read_text()
+    assert "current_design" not in text and "-reference_pin" not in text and "-library" not in text, text
+    assert "set_input_delay 587.0000 -clock [get_clocks {clk_pix}] -max -add_delay [get_ports {vi_valid}]" \
+        in text, text
+    assert "set_output_delay -250.0000 -clock [get_clocks {clk_pix}] -min" in text, text
+
+
+def test_chip_constraints_without_the_clock_arrival_fail(tmp_path):
+    code, output, _ = chip_constraints(tmp_path, arrival="clk_reg 10 200.0 260.0 250.00\n")
+    assert code != 0
+    assert "no clock arrival for" in output, output
+
+
+def test_chip_constraints_with_an_unread_arrival_fail(tmp_path):
+    code, output, _ = chip_constraints(tmp_path, arrival="clk_pix 10 200.0 260.0\n")
+    assert code != 0
+    assert "unread clock arrival" in output, output
+
+
 # ----------------------------------------------------------------------------
 # Probe judging
 # ----------------------------------------------------------------------------
@@ -211,3 +303,23 @@ def test_probe_with_unread_failure_fails(tmp_path):
 def test_probe_without_log_fails(tmp_path):
     code, output = run("check_probe.py", tmp_path / "none.log", "--probe", "drop-port")
     assert code != 0, output
+
+
+def test_late_probe_without_optimistic_setup_fails(tmp_path):
+    code, output = judge(tmp_path, "late-underated",
+                         "+70.10 ps from the layout at vo_data[7], beyond +10 / -20 ps",
+                         "+69.80 ps from the netlist at vo_data[7], beyond +10 / -20 ps")
+    assert code != 0
+    assert "found no optimistic setup" in output, output
+
+
+def test_reset_probe_needs_a_reset_fault(tmp_path):
+    log = tmp_path / "check.log"
+    log.write_text(PROBE_LOG.format(first="x", second="y").replace(
+        "FAIL func/slow video_out hold: x", "FAIL func/slow reset setup: -28.50 ps from the layout at "
+        "rst_pix_n, beyond +10 / -20 ps").replace(
+        "FAIL func/slow video_out hold: y", "FAIL func/slow video_out setup: +12.00 ps from the netlist at "
+        "vo_valid, beyond +10 / -20 ps"))
+    code, output = run("check_probe.py", log, "--probe", "writer-resets")
+    assert code != 0
+    assert "the chip comparison did not fault rst_pix_n or rst_reg_n" in output, output
