@@ -306,6 +306,9 @@ HANDOFF_LAYOUT.b   = $(ECO_DIR)
 HANDOFF_LAYOUT.c   = $(ECO_C_DIR)
 HANDOFF_LAYOUT.d   = $(D_FINISH_DIR)
 
+# Ports that no path reaches, the same in every revision
+HANDOFF_UNTIMED   = doc/mcif_untimed_ports.txt
+
 HANDOFF_REVISIONS = $(sort $(patsubst HANDOFF_SIGNOFF.%,%,$(filter HANDOFF_SIGNOFF.%,$(.VARIABLES))))
 HANDOFF_CHECKS    = $(addprefix check-handoff-,$(HANDOFF_REVISIONS))
 
@@ -356,7 +359,7 @@ $(HANDOFF_CHECKS): check-handoff-%:
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	$(PYTHON) scripts/check_handoff.py timing --boundary $$work --layout $$work --database $$layout/mcif.odb \
-	    --handoff $$folder --signoff $$signoff || status=1; \
+	    --handoff $$folder --signoff $$signoff --untimed $(HANDOFF_UNTIMED) || status=1; \
 	jobs=""; \
 	for spef in SS TT FF; do \
 	    $(PYTHON) scripts/port_parasitics.py $$signoff/parasitics/$$spef.spef --instance u_block \
@@ -376,7 +379,7 @@ $(HANDOFF_CHECKS): check-handoff-%:
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	$(PYTHON) scripts/check_handoff.py chip --boundary $$work --chip $$work --signoff $$signoff \
-	    --handoff $$folder || status=1; \
+	    --handoff $$folder --untimed $(HANDOFF_UNTIMED) || status=1; \
 	exit $${status:-0}
 
 # The probes: a copy of a hand-off folder whose models are made wrong on

@@ -407,9 +407,16 @@ test or run that covers it.
        slow library, the external delays must move by the mean arrival,
        and the chip's divider must reach ``clk_reg``.
      - Medium
-     - Open: the notes are to give these steps, or the hand-off is to
-       carry the constraints that the chip-context comparison writes.
-     - Open.
+     - Each hand-off folder carries ``mcif_CORNER_chip.sdc`` and
+       ``mcif_shift_CORNER_chip.sdc`` from ``scripts/chip_constraints.py``
+       (delays moved by the mean arrival, no reference pins, no
+       ``current_design``, drivers without a library), and the notes
+       (section 10) give the steps, the clock definitions at the chip's
+       divider included.
+     - The chip-context comparison times both views under those files and
+       fails on a report timed under another
+       (``scripts/test_check_handoff.py``); ``scripts/test_model_step.py``
+       covers the conversion and its failures.
    * - M3
      - The check's description ended output budgets at the mean arrival,
        which the code no longer does, and listed no folder for revision E.
@@ -430,9 +437,11 @@ test or run that covers it.
      - The probes exercise the early clock-to-output arcs and a removed
        port, not the late derate, the clock-tree arcs or the reset arcs.
      - Medium
-     - Open: probes with the uncorrected model, the reset arcs of the
-       writer and swapped derates.
-     - Open.
+     - Four probes more: ``late-underated``, ``tree-underated``,
+       ``swapped-derates`` and ``writer-resets``, each undoing or spoiling
+       one correction, each with the fault it must provoke.
+     - ``make check-handoff-probes`` (run 19); ``scripts/test_model_step.py``
+       for the wrong models and the probe judging.
    * - M6
      - The view step finds the inputs bounded with
        ``-ignore_clock_latency`` only in the ``[get_ports ...]`` form; a
@@ -450,13 +459,19 @@ test or run that covers it.
        ``s_axi_awaddr[1:0]``, ``s_axi_wdata[31:12]``,
        ``s_axi_wstrb[3:2]``) are untimed on both sides and pass.
      - Low
-     - Open: a list of ports expected untimed, and a failure on any
-       change to it.
-     - Open.
+     - ``doc/mcif_untimed_ports.txt`` lists the 26 ports and ``scan_en``.
+       Both comparisons fail on a port untimed on both sides that is not
+       listed, and on a listed port that is timed.
+     - ``scripts/test_check_handoff.py`` (three tests); revisions A and E
+       passed with the list.
    * - M8
      - The model step reads the design-wide derates alone and not the SRAM
        derates of 0.9 and 1.1; an output path through an SRAM would be
        under-derated. Whether such a path exists was not checked.
      - Low
-     - Open.
-     - Open.
+     - None exists: no output path starts at an SRAM, and no input path
+       ends at one, in revisions A and E, both modes, SS (open timer on the
+       final netlist). The view step now stops if an output path starts at
+       an SRAM, so the design-wide derates stay sufficient.
+     - Every view session of ``make views`` and its revision counterparts
+       (log line ``no output path from the 14 SRAMs``).

@@ -245,6 +245,8 @@ File                          Contents
 ``mcif_CORNER.spef``          Parasitics
 ``mcif_func.sdc``             Functional constraints as the layout wrote them
 ``mcif_shift.sdc``            Scan shift constraints as the layout wrote them
+``mcif_*CORNER_chip.sdc``     Constraints of that model as a chip applies
+                              them to a model instance
 ``mcif_a.pins``               Pin order (``mcif_b.pins`` for revisions B,
                               C and D)
 ``mcif.spares.tsv``           Spare cells and their places (revision D)
@@ -276,6 +278,26 @@ section 13). A chip uses the models as follows:
   hold, as in the hand-off constraints.
 - Corners: each corner is timed in a session of its own, with the
   model and the kit's libraries of that corner alone.
+- Constraints: the hand-off constraints name registers inside the block
+  as ``-reference_pin`` of every external delay and set ``current_design``,
+  neither of which exists on a model instance, and their driving cells
+  name the slow library. ``mcif_CORNER_chip.sdc`` and
+  ``mcif_shift_CORNER_chip.sdc`` (written by ``scripts/chip_constraints.py``)
+  hold the same constraints for a model instance. Each external delay is
+  moved by that model's mean clock arrival from its ``.arrival`` file
+  (added for an input, subtracted for an output), the reference pins and
+  ``current_design`` are dropped, and the driving cells lose their
+  library. These files are what the chip-context comparison of section
+  10.2 times.
+- Clock definitions: the chip's clock generator divides ``clk_reg`` from
+  ``clk_pix`` with rising edges aligned. The chip defines ``clk_reg`` as a
+  generated clock at the divider's output, with the chip's ``clk_pix``
+  source as master, and both clocks reach the block's pins through the
+  chip's tree. The ``create_clock`` and ``create_generated_clock`` lines
+  of the chip constraints define the clocks at the block's own pins and
+  serve a wrapper whose ports are the block's, as in section 10.2. A chip
+  replaces them by its own, keeps the uncertainty lines, and keeps the two
+  clock pins within the 20 ps skew of section 2.
 
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers, which a timing model cannot carry. The ``.arrival``
@@ -338,7 +360,11 @@ slack than sign-off.
 The comparison is made port by port. At each port the model may read at
 most 10 ps more slack than the reference, because an optimistic model can
 hide a miss at the chip, and at most 20 ps less. A port that one side
-times and the other does not fails. The port groups in the table below
+times and the other does not fails, and so does a port that neither side
+times unless it is on the list of ports that no path reaches
+(``doc/mcif_untimed_ports.txt``: ``s_axi_araddr[1:0]``,
+``s_axi_awaddr[1:0]``, ``s_axi_wdata[31:12]``, ``s_axi_wstrb[3:2]`` and
+``scan_en``), and a listed port that either side times. The port groups in the table below
 only summarize the result. For each group and check, the output gives the
 worst port on either side and the port difference nearest its bound, and
 then lists every port that fails. Every port other than the clocks must
@@ -371,21 +397,36 @@ synchronizer, so the list had no path from ``mv_valid``.
 
 ``make check-handoff`` also times the block as the chip does. A wrapper
 top, ``mcif_chip``, has the block's ports, each wired to one instance
-``u_block``. The constraints are the hand-off constraints of the mode with
-each external delay moved to count from the block's mean clock arrival of
-the ``.arrival`` file, the chip's neighbours being clocked there, with the
-``BUFx4`` drivers and 10 fF loads of the constraints and the requirements'
-derates. The wrapper is timed once with the model, derate 1.0 on the model
+``u_block``. The constraints are the chip constraints of the hand-off
+folder (``mcif_CORNER_chip.sdc``, section 10), with each external delay
+counted from the block's mean clock arrival, the chip's neighbours being
+clocked there, with the ``BUFx4`` drivers and 10 fF loads of the
+constraints and the requirements' derates. Both reports name that file,
+and the comparison fails on a report timed under another. The wrapper is timed once with the model, derate 1.0 on the model
 cell, and once with the block's final netlist and the parasitics of its
 sign-off run, read under the instance path, with the port nets read as
 nets of the top. Each mode and corner is a session of its own in the open
 timer that sign-off runs. Each port's worst setup and hold slack must
 agree between the two within +10 ps (model optimistic) and -20 ps, with
 no port left out. ``make check-handoff-probes`` runs both comparisons on
-revision E's hand-off folder with its models made wrong on purpose, once
-with the early clock-to-output arcs 10 % slow and once with the arcs of
-``vo_data[3]`` removed, and passes only if both comparisons fail on the
-ports while the pins and the signed-layout guard pass.
+revision E's hand-off folder with its models made wrong on purpose in six
+ways. The table below lists them. A probe passes only if both comparisons
+fail on the ports, with the fault given, while the pins and the
+signed-layout guard pass.
+
+===================  ==========================================  ====================
+Probe                Model                                       Fault required
+===================  ==========================================  ====================
+``slow-early``       Early clock-to-output arcs 10 % slow        Optimistic hold
+``drop-port``        Arcs of ``vo_data[3]`` removed              ``vo_data[3]``
+``late-underated``   Late clock-to-output and combinational      Optimistic setup
+                     arcs without the late derate
+``tree-underated``   Clock-tree arcs without their derates       Any port fault
+``swapped-derates``  Early arcs with the late derate, late arcs  Optimistic setup
+                     with the early one                          and hold
+``writer-resets``    Reset arcs of the writer's model, clocks    ``rst_pix_n`` or
+                     propagated                                  ``rst_reg_n``
+===================  ==========================================  ====================
 
 11 Revision D
 =============

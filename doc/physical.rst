@@ -574,8 +574,9 @@ sessions.
 13.1 Causes, Arc by Arc
 -----------------------
 
-Four causes account for the differences. Each was confirmed on the arc,
-and the other candidates were ruled out.
+Six causes account for the differences. Each was confirmed on the arc,
+and the other candidates were ruled out. The fifth and sixth were traced
+on revision A after the first four had been corrected.
 
 1. The model writer leaves the on-chip variation derates off its delay
    arcs. Written with the derates at 1.0/1.0, 0.95/0.95, 1.05/1.05 and
@@ -610,6 +611,38 @@ and the other candidates were ruled out.
    is captured at the early arrival).
 4. The old check set the model's derate to 1.0 on the belief that every
    arc carried the derates, which held for the check arcs alone.
+5. The layout tool's timer adds a delay where inputs of one gate carry
+   the same signal and switch together, and sign-off's timer does not.
+   On revision A's ``s_axi_awvalid`` setup path at SS (endpoint
+   ``u_regs.s_axi_bvalid``), the ``AO221x2`` arc ``B1 v -> Y v`` is
+   95.475 ps in both timers' delay calculation, and the writer's session
+   adds 15.609 ps for inputs that switch together, so its path shows
+   116.64 ps against sign-off's 100.23 ps. With the rest of the path equal
+   within 2 ps, the model's setup arc at zero slew was 324.95 ps, and the
+   netlist in the chip wrapper gave the same path 305.6 ps. These were
+   the -22.33 ps (``s_axi_awvalid``) and -21.10 ps (``s_axi_wvalid``)
+   setup differences of revisions A to C. Revisions D and E have no such
+   gate on a port path that binds. The view sessions now time such inputs
+   one by one, and the arc fell to 307.54 ps.
+6. A model gives each input pin a lumped capacitance and is characterized
+   with a ramp at the pin, while a driver at the chip drives the block's
+   port net with its resistance. In revisions A to C, whose input buffers
+   stand far from some pins, ``s_axi_araddr[5]`` has a 22.59 fF port net.
+   With the constraints' ``BUFx4`` at the chip, sign-off's timer gives the
+   driver and net 44.35 ps to the input buffer ``input3852`` (slew
+   114.83 ps there), and the layout tool's timer with the same driver
+   gives 18.41 + 25.87 = 44.28 ps, so both timers agree. The model's
+   driver sees the lumped 22.59 fF (33.14 ps, slew 68.04 ps), and the
+   model's arc adds the net's delay from a ramp at the pin (19.97 ps, slew
+   134.67 ps at the buffer, which then takes 73.35 ps against 70.52 ps).
+   The model's minimum path is 11.6 ps longer, so hold reads +11.95 ps
+   (sign-off comparison) and +11.49 ps (chip context) optimistic at
+   ``s_axi_araddr[5]``, and +11.10 ps and +10.64 ps at
+   ``s_axi_awaddr[9]``, at SS in both modes. The Liberty pin cannot carry
+   the net's resistance. A correction for the constraints' driver in the
+   model step is possible but was not made, so these four port checks of
+   revisions A to C remain outside the +10 ps bound and are listed as
+   open.
 
 The reset inputs are bounded by ``set_max_delay`` with
 ``-ignore_clock_latency``. The written setup arc of ``rst_*`` is the data
@@ -645,6 +678,14 @@ library setup and matches a bound that ignores clock latency. The setup
 and hold arcs are left as written. The corrected model carries the
 block's derates on every arc, so the chip sets a derate of 1.0 on the
 model cell (integration notes, section 10).
+
+The sessions time the inputs of a gate that carry one signal one at a
+time, as sign-off does (cause 5), and stop if any output path starts at
+an SRAM. No such path exists in revisions A and E, so the SRAM derates of
+0.90 and 1.10 reach no arc of the model and the step applies the
+design-wide derates alone. Beside each model the step writes the
+constraints as a chip applies them to a model instance
+(``scripts/chip_constraints.py``, integration notes, section 10).
 
 The black-box comparison now ends an output budget at the late arrival
 for setup and the early arrival for hold, as sign-off's timer does, and

@@ -100,6 +100,18 @@ foreach side {early late} {
     }
     set $side [lindex $values 0]
 }
+# The SRAM derates reach no arc of the model while no output path starts at
+# an SRAM, so the step takes the design-wide derates alone.
+set srams [get_cells -filter "ref_name =~ fakeram*" *]
+set sram_outputs [get_pins -of_objects $srams -filter "direction == output"]
+foreach delay {max min} {
+    set paths [find_timing_paths -through $sram_outputs -to [all_outputs] -path_delay $delay]
+    if {[llength $paths]} {
+        error "views: [llength $paths] $delay paths run from an SRAM to an output"
+    }
+}
+puts "views: no output path from the [llength $srams] SRAMs"
+
 set step [open $results/$name.step w]
 puts $step "early $early"
 puts $step "late $late"

@@ -358,7 +358,7 @@ def worst_port(figures, ports, check):
     return min(timed) if timed else None
 
 
-def compare_group(mode, group, check, ports, boundary, layout, names=("black box", "layout")):
+def compare_group(mode, group, check, ports, boundary, layout, names=("black box", "layout"), untimed=frozenset()):
     """Faults of the group's ports in one check, and the port difference
     nearest its bound as (difference, port), or None. The names are those of
     the two reports, the one judged first."""
@@ -383,7 +383,13 @@ def compare_group(mode, group, check, ports, boundary, layout, names=("black box
             faults.append(f"{port} has no timed path in the {left}, {timed:.2f} ps in the {right}")
         elif timed is None and model is not None:
             faults.append(f"{port} has no timed path in the {right}, {model:.2f} ps in the {left}")
-        elif model is not None:
+        elif model is None and timed is None:
+            if port not in untimed:
+                faults.append(f"{port} has no timed path in either report and is not on the list of untimed ports")
+            continue
+        elif port in untimed:
+            faults.append(f"{port} is on the list of untimed ports, yet timed in both reports")
+        else:
             difference = model - timed
             differences.append((difference, port))
             if not -PESSIMISM_PS <= difference <= OPTIMISM_PS:
@@ -397,7 +403,21 @@ def compare_group(mode, group, check, ports, boundary, layout, names=("black box
     return faults, nearest
 
 
-def compare_views(report, compared, left_name, right_name):
+def read_untimed(path):
+    """Ports that no path reaches in either mode, one a line."""
+    ports = set()
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split("#", 1)[0].split()
+            if len(words) > 1:
+                raise ValueError(f"{path}, line {number}: unread line '{line.strip()}'")
+            ports.update(words)
+    if not ports:
+        raise ValueError(f"{path}: no port")
+    return frozenset(ports)
+
+
+def compare_views(report, compared, left_name, right_name, untimed):
     """Port-by-port comparison of two reports for each mode and corner, with
     the table of each group's worst port on either side and the port
     difference nearest its bound."""
@@ -433,7 +453,7 @@ def compare_views(report, compared, left_name, right_name):
                 for check in CHECKS:
                     name = f"{label} {group} {check}"
                     faults, nearest = compare_group(mode, group, check, ports, boundary, layout,
-                                                    (left_name, right_name))
+                                                    (left_name, right_name), untimed)
                     model = worst_port(boundary, ports, check)
                     timed = worst_port(layout, ports, check)
                     blank = "cut" if (mode, group, check) in CUT else "none"
@@ -477,7 +497,12 @@ def check_timing(args):
                 continue
             compared[(mode, corner)] = (groups, boundary, layout)
 
-    compare_views(report, compared, "black box", "layout")
+    try:
+        untimed = read_untimed(args.untimed)
+    except (OSError, ValueError) as error:
+        report.result("untimed ports", False, str(error))
+        return report.finish()
+    compare_views(report, compared, "black box", "layout", untimed)
     return report.finish()
 
 
@@ -530,7 +555,12 @@ def check_chip(args):
                 report.result(label, False, str(error))
                 continue
             compared[(mode, corner)] = (groups, model, netlist)
-    compare_views(report, compared, "model", "netlist")
+    try:
+        untimed = read_untimed(args.untimed)
+    except (OSError, ValueError) as error:
+        report.result("untimed ports", False, str(error))
+        return report.finish()
+    compare_views(report, compared, "model", "netlist", untimed)
     return report.finish()
 
 
@@ -553,12 +583,14 @@ def main(argv=None):
     timing.add_argument("--database", required=True, help="layout database of the revision")
     timing.add_argument("--handoff", required=True, help="hand-off folder with its manifest")
     timing.add_argument("--signoff", required=True, help="sign-off output folder")
+    timing.add_argument("--untimed", required=True, help="list of the ports that no path reaches")
 
     chip = commands.add_parser("chip", help="model against the netlist in a chip wrapper")
     chip.add_argument("--boundary", required=True, help="folder of the black-box reports, for the port groups")
     chip.add_argument("--chip", required=True, help="folder of the wrapper reports")
     chip.add_argument("--signoff", required=True, help="sign-off output folder")
     chip.add_argument("--handoff", required=True, help="hand-off folder whose models were timed")
+    chip.add_argument("--untimed", required=True, help="list of the ports that no path reaches")
 
     args = parser.parse_args(argv)
     if args.command == "pins":

@@ -126,7 +126,10 @@ FIGURES = {("video_in", "setup"): (250.0, "vi_valid"), ("video_in", "hold"): (40
 PORTS = {"vi_valid": "input", "vi_data[0]": "input", "mv_valid": "input", "mv_ready": "output",
          "vo_valid": "output", "vo_data[0]": "output", "s_axi_wvalid": "input",
          "s_axi_rdata[0]": "output", "scan_in[0]": "input", "scan_out[0]": "output",
-         "rst_pix_n": "input"}
+         "rst_pix_n": "input", "s_axi_wdata[31]": "input"}
+
+# A port that no path reaches, in both reports
+UNTIMED = "s_axi_wdata[31]"
 
 
 SPEC = importlib.util.spec_from_file_location("check_handoff", SCRIPT)
@@ -136,7 +139,7 @@ SPEC.loader.exec_module(CHECK)
 
 def layout_slack(mode, port, check):
     group = next(name for name, pattern in GROUPS.items() if fnmatch.fnmatchcase(port, pattern))
-    if (mode == "func" and group == "scan") or (group, check) not in FIGURES:
+    if (mode == "func" and group == "scan") or (group, check) not in FIGURES or port == UNTIMED:
         return group, None
     slack, worst = FIGURES[(group, check)]
     return group, slack if port == worst else slack + 60.0
@@ -149,7 +152,7 @@ def port_line(port, check, slack, other):
 
 
 def write_timing(folder, shift=None, model=None, drop_group=None, drop_port=None, extra_port=None,
-                 verdict="PASS", timed=None, signed_again=False, layout_figures=None):
+                 verdict="PASS", timed=None, signed_again=False, layout_figures=None, untimed=(UNTIMED,)):
     """Black-box and layout reports, a hand-off folder and a sign-off run
     that agree but for the faults asked for. A shift moves the worst port
     of a group in the black box, and model and layout_figures set the slack
@@ -163,6 +166,7 @@ def write_timing(folder, shift=None, model=None, drop_group=None, drop_port=None
     handoff = folder / "handoff"
     for path in (boundary, layout, handoff):
         path.mkdir(parents=True)
+    (folder / "untimed.txt").write_text("# ports that no path reaches\n" + "".join(f"{port}\n" for port in untimed))
     database = folder / "finish" / "mcif.odb"
     database.parent.mkdir()
     database.write_bytes(b"routed layout")
@@ -227,7 +231,8 @@ def run_timing(folder):
     result = subprocess.run(
         [sys.executable, str(SCRIPT), "timing", "--boundary", str(folder / "boundary"),
          "--layout", str(folder / "layout"), "--database", str(folder / "finish" / "mcif.odb"),
-         "--handoff", str(folder / "handoff"), "--signoff", str(folder / "signoff")],
+         "--handoff", str(folder / "handoff"), "--signoff", str(folder / "signoff"),
+         "--untimed", str(folder / "untimed.txt")],
         capture_output=True, text=True, check=False)
     return result.returncode, result.stdout + result.stderr
 
@@ -421,7 +426,7 @@ def run_chip(folder):
     result = subprocess.run(
         [sys.executable, str(SCRIPT), "chip", "--boundary", str(folder / "boundary"),
          "--chip", str(folder / "chip"), "--signoff", str(folder / "signoff"),
-         "--handoff", str(folder / "handoff")],
+         "--handoff", str(folder / "handoff"), "--untimed", str(folder / "untimed.txt")],
         capture_output=True, text=True, check=False)
     return result.returncode, result.stdout + result.stderr
 
@@ -454,3 +459,21 @@ def test_chip_report_under_other_constraints_fails(tmp_path):
     code, output = run_chip(write_chip(tmp_path, other_constraints=True))
     assert code != 0
     assert "not the chip constraints of the hand-off folder" in output, output
+
+
+def test_untimed_port_off_the_list_fails(tmp_path):
+    code, output = run_timing(write_timing(tmp_path, untimed=("s_axi_wdata[30]",)))
+    assert code != 0
+    assert "s_axi_wdata[31] has no timed path in either report and is not on the list" in output, output
+
+
+def test_listed_port_that_is_timed_fails(tmp_path):
+    code, output = run_timing(write_timing(tmp_path, untimed=(UNTIMED, "s_axi_wvalid")))
+    assert code != 0
+    assert "s_axi_wvalid is on the list of untimed ports, yet timed in both reports" in output, output
+
+
+def test_empty_list_of_untimed_ports_fails(tmp_path):
+    code, output = run_timing(write_timing(tmp_path, untimed=()))
+    assert code != 0
+    assert "untimed.txt: no port" in output, output
