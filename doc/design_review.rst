@@ -440,7 +440,9 @@ test or run that covers it.
      - Four probes more: ``late-underated``, ``tree-underated``,
        ``swapped-derates`` and ``writer-resets``, each undoing or spoiling
        one correction, each with the fault it must provoke.
-     - ``make check-handoff-probes`` (run 19); ``scripts/test_model_step.py``
+     - ``make check-handoff-probes`` (run 19): five probes pass;
+       ``tree-underated`` fails, since no comparison reads the clock-tree
+       arcs, and stays as a listed miss. ``scripts/test_model_step.py``
        for the wrong models and the probe judging.
    * - M6
      - The view step finds the inputs bounded with

@@ -428,6 +428,13 @@ Probe                Model                                       Fault required
                      propagated                                  ``rst_reg_n``
 ===================  ==========================================  ====================
 
+In run 19 five probes passed, each comparison failing on up to 438 ports
+(``slow-early``, up to +74.71 ps), and ``tree-underated`` failed: neither
+comparison reads the clock-tree arcs, since port slack is set by the
+setup, hold and clock-to-output arcs alone. Those arcs give a chip's clock
+tree the block's insertion and are checked by no comparison, which stays
+listed as open.
+
 11 Revision D
 =============
 
