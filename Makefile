@@ -286,8 +286,9 @@ checks-c:
 	test $$failed -eq 0
 
 # Hand-off views of each revision: the abstract's pins against the pin order,
-# and the timing models as black boxes against the port slack of the layout
-# as its sign-off run times it. Every revision that names a sign-off folder
+# the timing models as black boxes against the port slack of the layout as
+# its sign-off run times it, the models' clock tree arcs against the
+# layout's clock latency, and the models in a chip wrapper. Every revision that names a sign-off folder
 # gets a check, and the folders can be given on the command line.
 HANDOFF_SIGNOFF.a ?= $(BUILD)/signoff/mcif
 HANDOFF_SIGNOFF.b ?= $(BUILD)/signoff/mcif_eco
@@ -316,9 +317,12 @@ HANDOFF_CHECKS    = $(addprefix check-handoff-,$(HANDOFF_REVISIONS))
 
 # The reference of each port is the worst path through it in sign-off's own
 # timer, loaded as sign-off loads it from the layout, libraries and
-# parasitics that its run left in its folder, one corner a session. The six
-# sessions of a revision run side by side, one thread each. The
-# layout tool's timer is not used, because its output budgets differed from
+# parasitics that its run left in its folder, one corner a session. A second
+# session of each mode and corner measures the clock latency from each clock
+# port without the constraints' driving cells, since a model's clock tree
+# arcs start at the block's clock pin, after the chip's driver. The twelve
+# sessions of a revision run side by side, one thread each. The layout
+# tool's timer is not used, because its output budgets differed from
 # sign-off's by 31.7 ps on revision D. The sign-off report vouches that its
 # run passed the layout of the hand-off folder.
 HANDOFF_TIMER := openroad -no_splash -no_init -threads 1 -exit
@@ -345,6 +349,11 @@ $(HANDOFF_CHECKS): check-handoff-%:
 	        ( SIGNOFF=$$signoff SDC=$$sdc MODE=$$mode CORNER=$$corner REPORT=$$work/layout_$${mode}_$$corner.tsv \
 	            $(HANDOFF_TIMER) -log $$log scripts/port_timing.tcl > /dev/null || { tail -5 $$log; exit 1; } ) & \
 	        jobs="$$jobs $$!"; \
+	        log=$$work/tree_$${mode}_$$corner.log; \
+	        ( SIGNOFF=$$signoff SDC=$$sdc MODE=$$mode CORNER=$$corner REPORT=$$work/layout_$${mode}_$$corner.tsv \
+	            TREE_REPORT=$$work/tree_$${mode}_$$corner.tsv \
+	            $(HANDOFF_TIMER) -log $$log scripts/port_timing.tcl > /dev/null || { tail -5 $$log; exit 1; } ) & \
+	        jobs="$$jobs $$!"; \
 	    done; \
 	done; \
 	for mode in func shift; do \
@@ -360,6 +369,7 @@ $(HANDOFF_CHECKS): check-handoff-%:
 	for job in $$jobs; do wait $$job || status=1; done; \
 	$(PYTHON) scripts/check_handoff.py timing --boundary $$work --layout $$work --database $$layout/mcif.odb \
 	    --handoff $$folder --signoff $$signoff --untimed $(HANDOFF_UNTIMED) || status=1; \
+	$(PYTHON) scripts/check_handoff.py tree --layout $$work --signoff $$signoff --handoff $$folder || status=1; \
 	jobs=""; \
 	for spef in SS TT FF; do \
 	    $(PYTHON) scripts/port_parasitics.py $$signoff/parasitics/$$spef.spef --instance u_block \

@@ -565,6 +565,197 @@ def check_chip(args):
 
 
 # ----------------------------------------------------------------------------
+# Clock tree arcs
+# ----------------------------------------------------------------------------
+
+# A clock tree arc has no safe side: the chip balances its own tree against
+# the block's latency, so a latency off either way skews the block against
+# the chip. The arcs are held to the tighter of the two port bounds.
+TREE_PS = OPTIMISM_PS
+TREE_KINDS = {"min_clock_tree_path": "min", "max_clock_tree_path": "max"}
+
+
+def read_tree(path, mode, corner):
+    """Clock latency from each clock port to the registers, as
+    {(port, source edge, end edge, min or max): (latency, port slew)}, and
+    the report's header."""
+    keys = ("mode", "corner", "layout", "parasitics")
+    header = {}
+    tree = {}
+    with open(path) as report:
+        for number, raw in enumerate(report, 1):
+            fields = raw.rstrip("\n").split("\t")
+            if fields[0] in keys and len(fields) == 2:
+                header[fields[0]] = fields[1]
+            elif (fields[0] == "tree" and len(fields) == 8 and fields[3] in ("rise", "fall")
+                    and fields[4] in ("rise", "fall") and fields[5] in ("min", "max")):
+                try:
+                    value = (float(fields[6]), float(fields[7]))
+                except ValueError:
+                    raise ValueError(f"{path}, line {number}: latency or slew is no number") from None
+                key = (fields[1], fields[3], fields[4], fields[5])
+                if key in tree:
+                    raise ValueError(f"{path}, line {number}: a second line for {' '.join(key)}")
+                tree[key] = value
+            else:
+                raise ValueError(f"{path}, line {number}: unread line '{raw.strip()}'")
+    made_for = {key: header.get(key) for key in ("mode", "corner")}
+    if made_for != {"mode": mode, "corner": corner}:
+        raise ValueError(f"{path}: made for {made_for}, not {mode} {corner}")
+    for key in keys:
+        if key not in header:
+            raise ValueError(f"{path}: names no {key}")
+    if not tree:
+        raise ValueError(f"{path}: no clock latency")
+    return tree, header
+
+
+def numbers(text):
+    return [float(value) for value in text.replace('"', " ").replace(",", " ").split()]
+
+
+def table_values(table):
+    """The values of a table group, read from its values attribute, which
+    may run over several lines."""
+    text = ""
+    inside = False
+    for item in table.items:
+        if not isinstance(item, str):
+            continue
+        if item.lstrip().startswith("values"):
+            inside = True
+            item = item.split("values", 1)[1]
+        if inside:
+            text += item.replace("\\", " ").replace("(", " ").replace(")", " ").replace(";", " ")
+            if item.rstrip().endswith(");"):
+                break
+    if not inside:
+        raise ValueError(f"table {table.name} has no values")
+    return numbers(text)
+
+
+def complex_attribute(group, key):
+    """The text inside the brackets of a complex attribute such as
+    index_1("0, 5, 10"), or None."""
+    for item in group.items:
+        if isinstance(item, str) and item.strip().startswith(key):
+            rest = item.strip()[len(key):].strip()
+            if rest.startswith("(") and rest.endswith(");"):
+                return rest[1:-2]
+            raise ValueError(f"{key} of {group.name} is not on one line")
+    return None
+
+
+def read_model_tree(path):
+    """Clock tree arcs of a model, as {(pin, source edge, end edge, min or
+    max): (slew axis, values)}."""
+    from correct_model import Group, all_pins, parse, the_cell
+    _, library = parse(path)
+    cell = the_cell(library, path)
+    templates = {}
+    for group in library.items:
+        if isinstance(group, Group) and group.kind == "lu_table_template":
+            variables = [group.attribute(f"variable_{index}") for index in (1, 2, 3)]
+            templates[group.name] = (variables, complex_attribute(group, "index_1"))
+    arcs = {}
+    for pin in all_pins(cell):
+        for timing in pin.groups("timing"):
+            side = TREE_KINDS.get(timing.attribute("timing_type"))
+            if side is None:
+                continue
+            sense = timing.attribute("timing_sense")
+            if sense not in ("positive_unate", "negative_unate"):
+                raise ValueError(f"{path}: clock tree arc of {pin.name} has sense {sense}")
+            for table in timing.items:
+                if not (isinstance(table, Group) and table.kind in ("cell_rise", "cell_fall")):
+                    continue
+                end = "rise" if table.kind == "cell_rise" else "fall"
+                source = end if sense == "positive_unate" else ("fall" if end == "rise" else "rise")
+                values = table_values(table)
+                if table.name == "scalar":
+                    axis = [0.0]
+                else:
+                    if table.name not in templates:
+                        raise ValueError(f"{path}: no template {table.name}")
+                    variables, index = templates[table.name]
+                    own_index = complex_attribute(table, "index_1")
+                    if variables[1:] != [None, None] or variables[0] != "input_net_transition":
+                        raise ValueError(f"{path}: clock tree table {table.name} of {pin.name} is not "
+                                         f"indexed by input transition alone")
+                    axis = numbers(own_index or index or "")
+                if len(axis) != len(values) or not values:
+                    raise ValueError(f"{path}: clock tree table of {pin.name} has {len(values)} values "
+                                     f"for {len(axis)} slews")
+                key = (pin.name, source, end, side)
+                if key in arcs:
+                    raise ValueError(f"{path}: a second {side} clock tree arc {source} -> {end} on {pin.name}")
+                arcs[key] = (axis, values)
+    return arcs
+
+
+def look_up(axis, values, slew):
+    """Linear interpolation in a table of one variable, extrapolated beyond
+    its ends as the timers do."""
+    if len(axis) == 1:
+        return values[0]
+    for index in range(len(axis) - 1):
+        if slew <= axis[index + 1] or index == len(axis) - 2:
+            low, high = axis[index], axis[index + 1]
+            return values[index] + (values[index + 1] - values[index]) * (slew - low) / (high - low)
+    raise ValueError("empty table")
+
+
+def check_tree(args):
+    """The models' clock tree arcs against the latency that sign-off's timer
+    gives the layout from each clock port."""
+    report = Report("tree")
+    print(f"clock tree tolerance +/-{TREE_PS:g} ps, difference = model - layout, at the port slew of the layout")
+    print(f"{'mode':6} {'corner':8} {'port':8} {'edges':12} {'side':4} {'slew':>7} "
+          f"{'model':>9} {'layout':>9} {'diff':>7}")
+    for mode in MODES:
+        for corner, signoff_corner in CORNERS.items():
+            label = f"{mode}/{corner}"
+            name = "mcif" if mode == "func" else "mcif_shift"
+            try:
+                path = os.path.join(args.layout, f"tree_{mode}_{corner}.tsv")
+                tree, header = read_tree(path, mode, corner)
+                check_timed_files(path, header, args.signoff, signoff_corner)
+                library = os.path.join(args.handoff, f"{name}_{corner}.lib")
+                arcs = read_model_tree(library)
+                if os.path.getmtime(path) < os.path.getmtime(library):
+                    raise ValueError(f"{path} is older than the model {library}")
+            except (OSError, ValueError) as error:
+                report.result(label, False, str(error))
+                continue
+            faults = []
+            for key in sorted(set(tree) | set(arcs)):
+                port, source, end, side = key
+                edges = f"{source} -> {end}"
+                if key not in arcs:
+                    faults.append(f"tree {port} {side} {source} {end}: the model has no {side} clock tree "
+                                  f"arc {edges}, the layout {tree[key][0]:.2f} ps")
+                    continue
+                if key not in tree:
+                    faults.append(f"tree {port} {side} {source} {end}: the layout has no {side} latency "
+                                  f"{edges}, the model has an arc")
+                    continue
+                latency, slew = tree[key]
+                model = look_up(*arcs[key], slew)
+                difference = model - latency
+                bad = abs(difference) > TREE_PS
+                print(f"{mode:6} {corner:8} {port:8} {edges:12} {side:4} {slew:7.2f} {model:9.2f} "
+                      f"{latency:9.2f} {difference:+7.2f}" + ("  FAIL" if bad else ""))
+                if bad:
+                    faults.append(f"tree {port} {side} {source} {end}: {difference:+.2f} ps from the layout, "
+                                  f"beyond +/-{TREE_PS:g} ps")
+            if faults:
+                report.fail(label, faults)
+            else:
+                report.passed += 1
+    return report.finish()
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -585,6 +776,11 @@ def main(argv=None):
     timing.add_argument("--signoff", required=True, help="sign-off output folder")
     timing.add_argument("--untimed", required=True, help="list of the ports that no path reaches")
 
+    tree = commands.add_parser("tree", help="clock tree arcs of the models against the layout's latency")
+    tree.add_argument("--layout", required=True, help="folder of the layout's clock tree reports")
+    tree.add_argument("--signoff", required=True, help="sign-off output folder")
+    tree.add_argument("--handoff", required=True, help="hand-off folder whose models are read")
+
     chip = commands.add_parser("chip", help="model against the netlist in a chip wrapper")
     chip.add_argument("--boundary", required=True, help="folder of the black-box reports, for the port groups")
     chip.add_argument("--chip", required=True, help="folder of the wrapper reports")
@@ -597,6 +793,8 @@ def main(argv=None):
         return check_pins(args)
     if args.command == "chip":
         return check_chip(args)
+    if args.command == "tree":
+        return check_tree(args)
     return check_timing(args)
 
 

@@ -3,11 +3,12 @@
 # check_probe.py : a hand-off check on a wrong model failed for that reason
 # ============================================================================
 # Reads the log of a hand-off check that ran on a model made wrong on
-# purpose. The probe holds when the pins and the signed-layout guard passed
-# and both comparisons, the one against sign-off's timing and the one in the
-# chip wrapper, failed on port faults alone, of the kind that the probe
-# provokes. Any other failure means a comparison did not run to its end,
-# and fails the probe.
+# purpose. The probe holds when the pins and the signed-layout guard passed,
+# every comparison ran to its summary, and the comparisons that the probe
+# aims at (the one against sign-off's timing and the one in the chip
+# wrapper for port arcs, the clock tree comparison for tree arcs) failed on
+# faults alone, of the kind that the probe provokes. Any other failure
+# means a comparison did not run to its end, and fails the probe.
 
 import argparse
 import re
@@ -17,9 +18,21 @@ SUMMARY = re.compile(r"^check_handoff (\w+): (\d+) passed, (\d+) failed$")
 FAULT = re.compile(r"^FAIL (\w+)/(\w+) (\w+) (setup|hold): (.*)$")
 DIFFERENCE = re.compile(r"^([-+]\d+\.\d+) ps from the (?:layout|netlist) at (\S+),")
 UNTIMED = re.compile(r"^(\S+) has no timed path in the (?:black box|model),")
-COMPARISONS = ("timing", "chip")
+TREE = re.compile(r"^FAIL (\w+)/(\w+): tree (\S+) (min|max) (rise|fall) (rise|fall): (.*)$")
+TREE_DIFFERENCE = re.compile(r"^([-+]\d+\.\d+) ps from the layout,")
+COMPARISONS = ("timing", "tree", "chip")
 
-# The faults that each probe must provoke in both comparisons: optimistic
+# The comparisons that must fault each probe
+AIMED = {
+    "slow-early": ("timing", "chip"),
+    "late-underated": ("timing", "chip"),
+    "tree-underated": ("tree",),
+    "swapped-derates": ("timing", "tree", "chip"),
+    "drop-port": ("timing", "chip"),
+    "writer-resets": ("timing", "chip"),
+}
+
+# The faults that each probe must provoke in the port comparisons: optimistic
 # slack in a check, or a fault at one of the ports
 OPTIMISTIC = {
     "slow-early": ("hold",),
@@ -57,6 +70,9 @@ def main(argv=None):
             summaries[summary.group(1)] = (int(summary.group(2)), int(summary.group(3)))
             section = None
             continue
+        if line.startswith("clock tree tolerance "):
+            section = "tree"
+            continue
         if line.startswith("tolerance "):
             section = "timing" if "timing" not in summaries else "chip"
             continue
@@ -64,6 +80,20 @@ def main(argv=None):
             guard = True
             continue
         if not line.startswith("FAIL "):
+            continue
+        if section == "tree":
+            tree = TREE.match(line)
+            difference = TREE_DIFFERENCE.match(tree.group(7)) if tree else None
+            if not tree:
+                problems.append(line)
+            elif difference:
+                faults["tree"].append((float(difference.group(1)), tree.group(3),
+                                       f"{tree.group(4)} {tree.group(5)}", tree.group(1), tree.group(2)))
+            elif tree.group(7).startswith("the model has no "):
+                faults["tree"].append((None, tree.group(3), f"{tree.group(4)} {tree.group(5)}",
+                                       tree.group(1), tree.group(2)))
+            else:
+                problems.append(line)
             continue
         fault = FAULT.match(line)
         if section is None or not fault:
@@ -87,8 +117,13 @@ def main(argv=None):
     for name in COMPARISONS:
         if name not in summaries:
             problems.append(f"the {name} comparison gave no summary")
-        elif not faults[name]:
-            problems.append(f"the {name} comparison found no port fault")
+            continue
+        if name not in AIMED[args.probe]:
+            continue
+        if not faults[name]:
+            problems.append(f"the {name} comparison found no {'tree' if name == 'tree' else 'port'} fault")
+        if name == "tree":
+            continue
         ports = args.ports or PORTS.get(args.probe)
         if ports and not any(port in ports for _, port, *_ in faults[name]):
             problems.append(f"the {name} comparison did not fault {' or '.join(ports)}")
@@ -99,7 +134,7 @@ def main(argv=None):
     for name in COMPARISONS:
         timed = [fault for fault in faults[name] if fault[0] is not None]
         worst = max(timed, default=None, key=lambda fault: abs(fault[0]))
-        text = f"{len(faults[name])} port faults"
+        text = f"{len(faults[name])} {'tree' if name == 'tree' else 'port'} faults"
         if worst:
             text += f", largest {worst[0]:+.2f} ps at {worst[1]} {worst[2]} ({worst[3]} {worst[4]})"
         untimed = sorted({fault[1] for fault in faults[name] if fault[0] is None})

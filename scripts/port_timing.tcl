@@ -1,5 +1,6 @@
 # ============================================================================
-# port_timing.tcl : worst slack through every port, as sign-off times it
+# port_timing.tcl : worst slack through every port, as sign-off times it,
+#                   or with TREE_REPORT set, the clock latency of the tree
 # ============================================================================
 
 set signoff $::env(SIGNOFF)
@@ -66,6 +67,15 @@ foreach {name value} [list SIGNOFF_CORNER $kit_corner SIGNOFF_ROLE $corner SIGNO
     set ::$name $value
     set ::env($name) $value
 }
+# A model's clock tree arcs count from the block's clock pin with no driver
+# ahead of it, as the model sessions write them, so the session that
+# measures the tree leaves the constraints' driving cells out. The port
+# slack is timed with them.
+set tree [info exists ::env(TREE_REPORT)]
+if {$tree} {
+    rename set_driving_cell ""
+    proc set_driving_cell {args} {}
+}
 source $::env(SDC)
 
 foreach clock [all_clocks] {
@@ -108,6 +118,73 @@ foreach line [split $listing \n] {
 }
 if {[llength $bare]} {
     error "port timing: [llength $bare] loaded nets have no parasitics in $parasitics, first [lindex $bare 0]"
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The latency of each clock that a port defines, from the port to the
+# earliest and the latest register clock pin (macros and clock gates
+# included), as the timer's own clock latency report gives it, with the
+# port's slew. Every line of the report is read or the session stops.
+if {$tree} {
+    set report [open $::env(TREE_REPORT) w]
+    puts $report "mode\t$mode"
+    puts $report "corner\t$corner"
+    puts $report "layout\t$database"
+    puts $report "parasitics\t$parasitics"
+    set count 0
+    foreach clock [all_clocks] {
+        set sources [get_property $clock sources]
+        if {[$clock is_virtual] || [llength $sources] != 1
+                || ![llength [get_ports -quiet [get_full_name $sources]]]} {
+            continue
+        }
+        set port [get_ports [get_full_name $sources]]
+        set pin [sta::get_port_pin $port]
+        sta::redirect_string_begin
+        report_clock_latency -clock $clock -include_internal_latency -digits 3
+        set text [sta::redirect_string_end]
+        set edge ""
+        foreach line [split $text \n] {
+            set line [string trim $line]
+            if {[string match {\[WARNING *} $line]} {
+                puts $line
+                continue
+            }
+            if {$line eq "" || $line eq "min     max" || [regexp {^-+$} $line]
+                    || [regexp {^\S+\s+skew$} $line] || $line eq "Clock [get_name $clock]"} {
+                continue
+            }
+            if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> source end]} {
+                set edge "$source\t$end"
+            } elseif {[regexp {^(\S+)\s+(\S+)\s+source latency$} $line -> low high]} {
+                if {$low != 0 || $high != 0} {
+                    error "port timing: [get_name $clock] has a source latency, '$line'"
+                }
+            } elseif {[regexp {^(\S+)\s+network latency (\S+)$} $line -> value end_pin]} {
+                # min comes first, then max
+            } elseif {[regexp {^(\S+)\s+(\S+)\s+internal clock latency$} $line]} {
+            } elseif {[regexp {^(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> low high] && $edge ne ""} {
+                set source [lindex [split $edge \t] 0]
+                puts $report [format "tree\t%s\t%s\t%s\tmin\t%.3f\t%.3f" [get_full_name $port] \
+                    [get_name $clock] $edge $low [get_property $pin slew_min_$source]]
+                puts $report [format "tree\t%s\t%s\t%s\tmax\t%.3f\t%.3f" [get_full_name $port] \
+                    [get_name $clock] $edge $high [get_property $pin slew_max_$source]]
+                set edge ""
+                incr count
+            } else {
+                error "port timing: unread line of the clock latency report, '$line'"
+            }
+        }
+    }
+    close $report
+    if {$count == 0} {
+        error "port timing: no clock latency on any clock port"
+    }
+    puts "port timing: clock tree of $count clock edges, $mode $corner"
+    exit
 }
 
 # ----------------------------------------------------------------------------

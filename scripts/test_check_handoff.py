@@ -477,3 +477,123 @@ def test_empty_list_of_untimed_ports_fails(tmp_path):
     code, output = run_timing(write_timing(tmp_path, untimed=()))
     assert code != 0
     assert "untimed.txt: no port" in output, output
+
+
+# ----------------------------------------------------------------------------
+# Clock tree arcs
+# ----------------------------------------------------------------------------
+
+TREE_LATENCY = {("clk_pix", "rise", "min"): 136.06, ("clk_pix", "rise", "max"): 315.35,
+                ("clk_pix", "fall", "min"): 139.30, ("clk_pix", "fall", "max"): 325.35}
+
+
+def tree_library(values, drop=None, scalar=False):
+    """A model with the clock tree arcs of clk_pix, each table made from its
+    latency at zero slew rising 0.3 ps a ps of slew."""
+    lines = ["library (mcif_slow) {", "  lu_table_template(template_2) {",
+             "    variable_1 : input_net_transition;", '    index_1("0,10,40");', "  }",
+             "  cell (mcif) {", '    pin("clk_pix") {', "      direction : input;", "      clock : true;"]
+    for side in ("min", "max"):
+        if drop == side:
+            continue
+        lines += ["      timing() {", "        timing_sense : positive_unate;",
+                  f"        timing_type : {side}_clock_tree_path;"]
+        for edge in ("rise", "fall"):
+            value = values[("clk_pix", edge, side)]
+            if scalar:
+                lines += [f"        cell_{edge}(scalar) {{", f'          values("{value:.2f}");', "        }"]
+            else:
+                lines += [f"        cell_{edge}(template_2) {{",
+                          f'          values("{value:.2f},{value + 3:.2f},{value + 12:.2f}");', "        }"]
+        lines.append("      }")
+    lines += ["    }", "  }", "}"]
+    return "\n".join(lines) + "\n"
+
+
+def write_tree(folder, shift=None, drop=None, slew=0.0, stale=False, extra=None, scalar=False):
+    """Layout clock tree reports and models of every mode and corner, which
+    agree unless one arc is moved, dropped or the report is older."""
+    write_timing(folder)
+    handoff = folder / "handoff"
+    layout = folder / "layout"
+    now = time.time()
+    for mode in ("func", "shift"):
+        name = "mcif" if mode == "func" else "mcif_shift"
+        for corner, signoff_corner in CORNERS.items():
+            values = dict(TREE_LATENCY)
+            if shift and shift[0] == (mode, corner):
+                values[shift[1]] += shift[2]
+            library = handoff / f"{name}_{corner}.lib"
+            library.write_text(tree_library(values, drop if (mode, corner) == ("func", "slow") else None,
+                                            scalar))
+            os.utime(library, (now - 120, now - 120))
+            lines = [f"mode\t{mode}", f"corner\t{corner}",
+                     f"layout\t{folder / 'signoff' / 'layout' / 'final.odb'}",
+                     f"parasitics\t{folder / 'signoff' / 'parasitics' / (signoff_corner + '.spef')}"]
+            for (port, edge, side), latency in TREE_LATENCY.items():
+                lines.append(f"tree\t{port}\t{port}\t{edge}\t{edge}\t{side}\t{latency + 0.3 * slew:.3f}\t{slew:.3f}")
+            if extra:
+                lines.append(extra)
+            path = layout / f"tree_{mode}_{corner}.tsv"
+            path.write_text("\n".join(lines) + "\n")
+            age = now - 130 if stale else now - 60
+            os.utime(path, (age, age))
+    return folder
+
+
+def run_tree(folder):
+    result = subprocess.run(
+        [sys.executable, str(SCRIPT), "tree", "--layout", str(folder / "layout"),
+         "--signoff", str(folder / "signoff"), "--handoff", str(folder / "handoff")],
+        capture_output=True, text=True, check=False)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_matching_clock_tree_passes(tmp_path):
+    code, output = run_tree(write_tree(tmp_path))
+    assert code == 0, output
+    assert "check_handoff tree: 6 passed, 0 failed" in output, output
+
+
+def test_clock_tree_read_at_the_port_slew_passes(tmp_path):
+    code, output = run_tree(write_tree(tmp_path, slew=25.0))
+    assert code == 0, output
+
+
+def test_scalar_clock_tree_passes(tmp_path):
+    code, output = run_tree(write_tree(tmp_path, scalar=True))
+    assert code == 0, output
+
+
+@pytest.mark.parametrize("offset", [-10.5, 10.5])
+def test_clock_tree_arc_off_either_way_fails(tmp_path, offset):
+    folder = write_tree(tmp_path, shift=(("shift", "typical"), ("clk_pix", "fall", "max"), offset))
+    code, output = run_tree(folder)
+    assert code != 0
+    assert f"FAIL shift/typical: tree clk_pix max fall fall: {offset:+.2f} ps from the layout" in output, output
+
+
+def test_clock_tree_arc_missing_from_the_model_fails(tmp_path):
+    code, output = run_tree(write_tree(tmp_path, drop="min"))
+    assert code != 0
+    assert "FAIL func/slow: tree clk_pix min rise rise: the model has no min clock tree arc" in output, output
+
+
+def test_clock_tree_report_with_an_unread_line_fails(tmp_path):
+    code, output = run_tree(write_tree(tmp_path, extra="tree\tclk_pix\t315.0"))
+    assert code != 0
+    assert "unread line" in output, output
+
+
+def test_clock_tree_report_older_than_the_model_fails(tmp_path):
+    code, output = run_tree(write_tree(tmp_path, stale=True))
+    assert code != 0
+    assert "is older than the model" in output, output
+
+
+def test_clock_tree_report_missing_fails(tmp_path):
+    folder = write_tree(tmp_path)
+    (folder / "layout" / "tree_shift_fast.tsv").unlink()
+    code, output = run_tree(folder)
+    assert code != 0
+    assert "FAIL shift/fast" in output, output

@@ -264,15 +264,18 @@ PASS signed layout: the hand-off's
 tolerance +10 / -20 ps, difference = black box - layout
 FAIL func/slow video_out hold: {first}
 check_handoff timing: 70 passed, 3 failed
+clock tree tolerance +/-10 ps, difference = model - layout, at the port slew of the layout
+{tree}check_handoff tree: {tree_summary}
 tolerance +10 / -20 ps, difference = model - netlist
 FAIL func/slow video_out hold: {second}
 check_handoff chip: 70 passed, 2 failed
 """
 
 
-def judge(tmp_path, probe, first, second, extra=""):
+def judge(tmp_path, probe, first, second, extra="", tree=""):
     log = tmp_path / "check.log"
-    log.write_text(PROBE_LOG.format(first=first, second=second) + extra)
+    summary = "5 passed, 1 failed" if tree else "6 passed, 0 failed"
+    log.write_text(PROBE_LOG.format(first=first, second=second, tree=tree, tree_summary=summary) + extra)
     return run("check_probe.py", log, "--probe", probe)
 
 
@@ -315,7 +318,7 @@ def test_late_probe_without_optimistic_setup_fails(tmp_path):
 
 def test_reset_probe_needs_a_reset_fault(tmp_path):
     log = tmp_path / "check.log"
-    log.write_text(PROBE_LOG.format(first="x", second="y").replace(
+    log.write_text(PROBE_LOG.format(first="x", second="y", tree="", tree_summary="6 passed, 0 failed").replace(
         "FAIL func/slow video_out hold: x", "FAIL func/slow reset setup: -28.50 ps from the layout at "
         "rst_pix_n, beyond +10 / -20 ps").replace(
         "FAIL func/slow video_out hold: y", "FAIL func/slow video_out setup: +12.00 ps from the netlist at "
@@ -323,3 +326,48 @@ def test_reset_probe_needs_a_reset_fault(tmp_path):
     code, output = run("check_probe.py", log, "--probe", "writer-resets")
     assert code != 0
     assert "the chip comparison did not fault rst_pix_n or rst_reg_n" in output, output
+
+
+TREE_FAULT = "FAIL func/slow: tree clk_pix max rise rise: -14.99 ps from the layout, beyond +/-10 ps\n"
+
+
+def test_tree_probe_failing_on_the_tree_passes(tmp_path):
+    code, output = judge(tmp_path, "tree-underated",
+                         "+1.00 ps from the layout at vo_data[7], beyond +10 / -20 ps",
+                         "+1.00 ps from the netlist at vo_data[7], beyond +10 / -20 ps", tree=TREE_FAULT)
+    assert code == 0, output
+    assert "tree comparison: 1 tree faults, largest -14.99 ps at clk_pix max rise" in output, output
+
+
+def test_tree_probe_without_a_tree_fault_fails(tmp_path):
+    code, output = judge(tmp_path, "tree-underated",
+                         "+1.00 ps from the layout at vo_data[7], beyond +10 / -20 ps",
+                         "+1.00 ps from the netlist at vo_data[7], beyond +10 / -20 ps")
+    assert code != 0
+    assert "the tree comparison found no tree fault" in output, output
+
+
+def test_swapped_probe_needs_a_tree_fault(tmp_path):
+    code, output = judge(tmp_path, "swapped-derates",
+                         "+40.10 ps from the layout at vo_data[7], beyond +10 / -20 ps",
+                         "+39.80 ps from the netlist at vo_data[7], beyond +10 / -20 ps")
+    assert code != 0
+    assert "the tree comparison found no tree fault" in output, output
+
+
+def test_probe_without_the_tree_summary_fails(tmp_path):
+    log = tmp_path / "check.log"
+    text = PROBE_LOG.format(first="+70.10 ps from the layout at vo_data[7], beyond +10 / -20 ps",
+                            second="+69.80 ps from the netlist at vo_data[7], beyond +10 / -20 ps",
+                            tree="", tree_summary="6 passed, 0 failed")
+    log.write_text(text.replace("check_handoff tree: 6 passed, 0 failed\n", ""))
+    code, output = run("check_probe.py", log, "--probe", "slow-early")
+    assert code != 0
+    assert "the tree comparison gave no summary" in output, output
+
+
+def test_tree_fault_of_an_unread_kind_fails_the_probe(tmp_path):
+    code, output = judge(tmp_path, "tree-underated", "x", "y",
+                         tree="FAIL func/slow: tree clk_pix max rise rise: no model\n")
+    assert code != 0
+    assert "FAIL func/slow: tree clk_pix max rise rise: no model" in output, output
