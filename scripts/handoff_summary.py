@@ -4,8 +4,9 @@
 # ============================================================================
 # Reads the port reports that make check-handoff-REVISION leaves in its work
 # folder and prints, for each comparison, group and check, the port
-# difference nearest its bound over both modes and the three corners. The
-# check itself judges the ports; this only tabulates its reports.
+# difference nearest its bound over both modes and the three corners, or
+# with --by-corner for each mode and corner. The check itself judges the
+# ports; this only tabulates its reports.
 
 import argparse
 import fnmatch
@@ -45,9 +46,10 @@ def weight(difference):
     return difference / OPTIMISM_PS if difference > 0 else -difference / PESSIMISM_PS
 
 
-def summarize(folder):
-    """(comparison, group, check) -> (difference, port, mode, corner), and
-    the number of port checks compared."""
+def summarize(folder, by_corner=False):
+    """(comparison, group, check) -> (difference, port, mode, corner), with
+    the mode and corner in the key as well when by_corner, and the number of
+    port checks compared."""
     nearest = {}
     compared = 0
     for comparison, (left, right) in COMPARISONS.items():
@@ -65,7 +67,7 @@ def summarize(folder):
                             continue
                         compared += 1
                         difference = value - other
-                        key = (comparison, group, check)
+                        key = (comparison, group, check) + ((mode, corner) if by_corner else ())
                         if key not in nearest or weight(difference) > weight(nearest[key][0]):
                             nearest[key] = (difference, port, mode, corner)
     return nearest, compared
@@ -74,6 +76,7 @@ def summarize(folder):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Tabulate the hand-off check's port reports.")
     parser.add_argument("folders", nargs="+", help="work folders of make check-handoff-REVISION")
+    parser.add_argument("--by-corner", action="store_true", help="a row for each mode and corner")
     args = parser.parse_args(argv)
 
     status = 0
@@ -81,12 +84,15 @@ def main(argv=None):
     for folder in args.folders:
         name = os.path.basename(os.path.normpath(folder))
         try:
-            nearest, compared = summarize(folder)
+            nearest, compared = summarize(folder, args.by_corner)
         except (OSError, ValueError) as error:
             print(f"handoff_summary: {error}", file=sys.stderr)
             status = 1
             continue
-        for (comparison, group, check), (difference, port, mode, corner) in sorted(nearest.items()):
+        order = sorted(nearest.items(), key=lambda item: (item[0][:3], MODES.index(item[1][2]),
+                                                          CORNERS.index(item[1][3])))
+        for key, (difference, port, mode, corner) in order:
+            comparison, group, check = key[:3]
             outside = "" if -PESSIMISM_PS <= difference <= OPTIMISM_PS else "  outside"
             print(f"{name:10} {comparison:10} {group:10} {check:6} {difference:+8.2f}  {port:18} "
                   f"{mode}/{corner}{outside}")
