@@ -14,7 +14,8 @@ counts global-route edges over capacity, and DRC counts the router's
 markers. Every layout run used 8 threads. Sign-off ran 4 jobs up to run
 04, 10 in runs 05 and 06, 12 in run 07, 8 in run 08, and 10 (revision A)
 and 12 (revision B) in run 09, 8 in runs 10 and 12, 8 or 9 in run 11, and
-8 in runs 14, 16 and 17, and 3 (B, C, E) or 6 (A, D) in run 18.
+8 in runs 14, 16 and 17, 3 (B, C, E) or 6 (A, D) in run 18, and 8 in
+run 19.
 
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
@@ -71,6 +72,12 @@ Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   H
                         sign-off, models    196.29        (A-C),               B), +4.5                    B), 8,880
                                                           +9.4 (D)             (C), +2.8                   (C), 8,265
                                                           +9.1 (E)             (D, E)                      (D, E)
+19    2f934b0   13      release 1.4,        392.58 x      +83.5     0          +4.3 (A,   0         0      8,870 (A,
+                        clean checkout      196.29        (A-C),               B), +4.5                    B), 8,880
+                                                          +9.4 (D)             (C), +2.8                   (C), 8,265
+                                                          +9.1 (E)             (D, E)                      (D, E)
+20    956a326   13      hand-off checks on  392.58 x      n/a       n/a        n/a        n/a       n/a    n/a
+                        run 19's folders    196.29
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 
 Run 01 set the tap count (Run 01: First Placement and Tap Count). Run 02
@@ -151,3 +158,19 @@ off each without the release bars (all ``SIGNOFF PASS``, with run 17's
 wire lengths and areas), and wrote the corrected timing models from the
 sign-off parasitics (Run 18: Corrected Timing Models). Its sign-off
 reports give the same setup and hold slack as run 17's.
+
+Version 1.4 is commit 2f934b0. Run 19 is its release run: ``make signoff``
+with 8 threads and the release bars, from a fresh clone beside the locked
+limits, in 128 minutes. All five revisions gave ``SIGNOFF PASS``, the
+record and lock checks passed, and so did 6 of 6 project checks of
+revision A, 2 of 2 of revision B, 7 of 7 of revision C, 8 of 9 of revision
+D and 9 of 9 of revision E. The hand-off checks of revisions D and E
+passed in full; those of A, B and C failed two port checks each in both
+comparisons, at SS, by up to 2.0 ps beyond the hold bound. The layouts are
+byte for byte those of a build of release 1.3 (Run 19: Release 1.4). An
+earlier try of the release run at commit 46de5be was cut off by a machine
+shutdown after three sign-off runs and is not counted.
+
+Run 20 ran the hand-off check of each revision, with the clock-tree
+comparison added at commit 956a326, and the six probes, on run 19's
+hand-off folders and sign-off runs (Run 20: Clock-Tree Comparison).
