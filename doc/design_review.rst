@@ -36,7 +36,8 @@ comparisons and the integration notes' instructions) were reviewed after
 run 18 by a reviewer with no part in them, within a 40-minute limit, which
 added M1 to M8; the reviewer did not run an integrator session of its own
 or the probes, and did not read ``port_parasitics.py`` line by line. The
-test or run that
+clock-tree comparison, added after the review in answer to M5, was not
+reviewed. The test or run that
 covers each finding is named in the last column.
 Testbench runs are named by their ``+test`` value.
 
@@ -440,10 +441,15 @@ test or run that covers it.
      - Four probes more: ``late-underated``, ``tree-underated``,
        ``swapped-derates`` and ``writer-resets``, each undoing or spoiling
        one correction, each with the fault it must provoke.
-     - ``make check-handoff-probes`` (run 19): five probes pass;
-       ``tree-underated`` fails, since no comparison reads the clock-tree
-       arcs, and stays as a listed miss. ``scripts/test_model_step.py``
-       for the wrong models and the probe judging.
+     - ``make check-handoff-probes`` at commit 46de5be: five probes
+       passed; ``tree-underated`` failed, since no comparison read the
+       clock-tree arcs. A clock-tree comparison was then added (commit
+       956a326, integration notes, section 10.3), and in run 20 all six
+       probes passed, ``tree-underated`` on 22 of 48 tree arcs; a tree
+       derate missing at FF alone stays inside its bound.
+       ``scripts/test_model_step.py`` for the wrong models and the probe
+       judging, ``scripts/test_check_handoff.py`` for the tree
+       comparison.
    * - M6
      - The view step finds the inputs bounded with
        ``-ignore_clock_latency`` only in the ``[get_ports ...]`` form; a
@@ -464,8 +470,8 @@ test or run that covers it.
      - ``doc/mcif_untimed_ports.txt`` lists the 26 ports and ``scan_en``.
        Both comparisons fail on a port untimed on both sides that is not
        listed, and on a listed port that is timed.
-     - ``scripts/test_check_handoff.py`` (three tests); revisions A and E
-       passed with the list.
+     - ``scripts/test_check_handoff.py`` (three tests); revisions A to E
+       passed with the list (run 19).
    * - M8
      - The model step reads the design-wide derates alone and not the SRAM
        derates of 0.9 and 1.1; an output path through an SRAM would be
@@ -473,7 +479,8 @@ test or run that covers it.
      - Low
      - None exists: no output path starts at an SRAM, and no input path
        ends at one, in revisions A and E, both modes, SS (open timer on the
-       final netlist). The view step now stops if an output path starts at
+       final netlist), and no view session of revisions A to E in run 19
+       found an output path from one. The view step now stops if an output path starts at
        an SRAM, so the design-wide derates stay sufficient.
      - Every view session of ``make views`` and its revision counterparts
        (log line ``no output path from the 14 SRAMs``).

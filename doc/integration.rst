@@ -410,9 +410,11 @@ timer that sign-off runs. Each port's worst setup and hold slack must
 agree between the two within +10 ps (model optimistic) and -20 ps, with
 no port left out. ``make check-handoff-probes`` runs both comparisons on
 revision E's hand-off folder with its models made wrong on purpose in six
-ways. The table below lists them. A probe passes only if both comparisons
-fail on the ports, with the fault given, while the pins and the
-signed-layout guard pass.
+ways. The table below lists them. A probe passes only if the comparisons
+that it aims at fail with the fault given (both port comparisons, or the
+clock-tree comparison of section 10.3 for the tree probe, and all three
+for swapped derates), every comparison runs to its summary, and the pins
+and the signed-layout guard pass.
 
 ===================  ==========================================  ====================
 Probe                Model                                       Fault required
@@ -421,19 +423,40 @@ Probe                Model                                       Fault required
 ``drop-port``        Arcs of ``vo_data[3]`` removed              ``vo_data[3]``
 ``late-underated``   Late clock-to-output and combinational      Optimistic setup
                      arcs without the late derate
-``tree-underated``   Clock-tree arcs without their derates       Any port fault
+``tree-underated``   Clock-tree arcs without their derates       A clock-tree arc
+                                                                 beyond +/-10 ps
+                                                                 (section 10.3)
 ``swapped-derates``  Early arcs with the late derate, late arcs  Optimistic setup
                      with the early one                          and hold
 ``writer-resets``    Reset arcs of the writer's model, clocks    ``rst_pix_n`` or
                      propagated                                  ``rst_reg_n``
 ===================  ==========================================  ====================
 
-In run 19 five probes passed, each comparison failing on up to 438 ports
-(``slow-early``, up to +74.71 ps), and ``tree-underated`` failed: neither
-comparison reads the clock-tree arcs, since port slack is set by the
-setup, hold and clock-to-output arcs alone. Those arcs give a chip's clock
-tree the block's insertion and are checked by no comparison, which stays
-listed as open.
+In run 20 (commit 956a326, on the hand-off folder of revision E from
+run 19) all six probes passed. The port probes failed both port
+comparisons on up to 438 ports (``slow-early``, up to +74.71 ps), and
+``tree-underated`` failed the clock-tree comparison on 22 of 48 arcs
+(up to -15.45 ps) while both port comparisons passed it. At FF a tree
+derate of 5 % stays inside the bound (-9.02 ps at most), so a model wrong
+in that way at FF alone would pass.
+
+10.3 Clock-Tree Arcs
+--------------------
+
+Port slack is set by the setup, hold and clock-to-output arcs alone, so
+neither port comparison reads the clock-tree arcs (``min_clock_tree_path``
+and ``max_clock_tree_path`` on ``clk_pix`` and ``clk_reg``), which give a
+chip's clock tree the block's insertion. ``make check-handoff`` compares
+them with the clock latency that sign-off's timer gives the layout: a
+session of each mode and corner, loaded as in section 10.1 but with the
+constraints' driving cells left out, since the arcs start at the block's
+clock pin after the chip's driver, reads the timer's clock latency
+report (earliest and latest register clock pin, macros and clock gates
+included, each edge) of every clock defined on a port. Each arc of the
+model, read at the port slew of that session, must agree with it within
++/-10 ps: a clock-tree arc has no safe side, since the chip balances its
+tree against it. An arc missing on either side, or a line of the report
+that is not read, fails the check.
 
 11 Revision D
 =============

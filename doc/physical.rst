@@ -681,7 +681,8 @@ model cell (integration notes, section 10).
 
 The sessions time the inputs of a gate that carry one signal one at a
 time, as sign-off does (cause 5), and stop if any output path starts at
-an SRAM. No such path exists in revisions A and E, so the SRAM derates of
+an SRAM. No such path exists in revisions A to E (every view session of
+run 19), so the SRAM derates of
 0.90 and 1.10 reach no arc of the model and the step applies the
 design-wide derates alone. Beside each model the step writes the
 constraints as a chip applies them to a model instance
@@ -691,3 +692,15 @@ The black-box comparison now ends an output budget at the late arrival
 for setup and the early arrival for hold, as sign-off's timer does, and
 leaves the reset bounds unmoved. The changed reference is seen to fail on
 wrong models (``make check-handoff-probes``).
+
+No port comparison reads the clock-tree arcs, so a model whose tree arcs
+had lost their derates passed both (run 19's probes at commit 46de5be). A
+third comparison (integration notes, section 10.3) sets each tree arc
+beside the clock latency that sign-off's timer reports for the layout
+from the clock port without its driver. On run 19's hand-off folders
+(run 20) every tree arc of all five revisions agrees within 0.08 ps; on
+revision A, functional mode, SS, within 0.07 ps
+(``clk_pix`` rise: 136.10 / 136.06 ps earliest, 315.38 / 315.35 ps
+latest; ``clk_reg`` rise: 244.17 / 244.16 ps and 310.45 / 310.42 ps), and
+revision A's slow model with its tree arcs underated reads -14.99 ps
+(``clk_pix`` latest) and +12.86 ps (``clk_reg`` earliest) off.

@@ -17,71 +17,162 @@ from D's spare cells.
 
 ![Routed layout of revision A](doc/images/mcif_routed.png)
 
-## Release 1.4 (in progress)
+## Release 1.4
+
+Version 1.4 is commit 2f934b0. Its release run (run 19, `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release` from a fresh clone beside the locked
+limits, 128 minutes) gave `SIGNOFF PASS` for all five revisions with the
+record and lock checks passing, 6 of 6 project checks of revision A, 2 of
+2 of revision B, 7 of 7 of revision C, 8 of 9 of revision D (the leakage
+goal, as before) and 9 of 9 of revision E (`runs/r19_release.rst`). The
+hand-off checks of revisions D and E passed in full: pins 5 of 5, the
+signed-layout guard, the comparison with sign-off's timing 73 of 73 and
+the chip-context comparison 72 of 72. Those of revisions A, B and C
+passed pins and guard and failed 2 of 73 and 2 of 72 group checks, on two
+AXI inputs at SS, by 0.6 to 2.0 ps beyond the bound (below). Commits
+after 2f934b0 add the clock-tree comparison (run 20) and records.
 
 Release 1.4 corrects the timing models of revisions A to E; the layouts
-do not change. Release 1.3's models differed from sign-off's timing of the
-layout by up to +59.4 ps (hold optimistic, `s_axi_rdata[11]`, revision E).
-Four causes were found on the arcs (physical design plan, section 13):
+do not change. The 19 layout files of `runs/r19_layout_checksums.txt`
+(synthesized and final netlists, DEFs, scan-chain records) are the same
+bytes in run 19 as in a build of release 1.3's commit fd9f489, and the GDS
+of every revision is XOR-equal to that build's on all 44 layers. The
+0.24 ps by which revision E's setup at SS is below revision D's, on
+revision D's worst path, is a launch-clock change from the coupling of new
+M4 nets beneath a clock branch (`runs/r16_revision_e.rst`, section 8.1).
+
+### What was wrong in the models
+
+Release 1.3's models differed from sign-off's timing of the layout by up
+to +59.4 ps (hold optimistic, `s_axi_rdata[11]`, revision E). Six causes
+were found on the arcs (physical design plan, section 13.1):
 
 1. The layout tool's model writer leaves the on-chip variation derates off
    clock-to-output and clock-tree arcs while it derates the setup and hold
-   arcs. No setting changes this; it stands in `signoff/pending` as a
-   `tool:` row, and the project's model step applies the derates.
+   arcs (`s_axi_rdata[11]`: early arc 727.2 ps = the writer's own path of
+   690.92 ps / 0.95). No setting changes this; it stands in
+   `signoff/pending` as a `tool:` row, tried again on 2026-12-22 with the
+   same result, and the project's model step applies the derates.
 2. The models were written from the layout tool's own parasitics (13.52 fF
-   on `s_axi_rdata[11]`'s net against sign-off's 11.01 fF); they are now
-   written from the parasitics of each revision's sign-off run.
-3. The comparison ended output budgets at the mean clock arrival, where
-   sign-off's timer takes the reference register's late arrival for setup
-   and early arrival for hold; it now does the same.
+   on `s_axi_rdata[11]`'s net against sign-off's 11.01 fF, about 34 ps);
+   they are now written from the parasitics of each revision's sign-off
+   run.
+3. The comparison's reference ended output budgets at the mean clock
+   arrival, where sign-off's timer takes the reference register's late
+   arrival for setup and early arrival for hold; it now does the same.
 4. Reset inputs are bounded ignoring clock latency; their arcs now come
-   from a model with ideal clocks.
+   from a model written with ideal clocks.
+5. The layout tool's timer adds a delay where inputs of one gate switch
+   together (15.6 ps on an `AO221x2` of `s_axi_awvalid`'s path), which
+   sign-off's timer does not; the model sessions now time such inputs one
+   by one. This was revisions A to C's AXI setup difference of -22.33 ps.
+6. A model pin carries the port net as a lumped capacitance. Where an
+   input buffer stands far from its pin (revisions A to C,
+   `s_axi_araddr[5]`, 22.59 fF), the chip's driver sees more load than
+   through the net's resistance, and the model's minimum path is 11.6 ps
+   longer than the layout's. Not corrected (open, below).
 
-A second comparison times the block as a chip does: a wrapper top with the
-block as one instance, once with the model and once with the final netlist
-and the sign-off parasitics, each mode and corner in its own session
-(integration notes, sections 10 and 10.2, which also say how an integrator
-uses the models: derate 1.0 on the model cell, propagated clocks, the
-chip's drivers and loads).
+Ruled out: an early arc taken with a late clock arrival, the clock
+port's driving cell (the views are written without the boundary drivers)
+and the output load counted twice.
 
-Figures so far come from run 18 (commit 10fdce0, `runs/r18_models.rst`):
-all five revisions rebuilt and gave `SIGNOFF PASS` with run 17's wire
-lengths, areas and slack. Revision E's hand-off check passed pins, the
-signed-layout guard, the sign-off comparison (73 of 73) and the
-chip-context comparison (72 of 72); its largest port differences are
--16.77 ps (`rst_reg_n` setup, TT), -8.27 / +7.05 ps (`s_axi_wdata[8]`
-setup / hold) and within ±4.2 ps elsewhere. The 0.24 ps by which revision E's setup at SS is
-below revision D's is a launch-clock change from coupling of new M4 nets
-beneath a clock branch (`runs/r16_revision_e.rst`, section 8.1).
+### The model step
 
-Run 18's hand-off checks of all five revisions (`runs/r18_check_handoff.txt`):
-pins and the signed-layout guard passed in every revision. Revisions D
-and E passed both comparisons. Revisions A, B and C failed both on a few
-AXI inputs at SS, by 0.4 to 2.3 ps beyond the bounds: `s_axi_awvalid`
-setup -22.33 ps, `s_axi_wvalid` -21.10 ps, `s_axi_araddr[5]` hold
-+11.95 ps and `s_axi_awaddr[9]` +11.10 ps in A and B (sign-off
-comparison; the chip-context comparison gives -20.39 to +11.49 ps), and
--20.42 / +11.79 ps in C. The probes passed: both comparisons failed on
-models with early clock-to-output arcs 10 % slow (438 port faults, up to
-+74.71 ps) and on a model without the arcs of `vo_data[3]`
-(`runs/r18_probes.txt`).
+Each model is written for one mode and one corner in a session of its
+own, from the final database and the sign-off parasitics, with joined
+inputs timed one by one. `scripts/correct_model.py` multiplies the
+clock-to-output and clock-tree tables by the constraints' early and late
+derates and takes the reset arcs from the model with ideal clocks; the
+session stops if any output path starts at an SRAM (none does, in any
+revision), so the design-wide derates suffice. Beside each model,
+`scripts/chip_constraints.py` writes the constraints as a chip applies
+them to a model instance. The physical design plan (section 13.2) gives
+the step, and the integration notes (section 10) the files.
+
+### Worst model-versus-layout differences
+
+Port difference nearest its bound (model - layout, ps, bounds +10 / -20)
+over both modes and three corners, run 19, commit 2f934b0: the
+comparison with sign-off's timing, then the chip-context comparison.
+`runs/r19_handoff_by_corner.txt` has the figure of every revision,
+group, check, mode and corner (600 rows), with its port.
+
+| Group | Check | A and B | C | D | E |
+|---|---|---|---|---|---|
+| register | setup | -14.99 / -13.05 | -14.66 / -12.81 | -6.71 / -6.90 | -8.27 / -6.90 |
+| register | hold | **+11.95 / +11.49** | **+11.79 / +11.45** | +6.95 / +6.42 | +7.05 / +6.42 |
+| reset | setup | -11.94 / -11.94 | -12.01 / -12.01 | -16.77 / -16.77 | -16.77 / -16.77 |
+| video_in | setup or hold | +1.31 / +1.26 | +1.36 / +1.26 | -2.69 / -2.69 | -2.99 / -2.69 |
+| vector | setup or hold | +1.68 / +1.46 | +1.79 / +1.47 | +1.76 / -1.67 | -1.82 / -1.67 |
+| video_out | setup or hold | -2.10 / -2.29 (B: -2.28) | -2.11 / -2.28 | -2.05 / -1.86 | -1.61 / -1.86 |
+| scan | setup or hold | +1.83 / +1.63 | +1.94 / +1.63 | +1.38 / +1.17 | +1.52 / +1.17 |
+
+Bold figures are beyond the bound. The ports that fail, all at SS in
+both modes and all cause 6: `s_axi_araddr[5]` hold (+11.95 / +11.49 ps
+in A and B, +11.79 / +11.45 ps in C) and `s_axi_awaddr[9]` hold (+11.10 /
++10.64 ps in A and B, +10.97 / +10.65 ps in C).
+
+The models' clock-tree arcs, which no port comparison reads, are compared
+since commit 956a326 with the clock latency that sign-off's timer gives
+each layout from its clock port (integration notes, section 10.3). On run
+19's hand-off folders (run 20, `runs/r20_tree_check.rst`) all 48 arcs of
+each revision agree within 0.08 ps, and a model with underated tree arcs
+fails it by up to -15.45 ps.
+
+### How an integrator uses the models
+
+The hand-off folder of each revision is listed in the integration notes,
+section 10, which give the steps in full:
+
+- Time each corner in a session of its own, with `mcif_CORNER.lib` (or
+  `mcif_shift_CORNER.lib` for scan shift) and the kit's libraries of that
+  corner alone.
+- Set a derate of 1.0 on the model cell (`set_timing_derate -early
+  -cell_delay 1.0` and `-late -cell_delay 1.0` on it): every arc already
+  carries the block's derates.
+- Drive `clk_pix` and `clk_reg` from the chip's tree with propagated
+  clocks and set no latency on the block's clock pins; the model's
+  clock-tree arcs give the block's own insertion from the pin. `clk_reg`
+  is a generated clock at the chip's divider, `clk_pix` its master.
+- Drivers and loads are the chip's: the tables are indexed by the input
+  slew and the total output load. The budgets assume a `BUFx4` driver and
+  10 fF.
+- `mcif_CORNER_chip.sdc` gives the block's constraints as they apply to
+  a model instance: external delays counted from the block's mean clock
+  arrival, no reference pins, no `current_design`. The resets keep the
+  block's bound with `-ignore_clock_latency`.
+- In revisions A to C, `s_axi_araddr[5]` and `s_axi_awaddr[9]` read hold
+  up to 2 ps beyond the +10 ps bound at SS (cause 6); revision E, the one
+  to integrate, has no such port.
+
+### Closed and open
+
+Closed: the six causes are traced on the arcs; causes 1 to 5 are corrected
+in the model step or the reference; both comparisons run for all five
+revisions inside `make signoff`; the probes made wrong on purpose fail
+the comparisons that they aim at (six of six, run 20 on run 19's folder
+of revision E, `runs/r20_probes.txt`); the review findings M1 to
+M8 (`doc/design_review.rst`) are fixed, but for the manifest check of M1
+(below); the layouts are unchanged.
 
 Open:
 
-- The AXI input differences of revisions A to C at SS, whose cause in the
-  models' input arcs has not been traced (the chip-context comparison,
-  which times the same constraints on both sides, shows them too).
-- Review findings M2, M5, M7 and M8 (`doc/design_review.rst`): integrator
-  steps for the hand-off constraints, probes of the late, clock-tree and
-  reset corrections, ports untimed on both sides, and the SRAM derates. M1 (the slow and fast parasitics of
-  the hand-off folders were the layout tool's), M3, M4 and M6 are fixed.
-- After the review's fixes (commit fa6c7d0) revision E's hand-off check
-  passed again (73 of 73, 72 of 72); A to D and the probes were not run
-  again.
-- The release run of 1.4 (fresh clone, `make signoff` with the release
-  bars) has not been made; release 1.3 (below) is the released version.
-- An independent review of the model step and both comparisons has not
-  been made.
+- Cause 6: `s_axi_araddr[5]` and `s_axi_awaddr[9]` hold of revisions A
+  to C, at SS in both modes and both comparisons, 0.6 to 2.0 ps beyond the
+  bound. A correction of the input arcs for the constraints' driver in the
+  model step is possible but was not made.
+- `handoff:models` stays a `tool:` row in `signoff/pending`: the writer
+  leaves the derates off clock-to-output and clock-tree arcs, and the
+  project's corrected model is what ships.
+- Revision D's leakage goal (1.991 mW against 1.538 mW), as in release 1.2.
+- The clock-tree comparison came after the release commit: run 19's
+  hand-off checks did not run it, and it compares each arc at the port
+  slew of the layout session alone (0 ps, no driver), not at the other
+  slews of its table.
+- The review did not run an integrator session of its own or the probes,
+  and did not cover the clock-tree comparison, which came after it.
+- The hand-off manifest is not checked against sign-off's checksums of the
+  parasitics it copies.
 
 ## Release 1.3
 
@@ -94,7 +185,8 @@ revision E, with the figures below (`runs/r17_release.rst`). The hand-off
 checks, which now compare the timing models port by port with sign-off's
 timing, failed in all five revisions, as listed below. The layouts of A to
 D are the same files as in release 1.2, and that of E as in run 16b.
-Commits after fd9f489 change documents and run records only.
+Commits after fd9f489 up to release 1.4 change the model step, the
+hand-off checks, documents and run records; the layouts stay as they are.
 
 Release 1.3 adds revision E, the revision to integrate. It gives software
 the two fields it lacked: `INFO` bits [23:16], `REVISION`, read 0x45 (the
@@ -453,7 +545,8 @@ the ASAP7 platform of the open flow. `build/` is a link to a folder under
 | `make bench-e eco-e views-e checks-e` | Revision E: its twelve testbench runs, the metal-only change on revision D's routed layout, its views, and its project checks |
 | `make eco-record-e e-net-slack mutants-e` | Revision E: the record of the spares, pins and ties of the change, the slack of every changed net, and the mutants of its RTL change |
 | `make analysis-c analysis-d sram-clocks-d spares-d` | Hold cells by class with their need, power by kind, SRAM clock leads, and the list of spare cells |
-| `make handoff check-handoff` | The hand-off folder of each revision with its manifest, and the check of its abstract and timing models |
+| `make handoff check-handoff` | The hand-off folder of each revision with its manifest, and the check of its abstract and timing models (pins, signed layout, sign-off comparison, clock-tree arcs, chip context) |
+| `make check-handoff-probes` | The hand-off check of revision E on its models made wrong on purpose in six ways; each must fail the comparisons it aims at |
 | `make signoff` | The five revisions to GDS with their hand-off folders, the whole sign-off run of each (`SIGNOFF_FLAGS=--release` for the release bars), the project's own checks, the hand-off checks and the clock-group reports |
 | `make checks eco-checks` | The project's checks of the finished layouts |
 | `make clock-groups region-report unit-counts drc-windows` | Reports: slack by clock group, utilization and congestion by region, cells by unit, DRC windows judged |
