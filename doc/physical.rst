@@ -653,6 +653,55 @@ arrival instead of the synchronizer's, hence ``rst_pix_n``'s -28.5 ps in
 revisions A to C. A chip that timed such a model under the block's reset
 bound would see the arc about 250 ps short.
 
+Path excerpts (run 19's layouts, sign-off parasitics and models, functional
+mode, SS, in the open timer that sign-off runs: the chip wrapper of the
+chip-context comparison, with a path report in place of its port loop).
+Cause 1 on revision E's ``s_axi_rdata[11]``, minimum path: the final
+netlist, then the model as the writer left it, then the corrected model.
+
+.. code-block:: text
+
+   netlist:                 255.85  255.85   clock network delay (propagated)
+     ^ u_block/u_regs.s_axi_rdata[11]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+     ^ ...rdata[11]$_DFFE_PP_/QN    129.45  385.30
+     v u_block/rebuffer4294/Y        87.94  473.25
+     ^ u_block/rebuffer4293/Y        67.62  540.86
+     v u_block/_046794_/Y            83.88  624.74
+     v s_axi_rdata[11] (out)         31.93  656.67   data arrival time
+                                             383.20   slack (MET)
+   writer's model:  ^ u_block/clk_reg   1.01
+                    v u_block/s_axi_rdata[11] (mcif)  689.32  690.33
+                                             416.86   slack (MET)
+   corrected model: v u_block/s_axi_rdata[11] (mcif)  654.86  655.86
+                                             382.39   slack (MET)
+
+The writer's early arc of 689.32 ps is the derated path divided by the
+early derate of 0.95 (654.86 / 0.95 = 689.33). Corrected, the arc is
+654.86 ps against the netlist's 655.66 ps from the block's clock pin, and
+the model's hold slack moves from +33.66 ps optimistic to -0.81 ps.
+
+Cause 6 on revision A's ``s_axi_araddr[5]``, minimum path to
+``u_regs.read_index[3]``: the final netlist, then the corrected model.
+
+.. code-block:: text
+
+   netlist:    Cap    Slew   Delay    Time
+                             278.09  278.09 v input external delay
+             22.59   83.71   44.35  322.44 v s_axi_araddr[5] (in)
+             21.72  110.41   70.52  392.96 v u_block/input3852/Y (BUFx2_ASAP7_75t_L)
+                    125.96   20.55  413.50 v u_block/u_regs.read_index[3]$_DFF_P_/D
+                             292.39  292.39   clock network delay (propagated)
+                                     112.96   slack (MET)
+   model:    22.59   68.04   33.14  311.23 v s_axi_araddr[5] (in)
+                              1.41    1.41   clock network delay (propagated)
+                            177.37  186.77   library hold time
+                                     124.45   slack (MET)
+
+The driver sees the model pin's lumped 22.59 fF (33.14 ps, slew 68.04 ps)
+where the netlist's driver sees the net through its resistance; the
+model's hold arc of 177.37 ps then carries the net from a ramp at the pin
+and the buffer, and the model reads +11.49 ps more slack.
+
 Ruled out: an early arc timed with a late clock arrival (the early arcs
 equal the writer's early path less its derate); the clock port's driving
 cell or input slew (the views are written without the boundary driving
