@@ -115,6 +115,7 @@ synth: $(SYNTH_NETLIST)
 -include flow/revision_c.mk
 -include flow/revision_d.mk
 -include flow/revision_e.mk
+-include flow/revision_f.mk
 
 ci-place: $(CI_DEF) $(CI_NETLIST)
 	@test -n "$(CI_DEF)" -a -n "$(CI_NETLIST)" || { echo "flow/layout.mk names no CI_DEF or CI_NETLIST"; exit 1; }

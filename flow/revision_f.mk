@@ -1,0 +1,244 @@
+# ============================================================================
+# revision_f.mk : revision F, the 4K144 speed grade, laid out anew
+# ============================================================================
+# Included by the Makefile after revision_e.mk. Revision F is revision E's
+# function with INFO.REVISION = 0x46 and the pipeline changes of its own
+# patch, synthesized and laid out at the 701.4 ps pixel clock with revision
+# B's pins and outline and revision D's floorplan, flow and spare cells.
+# Every stage runs the common stage script with FLOW_VARIANT=f, in folders of
+# its own.
+
+REV_F_DIR       := $(BUILD)/rev_f
+REV_F_PATCH     := variants/rev_f/rtl.patch
+REV_F_LIST      := $(REV_F_DIR)/files.f
+REV_F_RTL       := $(patsubst rtl/%,$(REV_F_DIR)/rtl/%,$(RTL))
+REV_F_SYNTH     := $(REV_F_DIR)/synth/$(TOP).v
+REV_F_CONFIG    := signoff/mcif_f.toml
+F_SDC           := constraints/mcif_f_func.sdc
+REV_F_ENV       := FLOW_VARIANT=f
+REV_F_COMMON    := $(FLOW_COMMON) flow/variant_d.tcl flow/variant_f.tcl
+REV_F_BACKEND   := $(REV_F_COMMON) flow/backend.tcl $(BACKEND_HOOKS) $(F_SDC) $(SHIFT_SDC)
+REV_F_TOOL       = $(PNR) $(PNR_VERSION) $(PLATFORM_DIR) f
+
+F_FLOORPLAN_DIR := $(REV_F_DIR)/floorplan
+F_PLACE_DIR     := $(REV_F_DIR)/place
+F_CTS_DIR       := $(REV_F_DIR)/cts
+F_ROUTE_DIR     := $(REV_F_DIR)/route
+F_FIX_DIR       := $(REV_F_DIR)/fix
+F_VT_DIR        := $(REV_F_DIR)/vt
+F_FINISH_DIR    := $(REV_F_DIR)/finish
+F_VIEWS_DIR     := $(REV_F_DIR)/views
+
+.PHONY: rtl-f bench-f synth-f floorplan-f global-place-f place-f cts-f route-f vt-f fix-f finish-f \
+        views-f handoff-f layout-f picture-f spares-f paths-f-place paths-f
+
+# ----------------------------------------------------------------------------
+# RTL
+# ----------------------------------------------------------------------------
+
+INPUTS.rtl-f = $(FILE_LIST) $(RTL) $(REV_C_PATCH) $(REV_E_PATCH) $(REV_F_PATCH)
+
+$(REV_F_LIST): $(BUILD)/stamps/rtl-f.sha
+	rm -rf $(REV_F_DIR)/rtl
+	mkdir -p $(REV_F_DIR)
+	cp -r rtl $(REV_F_DIR)/rtl
+	patch -s -p1 -d $(REV_F_DIR) < $(REV_C_PATCH)
+	patch -s -p1 -d $(REV_F_DIR) < $(REV_E_PATCH)
+	patch -s -p1 -d $(REV_F_DIR) < $(REV_F_PATCH)
+	sed -e 's#^rtl/#$(REV_F_DIR)/rtl/#' $(FILE_LIST) > $@
+
+$(REV_F_RTL): $(REV_F_LIST)
+
+rtl-f: $(REV_F_LIST)
+
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+
+INPUTS.bench-f   = $(REV_F_LIST) $(REV_F_RTL) $(BENCH_FILES)
+SETTINGS.bench-f = $(SIM_BUILD) $(SIM_VERSION)
+
+$(BUILD)/stamps/bench-f.sha: | $(REV_F_LIST)
+
+$(REV_F_DIR)/bench/obj/$(SIM_PROGRAM): $(BUILD)/stamps/bench-f.sha
+	rm -rf $(REV_F_DIR)/bench
+	mkdir -p $(REV_F_DIR)/bench
+	$(SIM_BUILD) $(REV_F_DIR)/bench/obj --top-module $(BENCH_TOP) -I$(REV_F_DIR)/rtl $(REV_F_RTL) $(BENCH_FILES) \
+	    > $(REV_F_DIR)/bench/build.log 2>&1 || { tail -20 $(REV_F_DIR)/bench/build.log; exit 1; }
+
+# Every run of tb/runs_f.txt must end with BENCH PASS, at revision F's period.
+bench-f: $(REV_F_DIR)/bench/obj/$(SIM_PROGRAM)
+	@failed=0; \
+	while read -r arguments; do \
+	    case "$$arguments" in ""|\#*) continue;; esac; \
+	    name=$$(echo "$$arguments" | sed -e 's/^+//' -e 's/[^A-Za-z0-9_=]/_/g'); \
+	    log=$(REV_F_DIR)/bench/$$name.log; \
+	    $< $$arguments +period_ns=0.7014 > $$log 2>&1 || true; \
+	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
+	        echo "PASS $$arguments"; \
+	    else \
+	        echo "FAIL $$arguments (see $$log)"; failed=1; \
+	    fi; \
+	done < tb/runs_f.txt; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Revision A's script at revision F's clock. No register is kept off the
+# inferred clock gates, since the layout starts anew.
+INPUTS.synth-f   = $(REV_F_LIST) $(REV_F_RTL) $(F_SDC) tools/synth.tcl
+SETTINGS.synth-f = $(SYNTH) $(THREADS) $(SYNTH_VERSION)
+
+$(BUILD)/stamps/synth-f.sha: | $(REV_F_LIST)
+
+$(REV_F_SYNTH): $(BUILD)/stamps/synth-f.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(SYNTH) $(@D) $(REV_F_LIST) $(F_SDC) $(THREADS) $(TOP) > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h -E '^(cells|registers|area|worst slack)' $(@D)/results.rpt
+
+synth-f: $(REV_F_SYNTH)
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+
+# $(call f_stage,SCRIPT,LOG,ENVIRONMENT) in the recipe of DIR/mcif.odb
+define f_stage
+	$(REV_F_ENV) $(3) RESULTS=$(@D) \
+	    $(PNR) -log $(@D)/$(2).log $(1) > /dev/null \
+	    || { tail -20 $(@D)/$(2).log; exit 1; }
+endef
+
+INPUTS.floorplan-f   = $(REV_F_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl \
+                       $(ECO_PIN_ORDER) $(REV_F_SYNTH)
+SETTINGS.floorplan-f = $(REV_F_TOOL)
+
+$(BUILD)/stamps/floorplan-f.sha: | $(REV_F_SYNTH)
+
+$(F_FLOORPLAN_DIR)/mcif.odb: $(BUILD)/stamps/floorplan-f.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call f_stage,flow/floorplan.tcl,floorplan,NETLIST=$(REV_F_SYNTH) PIN_ORDER=$(ECO_PIN_ORDER))
+
+INPUTS.global-place-f   = $(REV_F_COMMON) flow/global_place.tcl flow/scan.tcl flow/spares.tcl $(F_SDC) \
+                          $(F_FLOORPLAN_DIR)/mcif.odb
+SETTINGS.global-place-f = $(REV_F_TOOL)
+
+$(BUILD)/stamps/global-place-f.sha: | $(F_FLOORPLAN_DIR)/mcif.odb
+
+$(F_PLACE_DIR)/mcif_global.odb: $(BUILD)/stamps/global-place-f.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call f_stage,flow/global_place.tcl,global_place,INPUT=$(F_FLOORPLAN_DIR)/mcif.odb SDC=$(F_SDC))
+
+INPUTS.place-f   = $(REV_F_COMMON) flow/place.tcl flow/timing.tcl $(F_SDC) $(SHIFT_SDC) \
+                   $(F_PLACE_DIR)/mcif_global.odb
+SETTINGS.place-f = $(REV_F_TOOL)
+
+$(BUILD)/stamps/place-f.sha: | $(F_PLACE_DIR)/mcif_global.odb
+
+$(F_PLACE_DIR)/mcif.odb: $(BUILD)/stamps/place-f.sha
+	$(call f_stage,flow/place.tcl,place,INPUT=$(F_PLACE_DIR)/mcif_global.odb SDC=$(F_SDC))
+	@cat $(@D)/place.rpt
+
+floorplan-f: $(F_FLOORPLAN_DIR)/mcif.odb
+global-place-f: $(F_PLACE_DIR)/mcif_global.odb
+place-f: $(F_PLACE_DIR)/mcif.odb
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and repair
+# ----------------------------------------------------------------------------
+
+F_BACKEND_ENV = SDC=$(F_SDC) SHIFT_SDC=$(SHIFT_SDC) HOOKS=$(BACKEND_HOOKS)
+
+INPUTS.cts-f   = $(REV_F_BACKEND) flow/cts.tcl flow/scan.tcl flow/scan_leaves.tcl flow/sram_clocks.tcl \
+                 $(F_PLACE_DIR)/mcif.odb
+SETTINGS.cts-f = $(REV_F_TOOL)
+
+$(BUILD)/stamps/cts-f.sha: | $(F_PLACE_DIR)/mcif.odb
+
+$(F_CTS_DIR)/mcif.odb: $(BUILD)/stamps/cts-f.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call f_stage,flow/cts.tcl,cts,INPUT=$(F_PLACE_DIR)/mcif.odb $(F_BACKEND_ENV))
+	@cat $(@D)/cts.rpt
+
+INPUTS.route-f   = $(REV_F_BACKEND) flow/route.tcl $(F_CTS_DIR)/mcif.odb
+SETTINGS.route-f = $(REV_F_TOOL)
+
+$(BUILD)/stamps/route-f.sha: | $(F_CTS_DIR)/mcif.odb
+
+$(F_ROUTE_DIR)/mcif.odb: $(BUILD)/stamps/route-f.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call f_stage,flow/route.tcl,route,INPUT=$(F_CTS_DIR)/mcif.odb $(F_BACKEND_ENV))
+	@cat $(@D)/route.rpt
+
+INPUTS.vt-f   = $(REV_F_BACKEND) flow/vt_recover.tcl $(F_ROUTE_DIR)/mcif.odb
+SETTINGS.vt-f = $(REV_F_TOOL)
+
+$(BUILD)/stamps/vt-f.sha: | $(F_ROUTE_DIR)/mcif.odb
+
+$(F_VT_DIR)/mcif.odb: $(BUILD)/stamps/vt-f.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call f_stage,flow/vt_recover.tcl,vt,INPUT=$(F_ROUTE_DIR)/mcif.odb $(F_BACKEND_ENV))
+	@cat $(@D)/vt.rpt
+
+INPUTS.fix-f   = $(REV_F_BACKEND) flow/fix.tcl $(F_VT_DIR)/mcif.odb
+SETTINGS.fix-f = $(REV_F_TOOL)
+
+$(BUILD)/stamps/fix-f.sha: | $(F_VT_DIR)/mcif.odb
+
+$(F_FIX_DIR)/mcif.odb: $(BUILD)/stamps/fix-f.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call f_stage,flow/fix.tcl,fix,INPUT=$(F_VT_DIR)/mcif.odb $(F_BACKEND_ENV))
+	@cat $(@D)/fix.rpt
+
+cts-f: $(F_CTS_DIR)/mcif.odb
+route-f: $(F_ROUTE_DIR)/mcif.odb
+vt-f: $(F_VT_DIR)/mcif.odb
+fix-f: $(F_FIX_DIR)/mcif.odb
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+INPUTS.finish-f   = $(REV_F_COMMON) flow/backend.tcl $(F_SDC) $(SHIFT_SDC) flow/finish.tcl \
+                    flow/stream_gds.py $(F_FIX_DIR)/mcif.odb
+SETTINGS.finish-f = $(REV_F_TOOL) $(shell klayout -v)
+
+$(BUILD)/stamps/finish-f.sha: | $(F_FIX_DIR)/mcif.odb
+
+$(F_FINISH_DIR)/mcif.odb: $(BUILD)/stamps/finish-f.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call f_stage,flow/finish.tcl,finish,INPUT=$(F_FIX_DIR)/mcif.odb SDC=$(F_SDC) SHIFT_SDC=$(SHIFT_SDC))
+	klayout -zz -r flow/stream_gds.py \
+	    -rd def_file=$(@D)/mcif.def -rd gds_file=$(@D)/mcif.gds -rd tech_file=$(LAYOUT_TECH) \
+	    -rd lef_files="$(D_LAYOUT_LEFS)" -rd cell_gds="$(D_CELL_GDS)" > $(@D)/gds.log 2>&1 \
+	    || { tail -20 $(@D)/gds.log; exit 1; }
+	cp $(F_CTS_DIR)/mcif.scan_chains.tsv $(@D)/mcif.scan_chains.tsv
+	@cat $(@D)/finish.rpt
+
+$(F_FINISH_DIR)/mcif.def $(F_FINISH_DIR)/mcif.gds $(F_FINISH_DIR)/mcif.v \
+$(F_FINISH_DIR)/mcif.sdc $(F_FINISH_DIR)/mcif_shift.sdc $(F_FINISH_DIR)/mcif.scan_chains.tsv \
+$(F_FINISH_DIR)/mcif_slow.spef $(F_FINISH_DIR)/mcif_fast.spef: $(F_FINISH_DIR)/mcif.odb
+
+finish-f layout-f: $(F_FINISH_DIR)/mcif.odb
+
+# Insertion delay and skew of each clock, one corner a session
+$(F_FINISH_DIR)/clock.rpt: $(F_FINISH_DIR)/mcif.odb scripts/clock_report.tcl $(REV_F_COMMON) $(F_SDC)
+	for corner in slow fast; do \
+	    $(REV_F_ENV) INPUT=$(F_FINISH_DIR)/mcif.odb SPEF=$(F_FINISH_DIR)/mcif_$$corner.spef SDC=$(F_SDC) \
+	        CORNER=$$corner REPORT=$(F_FINISH_DIR)/clock_$$corner.rpt \
+	        $(PNR) -log $(F_FINISH_DIR)/clock_$$corner.log scripts/clock_report.tcl > /dev/null \
+	        || { tail -20 $(F_FINISH_DIR)/clock_$$corner.log; exit 1; }; \
+	done
+	cat $(F_FINISH_DIR)/clock_slow.rpt $(F_FINISH_DIR)/clock_fast.rpt > $@
+	@cat $@
