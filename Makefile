@@ -116,6 +116,7 @@ synth: $(SYNTH_NETLIST)
 -include flow/revision_d.mk
 -include flow/revision_e.mk
 -include flow/revision_f.mk
+-include flow/bench_f.mk
 
 ci-place: $(CI_DEF) $(CI_NETLIST)
 	@test -n "$(CI_DEF)" -a -n "$(CI_NETLIST)" || { echo "flow/layout.mk names no CI_DEF or CI_NETLIST"; exit 1; }
@@ -447,8 +448,8 @@ checks:
 # ----------------------------------------------------------------------------
 # Each step runs whatever the others gave, and counts once.
 
-CI_STEPS := model-test script-test ci-signoff ci-signoff-c ci-signoff-d ci-signoff-e synth ci-place early \
-            equivalence check-floorplan ci-place-d
+CI_STEPS := model-test script-test ci-signoff ci-signoff-c ci-signoff-d ci-signoff-e ci-signoff-f \
+            mutants-e mutants-f synth ci-place early equivalence check-floorplan ci-place-d
 
 # Mutants run from the first landing whose testbench passes, and coverage
 # from the RTL freeze (commit 97c6588) on.

@@ -29,7 +29,7 @@ GAIN = 0x01C
 NOISE = 0x020
 MARGIN = 0x024
 STATUS = 0x028
-REL_MIN = 0x02C   # revisions C and E
+REL_MIN = 0x02C   # revisions C, E and F
 
 FIELD_MASK = {
     ID:     0xFFFFFFFF,
@@ -57,8 +57,9 @@ RESET_VALUE = {
 }
 
 # Revisions A and B use the map above, and revision C adds REL_MIN. Revision E
-# adds INFO.REVISION and STATUS.REL_LOW to the map of revision C.
-REVISIONS = ("A", "B", "C", "E")
+# adds INFO.REVISION and STATUS.REL_LOW to the map of revision C, and revision
+# F keeps the map of revision E.
+REVISIONS = ("A", "B", "C", "E", "F")
 
 FIELD_MASK_C = dict(FIELD_MASK)
 FIELD_MASK_C[REL_MIN] = 0x0000000F
@@ -73,7 +74,14 @@ FIELD_MASK_E[STATUS] = 0x0000003F
 RESET_VALUE_E = dict(RESET_VALUE_C)
 
 # INFO.REVISION, the letter of the revision where the map has the field
-REVISION_CODE = {"E": 0x45}
+REVISION_CODE = {"E": 0x45, "F": 0x46}
+
+# Output latency L of revision F (mcif_pkg::LATENCY), which its cases compare
+# with INFO.LATENCY
+LATENCY_F = 25
+
+# INFO.LATENCY where the cases of a revision compare it
+INFO_LATENCY = {"F": LATENCY_F}
 
 
 def register_map(revision):
@@ -81,13 +89,21 @@ def register_map(revision):
         raise ValueError(f"unknown layout revision {revision}")
     if revision == "C":
         return FIELD_MASK_C, RESET_VALUE_C
-    if revision == "E":
+    if revision in ("E", "F"):
         return FIELD_MASK_E, RESET_VALUE_E
     return FIELD_MASK, RESET_VALUE
 
 
+def with_rel_low(revision):
+    return bool(register_map(revision)[0][STATUS] & REL_LOW)
+
+
 def info_value(revision):
-    return TAPS | REVISION_CODE.get(revision, 0) << 16
+    return TAPS | INFO_LATENCY.get(revision, 0) << 8 | REVISION_CODE.get(revision, 0) << 16
+
+
+def info_mask(revision):
+    return 0xFFFFFFFF if revision in INFO_LATENCY else 0xFFFF00FF
 
 
 ID_VALUE = 0x4D434946
@@ -116,6 +132,9 @@ STATUS_GUARD = 16
 # Window edges and reset lengths that keep every reset window inside the reset.
 MAX_LATENCY = 40
 MIN_RESET = 48
+
+if not all(latency <= MAX_LATENCY for latency in INFO_LATENCY.values()):
+    raise ValueError(f"an output latency in {INFO_LATENCY} exceeds {MAX_LATENCY}")
 
 
 # =============================================================================
@@ -474,7 +493,7 @@ class Simulation:
                 if access.status_read:
                     access.mask = ~self.unknown_bits & 0xFFFFFFFF
                 if (drive["araddr"] & 0xFFC) == INFO:
-                    access.mask = 0xFFFF00FF
+                    access.mask = info_mask(self.case.revision)
             elif slave["rvalid"] and drive["rready"]:
                 new["rvalid"] = 0
             new["arready"] = int(not slave["arready"] and not slave["rvalid"] and drive["arvalid"])
@@ -956,8 +975,10 @@ def write_case(case, sim, pixels, out_dir):
 # Cases
 # =============================================================================
 
+# Revisions E and F read INFO differently from each other and from revisions
+# A to C, so their cases carry the revision letter as a prefix.
 def case_name(base, revision):
-    return f"e_{base}" if revision == "E" else base
+    return f"{revision.lower()}_{base}" if revision in REVISION_CODE else base
 
 
 def prologue(case, **values):
@@ -1071,14 +1092,14 @@ def case_underrun(revision="A"):
     frame = case.send_frame(t, 72, 24, 34)
     meet = frame.swap_edge(1)
     case.send_vectors(frame, when={(0, block): meet - 8 + block for block in range(4, 9)})
-    if revision == "E":
+    if with_rel_low(revision):
         case.write(REL_MIN, 8, frame.first[4])
     met = case.read(STATUS, frame.first[22])
 
     # At REL_MIN 8 the words of the underrun rows that are not used carry
     # reliabilities 1 to 7, one of them arrived in time, and the words used
     # are 0 or at least 8. No block sets REL_LOW.
-    if revision == "E":
+    if with_rel_low(revision):
         t = next_sof(frame)
         frame35 = case.send_frame(t, 72, 24, 35)
         rels = (8, 0, 9, 15, 0, 12, 8, 10, 0,
@@ -1102,7 +1123,7 @@ def case_underrun(revision="A"):
         rest = [edge for edge, _, use in sim.transfers if use == "rest"]
         check(meet in rest, "underrun: last word of the rest not at swap 1")
 
-        if revision == "E":
+        if with_rel_low(revision):
             record = sim.records[5]
             check(record.shadow[REL_MIN] == 8 and not record.rel_low_edges,
                   "underrun: REL_LOW set by the unused words")
@@ -1167,7 +1188,7 @@ def case_reach(revision="A"):
 
 def case_reset_pix(revision="A"):
     case = Case(case_name("reset_pix", revision), revision)
-    floor_setting = {"rel_min": 4} if revision == "E" else {}
+    floor_setting = {"rel_min": 4} if with_rel_low(revision) else {}
     t = prologue(case, ctrl=1, width=48, height=16, hblank=40, duty=220, gain=40, noise=2, margin=1,
                  **floor_setting)
     rel_low = []
@@ -1196,29 +1217,29 @@ def case_reset_pix(revision="A"):
 
     # in step again
     frame = case.send_frame(t, 48, 16, 63)
-    if revision == "E":
+    if with_rel_low(revision):
         # frame 62 discarded its words, those below REL_MIN included
         rel_low.append(case.read(STATUS, frame.first[1]))
     case.send_vectors(frame)
     t = next_sof(frame)
 
     # reset in the vertical blanking, vi_sof 11 counted idle edges later
-    if revision == "E":
+    if with_rel_low(revision):
         rel_low.append(case.read(STATUS, frame.flush_end() + 14))
     low = t + 20
     high = low + 60
     case.reset_pix(low, high)
-    if revision == "E":
+    if with_rel_low(revision):
         rel_low.append(case.read(STATUS, high + 4))
     sof = high + 2 + 10
     frame = case.send_frame(sof, 48, 16, 64)
     case.send_vectors(frame)
     t = next_sof(frame)
     frame = case.send_frame(t, 48, 16, 65)
-    if revision == "E":
+    if with_rel_low(revision):
         rel_low.append(case.read(STATUS, frame.first[1]))
     case.send_vectors(frame)
-    if revision == "E":
+    if with_rel_low(revision):
         rel_low.append(case.read(STATUS, frame.flush_end() + 10))
 
     def verify(sim):
@@ -1229,7 +1250,7 @@ def case_reset_pix(revision="A"):
         check(held and held[0][2] == "discard", "reset_pix: held word not taken at E+3")
 
         # REL_LOW: cleared by both resets, never set by the unfiltered frames
-        if revision == "E":
+        if with_rel_low(revision):
             setting = [bool(rec.rel_low_edges) for rec in sim.records]
             check(setting == [True, False, False, True, False, True],
                   f"reset_pix: frames that set REL_LOW {setting}")
@@ -1247,7 +1268,7 @@ def case_reset_pix(revision="A"):
 
 def case_reset_reg(revision="A"):
     case = Case(case_name("reset_reg", revision), revision)
-    floor_setting = {"rel_min": 4} if revision == "E" else {}
+    floor_setting = {"rel_min": 4} if with_rel_low(revision) else {}
     t = prologue(case, ctrl=1, width=48, height=16, hblank=40, duty=180, gain=40, noise=1, margin=3,
                  **floor_setting)
 
@@ -1270,7 +1291,7 @@ def case_reset_reg(revision="A"):
     defaults = [case.read(addr, first_high + 5)
                 for addr in (WIDTH, GAIN, DUTY, NOISE, MARGIN, HBLANK)]
     kept = case.read(STATUS, first_high + 5)
-    if revision == "E":
+    if with_rel_low(revision):
         # The rest of frame 71 keeps the shadow REL_MIN of 4 and sets REL_LOW
         # again after this clear.
         rel_min_default = case.read(REL_MIN, first_high + 5)
@@ -1280,7 +1301,7 @@ def case_reset_reg(revision="A"):
 
     # this frame loads the reset values of GAIN, DUTY, NOISE and MARGIN
     frame = case.send_frame(t, 48, 16, 72)
-    if revision == "E":
+    if with_rel_low(revision):
         before = case.read(STATUS, frame.first[2])
     case.send_vectors(frame)
     t = next_sof(frame)
@@ -1291,7 +1312,7 @@ def case_reset_reg(revision="A"):
     second_high = low + 40
     case.reset_reg(low, second_high)
     early = case.read(HEIGHT, second_high + 1)
-    if revision == "E":
+    if with_rel_low(revision):
         after = case.read(STATUS, second_high + 1)
     case.program(second_high + 40, gain=24, width=48, height=16, hblank=40, ctrl=1)
     frame = case.send_frame(t, 48, 16, 73)
@@ -1316,7 +1337,7 @@ def case_reset_reg(revision="A"):
         check(sim.records[3].shadow[GAIN] == 24, "reset_reg: last frame GAIN")
 
         # REL_LOW stays through both resets, and frame 71 keeps its REL_MIN
-        if revision == "E":
+        if with_rel_low(revision):
             levels = [rec.shadow[REL_MIN] for rec in sim.records]
             check(levels == [4, 4, 0, 0] and rel_min_default.expect == 0,
                   f"reset_reg: REL_MIN {levels}, {rel_min_default.expect} after reset")
@@ -1529,7 +1550,7 @@ def case_rel_min(revision="C"):
     # frame 4 at REL_MIN 0, upper bits and strobes
     frame4 = send_rel_min_frame(120)
     floor = []
-    if revision == "E":
+    if with_rel_low(revision):
         # Frame 3 ran at REL_MIN 15. Writes with the strobe off, of 0 and of the
         # other bits leave REL_LOW, and a 1 in bit 5 clears it.
         at = frame3.flush_end() + 14
@@ -1554,7 +1575,7 @@ def case_rel_min(revision="C"):
 
     # frame 5 at REL_MIN 1
     frame5 = send_rel_min_frame(121)
-    if revision == "E":
+    if with_rel_low(revision):
         floor.append(case.read(STATUS, frame5.first[1]))
     six = case.write(REL_MIN, 6, frame5.first[3])
     reads.append(case.read(REL_MIN, frame5.first[3]))
@@ -1562,7 +1583,7 @@ def case_rel_min(revision="C"):
 
     # frame 6 at REL_MIN 6
     frame6 = send_rel_min_frame(122)
-    if revision == "E":
+    if with_rel_low(revision):
         floor.append(case.read(STATUS, frame6.first[1]))
     nine = case.write(REL_MIN, 9, frame6.first[3])
     reads.append(case.read(REL_MIN, frame6.first[3]))
@@ -1582,14 +1603,14 @@ def case_rel_min(revision="C"):
     final = case.read(REL_MIN, frame8.first[4])
     sent = {frame.index: rel_min_rows(width, height, frame.index)
             for frame in (frame4, frame5, frame6, frame7, frame8)}
-    if revision == "E":
+    if with_rel_low(revision):
         case.program(frame8.first[6], width=48, height=8, rel_min=5)
         floor_verify = rel_low_frames(case, frame8, sent[124], next_sof(frame8))
 
     def verify(sim):
         midframe_verify(sim)
         records = sim.records
-        check(len(records) == (13 if revision == "E" else 9) and
+        check(len(records) == (13 if with_rel_low(revision) else 9) and
               all(rec.filtered for rec in records), "rel_min: frames")
         levels = [rec.shadow[REL_MIN] for rec in records[3:9]]
         check(levels == [15, 0, 1, 6, 9, 15], f"rel_min: REL_MIN shadows {levels}")
@@ -1610,7 +1631,7 @@ def case_rel_min(revision="C"):
         for rec in records[4:9]:
             check_rel_min_frame(rec, sent[rec.source.index])
 
-        if revision == "E":
+        if with_rel_low(revision):
             setting = [bool(rec.rel_low_edges) for rec in records[:9]]
             check(setting == [False] * 3 + [True, False, False, True, True, True],
                   f"rel_min: frames that set REL_LOW {setting}")
@@ -1622,7 +1643,7 @@ def case_rel_min(revision="C"):
 
 
 def rel_low_frames(case, frame8, rows8, t):
-    # Four frames of 48 x 8 after frame 8 of rel_min, on the revision E map
+    # Four frames of 48 x 8 after frame 8 of rel_min, on the map of revision E
     reads = []
 
     def read_status(at):
@@ -1852,7 +1873,7 @@ def case_errors(revision="A"):
     # REL_LOW. A clear in the clk_pix period after the last block sets it
     # removes the bit, since its setting edge is the one at which STATUS
     # shows it.
-    if revision == "E":
+    if with_rel_low(revision):
         case.program(f.first[4], height=8, rel_min=6)
         t = next_sof(f)
         t += t % 2
@@ -1877,11 +1898,11 @@ def case_errors(revision="A"):
                                              f"error at {error_edge}")
         filtered = [rec.filtered for rec in sim.records]
         want = [True] * 8 + [False, True, False, True, False, True, True, True]
-        if revision == "E":
+        if with_rel_low(revision):
             want.append(True)
         check(filtered == want, f"errors: filtered {filtered}")
 
-        if revision == "E":
+        if with_rel_low(revision):
             check(not any(rec.rel_low_edges for rec in sim.records[:-1]) and
                   max(sim.records[-1].rel_low_edges) == last, "errors: REL_LOW sets")
             check(after_set.handshake == last + 1 and
@@ -1935,13 +1956,13 @@ def case_swap_edges(revision="A"):
     # the late rest of frame 4 is dropped at this frame start edge
     f5 = case.send_frame(t, 48, 24, 105)
     case.send_vectors(f5, when={(2, 5): f5.swap_edge(2)})
-    if revision == "E":
+    if with_rel_low(revision):
         case.program(f5.first[4], height=16, rel_min=2)
     final = case.read(STATUS, f5.flush_end() + 10)
 
     # At REL_MIN 2 only the word at swap 0, of reliability 1, sets REL_LOW. It
     # counts for row 0 and sets the bit on the lines of that row.
-    if revision == "E":
+    if with_rel_low(revision):
         t = next_sof(f5)
         f6 = case.send_frame(t, 48, 16, 106)
         rows6 = floor_rows(48, 16, 106, (2, 9, 15, 4, 7, 1, 12, 3, 2, 14, 6, 10))
@@ -1961,7 +1982,7 @@ def case_swap_edges(revision="A"):
         sent = vector_rows(48, 16, 104)
         check(shifted == sent[0][1:] + sent[1][:1], "swap_edges: frame 4 row 0")
 
-        if revision == "E":
+        if with_rel_low(revision):
             rec = recs[6]
             check(rec.filtered and rec.rows_used == dict(enumerate(rows6)) and not rec.underruns,
                   "swap_edges: frame 6 vectors")
@@ -2005,12 +2026,12 @@ RUNS_AB = [case_workload, case_min_blank, case_width_change, case_underrun, case
 # testbench takes per configuration.
 REVISION_C_IN_PLACE = {"reg_midframe": "rel_min"}
 
-# Revision E reads INFO differently, so it has a case of its own for every run
-# of revision C.
+# Revisions E and F read INFO differently, so each has a case of its own for
+# every run of revision C.
 RUNS_E = [case_rel_min if build is case_reg_midframe else build for build in RUNS_AB]
 
 CASES = ([(build, "A") for build in RUNS_AB] + [(case_rel_min, "C")] +
-         [(build, "E") for build in RUNS_E])
+         [(build, "E") for build in RUNS_E] + [(build, "F") for build in RUNS_E])
 
 
 # =============================================================================
@@ -2024,17 +2045,21 @@ def main():
     parser.add_argument("--runs", help="also write the plusargs list of revisions A and B to this file")
     parser.add_argument("--runs-c", help="also write the plusargs list of revision C to this file")
     parser.add_argument("--runs-e", help="also write the plusargs list of revision E to this file")
+    parser.add_argument("--runs-f", help="also write the plusargs list of revision F to this file")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
     names = []
     names_e = []
+    names_f = []
     for build, revision in CASES:
         case, verify = build(revision)
         if revision == "A":
             names.append(case.name)
-        if revision == "E":
+        elif revision == "E":
             names_e.append(case.name)
+        elif revision == "F":
+            names_f.append(case.name)
         if args.only and case.name not in args.only:
             continue
         sim = Simulation(case).run()
@@ -2062,6 +2087,10 @@ def main():
     if args.runs_e:
         with open(args.runs_e, "w") as handle:
             for name in names_e:
+                handle.write(f"+test={name}\n")
+    if args.runs_f:
+        with open(args.runs_f, "w") as handle:
+            for name in names_f:
                 handle.write(f"+test={name}\n")
 
 
