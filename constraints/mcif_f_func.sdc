@@ -101,7 +101,6 @@ set_output_delay {*}$register -min 0   $axi_outputs
 # Both resets are asynchronous at the pins and enter a two-flop synchronizer in
 # their own domain. Their wires are bounded to one period of that domain, and
 # hold is not checked because the synchronizer takes any arrival.
-
 set_max_delay 701.4  -ignore_clock_latency -from [get_ports rst_pix_n]
 set_false_path -hold -from [get_ports rst_pix_n]
 set_max_delay 1402.8 -ignore_clock_latency -from [get_ports rst_reg_n]

@@ -233,10 +233,27 @@ proc tree_means {} {
 }
 
 lassign [tree_means] pixel_mean register_mean
+set shortfall [expr {$pixel_mean - $register_mean}]
 for {set added 0} {$pixel_mean - $register_mean > $tree_balance && $added < 8} {incr added} {
+    set shortfall [expr {$pixel_mean - $register_mean}]
     insert_buffer -buffer_cell $tree_delay_buffer -net [get_nets -of_objects [get_ports clk_reg]] \
         -buffer_name clk_reg_delay -net_name clk_reg_delay
     detailed_placement
+    lassign [tree_means] pixel_mean register_mean
+}
+
+# One delay buffer is a step of about 24 ps at SS, more than the window. A
+# last buffer that leaves clk_reg further past clk_pix than it was short
+# before is taken out again; it is the one that the port drives.
+if {$added > 0 && $register_mean - $pixel_mean > $tree_balance
+    && $register_mean - $pixel_mean > $shortfall} {
+    set newest [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports clk_reg]] -filter "direction == input"]]
+    if {[llength $newest] != 1 || ![string match clk_reg_delay* [get_full_name $newest]]} {
+        error "cts: the clk_reg port does not drive one delay buffer alone"
+    }
+    remove_buffers [get_full_name $newest]
+    detailed_placement
+    incr added -1
     lassign [tree_means] pixel_mean register_mean
 }
 puts [format "cts: mean insertion delay %.1f ps for clk_pix, %.1f ps for clk_reg, %d delay buffers" \

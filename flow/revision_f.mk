@@ -2,9 +2,9 @@
 # revision_f.mk : revision F, the 4K144 speed grade, laid out anew
 # ============================================================================
 # Included by the Makefile after revision_e.mk. Revision F is revision E's
-# function with INFO.REVISION = 0x46 and the pipeline changes of its own
-# patch, synthesized and laid out at the 701.4 ps pixel clock with revision
-# B's pins and outline and revision D's floorplan, flow and spare cells.
+# function with INFO.REVISION = 0x46, synthesized and laid out at the
+# 701.4 ps pixel clock with revision B's pins and outline and revision D's
+# floorplan, flow and spare cells.
 # Every stage runs the common stage script with FLOW_VARIANT=f, in folders of
 # its own.
 
@@ -232,13 +232,173 @@ $(F_FINISH_DIR)/mcif_slow.spef $(F_FINISH_DIR)/mcif_fast.spef: $(F_FINISH_DIR)/m
 
 finish-f layout-f: $(F_FINISH_DIR)/mcif.odb
 
-# Insertion delay and skew of each clock, one corner a session
-$(F_FINISH_DIR)/clock.rpt: $(F_FINISH_DIR)/mcif.odb scripts/clock_report.tcl $(REV_F_COMMON) $(F_SDC)
+# Insertion delay and skew of each clock, one corner a session, with the
+# port registers that the tree stage moved up the tree in a row of their own
+F_PORT_PATTERNS := vi_* mv_* vo_*
+
+$(F_FINISH_DIR)/clock.rpt: $(F_FINISH_DIR)/mcif.odb scripts/clock_report.tcl flow/port_leaves.tcl $(REV_F_COMMON) $(F_SDC)
 	for corner in slow fast; do \
 	    $(REV_F_ENV) INPUT=$(F_FINISH_DIR)/mcif.odb SPEF=$(F_FINISH_DIR)/mcif_$$corner.spef SDC=$(F_SDC) \
-	        CORNER=$$corner REPORT=$(F_FINISH_DIR)/clock_$$corner.rpt \
+	        CORNER=$$corner REPORT=$(F_FINISH_DIR)/clock_$$corner.rpt PORTS='$(F_PORT_PATTERNS)' \
 	        $(PNR) -log $(F_FINISH_DIR)/clock_$$corner.log scripts/clock_report.tcl > /dev/null \
 	        || { tail -20 $(F_FINISH_DIR)/clock_$$corner.log; exit 1; }; \
 	done
 	cat $(F_FINISH_DIR)/clock_slow.rpt $(F_FINISH_DIR)/clock_fast.rpt > $@
 	@cat $@
+
+# ----------------------------------------------------------------------------
+# Path tables
+# ----------------------------------------------------------------------------
+# Worst setup path of each unit and register stage at SS, with its class:
+# at placement with ideal clocks, after the tree with propagated clocks and
+# estimated wires, and on the finished layout with its own parasitics.
+
+F_PATHS_DIR := $(REV_F_DIR)/paths
+F_PATH_COUNT := 3000
+
+define f_paths
+	mkdir -p $(F_PATHS_DIR)
+	$(REV_F_ENV) INPUT=$(1) SDC=$(F_SDC) COUNT=$(F_PATH_COUNT) REPORT=$(F_PATHS_DIR)/$(2).paths $(3) \
+	    $(PNR) -log $(F_PATHS_DIR)/$(2).log scripts/stage_paths.tcl > /dev/null \
+	    || { tail -5 $(F_PATHS_DIR)/$(2).log; exit 1; }
+	$(PYTHON) scripts/stage_table.py $(F_PATHS_DIR)/$(2).paths --period 701.4 > $(F_PATHS_DIR)/$(2)_units.txt
+	$(PYTHON) scripts/stage_table.py $(F_PATHS_DIR)/$(2).paths --period 701.4 --stages > $(F_PATHS_DIR)/$(2)_stages.txt
+	@head -24 $(F_PATHS_DIR)/$(2)_units.txt
+endef
+
+paths-f-place:
+	$(call built,$(F_PLACE_DIR)/mcif.odb)
+	$(call f_paths,$(F_PLACE_DIR)/mcif.odb,place,)
+
+paths-f-cts:
+	$(call built,$(F_CTS_DIR)/mcif.odb)
+	$(call f_paths,$(F_CTS_DIR)/mcif.odb,cts,PROPAGATED=1)
+
+paths-f:
+	$(call built,$(F_FINISH_DIR)/mcif.odb $(F_FINISH_DIR)/mcif_slow.spef)
+	$(call f_paths,$(F_FINISH_DIR)/mcif.odb,finish,SPEF=$(F_FINISH_DIR)/mcif_slow.spef)
+
+# ----------------------------------------------------------------------------
+# Views and hand-off
+# ----------------------------------------------------------------------------
+
+HANDOFF_SIGNOFF.f ?= $(BUILD)/signoff/mcif_f
+HANDOFF_SDC.f      = $(F_SDC)
+HANDOFF_PINS.f     = mcif_b.pins
+HANDOFF_LAYOUT.f   = $(F_FINISH_DIR)
+
+INPUTS.views-f   = $(REV_F_COMMON) flow/views.tcl scripts/correct_model.py scripts/chip_constraints.py $(VIEW_HOOKS) $(SHIFT_SDC) \
+                   $(addprefix $(F_FINISH_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc) \
+                   $(call signoff_parasitics,$(HANDOFF_SIGNOFF.f))
+SETTINGS.views-f = $(SETTINGS.views) f
+
+$(F_VIEWS_DIR)/mcif.lef: export FLOW_VARIANT = f
+$(F_VIEWS_DIR)/mcif.lef: $(BUILD)/stamps/views-f.sha
+	$(call write_views,$(F_FINISH_DIR),$(F_FINISH_DIR)/mcif.sdc,$(HANDOFF_SIGNOFF.f))
+
+$(addprefix $(F_VIEWS_DIR)/,$(VIEW_FILES)): $(F_VIEWS_DIR)/mcif.lef
+
+views-f: $(F_VIEWS_DIR)/mcif.lef $(F_FINISH_DIR)/clock.rpt
+
+HANDOFF.f = $(call handoff_files,finish-f,$(F_FINISH_DIR),views-f,$(F_VIEWS_DIR),$(ECO_PIN_ORDER)) \
+            mcif.spares.tsv=committed:doc/mcif_f_spares.tsv
+INPUTS.handoff-f = $(foreach entry,$(HANDOFF.f),$(lastword $(subst :, ,$(entry))))
+
+$(HANDOFF_DIR)/mcif_f/manifest.txt: $(BUILD)/stamps/handoff-f.sha
+	$(call gather_handoff,f,F)
+
+handoff-f: $(HANDOFF_DIR)/mcif_f/manifest.txt
+handoff: handoff-f
+
+# ----------------------------------------------------------------------------
+# Picture and the list of spares
+# ----------------------------------------------------------------------------
+
+picture-f: flow/route_picture.tcl
+	$(call built,$(F_FINISH_DIR)/mcif.def)
+	QT_QPA_PLATFORM=offscreen DEF=$(F_FINISH_DIR)/mcif.def IMAGE=$(F_FINISH_DIR)/mcif_f.png \
+	    VIEW=spares openroad -no_splash -exit flow/route_picture.tcl > $(F_FINISH_DIR)/picture.log 2>&1
+
+# The committed list of spares is generated from the final layout, and only
+# once the list passes its checks
+spares-f: scripts/spare_list.py
+	$(call built,$(F_FINISH_DIR)/mcif.def)
+	mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/spare_list.py --def $(F_FINISH_DIR)/mcif.def --out $(BUILD)/checks/mcif_f_spares.tsv
+	cp $(BUILD)/checks/mcif_f_spares.tsv doc/mcif_f_spares.tsv
+
+# Clock arrival at each SRAM against the registers that write it, one corner
+# a session
+sram-clocks-f: scripts/sram_clock_report.tcl
+	$(call built,$(addprefix $(F_FINISH_DIR)/,mcif.odb mcif_slow.spef mcif_fast.spef))
+	@for corner in slow fast; do \
+	    $(REV_F_ENV) INPUT=$(F_FINISH_DIR)/mcif.odb SPEF=$(F_FINISH_DIR)/mcif_$$corner.spef SDC=$(F_SDC) \
+	        CORNER=$$corner REPORT=$(F_FINISH_DIR)/sram_clocks_$$corner.rpt \
+	        $(PNR) -log $(F_FINISH_DIR)/sram_clocks_$$corner.log scripts/sram_clock_report.tcl > /dev/null \
+	        || { tail -5 $(F_FINISH_DIR)/sram_clocks_$$corner.log; exit 1; }; \
+	done
+	@cat $(F_FINISH_DIR)/sram_clocks_slow.rpt $(F_FINISH_DIR)/sram_clocks_fast.rpt
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Revision D's checks of the finished layout, with revision F's own bounds:
+# SLVT on at most 5 % of the instances, the clk_pix flops' leaf spread and
+# the SRAM clock leads (physical design plan, section 14.2).
+
+F_SPARES       := spare_*
+F_SLVT_MAX     := 5
+F_LEAF_SPREAD  := slow=60 fast=45
+F_LEAD_MIN     := -10
+F_LEAD_MAX     := 60
+F_CHECKS       := check-f-floorplan check-f-vt check-f-cg check-f-scan check-f-reset check-f-ir \
+                  check-f-clocks check-f-spares check-f-sram-leads
+
+.PHONY: checks-f f-clock-groups $(F_CHECKS)
+
+check-f-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --def $(F_FINISH_DIR)/mcif.def --pins $(ECO_PIN_ORDER) \
+	    --settings flow/settings.tcl --frozen-macros $(ECO_DIR)/mcif.def --spares '$(F_SPARES)'
+
+check-f-vt:
+	$(PYTHON) scripts/check_vt_mix.py $(F_FINISH_DIR)/mcif.def --max-slvt $(F_SLVT_MAX)
+
+check-f-cg:
+	$(PYTHON) scripts/check_clock_gating.py $(F_FINISH_DIR)/mcif.v --spares '$(F_SPARES)'
+
+check-f-scan:
+	$(PYTHON) scripts/scan_shift.py --netlist $(F_FINISH_DIR)/mcif.v --chains $(F_FINISH_DIR)/mcif.scan_chains.tsv \
+	    --work $(BUILD)/checks/scan_f --simulator "$(GATE_SIM)" --macro-models $(MACRO_MODELS) \
+	    --spares '$(F_SPARES)'
+
+check-f-reset:
+	$(PYTHON) scripts/reset_x.py --netlist $(F_FINISH_DIR)/mcif.v --work $(BUILD)/checks/reset_f \
+	    --simulator "$(GATE_SIM)" --macro-models $(MACRO_MODELS)
+
+check-f-ir:
+	$(PYTHON) scripts/ir_regions.py $(BUILD)/signoff/mcif_f/ir --limits signoff/mcif_f.limits.toml $(IR_REGIONS)
+
+check-f-clocks:
+	$(PYTHON) scripts/check_clock_tree.py $(F_FINISH_DIR)/clock_slow.rpt $(F_FINISH_DIR)/clock_fast.rpt \
+	    --leaf-spread $(F_LEAF_SPREAD)
+
+check-f-spares:
+	$(PYTHON) scripts/spare_list.py --def $(F_FINISH_DIR)/mcif.def --out $(BUILD)/checks/mcif_f_spares.tsv
+	cmp $(BUILD)/checks/mcif_f_spares.tsv doc/mcif_f_spares.tsv
+
+check-f-sram-leads:
+	$(PYTHON) scripts/check_sram_leads.py $(F_FINISH_DIR)/sram_clocks_slow.rpt $(F_FINISH_DIR)/sram_clocks_fast.rpt \
+	    --min-lead $(F_LEAD_MIN) --max-lead $(F_LEAD_MAX)
+
+checks-f:
+	@passed=0; failed=0; \
+	for check in $(F_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else echo "==== $$check FAIL"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "revision F checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+f-clock-groups:
+	$(call built,$(BUILD)/signoff/mcif_f/timing $(F_FINISH_DIR)/mcif.v)
+	$(PYTHON) scripts/clock_groups.py $(BUILD)/signoff/mcif_f/timing --netlist $(F_FINISH_DIR)/mcif.v

@@ -6,3 +6,24 @@
 # feeds, chain restitching, hold repair and fill.
 
 source [file join $::flow_dir variant_d.tcl]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Revision D's tree steps, then the late port registers moved up the tree
+proc f_port_leaves {} {
+    source $::flow_dir/port_leaves.tcl
+    port_leaves {vi_* mv_* vo_*}
+}
+
+proc stage_step {name} {
+    switch $name {
+        scan { d_spares }
+        tree {
+            d_sram_clocks
+            d_restitch
+            f_port_leaves
+        }
+    }
+}
