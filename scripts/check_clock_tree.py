@@ -89,7 +89,19 @@ def main():
     parser.add_argument("reports", nargs="+", help="clock reports of the finished layout")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--srams", type=int, default=14, help="SRAM clock pins on clk_pix")
+    parser.add_argument("--leaf-spread", nargs="*", default=[], metavar="CORNER=PS",
+                        help="bound on the spread of the clk_pix flops' arrival at a corner")
     arguments = parser.parse_args()
+
+    spread_bounds = {}
+    for item in arguments.leaf_spread:
+        corner, _, value = item.partition("=")
+        try:
+            spread_bounds[corner] = float(value)
+        except ValueError:
+            print(f"FAIL  cannot read the leaf spread bound '{item}'")
+            print("FAIL")
+            return 1
 
     corners = {}
     try:
@@ -106,6 +118,10 @@ def main():
         return 1
 
     failures = 0
+    for corner in spread_bounds:
+        if corner not in arguments.corners:
+            print(f"FAIL  a leaf spread bound is given for {corner}, which is not checked")
+            failures += 1
     print()
     print(f"{'corner':<8} {'clk_pix mean':>13} {'clk_reg mean':>13} {'difference':>11} "
           f"{'limit':>7} {'SRAMs':>6}   verdict")
@@ -135,6 +151,13 @@ def main():
               f"{MAX_IMBALANCE_PS:>7.1f} {srams:>6}   {'ok' if good else 'FAIL'}")
         if other:
             print(f"FAIL  {corner}: {other} SRAM clock pins on a clock other than clk_pix")
+        if corner in spread_bounds:
+            spread = rows[("clk_pix", "flops")]["spread"]
+            bound = spread_bounds[corner]
+            verdict = "ok" if spread <= bound else "FAIL"
+            if spread > bound:
+                failures += 1
+            print(f"{'':<8} clk_pix flop leaf spread {spread:.1f} ps, bound {bound:.1f} ps   {verdict}")
         skews = corners[corner]["skews"]
         if len(skews) != 4:
             print(f"FAIL  {corner}: {len(skews)} skew figures, 4 expected")

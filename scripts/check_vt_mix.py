@@ -81,7 +81,13 @@ def main():
     parser.add_argument("--top", default=None)
     parser.add_argument("--macros", nargs="*", default=["fakeram_*"],
                         help="patterns of macro cells, counted apart")
+    parser.add_argument("--max-slvt", type=float, default=MAX_SLVT_PCT,
+                        help="bound on the SLVT share in percent, at most the specification's")
     arguments = parser.parse_args()
+    if not 0 < arguments.max_slvt <= MAX_SLVT_PCT:
+        print(f"FAIL  an SLVT bound of {arguments.max_slvt}% is outside (0, {MAX_SLVT_PCT:.0f}]")
+        print("FAIL")
+        return 1
 
     try:
         if re.search(r"\.def(\.gz)?$", arguments.design):
@@ -131,10 +137,10 @@ def main():
         failures += 1
     else:
         share = 100.0 * vt_counts["SLVT"] / cells
-        verdict = "ok" if share <= MAX_SLVT_PCT else "FAIL"
+        verdict = "ok" if share <= arguments.max_slvt else "FAIL"
         if verdict == "FAIL":
             failures += 1
-        print(f"SLVT share {share:.2f}% of {cells} cells, at most {MAX_SLVT_PCT:.0f}%   {verdict}")
+        print(f"SLVT share {share:.2f}% of {cells} cells, at most {arguments.max_slvt:g}%   {verdict}")
 
     print("PASS" if failures == 0 else "FAIL")
     return 0 if failures == 0 else 1

@@ -60,17 +60,34 @@ puts $report [format "%-10s %-9s %6s %8s %8s %8s %8s %8s %8s" \
 set sram_pins [get_pins -filter "name == clk" -of_objects \
     [get_cells -filter "ref_name == $sram_line || ref_name == $sram_vector"]]
 
+# The registers on the port paths of the ports in PORTS, where given, are
+# clocked apart on purpose and shown in a row of their own
+set port_pins {}
+if {[info exists ::env(PORTS)] && $::env(PORTS) ne ""} {
+    source $flow_dir/port_leaves.tcl
+    foreach name [port_registers $::env(PORTS)] {
+        lappend port_pins [get_pins $name/CLK]
+    }
+}
+
 # The SRAMs count as registers to the timer, so they are taken out of the
 # flops' row and shown in their own
 foreach clock {clk_pix clk_reg} {
     set flops {}
+    set ports {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        if {$pin ni $sram_pins} {
+        if {$pin in $port_pins} {
+            lappend ports $pin
+        } elseif {$pin ni $sram_pins} {
             lappend flops $pin
         }
     }
     puts $report [format "%-10s %-9s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" \
         $clock flops {*}[summary $flops]]
+    if {[llength $ports]} {
+        puts $report [format "%-10s %-9s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" \
+            $clock ports {*}[summary $ports]]
+    }
 
     set macros {}
     foreach pin $sram_pins {

@@ -55,6 +55,7 @@ def parse(text, source):
         logic = 0
         fanout = 0
         wire = 0.0
+        longest = 0.0
         sram = bool(SRAM.search(block.split("data arrival time")[0]))
         for line in block.split("\n"):
             cell = CELL_LINE.match(line)
@@ -67,6 +68,7 @@ def parse(text, source):
             pin = PIN_LINE.match(line)
             if pin and "data arrival" not in line:
                 wire += float(pin.group(1))
+                longest = max(longest, float(pin.group(1)))
         launch = float(clocks[0][0]) if len(clocks) == 2 else 0.0
         capture = float(clocks[-1][0]) if len(clocks) == 2 else 0.0
         paths.append({
@@ -80,12 +82,13 @@ def parse(text, source):
             "logic": logic,
             "fanout": fanout,
             "wire": wire,
+            "longest": longest,
             "sram": sram or bool(SRAM.search(startpoint)),
         })
     return paths
 
 
-def classify(path, period, skew_limit, fanout_limit, wire_share):
+def classify(path, period, skew_limit, fanout_limit, wire_share, net_limit):
     data = path["arrival"] - path["launch"]
     if path["sram"]:
         return "SRAM access"
@@ -93,7 +96,7 @@ def classify(path, period, skew_limit, fanout_limit, wire_share):
         return "clock skew"
     if path["fanout"] >= fanout_limit:
         return "high fanout"
-    if data > 0 and path["wire"] / data >= wire_share:
+    if path["longest"] >= net_limit or (data > 0 and path["wire"] / data >= wire_share):
         return "wire"
     return "logic depth"
 
@@ -106,6 +109,7 @@ def main(argv=None):
     parser.add_argument("--skew", type=float, default=30.0, help="launch-capture skew that counts as the cause, ps")
     parser.add_argument("--fanout", type=int, default=16, help="net fanout that counts as high")
     parser.add_argument("--wire-share", type=float, default=0.25, help="share of the data path in wires")
+    parser.add_argument("--net-delay", type=float, default=40.0, help="delay of one net that counts as a long wire, ps")
     parser.add_argument("--stages", action="store_true", help="one row per register stage, not per unit")
     arguments = parser.parse_args(argv)
 
@@ -122,16 +126,19 @@ def main(argv=None):
     budget = arguments.period - arguments.uncertainty
     print(f"{len(paths)} endpoints read, budget {budget:.1f} ps after uncertainty")
     print(f"{'unit or stage':48s} {'ends':>5s} {'fail':>5s} {'worst':>7s} {'depth':>5s} {'cells':>5s} "
-          f"{'fanout':>6s} {'wire':>6s} {'skew':>6s}  class of the worst path")
+          f"{'fanout':>6s} {'wire':>6s} {'net':>5s} {'skew':>6s}  class of the worst path")
     counts = defaultdict(int)
     for key, members in sorted(groups.items(), key=lambda item: min(p["slack"] for p in item[1])):
         worst = min(members, key=lambda p: p["slack"])
         failing = [p for p in members if p["slack"] < 0]
-        label = classify(worst, arguments.period, arguments.skew, arguments.fanout, arguments.wire_share)
+        label = classify(worst, arguments.period, arguments.skew, arguments.fanout, arguments.wire_share,
+                         arguments.net_delay)
         for path in failing:
-            counts[classify(path, arguments.period, arguments.skew, arguments.fanout, arguments.wire_share)] += 1
+            counts[classify(path, arguments.period, arguments.skew, arguments.fanout, arguments.wire_share,
+                         arguments.net_delay)] += 1
         print(f"{key[:48]:48s} {len(members):5d} {len(failing):5d} {worst['slack']:7.1f} {worst['logic']:5d} "
-              f"{worst['cells']:5d} {worst['fanout']:6d} {worst['wire']:6.1f} {worst['launch'] - worst['capture']:6.1f}  "
+              f"{worst['cells']:5d} {worst['fanout']:6d} {worst['wire']:6.1f} {worst['longest']:5.1f} "
+              f"{worst['launch'] - worst['capture']:6.1f}  "
               f"{label if worst['slack'] < 0 else '-'}")
     print()
     print("failing endpoints by class:", ", ".join(f"{name} {counts[name]}" for name in CLASSES))

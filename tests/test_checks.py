@@ -579,3 +579,51 @@ def test_recovery_figures_over_hold_bar_fails(tmp_path, environment):
 def test_recovery_figures_cut_table_fails(tmp_path, environment):
     outcome = recovery_run(tmp_path, environment, cut=True)
     assert fails(outcome), outcome
+
+
+def test_clock_tree_leaf_spread_bound(tmp_path, environment):
+    reports = write_clock_reports(tmp_path, clock_report("slow", 267.3, 255.9),
+                                  clock_report("fast", 156.8, 153.7))
+    assert passes(run("check_clock_tree.py", reports + ["--leaf-spread", "slow=60", "fast=60"],
+                      environment, tmp_path))
+    outcome = run("check_clock_tree.py", reports + ["--leaf-spread", "slow=50", "fast=60"],
+                  environment, tmp_path)
+    assert fails(outcome), outcome
+    assert any("leaf spread 52.4 ps, bound 50.0 ps   FAIL" in line for line in outcome[1])
+    assert fails(run("check_clock_tree.py", reports + ["--leaf-spread", "typical=60"], environment, tmp_path))
+    assert fails(run("check_clock_tree.py", reports + ["--leaf-spread", "slow=sixty"], environment, tmp_path))
+
+
+def test_vt_mix_own_bound(tmp_path, environment):
+    (tmp_path / "mix.v").write_text(vt_netlist(1, 19))
+    assert passes(run("check_vt_mix.py", ["mix.v", "--max-slvt", "5"], environment, tmp_path))
+    outcome = run("check_vt_mix.py", ["mix.v", "--max-slvt", "4"], environment, tmp_path)
+    assert fails(outcome), outcome
+    assert fails(run("check_vt_mix.py", ["mix.v", "--max-slvt", "30"], environment, tmp_path))
+
+
+# ----------------------------------------------------------------------------
+# SRAM clock leads
+# ----------------------------------------------------------------------------
+
+def sram_report(corner, leads):
+    lines = [f"{'SRAM (' + corner + ')':<40} {'clock':>10} {'registers':>12} {'lead':>10} {'mean lead':>10}"]
+    for index, lead in enumerate(leads):
+        lines.append(f"{'u_ram_' + str(index):<40} {250.0:10.1f} {250.0 + lead:12.1f} {lead:10.1f} {lead - 10:10.1f}")
+    return "\n".join(lines) + "\n"
+
+
+def test_sram_leads(tmp_path, environment):
+    (tmp_path / "slow.rpt").write_text(sram_report("slow", [20.0] * 13 + [55.0]))
+    (tmp_path / "fast.rpt").write_text(sram_report("fast", [5.0] * 13 + [-8.0]))
+    bounds = ["--min-lead", "-10", "--max-lead", "60"]
+    assert passes(run("check_sram_leads.py", ["slow.rpt", "fast.rpt"] + bounds, environment, tmp_path))
+    (tmp_path / "late.rpt").write_text(sram_report("fast", [5.0] * 13 + [-12.0]))
+    outcome = run("check_sram_leads.py", ["slow.rpt", "late.rpt"] + bounds, environment, tmp_path)
+    assert fails(outcome), outcome
+    assert any("-12.0 ps   FAIL" in line for line in outcome[1])
+    (tmp_path / "short.rpt").write_text(sram_report("fast", [5.0] * 12))
+    assert fails(run("check_sram_leads.py", ["slow.rpt", "short.rpt"] + bounds, environment, tmp_path))
+    assert fails(run("check_sram_leads.py", ["slow.rpt"] + bounds, environment, tmp_path))
+    (tmp_path / "bad.rpt").write_text(sram_report("fast", [5.0] * 14) + "u_ram_x 1.0 two\n")
+    assert fails(run("check_sram_leads.py", ["slow.rpt", "bad.rpt"] + bounds, environment, tmp_path))
