@@ -519,22 +519,25 @@ SIGNOFF_FLAGS ?=
 
 # The timing models are written from the parasitics of each sign-off run, so
 # the views and hand-off folders follow the runs.
-signoff: finish eco eco-c synth-e $(FINISH_DIR)/clock.rpt $(ECO_C_DIR)/clock.rpt \
-         $(D_FINISH_DIR)/clock.rpt $(E_ECO_DIR)/clock.rpt
+signoff: finish eco eco-c synth-e finish-f $(FINISH_DIR)/clock.rpt $(ECO_C_DIR)/clock.rpt \
+         $(D_FINISH_DIR)/clock.rpt $(E_ECO_DIR)/clock.rpt $(F_FINISH_DIR)/clock.rpt
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(CONFIG) || status=$$?; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(ECO_CONFIG) || status=1; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_C_CONFIG) || status=1; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_D_CONFIG) || status=1; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_E_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory views eco-views eco-c-views views-d views-e handoff || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_F_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory views eco-views eco-c-views views-d views-e views-f handoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory checks-c || status=1; \
 	$(MAKE) --no-print-directory checks-d || status=1; \
 	$(MAKE) --no-print-directory checks-e || status=1; \
+	$(MAKE) --no-print-directory sram-clocks-f || status=1; \
+	$(MAKE) --no-print-directory checks-f || status=1; \
 	$(MAKE) --no-print-directory check-handoff || status=1; \
 	$(MAKE) --no-print-directory clock-groups eco-clock-groups eco-c-clock-groups eco-c-paths \
-	    d-clock-groups e-clock-groups e-net-slack || status=1; \
+	    d-clock-groups e-clock-groups e-net-slack f-clock-groups paths-f || status=1; \
 	exit $${status:-0}
 
 clean:

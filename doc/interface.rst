@@ -18,7 +18,7 @@ the south edge, in the same order.
 =====================  ===  =====  =========  =====================  ===========================================
 Port                   Dir  Width  Clock      Edge                   Function
 =====================  ===  =====  =========  =====================  ===========================================
-``clk_pix``            in   1                 south                  Pixel clock, 1.188 GHz
+``clk_pix``            in   1                 south                  Pixel clock, 1.188 GHz (revision F 1.4256 GHz)
 ``clk_reg``            in   1                 south                  Register clock, ``clk_pix`` / 2
 ``rst_pix_n``          in   1      async      south                  Pixel-domain reset, active low
 ``rst_reg_n``          in   1      async      north                  Register-domain and AXI reset, active low
@@ -164,8 +164,8 @@ Address  Name         Access  Field        Reset       Meaning
 0x004    ``INFO``     RO      [3:0] TAPS   N           Tap count
                               [15:8]       L           Pipeline latency in clocks
                               LATENCY
-                              [23:16]      0x45        Layout revision, the letter E (revision E only;
-                              REVISION                 0 in revisions A to D)
+                              [23:16]      0x45, 0x46  Layout revision, the letter E or F (revisions E
+                              REVISION                 and F; 0 in revisions A to D)
 0x008    ``CTRL``     RW      [0] ENABLE   0           S: 1 filters luma, 0 passes it unchanged
 0x00C    ``WIDTH``    RW      [11:0]       3840        S: active width, multiple of 24, 24 to 3840
 0x010    ``HEIGHT``   RW      [11:0]       2160        S: active height, multiple of 8, 8 to 4088
@@ -180,9 +180,9 @@ Address  Name         Access  Field        Reset       Meaning
                               [3]          0           FLUSH error seen
                               [4]          0           UNDERRUN seen
                               [5]          0           REL_LOW: a block vector was taken as
-                                                       reliability 0 under ``REL_MIN`` (revision E only)
+                                                       reliability 0 under ``REL_MIN`` (revisions E and F)
 0x02C    ``REL_MIN``  RW      [3:0]        0           S: block vectors of a lower reliability are not
-                                                       filtered (revisions C to E)
+                                                       filtered (revisions C to F)
 =======  ===========  ======  ===========  ==========  ======================================================
 
 Revision C adds ``REL_MIN``. In revisions A and B the address 0x02C is not
@@ -202,6 +202,23 @@ filtered as if its reliability were 0 because it lies below a nonzero
 bits 0 to 4 below. The video output of revision E equals that of revision C
 for every input and register setting. Software reads ``REVISION`` to tell
 revision E from the earlier ones, which all read 0 there.
+
+Revision F is the 4K144 speed grade of revision E: the same function,
+registers and ports, with ``clk_pix`` at 1.4256 GHz (701.4 ps) and
+``clk_reg`` at 712.8 MHz (1402.8 ps). ``INFO.REVISION`` reads 0x46, the
+letter F, and ``INFO.LATENCY`` reads 25, as in revisions A to E. The video
+output of revision F equals that of revision E for every input and register
+setting. The table below gives the external delays of each interface,
+which keep revision B's share of the period.
+
+=====================  ============  ===========  ===========
+Ports                  Clock         Revision B   Revision F
+=====================  ============  ===========  ===========
+``vi_*``               ``clk_pix``   421 ps       351 ps
+``vo_*``               ``clk_pix``   421 ps       351 ps
+``mv_*``               ``clk_pix``   380 ps       317 ps
+``s_axi_*``            ``clk_reg``   760 ps       633 ps
+=====================  ============  ===========  ===========
 
 ``STATUS`` bits are set by the pixel domain and cleared by writing 1. A
 clear takes effect within two ``clk_pix`` periods of its handshake edge. The

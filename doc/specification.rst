@@ -18,7 +18,9 @@ it, and adds the difference between the sample and that average back to the
 sample, scaled by a gain. Chroma passes through unchanged. The block
 processes one pixel per clock at 1.188 GHz and emits each pixel three input
 line periods plus a fixed pipeline latency of at most 40 clocks after it
-entered.
+entered. Revision F, the 4K144 speed grade, runs the same function at
+1.4256 GHz (4400 x 2250 pixels at 144 frames per second) with the same
+latency of three lines plus 25 clocks.
 
 The block is one level, top module ``mcif``. Its ports, registers and reset
 behaviour are given in the interface specification. This document gives the
@@ -396,7 +398,7 @@ when it was itself the error. After any other error the block ignores
 8.1 Reliability Floor Status
 ----------------------------
 
-Revision E has one more sticky bit in ``STATUS``, bit 5, ``REL_LOW``. It is
+Revisions E and F have one more sticky bit in ``STATUS``, bit 5, ``REL_LOW``. It is
 not an error and changes nothing in the frame. It is set when a block
 vector is filtered as if its reliability were 0 because it lies below a
 nonzero ``REL_MIN``, that is, when the gain of section 4.8 is computed for
