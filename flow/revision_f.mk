@@ -324,7 +324,8 @@ picture-f: flow/route_picture.tcl
 spares-f: scripts/spare_list.py
 	$(call built,$(F_FINISH_DIR)/mcif.def)
 	mkdir -p $(BUILD)/checks
-	$(PYTHON) scripts/spare_list.py --def $(F_FINISH_DIR)/mcif.def --out $(BUILD)/checks/mcif_f_spares.tsv
+	$(PYTHON) scripts/spare_list.py --def $(F_FINISH_DIR)/mcif.def --out $(BUILD)/checks/mcif_f_spares.tsv \
+	    --target "make spares-f"
 	cp $(BUILD)/checks/mcif_f_spares.tsv doc/mcif_f_spares.tsv
 
 # Clock arrival at each SRAM against the registers that write it, one corner
@@ -383,7 +384,8 @@ check-f-clocks:
 	    --leaf-spread $(F_LEAF_SPREAD)
 
 check-f-spares:
-	$(PYTHON) scripts/spare_list.py --def $(F_FINISH_DIR)/mcif.def --out $(BUILD)/checks/mcif_f_spares.tsv
+	$(PYTHON) scripts/spare_list.py --def $(F_FINISH_DIR)/mcif.def --out $(BUILD)/checks/mcif_f_spares.tsv \
+	    --target "make spares-f"
 	cmp $(BUILD)/checks/mcif_f_spares.tsv doc/mcif_f_spares.tsv
 
 check-f-sram-leads:
