@@ -4,11 +4,13 @@
 
 # The registers on the port paths must be clocked within 5 % of the period
 # of the mean arrival (35 ps at 701.4 ps). Those in the far corners of the
-# west band sit on the last leaves of the tree. Each whose estimated
-# arrival is later than the mean by more than the limit takes its clock
-# from the input net of its leaf buffer instead, one buffer earlier. A leaf
-# buffer of their own on that net was tried and came out later still.
+# west band sit on the last leaves of the tree. The leaf buffer of each
+# whose estimated arrival is later than the mean by more than the limit is
+# sized up to the tree's largest buffer. Moving such registers one buffer
+# up the tree overshot by 30 to 60 ps and broke the clock slew limit, and a
+# leaf buffer of their own came out later still.
 set ::port_leaf_limit 20.0
+set ::port_leaf_buffer BUFx12_ASAP7_75t_L
 
 proc port_registers {patterns} {
     set registers [dict create]
@@ -45,8 +47,9 @@ proc port_leaves {patterns} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set mean [mean_clock_arrival clk_pix func_slow]
+    set large [[ord::get_db] findMaster $::port_leaf_buffer]
 
-    set moved 0
+    set leaves [dict create]
     set registers [port_registers $patterns]
     foreach name $registers {
         set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
@@ -64,15 +67,23 @@ proc port_leaves {patterns} {
             puts "port leaves: $name is not on a buffered leaf, left as it is"
             continue
         }
-        set feed [[$leaf findITerm A] getNet]
-        $clock disconnect
-        $clock connect $feed
-        incr moved
-        puts [format "port leaves: %s from %s to its input net, %.1f ps after the mean" \
-            $name [$leaf getName] [expr {$arrival - $mean}]]
+        dict lappend leaves [$leaf getName] $name
+        puts [format "port leaves: %s on %s, %.1f ps after the mean" $name [$leaf getName] [expr {$arrival - $mean}]]
     }
 
+    set sized 0
+    dict for {leaf_name names} $leaves {
+        set leaf [$block findInst $leaf_name]
+        if {[[$leaf getMaster] getName] ne $::port_leaf_buffer} {
+            puts "port leaves: $leaf_name from [[$leaf getMaster] getName] to $::port_leaf_buffer"
+            $leaf swapMaster $large
+            incr sized
+        }
+    }
+    detailed_placement
+
     estimate_parasitics -placement
+    set mean [mean_clock_arrival clk_pix func_slow]
     set latest -1e9
     set earliest 1e9
     foreach name $registers {
@@ -80,6 +91,6 @@ proc port_leaves {patterns} {
         set latest [expr {max($latest, $offset)}]
         set earliest [expr {min($earliest, $offset)}]
     }
-    puts [format "port leaves: %d of %d port registers moved, now %.1f to %.1f ps from the mean" \
-        $moved [llength $registers] $earliest $latest]
+    puts [format "port leaves: %d leaf buffers of %d late port registers sized up, now %.1f to %.1f ps from the mean" \
+        $sized [llength [concat {*}[dict values $leaves]]] $earliest $latest]
 }

@@ -25,11 +25,10 @@ F_PLACE_DIR     := $(REV_F_DIR)/place
 F_CTS_DIR       := $(REV_F_DIR)/cts
 F_ROUTE_DIR     := $(REV_F_DIR)/route
 F_FIX_DIR       := $(REV_F_DIR)/fix
-F_VT_DIR        := $(REV_F_DIR)/vt
 F_FINISH_DIR    := $(REV_F_DIR)/finish
 F_VIEWS_DIR     := $(REV_F_DIR)/views
 
-.PHONY: rtl-f bench-f synth-f floorplan-f global-place-f place-f cts-f route-f vt-f fix-f finish-f \
+.PHONY: rtl-f bench-f synth-f floorplan-f global-place-f place-f cts-f route-f fix-f finish-f \
         views-f handoff-f layout-f picture-f spares-f paths-f-place paths-f
 
 # ----------------------------------------------------------------------------
@@ -155,7 +154,7 @@ place-f: $(F_PLACE_DIR)/mcif.odb
 
 F_BACKEND_ENV = SDC=$(F_SDC) SHIFT_SDC=$(SHIFT_SDC) HOOKS=$(BACKEND_HOOKS)
 
-INPUTS.cts-f   = $(REV_F_BACKEND) flow/cts.tcl flow/scan.tcl flow/scan_leaves.tcl flow/sram_clocks.tcl \
+INPUTS.cts-f   = $(REV_F_BACKEND) flow/cts.tcl flow/scan.tcl flow/scan_leaves.tcl flow/sram_clocks.tcl flow/port_leaves.tcl \
                  $(F_PLACE_DIR)/mcif.odb
 SETTINGS.cts-f = $(REV_F_TOOL)
 
@@ -178,31 +177,22 @@ $(F_ROUTE_DIR)/mcif.odb: $(BUILD)/stamps/route-f.sha
 	$(call f_stage,flow/route.tcl,route,INPUT=$(F_CTS_DIR)/mcif.odb $(F_BACKEND_ENV))
 	@cat $(@D)/route.rpt
 
-INPUTS.vt-f   = $(REV_F_BACKEND) flow/vt_recover.tcl $(F_ROUTE_DIR)/mcif.odb
-SETTINGS.vt-f = $(REV_F_TOOL)
-
-$(BUILD)/stamps/vt-f.sha: | $(F_ROUTE_DIR)/mcif.odb
-
-$(F_VT_DIR)/mcif.odb: $(BUILD)/stamps/vt-f.sha
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	$(call f_stage,flow/vt_recover.tcl,vt,INPUT=$(F_ROUTE_DIR)/mcif.odb $(F_BACKEND_ENV))
-	@cat $(@D)/vt.rpt
-
-INPUTS.fix-f   = $(REV_F_BACKEND) flow/fix.tcl $(F_VT_DIR)/mcif.odb
+# Revision F has no power goal, so the move of cells with slack to RVT,
+# which left revision D 9 ps of setup slack at sign-off, is left out and
+# the hold repair runs on the routed layout as it stands.
+INPUTS.fix-f   = $(REV_F_BACKEND) flow/fix.tcl $(F_ROUTE_DIR)/mcif.odb
 SETTINGS.fix-f = $(REV_F_TOOL)
 
-$(BUILD)/stamps/fix-f.sha: | $(F_VT_DIR)/mcif.odb
+$(BUILD)/stamps/fix-f.sha: | $(F_ROUTE_DIR)/mcif.odb
 
 $(F_FIX_DIR)/mcif.odb: $(BUILD)/stamps/fix-f.sha
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(call f_stage,flow/fix.tcl,fix,INPUT=$(F_VT_DIR)/mcif.odb $(F_BACKEND_ENV))
+	$(call f_stage,flow/fix.tcl,fix,INPUT=$(F_ROUTE_DIR)/mcif.odb $(F_BACKEND_ENV))
 	@cat $(@D)/fix.rpt
 
 cts-f: $(F_CTS_DIR)/mcif.odb
 route-f: $(F_ROUTE_DIR)/mcif.odb
-vt-f: $(F_VT_DIR)/mcif.odb
 fix-f: $(F_FIX_DIR)/mcif.odb
 
 # ----------------------------------------------------------------------------

@@ -415,15 +415,12 @@ proc vt_recover {input results} {
     set wns_after   [scene_wns]
     set leakage_after  [leakage func_slow]
     set limits      [limit_violations $results/limits.rpt]
-    # A swap moves the arrival at its own clock pin by a fraction of a ps,
-    # so the floors are judged to half a ps.
-    set tolerance 0.5
     set failures {}
     foreach scene $::scenes {wns hold} $wns_after {
-        if {$scene in {func_slow shift_slow} && $wns < [dict get $floor $scene setup] - $tolerance} {
+        if {$scene in {func_slow shift_slow} && $wns < [dict get $floor $scene setup]} {
             lappend failures [format "%s setup WNS %.1f ps" $scene $wns]
         }
-        if {$hold < [dict get $floor $scene hold] - $tolerance} {
+        if {$hold < [dict get $floor $scene hold]} {
             lappend failures [format "%s hold WNS %.1f ps" $scene $hold]
         }
     }
