@@ -74,3 +74,18 @@ mcif_eco,setup_slack_ns,0.083469
 mcif_eco,synth_cells,41802
 mcif_eco,timed_endpoints,51298
 mcif_eco,wire_length_um,520557
+mcif_f,bench_clocks_per_pixel,1
+mcif_f,bench_extra_latency,25
+mcif_f,cell_area_um2,8607.87
+mcif_f,core_area_um2,75792.2
+mcif_f,die_area_um2,77059.5
+mcif_f,excepted_endpoints,40
+mcif_f,exceptions,12
+mcif_f,hold_slack_ns,0.001137
+mcif_f,max_delays_ns,4.6302
+mcif_f,period_ns,0.7014
+mcif_f,power_mw,120.964
+mcif_f,setup_slack_ns,0.022887
+mcif_f,synth_cells,43014
+mcif_f,timed_endpoints,51370
+mcif_f,wire_length_um,500647
