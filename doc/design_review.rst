@@ -37,8 +37,29 @@ run 18 by a reviewer with no part in them, within a 40-minute limit, which
 added M1 to M8; the reviewer did not run an integrator session of its own
 or the probes, and did not read ``port_parasitics.py`` line by line. The
 clock-tree comparison, added after the review in answer to M5, was not
-reviewed. The test or run that
-covers each finding is named in the last column.
+reviewed. Revision F's timing plan (physical design plan, section 14) was
+reviewed before its sign-off run by a reviewer with no part in it, within
+a 40-minute limit and against the reports of its first layout (commit
+fa95a9f), of a placement and a layout of the plan's changes and of the
+first sign-off run, which added F1 to F16 but ran no layout and did not
+cover the RTL patch, the testbench runs of revision F, power, IR drop, DRC
+or LVS. Revision F's constraints, floorplan, clock plan, closure
+records, worst paths, layout picture and hand-off were reviewed before its
+release run by a reviewer with no part in them, within a 30-minute limit
+and against the layout of commit 6802591 and the part of its sign-off run
+that had finished, which added V1 to V9. That review found the constraints
+equal to the locked limits, did not see the hand-off of F (its folder was
+not yet written, so no integrator session was run), and did not cover the
+RTL, the testbench runs, power, IR drop, DRC, LVS or the mutants. The test
+or run that covers each finding is named in the last column.
+An integrator trial of revision F's hand-off (the steps of the integration
+notes, section 10, at SS and FF in the open timer, on a top with one model
+instance, a clock buffer, a divider flop for ``clk_reg`` and chip flops at
+a few ports) was run before the release run by a reviewer with no part in
+it, which added I1 to I4 and found positive slack against revision F's
+budgets at every port it read, but it did not cover the TT and scan-shift
+models, the LEF, GDS, netlist or SPEF beyond their checksums, a balanced
+chip clock tree or the flat timing of the netlist.
 Testbench runs are named by their ``+test`` value.
 
 2 Findings
@@ -484,3 +505,357 @@ test or run that covers it.
        an SRAM, so the design-wide derates stay sufficient.
      - Every view session of ``make views`` and its revision counterparts
        (log line ``no output path from the 14 SRAMs``).
+   * - F1
+     - The first sign-off run of revision F fails its clock check. A port
+       register (``u_vector_store.link_data[17]``) is clocked 35.5 ps
+       after the mean arrival, over the 35.07 ps (5 % of the period) that
+       the budgets allow, and 3 of 73 port registers are over. The plan
+       bounds only the spread of all flops (60 ps), which permits twice
+       that, and its west-band change puts three more port registers
+       (``vi_valid``, ``vi_sof``, ``vi_eol``) on the frame controller's
+       leaves, where ``in_sof`` was already clocked about 33 ps late.
+     - High
+     - The tree stage sizes up the leaf buffer of every port register
+       estimated more than 20 ps after the mean (flow/port_leaves.tcl, 12
+       buffers, commit 6802591). Moving those registers one buffer up the
+       tree (commit a7ce236) overshot to -36.1 ps and broke the clock slew
+       limit at TT. No project check bounds the port registers before
+       sign-off (open, V2).
+     - Sign-off clocks of commit 6802591 (run 21): port skew 31.9 ps
+       against 35.07 ps. The release run (run 22) repeats it.
+   * - F2
+     - The west-band change was judged on the first placement alone. A
+       placement with the change (44 registers in the band) passes the
+       ``in_sof`` paths (``mv_ready`` +8.4 ps) but fails the line store's
+       row selects by 150.3 ps on 120 endpoints
+       (``luma_read_select[6]`` through slew buffers to 34 loads, 46.8 ps
+       on the last net). The plan marks this class "none needed" from
+       +51.1 ps, yet it is already the worst register path of the first
+       layout at sign-off (+10.9 ps, SS).
+     - High
+     - The west-band change was withdrawn after the placement trial, and
+       the band stays as revision D has it (physical design plan, section
+       14.2). The row selects remain among the worst register paths.
+     - make paths-f-place on the trial (-150.3 ps at 120 endpoints), and
+       sign-off slack of commit 6802591 (+22.9 ps at SS, run 21).
+   * - F3
+     - The placed table uses ideal clocks, so it cannot show clock skew,
+       the class that fails after the tree (clock-gate enables whose clock
+       pins lie 164 to 207 ps ahead, gated launch flops 44 to 52 ps late).
+       The tree stage misses by 38.8 ps, 5.5 % of the period and beyond
+       the 5 % allowed, and the plan leaves it all to the repair.
+     - Medium
+     - The tree-stage table is read before routing: -37.0 ps (5.3 %)
+       before repair, all of it clock skew at gated branches and clock-
+       gate enables, which the repair closes. Placement timed with the
+       first tree's latencies was not done (open).
+     - make paths-f-cts, and sign-off slack of run 21.
+   * - F4
+     - The leaf-spread bound counts flops only (no clock gates, no SRAMs)
+       and takes the spread of all flops, not the skew between connected
+       registers, so the first layout passes it (53.7 and 39.4 ps) with
+       every skew failure in place. The 60 ps is justified by revision D's
+       61.4 ps, which it would fail. At FF, 45 ps is not under a scan
+       flop's clock-to-output (41.4 ps on the worst FF hold path). No
+       make target runs ``check_clock_tree.py --leaf-spread`` for
+       revision F.
+     - Medium
+     - The bound stays at 60 ps (SS) and 45 ps (FF), measured over the
+       clk_pix flops with the port registers apart, and make check-f-
+       clocks runs it (53.8 and 40.4 ps at commit 6802591). A bound
+       derived from the skew of connected registers was not made (open).
+     - make check-f-clocks in the release run; tests/test_checks.py fails
+       it on a spread over its bound.
+   * - F5
+     - ``sram_clock_report.tcl`` sets the SRAM's late arrival against the
+       mean late arrival of its write registers, while hold at the SRAM
+       depends on the earliest register at FF. Vector bank 1 reads a lead
+       of +2.6 ps at FF, but ``write_data[7]`` is clocked 27.0 ps before
+       the SRAM and holds by only +2.8 ps, the worst hold of the layout.
+       The -20 ps lower bound also contradicts the plan's own rule (within
+       20 ps of a 20 ps target), and the +60 ps upper bound names no
+       report, while the SRAM writes end at +18.5 ps on the finished
+       layout.
+     - Medium
+     - The bounds are -10 and +60 ps, both against the mean of the write
+       registers. A bound against each SRAM's earliest write register was
+       not made (open, V1).
+     - make check-f-sram-leads: -1.2 to +54.7 ps at commit 6802591; sign-
+       off hold at FF +1.1 ps (run 21).
+   * - F6
+     - The SRAM clock step keeps revision D's constants because "the
+       floorplan does not move", but the plan changes the west band's
+       contents and F has a new netlist and tree. On the first layout the
+       leads over the mean at SS run from -8.8 to +36.3 ps against the
+       20 ps target.
+     - Medium
+     - Not done. Revision D's constants are kept (open).
+     - make sram-clocks-f: leads +9.0 to +54.7 ps at SS.
+   * - F7
+     - The stage table leaves out the per-pixel vector selects (the
+       resamplers' ``x_select``, ``y_select``, ``fx_select`` and
+       ``fy_select``, and ``vec_data`` and ``odd_hold`` with fanouts of
+       27 to 40, +16.1 to +36.2 ps finished), the line store's own clock
+       gates (two of them the worst after the tree), the five top-level clock
+       gates failing after the tree, the SRAM writes, the port paths
+       (``mv_valid`` to ``mv_ready`` +5.8 ps after the tree) and the paths
+       between the clocks.
+     - Medium
+     - make paths-f-place, paths-f-cts and paths-f give one row per
+       register stage (--stages). The reports still hold the 3000 worst
+       endpoints of each path group, so stages with more slack, the SRAM
+       reads among them, have no row (open).
+     - make paths-f in the release run.
+   * - F8
+     - The decision to add no pipeline register rests on the ideal-clock
+       table (logic-depth stages +6.3 ps), whose stages then missed after
+       the tree (``scale_high_y`` -3.7 ps, resampler taps -30.8 ps). The
+       first layout closed with +10.9 ps (SS setup) and +2.8 ps (FF hold),
+       but the relayout differs (F2), and the plan gives no rule for when a
+       register is added nor where.
+     - Medium
+     - The plan gives the trigger and the candidate stages (section 14.2).
+       Neither condition arose, and no register was added.
+     - make paths-f-cts; make bench-f (extra latency 25).
+   * - F9
+     - The plan says the three control registers' input buffers stay at the
+       pins, but nothing holds them there. On the first layout the
+       ``vi_sof`` port net already ran 25.0 ps to a repair buffer, and
+       with the change the ``vi_valid`` port net runs 38.0 ps and its
+       input path drops from +115.8 to +49.0 ps with ideal clocks, before
+       its new leaf's offset from the mean is counted. Input hold at FF on
+       these ports is not shown.
+     - Medium
+     - The west-band change was withdrawn, so the three registers stay in
+       the band. The largest input port net of revision F is 18.50 fF
+       (s_axi_wdata[3]) in sign-off's SS parasitics, against 19.47 fF
+       (s_axi_araddr[5]) in revision E and 24.57 fF (s_axi_araddr[4]) in
+       revision C.
+     - scripts/port_net_caps.py on the sign-off SPEF; make check-handoff-f
+       (73 of 73 and 72 of 72 at commit 6802591).
+   * - F10
+     - Hold at FF is not planned. The first layout holds by +2.8 ps at
+       sign-off against +4.9 ps in the flow (2.1 ps apart, against a 3 ps
+       repair margin) and takes 1,627 delay cells against revision D's
+       1,394, with no bound on either.
+     - Medium
+     - Not done. The RVT recovery was left out, so revision F has 4,573
+       hold cells against revision D's 1,646, and sign-off holds +1.1 ps
+       at FF. A trial with the recovery and a 15 ps repair margin gave
+       2,478 hold cells in the layout tool, but the recovery ended 0.6 ps
+       under its own floor and the trial was not signed off (open).
+     - Sign-off hold at FF (run 21) and the hold cells of the final DEF.
+   * - F11
+     - The first sign-off run fails its exception check, since the four
+       reset bounds of ``mcif_f_func.sdc`` (lines 105 to 108) carry no
+       reason. Their comment stands under the section title, with a blank
+       line before the commands.
+     - Medium
+     - The comment now stands directly above the four lines (commit
+       a7ce236).
+     - Sign-off exceptions passed at commits a7ce236 and 6802591.
+   * - F12
+     - The 5 % SLVT budget is not enforced. SLVT is open to the repair after
+       the tree with no limit, ``check_vt_mix.py`` checks 25 %, and
+       ``revision_f.mk`` has no check targets (threshold mix, clocks,
+       floorplan, spares).
+     - Medium
+     - make check-f-vt checks the SLVT share against 5 % (--max-slvt), and
+       revision F's checks stand in flow/revision_f.mk.
+     - make check-f-vt: 0.55 % at commit 6802591; tests/test_checks.py
+       fails it over its bound.
+   * - F13
+     - Revision F places 45 spare islands (630 cells) where revision D has
+       47 (658). The plan does not say how F meets revision D's rule, and
+       ``spares-f`` copies the list without the check its comment names.
+     - Medium
+     - make check-f-spares runs revision D's 25 um reach on F's layout and
+       compares the committed list: 45 islands, every logic cell within
+       23.13 um of one. Why F placed two islands fewer than D was not
+       traced (open).
+     - make check-f-spares in the release run.
+   * - F14
+     - The plan gives the SRAM reads 86.8 ps, but that figure is the write
+       path into ``g_luma[7]`` after the tree. No path from an SRAM appears
+       in any of the three reports, since ``clk_pix`` is cut at 3000
+       endpoints (+192.2 ps placed, +63.5 ps finished).
+     - Low
+     - The plan quotes 86.8 ps as the write into g_luma[7] and says that
+       no SRAM read is among the reported paths. A report of the reads was
+       not made (open).
+     - Physical design plan, section 14.1.
+   * - F15
+     - One delay buffer is a 24 ps step, so the ``clk_reg`` tree cannot be
+       held within 10 ps. With the change, a run on the first floorplan
+       ends 11.7 ps short at the tree stage (the stage prints that the
+       trees differ by more than 10 ps) and -3.1 ps at SS when finished.
+       The change is not limited to revision F. The tree stages of the
+       base layout and of revision D (+0.9 and -7.1 ps) do not meet its
+       condition, but editing ``cts.tcl`` runs them again.
+     - Low
+     - The plan describes the step and the 20 ps limit on the finished
+       layout (section 14.3). Revisions A to E were built again from
+       nothing with the change.
+     - The rebuild matched runs/r19_layout_checksums.txt on 18 layout
+       files (revision E's synthesized netlist, which no flow change
+       reaches, was not built); the release run compares again.
+   * - F16
+     - Revision F's shift mode uses ``mcif_shift.sdc``, whose reset bounds
+       (842 and 1684 ps) are said to be the functional ones, which are
+       701.4 and 1402.8 ps in F. Nothing escapes, since the functional
+       mode checks the tighter bound. ``revision_f.mk`` speaks of pipeline
+       changes in F's patch, which changes ``REVISION`` alone.
+     - Low
+     - The comment in revision_f.mk is corrected. The shift file's comment
+       is left as it is, since revisions A to E share the file (open).
+     - Sign-off constrained and sdc passed (run 21).
+   * - V1
+     - The worst hold of revision F is +1.1 ps at FF in both modes, from
+       ``u_line_store.luma_wdata[7]`` into ``wd_in[7]`` of
+       ``g_luma[6]``, whose view is typical only and whose 50 ps input
+       hold is not derated. The SRAM clock arrives 23.6 ps after that
+       register (170.5 against 146.9 ps), yet the SRAM lead check passes
+       it at -1.2 ps, because the lead is taken against the mean of the
+       write registers. The layout tool reads +4.0 ps for the same layout,
+       2.9 ps more than sign-off. F5 and F10 are not answered: there is no
+       FF hold margin, no bound on the 4,573 hold cells and no bound on
+       each SRAM against its earliest write register.
+     - High
+     - Give the SRAM data and address pins a hold margin at FF in the
+       repair after routing, and bound each SRAM's lead against its
+       earliest write register at FF (open).
+     - Sign-off hold at FF, and ``make sram-clocks-f`` with a column for
+       the earliest write register.
+   * - V2
+     - The port registers pass sign-off's 35.07 ps bound by about 3.5 ps.
+       The layout's own report puts them 13.8 ps before to 24.2 ps after
+       the mean at SS, and sign-off read the first layout 7.3 ps later,
+       which gives about 31.5 ps. No check before sign-off holds this
+       bound (F1), since ``check_clock_tree.py`` reads only the flops' row
+       of the clock report. ``port_leaves.tcl`` looks at SS alone, takes
+       the late arrival against a mean of midpoints, and finds the
+       registers from the 200 worst paths of each port.
+     - Medium
+     - Add the port registers' arrival against the mean, at SS and FF, to
+       ``make check-f-clocks`` with a bound that allows for the offset to
+       sign-off, and give sign-off's own figure in the run record (open).
+     - ``make check-f-clocks``, and sign-off ``clocks`` (``port_skew``).
+   * - V3
+     - The plan keeps the 45 ps FF leaf-spread bound on the ground that it
+       stays under a scan flop's clock-to-output, but the flop on the worst
+       FF hold path switches in 43.7 ps (``luma_wdata[7]``, CLK to QN).
+       The layout passes at 40.4 ps, while the bound would accept a tree
+       that the plan's own reason rules out (F4).
+     - Medium
+     - Set the FF bound below the smallest clock-to-output of the scan
+       flops at FF, or state another reason for 45 ps (open).
+     - ``make check-f-clocks``.
+   * - V4
+     - Section 10 of the integration notes covers hand-off folders A to E
+       only. Revision F has no row for its mean clock arrivals, the pin
+       order row names ``mcif_b.pins`` for revisions B to D, and the spares
+       row names revision D alone, although F ships
+       ``mcif.spares.tsv``. An integrator of F has no figures to compare
+       the ``.arrival`` files with.
+     - Medium
+     - Integration notes, section 13, gives revision F's folder, clocks,
+       budgets and arrivals.
+     - make check-handoff-f: 73 of 73 and 72 of 72 at commit 6802591.
+   * - V5
+     - ``runs/signoff.csv`` has no row for ``mcif_f``, and both finished
+       sign-off runs of F ended with ``record`` in error, so a release run
+       of F fails until a run with ``--record`` is committed. The run of
+       commit 6802591 was still in its mutant and DRC checks when reviewed
+       (``so_f4.log`` ends at ``ir``, with no verdict or figures).
+     - Medium
+     - The recorded run of commit 6802591 gave SIGNOFF PASS with 29 items
+       passed, and its row is committed (commit b3ae492).
+     - Run 21; release run 22.
+   * - V6
+     - The finish folder of commit 6802591 holds neither ``mcif_f.png``
+       nor the SRAM clock reports, and ``doc/images/mcif_f_routed.png``
+       comes from the layout of commit a7ce236. The path tables in
+       ``build/rev_f/paths`` were those of the first layout until
+       ``make paths-f`` was run again for this review.
+     - Low
+     - make picture-f and make sram-clocks-f were run on the final layout,
+       and the committed picture was replaced (commit b3ae492).
+     - make picture-f, make check-f-sram-leads.
+   * - V7
+     - Section 14.3 of the physical design plan says ``clk_reg`` ends
+       6.1 ps before ``clk_pix`` at SS. The finished layout's clock report
+       gives 5.7 ps (263.4 against 269.1 ps), and +3.3 ps at FF, which the
+       plan does not give.
+     - Low
+     - Corrected: clk_reg ends 5.7 ps before clk_pix at SS and 3.3 ps
+       after it at FF.
+     - make check-f-clocks.
+   * - V8
+     - At SS the largest SRAM leads are +54.7 ps (``g_luma[7]``) and
+       +54.5 ps (``g_chroma[0]``) against the +60 ps bound, 5.3 ps from failing
+       ``check-f-sram-leads``, while ``g_luma[6]`` leads by only +9.0 ps.
+       The step's spread across the 14 SRAMs is 45.7 ps, more than the
+       range that the plan's 20 ps target implies (F6).
+     - Low
+     - Measure the step's constants again from F's routed layout (open).
+     - ``make sram-clocks-f`` and ``make check-f-sram-leads``.
+   * - V9
+     - F14 and F16 are still open. No path from an SRAM output is among
+       the 3359 endpoints that ``make paths-f`` reads, and
+       ``mcif_shift.sdc`` still calls its 842 and 1684 ps reset bounds the
+       functional ones.
+     - Low
+     - As F14 and F16.
+     - ``make paths-f`` with the SRAM outputs as start points, and
+       sign-off ``constrained``.
+   * - I1
+     - The integration notes carry no revision F. Section 2 gives
+       ``clk_pix`` at 1.188 GHz and ``clk_reg`` at 594 MHz, section 5 gives
+       the budgets of revisions A and B alone, section 10 lists the folders
+       ``mcif_a`` to ``mcif_e``, and section 12 still names revision E as
+       the revision to integrate. A 4K144 chip that follows the notes
+       constrains 841.75 ps with budgets of 421, 380 and 760 ps, where
+       revision F needs 701.4 and 1402.8 ps with 351, 317 and 633 ps
+       (interface specification), and it finds no arrivals or port slack of
+       F.
+     - High
+     - Integration notes, section 13 (revision F: which chip integrates
+       it, its clocks, budgets, reset bounds, chains, spares and
+       arrivals), and sections 2 and 12 name the 4K144 and 4K120
+       revisions.
+     - Document change; make check-handoff-f for the figures.
+   * - I2
+     - The chip constraints set ``BUFx4_ASAP7_75t_R`` as the driving cell
+       of every input, but the notes ask only for the kit's libraries of
+       the corner. A session with the LVT libraries of the corner stops
+       at line 545 of ``mcif_slow_chip.sdc`` (Error 453, cell not found),
+       at SS and at FF.
+     - Medium
+     - Section 13 names the RVT buffer library that the constraints'
+       driving cell needs.
+     - Document change.
+   * - I3
+     - ``mcif_CORNER_chip.sdc`` keeps the block's global
+       ``set_timing_derate`` (0.95 early, 1.05 late) and eight derates on
+       the SRAM library cells, whose library a chip session does not have
+       (Warning 353). A chip that reads the file applies the block's
+       derates to its own cells, and the notes mention only the clock
+       lines as lines to replace.
+     - Low
+     - Section 13 says that a chip takes the port delays and clock lines
+       and keeps its own derates. The files themselves still carry the
+       block's derates (open).
+     - Document change.
+   * - I4
+     - ``manifest.txt`` says the views were gathered at commit b3ae492
+       with local changes. The checksums of all 29 files match, every file
+       is listed, and each equals its source under ``build/rev_f``, but
+       the folder cannot be rebuilt from a commit. The three SPEF files are
+       one file (same checksum), while the notes say each is the
+       parasitics extracted for its corner.
+     - Low
+     - The released folder is gathered from a clean clone by the release
+       run (run 22). The three SPEF files are the same because the
+       platform has one set of extraction rules, which the notes do not
+       yet say (open).
+     - The manifest of the release run's folder.

@@ -753,3 +753,179 @@ revision A, functional mode, SS, within 0.07 ps
 latest; ``clk_reg`` rise: 244.17 / 244.16 ps and 310.45 / 310.42 ps), and
 revision A's slow model with its tree arcs underated reads -14.99 ps
 (``clk_pix`` latest) and +12.86 ps (``clk_reg`` earliest) off.
+
+14 Revision F
+=============
+
+Revision F is the 4K144 speed grade: revision E's function with
+``INFO.REVISION`` = 0x46, synthesized and laid out anew at a 701.4 ps
+pixel clock (1.4256 GHz) and a 1402.8 ps register clock. It keeps revision
+B's pins, pin order and outline, and starts from revision D's floorplan
+and flow, spare cells included (``flow/variant_f.tcl``, ``FLOW_VARIANT=f``,
+``make layout-f`` in ``build/rev_f``). Each interface keeps revision B's
+share of the period (``constraints/mcif_f_func.sdc``). A stage has
+676.4 ps after the setup uncertainty.
+
+14.1 Where the Time Goes
+------------------------
+
+Synthesis at 701.4 ps gives 43,028 cells and 11,845 registers, and its own
+estimate (ideal clocks, wires by fan-out, LVT only) misses by 51.7 ps in
+the vector stage's scaling and by 47.7 ps in the resamplers' cross terms.
+The table below gives the worst setup path of each stage after global and
+detailed placement on revision D's floorplan, at SS with scan flops, clock
+gates, derates and uncertainty in, clocks ideal and wires estimated
+(``make paths-f-place``, ``scripts/stage_table.py``). Depth counts the
+logic cells of the path, buffers and inverters aside.
+
+=========================================  =====  ========  =================
+Stage (endpoint registers)                 Depth  Slack     Class
+=========================================  =====  ========  =================
+Start-of-frame decode to ``mv_ready``      10     -43.8     wire
+Frame state (``tail``, ``reading``)        8-10   -42.1     wire
+Output markers (``delay_sof``)             8      -19.5     wire
+Clock-gate enables                         7      -14.7     wire
+Line store column step (``col_valid``)     7-8    -12.7     wire
+Vector stage scaling (``scale_high_y``)    14     +6.3      logic depth
+Boost sum (``sum7``)                       11     +8.9      logic depth
+Resampler taps and cross terms             14-15  +14.0     logic depth
+Line store rows (``word_later``)           4      +51.1     high fanout
+Window                                     2      +188.8
+Register file (``clk_reg``)                4      +239.6
+=========================================  =====  ========  =================
+
+Every one of the 23 failing endpoints starts at ``u_frame.in_sof``, the
+input register of ``vi_sof``. Revision D's floorplan holds the registers of
+the west ports in a 15 um band along the west edge, and this one was
+placed at its top, 67 um north of its pin and about 160 um from the frame
+controller it feeds. One estimated net of 55.7 ps carries the path across
+the die. No SRAM path fails (the worst, a write into ``g_luma[7]``, has
+86.8 ps after the tree; no path from an SRAM is among the 3000 worst of
+``clk_pix``), and no stage misses by logic depth.
+
+After the clock tree, with propagated clocks and estimated wires and
+before any repair, the worst path misses by 38.8 ps (5.5 % of the period)
+and 57 endpoints fail (``make paths-f-cts``). The start-of-frame paths
+then pass, with the tree stage's buffering on their long net. What fails is
+clock skew: the enables of the line store's clock gates, whose clock pins
+lie 164 to 207 ps ahead of the launching flops (-38.8 ps), and 49
+resampler, boost and vector-stage paths whose launch flops sit on gated
+branches 44 to 52 ps later than their free-running capture flops (-30.8
+ps at worst).
+
+14.2 Plan
+---------
+
+The table below gives the fix chosen for each class and the report that
+calls for it.
+
+============================  ==========================================  ===============================
+Class                         Fix                                         Report
+============================  ==========================================  ===============================
+Wire from ``in_sof``          None in the RTL or floorplan. The tree       Placed table, tree-stage table
+                              stage's buffering closes it (+13.0 ps
+                              before repair)
+Clock skew at gated branches  Sizing and SLVT in the repair after the      Tree-stage table
+                              tree, within the SLVT budget below
+Logic depth                   None needed: every stage meets 676.4 ps     Placed table
+                              placed, the worst by 6.3 ps
+SRAM access                   None needed (writes +86.8 ps)               Tree-stage table
+High fanout (row selects)     None needed (+51.1 ps)                      Placed table
+============================  ==========================================  ===============================
+
+A placement trial took the registers of ``vi_valid``, ``vi_sof`` and
+``vi_eol`` out of the west band, since they feed the frame controller
+alone and have 325 ps inside the block after their 351 ps budget. The
+frame controller's paths then passed placement with 46.4 ps, but the
+controller moved east, and its selects of the line store rows
+(``word_later``, fan-out 34) missed by 150.3 ps at 120 endpoints. The band
+was kept as revision D has it, and the placed figure of -43.8 ps (6.2 %
+of the period) stands, with the tree stage bringing the design to -37.0 ps
+(5.3 %) before any timing repair.
+
+No pipeline register is added, so the output latency stays three lines
+plus 25 clocks, within the bound of 40. Repair may give SLVT to at most 5 %
+of the instances, a fifth of the specification's 25 % (``make
+check-f-vt``). The spread of the ``clk_pix`` flops' clock arrival, the
+port registers of section 14.3 aside, is bounded at 60 ps at SS and 45 ps
+at FF and measured by ``scripts/clock_report.tcl`` on the finished layout
+(``make check-f-clocks``). The tree builder's own 30 ps
+target is 4.3 % of the new period, but gated and free branches are
+balanced only coarsely, and revision D's tree spread 61.4 ps at SS on the
+same floorplan. At SS the bound is 8.9 % of the stage, which the
+post-tree repair must absorb on gated-to-free paths. At FF it keeps the
+spread under the clock-to-output of a scan flop, so that hold padding
+stays with the hops that cross leaves.
+
+The floorplan does not move, so the SRAM clock step keeps the constants
+measured for revision D (a 20 ps lead, 40 ps for the buffer and 0.5 ps/um
+of wire). Each SRAM's lead over the mean of its write registers must lie
+between -10 and +60 ps at SS and at FF (``make sram-clocks-f
+check-f-sram-leads``). The lower bound keeps every SRAM within a few delay
+cells of its 50 ps input hold. The upper bound is the 20 ps target and the
+step's reach of 40 ps, past which the step has taken a wrong feed.
+
+A register stage would be added if a stage stayed more than 5 % short
+after the repair that follows the tree, or if the repair needed more SLVT
+than its budget. The candidates are the resampler's cross terms
+(``cross_low4``, ``cross_high4``) and the vector stage's scaling
+(``scale_high_y``), each one clock of latency, which would bring the
+latency to 26 or 27 clocks. Neither condition arose.
+
+The ``clk_reg`` tree is held within 10 ps of the ``clk_pix`` mean at the
+tree stage by delay buffers at its root. A step of one buffer is about
+24 ps at SS, so the fifth buffer left ``clk_reg`` 12.8 ps past ``clk_pix``
+at the tree stage and 20.9 ps past it on the finished layout, beyond the
+20 ps limit of section 6. The tree stage now takes a last buffer out again
+when it overshoots by more than the shortfall it met.
+
+14.3 Clock Tree and Repair
+--------------------------
+
+Sign-off requires the registers on the port paths to be clocked within
+5 % of the period of the mean arrival, 35.07 ps at 701.4 ps. The first
+layout (commit fa95a9f) failed it: the 50 registers of the west ports sit
+on the last leaves of the tree, at the far end of the 15 um band, and
+sign-off read ``link_data[17]`` 35.5 ps after the mean. The table below
+gives the three steps that were tried at the tree stage, each judged by
+sign-off or by the layout's own clock report.
+
+=====================================  ===============  ===================================
+Step at the tree stage                 Port registers   Result
+=====================================  ===============  ===================================
+None (first layout)                    up to +35.5 ps   Sign-off ``port_skew`` fails
+Registers moved to their leaf          down to -36.1    Sign-off fails ``port_skew`` and
+buffer's input net (a7ce236)           ps               the clock slew at TT (82.7 ps)
+A leaf buffer of their own on that     up to +52.3 ps   Later than before (+47.5 ps), not
+net (trial)                            (late arrival)   signed off
+Leaf buffers sized up to BUFx12        -13.8 to         Adopted (commit 6802591)
+                                       +24.2 ps
+=====================================  ===============  ===================================
+
+The port step (``flow/port_leaves.tcl``) finds the registers on the paths
+of the ``vi_``, ``mv_`` and ``vo_`` ports, and sizes up the leaf buffer of
+each whose estimated arrival is more than 20 ps after the mean. It sized
+12 leaf buffers. The figures of the adopted step are the midpoints of the
+early and late arrival in the layout's own clock report, on which sign-off
+read the first layout 7.3 ps later than this report does.
+
+The ``clk_reg`` tree is held within 10 ps of the ``clk_pix`` mean by
+delay buffers at its root. One buffer is a step of about 24 ps at SS, and
+the first layout's fifth buffer left ``clk_reg`` 20.9 ps after ``clk_pix``
+on the finished layout, beyond the 20 ps limit of section 6. The tree
+stage now takes out a last buffer that overshoots by more than the
+shortfall it met, and revision F ends 5.7 ps before ``clk_pix`` at SS
+and 3.3 ps after it at FF.
+Revisions A and D do not meet the condition, and their layouts are the
+same bytes as before.
+
+Revision D's move of cells with slack to RVT is left out. With it, the
+layout ended at +6.8 ps and sign-off at about +2 ps of setup slack (commit
+a7ce236: +2.0 ps), since the move takes every path down to the repair's
+15 ps target and sign-off reads about 6 ps less than the layout tool at
+this clock. Without it the repair after routing leaves +19.5 ps, at the
+cost of leakage (2.45 against 2.02 mW in cells and SRAMs at SS) and of
+hold cells, which the faster LVT cells need more of: 4,573 against
+revision D's 1,646. A trial with the move and a 15 ps repair margin gave
++19.8 ps and 2,478 hold cells in the layout tool, but the move's own check
+ended 0.6 ps under its 25 ps floor, and the trial was not signed off.

@@ -78,6 +78,12 @@ Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   H
                                                           +9.1 (E)             (D, E)                      (D, E)
 20    956a326   13      hand-off checks on  392.58 x      n/a       n/a        n/a        n/a       n/a    n/a
                         run 19's folders    196.29
+21a   fa95a9f   13      F, whole sign-off   392.58 x      +10.9     0          +2.8       4         0      8,454
+                                            196.29
+21b   a7ce236   13      F, whole sign-off   392.58 x      +2.0      0          +5.3       n/a       0      8,424
+                                            196.29
+21c   6802591   13      F, whole sign-off,  392.58 x      +22.9     0          +1.1       17        0      8,608
+                        recorded            196.29
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 
 Run 01 set the tap count (Run 01: First Placement and Tap Count). Run 02

@@ -627,3 +627,30 @@ def test_sram_leads(tmp_path, environment):
     assert fails(run("check_sram_leads.py", ["slow.rpt"] + bounds, environment, tmp_path))
     (tmp_path / "bad.rpt").write_text(sram_report("fast", [5.0] * 14) + "u_ram_x 1.0 two\n")
     assert fails(run("check_sram_leads.py", ["slow.rpt", "bad.rpt"] + bounds, environment, tmp_path))
+
+
+# ----------------------------------------------------------------------------
+# Port nets
+# ----------------------------------------------------------------------------
+
+def spef(nets):
+    lines = ["*SPEF \"IEEE 1481-1998\"", "*T_UNIT 1 NS", "*C_UNIT 1 PF", "*R_UNIT 1 OHM", "", "*NAME_MAP"]
+    lines += [f"*{index + 1} {name}" for index, (name, _, _) in enumerate(nets)]
+    lines += ["", "*PORTS"]
+    for index, (name, total, port) in enumerate(nets):
+        lines += [f"*D_NET *{index + 1} {total}", "*CONN"]
+        lines += [f"*P *{index + 1} I" if port else f"*I u_{index}:A I", "*END", ""]
+    return "\n".join(lines) + "\n"
+
+
+def test_port_net_caps(tmp_path, environment):
+    (tmp_path / "good.spef").write_text(spef([("vi_data[0]", 0.0185, True), ("n_1", 0.050, False)]))
+    outcome = run("port_net_caps.py", ["good.spef", "--max-ff", "20"], environment, tmp_path)
+    assert passes(outcome), outcome
+    assert any(line.startswith("vi_data[0]") and line.endswith("18.50") for line in outcome[1])
+    outcome = run("port_net_caps.py", ["good.spef", "--max-ff", "18"], environment, tmp_path)
+    assert fails(outcome), outcome
+    (tmp_path / "none.spef").write_text(spef([("n_1", 0.050, False)]))
+    assert fails(run("port_net_caps.py", ["none.spef"], environment, tmp_path))
+    (tmp_path / "unitless.spef").write_text(spef([("vi_data[0]", 0.0185, True)]).replace("*C_UNIT 1 PF\n", ""))
+    assert fails(run("port_net_caps.py", ["unitless.spef"], environment, tmp_path))
