@@ -43,6 +43,25 @@ The last run's log ends:
             period_ns=0.7014 setup_slack_ns=0.022887 hold_slack_ns=0.001137 ...
    SIGNOFF PASS mcif_f: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+The worst setup path at SS is a logic-depth path of the vector stage's
+scaling, and the worst hold path at FF a write into an SRAM, whose view
+carries a 50 ps hold time:
+
+.. code-block:: text
+
+   Startpoint: u_filter.u_vector_stage.input_vy[9]$_DFFE_PP_
+   Endpoint: u_filter.u_vector_stage.scale_low_y[6]$_DFFE_PP_
+                                           0.9069   data arrival time
+                                -0.0250    0.9272   clock uncertainty
+                                -0.0197    0.9298   library setup time
+                                           0.0229   slack (MET)
+
+   Startpoint: u_line_store.luma_wdata[7]$_DFF_P_
+   Endpoint: u_line_store.g_luma[6].u_ram.u_ram
+                       0.0488    0.0131    0.2213 v .../wd_in[7] (fakeram_256x128)
+                                 0.0500    0.2202   library hold time
+                                           0.0011   slack (MET)
+
 2 Cause and Fix
 ===============
 
