@@ -135,7 +135,11 @@ VIEW_FILES    = mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc \
 # The models are written from the parasitics of the revision's sign-off run,
 # so that their arcs follow sign-off's extraction. The writer leaves the
 # derates off its delay arcs and cannot express a bound that ignores clock
-# latency, so each model is corrected after it is written.
+# latency, so each model is corrected after it is written. A model pin is a
+# lumped capacitance, which the constraints' driving cell sees without the
+# port net's resistance, so a second session times each input without and
+# with that driver, and the step moves the setup and hold arcs by the
+# difference.
 define write_views
 	rm -rf $(@D)
 	mkdir -p $(@D)
@@ -146,12 +150,14 @@ define write_views
 	    if [ $$mode = func ]; then sdc=$(2); prefix=mcif; else sdc=$(SHIFT_SDC); prefix=mcif_shift; fi; \
 	    for corner in $(VIEW_CORNERS); do \
 	        log=$(@D)/views_$${mode}_$$corner.log; model=$(@D)/$${prefix}_$$corner; \
-	        INPUT=$(1)/mcif.odb SPEF=$(@D)/mcif_$$corner.spef SDC=$$sdc \
-	            MODE=$$mode CORNER=$$corner RESULTS=$(@D) HOOKS=$(VIEW_HOOKS) \
-	            $(PNR) -log $$log flow/views.tcl > /dev/null \
+	        session="INPUT=$(1)/mcif.odb SPEF=$(@D)/mcif_$$corner.spef SDC=$$sdc MODE=$$mode CORNER=$$corner \
+	            RESULTS=$(@D) HOOKS=$(VIEW_HOOKS)"; \
+	        env $$session $(PNR) -log $$log flow/views.tcl > /dev/null \
 	            || { tail -20 $$log; exit 1; }; \
+	        env $$session $(PNR) -log $$model.drive.log scripts/port_drive.tcl > /dev/null \
+	            || { tail -20 $$model.drive.log; exit 1; }; \
 	        $(PYTHON) scripts/correct_model.py --writer $$model.writer.lib --ideal $$model.ideal.lib \
-	            --step $$model.step --out $$model.lib >> $$log 2>&1 \
+	            --step $$model.step --drive $$model.drive --out $$model.lib >> $$log 2>&1 \
 	            || { tail -5 $$log; exit 1; }; \
 	    done; \
 	done
@@ -167,7 +173,7 @@ endef
 # Parasitics of a sign-off run, which the models are written from
 signoff_parasitics = $(addprefix $(1)/parasitics/,SS.spef TT.spef FF.spef)
 
-INPUTS.views   = $(FLOW_COMMON) flow/views.tcl scripts/correct_model.py scripts/chip_constraints.py $(VIEW_HOOKS) $(FUNC_SDC) $(SHIFT_SDC) \
+INPUTS.views   = $(FLOW_COMMON) flow/views.tcl scripts/correct_model.py scripts/port_drive.tcl scripts/chip_constraints.py $(VIEW_HOOKS) $(FUNC_SDC) $(SHIFT_SDC) \
                  $(addprefix $(FINISH_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc) \
                  $(call signoff_parasitics,$(HANDOFF_SIGNOFF.a))
 SETTINGS.views = $(PNR) $(PNR_VERSION) $(PLATFORM_DIR) $(VIEW_CORNERS)
@@ -215,7 +221,7 @@ eco: $(ECO_DIR)/mcif.odb
 
 # The functional views read the constraints that the ECO wrote out in full,
 # since the revision B file sources those of revision A.
-INPUTS.eco-views   = $(FLOW_COMMON) flow/views.tcl scripts/correct_model.py scripts/chip_constraints.py $(VIEW_HOOKS) $(SHIFT_SDC) \
+INPUTS.eco-views   = $(FLOW_COMMON) flow/views.tcl scripts/correct_model.py scripts/port_drive.tcl scripts/chip_constraints.py $(VIEW_HOOKS) $(SHIFT_SDC) \
                      $(addprefix $(ECO_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc) \
                      $(call signoff_parasitics,$(HANDOFF_SIGNOFF.b))
 SETTINGS.eco-views = $(SETTINGS.views)

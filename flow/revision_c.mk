@@ -143,7 +143,7 @@ $(ECO_C_DIR)/clock.rpt: $(ECO_C_DIR)/mcif.odb scripts/clock_report.tcl $(FLOW_CO
 # Views and hand-off
 # ----------------------------------------------------------------------------
 
-INPUTS.eco-c-views   = $(FLOW_COMMON) flow/views.tcl scripts/correct_model.py scripts/chip_constraints.py $(VIEW_HOOKS) $(SHIFT_SDC) \
+INPUTS.eco-c-views   = $(FLOW_COMMON) flow/views.tcl scripts/correct_model.py scripts/port_drive.tcl scripts/chip_constraints.py $(VIEW_HOOKS) $(SHIFT_SDC) \
                        $(addprefix $(ECO_C_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc) \
                        $(call signoff_parasitics,$(HANDOFF_SIGNOFF.c))
 SETTINGS.eco-c-views = $(SETTINGS.views)

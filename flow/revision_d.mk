@@ -175,7 +175,7 @@ $(D_FINISH_DIR)/clock.rpt: $(D_FINISH_DIR)/mcif.odb scripts/clock_report.tcl $(R
 # Views and hand-off
 # ----------------------------------------------------------------------------
 
-INPUTS.views-d   = $(REV_D_COMMON) flow/views.tcl scripts/correct_model.py scripts/chip_constraints.py $(VIEW_HOOKS) $(SHIFT_SDC) \
+INPUTS.views-d   = $(REV_D_COMMON) flow/views.tcl scripts/correct_model.py scripts/port_drive.tcl scripts/chip_constraints.py $(VIEW_HOOKS) $(SHIFT_SDC) \
                    $(addprefix $(D_FINISH_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc) \
                    $(call signoff_parasitics,$(HANDOFF_SIGNOFF.d))
 SETTINGS.views-d = $(SETTINGS.views) d

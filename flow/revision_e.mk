@@ -166,7 +166,7 @@ eco-record-e:
 
 E_VIEWS_DIR := $(REV_E_DIR)/views
 
-INPUTS.views-e   = $(REV_D_COMMON) flow/variant_e.tcl flow/views.tcl scripts/correct_model.py scripts/chip_constraints.py $(VIEW_HOOKS) $(SHIFT_SDC) \
+INPUTS.views-e   = $(REV_D_COMMON) flow/variant_e.tcl flow/views.tcl scripts/correct_model.py scripts/port_drive.tcl scripts/chip_constraints.py $(VIEW_HOOKS) $(SHIFT_SDC) \
                    $(addprefix $(E_ECO_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc) \
                    $(call signoff_parasitics,$(HANDOFF_SIGNOFF.e))
 SETTINGS.views-e = $(SETTINGS.views) e

@@ -277,7 +277,7 @@ HANDOFF_SDC.f      = $(F_SDC)
 HANDOFF_PINS.f     = mcif_b.pins
 HANDOFF_LAYOUT.f   = $(F_FINISH_DIR)
 
-INPUTS.views-f   = $(REV_F_COMMON) flow/views.tcl scripts/correct_model.py scripts/chip_constraints.py $(VIEW_HOOKS) $(SHIFT_SDC) \
+INPUTS.views-f   = $(REV_F_COMMON) flow/views.tcl scripts/correct_model.py scripts/port_drive.tcl scripts/chip_constraints.py $(VIEW_HOOKS) $(SHIFT_SDC) \
                    $(addprefix $(F_FINISH_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc) \
                    $(call signoff_parasitics,$(HANDOFF_SIGNOFF.f))
 SETTINGS.views-f = $(SETTINGS.views) f

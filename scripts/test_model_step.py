@@ -10,9 +10,18 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 
 # A model as the writer leaves it: an output with an early (sdf_cond) and
-# a late clock-to-output group and a setup arc, a clock-tree arc, and a
-# reset input whose arcs differ with ideal clocks
+# a late clock-to-output group and a setup arc, a clock-tree arc, a reset
+# input whose arcs differ with ideal clocks, and an input with setup and
+# hold tables indexed by the clock's and its own slew
 MODEL = """library (mcif) {
+  time_unit : "1ps";
+  capacitive_load_unit (1,fF);
+  lu_table_template (constraint_2x2) {
+    variable_1 : related_pin_transition;
+    variable_2 : constrained_pin_transition;
+    index_1 ("0.0, 20.0");
+    index_2 ("0.0, 40.0");
+  }
   lu_table_template (delay_template_2x2) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
@@ -54,8 +63,36 @@ MODEL = """library (mcif) {
         }
       }
     }
+    pin (s_axi_araddr[5]) {
+      direction : input;
+      capacitance : 20.0;
+      rise_capacitance_range (18.0, 20.0);
+      fall_capacitance_range (18.0, 20.0);
+      timing () {
+        related_pin : "clk_reg";
+        timing_type : hold_rising;
+        rise_constraint (constraint_2x2) {
+          values ("150.0, 142.0", \\
+                  "160.0, 152.0");
+        }
+        fall_constraint (constraint_2x2) {
+          values ("180.0, 170.0", "190.0, 180.0");
+        }
+      }
+      timing () {
+        related_pin : "clk_reg";
+        timing_type : setup_rising;
+        rise_constraint (constraint_2x2) {
+          values ("-80.0, -72.0", "-90.0, -82.0");
+        }
+        fall_constraint (constraint_2x2) {
+          values ("-100.0, -90.0", "-110.0, -100.0");
+        }
+      }
+    }
     pin (rst_pix_n) {
       direction : input;
+      capacitance : 0.5;
       timing () {
         related_pin : "clk_pix";
         timing_type : setup_rising;
@@ -66,6 +103,57 @@ MODEL = """library (mcif) {
     }
   }
 }
+"""
+
+
+# The constraints' driving cell: 10 ps into no load and 50 ps into 20 fF
+# when rising, with a slew of 4 to 44 ps
+DRIVER = """library (drivers) {
+  time_unit : "1ps";
+  capacitive_load_unit (1,ff);
+  lu_table_template (delay_2x2) {
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1 ("0, 10");
+    index_2 ("0, 20");
+  }
+  cell (BUFx4_ASAP7_75t_R) {
+    pin (A) {
+      direction : input;
+    }
+    pin (Y) {
+      direction : output;
+      timing () {
+        related_pin : "A";
+        timing_sense : positive_unate;
+        timing_type : combinational;
+        cell_rise (delay_2x2) {
+          values ("10, 50", "12, 52");
+        }
+        rise_transition (delay_2x2) {
+          values ("4, 44", "5, 45");
+        }
+        cell_fall (delay_2x2) {
+          values ("12, 42", "14, 44");
+        }
+        fall_transition (delay_2x2) {
+          values ("4, 36", "5, 37");
+        }
+      }
+    }
+  }
+}
+"""
+
+# Input slack of the view session without and with the driver
+DRIVE = """mode\tfunc
+corner\tslow
+driver\tBUFx4_ASAP7_75t_R\tY\t0.0\t0.0\t{LIBRARY}
+input\ts_axi_araddr[5]\tfall\thold\tclk_reg\t100.000\t122.000
+input\ts_axi_araddr[5]\trise\thold\tclk_reg\t90.000\t120.000
+input\ts_axi_araddr[5]\tfall\tsetup\tclk_reg\t720.000\t680.000
+input\ts_axi_araddr[5]\trise\tsetup\tclk_reg\t700.000\t662.000
+input\trst_pix_n\trise\tsetup\tclk_pix\t500.000\t499.000
 """
 
 
@@ -80,13 +168,22 @@ def run(script, *args):
     return result.returncode, result.stdout + result.stderr
 
 
-def correct(tmp_path, step_text):
+def write_drive(tmp_path, drive=DRIVE, driver=DRIVER):
+    library = tmp_path / "drivers.lib"
+    library.write_text(driver)
+    path = tmp_path / "model.drive"
+    path.write_text(drive.replace("{LIBRARY}", str(library)))
+    return path
+
+
+def correct(tmp_path, step_text, drive=DRIVE, driver=DRIVER):
     writer = write_model(tmp_path / "writer.lib")
     ideal = write_model(tmp_path / "ideal.lib", tree="0.0", reset="330.0")
     step = tmp_path / "model.step"
     step.write_text(step_text)
     out = tmp_path / "model.lib"
-    code, output = run("correct_model.py", "--writer", writer, "--ideal", ideal, "--step", step, "--out", out)
+    code, output = run("correct_model.py", "--writer", writer, "--ideal", ideal, "--step", step,
+                       "--drive", write_drive(tmp_path, drive, driver), "--out", out)
     return code, output, out
 
 
@@ -102,7 +199,7 @@ def test_derates_go_on_their_side(tmp_path):
     assert '"210.00, 220.50"' in text, text
     assert '"315.00"' in text, text
     assert '"10.0, 10.0", "10.0, 10.0"' in text, text
-    assert '"330.0"' in text and '"50.0"' not in text, text
+    assert '"329.95"' in text and '"50.0' not in text, text
 
 
 def test_step_without_derate_fails(tmp_path):
@@ -131,9 +228,51 @@ def test_group_on_one_line_fails(tmp_path):
     step = tmp_path / "model.step"
     step.write_text("early 0.95\nlate 1.05\nunclocked rst_pix_n\n")
     code, output = run("correct_model.py", "--writer", writer, "--ideal", ideal, "--step", step,
-                       "--out", tmp_path / "model.lib")
+                       "--drive", write_drive(tmp_path), "--out", tmp_path / "model.lib")
     assert code != 0
     assert "a group on one line is not read" in output, output
+
+
+# Hold, fall: 0.95 x 27 ps into the 18 fF of the range's low end and a slew
+# of 32.8 ps, where the table falls by 8.2 ps, so the chip reads 133.85 ps
+# against the driven 122 ps. Setup, rise: 1.05 x 40 ps into 20 fF and a
+# slew of 44 ps, beyond the table, which rises by 8.8 ps.
+def test_inputs_move_for_the_driving_cell(tmp_path):
+    code, output, out = correct(tmp_path, "early 0.95\nlate 1.05\nunclocked rst_pix_n\n")
+    assert code == 0, output
+    text = out.read_text()
+    assert '"191.85, 181.85", "201.85, 191.85"' in text, text
+    assert '"-92.80, -84.80", "-102.80, -94.80"' in text, text
+    assert '"162.20, 154.20"' in text and '"-100.50, -90.50"' in text, text
+    assert "5 setup and hold tables of the inputs moved for the driving cell BUFx4_ASAP7_75t_R" in text, text
+
+
+def test_input_without_session_slack_fails(tmp_path):
+    drive = DRIVE.replace("input\ts_axi_araddr[5]\tfall\thold\tclk_reg\t100.000\t122.000\n", "")
+    code, output, _ = correct(tmp_path, "early 0.95\nlate 1.05\nunclocked rst_pix_n\n", drive=drive)
+    assert code != 0
+    assert "gave no hold slack of s_axi_araddr[5] fall at clk_reg" in output, output
+
+
+def test_input_without_driven_slack_fails(tmp_path):
+    drive = DRIVE.replace("\t90.000\t120.000", "\t90.000\tnone")
+    code, output, _ = correct(tmp_path, "early 0.95\nlate 1.05\nunclocked rst_pix_n\n", drive=drive)
+    assert code != 0
+    assert "hold slack of s_axi_araddr[5] rise at clk_reg with driver" in output, output
+
+
+def test_session_slack_without_arc_fails(tmp_path):
+    drive = DRIVE + "input\tvi_data[4]\trise\thold\tclk_pix\t50.000\t51.000\n"
+    code, output, _ = correct(tmp_path, "early 0.95\nlate 1.05\nunclocked rst_pix_n\n", drive=drive)
+    assert code != 0
+    assert "have no arc in the model, first vi_data[4] rise hold clk_pix" in output, output
+
+
+def test_driver_in_other_units_fails(tmp_path):
+    code, output, _ = correct(tmp_path, "early 0.95\nlate 1.05\nunclocked rst_pix_n\n",
+                              driver=DRIVER.replace('"1ps"', '"1ns"'))
+    assert code != 0
+    assert "are not the model's" in output, output
 
 
 # ----------------------------------------------------------------------------
