@@ -311,6 +311,9 @@ def read_manifest(path):
     return files
 
 
+SPEF_CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+
+
 def check_signed_layout(report, signoff, database, handoff):
     """The revision's database is the hand-off's, whose DEF sign-off passed.
 
@@ -345,9 +348,30 @@ def check_signed_layout(report, signoff, database, handoff):
         problems.append(f"{def_source} of the hand-off folder is not the DEF that sign-off passed")
     if database_sum != files["mcif.odb"][0]:
         problems.append(f"{database} is not the database of the hand-off folder")
+
+    # Sign-off records no checksum of the parasitics it extracts, so the
+    # copies are held to its folder's files, written before its report
+    finished = os.path.getmtime(os.path.join(signoff, "report.json"))
+    for corner, signoff_corner in SPEF_CORNERS.items():
+        name = f"mcif_{corner}.spef"
+        extracted = os.path.join(signoff, "parasitics", f"{signoff_corner}.spef")
+        if name not in files:
+            problems.append(f"the manifest lists no {name}")
+            continue
+        try:
+            extracted_sum = sha256(extracted)
+            written = os.path.getmtime(extracted)
+        except OSError as error:
+            problems.append(str(error))
+            continue
+        if extracted_sum != files[name][0]:
+            problems.append(f"{name} of the hand-off folder is not sign-off's {extracted}")
+        elif written > finished:
+            problems.append(f"{extracted} was written after the sign-off report")
     report.result("signed layout", not problems,
                   "; ".join(problems) if problems
-                  else f"{database} is the hand-off's, and sign-off passed its {def_source}")
+                  else f"{database} is the hand-off's, sign-off passed its {def_source}, "
+                  f"and its parasitics are the hand-off's")
     return items
 
 

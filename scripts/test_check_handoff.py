@@ -173,10 +173,6 @@ def write_timing(folder, shift=None, model=None, drop_group=None, drop_port=None
     layout_def = folder / "finish" / "mcif.def"
     layout_def.write_text("DESIGN mcif ;\n")
     digests = {path: hashlib.sha256(path.read_bytes()).hexdigest() for path in (database, layout_def)}
-    (handoff / "manifest.txt").write_text(
-        "# mcif revision D: hand-off views\n"
-        + f"{'file':26} {'sha256':64} {'stage':10} source\n"
-        + "".join(f"{path.name:26} {digest} finish-d   {path}\n" for path, digest in digests.items()))
 
     items = []
     for mode in ("func", "shift"):
@@ -213,7 +209,14 @@ def write_timing(folder, shift=None, model=None, drop_group=None, drop_port=None
         + [signoff / "parasitics" / f"{corner}.spef" for corner in CORNERS.values()]
     for path in exported:
         path.parent.mkdir(parents=True, exist_ok=True)
-        path.write_text("exported by sign-off\n")
+        path.write_text(f"exported by sign-off as {path.name}\n")
+    spefs = {f"mcif_{corner}.spef": hashlib.sha256((signoff / "parasitics" / f"{signoff_corner}.spef").read_bytes())
+             .hexdigest() for corner, signoff_corner in CORNERS.items()}
+    (handoff / "manifest.txt").write_text(
+        "# mcif revision D: hand-off views\n"
+        + f"{'file':26} {'sha256':64} {'stage':10} source\n"
+        + "".join(f"{path.name:26} {digest} finish-d   {path}\n" for path, digest in digests.items())
+        + "".join(f"{name:26} {digest} views-d    views/{name}\n" for name, digest in spefs.items()))
     (signoff / "report.json").write_text(json.dumps(report))
 
     # Sign-off exports, then reports, and the reference is timed after it
@@ -375,6 +378,27 @@ def test_def_not_signed_off_fails(tmp_path):
     code, output = run_timing(folder)
     assert code != 0, output
     assert "is not the DEF that sign-off passed" in output, output
+
+
+def test_changed_parasitics_fail(tmp_path):
+    folder = write_timing(tmp_path / "spef")
+    extracted = folder / "signoff" / "parasitics" / "TT.spef"
+    written = os.path.getmtime(extracted)
+    extracted.write_text("exported by sign-off as TT.spef, one value changed\n")
+    os.utime(extracted, (written, written))
+    code, output = run_timing(folder)
+    assert code != 0, output
+    assert "mcif_typical.spef of the hand-off folder is not sign-off's" in output, output
+
+
+def test_parasitics_missing_from_manifest_fail(tmp_path):
+    folder = write_timing(tmp_path / "unlisted")
+    manifest = folder / "handoff" / "manifest.txt"
+    manifest.write_text("".join(line for line in manifest.read_text().splitlines(True)
+                                if not line.startswith("mcif_fast.spef")))
+    code, output = run_timing(folder)
+    assert code != 0, output
+    assert "the manifest lists no mcif_fast.spef" in output, output
 
 
 # ----------------------------------------------------------------------------
