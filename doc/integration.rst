@@ -36,6 +36,8 @@ synchronizers between them. The skew between the two clock ports, measured
 at the block's pins, must stay within 20 ps in either direction. The block
 was closed with these 20 ps added to the setup and hold uncertainty of every
 path between the clocks. In scan shift both ports are driven at 100 MHz.
+Revision F, the 4K144 speed grade, takes 1.4256 GHz and 712.8 MHz with the
+same rules (section 13).
 
 3 Resets
 ========
@@ -226,8 +228,8 @@ port slack of revision C is in section 5.
 
 ``make handoff`` gathers the views of each revision in
 ``build/handoff/mcif_a``, ``build/handoff/mcif_b``,
-``build/handoff/mcif_c``, ``build/handoff/mcif_d`` and
-``build/handoff/mcif_e``. Each folder has a
+``build/handoff/mcif_c``, ``build/handoff/mcif_d``,
+``build/handoff/mcif_e`` and ``build/handoff/mcif_f``. Each folder has a
 ``manifest.txt`` that gives every file with its SHA-256 checksum and the
 make stage that made it. The files are listed in the table below.
 
@@ -247,9 +249,10 @@ File                          Contents
 ``mcif_shift.sdc``            Scan shift constraints as the layout wrote them
 ``mcif_*CORNER_chip.sdc``     Constraints of that model as a chip applies
                               them to a model instance
-``mcif_a.pins``               Pin order (``mcif_b.pins`` for revisions B,
-                              C and D)
-``mcif.spares.tsv``           Spare cells and their places (revision D)
+``mcif_a.pins``               Pin order (``mcif_b.pins`` for revisions B
+                              to F)
+``mcif.spares.tsv``           Spare cells and their places (revisions D
+                              to F)
 ============================  ==============================================
 
 CORNER is ``slow`` (SS), ``typical`` (TT) or ``fast`` (FF). Each model
@@ -258,9 +261,11 @@ parasitics that the revision's sign-off run extracted for that corner
 (``mcif_CORNER.spef`` is a copy of them), and without the boundary driving
 cells, so that no arc holds the driver of the clock port. The model step
 then puts the block's on-chip variation derates on the clock-to-output and
-clock-tree arcs, which the layout tool's writer leaves underated, and
-gives the reset inputs the arcs of ideal clocks (physical design plan,
-section 13). A chip uses the models as follows:
+clock-tree arcs, which the layout tool's writer leaves underated, gives
+the reset inputs the arcs of ideal clocks (physical design plan, section
+13), and moves the setup and hold arcs of every input for the driving
+cell of the constraints (section 10.4). A chip uses the models as
+follows:
 
 - Derates: every arc carries the block's derates, so the chip sets
   ``set_timing_derate -early -cell_delay 1.0`` and ``-late -cell_delay
@@ -272,7 +277,8 @@ section 13). A chip uses the models as follows:
 - Drivers and loads: the tables are indexed by the input slew that the
   chip's driver gives and by the total load on the output, the chip's
   wire and pins. The port budgets of section 5 assume a ``BUFx4`` driver
-  and a 10 fF load.
+  and a 10 fF load, and the setup and hold arcs of the inputs are
+  corrected for that driver (section 10.4).
 - Resets: ``rst_pix_n`` and ``rst_reg_n`` are timed with the block's bound
   as ``set_max_delay`` with ``-ignore_clock_latency`` and a false path for
   hold, as in the hand-off constraints.
@@ -458,6 +464,104 @@ model, read at the port slew of that session, must agree with it within
 tree against it. An arc missing on either side, or a line of the report
 that is not read, fails the check.
 
+10.4 Input Arcs
+---------------
+
+A model gives each input pin its port net as one lumped capacitance, and
+the layout tool's writer characterizes the setup and hold arcs with a ramp
+at the pin, so the arcs hold the net's delay from that ramp. A chip's
+driver sees the whole capacitance, without the net's resistance. Where an
+input buffer stands far from its pin, the model therefore reads the path
+from the input too long, which makes hold optimistic and setup
+pessimistic. In revisions A to C the port net of ``s_axi_araddr[5]`` has
+22.59 fF. At SS, behind the ``BUFx4`` of the constraints, sign-off's timer
+gives the driver and the net 44.35 ps to the input buffer. A chip computes
+33.14 ps into the lumped pin (slew 68.04 ps), the model's arc adds
+19.97 ps of net from that ramp, and the buffer takes 2.8 ps longer at the
+slower slew, so the model's minimum path was 11.6 ps longer than the
+layout's.
+
+The model step corrects the setup and hold tables of every input for
+``BUFx4_ASAP7_75t_R`` with no input slew, the driving cell of the
+constraints. A second session of each mode and corner
+(``scripts/port_drive.tcl``), loaded as the view session, takes the worst
+slack of each input, data edge, check and capturing clock twice: without
+driver, as the writer times the model, and with the driving cell on the
+port net and its parasitics. ``scripts/correct_model.py`` then computes
+the slack that a chip reads from the model behind the same cell. That is
+the slack without driver, plus (hold) or minus (setup) the cell's delay
+into the pin's capacitance less its delay into no load, times the early or
+late derate, and less the change of the model's own table from zero slew
+to the cell's slew at the pin. Hold takes the low end of the pin's
+capacitance range and setup the high end, as the timers do. The
+difference between this slack and the slack with the driver is added to
+every entry of the table, and the step stops if an arc of the model has no
+slack of the session or a slack of the session has no arc. The pin
+capacitance stays as written. An effective capacitance small enough to
+make up 11.6 ps would hide most of the net's load from the chip's checks
+of its driver (capacitance, slew and power), while the arcs would still
+hold the net's delay.
+
+Every input moves, hold up and setup down. The table below gives the
+largest moves at SS, which are the same in both modes.
+
+========  =====================  =========  ==========
+Revision  Input                  Hold (ps)  Setup (ps)
+========  =====================  =========  ==========
+A, B      ``s_axi_araddr[5]``    +11.58     -13.03
+A, B      ``s_axi_awaddr[9]``    +10.59     -12.15
+C         ``s_axi_araddr[5]``    +11.53     -12.98
+D, E      ``s_axi_wdata[8]``     +6.26      -6.98
+========  =====================  =========  ==========
+
+The offsets are exact for this driver alone. A chip that drives the AXI
+inputs with another cell sees an error of its own on the inputs with long
+port nets, and it is largest where the table above is largest.
+
+The hand-off checks were run on the layouts and sign-off runs of release
+1.4, first with the folders of that release and then with folders whose
+models the corrected step wrote again. The table below gives the two
+ports that failed, at SS, where both modes read the same (model - layout,
+sign-off comparison / chip-context comparison).
+
+========  ===================  =====  ===============  ===============
+Revision  Port                 Check  Before (ps)      After (ps)
+========  ===================  =====  ===============  ===============
+A, B      ``s_axi_araddr[5]``  hold   +11.95 / +11.49  +0.37 / -0.09
+A, B      ``s_axi_araddr[5]``  setup  -14.78 / -12.85  -2.05 / -0.12
+A, B      ``s_axi_awaddr[9]``  hold   +11.10 / +10.64  +0.51 / +0.05
+A, B      ``s_axi_awaddr[9]``  setup  -12.60 / -10.68  -1.85 / +0.07
+C         ``s_axi_araddr[5]``  hold   +11.79 / +11.45  +0.26 / -0.08
+C         ``s_axi_araddr[5]``  setup  -14.66 / -12.81  -1.96 / -0.11
+C         ``s_axi_awaddr[9]``  hold   +10.97 / +10.65  +0.38 / +0.06
+C         ``s_axi_awaddr[9]``  setup  -12.52 / -10.67  -1.76 / +0.09
+D         ``s_axi_araddr[5]``  hold   +4.50 / +5.35    -0.83 / +0.02
+E         ``s_axi_araddr[5]``  hold   +6.20 / +5.35    +0.87 / +0.02
+========  ===================  =====  ===============  ===============
+
+The results of the checks are listed in the table below. The pins (5 of
+5), the signed-layout guard and the clock-tree comparison (6 of 6) passed
+in every revision, before and after.
+
+========  ====================  ====================  =========================
+Revision  Before                After                 Register group, after
+                                                      (hold / setup, ps)
+========  ====================  ====================  =========================
+A, B      71 of 73, 70 of 72    73 of 73, 72 of 72    +1.60 / +2.80
+C         71 of 73, 70 of 72    73 of 73, 72 of 72    +1.64 / +3.09
+D         73 of 73, 72 of 72    73 of 73, 72 of 72    +1.33 / +2.23
+E         73 of 73, 72 of 72    73 of 73, 72 of 72    -2.00 / +2.88
+========  ====================  ====================  =========================
+
+The counts are those of the sign-off comparison, then the chip-context
+comparison, and the register figures are the sign-off comparison's port
+difference nearest its bound over both modes and all corners. Before the
+correction these were +11.95 / -14.99 ps in revision A and +7.05 /
+-8.27 ps in revision E. The reset inputs move too: ``rst_reg_n`` setup,
+the reset group's figure in both comparisons, went from -11.94 to
+-7.83 ps in revisions A and B, from -12.01 to -7.84 ps in C, and from
+-16.77 to -11.26 ps in D and E.
+
 11 Revision D
 =============
 
@@ -503,14 +607,14 @@ Clock         Corner  Registers  Early (ps)  Late (ps)
 12 Revision E
 =============
 
-Revision E is the revision to integrate. It is revision D with two fields
-that software reads, made by a metal-only change from revision D's spare
-cells: its cells, pins, pin order, outline, port budgets and clock tree are
-revision D's, so it drops into revision D's place with no change at the
-chip, and its video output equals that of revisions C and D for every input
-and register setting. The folder ``build/handoff/mcif_e`` holds its views,
-with ``mcif.eco.tsv``, the record of the change, and ``mcif.spares.tsv``,
-the spare list with the used cells marked.
+Revision E is the revision to integrate in a 4K120 chip. It is revision D
+with two fields that software reads, made by a metal-only change from
+revision D's spare cells: its cells, pins, pin order, outline, port budgets
+and clock tree are revision D's, so it drops into revision D's place with
+no change at the chip, and its video output equals that of revisions C and
+D for every input and register setting. The folder ``build/handoff/mcif_e``
+holds its views, with ``mcif.eco.tsv``, the record of the change, and
+``mcif.spares.tsv``, the spare list with the used cells marked.
 
 Software tells the revisions apart by ``INFO`` bits [23:16], ``REVISION``,
 which read 0x45 (the letter E) in revision E and 0 in revisions A to D.
@@ -549,4 +653,68 @@ Clock         Corner  Registers  Early (ps)  Late (ps)
 ``clk_reg``   TT      155        183.9       210.1
 ``clk_pix``   FF      11,746     140.6       162.2
 ``clk_reg``   FF      155        147.6       168.1
+============  ======  =========  ==========  ==========
+
+13 Revision F
+=============
+
+Revision F is the revision to integrate in a 4K144 chip, which runs the
+panel path at 4400 x 2250 pixels and 144 frames per second. It has
+revision E's function, register map and bench, with ``INFO.REVISION`` at
+0x46 (the letter F), and revision B's pins, pin order and outline, so it
+takes the place of revision E in the same chip floorplan. Its layout is
+new and closed at the faster clocks in the table below. A 4K120 chip
+integrates revision E. The folder ``build/handoff/mcif_f`` holds the
+views of revision F.
+
+==============  ====================  ==========  ==========
+Clock           Source                Revision E  Revision F
+==============  ====================  ==========  ==========
+``clk_pix``     Chip's pixel PLL      842 ps      701.4 ps
+``clk_reg``     ``clk_pix`` / 2       1684 ps     1402.8 ps
+Scan shift      Tester                10 ns       10 ns
+==============  ====================  ==========  ==========
+
+Each interface keeps revision B's share of the period. The chip must
+deliver the inputs and take the outputs within the external delays of the
+table below, counted from the block's mean clock arrival as in section 5.
+
+=====================  ============  ===========
+Ports                  Clock         External
+=====================  ============  ===========
+``vi_*``               ``clk_pix``   351 ps
+``vo_*``               ``clk_pix``   351 ps
+``mv_*``               ``clk_pix``   317 ps
+``s_axi_*``            ``clk_reg``   633 ps
+Scan ports, shift      both          4.0 ns
+=====================  ============  ===========
+
+The resets keep their bounds of one period of their domain: 701.4 ps
+from ``rst_pix_n`` and 1402.8 ps from ``rst_reg_n``, clock latency
+ignored. Drivers and loads are as for revisions A to E. The constraints
+name the RVT ``BUFx4_ASAP7_75t_R`` as the driving cell, so a timing
+session reads the RVT buffer library of its corner beside the LVT and
+SLVT libraries. The ``_chip.sdc`` files keep the block's design-wide
+derates and its SRAM derates, which a chip that reads them whole would put
+on its own cells too. A chip takes their port delays and clock lines and
+keeps its own derates.
+
+Every chain holds 740 or 741 flops, so a full load takes 741 shift cycles,
+and test patterns must be made from revision F's netlist and chain record.
+The 45 spare islands are listed in ``mcif.spares.tsv``
+(``doc/mcif_f_spares.tsv``), every logic cell lying within 23.13 um of
+one.
+
+The table below gives revision F's clock arrivals at its registers in the
+functional mode, from the ``.arrival`` files of its hand-off folder.
+
+============  ======  =========  ==========  ==========
+Clock         Corner  Registers  Early (ps)  Late (ps)
+============  ======  =========  ==========  ==========
+``clk_pix``   SS      11,749     251.7       291.9
+``clk_reg``   SS      155        245.7       281.3
+``clk_pix``   TT      11,749     183.4       212.0
+``clk_reg``   TT      155        183.7       209.6
+``clk_pix``   FF      11,749     145.1       167.2
+``clk_reg``   FF      155        147.4       167.6
 ============  ======  =========  ==========  ==========
