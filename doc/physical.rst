@@ -639,10 +639,11 @@ on revision A after the first four had been corrected.
    (sign-off comparison) and +11.49 ps (chip context) optimistic at
    ``s_axi_araddr[5]``, and +11.10 ps and +10.64 ps at
    ``s_axi_awaddr[9]``, at SS in both modes. The Liberty pin cannot carry
-   the net's resistance. A correction for the constraints' driver in the
-   model step is possible but was not made, so these four port checks of
-   revisions A to C remain outside the +10 ps bound and are listed as
-   open.
+   the net's resistance. Release 1.4 left these four port checks of
+   revisions A to C outside the +10 ps bound. Commit 4473f0b corrects the
+   setup and hold arcs of every input for the constraints' driver in the
+   model step (integration notes, section 10.4), and the hold difference
+   of ``s_axi_araddr[5]`` falls to +0.37 / -0.09 ps.
 
 The reset inputs are bounded by ``set_max_delay`` with
 ``-ignore_clock_latency``. The written setup arc of ``rst_*`` is the data
