@@ -84,6 +84,8 @@ Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   H
                                             196.29
 21c   6802591   13      F, whole sign-off,  392.58 x      +22.9     0          +1.1       17        0      8,608
                         recorded            196.29
+23    076b80a   13      hand-off checks,    392.58 x      n/a       n/a        n/a        n/a       n/a    n/a
+                        corrected inputs    196.29
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 
 Run 01 set the tap count (Run 01: First Placement and Tap Count). Run 02
