@@ -15,7 +15,7 @@ markers. Every layout run used 8 threads. Sign-off ran 4 jobs up to run
 04, 10 in runs 05 and 06, 12 in run 07, 8 in run 08, and 10 (revision A)
 and 12 (revision B) in run 09, 8 in runs 10 and 12, 8 or 9 in run 11, and
 8 in runs 14, 16 and 17, 3 (B, C, E) or 6 (A, D) in run 18, and 8 in
-run 19.
+runs 19, 21 and 22.
 
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
@@ -84,6 +84,12 @@ Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   H
                                             196.29
 21c   6802591   13      F, whole sign-off,  392.58 x      +22.9     0          +1.1       17        0      8,608
                         recorded            196.29
+22    b3ae492   13      release 1.5,        392.58 x      +83.5     0          +4.3 (A,   0         0      8,870 (A,
+                        clean checkout      196.29        (A-C),               B), +4.5                    B), 8,880
+                                                          +9.4 (D)             (C), +2.8                   (C), 8,265
+                                                          +9.1 (E)             (D, E),                     (D, E),
+                                                          +22.9                +1.1 (F)                    8,608 (F)
+                                                          (F)
 23    076b80a   13      hand-off checks,    392.58 x      n/a       n/a        n/a        n/a       n/a    n/a
                         corrected inputs    196.29
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
@@ -182,3 +188,15 @@ shutdown after three sign-off runs and is not counted.
 Run 20 ran the hand-off check of each revision, with the clock-tree
 comparison added at commit 956a326, and the six probes, on run 19's
 hand-off folders and sign-off runs (Run 20: Clock-Tree Comparison).
+
+Run 21 laid out and signed off revision F, the 4K144 speed grade at
+701.4 ps, three times: the first layout (commit fa95a9f) and the second
+(a7ce236) failed sign-off's port skew, and the third (6802591) passed with
+``--record`` (Run 21: Revision F). Version 1.5 is commit b3ae492. Run 22
+is its release run: ``make signoff`` with 8 threads and the release bars,
+from a fresh clone beside the locked limits. All six revisions gave
+``SIGNOFF PASS``, the project checks of revision D missed its leakage goal
+as before and all others passed, and the layouts of revisions A to E are
+byte for byte those of run 19 (Run 22: Release 1.5). Run 23 checked the
+models written again with the corrected input arcs, and the parasitics
+guard (Run 23: Input-Arc Correction).

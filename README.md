@@ -7,15 +7,176 @@ pixel along its motion vector: 13 bilinear taps along the vector, a box
 average, and a gain that reliability and local noise reduce. It runs one
 pixel per clock at 1.188 GHz in ASAP7 and emits every pixel three lines plus
 25 clocks after it entered. The block `mcif` is one flat level with 14 SRAM
-macros on an L-shaped die of 392.58 x 196.29 um. It is built in five
+macros on an L-shaped die of 392.58 x 196.29 um. It is built in six
 revisions: A, the base layout; B, which moves video out to the south edge
 by a pin-move ECO; C, which adds the `REL_MIN` register by a functional
 ECO on the routed layout of B; D, revision C's function laid out anew
-for less power and area, with spare cells; and E, which adds the
+for less power and area, with spare cells; E, which adds the
 `INFO.REVISION` and `STATUS.REL_LOW` fields to D by a metal-only change
-from D's spare cells.
+from D's spare cells; and F, the 4K144 speed grade, revision E's function
+laid out anew at 1.4256 GHz.
 
 ![Routed layout of revision A](doc/images/mcif_routed.png)
+
+## Release 1.5
+
+Version 1.5 is commit b3ae492. It adds revision F, the 4K144 speed grade:
+revision E's function, with `INFO.REVISION` = 0x46 (the letter F), laid
+out anew at a 701.4 ps pixel clock (1.4256 GHz, 4400 x 2250 pixels at 144
+frames per second) and a 1402.8 ps register clock, on revision B's pins,
+pin order and outline and revision D's floorplan. A 4K144 chip integrates
+revision F, and a 4K120 chip revision E (integration notes, sections 12
+and 13). Its release run (run 22, `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` from a fresh clone beside the locked limits)
+took 167 minutes and gave `SIGNOFF PASS` for all six revisions with the
+record and lock checks passing, and 6 of 6 project checks of revision A, 2 of 2 of B, 7 of 7 of
+C, 8 of 9 of D (the leakage goal, as before), 9 of 9 of E and 9 of 9 of F
+(`runs/r22_release.rst`). The layouts of revisions A to E are the same
+bytes as in release 1.4, and their GDS is XOR-equal to run 19's on all 44
+layers. Commits after b3ae492 correct the models' input arcs for the
+constraints' driver, add the parasitics to the hand-off guard (run 23),
+and add documents and records; the layouts stay as they are.
+
+![Routed layout of revision F](doc/images/mcif_f_routed.png)
+
+### Targets of revision F
+
+The limits are the specification's for revision F
+(`signoff/mcif_f.limits.toml`), sign-off configuration
+`signoff/mcif_f.toml`, constraints `constraints/mcif_f_func.sdc`.
+
+| Target | Revision E | Revision F |
+|---|---|---|
+| `clk_pix` / `clk_reg` | 842 / 1684 ps | 701.4 / 1402.8 ps |
+| Uncertainty, derates | 25 / 8 ps, 5 % (SRAM views 10 %) | the same |
+| Video in / video out | 421 / 421 ps | 351 / 351 ps |
+| Vector link | 380 ps | 317 ps |
+| AXI | 760 ps | 633 ps |
+| Scan shift, ports | 10 ns, 4.0 ns | the same |
+| Latency | three lines plus at most 40 clocks | the same |
+| SLVT, IR drop, layers, die | 25 %, 3 %, M1 to M7, 77,060 um2 | the same |
+
+### Where the time went
+
+Synthesized at 701.4 ps and placed on revision D's floorplan with scan,
+clock gates, derates and uncertainty in, revision F missed by 43.8 ps
+(6.2 % of the period) with ideal clocks. All 23 failing endpoints started
+at the input register of `vi_sof`, which revision D's west band held
+160 um from the frame controller it feeds, so the class was a long wire.
+Every logic-depth stage met 676.4 ps at placement (the vector stage's
+scaling by 6.3 ps, the resamplers by 14.0 ps), no SRAM path failed, and
+the row selects had 51.1 ps. After the tree, before any repair, the design
+missed by 37.0 ps (5.3 %), all of it clock skew: the line store's
+clock-gate enables and gated launch flops 44 to 52 ps later than their
+capture flops. The repair after routing closed it with 0.5 % SLVT, so no
+pipeline register was added and the latency stays three lines plus 25
+clocks. The physical design plan, section 14, gives the table by stage
+and the fix of each class (`make paths-f-place paths-f-cts paths-f`).
+
+What was changed for speed, each against a sign-off run or a report:
+
+- A placement trial took the video-in control registers out of the west
+  band. It passed the `vi_sof` paths but failed the line store's row
+  selects by 150.3 ps, so the band stays as revision D has it.
+- The first layout failed sign-off's port skew: three west-port registers
+  were clocked 35.5 ps after the mean, against 35.07 ps. The tree stage
+  now sizes up the leaf buffers of the port registers estimated more than
+  20 ps late (`flow/port_leaves.tcl`); moving them one buffer up the tree
+  instead overshot (-36.1 ps) and broke the clock slew limit at TT.
+- The `clk_reg` tree ended 20.9 ps after `clk_pix`, since one root delay
+  buffer is a 24 ps step; the tree stage now takes back a buffer that
+  overshoots. Revisions A to E lay out to the same bytes.
+- Revision D's move of cells with slack to RVT left sign-off +2.0 ps of
+  setup slack at this clock and is left out, at the cost of leakage and
+  hold cells (below).
+
+### Measured figures
+
+Sign-off figures of revision F (run 21, commit 6802591, recorded in
+`runs/signoff.csv`; the release run, run 22, gave the same) beside revision E's (run 19).
+
+| Figure | Revision E | Revision F |
+|---|---|---|
+| Setup slack SS / TT / FF | +9.1 / +157.3 / +226.2 ps | +22.9 / +153.7 / +199.0 ps |
+| Hold slack SS / TT / FF | +27.2 / +12.4 / +2.8 ps | +22.5 / +12.4 / +1.1 ps |
+| Port skew (bound 5 % of the period) | 20.6 ps | 31.9 ps (bound 35.07) |
+| Latency, clocks per pixel | three lines + 25, 1.0 | three lines + 25, 1.0 |
+| SLVT share | 0.67 % | 0.55 % (bound 5 % planned) |
+| Static IR drop, worst rail | 0.99 % | 1.16 % |
+| Power at SS, of it SRAMs | 105.80, 86.66 mW | 120.96, 95.59 mW |
+| Leakage, clock network | 1.99, 4.79 mW | 2.48, 5.77 mW |
+| Die, cell area | 77,059.5, 8,265.3 um2 | 77,059.5, 8,607.9 um2 |
+| Placed cells, hold cells | 48,500, 1,646 | 52,971, 4,573 |
+| Largest input port net | 19.47 fF | 18.50 fF |
+
+Revision F has 4,573 hold cells against revision D's and E's 1,646: its
+cells stay LVT, which the hold repair pads more. A trial with the RVT move
+and a 15 ps repair margin gave 2,478 hold cells in the layout tool, but the
+move ended 0.6 ps under its own floor and the trial was not signed off.
+No power goal is set for revision F.
+
+### Hand-off
+
+The table below gives the hand-off checks of each revision: the
+comparison with sign-off's timing, then the chip-context comparison. Run
+22 is the release run, whose models lack the input-arc correction; run 23
+wrote the models again with the corrected step (commit 4473f0b) on the
+same layouts and checked them, A, B and F at commit 076b80a with the
+parasitics guard as well (`runs/r23_input_arcs.rst`). Pins (5 of 5), the
+signed-layout guard and the clock-tree comparison (6 of 6) passed in every
+check.
+
+| Revision | Run 22 | Run 23 |
+|---|---|---|
+| A, B | 71 of 73, 70 of 72 | 73 of 73, 72 of 72 |
+| C | 71 of 73, 70 of 72 | 73 of 73, 72 of 72 |
+| D, E | 73 of 73, 72 of 72 | 73 of 73, 72 of 72 |
+| F | 73 of 73, 72 of 72 | 73 of 73, 72 of 72 |
+
+The ports that run 22 fails are `s_axi_araddr[5]` and `s_axi_awaddr[9]`
+hold at SS in revisions A to C (cause 6, as in release 1.4). With the
+corrected arcs they read +0.37 / -0.09 ps and +0.51 / +0.05 ps in A and B.
+Revision F's port nets are short: its largest input port net has 18.50 fF
+in sign-off's SS parasitics, against 19.47 fF in revision E. The
+integration notes, section 13, give revision F's clocks, budgets and
+arrivals for a 4K144 chip.
+
+### Closed and open
+
+Closed: revision F signs off at 1.4256 GHz with every item of its
+locked limits met (runs 21 and 22), at the latency of revisions A to E
+and with 0.55 % SLVT; its project checks (floorplan, Vt mix against its
+own 5 % budget, clock gating, scan, reset, IR, clock tree with the leaf
+spread against its bound, spares, SRAM clock leads) pass, each with a test
+that fails it; its hand-off passes every check; cause 6 is corrected in the
+model step and the hand-off guard checks the parasitics (both after the
+release commit, run 23); the layouts of revisions A to E are unchanged.
+
+Open:
+
+- Hold is repaired with both corners and modes in one session, as in
+  revision D's flow, and not one corner a session; revision F has 4,573
+  hold cells against revision D's 1,646, since its cells stay LVT, and its
+  worst hold is +1.1 ps at FF, into an SRAM input.
+- The port registers pass sign-off's 35.07 ps port skew at 31.9 ps, and no
+  project check holds that bound before sign-off.
+- The leaf-spread bound rests on revision D's tree rather than on the skew
+  of connected registers, and the SRAM lead bound on the mean of the write
+  registers rather than the earliest; the SRAM clock step's constants were
+  not measured again on revision F.
+- The path tables hold the 3000 worst endpoints of each path group, so no
+  SRAM read path is in them.
+- The release run's models lack the input-arc correction; run 23 checked
+  revisions C to E with the corrected step but without the parasitics
+  guard. The correction holds for the constraints' driver alone.
+- The chip constraints of the hand-off keep the block's derates, which a
+  chip must not take over (integration notes, section 13).
+- `handoff:models` stays a `tool:` row: tried again on 2026-12-23, the
+  writer's clock-to-output and clock-tree arcs are the same with the
+  derates as without them (`runs/r21_revision_f.rst`, section 5).
+- Revision D's leakage goal (1.991 mW against 1.538 mW).
+- The design review's open rows (F3 to F7, F10, F13, F14, F16, V1 to V3,
+  V8, V9, I3, I4) stand as listed there.
 
 ## Release 1.4
 
@@ -536,18 +697,20 @@ the ASAP7 platform of the open flow. `build/` is a link to a folder under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and check-script tests, sign-off's lock, design, bench and mutant checks (and lock, design and bench of revisions C and E, lock and design of revision D), synthesis, the flow through global placement, the early sign-off check, the equivalence proof, the floorplan and scan check, and revision D's placement with its spare check |
+| `make ci` | The test command: model and check-script tests, sign-off's lock, design, bench and mutant checks (and lock, design and bench of revisions C, E and F, lock and design of revision D, the mutants of revisions E and F), synthesis, the flow through global placement, the early sign-off check, the equivalence proof, the floorplan and scan check, and revision D's placement with its spare check |
 | `make finish views` | Every stage to GDS and the timing models, abstract, netlist, SPEF and SDC |
 | `make eco eco-views` | Revision B: the pin-move ECO on the finished revision A layout, and its views |
 | `make eco-c eco-c-views` | Revision C: the patched RTL, its synthesis, the functional ECO on the routed revision B layout, and its views |
 | `make bench-c checks-c eco-c-paths` | Revision C: its twelve testbench runs, its project checks, and the slack of its new paths |
 | `make layout-d views-d checks-d` | Revision D: every stage to GDS from revision C's netlist, its views, and its project checks |
 | `make bench-e eco-e views-e checks-e` | Revision E: its twelve testbench runs, the metal-only change on revision D's routed layout, its views, and its project checks |
+| `make bench-f layout-f views-f checks-f` | Revision F: its twelve testbench runs, every stage to GDS at 701.4 ps, its views, and its project checks |
+| `make paths-f-place paths-f-cts paths-f sram-clocks-f mutants-f` | Revision F: the worst path of each unit and stage with its class at placement, after the tree and finished, the SRAM clock leads, and the mutants of its RTL change |
 | `make eco-record-e e-net-slack mutants-e` | Revision E: the record of the spares, pins and ties of the change, the slack of every changed net, and the mutants of its RTL change |
 | `make analysis-c analysis-d sram-clocks-d spares-d` | Hold cells by class with their need, power by kind, SRAM clock leads, and the list of spare cells |
 | `make handoff check-handoff` | The hand-off folder of each revision with its manifest, and the check of its abstract and timing models (pins, signed layout, sign-off comparison, clock-tree arcs, chip context) |
 | `make check-handoff-probes` | The hand-off check of revision E on its models made wrong on purpose in six ways; each must fail the comparisons it aims at |
-| `make signoff` | The five revisions to GDS with their hand-off folders, the whole sign-off run of each (`SIGNOFF_FLAGS=--release` for the release bars), the project's own checks, the hand-off checks and the clock-group reports |
+| `make signoff` | The six revisions to GDS with their hand-off folders, the whole sign-off run of each (`SIGNOFF_FLAGS=--release` for the release bars), the project's own checks, the hand-off checks and the clock-group reports |
 | `make checks eco-checks` | The project's checks of the finished layouts |
 | `make clock-groups region-report unit-counts drc-windows` | Reports: slack by clock group, utilization and congestion by region, cells by unit, DRC windows judged |
 | `make bench` | The testbench on the RTL |
@@ -559,12 +722,13 @@ the ASAP7 platform of the open flow. `build/` is a link to a folder under
 | `doc/` | Specification, interface, physical design plan, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file (`rtl/files.f`), as released for revisions A and B |
 | `eco/` | Revision C: the RTL patch, its registers and its named paths; revision E: the RTL patch, the spare connections and scan joins |
-| `designs/` | The design descriptions of revisions C (also D) and E |
+| `designs/` | The design descriptions of revisions C (also D), E and F |
+| `variants/` | Revision F: its RTL patch on top of revision E's |
 | `model/` | Bit-exact reference model and its tests |
 | `tb/`, `tests/` | Testbench, case generator and generated cases |
 | `constraints/` | SDC by mode and revision |
 | `flow/`, `pins/` | Layout stages and pin-order files |
 | `scripts/` | The project's own checks and reports |
-| `signoff/` | Sign-off configurations, locked limits, revision B budgets |
+| `signoff/` | Sign-off configurations, locked limits (revision F's among them), revision B budgets |
 | `runs/` | Run table and run records |
 | `tools/` | Everything that names the tools, with their versions |
