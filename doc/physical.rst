@@ -930,3 +930,182 @@ hold cells, which the faster LVT cells need more of: 4,573 against
 revision D's 1,646. A trial with the move and a 15 ps repair margin gave
 +19.8 ps and 2,478 hold cells in the layout tool, but the move's own check
 ended 0.6 ps under its 25 ps floor, and the trial was not signed off.
+
+15 Revision G
+=============
+
+Revision G is revision F's function and speed grade with the clock of each
+SRAM gated by its own chip enable. It is laid out anew on revision F's
+outline, pins and floorplan, so a chip made for revision F takes it pin
+for pin. The specification adds two goals: at most 76.0 mW at SS on the
+bench workload, macro figures included, and at most 8,500 um2 of standard
+cells. The project adds two bounds of its own: at most 2,500 hold cells,
+and at least +5 ps of FF hold at the SRAMs' data and address pins in
+sign-off.
+
+Revision F reads 120.96 mW at sign-off, of which 95.59 mW are in the
+SRAMs: 40.0 mW of fixed macro figures, 1.8 mW of leakage and 53.8 mW of
+Liberty energy at the 14 clock pins, which switch on every cycle
+(2 x 1.345 pJ a cycle each at 1.4256 GHz). Each macro is accessed on few
+cycles, so most of that energy is spent by idle macros.
+
+15.1 SRAM Clock Gate
+--------------------
+
+Each SRAM wrapper holds one integrated clock gate (``u_clock_gate``, the
+block's clock-gate wrapper) between the wrapper's clock and the macro's
+clock pin. Its enable is the registered chip enable that the line store
+and the vector store already drive (``luma_bus_ce``, ``chroma_bus_ce``,
+``bank_ce``). The gate's latch samples it while the clock is low, so the
+macro's clock pulses in exactly the cycles in which the macro is read or
+written. The table below gives the gate by mode.
+
+==============  ================  ===================  ==============================
+Mode            Gate enable       Macro ``ce_in``      Macro clock
+==============  ================  ===================  ==============================
+Functional      ``ce``            ``ce``               Pulses when ``ce`` is high
+Scan shift      Open (``SE``)     Held low             Pulses at the shift clock
+==============  ================  ===================  ==============================
+
+In scan shift the gate's test enable is ``scan_en``, as for every clock
+gate of the block, so the gate is transparent to scan like the others and
+the clock checks see one structure in both modes. The array must never be
+written in shift, because the chains shift arbitrary values through the
+address and enable registers, and the chip enable stays held low by
+``scan_en`` in the wrapper, as in revisions A to F. The macros' clock pins
+then draw 14 x 2.69 pJ at 100 MHz, 3.8 mW in shift, which is less than a
+tenth of the functional figure of revision F.
+
+The macro model updates ``rd_out`` only on a clock edge. With the gate
+closed the read data holds the last word read, where revision F's macro
+clocked an undefined word on an idle cycle. The design reads ``rd_out``
+only in the cycle after a read, through the hold registers behind
+``luma_read_enable``, ``chroma_read_enable`` and ``bank_capture``, so
+both give the same data path. The equivalence of G's netlist with its RTL
+proves the gate as an enable.
+
+15.2 Placement and Timing of the Gate
+-------------------------------------
+
+The tree stage hangs each SRAM on the register tree through a leaf of its
+own (section 11.1). In revision G the gate takes that leaf's place. Before
+the tree is built the gate's clock pin is taken off its net, and after it
+the gate is sized to ``ICGx4``, connected to the feed of the tree buffer
+nearest the SRAM and placed beside that buffer. The SRAM clock step of
+section 11.1 then moves the gate to the feed whose arrival suits the
+SRAM's lead, as it moved revision F's leaf buffer. The wire out to the
+SRAM is driven by the gate, so it switches only with the macro's clock.
+
+The enable is launched by a register on the mean arrival and captured at
+the gate, which is clocked about a gate delay and the SRAM's lead earlier.
+At SS the budget is 701.4 ps less 25 ps of uncertainty, the lead
+(20 ps), the gate's delay (about 40 ps), its setup (about 35 ps) and the
+register's clock-to-output (about 60 ps), which leaves about 520 ps for
+the wire to the gate. The enable has no logic, and the longest move of
+the step is 120 um, about 60 ps of wire. No constraint is added, and the
+enable is timed as an ordinary clock-gating check.
+
+15.3 SRAM Clock Leads
+---------------------
+
+The clock step estimates an SRAM's arrival as the feed's arrival, a cell
+delay and 0.5 ps/um of wire. Revision F used revision D's constants, a
+20 ps lead and 40 ps for the buffer, which were never measured on F
+(design review F6 and V8). Revision G's first layout starts with the same
+constants for the gate and measures them: the gate's delay and the wire
+delay at SS come from the finished layout's SRAM clock report against the
+step's estimates, and the constants are set to those figures for the
+final layout.
+
+Revision F bounded each SRAM's lead against the mean of its write
+registers. Hold at an SRAM's inputs is set by its earliest write
+register, not by the mean (F5 and V1). Revision G's check bounds the lead
+of each SRAM over its earliest write register at FF. The lower bound is
+-10 ps, since a macro clocked after its earliest write register needs a
+delay cell on each such bit for its 50 ps input hold, and the upper bound
+stays 60 ps, the step's reach.
+
+15.4 Power Estimate
+-------------------
+
+A word holds 12 pixels. The luma store writes one word and reads six
+(rows y-3 to y+2) for every 12 pixels of a line on one bus shared by its
+8 macros. The chroma store writes one word and reads one for every 12
+samples. The vector banks hold two vectors a word, and a vector serves an
+8 x 8 block, so each output line reads one word for every 16 pixels, and
+each block row of 8 lines writes one word for every 16 pixels. The table
+below gives the macro clock edges per input pixel.
+
+=========  ========  =============  ================
+Store      Macros    Edges/pixel    Derivation
+=========  ========  =============  ================
+Luma       8         0.583          (1 + 6) / 12
+Chroma     4         0.167          (1 + 1) / 12
+Vectors    2         0.070          1 / 16 + 1 / 128
+Total      14        0.820
+=========  ========  =============  ================
+
+At one pixel every clock the clock pins then draw 0.820 x 2.69 pJ x
+1.4256 GHz, 3.1 mW in place of 53.8 mW, and the SRAMs 40.0 + 1.8 + 3.1 =
+44.9 mW. Revision G's total is then about 120.96 - 95.59 + 44.9 = 70.3 mW,
+less the power of the hold cells that the hold plan below saves, against
+the goal of 76.0 mW. The bench workload has blanking and line ends, which
+lower the edges per clock and raise them per pixel through the partial
+words at each line's end. Revision G's own testbench counts the edges and
+prints them per pixel, and the figure is compared with this estimate.
+
+15.5 Hold Plan
+--------------
+
+Revision F's 4,573 hold cells are mostly on ``clk_pix`` paths between
+registers (3,052 cells at 2,123 ends), with 651 at the SRAMs' write data
+and 513 in the scan chains, by ``scripts/hold_classes.py`` on F's final
+netlist. Its flops' clock arrivals spread by 40.4 ps at FF, more than a
+scan flop's clock-to-output, so paths between flops on distant leaves need
+padding, and LVT cells, faster than revision D's RVT, need more of it.
+Revision F also repaired hold with both corners loaded in one session. The
+table below gives revision G's stages after routing.
+
+============  ==========  ======================================================
+Stage         Corners     Work
+============  ==========  ======================================================
+``vt-g``      SS and FF   Cells with slack move to RVT, down to a setup floor
+                          of 22 ps (the repair margin of 12 ps and 10 ps)
+``hold-g``    FF only     Hold repair with delay cells, 3 ps margin, 10 ps at
+                          the SRAMs' inputs
+``fix-g``     SS only     Setup repair to 12 ps and the slew and load limits
+============  ==========  ======================================================
+
+Sign-off read revision F's setup about 6 ps under the layout tool
+(section 14.3), so a repair margin of 12 ps keeps at least 6 ps at
+sign-off, and the move to RVT stops 10 ps above it. The hold stage loads
+the FF libraries alone, as sign-off times one corner at a time, and the
+SS stage checks and repairs setup after it. Hold at the SRAMs gets 7 ps
+more than the 3 ps margin by a raised hold uncertainty at the SRAMs'
+clock pins in the layout's constraints alone, because sign-off read
+revision F's worst FF hold into an SRAM 1.9 ps under the layout tool and
+the bound is +5 ps. The number of hold cells must stay at or under
+2,500, counted by ``scripts/hold_classes.py`` on the final netlist.
+
+15.6 Port Register Skew
+-----------------------
+
+Sign-off requires the registers of the port paths within 5 % of the period
+of the mean arrival, 35.07 ps. Sign-off read revision F's first layout
+7.3 ps later than the layout's own clock report, and its final layout at
+31.9 ps where the report gave 24.2 ps. The project's check of the port
+registers' row in the clock reports bounds them at 27.0 ps at SS and at
+FF, the limit less 8 ps, and runs before sign-off.
+
+15.7 FF Leaf Spread
+-------------------
+
+Revision F bounded the spread of the ``clk_pix`` flops' arrival at 45 ps
+at FF, above the smallest clock-to-output of a scan flop there (26.8 ps
+for ``SDFHx1`` LVT, falling, from its Liberty table at the smallest load
+and slew), so the bound allowed hops that need padding (V3). The spread
+covers all 11,662 flops, most pairs of which have no path between them,
+and its hold cost is what the hold repair pads. Revision G keeps 45 ps for
+the tree's balance and bounds the cost itself, by the 2,500 hold cells of
+section 15.5. A bound below 26.8 ps would call for a tree twice as tight
+as revisions D and F have had on this floorplan.
