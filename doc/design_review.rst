@@ -859,3 +859,116 @@ test or run that covers it.
        platform has one set of extraction rules, which the notes do not
        yet say (open).
      - The manifest of the release run's folder.
+   * - G1
+     - The extra hold margin at the SRAMs was set as a hold uncertainty on
+       the 14 SRAM clock pins. A pin's uncertainty replaces its clock's,
+       so setup at those pins lost its 25 ps in every stage that read the
+       constraints, and the finish stage wrote the pin values into the
+       hand-off constraints.
+     - High
+     - The pin uncertainty is set in the hold session alone, with the
+       clock's setup value beside the raised hold value
+       (``flow/variant_g.tcl``). No other stage and no hand-off file
+       carries it.
+     - The hold session's log line; ``grep uncertainty`` of the finished
+       layout's constraints, which list clocks only.
+   * - G2
+     - The hold session sees FF alone and the setup session SS alone, and
+       nothing judged both corners after the last repair, so setup repair
+       could shrink FF hold unseen.
+     - High
+     - ``make check-g-margins`` reads the finished layout's slack at both
+       corners and both modes, and fails under 15 ps of setup at SS or
+       3 ps of hold at any scene.
+     - ``check-g-margins`` on revision G's layout, and its failing case on
+       revision F's report with a bound of 20 ps.
+   * - G3
+     - The clock step took 40 ps for the SRAM's gate, the delay of
+       revision F's BUFx8 leaf. ``ICGx4`` is weaker, and its output slew
+       at SS reaches 80 to 115 ps on these wires.
+     - High
+     - The gate's delay and the wire's were measured on G's first layout
+       (``scripts/sram_gate_delays.tcl``): 50 ps and 0.36 ps/um from the
+       step's estimate to the finished arrival. Sign-off's clock slew check
+       passed with ``ICGx4`` on the first layout, so the cell stays.
+     - Run 24, section 2; sign-off ``clocks``.
+   * - G4
+     - The step aimed each SRAM at the clock's mean less 20 ps, while the
+       new check bounds its lead over its earliest write register. On
+       revision F the earliest register (``luma_wdata[7]``) is 23.6 ps
+       early at FF, so F's own layout would miss the bound.
+     - High
+     - The step aims each SRAM 15 ps ahead of the earliest register that
+       writes its data or address, found from the tree stage's timing
+       (``flow/sram_clocks.tcl``, reference ``earliest``).
+     - ``make sram-clocks-g check-g-sram-leads``.
+   * - G5
+     - The bound of 2,500 hold cells had only F's RVT trial (2,478) as
+       evidence, and the extra SRAM margin adds padding.
+     - Medium
+     - The first layout of the hold plan needed 1,932 cells, and the
+       check bounds every layout.
+     - ``make check-g-hold-cells``.
+   * - G6
+     - The area goal rests on the hold cells, and nothing checked area
+       before sign-off.
+     - Medium
+     - ``scripts/check_cell_area.py`` sums the standard cells of the DEF,
+       taps and fill aside. It reads revision F's layout at 8,607.9 um2,
+       sign-off's figure, and fails it against 8,500.
+     - ``make check-g-area``.
+   * - G7
+     - The port-skew check's 27.0 ps left 0.4 ps beyond the largest offset
+       seen (7.7 ps on revision F), and sign-off's mean differs from the
+       report's.
+     - Medium
+     - The bound is 25.0 ps, 10 ps under sign-off's limit.
+     - ``make check-g-clocks``.
+   * - G8
+     - The plan gave sign-off's setup offset as about 6 ps under the
+       layout tool. Revision F's final layout read 3.4 ps better at
+       sign-off, and only one trial read 4.8 ps worse. The SRAM hold
+       offset was 2.9 ps, not 1.9 ps.
+     - Medium
+     - Section 15.5 now gives the offsets measured on revision F and on
+       G's first layout (13.3 ps worse on a path of long wires), and sets
+       the setup margin from the latter.
+     - Run 24, section 1.
+   * - G9
+     - Nothing tested the gate in scan shift. The mutant that ties the
+       gate's test enable low survived every run, and the chip enable
+       alone keeps the array unwritten in shift.
+     - Low
+     - A wrapper testbench of revision G (``tb/sram_wrapper_tb.sv``)
+       shifts with the chip and write enables driven high and checks that
+       the macro clock pulses and no word changes. The gate stays open in
+       shift, as every gate of the block is.
+     - ``make bench-g-wrapper``; ``mutants-g``.
+   * - G10
+     - Section 15.1 claimed the equivalence check proves the gate as an
+       enable against revision F, but both netlists compared hold the
+       gate. The macro model also no longer drives ``rd_out`` to X on
+       idle cycles, so a stale read would pass unseen.
+     - Low
+     - The text now says what equivalence proves. The gate check of G's
+       testbench requires a macro read edge in the cycle before each load
+       of a hold register.
+     - ``tb/sram_gate_check.sv``; the mutant that delays a hold register's
+       enable.
+   * - G11
+     - The enable budget of section 15.2 took the gate a gate delay and a
+       lead before the registers, and 35 ps of setup. The gate hangs on
+       an upper tree buffer, about 108 ps early, and its setup at SS is
+       44 to 60 ps.
+     - Low
+     - Section 15.2 corrected. The budget is still about 450 ps, and the
+       enable's hold is met by the same early clock.
+     - Document change; sign-off ``slack`` (clock-gating checks).
+   * - G12
+     - Section 15.7 said a bound under 26.8 ps needs a tree twice as
+       tight. Revision F's 40.4 ps is 1.5 times the bound, and the hold
+       bound mixes padding of every kind.
+     - Low
+     - Section 15.7 corrected, and the hold cells are reported by class,
+       ``clk_pix`` to ``clk_pix`` among them.
+     - ``make check-g-hold-cells``.

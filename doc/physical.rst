@@ -981,8 +981,11 @@ closed the read data holds the last word read, where revision F's macro
 clocked an undefined word on an idle cycle. The design reads ``rd_out``
 only in the cycle after a read, through the hold registers behind
 ``luma_read_enable``, ``chroma_read_enable`` and ``bank_capture``, so
-both give the same data path. The equivalence of G's netlist with its RTL
-proves the gate as an enable.
+both give the same data path. Revision G's testbench checks that every load
+of a hold register follows a read edge of its macro in the cycle before,
+since a stale word would no longer be undefined. The equivalence check
+compares G's netlist with G's RTL, both with the gate, and proves the gate
+as an enable of the macro's clock.
 
 15.2 Placement and Timing of the Gate
 -------------------------------------
@@ -996,14 +999,14 @@ section 11.1 then moves the gate to the feed whose arrival suits the
 SRAM's lead, as it moved revision F's leaf buffer. The wire out to the
 SRAM is driven by the gate, so it switches only with the macro's clock.
 
-The enable is launched by a register on the mean arrival and captured at
-the gate, which is clocked about a gate delay and the SRAM's lead earlier.
-At SS the budget is 701.4 ps less 25 ps of uncertainty, the lead
-(20 ps), the gate's delay (about 40 ps), its setup (about 35 ps) and the
-register's clock-to-output (about 60 ps), which leaves about 520 ps for
-the wire to the gate. The enable has no logic, and the longest move of
-the step is 120 um, about 60 ps of wire. No constraint is added, and the
-enable is timed as an ordinary clock-gating check.
+The enable is launched by a register near the mean arrival and captured at
+the gate, which hangs on an upper tree buffer and is clocked about 110 ps
+earlier at SS. The budget is then 701.4 ps less 25 ps of uncertainty, the
+110 ps, the gate's setup (44 to 60 ps at SS) and the register's
+clock-to-output (about 60 ps), which leaves about 450 ps for the wire from
+the register to the gate, up to 120 um away. The same early clock meets the
+enable's hold. No constraint is added, and the enable is timed as an
+ordinary clock-gating check.
 
 15.3 SRAM Clock Leads
 ---------------------
@@ -1011,19 +1014,27 @@ enable is timed as an ordinary clock-gating check.
 The clock step estimates an SRAM's arrival as the feed's arrival, a cell
 delay and 0.5 ps/um of wire. Revision F used revision D's constants, a
 20 ps lead and 40 ps for the buffer, which were never measured on F
-(design review F6 and V8). Revision G's first layout starts with the same
-constants for the gate and measures them: the gate's delay and the wire
-delay at SS come from the finished layout's SRAM clock report against the
-step's estimates, and the constants are set to those figures for the
-final layout.
+(design review F6 and V8). Revision G's first layout started with the same
+constants for the gate, and ``scripts/sram_gate_delays.tcl`` measured the
+gate and its wire on the finished layout at SS: 61.6 ps and 0.38 ps/um
+from the gate's clock pin to the SRAM. Against the feed arrivals that the
+step reads at the tree stage, which come out later than the routed ones,
+the finished arrivals fit 50 ps and 0.36 ps/um, and those are the step's
+constants for revision G. Three gates of the first layout stood 33 um from
+the feed that the step chose, since the legalizer kept them in their
+module's region, and the step now takes each gate out of its region when
+it moves it.
 
-Revision F bounded each SRAM's lead against the mean of its write
-registers. Hold at an SRAM's inputs is set by its earliest write
-register, not by the mean (F5 and V1). Revision G's check bounds the lead
-of each SRAM over its earliest write register at FF. The lower bound is
--10 ps, since a macro clocked after its earliest write register needs a
-delay cell on each such bit for its 50 ps input hold, and the upper bound
-stays 60 ps, the step's reach.
+Revision F aimed each SRAM 20 ps ahead of the clock's mean and bounded its
+lead against the mean of its write registers. Hold at an SRAM's inputs is
+set by its earliest write register, not by the mean (F5 and V1), and on
+revision F that register came 23.6 ps early at FF. Revision G's step aims
+each SRAM 15 ps ahead of the earliest register that writes its data or
+address, found from the tree stage's timing, and its check bounds the lead
+of each SRAM over that register at SS and at FF, both as late arrivals.
+The lower bound is -10 ps, since a macro clocked after its earliest write
+register needs a delay cell on each such bit for its 50 ps input hold,
+and the upper bound stays 60 ps, the step's reach.
 
 15.4 Power Estimate
 -------------------
@@ -1036,23 +1047,26 @@ samples. The vector banks hold two vectors a word, and a vector serves an
 each block row of 8 lines writes one word for every 16 pixels. The table
 below gives the macro clock edges per input pixel.
 
-=========  ========  =============  ================
-Store      Macros    Edges/pixel    Derivation
-=========  ========  =============  ================
-Luma       8         0.583          (1 + 6) / 12
-Chroma     4         0.167          (1 + 1) / 12
-Vectors    2         0.070          1 / 16 + 1 / 128
-Total      14        0.820
-=========  ========  =============  ================
+=========  ========  =============  ==================  ===============
+Store      Macros    Edges/pixel    Derivation          Bench workload
+=========  ========  =============  ==================  ===============
+Luma       8         0.583          (1 + 6) / 12        0.583
+Chroma     4         0.167          (1 + 1) / 12        0.167
+Vectors    2         0.070          1 / 16 + 1 / 128    0.060
+Total      14        0.820                              0.810
+=========  ========  =============  ==================  ===============
 
 At one pixel every clock the clock pins then draw 0.820 x 2.69 pJ x
 1.4256 GHz, 3.1 mW in place of 53.8 mW, and the SRAMs 40.0 + 1.8 + 3.1 =
 44.9 mW. Revision G's total is then about 120.96 - 95.59 + 44.9 = 70.3 mW,
 less the power of the hold cells that the hold plan below saves, against
 the goal of 76.0 mW. The bench workload has blanking and line ends, which
-lower the edges per clock and raise them per pixel through the partial
-words at each line's end. Revision G's own testbench counts the edges and
-prints them per pixel, and the figure is compared with this estimate.
+lower the edges per clock. Revision G's own testbench counts the edges and
+prints them per pixel (``FIGURE sram_clock_edges_per_pixel``), the last
+column of the table for the ``g_workload`` run. Its frames are 96 pixels
+wide, so the vector banks, which read a word for every two blocks and hold
+a line's first pair in a register, give 0.060; at 3840 pixels
+(``g_full_width``) they give 0.069.
 
 15.5 Hold Plan
 --------------
@@ -1070,22 +1084,28 @@ table below gives revision G's stages after routing.
 Stage         Corners     Work
 ============  ==========  ======================================================
 ``vt-g``      SS and FF   Cells with slack move to RVT, down to a setup floor
-                          of 22 ps (the repair margin of 12 ps and 10 ps)
+                          of 30 ps (the repair margin of 20 ps and 10 ps)
 ``hold-g``    FF only     Hold repair with delay cells, 3 ps margin, 10 ps at
                           the SRAMs' inputs
-``fix-g``     SS only     Setup repair to 12 ps and the slew and load limits
+``fix-g``     SS only     Setup repair to 20 ps and the slew and load limits
 ============  ==========  ======================================================
 
-Sign-off read revision F's setup about 6 ps under the layout tool
-(section 14.3), so a repair margin of 12 ps keeps at least 6 ps at
-sign-off, and the move to RVT stops 10 ps above it. The hold stage loads
-the FF libraries alone, as sign-off times one corner at a time, and the
-SS stage checks and repairs setup after it. Hold at the SRAMs gets 7 ps
-more than the 3 ps margin by a raised hold uncertainty at the SRAMs'
-clock pins in the layout's constraints alone, because sign-off read
-revision F's worst FF hold into an SRAM 1.9 ps under the layout tool and
-the bound is +5 ps. The number of hold cells must stay at or under
-2,500, counted by ``scripts/hold_classes.py`` on the final netlist.
+Sign-off's setup against the layout tool's has no settled sign. Revision
+F's final layout read +19.5 ps in the layout tool and +22.9 ps at
+sign-off, and one trial read +6.8 and +2.0 ps. G's first layout read
++12.2 ps in the layout tool and -1.1 ps at sign-off, on a path of long
+wires whose extracted loads were 4 to 11 % larger at sign-off. The repair
+margin is therefore 20 ps, and the move to RVT stops 10 ps above it. The
+hold stage loads the FF libraries alone, as sign-off times one corner at
+a time, and the SS stage checks and repairs setup after it. Both corners
+of the finished layout are then checked against 15 ps of setup and 3 ps of
+hold (``make check-g-margins``). Hold at the SRAMs gets 7 ps more than the
+3 ps margin, in the hold stage alone, by a raised hold uncertainty at the
+SRAMs' clock pins, set together with the clock's own setup uncertainty
+because a pin's uncertainty replaces its clock's. Sign-off read revision
+F's worst FF hold into an SRAM 2.9 ps under the layout tool, and the bound
+is +5 ps. The number of hold cells must stay at or under 2,500, counted by
+``scripts/hold_classes.py`` on the final netlist.
 
 15.6 Port Register Skew
 -----------------------
@@ -1093,9 +1113,11 @@ the bound is +5 ps. The number of hold cells must stay at or under
 Sign-off requires the registers of the port paths within 5 % of the period
 of the mean arrival, 35.07 ps. Sign-off read revision F's first layout
 7.3 ps later than the layout's own clock report, and its final layout at
-31.9 ps where the report gave 24.2 ps. The project's check of the port
-registers' row in the clock reports bounds them at 27.0 ps at SS and at
-FF, the limit less 8 ps, and runs before sign-off.
+31.9 ps where the report gave 24.2 ps. Sign-off also takes its own mean
+(271.9 ps at SS on revision F, against the report's 269.1 ps). The
+project's check of the port registers' row in the clock reports bounds
+them at 25.0 ps from the flops' mean at SS and at FF, the limit less
+10 ps, and runs before sign-off.
 
 15.7 FF Leaf Spread
 -------------------
@@ -1107,5 +1129,7 @@ and slew), so the bound allowed hops that need padding (V3). The spread
 covers all 11,662 flops, most pairs of which have no path between them,
 and its hold cost is what the hold repair pads. Revision G keeps 45 ps for
 the tree's balance and bounds the cost itself, by the 2,500 hold cells of
-section 15.5. A bound below 26.8 ps would call for a tree twice as tight
-as revisions D and F have had on this floorplan.
+section 15.5, which are reported by class with the ``clk_pix`` to
+``clk_pix`` class apart (3,052 cells on revision F). A bound below 26.8 ps
+would call for a tree 1.5 times as tight as revision F's. The move to RVT
+also lengthens the flops' clock-to-output before hold is repaired.
