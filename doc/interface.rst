@@ -18,7 +18,7 @@ the south edge, in the same order.
 =====================  ===  =====  =========  =====================  ===========================================
 Port                   Dir  Width  Clock      Edge                   Function
 =====================  ===  =====  =========  =====================  ===========================================
-``clk_pix``            in   1                 south                  Pixel clock, 1.188 GHz (revision F 1.4256 GHz)
+``clk_pix``            in   1                 south                  Pixel clock, 1.188 GHz (revisions F, G 1.4256 GHz)
 ``clk_reg``            in   1                 south                  Register clock, ``clk_pix`` / 2
 ``rst_pix_n``          in   1      async      south                  Pixel-domain reset, active low
 ``rst_reg_n``          in   1      async      north                  Register-domain and AXI reset, active low
@@ -164,8 +164,8 @@ Address  Name         Access  Field        Reset       Meaning
 0x004    ``INFO``     RO      [3:0] TAPS   N           Tap count
                               [15:8]       L           Pipeline latency in clocks
                               LATENCY
-                              [23:16]      0x45, 0x46  Layout revision, the letter E or F (revisions E
-                              REVISION                 and F; 0 in revisions A to D)
+                              [23:16]      0x45 to     Layout revision, the letter E, F or G (revisions
+                              REVISION     0x47        E to G; 0 in revisions A to D)
 0x008    ``CTRL``     RW      [0] ENABLE   0           S: 1 filters luma, 0 passes it unchanged
 0x00C    ``WIDTH``    RW      [11:0]       3840        S: active width, multiple of 24, 24 to 3840
 0x010    ``HEIGHT``   RW      [11:0]       2160        S: active height, multiple of 8, 8 to 4088
@@ -219,6 +219,13 @@ Ports                  Clock         Revision B   Revision F
 ``mv_*``               ``clk_pix``   380 ps       317 ps
 ``s_axi_*``            ``clk_reg``   760 ps       633 ps
 =====================  ============  ===========  ===========
+
+Revision G is revision F with the clock of each SRAM gated by the SRAM's
+own chip enable: the same function, registers, ports, clocks and external
+delays. ``INFO.REVISION`` reads 0x47, the letter G, and ``INFO.LATENCY``
+reads 25. The video output of revision G equals that of revision F for
+every input and register setting, and a chip made for revision F takes
+revision G pin for pin.
 
 ``STATUS`` bits are set by the pixel domain and cleared by writing 1. A
 clear takes effect within two ``clk_pix`` periods of its handshake edge. The

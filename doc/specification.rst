@@ -20,7 +20,9 @@ processes one pixel per clock at 1.188 GHz and emits each pixel three input
 line periods plus a fixed pipeline latency of at most 40 clocks after it
 entered. Revision F, the 4K144 speed grade, runs the same function at
 1.4256 GHz (4400 x 2250 pixels at 144 frames per second) with the same
-latency of three lines plus 25 clocks.
+latency of three lines plus 25 clocks. Revision G is revision F with the
+clock of each line-store and vector-bank memory gated by its chip enable,
+for lower power, and the same function, speed and latency.
 
 The block is one level, top module ``mcif``. Its ports, registers and reset
 behaviour are given in the interface specification. This document gives the
