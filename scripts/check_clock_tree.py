@@ -91,6 +91,8 @@ def main():
     parser.add_argument("--srams", type=int, default=14, help="SRAM clock pins on clk_pix")
     parser.add_argument("--leaf-spread", nargs="*", default=[], metavar="CORNER=PS",
                         help="bound on the spread of the clk_pix flops' arrival at a corner")
+    parser.add_argument("--port-skew", type=float, metavar="PS",
+                        help="bound on the port registers' arrival against the clk_pix flops' mean")
     arguments = parser.parse_args()
 
     spread_bounds = {}
@@ -158,6 +160,20 @@ def main():
             if spread > bound:
                 failures += 1
             print(f"{'':<8} clk_pix flop leaf spread {spread:.1f} ps, bound {bound:.1f} ps   {verdict}")
+        if arguments.port_skew is not None:
+            ports = rows.get(("clk_pix", "ports"))
+            if ports is None:
+                print(f"FAIL  {corner}: no row of the port registers")
+                failures += 1
+            else:
+                early = ports["min"] - pix
+                late = ports["max"] - pix
+                worst = max(-early, late)
+                verdict = "ok" if worst <= arguments.port_skew else "FAIL"
+                if worst > arguments.port_skew:
+                    failures += 1
+                print(f"{'':<8} port registers {early:+.1f} to {late:+.1f} ps from the flops' mean, "
+                      f"bound {arguments.port_skew:.1f} ps   {verdict}")
         skews = corners[corner]["skews"]
         if len(skews) != 4:
             print(f"FAIL  {corner}: {len(skews)} skew figures, 4 expected")

@@ -7,17 +7,20 @@ import argparse
 import re
 import sys
 
-HEADER = re.compile(r"^SRAM \((\w+)\)\s+clock\s+registers\s+lead\s+mean lead$")
-ROW = re.compile(r"^(\S+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)$")
+HEADER = re.compile(r"^SRAM \((\w+)\)\s+clock\s+registers\s+lead\s+mean lead(\s+earliest\s+early lead)?$")
+NUMBER = r"\s+(-?\d+\.\d+)"
+ROW = re.compile(r"^(\S+)" + NUMBER * 4 + "$")
+EARLY_ROW = re.compile(r"^(\S+)" + NUMBER * 6 + "$")
 
 
 class ReportError(Exception):
     pass
 
 
-def read_report(path):
+def read_report(path, column="lead"):
     tables = {}
     corner = None
+    pattern = ROW
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             text = line.rstrip("\n")
@@ -29,13 +32,16 @@ def read_report(path):
                 if corner in tables:
                     raise ReportError(f"{path}:{number}: corner {corner} reported twice")
                 tables[corner] = {}
+                pattern = EARLY_ROW if header.group(2) else ROW
+                if column == "early" and pattern is ROW:
+                    raise ReportError(f"{path}:{number}: the report has no early lead")
                 continue
-            row = ROW.match(text)
+            row = pattern.match(text)
             if row is None or corner is None:
                 raise ReportError(f"{path}:{number}: cannot read '{text}'")
             if row.group(1) in tables[corner]:
                 raise ReportError(f"{path}:{number}: {row.group(1)} listed twice")
-            tables[corner][row.group(1)] = float(row.group(4))
+            tables[corner][row.group(1)] = float(row.group(7 if column == "early" else 4))
     if not tables:
         raise ReportError(f"{path}: no SRAM table")
     return tables
@@ -48,12 +54,15 @@ def main():
     parser.add_argument("--srams", type=int, default=14)
     parser.add_argument("--min-lead", type=float, required=True, help="ps")
     parser.add_argument("--max-lead", type=float, required=True, help="ps")
+    parser.add_argument("--against", choices=["mean", "earliest"], default="mean",
+                        help="the write registers' mean or their earliest register")
     arguments = parser.parse_args()
+    column = "early" if arguments.against == "earliest" else "lead"
 
     tables = {}
     try:
         for path in arguments.reports:
-            for corner, rows in read_report(path).items():
+            for corner, rows in read_report(path, column).items():
                 if corner in tables:
                     raise ReportError(f"{path}: corner {corner} is in another report too")
                 tables[corner] = rows

@@ -462,6 +462,7 @@ def main(argv=None):
                         help="hold margin in ps; an end needs delay while its need exceeds minus this")
     parser.add_argument("--power", default=None, help="sign-off's power by instance (instances.tsv)")
     parser.add_argument("--delays", default=None, help="hold cell delays by master from hold_timing.tcl")
+    parser.add_argument("--max-cells", type=int, default=None, help="bound on the hold cells, for a check")
     arguments = parser.parse_args(argv)
 
     lefs = arguments.lef if arguments.lef is not None else default_lefs()
@@ -637,6 +638,11 @@ def main(argv=None):
                 stream.write(f"{display(cell.name)}\t{cell.master}\t{resolved[cell.name]}\t"
                              f"{len(cell_ends[cell.name])}\n")
         print(f"wrote {arguments.cells}")
+    if arguments.max_cells is not None:
+        good = total <= arguments.max_cells
+        print(f"hold cells {total}, bound {arguments.max_cells}   {'ok' if good else 'FAIL'}")
+        print("PASS" if good else "FAIL")
+        return 0 if good else 1
     return 0
 
 

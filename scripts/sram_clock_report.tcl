@@ -31,9 +31,19 @@ set_propagated_clock [all_clocks]
 # Late arrival of the rising edge at the SRAM's clock pin, and the mean late
 # arrival at the registers that start its input paths. A positive lead
 # clocks the SRAM first, which eases hold at its inputs.
+# With EARLIEST=1 the arrival at the earliest register of the write data and
+# address is added, with the SRAM's lead over it, since hold at an input is
+# set by its earliest launch and not by the mean. Both are late arrivals, as
+# in the lead over the mean and in the clock step's estimates.
+set earliest [expr {[info exists ::env(EARLIEST)] && $::env(EARLIEST) eq "1"}]
 set mean [mean_clock_arrival clk_pix]
 set report [open $::env(REPORT) w]
-puts $report [format "%-40s %10s %12s %10s %10s" "SRAM ($corner)" "clock" "registers" "lead" "mean lead"]
+if {$earliest} {
+    puts $report [format "%-40s %10s %12s %10s %10s %10s %10s" "SRAM ($corner)" "clock" "registers" "lead" \
+        "mean lead" "earliest" "early lead"]
+} else {
+    puts $report [format "%-40s %10s %12s %10s %10s" "SRAM ($corner)" "clock" "registers" "lead" "mean lead"]
+}
 set count 0
 set srams {}
 foreach cell [get_cells -hierarchical *u_ram.u_ram] {
@@ -56,8 +66,29 @@ foreach entry [lsort -index 0 $srams] {
         error "sram clock report: no register starts a path into $inst"
     }
     set registers [expr {[tcl::mathop::+ {*}$starts] / [llength $starts]}]
-    puts $report [format "%-40s %10.1f %12.1f %10.1f %10.1f" $inst $clock $registers \
-        [expr {$registers - $clock}] [expr {$mean - $clock}]]
+    if {!$earliest} {
+        puts $report [format "%-40s %10.1f %12.1f %10.1f %10.1f" $inst $clock $registers \
+            [expr {$registers - $clock}] [expr {$mean - $clock}]]
+        incr count
+        continue
+    }
+
+    set first ""
+    foreach path [find_timing_paths -path_delay min \
+                      -through [get_pins -of_objects $cell -filter "name =~ wd_in* || name =~ addr_in*"] \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        if {[get_property $start is_port]} {
+            continue
+        }
+        set pin [get_pins -of_objects [get_cells -of_objects $start] -filter "name == CLK"]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$first eq "" || $arrival < $first} {
+            set first $arrival
+        }
+    }
+    puts $report [format "%-40s %10.1f %12.1f %10.1f %10.1f %10.1f %10.1f" $inst $clock $registers \
+        [expr {$registers - $clock}] [expr {$mean - $clock}] $first [expr {$first - $clock}]]
     incr count
 }
 close $report

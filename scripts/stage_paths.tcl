@@ -35,3 +35,21 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 
 report_checks -path_delay max -group_path_count $::env(COUNT) -endpoint_path_count 1 \
     -unique_paths_to_endpoint -fields {input_pin fanout cap} -digits 1 > $::env(REPORT)
+
+# SRAM reads
+# The worst endpoints above leave out the reads, whose paths start at the
+# macros' clock pins, so SRAM_REPORT takes the worst path from each macro to
+# each endpoint it reaches.
+if {[info exists ::env(SRAM_REPORT)] && $::env(SRAM_REPORT) ne ""} {
+    set srams {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend srams [sta::find_pin "[$inst getName]/clk"]
+        }
+    }
+    if {[llength $srams] != 14} {
+        error "stage paths: [llength $srams] SRAMs, 14 expected"
+    }
+    report_checks -path_delay max -from $srams -group_path_count $::env(COUNT) -endpoint_path_count 1 \
+        -unique_paths_to_endpoint -fields {input_pin fanout cap} -digits 1 > $::env(SRAM_REPORT)
+}

@@ -654,3 +654,107 @@ def test_port_net_caps(tmp_path, environment):
     assert fails(run("port_net_caps.py", ["none.spef"], environment, tmp_path))
     (tmp_path / "unitless.spef").write_text(spef([("vi_data[0]", 0.0185, True)]).replace("*C_UNIT 1 PF\n", ""))
     assert fails(run("port_net_caps.py", ["unitless.spef"], environment, tmp_path))
+
+
+# ----------------------------------------------------------------------------
+# Revision G's bounds
+# ----------------------------------------------------------------------------
+
+def test_clock_tree_port_skew_bound(tmp_path, environment):
+    ports = "clk_pix    ports         73    255.3    272.5    {late:.1f}     38.0    238.2    313.5"
+    slow = clock_report("slow", 267.3, 255.9).replace(
+        "clk_pix    SRAMs", ports.format(late=291.3) + "\nclk_pix    SRAMs")
+    fast = clock_report("fast", 156.8, 153.7).replace(
+        "clk_pix    SRAMs", ports.format(late=170.0) + "\nclk_pix    SRAMs")
+    reports = write_clock_reports(tmp_path, slow, fast)
+    assert passes(run("check_clock_tree.py", reports + ["--port-skew", "25"], environment, tmp_path))
+    outcome = run("check_clock_tree.py", reports + ["--port-skew", "20"], environment, tmp_path)
+    assert fails(outcome), outcome
+    assert any("+24.0 ps from the flops' mean, bound 20.0 ps   FAIL" in line for line in outcome[1])
+    plain = write_clock_reports(tmp_path, clock_report("slow", 267.3, 255.9), clock_report("fast", 156.8, 153.7))
+    assert fails(run("check_clock_tree.py", plain + ["--port-skew", "25"], environment, tmp_path))
+
+
+def early_sram_report(corner, early_leads):
+    lines = [f"{'SRAM (' + corner + ')':<40} {'clock':>10} {'registers':>12} {'lead':>10} {'mean lead':>10}"
+             f" {'earliest':>10} {'early lead':>10}"]
+    for index, lead in enumerate(early_leads):
+        lines.append(f"{'u_ram_' + str(index):<40} {250.0:10.1f} {280.0:12.1f} {30.0:10.1f} {20.0:10.1f}"
+                     f" {250.0 + lead:10.1f} {lead:10.1f}")
+    return "\n".join(lines) + "\n"
+
+
+def test_sram_leads_against_the_earliest_register(tmp_path, environment):
+    (tmp_path / "slow.rpt").write_text(early_sram_report("slow", [10.0] * 14))
+    (tmp_path / "fast.rpt").write_text(early_sram_report("fast", [5.0] * 13 + [-9.0]))
+    bounds = ["--min-lead", "-10", "--max-lead", "60", "--against", "earliest"]
+    assert passes(run("check_sram_leads.py", ["slow.rpt", "fast.rpt"] + bounds, environment, tmp_path))
+    (tmp_path / "early.rpt").write_text(early_sram_report("fast", [5.0] * 13 + [-15.0]))
+    outcome = run("check_sram_leads.py", ["slow.rpt", "early.rpt"] + bounds, environment, tmp_path)
+    assert fails(outcome), outcome
+    assert any("-15.0 ps   FAIL" in line for line in outcome[1])
+    (tmp_path / "mean.rpt").write_text(sram_report("fast", [5.0] * 14))
+    assert fails(run("check_sram_leads.py", ["slow.rpt", "mean.rpt"] + bounds, environment, tmp_path))
+
+
+def stage_report(func_slow=19.5, func_fast_hold=4.0, rows=None):
+    lines = ["instances, macros and fill aside     58171", "",
+             "scene          WNS (ps)   TNS (ps)  hold (ps)",
+             f"func_slow      {func_slow:8.1f}        0.0       24.8",
+             f"func_fast         199.4        0.0   {func_fast_hold:8.1f}"]
+    lines += rows if rows is not None else ["shift_slow        767.5        0.0       24.8",
+                                            "shift_fast        804.9        0.0        4.0"]
+    return "\n".join(lines + ["", "fill cells                           137843"]) + "\n"
+
+
+def test_margins(tmp_path, environment):
+    bounds = ["--setup-min", "15", "--hold-min", "3"]
+    (tmp_path / "good.rpt").write_text(stage_report())
+    assert passes(run("check_margins.py", ["good.rpt"] + bounds, environment, tmp_path))
+    (tmp_path / "setup.rpt").write_text(stage_report(func_slow=12.2))
+    assert fails(run("check_margins.py", ["setup.rpt"] + bounds, environment, tmp_path))
+    (tmp_path / "hold.rpt").write_text(stage_report(func_fast_hold=1.1))
+    assert fails(run("check_margins.py", ["hold.rpt"] + bounds, environment, tmp_path))
+    (tmp_path / "short.rpt").write_text(stage_report(rows=["shift_slow        767.5        0.0       24.8"]))
+    assert fails(run("check_margins.py", ["short.rpt"] + bounds, environment, tmp_path))
+    (tmp_path / "bad.rpt").write_text(stage_report(rows=["shift_slow        767.5        0.0       x"]))
+    assert fails(run("check_margins.py", ["bad.rpt"] + bounds, environment, tmp_path))
+
+
+def area_layout(folder, hold_cells):
+    (folder / "cells.lef").write_text(
+        "MACRO BUFx2_ASAP7_75t_L\n  SIZE 0.27 BY 0.27 ;\nEND BUFx2_ASAP7_75t_L\n"
+        "MACRO TAPCELL_ASAP7_75t_L\n  SIZE 0.108 BY 0.27 ;\nEND TAPCELL_ASAP7_75t_L\n")
+    lines = ["VERSION 5.8 ;", f"COMPONENTS {hold_cells + 1} ;"]
+    lines += [f"    - hold{index} BUFx2_ASAP7_75t_L + PLACED ( 0 0 ) N ;" for index in range(hold_cells)]
+    lines += ["    - TAP_1 TAPCELL_ASAP7_75t_L + FIXED ( 0 0 ) N ;", "END COMPONENTS", "END DESIGN"]
+    (folder / "layout.def").write_text("\n".join(lines) + "\n")
+
+
+def test_cell_area(tmp_path, environment):
+    area_layout(tmp_path, 100)
+    arguments = ["layout.def", "--lef", "cells.lef", "--max-area"]
+    assert passes(run("check_cell_area.py", arguments + ["7.3"], environment, tmp_path))
+    outcome = run("check_cell_area.py", arguments + ["7.2"], environment, tmp_path)
+    assert fails(outcome), outcome
+    (tmp_path / "layout.def").write_text("COMPONENTS 1 ;\n    - a INVx1_ASAP7_75t_L + PLACED ( 0 0 ) N ;\n"
+                                         "END COMPONENTS\n")
+    assert fails(run("check_cell_area.py", arguments + ["7.3"], environment, tmp_path))
+
+
+def hold_netlist(cells):
+    lines = ["module mcif (clk_pix, d, q);", "  input clk_pix;", "  input d;", "  output q;",
+             "  wire launch, " + ", ".join(f"pad{k}" for k in range(cells + 1)) + ";",
+             flop("u_launch", "clk_pix", "d", "pad0")]
+    for k in range(cells):
+        lines.append(f"  HB1xp67_ASAP7_75t_L hold{k + 1} (.A(pad{k}), .Y(pad{k + 1}));")
+    lines += [flop("u_capture", "clk_pix", f"pad{cells}", "q"), "endmodule"]
+    return "\n".join(lines) + "\n"
+
+
+def test_hold_cell_bound(tmp_path, environment):
+    (tmp_path / "hold.v").write_text(hold_netlist(3))
+    assert passes(run("hold_classes.py", ["hold.v", "--max-cells", "3"], environment, tmp_path))
+    outcome = run("hold_classes.py", ["hold.v", "--max-cells", "2"], environment, tmp_path)
+    assert fails(outcome), outcome
+    assert any("hold cells 3, bound 2   FAIL" in line for line in outcome[1])
