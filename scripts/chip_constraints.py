@@ -41,6 +41,11 @@ def convert(text, mean):
     for line in text.replace("\\\n", " ").split("\n"):
         if re.match(r"^\s*current_design\s", line):
             continue
+
+        # The model's arcs carry the block's derates already, and a chip
+        # derates with its own figures, so the block's are left out.
+        if line.strip().startswith("set_timing_derate"):
+            continue
         delay = DELAY.match(line)
         if delay:
             command, value, rest = delay.groups()
@@ -81,7 +86,8 @@ def main(argv=None):
     note = (f"# Written by scripts/chip_constraints.py from {os.path.basename(args.sdc)} and "
             f"{os.path.basename(args.arrival)}.\n"
             f"# External delays count from the chip's clock at the block's pins: each moved by the mean\n"
-            f"# clock arrival at the block's registers ({arrivals}), without reference pins.\n")
+            f"# clock arrival at the block's registers ({arrivals}), without reference pins.\n"
+            f"# The block's timing derates are left out: the chip applies its own.\n")
     with open(args.out, "w") as stream:
         stream.write(note + text + ("" if text.endswith("\n") else "\n"))
     print(f"chip_constraints: {args.out}: {moved} external delays moved")

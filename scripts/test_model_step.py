@@ -382,6 +382,16 @@ def test_chip_constraints_move_the_external_delays(tmp_path):
     assert "set_output_delay -250.0000 -clock [get_clocks {clk_pix}] -min" in text, text
 
 
+def test_chip_constraints_leave_the_block_derates_out(tmp_path):
+    sdc = SDC + """set_timing_derate -early 0.9500
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
+"""
+    code, output, out = chip_constraints(tmp_path, sdc=sdc)
+    assert code == 0, output
+    lines = [line for line in out.read_text().splitlines() if not line.startswith("#")]
+    assert not any("set_timing_derate" in line for line in lines), lines
+
+
 def test_chip_constraints_without_the_clock_arrival_fail(tmp_path):
     code, output, _ = chip_constraints(tmp_path, arrival="clk_reg 10 200.0 260.0 250.00\n")
     assert code != 0
