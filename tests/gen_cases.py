@@ -57,9 +57,9 @@ RESET_VALUE = {
 }
 
 # Revisions A and B use the map above, and revision C adds REL_MIN. Revision E
-# adds INFO.REVISION and STATUS.REL_LOW to the map of revision C, and revision
-# F keeps the map of revision E.
-REVISIONS = ("A", "B", "C", "E", "F")
+# adds INFO.REVISION and STATUS.REL_LOW to the map of revision C, and revisions
+# F and G keep the map of revision E.
+REVISIONS = ("A", "B", "C", "E", "F", "G")
 
 FIELD_MASK_C = dict(FIELD_MASK)
 FIELD_MASK_C[REL_MIN] = 0x0000000F
@@ -74,14 +74,14 @@ FIELD_MASK_E[STATUS] = 0x0000003F
 RESET_VALUE_E = dict(RESET_VALUE_C)
 
 # INFO.REVISION, the letter of the revision where the map has the field
-REVISION_CODE = {"E": 0x45, "F": 0x46}
+REVISION_CODE = {"E": 0x45, "F": 0x46, "G": 0x47}
 
 # Output latency L of revision F (mcif_pkg::LATENCY), which its cases compare
-# with INFO.LATENCY
+# with INFO.LATENCY. Revision G has the same pipeline.
 LATENCY_F = 25
 
 # INFO.LATENCY where the cases of a revision compare it
-INFO_LATENCY = {"F": LATENCY_F}
+INFO_LATENCY = {"F": LATENCY_F, "G": LATENCY_F}
 
 
 def register_map(revision):
@@ -89,7 +89,7 @@ def register_map(revision):
         raise ValueError(f"unknown layout revision {revision}")
     if revision == "C":
         return FIELD_MASK_C, RESET_VALUE_C
-    if revision in ("E", "F"):
+    if revision in ("E", "F", "G"):
         return FIELD_MASK_E, RESET_VALUE_E
     return FIELD_MASK, RESET_VALUE
 
@@ -975,7 +975,7 @@ def write_case(case, sim, pixels, out_dir):
 # Cases
 # =============================================================================
 
-# Revisions E and F read INFO differently from each other and from revisions
+# Revisions E to G read INFO differently from each other and from revisions
 # A to C, so their cases carry the revision letter as a prefix.
 def case_name(base, revision):
     return f"{revision.lower()}_{base}" if revision in REVISION_CODE else base
@@ -2026,12 +2026,13 @@ RUNS_AB = [case_workload, case_min_blank, case_width_change, case_underrun, case
 # testbench takes per configuration.
 REVISION_C_IN_PLACE = {"reg_midframe": "rel_min"}
 
-# Revisions E and F read INFO differently, so each has a case of its own for
-# every run of revision C.
+# Revisions E, F and G read INFO differently, so each has a case of its own
+# for every run of revision C.
 RUNS_E = [case_rel_min if build is case_reg_midframe else build for build in RUNS_AB]
 
 CASES = ([(build, "A") for build in RUNS_AB] + [(case_rel_min, "C")] +
-         [(build, "E") for build in RUNS_E] + [(build, "F") for build in RUNS_E])
+         [(build, "E") for build in RUNS_E] + [(build, "F") for build in RUNS_E] +
+         [(build, "G") for build in RUNS_E])
 
 
 # =============================================================================
@@ -2046,12 +2047,14 @@ def main():
     parser.add_argument("--runs-c", help="also write the plusargs list of revision C to this file")
     parser.add_argument("--runs-e", help="also write the plusargs list of revision E to this file")
     parser.add_argument("--runs-f", help="also write the plusargs list of revision F to this file")
+    parser.add_argument("--runs-g", help="also write the plusargs list of revision G to this file")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
     names = []
     names_e = []
     names_f = []
+    names_g = []
     for build, revision in CASES:
         case, verify = build(revision)
         if revision == "A":
@@ -2060,6 +2063,8 @@ def main():
             names_e.append(case.name)
         elif revision == "F":
             names_f.append(case.name)
+        elif revision == "G":
+            names_g.append(case.name)
         if args.only and case.name not in args.only:
             continue
         sim = Simulation(case).run()
@@ -2091,6 +2096,10 @@ def main():
     if args.runs_f:
         with open(args.runs_f, "w") as handle:
             for name in names_f:
+                handle.write(f"+test={name}\n")
+    if args.runs_g:
+        with open(args.runs_g, "w") as handle:
+            for name in names_g:
                 handle.write(f"+test={name}\n")
 
 
