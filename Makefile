@@ -117,6 +117,8 @@ synth: $(SYNTH_NETLIST)
 -include flow/revision_e.mk
 -include flow/revision_f.mk
 -include flow/bench_f.mk
+-include flow/revision_g.mk
+-include flow/bench_g.mk
 
 ci-place: $(CI_DEF) $(CI_NETLIST)
 	@test -n "$(CI_DEF)" -a -n "$(CI_NETLIST)" || { echo "flow/layout.mk names no CI_DEF or CI_NETLIST"; exit 1; }
@@ -449,7 +451,8 @@ checks:
 # Each step runs whatever the others gave, and counts once.
 
 CI_STEPS := model-test script-test ci-signoff ci-signoff-c ci-signoff-d ci-signoff-e ci-signoff-f \
-            mutants-e mutants-f synth ci-place early equivalence check-floorplan ci-place-d
+            ci-signoff-g mutants-e mutants-f mutants-g synth ci-place early equivalence check-floorplan \
+            ci-place-d
 
 # Mutants run from the first landing whose testbench passes, and coverage
 # from the RTL freeze (commit 97c6588) on.
@@ -519,15 +522,16 @@ SIGNOFF_FLAGS ?=
 
 # The timing models are written from the parasitics of each sign-off run, so
 # the views and hand-off folders follow the runs.
-signoff: finish eco eco-c synth-e finish-f $(FINISH_DIR)/clock.rpt $(ECO_C_DIR)/clock.rpt \
-         $(D_FINISH_DIR)/clock.rpt $(E_ECO_DIR)/clock.rpt $(F_FINISH_DIR)/clock.rpt
+signoff: finish eco eco-c synth-e finish-f finish-g $(FINISH_DIR)/clock.rpt $(ECO_C_DIR)/clock.rpt \
+         $(D_FINISH_DIR)/clock.rpt $(E_ECO_DIR)/clock.rpt $(F_FINISH_DIR)/clock.rpt $(G_FINISH_DIR)/clock.rpt
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(CONFIG) || status=$$?; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(ECO_CONFIG) || status=1; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_C_CONFIG) || status=1; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_D_CONFIG) || status=1; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_E_CONFIG) || status=1; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_F_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory views eco-views eco-c-views views-d views-e views-f handoff || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_G_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory views eco-views eco-c-views views-d views-e views-f views-g handoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory checks-c || status=1; \
@@ -535,9 +539,12 @@ signoff: finish eco eco-c synth-e finish-f $(FINISH_DIR)/clock.rpt $(ECO_C_DIR)/
 	$(MAKE) --no-print-directory checks-e || status=1; \
 	$(MAKE) --no-print-directory sram-clocks-f || status=1; \
 	$(MAKE) --no-print-directory checks-f || status=1; \
+	$(MAKE) --no-print-directory sram-clocks-g || status=1; \
+	$(MAKE) --no-print-directory checks-g || status=1; \
 	$(MAKE) --no-print-directory check-handoff || status=1; \
 	$(MAKE) --no-print-directory clock-groups eco-clock-groups eco-c-clock-groups eco-c-paths \
-	    d-clock-groups e-clock-groups e-net-slack f-clock-groups paths-f || status=1; \
+	    d-clock-groups e-clock-groups e-net-slack f-clock-groups paths-f g-clock-groups paths-g power-split-g \
+	    || status=1; \
 	exit $${status:-0}
 
 clean:

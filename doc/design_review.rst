@@ -898,8 +898,8 @@ test or run that covers it.
        revision F the earliest register (``luma_wdata[7]``) is 23.6 ps
        early at FF, so F's own layout would miss the bound.
      - High
-     - The step aims each SRAM 15 ps ahead of the earliest register that
-       writes its data or address, found from the tree stage's timing
+     - The step aims each SRAM 45 ps ahead (at SS) of the earliest register
+       that writes its data or address, found from the tree stage's timing
        (``flow/sram_clocks.tcl``, reference ``earliest``).
      - ``make sram-clocks-g check-g-sram-leads``.
    * - G5

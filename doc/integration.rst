@@ -264,8 +264,11 @@ then puts the block's on-chip variation derates on the clock-to-output and
 clock-tree arcs, which the layout tool's writer leaves underated, gives
 the reset inputs the arcs of ideal clocks (physical design plan, section
 13), and moves the setup and hold arcs of every input for the driving
-cell of the constraints (section 10.4). A chip uses the models as
-follows:
+cell of the constraints (section 10.4). The platform has one set of
+extraction rules for every corner, so the three ``mcif_CORNER.spef``
+files of a folder are the same file, with the same checksum in its
+manifest, and the corners differ by their cell libraries alone. A chip
+uses the models as follows:
 
 - Derates: every arc carries the block's derates, so the chip sets
   ``set_timing_derate -early -cell_delay 1.0`` and ``-late -cell_delay
@@ -292,9 +295,10 @@ follows:
   hold the same constraints for a model instance. Each external delay is
   moved by that model's mean clock arrival from its ``.arrival`` file
   (added for an input, subtracted for an output), the reference pins and
-  ``current_design`` are dropped, and the driving cells lose their
-  library. These files are what the chip-context comparison of section
-  10.2 times.
+  ``current_design`` are dropped, the driving cells lose their library,
+  and the block's ``set_timing_derate`` lines are left out, since the
+  model's arcs carry those derates and a chip applies its own. These
+  files are what the chip-context comparison of section 10.2 times.
 - Clock definitions: the chip's clock generator divides ``clk_reg`` from
   ``clk_pix`` with rising edges aligned. The chip defines ``clk_reg`` as a
   generated clock at the divider's output, with the chip's ``clk_pix``
@@ -694,10 +698,10 @@ from ``rst_pix_n`` and 1402.8 ps from ``rst_reg_n``, clock latency
 ignored. Drivers and loads are as for revisions A to E. The constraints
 name the RVT ``BUFx4_ASAP7_75t_R`` as the driving cell, so a timing
 session reads the RVT buffer library of its corner beside the LVT and
-SLVT libraries. The ``_chip.sdc`` files keep the block's design-wide
-derates and its SRAM derates, which a chip that reads them whole would put
-on its own cells too. A chip takes their port delays and clock lines and
-keeps its own derates.
+SLVT libraries. The ``_chip.sdc`` files of every revision carry no
+derates of the block (from release 1.6 on), since the models carry them
+already. A chip takes their port delays and clock lines and keeps its own
+derates.
 
 Every chain holds 740 or 741 flops, so a full load takes 741 shift cycles,
 and test patterns must be made from revision F's netlist and chain record.

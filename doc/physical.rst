@@ -1029,8 +1029,12 @@ Revision F aimed each SRAM 20 ps ahead of the clock's mean and bounded its
 lead against the mean of its write registers. Hold at an SRAM's inputs is
 set by its earliest write register, not by the mean (F5 and V1), and on
 revision F that register came 23.6 ps early at FF. Revision G's step aims
-each SRAM 15 ps ahead of the earliest register that writes its data or
-address, found from the tree stage's timing, and its check bounds the lead
+each SRAM 45 ps ahead of the earliest register that writes its data or
+address at SS, found from the tree stage's timing. The macro holds its
+inputs for 50 ps at every corner, and a register's clock-to-output at FF
+is about 27 ps, so with a lead of about 27 ps at FF most write bits need
+no delay cell. A lead of 15 ps over the earliest register (second layout)
+left 560 delay cells at the write data. The check bounds the lead
 of each SRAM over that register at SS and at FF, both as late arrivals.
 The lower bound is -10 ps, since a macro clocked after its earliest write
 register needs a delay cell on each such bit for its 50 ps input hold,
@@ -1095,7 +1099,10 @@ F's final layout read +19.5 ps in the layout tool and +22.9 ps at
 sign-off, and one trial read +6.8 and +2.0 ps. G's first layout read
 +12.2 ps in the layout tool and -1.1 ps at sign-off, on a path of long
 wires whose extracted loads were 4 to 11 % larger at sign-off. The repair
-margin is therefore 20 ps, and the move to RVT stops 10 ps above it. The
+margin of the stages on extracted wires is therefore 20 ps, and the move
+to RVT stops 10 ps above it. The tree and routing stages keep revision F's
+5 ps, because the first layout's 12 ps there, on the placement's wire
+estimates, gave 334.4 um2 of repair buffers against revision F's 286.0. The
 hold stage loads the FF libraries alone, as sign-off times one corner at
 a time, and the SS stage checks and repairs setup after it. Both corners
 of the finished layout are then checked against 15 ps of setup and 3 ps of

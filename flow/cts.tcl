@@ -60,15 +60,30 @@ set block [ord::get_db_block]
 # The tree builder would put the SRAMs on a macro tree of its own, balanced
 # apart from the flops that feed them. Their clock pins come off the net here
 # and are hung on the register tree once it stands.
+# Where a clock gate of its own drives an SRAM's clock pin, the gate's clock
+# pin comes off instead, and the gate is hung on the tree in the place of the
+# SRAM's leaf buffer below.
 set sram_clocks [dict create]
+set sram_gates  [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set pin [$inst findITerm clk]
+        set gate ""
+        foreach term [[$pin getNet] getITerms] {
+            if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+                set gate [$term getInst]
+            }
+        }
+        if {$gate ne ""} {
+            set pin [$gate findITerm CLK]
+            dict set sram_gates [$inst getName] $gate
+        }
         dict set sram_clocks [$inst getName] [[$pin getNet] getName]
         $pin disconnect
     }
 }
-puts "cts: [dict size $sram_clocks] SRAM clock pins taken off their nets"
+puts "cts: [dict size $sram_clocks] SRAM clock pins taken off their nets,\
+    [dict size $sram_gates] of them at the SRAM's clock gate"
 
 # ----------------------------------------------------------------------------
 # Clock cells in register regions
@@ -168,6 +183,7 @@ proc tree_nets {root_name} {
 # load the feed net with the wire out to it. The twin of a buffer above the
 # leaves clocks its SRAM early, which only eases hold into the SRAM.
 set sram_leaf_buffer BUFx8_ASAP7_75t_L
+set sram_gate_cell   ICGx4_ASAP7_75t_L
 set dbu [$block getDbUnitsPerMicron]
 
 set hung 0
@@ -202,10 +218,19 @@ foreach root [lsort -unique [dict values $sram_clocks]] {
 
         lassign [$nearest getLocation] buffer_x buffer_y
         set feed [[$nearest findITerm A] getNet]
-        $pin connect $feed
-        insert_buffer -buffer_cell $sram_leaf_buffer -load_pins [get_pins $name/clk] \
-            -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
-            -buffer_name sram_clock -net_name sram_clock
+        if {[dict exists $sram_gates $name]} {
+            # The SRAM's clock gate takes the leaf buffer's place, sized
+            # to drive the wire out to the SRAM
+            set gate [dict get $sram_gates $name]
+            $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+            [$gate findITerm CLK] connect $feed
+            $gate setLocation $buffer_x $buffer_y
+        } else {
+            $pin connect $feed
+            insert_buffer -buffer_cell $sram_leaf_buffer -load_pins [get_pins $name/clk] \
+                -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
+                -buffer_name sram_clock -net_name sram_clock
+        }
         puts [format "cts: %s beside %s, %.1f um away" $name [$nearest getName] \
             [expr {$nearest_distance / double($dbu)}]]
         incr hung

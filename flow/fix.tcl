@@ -19,6 +19,11 @@ set rounds 2
 
 apply_variant
 
+# A variant may repair one kind of slack in a session of its own
+if {![info exists repair_steps]} {
+    set repair_steps {setup hold}
+}
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
@@ -77,8 +82,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set clock_sinks [lock_clock_sinks]
 
     repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_timing -setup -setup_margin $setup_margin
-    repair_hold fix
+    if {"setup" in $repair_steps} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+    if {"hold" in $repair_steps} {
+        repair_hold fix
+    }
+    if {[info commands restore_port_buffers] ne ""} {
+        restore_port_buffers
+    }
     detailed_placement
     unlock_cells $clock_sinks
 
@@ -135,15 +147,23 @@ write_def $results/mcif.def
 
 set report [open $results/rounds.rpt w]
 puts $report "Worst setup and hold slack (ps) by scene, pins over a limit and nets rerouted"
-puts $report [format "%-6s %9s %9s %9s %9s %9s %9s %9s %9s %7s %7s" round \
-    "func SS" "hold" "func FF" "hold" "shift SS" "hold" "shift FF" "hold" limits nets]
+set labels {}
+set columns "%-6s"
+set values_format "%-6s"
+foreach scene $scenes {
+    lassign [split $scene _] mode corner
+    lappend labels "$mode [dict get {slow SS fast FF} $corner]" "hold"
+    append columns " %9s %9s"
+    append values_format " %9.1f %9.1f"
+}
+puts $report [format "$columns %7s %7s" round {*}$labels limits nets]
 foreach entry $history {
     lassign $entry round
     set values {}
     foreach {wns tns hold} [lrange $entry 1 end-2] {
         lappend values $wns $hold
     }
-    puts $report [format "%-6s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %7d %7d" \
+    puts $report [format "$values_format %7d %7d" \
         $round {*}$values {*}[lrange $entry end-1 end]]
 }
 close $report

@@ -16,6 +16,8 @@ source [file join [file dirname [info script]] scan.tcl]
 set ::sram_clock_lead     20.0
 set ::sram_clock_reach    120.0
 set ::sram_buffer_delay   40.0
+set ::sram_gate_delay     40.0
+set ::sram_lead_reference mean
 set ::sram_wire_delay     0.5
 
 proc sram_feed_arrivals {root} {
@@ -29,6 +31,34 @@ proc sram_feed_arrivals {root} {
         }
     }
     return $arrivals
+}
+
+# Earliest late arrival at the registers that start the paths into an
+# SRAM's write data and address, in ps
+proc sram_write_arrival {inst} {
+    set pins {}
+    foreach term [$inst getITerms] {
+        set name [[$term getMTerm] getName]
+        if {[string match wd_in* $name] || [string match addr_in* $name]} {
+            lappend pins [sta::find_pin "[$inst getName]/$name"]
+        }
+    }
+    set first ""
+    foreach path [find_timing_paths -path_delay min -to $pins -group_path_count 1000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        if {[get_property $start is_port]} {
+            continue
+        }
+        set clock_pin [get_pins -of_objects [get_cells -of_objects $start] -filter "name == CLK"]
+        set arrival [get_property $clock_pin arrival_max_rise]
+        if {$first eq "" || $arrival < $first} {
+            set first $arrival
+        }
+    }
+    if {$first eq ""} {
+        error "sram clocks: no register writes [$inst getName]"
+    }
+    return $first
 }
 
 proc sram_clocks {} {
@@ -50,15 +80,25 @@ proc sram_clocks {} {
                 set buffer [$term getInst]
             }
         }
-        if {$buffer eq "" || ![string match sram_clock* [$buffer getName]]} {
+        if {$buffer ne "" && [string match ICG* [[$buffer getMaster] getName]]} {
+            # The SRAM's own clock gate stands in the buffer's place
+            set input [$buffer findITerm CLK]
+            set cell_delay $::sram_gate_delay
+        } elseif {$buffer ne "" && [string match sram_clock* [$buffer getName]]} {
+            set input [$buffer findITerm A]
+            set cell_delay $::sram_buffer_delay
+        } else {
             error "sram clocks: [$inst getName] has no SRAM clock buffer"
         }
-        set input [$buffer findITerm A]
         set root [clock_root [$inst findITerm clk]]
         if {![dict exists $feeds $root]} {
             dict set feeds $root [sram_feed_arrivals $root]
         }
-        set target [expr {[mean_clock_arrival $root func_slow] - $::sram_clock_lead}]
+        if {$::sram_lead_reference eq "earliest"} {
+            set target [expr {[sram_write_arrival $inst] - $::sram_clock_lead}]
+        } else {
+            set target [expr {[mean_clock_arrival $root func_slow] - $::sram_clock_lead}]
+        }
 
         lassign [[$inst findITerm clk] getAvgXY] found x y
         set best ""
@@ -71,7 +111,7 @@ proc sram_clocks {} {
             if {$distance > $::sram_clock_reach} {
                 continue
             }
-            set estimate [expr {$arrival + $::sram_buffer_delay + $::sram_wire_delay * $distance}]
+            set estimate [expr {$arrival + $cell_delay + $::sram_wire_delay * $distance}]
             set miss [expr {abs($estimate - $target)}]
             if {$best eq "" || $miss < $best_miss} {
                 set best $feed
@@ -86,6 +126,10 @@ proc sram_clocks {} {
 
         $input disconnect
         $input connect [[$best findITerm A] getNet]
+        if {[$buffer getGroup] ne "NULL"} {
+            # A gate in its module's region would be legalized back into it
+            [$buffer getGroup] removeInst $buffer
+        }
         lassign [$best getLocation] feed_x feed_y
         $buffer setLocation $feed_x $feed_y
         incr moved
