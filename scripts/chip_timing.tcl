@@ -110,6 +110,23 @@ if {![file exists $constraints_file]} {
 }
 read_sdc $constraints_file
 
+# A chip keeps derates of its own, which its constraints leave to it. This
+# stand-in chip takes the block's, from the hand-off's constraints of the
+# mode, so that the netlist view times as sign-off does.
+set block_constraints $handoff/[expr {$mode eq "func" ? "mcif_func.sdc" : "mcif_shift.sdc"}]
+set derates 0
+set source [open $block_constraints]
+foreach line [split [read $source] \n] {
+    if {[string match "set_timing_derate *" [string trim $line]]} {
+        eval $line
+        incr derates
+    }
+}
+close $source
+if {!$derates} {
+    error "chip timing: no derates in $block_constraints"
+}
+
 # The model carries the block's own derates
 if {$view eq "model"} {
     set model [get_lib_cells $model_name*/mcif]
