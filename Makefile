@@ -521,17 +521,24 @@ bumps: $(BUILD)/floorplan/mcif.odb
 SIGNOFF_FLAGS ?=
 
 # The timing models are written from the parasitics of each sign-off run, so
-# the views and hand-off folders follow the runs.
-signoff: finish eco eco-c synth-e finish-f finish-g $(FINISH_DIR)/clock.rpt $(ECO_C_DIR)/clock.rpt \
-         $(D_FINISH_DIR)/clock.rpt $(E_ECO_DIR)/clock.rpt $(F_FINISH_DIR)/clock.rpt $(G_FINISH_DIR)/clock.rpt
-	$(SIGNOFF) $(SIGNOFF_FLAGS) $(CONFIG) || status=$$?; \
-	$(SIGNOFF) $(SIGNOFF_FLAGS) $(ECO_CONFIG) || status=1; \
-	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_C_CONFIG) || status=1; \
-	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_D_CONFIG) || status=1; \
-	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_E_CONFIG) || status=1; \
-	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_F_CONFIG) || status=1; \
-	$(SIGNOFF) $(SIGNOFF_FLAGS) $(REV_G_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory views eco-views eco-c-views views-d views-e views-f views-g handoff || status=1; \
+# the views and hand-off folders follow the runs. The layouts and then the
+# sign-off runs go two at a time, each with THREADS threads, and each run's
+# log is printed whole once all have ended.
+SIGNOFF_STREAMS ?= 2
+SIGNOFF_LAYOUTS := finish eco eco-c synth-e finish-f finish-g $(FINISH_DIR)/clock.rpt $(ECO_C_DIR)/clock.rpt \
+                   $(D_FINISH_DIR)/clock.rpt $(E_ECO_DIR)/clock.rpt $(F_FINISH_DIR)/clock.rpt $(G_FINISH_DIR)/clock.rpt
+SIGNOFF_CONFIGS := $(CONFIG) $(ECO_CONFIG) $(REV_C_CONFIG) $(REV_D_CONFIG) $(REV_E_CONFIG) $(REV_F_CONFIG) $(REV_G_CONFIG)
+
+signoff:
+	$(MAKE) --no-print-directory -j$(SIGNOFF_STREAMS) $(SIGNOFF_LAYOUTS)
+	@mkdir -p $(BUILD)/logs; \
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_STREAMS) -I{} \
+	    sh -c '$(SIGNOFF) $(SIGNOFF_FLAGS) {} > $(BUILD)/logs/signoff_$$(basename {} .toml).log 2>&1' || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    echo "==== $$config"; cat $(BUILD)/logs/signoff_$$(basename $$config .toml).log; \
+	done; \
+	$(MAKE) --no-print-directory -j$(SIGNOFF_STREAMS) views eco-views eco-c-views views-d views-e views-f views-g handoff \
+	    || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory checks-c || status=1; \
