@@ -88,8 +88,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {"hold" in $repair_steps} {
         repair_hold fix
     }
-    if {[info commands restore_port_buffers] ne ""} {
-        restore_port_buffers
+    if {[info commands after_repairs] ne ""} {
+        after_repairs
     }
     detailed_placement
     unlock_cells $clock_sinks

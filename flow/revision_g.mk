@@ -385,9 +385,10 @@ G_HOLD_CELLS   := 2500
 G_SETUP_MIN    := 15
 G_HOLD_MIN     := 3
 G_MAX_AREA     := 8500
+G_SRAM_HOLD    := 5
 G_CHECKS       := check-g-floorplan check-g-vt check-g-cg check-g-scan check-g-reset check-g-ir \
                   check-g-clocks check-g-spares check-g-sram-leads check-g-hold-cells check-g-margins \
-                  check-g-area
+                  check-g-area check-g-sram-hold
 
 .PHONY: checks-g g-clock-groups $(G_CHECKS)
 
@@ -437,6 +438,10 @@ check-g-margins:
 # Standard-cell area against the specification's goal, taps and fill aside
 check-g-area:
 	$(PYTHON) scripts/check_cell_area.py $(G_FINISH_DIR)/mcif.def --max-area $(G_MAX_AREA)
+
+# Sign-off's FF hold at the SRAMs' data and address pins
+check-g-sram-hold:
+	$(PYTHON) scripts/check_sram_hold.py $(BUILD)/signoff/mcif_g/timing/func/FF/sta.tsv --min-slack $(G_SRAM_HOLD)
 
 checks-g:
 	@passed=0; failed=0; \

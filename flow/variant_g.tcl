@@ -33,10 +33,12 @@ if {[info exists ::env(SETUP_MARGIN)] && $::env(SETUP_MARGIN) ne ""} {
 }
 
 # Hold margin everywhere, as in revisions D and F, and the extra hold margin
-# at the SRAMs' pins, on top of it: sign-off read revision F's FF hold at
-# an SRAM 1.9 ps under the layout tool's, and the plan asks for +5 ps there.
+# at the SRAMs' pins, on top of it. Sign-off read revision F's FF hold at an
+# SRAM 2.9 ps under the layout tool's and G's third layout up to 8 ps under
+# it, behind a gate whose edge reaches the SRAM at 126 ps of slew, and the
+# plan asks for +5 ps there.
 set hold_margin      3
-set sram_hold_extra  7
+set sram_hold_extra  10
 
 # The functional SDC's uncertainty within a clock, in ps
 set clock_setup_uncertainty 25
@@ -185,6 +187,10 @@ proc restore_port_buffers {} {
     return $added
 }
 
+proc after_repairs {} {
+    restore_port_buffers
+}
+
 rename repair_hold d_repair_hold
 proc repair_hold {stage} {
     if {$stage in {cts route}} {
@@ -200,9 +206,8 @@ proc repair_hold {stage} {
 # Each SRAM is clocked ahead of the earliest register that writes it, not of
 # the clock's mean (physical design plan, section 15.3), by 45 ps at SS,
 # about the 50 ps input hold of the macro less a register's clock-to-output
-# at FF. The gate's delay and the wire's were measured on the first layout
-# of revision G, from the step's estimates against the finished layout's
-# arrivals at SS.
+# at FF. The first layout measured the gate and its wire at 50 ps and
+# 0.36 ps/um from the step's estimates to the finished arrivals at SS.
 proc g_sram_clocks {} {
     source $::flow_dir/sram_clocks.tcl
     set ::sram_lead_reference earliest
@@ -211,6 +216,7 @@ proc g_sram_clocks {} {
     set ::sram_wire_delay     0.36
     sram_clocks
 }
+
 
 proc stage_step {name} {
     switch $name {

@@ -758,3 +758,26 @@ def test_hold_cell_bound(tmp_path, environment):
     outcome = run("hold_classes.py", ["hold.v", "--max-cells", "2"], environment, tmp_path)
     assert fails(outcome), outcome
     assert any("hold cells 3, bound 2   FAIL" in line for line in outcome[1])
+
+
+def sram_hold_facts(folder, worst_data):
+    lines = ["sdc\tcreate_clock\t-name\tclk_pix\t-period\t0.701400\tports:clk_pix"]
+    for index in range(14):
+        data = worst_data if index == 3 else 0.0123
+        lines += [f"slack\tmin\thold\t0\t{data:.6f}\tu_ram_{index}.u_ram/wd_in[7]\treg/QN",
+                  f"slack\tmin\thold\t0\t0.009000\tu_ram_{index}.u_ram/addr_in[1]\treg/QN",
+                  f"slack\tmin\thold\t0\t0.020000\tu_ram_{index}.u_ram/ce_in\treg/QN",
+                  f"slack\tmax\tsetup\t0\t0.001000\tu_ram_{index}.u_ram/wd_in[7]\treg/QN"]
+    (folder / "sta.tsv").write_text("\n".join(lines) + "\n")
+
+
+def test_sram_hold_bound(tmp_path, environment):
+    sram_hold_facts(tmp_path, 0.0051)
+    assert passes(run("check_sram_hold.py", ["sta.tsv", "--min-slack", "5"], environment, tmp_path))
+    sram_hold_facts(tmp_path, 0.0025)
+    outcome = run("check_sram_hold.py", ["sta.tsv", "--min-slack", "5"], environment, tmp_path)
+    assert fails(outcome), outcome
+    assert any("worst at data and address +2.5 ps" in line for line in outcome[1])
+    assert fails(run("check_sram_hold.py", ["sta.tsv", "--min-slack", "5", "--srams", "15"], environment, tmp_path))
+    (tmp_path / "sta.tsv").write_text("slack\tmin\thold\t0\tfast\tu_ram_0.u_ram/wd_in[1]\treg/QN\n")
+    assert fails(run("check_sram_hold.py", ["sta.tsv", "--min-slack", "5"], environment, tmp_path))
