@@ -30,7 +30,7 @@ TOOL_ROWS = [
     ("load_slew", re.compile(r"^load_slew\d+$")),
     ("remap", re.compile(r"^remap\d+$")),
     ("spare", re.compile(r"^spare_\d+_")),
-    ("input", re.compile(r"^input\d+$")),
+    ("input", re.compile(r"^input(_restored)?\d+$")),
     ("output", re.compile(r"^output\d+$")),
     ("wire", re.compile(r"^wire\d+$")),
     ("clkbuf", re.compile(r"^clkbuf_")),
