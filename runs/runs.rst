@@ -200,3 +200,8 @@ as before and all others passed, and the layouts of revisions A to E are
 byte for byte those of run 19 (Run 22: Release 1.5). Run 23 checked the
 models written again with the corrected input arcs, and the parasitics
 guard (Run 23: Input-Arc Correction).
+
+Run 24 laid out revision G, revision F with gated SRAM clocks, five times:
+24a and 24c failed or missed project bounds, 24b and 24d were withdrawn,
+and 24e (commit ec71203's flow) gave ``SIGNOFF PASS`` with ``--record`` at
+67.04 mW, 8,449.1 um2 of cells and 1,004 hold cells (Run 24: Revision G).

@@ -89,3 +89,18 @@ mcif_f,setup_slack_ns,0.022887
 mcif_f,synth_cells,43014
 mcif_f,timed_endpoints,51370
 mcif_f,wire_length_um,500647
+mcif_g,bench_clocks_per_pixel,1
+mcif_g,bench_extra_latency,25
+mcif_g,cell_area_um2,8449.05
+mcif_g,core_area_um2,75792.2
+mcif_g,die_area_um2,77059.5
+mcif_g,excepted_endpoints,40
+mcif_g,exceptions,12
+mcif_g,hold_slack_ns,0.005522
+mcif_g,max_delays_ns,4.6302
+mcif_g,period_ns,0.7014
+mcif_g,power_mw,67.0356
+mcif_g,setup_slack_ns,0.005588
+mcif_g,synth_cells,43002
+mcif_g,timed_endpoints,51398
+mcif_g,wire_length_um,504268
