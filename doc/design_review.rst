@@ -60,6 +60,14 @@ it, which added I1 to I4 and found positive slack against revision F's
 budgets at every port it read, but it did not cover the TT and scan-shift
 models, the LEF, GDS, netlist or SPEF beyond their checksums, a balanced
 chip clock tree or the flat timing of the netlist.
+Revision G's plan (physical design plan, section 15), its RTL patch and
+its flow changes were reviewed before any RTL change landed, by a reviewer
+with no part in them, within a 30-minute limit, which added G1 to G12; the
+reviewer ran no timing session. Revision G's plan, run record and README
+were reviewed before the release run by another reviewer with no part in
+the work, within a 25-minute limit, which added P1 to P10; that review did
+not see the last sign-off run or the hand-off of G, and did not read the
+testbench files or the full patch.
 Testbench runs are named by their ``+test`` value.
 
 2 Findings
@@ -890,7 +898,10 @@ test or run that covers it.
      - The gate's delay and the wire's were measured on G's first layout
        (``scripts/sram_gate_delays.tcl``): 50 ps and 0.36 ps/um from the
        step's estimate to the finished arrival. Sign-off's clock slew check
-       passed with ``ICGx4`` on the first layout, so the cell stays.
+       passed with ``ICGx4``. A trial with ``ICGx8DC`` and constants from
+       the kit's tables placed three SRAM clocks up to 41 ps late and was
+       withdrawn, so ``ICGx4`` stays, with 10 ps of extra hold margin at
+       the SRAMs for its slow edge.
      - Run 24, section 2; sign-off ``clocks``.
    * - G4
      - The step aimed each SRAM at the clock's mean less 20 ps, while the
@@ -972,3 +983,85 @@ test or run that covers it.
      - Section 15.7 corrected, and the hold cells are reported by class,
        ``clk_pix`` to ``clk_pix`` among them.
      - ``make check-g-hold-cells``.
+   * - P1
+     - The ``clk_pix`` flops' arrival spreads 73.7 ps at SS on the released
+       layout (73.9 ps on layout 24c) against the 60 ps bound kept from
+       revision F, so ``make check-g-clocks`` fails. The late end is the
+       gated word registers of a line-store row and a few frame-controller
+       flops, up to 55 ps after the mean.
+     - High
+     - Open. A trial that sized up the leaves of late gated branches after
+       routing (layout 24d) broke the port registers' skew and was
+       withdrawn. Setup at SS is met at sign-off, so the spread costs no
+       slack there, and the check stays a listed miss.
+     - ``make check-g-clocks`` (fails).
+   * - P2
+     - Sign-off read the released layout's setup 17.1 ps under the layout
+       tool (+5.6 against +22.7 ps), on a line-store hold register to a
+       row's word register, and ``check-g-margins`` accepted setup down to
+       15 ps.
+     - High
+     - The check's setup bound is 18 ps. The repair margin of 20 ps leaves
+       +5.6 ps at sign-off, and no check bounds the gap itself (open).
+     - ``make check-g-margins``; sign-off ``slack``.
+   * - P3
+     - Nothing checked the project's bound of +5 ps of FF hold at the
+       SRAMs' data and address pins; layout 24c read +2.5 ps at
+       ``g_luma[7]``.
+     - High
+     - ``scripts/check_sram_hold.py`` reads sign-off's FF timing facts and
+       fails under +5 ps at the data and address pins of any SRAM
+       (``make check-g-sram-hold``). It fails on layout 24c's run.
+     - ``check-g-sram-hold``; ``tests/test_checks.py``.
+   * - P4
+     - Revision G had no hand-off folder, hand-off check or integrator
+       trial when the release was prepared.
+     - High
+     - The release run writes and checks every revision's hand-off, G's
+       included. The integrator trial at SS and FF on G's folder is
+       recorded in run 24, section 7.
+     - ``make check-handoff``; run 24, section 7.
+   * - P5
+     - Two sign-off runs of revision G read a build folder that a layout
+       was rebuilding at the time, and gave errors in ``size``, ``equiv``
+       and ``gatesim``; one of them wrote its figures to the record.
+     - Medium
+     - The record row comes from a clean run of the released layout alone
+       (run 24, section 2), and the stray rows were taken back.
+     - Run 24e's sign-off run.
+   * - P6
+     - The run record called 24d not signed off and left out the first
+       sign-off run of 24e.
+     - Medium
+     - Run 24 now gives both runs and their failures.
+     - Document change.
+   * - P7
+     - The SRAM clock step aims 45 ps ahead of the earliest write register
+       at SS, and the released layout reaches +8.4 to +26.8 ps at SS and
+       -8.9 to +15.5 ps at FF, so six SRAMs are clocked after their
+       earliest write register at FF.
+     - Medium
+     - Open. The check's -10 ps bound passes, the write data and address
+       carry 376 delay cells, and the constants' drift between the tree
+       stage and the routed layout is recorded in run 24.
+     - ``make check-g-sram-leads``.
+   * - P8
+     - The move to RVT ended under its 30 ps floor (it started at
+       +24.3 ps) and the hold stage took SS setup to +6.3 ps before the
+       SS stage.
+     - Low
+     - Section 15.5 says that the SS stage's 20 ps is the bound that holds.
+     - Document change.
+   * - P9
+     - The README set the measured 0.810 edges per pixel against the
+       full-rate estimate of 0.820 rather than the plan's 0.810 for the
+       bench workload, and its tables left out latency, SRAM leads and the
+       leaf spread.
+     - Low
+     - README corrected.
+     - Document change.
+   * - P10
+     - The record's hold-cell column of the released layout was empty.
+     - Low
+     - Filled from ``make check-g-hold-cells``.
+     - Document change.

@@ -1105,13 +1105,24 @@ to RVT stops 10 ps above it. The tree and routing stages keep revision F's
 estimates, gave 334.4 um2 of repair buffers against revision F's 286.0. The
 hold stage loads the FF libraries alone, as sign-off times one corner at
 a time, and the SS stage checks and repairs setup after it. Both corners
-of the finished layout are then checked against 15 ps of setup and 3 ps of
-hold (``make check-g-margins``). Hold at the SRAMs gets 7 ps more than the
+of the finished layout are then checked against 18 ps of setup and 3 ps of
+hold (``make check-g-margins``), since sign-off read the released layout's
+setup 17.1 ps under the layout tool, on a path of the same kind (a line
+store hold register to a row's word register). The move to RVT rarely
+reaches its floor: on the released layout it started at +24.3 ps, under
+the floor, so the 20 ps of the SS stage is the bound that holds. Sign-off's
+FF hold at the SRAMs' data and address pins is checked against +5 ps
+(``make check-g-sram-hold``). Hold at the SRAMs gets 10 ps more than the
 3 ps margin, in the hold stage alone, by a raised hold uncertainty at the
 SRAMs' clock pins, set together with the clock's own setup uncertainty
 because a pin's uncertainty replaces its clock's. Sign-off read revision
-F's worst FF hold into an SRAM 2.9 ps under the layout tool, and the bound
-is +5 ps. The number of hold cells must stay at or under 2,500, counted by
+F's worst FF hold into an SRAM 2.9 ps under the layout tool, and G's third
+layout read it 8 ps under (+2.5 ps at ``g_luma[7]``, whose clock reaches
+the macro through 116 um of wire at 126 ps of slew), against a bound of
++5 ps. A trial with the stronger ``ICGx8DC`` gate and constants taken from
+the kit's tables clocked three SRAMs up to 41 ps after their earliest
+write register and was withdrawn, so ``ICGx4`` and the measured constants
+stay. The number of hold cells must stay at or under 2,500, counted by
 ``scripts/hold_classes.py`` on the final netlist.
 
 15.6 Port Register Skew
