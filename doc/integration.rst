@@ -722,3 +722,47 @@ Clock         Corner  Registers  Early (ps)  Late (ps)
 ``clk_pix``   FF      11,749     145.1       167.2
 ``clk_reg``   FF      155        147.4       167.6
 ============  ======  =========  ==========  ==========
+
+14 Revision G
+=============
+
+Revision G is revision F with the clock of each SRAM gated by the SRAM's
+own chip enable, for lower power. Its function, register map, ports, pin
+order, outline, clocks and external delays are revision F's, so a 4K144
+chip made for revision F takes revision G in its place, pin for pin, with
+the same constraints (section 13). ``INFO.REVISION`` reads 0x47 (the
+letter G). The folder ``build/handoff/mcif_g`` holds its views.
+
+The layout is new, so the chip must take revision G's own views, netlist,
+chain record and spare list. Every chain holds 740 or 741 flops, as in
+revision F, and test patterns must be made from revision G's netlist and
+chain record. The 47 spare islands are listed in ``mcif.spares.tsv``
+(``doc/mcif_g_spares.tsv``), every logic cell lying within 23.32 um of
+one. In scan shift the SRAM gates are open and the chip enables held low,
+so the macros draw their clock power at the shift clock (3.8 mW at
+100 MHz) and are never written.
+
+Power at SS on the bench workload is 67.04 mW against revision F's
+120.96 mW, since the SRAMs' clock pins switch only in the cycles that
+access them. The chip's power grid and bump plan for revision F serve
+revision G, whose static drop is 0.72 % (section 6).
+
+The table below gives revision G's clock arrivals at its registers in the
+functional mode, from the ``.arrival`` files of its hand-off folder.
+
+============  ======  =========  ==========  ==========
+Clock         Corner  Registers  Early (ps)  Late (ps)
+============  ======  =========  ==========  ==========
+``clk_pix``   SS      11,751     258.6       300.3
+``clk_reg``   SS      155        275.6       314.5
+``clk_pix``   TT      11,751     188.5       218.1
+``clk_reg``   TT      155        205.3       233.6
+``clk_pix``   FF      11,751     149.3       172.1
+``clk_reg``   FF      155        164.1       186.2
+============  ======  =========  ==========  ==========
+
+By the means of the arrival files, the ``clk_reg`` registers come
+15.6 ps after the ``clk_pix`` registers at SS (295.1 against 279.4 ps),
+within the block's own 20 ps bound between the two trees. A chip that
+times its paths to the block from these files, as section 10 describes,
+needs no other change for revision G.

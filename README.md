@@ -7,16 +7,135 @@ pixel along its motion vector: 13 bilinear taps along the vector, a box
 average, and a gain that reliability and local noise reduce. It runs one
 pixel per clock at 1.188 GHz in ASAP7 and emits every pixel three lines plus
 25 clocks after it entered. The block `mcif` is one flat level with 14 SRAM
-macros on an L-shaped die of 392.58 x 196.29 um. It is built in six
+macros on an L-shaped die of 392.58 x 196.29 um. It is built in seven
 revisions: A, the base layout; B, which moves video out to the south edge
 by a pin-move ECO; C, which adds the `REL_MIN` register by a functional
 ECO on the routed layout of B; D, revision C's function laid out anew
 for less power and area, with spare cells; E, which adds the
 `INFO.REVISION` and `STATUS.REL_LOW` fields to D by a metal-only change
-from D's spare cells; and F, the 4K144 speed grade, revision E's function
-laid out anew at 1.4256 GHz.
+from D's spare cells; F, the 4K144 speed grade, revision E's function
+laid out anew at 1.4256 GHz; and G, revision F with each SRAM's clock gated
+by its chip enable, laid out anew at F's clocks for lower power.
 
 ![Routed layout of revision A](doc/images/mcif_routed.png)
+
+## Release 1.6
+
+Version 1.6 adds revision G, revision F's function and speed grade at lower
+power: the clock of each of the 14 SRAMs is gated by its own chip enable
+inside the SRAM wrappers, `INFO.REVISION` = 0x47 (the letter G), and the
+hold repair runs from FF timing alone, after a move of cells with slack to
+RVT. Revision G is laid out anew on revision F's floorplan, pins and
+outline, so a 4K144 chip takes it in place of revision F pin for pin
+(integration notes, section 14). Its figures below come from layout 24e
+and its sign-off run (`runs/r24_revision_g.rst`), recorded in
+`runs/signoff.csv`. Its release run is run 25 (`runs/r25_release.rst`).
+
+![Routed layout of revision G](doc/images/mcif_g_routed.png)
+
+### Targets of revision G
+
+The limits are the specification's for revision G
+(`signoff/mcif_g.limits.toml`), sign-off configuration
+`signoff/mcif_g.toml`, with revision F's constraints
+(`constraints/mcif_f_func.sdc`). Clocks, budgets, latency, SLVT, IR drop,
+layers and die are revision F's. Two goals are new, and the project adds
+two figures of its own.
+
+| Target | Bound | Revision F | Revision G |
+|---|---|---|---|
+| Power at SS, bench workload, macro figures included (locked) | at most 76.0 mW | 120.96 mW | 67.04 mW |
+| Standard-cell area (locked) | at most 8,500 um2 | 8,607.9 um2 | 8,449.1 um2 |
+| Hold cells (project) | at most 2,500 | 4,573 | 1,004 |
+| FF hold at SRAM data and address pins, sign-off (project) | at least +5 ps | +1.1 ps | +5.6 ps |
+
+### What changed
+
+- Each SRAM wrapper holds an integrated clock gate behind the block's
+  clock-gate wrapper, enabled by the registered chip enable. The macro's
+  clock pulses only in the cycles that read or write it: 0.810 edges per
+  input pixel on the bench workload, as the plan's estimate for that
+  workload gives (0.820 at full width), by `FIGURE
+  sram_clock_edges_per_pixel` of revision G's own testbench. In scan shift
+  the gate is open and the chip enable held low, as before.
+- The tree stage hangs each gate on the tree in the place of revision F's
+  SRAM leaf buffer, and the SRAM clock step aims each SRAM 45 ps (SS)
+  ahead of the earliest register that writes it, with the gate's delay and
+  wire delay measured on the first layout (physical design plan, 15.2 and
+  15.3).
+- After routing, cells with slack move to RVT down to a 30 ps setup floor,
+  hold is repaired in a session with the FF libraries alone, with 10 ps of
+  extra margin at the SRAMs, and setup is then repaired to 20 ps in a
+  session with the SS libraries alone (15.5). The tree and routing stages
+  keep revision F's 5 ps setup margin.
+- The hand-off chip constraints of every revision carry no block derates;
+  the chip-context comparison's stand-in chip takes them from the block's
+  constraints instead.
+
+### Revision F against revision G
+
+Sign-off figures at SS (power, area) and by corner; hold cells and power
+split by `scripts/hold_classes.py` and `scripts/power_breakdown.py` on
+each revision's final netlist and sign-off power (`make power-split-g`).
+
+| Figure | Revision F (run 21) | Revision G (run 24e) |
+|---|---|---|
+| Power, total | 120.96 mW | 67.04 mW |
+| of it SRAM clock pins (Liberty energy of the macros) | 53.69 mW | 1.90 mW |
+| of it fixed macro figures | 40.00 mW | 40.00 mW |
+| of it leakage (SRAMs 1.80 mW in both) | 2.48 mW | 2.02 mW |
+| of it clock network (tree buffers and gates) | 5.77 mW | 5.67 mW |
+| of it hold cells | 0.35 mW | 0.05 mW |
+| Macro clock edges per input pixel (bench workload) | 14 a clock | 0.810 (plan 0.810) |
+| Latency | three lines plus 25 clocks | the same |
+| SRAM lead over the earliest write register SS / FF | not measured | +8.4 to +26.8 / -8.9 to +15.5 ps |
+| `clk_pix` flop leaf spread SS / FF (bounds 60 / 45 ps) | 53.8 / 40.4 ps | 73.7 / 37.2 ps |
+| Setup slack SS / TT / FF | +22.9 / +153.7 / +199.0 ps | +5.6 / +142.4 / +200.3 ps |
+| Hold slack SS / TT / FF | +22.5 / +12.4 / +1.1 ps | +21.8 / +14.1 / +5.5 ps |
+| Port-register skew (sign-off, limit 35.07 ps) | 31.9 ps | 23.5 ps |
+| Hold cells | 4,573 | 1,004 |
+| Cell area | 8,607.9 um2 | 8,449.1 um2 |
+| SLVT share | 0.55 % | 0.16 % |
+| IR drop | 1.16 % | 0.72 % |
+
+### Closed and open
+
+Closed: revision G meets its power goal (67.04 mW against 76.0 mW) and
+its area goal (8,449.1 um2 against 8,500 um2) in a sign-off run with
+`SIGNOFF PASS` and `--record` (run 24e), at revision F's clocks and
+latency, with 1,004 hold cells against revision F's 4,573 and
+revision D's 1,646, and +5.6 ps of FF hold at the SRAMs' data and
+address pins. The SRAM clock gates are checked by revision G's own
+testbench (gating, read data after a closed gate, scan shift in a wrapper
+testbench) and 34 mutants, 32 caught and two proven equivalent. Hold is
+repaired from FF timing alone and setup from SS timing alone, after the
+move to RVT. The hand-off chip constraints of every revision carry no
+block derates. Revision G's project checks are those of revision F with
+the port registers' skew before sign-off, the SRAM leads over the earliest
+write register, the hold cells, the cell area, the layout's margins after
+the last repair and sign-off's hold at the SRAM inputs, each with a test
+that fails it.
+
+Open:
+
+- The SS leaf spread of the `clk_pix` flops is 73.7 ps against the 60 ps
+  bound kept from revision F, so `make check-g-clocks` fails (design
+  review P1). A trial that sized up late gated leaves after routing broke
+  the port registers' skew and was withdrawn.
+- Sign-off read setup 17.1 ps under the layout tool on a line-store path
+  of long wires; the 20 ps repair margin leaves +5.6 ps, and no check
+  bounds that gap (P2).
+- The SRAM clock step reaches +8.4 to +26.8 ps of lead at SS against its
+  45 ps aim, and six SRAMs are clocked after their earliest write register
+  at FF (down to -8.9 ps, within the -10 ps bound) (P7).
+- The FF leaf-spread bound stays 45 ps, above the smallest scan-flop
+  clock-to-output (26.8 ps), with the hold cells bounded instead
+  (physical design plan, 15.7).
+- `handoff:models` stays a `tool:` row: tried again on revision G's
+  layout, the writer's clock-to-output arcs are the same with the
+  derates as without them (run 24, section 5).
+- Revision D's leakage goal (1.991 mW against 1.538 mW), as before.
+- The design review's open rows stand as listed there.
 
 ## Release 1.5
 
