@@ -479,3 +479,16 @@ power-split-g:
 	        --hold-classes $$work/hold_cells.tsv > $$work/power_breakdown.txt || { tail -5 $$work/power_breakdown.txt; exit 1; }; \
 	    echo "==== revision $$revision"; sed -n '/^sum of the table/,/^sign-off clock_power/p;/^Cells by kind/,/^$$/p' $$work/power_breakdown.txt; \
 	done
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# Revision G's synthesized netlist against revision G's RTL, the gates
+# included. Sign-off's equiv check takes the final netlist against this one.
+
+.PHONY: equivalence-g
+
+equivalence-g: $(REV_G_LIST)
+	$(call built,$(REV_G_SYNTH) $(REV_G_DIR)/synth/hints)
+	$(EQUIV) $(REV_G_SYNTH) $(REV_G_DIR)/synth/hints $(REV_G_DIR)/equivalence $(REV_G_LIST) \
+	    $(THREADS) $(EQUIV_SECONDS) $(TOP)

@@ -29,7 +29,9 @@ RVT. Revision G is laid out anew on revision F's floorplan, pins and
 outline, so a 4K144 chip takes it in place of revision F pin for pin
 (integration notes, section 14). Its figures below come from layout 24e
 and its sign-off run (`runs/r24_revision_g.rst`), recorded in
-`runs/signoff.csv`. Its release run is run 25 (`runs/r25_release.rst`).
+`runs/signoff.csv`. No release run of version 1.6 has been made yet, so
+revision G is signed off in the development tree alone and version 1.6 is
+not set; release 1.5 (commit b3ae492) stays the released version.
 
 ![Routed layout of revision G](doc/images/mcif_g_routed.png)
 
@@ -134,6 +136,13 @@ Open:
 - `handoff:models` stays a `tool:` row: tried again on revision G's
   layout, the writer's clock-to-output arcs are the same with the
   derates as without them (run 24, section 5).
+- The release run of all seven revisions from a fresh clone (`make
+  signoff THREADS=8 SIGNOFF_FLAGS=--release`) has not been made, so the
+  byte comparison of revisions A to F with run 22 and revision G's
+  release-bar sign-off are open. The release target now runs layouts and
+  sign-off runs two at a time; it has not yet been run.
+- Revision G's hand-off folder and its checks, and the integrator trial at
+  SS and FF on it, are not recorded yet.
 - Revision D's leakage goal (1.991 mW against 1.538 mW), as before.
 - The design review's open rows stand as listed there.
 
