@@ -1017,10 +1017,9 @@ test or run that covers it.
      - Revision G had no hand-off folder, hand-off check or integrator
        trial when the release was prepared.
      - High
-     - The release run writes and checks every revision's hand-off, G's
-       included. The integrator trial at SS and FF on G's folder is
-       recorded in run 24, section 7.
-     - ``make check-handoff``; run 24, section 7.
+     - G's folder is written and passes every hand-off check (run 24,
+       section 6). The integrator trial at SS and FF on it is open.
+     - ``make check-handoff-g``; run 24, section 6.
    * - P5
      - Two sign-off runs of revision G read a build folder that a layout
        was rebuilding at the time, and gave errors in ``size``, ``equiv``

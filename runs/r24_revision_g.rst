@@ -150,9 +150,32 @@ the models written with and without the constraints' derates have the same
 period arcs differ. The writer still leaves the derates off those arcs, and
 the row stays.
 
-6 Not Checked
+6 Equivalence and Hand-Off
+==========================
+
+``make equivalence-g`` proved revision G's synthesized netlist equivalent
+to revision G's RTL, the SRAM gates included, with ``scan_en`` held at 0
+(``EQUIVALENT``); sign-off's ``equiv`` check took the final netlist against
+that netlist. ``make handoff-g check-handoff-g`` wrote revision G's
+hand-off folder from the parasitics of 24e's sign-off run and checked it:
+
+.. code-block:: text
+
+   check_handoff pins: 5 passed, 0 failed
+   PASS signed layout: build/rev_g/finish/mcif.odb is the hand-off's, ...
+   check_handoff timing: 73 passed, 0 failed
+   check_handoff tree: 6 passed, 0 failed
+   check_handoff chip: 72 passed, 0 failed
+
+The chip-context comparison ran on chip constraints without the block's
+derates, with the stand-in chip taking them from the hand-off's
+constraints; revision F's folder, written again, gave the same 73 and 72
+passes. No integrator trial of revision G's folder at SS and FF was run.
+
+7 Not Checked
 =============
 
-Layout 24e was not run at another thread count. The tree stage's late
+Layout 24e was not run at another thread count, and no release run of
+version 1.6 was made. The tree stage's late
 gated branches at SS were not brought under the 60 ps bound, and the
 setup gap between layout and sign-off has no check of its own.

@@ -141,8 +141,10 @@ Open:
   byte comparison of revisions A to F with run 22 and revision G's
   release-bar sign-off are open. The release target now runs layouts and
   sign-off runs two at a time; it has not yet been run.
-- Revision G's hand-off folder and its checks, and the integrator trial at
-  SS and FF on it, are not recorded yet.
+- Revision G's hand-off passes pins (5), the signed-layout guard, both
+  port comparisons (73 and 72) and the clock-tree comparison (6) in the
+  development tree (run 24, section 6), but the integrator trial at SS and
+  FF on it has not been run.
 - Revision D's leakage goal (1.991 mW against 1.538 mW), as before.
 - The design review's open rows stand as listed there.
 
