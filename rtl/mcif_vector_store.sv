@@ -138,6 +138,14 @@ module mcif_vector_store (
   logic       short_row;
   logic [8:0] column_after;
 
+  // A frame that starts in step opens its row 0 at the frame start edge, so
+  // a word transferred at that edge is its word 0
+  logic       starts_in_step;
+  logic       start_word;
+
+  assign starts_in_step = ~(out_of_step | frame_abort_q) | idle_ok_q;
+  assign start_word     = frame_start_q & starts_in_step & link_taken;
+
   assign behind       = (rows_behind != 9'd0);
   assign in_row       = behind | (fill_open & ~fill_full);
   assign at_last      = (link_column == last_column);
@@ -168,11 +176,11 @@ module mcif_vector_store (
       link_column <= '0;
     end else if (frame_start_q) begin
       // Abort first, then the start with the idle rule
-      out_of_step <= (out_of_step | frame_abort_q) & ~idle_ok_q;
-      fill_open   <= ~(out_of_step | frame_abort_q) | idle_ok_q;
+      out_of_step <= ~starts_in_step;
+      fill_open   <= starts_in_step;
       fill_full   <= 1'b0;
       rows_behind <= '0;
-      link_column <= '0;
+      link_column <= start_word ? 9'd1 : 9'd0;
     end else if (frame_abort_q) begin
       out_of_step <= 1'b1;
       fill_open   <= 1'b0;
@@ -215,7 +223,8 @@ module mcif_vector_store (
   // The fill state lags by one edge, so the last word of a span is predicted
   // from that state and the word taken at the previous edge. A swap that
   // opens a row, or a frame pulse, at the previous edge leaves at least
-  // three words to go because a row has at least three blocks.
+  // two words to go, because a row has at least three blocks and only the
+  // word of the frame start edge is counted ahead of the pulse.
   logic opens;
   logic opens_q;
   logic span_in_row;
@@ -256,7 +265,9 @@ module mcif_vector_store (
   assign head_in       = head_word ? {link_data, write_data[23:0]} : fill_head;
 
   always_ff @(posedge clk) begin
-    if (stored) begin
+    if (start_word) begin
+      write_data[23:0] <= link_data;
+    end else if (stored) begin
       if (link_column[0]) begin
         write_data[47:24] <= link_data;
       end else begin
