@@ -41,9 +41,9 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # Mode
 # ----------------------------------------------------------------------------
 
-# In scan shift scan_en is held high. Every scan flop then takes its scan
-# input, the clock gates stay open and the SRAM chip enables are blocked.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its tree to the scan flops, the clock gates'
+# test enables and the SRAM chip-enable blocking is timed against its port
+# budget. The functional paths are timed at the shift period as well.
 
 # ----------------------------------------------------------------------------
 # Boundary
@@ -68,6 +68,10 @@ set_input_delay  {*}$pixel -min 0    $pixel_inputs
 set_output_delay {*}$pixel -max 4000 $pixel_outputs
 set_output_delay {*}$pixel -min 0    $pixel_outputs
 
+# scan_en reaches registers of both clocks
+set_input_delay  {*}$pixel -max 4000 [get_ports scan_en]
+set_input_delay  {*}$pixel -min 0    [get_ports scan_en]
+
 set register [at_mean_arrival clk_reg]
 set axi_inputs  [get_ports -filter "direction == input"  s_axi_*]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
@@ -75,6 +79,8 @@ set_input_delay  {*}$register -max 4000 $axi_inputs
 set_input_delay  {*}$register -min 0    $axi_inputs
 set_output_delay {*}$register -max 4000 $axi_outputs
 set_output_delay {*}$register -min 0    $axi_outputs
+set_input_delay  {*}$register -max 4000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$register -min 0    -add_delay [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Resets

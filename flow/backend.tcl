@@ -71,9 +71,9 @@ proc read_constraints {} {
 # Repair and parasitics
 # ----------------------------------------------------------------------------
 
-# Both modes hold scan_en by case analysis, which hides the slew of its
-# buffer tree from the repair. The case is lifted in the functional mode
-# while slew, capacitance and fanout are repaired.
+# The functional mode holds scan_en by case analysis, which hides the slew
+# of its buffer tree from the repair. The case is lifted while slew,
+# capacitance and fanout are repaired.
 proc repair_limits {args} {
     set_mode func
     unset_case_analysis [get_ports $::scan_enable]
