@@ -97,11 +97,8 @@ keep   = ["logic", "clock_tree", "placement", "base_layers", "outline"]
 reason = "revision B moves the video out pins and reroutes their nets only"
 
 # At most 3 % of the 54,843 standard cells of revision A, taps aside, may be
-# added or moved.
+# added or moved, counted together.
 [[goal]]
-figure = "cells_added"
-max    = 1645
-
-[[goal]]
-figure = "cells_moved"
+figure = "cells_added_or_moved"
+value  = "cells_added + cells_moved"
 max    = 1645
