@@ -139,7 +139,7 @@ check-floorplan: $(CI_DEF)
 
 # Tests of the project's own check scripts, each fed a bad input
 script-test:
-	$(PYTHON) -m pytest -q scripts/test_check_floorplan.py scripts/test_check_handoff.py scripts/test_model_step.py scripts/test_eco_e.py tests/test_checks.py
+	$(PYTHON) -m pytest -q scripts/test_check_floorplan.py scripts/test_check_handoff.py scripts/test_model_step.py tests/test_checks.py
 
 # Checks of the finished layout that the sign-off command does not make.
 # They name their inputs without dependencies, so a missing file fails.
@@ -525,8 +525,8 @@ SIGNOFF_FLAGS ?=
 # sign-off runs go two at a time, each with THREADS threads, and each run's
 # log is printed whole once all have ended.
 SIGNOFF_STREAMS ?= 2
-SIGNOFF_LAYOUTS := finish eco eco-c synth-e finish-f finish-g $(FINISH_DIR)/clock.rpt $(ECO_C_DIR)/clock.rpt \
-                   $(D_FINISH_DIR)/clock.rpt $(E_ECO_DIR)/clock.rpt $(F_FINISH_DIR)/clock.rpt $(G_FINISH_DIR)/clock.rpt
+SIGNOFF_LAYOUTS := finish eco eco-c finish-e finish-f finish-g $(FINISH_DIR)/clock.rpt $(ECO_C_DIR)/clock.rpt \
+                   $(D_FINISH_DIR)/clock.rpt $(E_FINISH_DIR)/clock.rpt $(F_FINISH_DIR)/clock.rpt $(G_FINISH_DIR)/clock.rpt
 SIGNOFF_CONFIGS := $(CONFIG) $(ECO_CONFIG) $(REV_C_CONFIG) $(REV_D_CONFIG) $(REV_E_CONFIG) $(REV_F_CONFIG) $(REV_G_CONFIG)
 
 signoff:
@@ -550,7 +550,7 @@ signoff:
 	$(MAKE) --no-print-directory checks-g || status=1; \
 	$(MAKE) --no-print-directory check-handoff || status=1; \
 	$(MAKE) --no-print-directory clock-groups eco-clock-groups eco-c-clock-groups eco-c-paths \
-	    d-clock-groups e-clock-groups e-net-slack f-clock-groups paths-f g-clock-groups paths-g power-split-g \
+	    d-clock-groups e-clock-groups f-clock-groups paths-f g-clock-groups paths-g power-split-g \
 	    || status=1; \
 	exit $${status:-0}
 

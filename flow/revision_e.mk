@@ -1,9 +1,9 @@
 # ============================================================================
-# revision_e.mk : REVISION and REL_LOW as a metal-only change on revision D
+# revision_e.mk : revision E laid out anew on revision D's flow
 # ============================================================================
 # Included by the Makefile after revision_d.mk. Revision E patches revision
-# C's RTL a second time and synthesizes it for the equivalence proof. Its
-# layout is revision D's routed layout with spare cells connected in metal.
+# C's RTL a second time, synthesizes it with revision C's script, and lays it
+# out with revision D's floorplan, flow, pins and spare cells.
 
 REV_E_DIR       := $(BUILD)/rev_e
 REV_E_PATCH     := eco/rev_e/rtl.patch
@@ -12,7 +12,7 @@ REV_E_RTL       := $(patsubst rtl/%,$(REV_E_DIR)/rtl/%,$(RTL))
 REV_E_SYNTH     := $(REV_E_DIR)/synth/$(TOP).v
 REV_E_CONFIG    := signoff/mcif_e.toml
 
-.PHONY: rtl-e synth-e bench-e eco-e layout-e
+.PHONY: rtl-e synth-e bench-e
 
 # ----------------------------------------------------------------------------
 # RTL
@@ -67,9 +67,8 @@ bench-e: $(REV_E_DIR)/bench/obj/$(SIM_PROGRAM)
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# The netlist of the equivalence proof of revision E: revision C's script,
-# constraints and ungated registers on the patched RTL. No cell of it is
-# laid out; the layout takes its change from spare cells.
+# Revision C's script, constraints and ungated registers on the patched RTL,
+# as revision D is synthesized
 INPUTS.synth-e   = $(REV_E_LIST) $(REV_E_RTL) $(ECO_SDC) $(FUNC_SDC) tools/synth.tcl $(REV_C_UNGATED)
 SETTINGS.synth-e = $(SYNTH) $(THREADS) $(SYNTH_VERSION)
 
@@ -85,102 +84,190 @@ $(REV_E_SYNTH): $(BUILD)/stamps/synth-e.sha
 synth-e: $(REV_E_SYNTH)
 
 # ----------------------------------------------------------------------------
-# Metal-only change
+# Layout
 # ----------------------------------------------------------------------------
 
-E_ECO_DIR        := $(REV_E_DIR)/eco
-E_CONNECTIONS    := eco/rev_e/connections.tsv
-E_CHAINS         := eco/rev_e/chains.tsv
-E_HOOKS          := tools/eco_e_hooks.tcl
-E_CHANGE_LAYERS  ?= M2-M4
+REV_E_ENV       := FLOW_VARIANT=e
+REV_E_COMMON    := $(REV_D_COMMON) flow/variant_e.tcl
+REV_E_BACKEND   := $(REV_E_COMMON) flow/backend.tcl $(BACKEND_HOOKS) $(ECO_SDC) $(SHIFT_SDC)
+REV_E_TOOL       = $(PNR) $(PNR_VERSION) $(PLATFORM_DIR) e
+E_LAYOUT_LEFS   := $(D_LAYOUT_LEFS)
+E_CELL_GDS      := $(D_CELL_GDS)
 
-INPUTS.eco-e   = $(REV_D_COMMON) flow/variant_e.tcl flow/eco_e.tcl flow/backend.tcl flow/stream_gds.py \
-                 scripts/join_chains.py $(E_HOOKS) $(E_CONNECTIONS) $(E_CHAINS) $(ECO_SDC) $(SHIFT_SDC) \
-                 $(D_FINISH_DIR)/mcif.odb $(D_FINISH_DIR)/mcif.scan_chains.tsv
-SETTINGS.eco-e = $(REV_D_TOOL) e $(E_CHANGE_LAYERS) $(shell klayout -v)
+E_FLOORPLAN_DIR := $(REV_E_DIR)/floorplan
+E_PLACE_DIR     := $(REV_E_DIR)/place
+E_CTS_DIR       := $(REV_E_DIR)/cts
+E_ROUTE_DIR     := $(REV_E_DIR)/route
+E_FIX_DIR       := $(REV_E_DIR)/fix
+E_VT_DIR        := $(REV_E_DIR)/vt
+E_FINISH_DIR    := $(REV_E_DIR)/finish
+E_VIEWS_DIR     := $(REV_E_DIR)/views
 
-$(BUILD)/stamps/eco-e.sha: | $(D_FINISH_DIR)/mcif.odb
+.PHONY: floorplan-e global-place-e place-e cts-e route-e vt-e fix-e finish-e layout-e views-e handoff-e \
+        picture-e spares-e
 
-$(E_ECO_DIR)/mcif.odb: $(BUILD)/stamps/eco-e.sha
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	FLOW_VARIANT=e INPUT=$(D_FINISH_DIR)/mcif.odb CONNECTIONS=$(E_CONNECTIONS) CHAINS=$(E_CHAINS) \
-	    HOOKS=$(E_HOOKS) CHANGE_LAYERS=$(E_CHANGE_LAYERS) SDC=$(ECO_SDC) SHIFT_SDC=$(SHIFT_SDC) RESULTS=$(@D) \
-	    $(PNR) -log $(@D)/eco.log flow/eco_e.tcl > /dev/null \
-	    || { tail -20 $(@D)/eco.log; exit 1; }
-	klayout -zz -r flow/stream_gds.py \
-	    -rd def_file=$(@D)/mcif.def -rd gds_file=$(@D)/mcif.gds -rd tech_file=$(LAYOUT_TECH) \
-	    -rd lef_files="$(D_LAYOUT_LEFS)" -rd cell_gds="$(D_CELL_GDS)" > $(@D)/gds.log 2>&1 \
-	    || { tail -20 $(@D)/gds.log; exit 1; }
-	$(PYTHON) scripts/join_chains.py $(D_FINISH_DIR)/mcif.scan_chains.tsv $(E_CHAINS) \
-	    --output $(@D)/mcif.scan_chains.tsv
-	@cat $(@D)/eco.rpt
-
-$(E_ECO_DIR)/mcif.def $(E_ECO_DIR)/mcif.gds $(E_ECO_DIR)/mcif.v \
-$(E_ECO_DIR)/mcif.sdc $(E_ECO_DIR)/mcif_shift.sdc $(E_ECO_DIR)/mcif.scan_chains.tsv \
-$(E_ECO_DIR)/mcif_slow.spef $(E_ECO_DIR)/mcif_fast.spef: $(E_ECO_DIR)/mcif.odb
-
-eco-e layout-e: $(E_ECO_DIR)/mcif.odb
-
-# Insertion delay and skew of each clock, one corner a session
-$(E_ECO_DIR)/clock.rpt: $(E_ECO_DIR)/mcif.odb scripts/clock_report.tcl $(REV_D_COMMON) $(ECO_SDC)
-	for corner in slow fast; do \
-	    FLOW_VARIANT=e INPUT=$(E_ECO_DIR)/mcif.odb SPEF=$(E_ECO_DIR)/mcif_$$corner.spef SDC=$(ECO_SDC) \
-	        CORNER=$$corner REPORT=$(E_ECO_DIR)/clock_$$corner.rpt \
-	        $(PNR) -log $(E_ECO_DIR)/clock_$$corner.log scripts/clock_report.tcl > /dev/null \
-	        || { tail -20 $(E_ECO_DIR)/clock_$$corner.log; exit 1; }; \
-	done
-	cat $(E_ECO_DIR)/clock_slow.rpt $(E_ECO_DIR)/clock_fast.rpt > $@
-	@cat $@
-
-# ----------------------------------------------------------------------------
-# Record of the change
-# ----------------------------------------------------------------------------
-
-# The committed record of the spares used, the connections made and the ties
-# cut, and revision D's spare list written again with the used cells marked
-E_RECORD  := doc/mcif_e_eco.tsv
-E_SPARES  := doc/mcif_e_spares.tsv
-E_USED    := $(BUILD)/checks/mcif_e_used.txt
-
-.PHONY: eco-record-e views-e handoff-e picture-e
-
-define e_record
-	mkdir -p $(BUILD)/checks
-	$(PYTHON) scripts/eco_record.py --before $(D_FINISH_DIR)/mcif.def --after $(E_ECO_DIR)/mcif.def \
-	    --out $(1) --used $(E_USED)
-	sort $(E_ECO_DIR)/spares_used.txt | cmp - $(E_USED)
-	$(PYTHON) scripts/spare_list.py --def $(E_ECO_DIR)/mcif.def --used $(E_USED) --out $(2) \
-	    --target "make eco-record-e"
+# $(call e_stage,SCRIPT,LOG,ENVIRONMENT) in the recipe of DIR/mcif.odb
+define e_stage
+	$(REV_E_ENV) $(3) RESULTS=$(@D) \
+	    $(PNR) -log $(@D)/$(2).log $(1) > /dev/null \
+	    || { tail -20 $(@D)/$(2).log; exit 1; }
 endef
 
-eco-record-e:
-	$(call built,$(E_ECO_DIR)/mcif.def $(D_FINISH_DIR)/mcif.def)
-	$(call e_record,$(BUILD)/checks/mcif_e_eco.tsv,$(BUILD)/checks/mcif_e_spares.tsv)
-	cp $(BUILD)/checks/mcif_e_eco.tsv $(E_RECORD)
-	cp $(BUILD)/checks/mcif_e_spares.tsv $(E_SPARES)
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+
+INPUTS.floorplan-e   = $(REV_E_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl \
+                       $(ECO_PIN_ORDER) $(REV_E_SYNTH)
+SETTINGS.floorplan-e = $(REV_E_TOOL)
+
+$(BUILD)/stamps/floorplan-e.sha: | $(REV_E_SYNTH)
+
+$(E_FLOORPLAN_DIR)/mcif.odb: $(BUILD)/stamps/floorplan-e.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call e_stage,flow/floorplan.tcl,floorplan,NETLIST=$(REV_E_SYNTH) PIN_ORDER=$(ECO_PIN_ORDER))
+
+INPUTS.global-place-e   = $(REV_E_COMMON) flow/global_place.tcl flow/scan.tcl flow/spares.tcl $(ECO_SDC) \
+                          $(E_FLOORPLAN_DIR)/mcif.odb
+SETTINGS.global-place-e = $(REV_E_TOOL)
+
+$(BUILD)/stamps/global-place-e.sha: | $(E_FLOORPLAN_DIR)/mcif.odb
+
+$(E_PLACE_DIR)/mcif_global.odb: $(BUILD)/stamps/global-place-e.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call e_stage,flow/global_place.tcl,global_place,INPUT=$(E_FLOORPLAN_DIR)/mcif.odb SDC=$(ECO_SDC))
+
+INPUTS.place-e   = $(REV_E_COMMON) flow/place.tcl flow/timing.tcl $(ECO_SDC) $(SHIFT_SDC) \
+                   $(E_PLACE_DIR)/mcif_global.odb
+SETTINGS.place-e = $(REV_E_TOOL)
+
+$(BUILD)/stamps/place-e.sha: | $(E_PLACE_DIR)/mcif_global.odb
+
+$(E_PLACE_DIR)/mcif.odb: $(BUILD)/stamps/place-e.sha
+	$(call e_stage,flow/place.tcl,place,INPUT=$(E_PLACE_DIR)/mcif_global.odb SDC=$(ECO_SDC))
+	@cat $(@D)/place.rpt
+
+floorplan-e: $(E_FLOORPLAN_DIR)/mcif.odb
+global-place-e: $(E_PLACE_DIR)/mcif_global.odb
+place-e: $(E_PLACE_DIR)/mcif.odb
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and repair
+# ----------------------------------------------------------------------------
+
+E_BACKEND_ENV = SDC=$(ECO_SDC) SHIFT_SDC=$(SHIFT_SDC) HOOKS=$(BACKEND_HOOKS)
+
+INPUTS.cts-e   = $(REV_E_BACKEND) flow/cts.tcl flow/scan.tcl flow/scan_leaves.tcl flow/sram_clocks.tcl \
+                 $(E_PLACE_DIR)/mcif.odb
+SETTINGS.cts-e = $(REV_E_TOOL)
+
+$(BUILD)/stamps/cts-e.sha: | $(E_PLACE_DIR)/mcif.odb
+
+$(E_CTS_DIR)/mcif.odb: $(BUILD)/stamps/cts-e.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call e_stage,flow/cts.tcl,cts,INPUT=$(E_PLACE_DIR)/mcif.odb $(E_BACKEND_ENV))
+	@cat $(@D)/cts.rpt
+
+INPUTS.route-e   = $(REV_E_BACKEND) flow/route.tcl $(E_CTS_DIR)/mcif.odb
+SETTINGS.route-e = $(REV_E_TOOL)
+
+$(BUILD)/stamps/route-e.sha: | $(E_CTS_DIR)/mcif.odb
+
+$(E_ROUTE_DIR)/mcif.odb: $(BUILD)/stamps/route-e.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call e_stage,flow/route.tcl,route,INPUT=$(E_CTS_DIR)/mcif.odb $(E_BACKEND_ENV))
+	@cat $(@D)/route.rpt
+
+# Cells with slack move to a higher threshold voltage on the routed layout,
+# ahead of the hold repair, which then pads only what RVT leaves short
+INPUTS.vt-e   = $(REV_E_BACKEND) flow/vt_recover.tcl $(E_ROUTE_DIR)/mcif.odb
+SETTINGS.vt-e = $(REV_E_TOOL)
+
+$(BUILD)/stamps/vt-e.sha: | $(E_ROUTE_DIR)/mcif.odb
+
+$(E_VT_DIR)/mcif.odb: $(BUILD)/stamps/vt-e.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call e_stage,flow/vt_recover.tcl,vt,INPUT=$(E_ROUTE_DIR)/mcif.odb $(E_BACKEND_ENV))
+	@cat $(@D)/vt.rpt
+
+INPUTS.fix-e   = $(REV_E_BACKEND) flow/fix.tcl $(E_VT_DIR)/mcif.odb
+SETTINGS.fix-e = $(REV_E_TOOL)
+
+$(BUILD)/stamps/fix-e.sha: | $(E_VT_DIR)/mcif.odb
+
+$(E_FIX_DIR)/mcif.odb: $(BUILD)/stamps/fix-e.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call e_stage,flow/fix.tcl,fix,INPUT=$(E_VT_DIR)/mcif.odb $(E_BACKEND_ENV))
+	@cat $(@D)/fix.rpt
+
+cts-e: $(E_CTS_DIR)/mcif.odb
+route-e: $(E_ROUTE_DIR)/mcif.odb
+vt-e: $(E_VT_DIR)/mcif.odb
+fix-e: $(E_FIX_DIR)/mcif.odb
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+INPUTS.finish-e   = $(REV_E_COMMON) flow/backend.tcl $(ECO_SDC) $(SHIFT_SDC) flow/finish.tcl \
+                    flow/stream_gds.py $(E_FIX_DIR)/mcif.odb
+SETTINGS.finish-e = $(REV_E_TOOL) $(shell klayout -v)
+
+$(BUILD)/stamps/finish-e.sha: | $(E_FIX_DIR)/mcif.odb
+
+$(E_FINISH_DIR)/mcif.odb: $(BUILD)/stamps/finish-e.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call e_stage,flow/finish.tcl,finish,INPUT=$(E_FIX_DIR)/mcif.odb SDC=$(ECO_SDC) SHIFT_SDC=$(SHIFT_SDC))
+	klayout -zz -r flow/stream_gds.py \
+	    -rd def_file=$(@D)/mcif.def -rd gds_file=$(@D)/mcif.gds -rd tech_file=$(LAYOUT_TECH) \
+	    -rd lef_files="$(E_LAYOUT_LEFS)" -rd cell_gds="$(E_CELL_GDS)" > $(@D)/gds.log 2>&1 \
+	    || { tail -20 $(@D)/gds.log; exit 1; }
+	cp $(E_CTS_DIR)/mcif.scan_chains.tsv $(@D)/mcif.scan_chains.tsv
+	@cat $(@D)/finish.rpt
+
+$(E_FINISH_DIR)/mcif.def $(E_FINISH_DIR)/mcif.gds $(E_FINISH_DIR)/mcif.v \
+$(E_FINISH_DIR)/mcif.sdc $(E_FINISH_DIR)/mcif_shift.sdc $(E_FINISH_DIR)/mcif.scan_chains.tsv \
+$(E_FINISH_DIR)/mcif_slow.spef $(E_FINISH_DIR)/mcif_fast.spef: $(E_FINISH_DIR)/mcif.odb
+
+finish-e layout-e: $(E_FINISH_DIR)/mcif.odb
+
+# Insertion delay and skew of each clock, one corner a session
+$(E_FINISH_DIR)/clock.rpt: $(E_FINISH_DIR)/mcif.odb scripts/clock_report.tcl $(REV_E_COMMON) $(ECO_SDC)
+	for corner in slow fast; do \
+	    $(REV_E_ENV) INPUT=$(E_FINISH_DIR)/mcif.odb SPEF=$(E_FINISH_DIR)/mcif_$$corner.spef SDC=$(ECO_SDC) \
+	        CORNER=$$corner REPORT=$(E_FINISH_DIR)/clock_$$corner.rpt \
+	        $(PNR) -log $(E_FINISH_DIR)/clock_$$corner.log scripts/clock_report.tcl > /dev/null \
+	        || { tail -20 $(E_FINISH_DIR)/clock_$$corner.log; exit 1; }; \
+	done
+	cat $(E_FINISH_DIR)/clock_slow.rpt $(E_FINISH_DIR)/clock_fast.rpt > $@
+	@cat $@
 
 # ----------------------------------------------------------------------------
 # Views and hand-off
 # ----------------------------------------------------------------------------
 
-E_VIEWS_DIR := $(REV_E_DIR)/views
-
-INPUTS.views-e   = $(REV_D_COMMON) flow/variant_e.tcl flow/views.tcl scripts/correct_model.py scripts/port_drive.tcl scripts/chip_constraints.py $(VIEW_HOOKS) $(SHIFT_SDC) \
-                   $(addprefix $(E_ECO_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc) \
+INPUTS.views-e   = $(REV_E_COMMON) flow/views.tcl scripts/correct_model.py scripts/port_drive.tcl scripts/chip_constraints.py $(VIEW_HOOKS) $(SHIFT_SDC) \
+                   $(addprefix $(E_FINISH_DIR)/,mcif.odb mcif.gds mcif.def mcif.v mcif.sdc mcif_shift.sdc) \
                    $(call signoff_parasitics,$(HANDOFF_SIGNOFF.e))
 SETTINGS.views-e = $(SETTINGS.views) e
 
 $(E_VIEWS_DIR)/mcif.lef: export FLOW_VARIANT = e
 $(E_VIEWS_DIR)/mcif.lef: $(BUILD)/stamps/views-e.sha
-	$(call write_views,$(E_ECO_DIR),$(E_ECO_DIR)/mcif.sdc,$(HANDOFF_SIGNOFF.e))
+	$(call write_views,$(E_FINISH_DIR),$(E_FINISH_DIR)/mcif.sdc,$(HANDOFF_SIGNOFF.e))
 
 $(addprefix $(E_VIEWS_DIR)/,$(VIEW_FILES)): $(E_VIEWS_DIR)/mcif.lef
 
-views-e: $(E_VIEWS_DIR)/mcif.lef $(E_ECO_DIR)/clock.rpt
+views-e: $(E_VIEWS_DIR)/mcif.lef $(E_FINISH_DIR)/clock.rpt
 
-HANDOFF.e = $(call handoff_files,eco-e,$(E_ECO_DIR),views-e,$(E_VIEWS_DIR),$(ECO_PIN_ORDER)) \
-            mcif.spares.tsv=committed:$(E_SPARES) mcif.eco.tsv=committed:$(E_RECORD)
+HANDOFF.e = $(call handoff_files,finish-e,$(E_FINISH_DIR),views-e,$(E_VIEWS_DIR),$(ECO_PIN_ORDER)) \
+            mcif.spares.tsv=committed:doc/mcif_e_spares.tsv
 INPUTS.handoff-e = $(foreach entry,$(HANDOFF.e),$(lastword $(subst :, ,$(entry))))
 
 $(HANDOFF_DIR)/mcif_e/manifest.txt: $(BUILD)/stamps/handoff-e.sha
@@ -189,66 +276,63 @@ $(HANDOFF_DIR)/mcif_e/manifest.txt: $(BUILD)/stamps/handoff-e.sha
 handoff-e: $(HANDOFF_DIR)/mcif_e/manifest.txt
 handoff: handoff-e
 
+# ----------------------------------------------------------------------------
+# Pictures and the list of spares
+# ----------------------------------------------------------------------------
+
 picture-e: flow/route_picture.tcl
-	$(call built,$(E_ECO_DIR)/mcif.def $(E_ECO_DIR)/changed.txt)
-	QT_QPA_PLATFORM=offscreen DEF=$(E_ECO_DIR)/mcif.def IMAGE=$(E_ECO_DIR)/mcif_e.png \
-	    CHANGED=$(E_ECO_DIR)/changed.txt VIEW=eco_e openroad -no_splash -exit flow/route_picture.tcl \
-	    > $(E_ECO_DIR)/picture.log 2>&1
+	$(call built,$(E_FINISH_DIR)/mcif.def)
+	QT_QPA_PLATFORM=offscreen DEF=$(E_FINISH_DIR)/mcif.def IMAGE=$(E_FINISH_DIR)/mcif_e.png \
+	    VIEW=spares openroad -no_splash -exit flow/route_picture.tcl > $(E_FINISH_DIR)/picture.log 2>&1
+
+# The committed list of spares is generated from the final layout, and only
+# once the list passes its checks
+spares-e: scripts/spare_list.py
+	$(call built,$(E_FINISH_DIR)/mcif.def)
+	mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/spare_list.py --def $(E_FINISH_DIR)/mcif.def --out $(BUILD)/checks/mcif_e_spares.tsv
+	cp $(BUILD)/checks/mcif_e_spares.tsv doc/mcif_e_spares.tsv
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-# Every check of the finished layout runs on revision E. The used spare
-# flops count as registers and stand in the chains, and the reach of the
-# spares is measured to the free cells.
+# Every check of the finished layout runs on revision E, with the spare flops
+# set apart from the chains, as in revision D
 
-E_SPARE_NAMES := spare_*
-E_UNGATED     := eco/rev_e/ungated.txt
-E_FROZEN      := M1 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
-E_CHECKS      := check-e-floorplan check-e-vt check-e-cg check-e-scan check-e-reset check-e-ir \
-                 check-e-clocks check-e-spares check-e-masks
+E_SPARES := spare_*
+E_CHECKS := check-e-floorplan check-e-vt check-e-cg check-e-scan check-e-reset check-e-ir \
+            check-e-clocks check-e-spares
 
 .PHONY: checks-e e-clock-groups e-drc-draw e-drc-windows $(E_CHECKS)
 
 check-e-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --def $(E_ECO_DIR)/mcif.def --pins $(ECO_PIN_ORDER) \
-	    --settings flow/settings.tcl --frozen-macros $(D_FINISH_DIR)/mcif.def --spares '$(E_SPARE_NAMES)' \
-	    --used-spares $(E_ECO_DIR)/spares_used.txt
+	$(PYTHON) scripts/check_floorplan.py --def $(E_FINISH_DIR)/mcif.def --pins $(ECO_PIN_ORDER) \
+	    --settings flow/settings.tcl --frozen-macros $(ECO_DIR)/mcif.def --spares '$(E_SPARES)'
 
 check-e-vt:
-	$(PYTHON) scripts/check_vt_mix.py $(E_ECO_DIR)/mcif.def
+	$(PYTHON) scripts/check_vt_mix.py $(E_FINISH_DIR)/mcif.def
 
 check-e-cg:
-	$(PYTHON) scripts/check_clock_gating.py $(E_ECO_DIR)/mcif.v --ungated $(E_UNGATED) \
-	    --spares '$(E_SPARE_NAMES)' --used-spares $(E_ECO_DIR)/spares_used.txt
+	$(PYTHON) scripts/check_clock_gating.py $(E_FINISH_DIR)/mcif.v --ungated $(REV_C_UNGATED) --spares '$(E_SPARES)'
 
 check-e-scan:
-	$(PYTHON) scripts/scan_shift.py --netlist $(E_ECO_DIR)/mcif.v --chains $(E_ECO_DIR)/mcif.scan_chains.tsv \
+	$(PYTHON) scripts/scan_shift.py --netlist $(E_FINISH_DIR)/mcif.v --chains $(E_FINISH_DIR)/mcif.scan_chains.tsv \
 	    --work $(BUILD)/checks/scan_e --simulator "$(GATE_SIM)" --macro-models $(MACRO_MODELS) \
-	    --spares '$(E_SPARE_NAMES)' --used-spares $(E_ECO_DIR)/spares_used.txt
+	    --spares '$(E_SPARES)'
 
 check-e-reset:
-	$(PYTHON) scripts/reset_x.py --netlist $(E_ECO_DIR)/mcif.v --work $(BUILD)/checks/reset_e \
+	$(PYTHON) scripts/reset_x.py --netlist $(E_FINISH_DIR)/mcif.v --work $(BUILD)/checks/reset_e \
 	    --simulator "$(GATE_SIM)" --macro-models $(MACRO_MODELS)
 
 check-e-ir:
 	$(PYTHON) scripts/ir_regions.py $(BUILD)/signoff/mcif_e/ir --limits signoff/mcif.limits.toml $(IR_REGIONS)
 
 check-e-clocks:
-	$(PYTHON) scripts/check_clock_tree.py $(E_ECO_DIR)/clock_slow.rpt $(E_ECO_DIR)/clock_fast.rpt
+	$(PYTHON) scripts/check_clock_tree.py $(E_FINISH_DIR)/clock_slow.rpt $(E_FINISH_DIR)/clock_fast.rpt
 
-# The record and the spare list rebuilt from the layouts match the committed ones
 check-e-spares:
-	$(call e_record,$(BUILD)/checks/mcif_e_eco.tsv,$(BUILD)/checks/mcif_e_spares.tsv)
-	cmp $(BUILD)/checks/mcif_e_eco.tsv $(E_RECORD)
-	cmp $(BUILD)/checks/mcif_e_spares.tsv $(E_SPARES)
-
-# Layers of revision E's GDS that differ from revision D's, with the layers
-# that the change must leave alone
-check-e-masks:
-	mkdir -p $(BUILD)/checks
-	$(PYTHON) scripts/mask_diff.py $(D_FINISH_DIR)/mcif.gds $(E_ECO_DIR)/mcif.gds --tech $(LAYOUT_TECH) \
-	    --report $(BUILD)/checks/mcif_e_masks.tsv --frozen $(E_FROZEN)
+	$(PYTHON) scripts/spare_list.py --def $(E_FINISH_DIR)/mcif.def --out $(BUILD)/checks/mcif_e_spares.tsv
+	cmp $(BUILD)/checks/mcif_e_spares.tsv doc/mcif_e_spares.tsv
 
 checks-e:
 	@passed=0; failed=0; \
@@ -260,35 +344,16 @@ checks-e:
 	test $$failed -eq 0
 
 e-clock-groups:
-	$(PYTHON) scripts/clock_groups.py $(BUILD)/signoff/mcif_e/timing --netlist $(E_ECO_DIR)/mcif.v
+	$(call built,$(BUILD)/signoff/mcif_e/timing $(E_FINISH_DIR)/mcif.v)
+	$(PYTHON) scripts/clock_groups.py $(BUILD)/signoff/mcif_e/timing --netlist $(E_FINISH_DIR)/mcif.v
 
 e-drc-draw:
 	$(SIGNOFF) $(REV_E_CONFIG) --only drc --seed $(SEED) --out $(BUILD)/signoff/mcif_e_seed$(SEED)
 
 e-drc-windows:
-	$(PYTHON) scripts/drc_windows.py --def $(E_ECO_DIR)/mcif.def --settings flow/settings.tcl --crossbar $(CROSSBAR_BOX) \
-	    --changed $(E_ECO_DIR)/changed.txt --drc $(BUILD)/signoff/mcif_e/drc $(wildcard $(BUILD)/signoff/mcif_e_seed*/drc)
-
-# Setup and hold slack through every net that the change connected or
-# routed again, in both modes and at each corner, one corner a session, on
-# the parasitics of the last sign-off run of revision E
-E_SIGNOFF := $(BUILD)/signoff/mcif_e
-
-.PHONY: e-net-slack
-e-net-slack:
-	@test -d $(E_SIGNOFF)/parasitics || { echo "e-net-slack: no sign-off parasitics in $(E_SIGNOFF)"; exit 1; }
-	@for corner in slow typical fast; do \
-	    case $$corner in slow) spef=SS;; typical) spef=TT;; fast) spef=FF;; esac; \
-	    for mode in func shift; do \
-	        if [ $$mode = func ]; then sdc=$(ECO_SDC); else sdc=$(SHIFT_SDC); fi; \
-	        FLOW_VARIANT=e INPUT=$(E_ECO_DIR)/mcif.odb SPEF=$(E_SIGNOFF)/parasitics/$$spef.spef SDC=$$sdc \
-	            MODE=$$mode CORNER=$$corner NETS=$(E_ECO_DIR)/changed.txt \
-	            REPORT=$(E_ECO_DIR)/net_slack_$${mode}_$$corner.tsv \
-	            $(PNR) -log $(E_ECO_DIR)/net_slack_$${mode}_$$corner.log scripts/net_slack.tcl > /dev/null \
-	            || { tail -5 $(E_ECO_DIR)/net_slack_$${mode}_$$corner.log; exit 1; }; \
-	    done; \
-	done
-	$(PYTHON) scripts/net_slack_table.py $(E_ECO_DIR)
+	$(call built,$(E_FINISH_DIR)/mcif.def $(BUILD)/signoff/mcif_e/drc)
+	$(PYTHON) scripts/drc_windows.py --def $(E_FINISH_DIR)/mcif.def --settings flow/settings.tcl --crossbar $(CROSSBAR_BOX) \
+	    --nets 'vo_*' --drc $(BUILD)/signoff/mcif_e/drc $(wildcard $(BUILD)/signoff/mcif_e_seed*/drc)
 
 # ----------------------------------------------------------------------------
 # Hand-off check
@@ -297,7 +362,7 @@ e-net-slack:
 HANDOFF_SIGNOFF.e ?= $(BUILD)/signoff/mcif_e
 HANDOFF_SDC.e      = $(ECO_SDC)
 HANDOFF_PINS.e     = mcif_b.pins
-HANDOFF_LAYOUT.e   = $(E_ECO_DIR)
+HANDOFF_LAYOUT.e   = $(E_FINISH_DIR)
 
 # Faults in the revision E changes against its runs (tests/mutants_e.py)
 .PHONY: mutants-e

@@ -15,8 +15,8 @@ related_clocks = [["clk_pix", "clk_reg"]]
 
 [files]
 synth = "build/rev_e/synth/mcif.v"
-def   = "build/rev_e/eco/mcif.def"
-gds   = "build/rev_e/eco/mcif.gds"
+def   = "build/rev_e/finish/mcif.def"
+gds   = "build/rev_e/finish/mcif.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -89,37 +89,14 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 # Revision E
 # ----------------------------------------------------------------------------
 
-# A metal-only change on revision D's routed layout: every cell, fill cell
-# and clock tree element stays as it was, and so do the pins and the die.
-# The change is routed on M2 to M4, so every layer from V4 up keeps every
-# shape, the power layers M8 and M9 among them. M1 is left out: its mask
-# stays the same, but the V1 vias that reach the changed pins stand on M1
-# in the layout's terms.
+# Revision E's netlist laid out anew on revision D's flow keeps revision B's
+# pins, their order and the outline.
 [frozen]
-start  = "build/rev_d/finish/mcif.def"
-keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "revision E changes revision D's function by connecting spare cells in metal and vias alone, so its base layers, clock tree, pins and die are those of revision D"
+start  = "build/eco/mcif.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "revision E is laid out again for the same chip floorplan as revision D, so its pins, their order and the die stay those of revision B"
 
-# No cell is added, removed, moved or resized, and power and area stay
-# within revision D's goals
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
+# Power and area within revision D's goals
 [[goal]]
 figure = "power_mw"
 max    = 107.0
