@@ -453,9 +453,10 @@ wire that led to that pin alone are cut, back to the nearest point that
 still joins two pins. Where a pin joins a net, the net keeps its whole
 wire and the router draws the new branch from it. Only the change's new
 nets are routed from nothing. Routing a touched net again from nothing is
-not a metal-only method: revision E's first trial did so, and one net
-whose wire crossed the register block on M5 to M7 changed those masks
-although the change never needed them (section 12).
+not a metal-only method: the first trial of revision E's metal-only change
+did so, and one net whose wire crossed the register block on M5 to M7
+changed those masks although the change never needed them (Run 16:
+Revision E Signed Off).
 
 The island cells give more functions than their names. An AOI or OAI cell
 with two inputs on one net is a NOR or a NAND, and the AO22 with both
@@ -487,75 +488,22 @@ the spare list is written again from the changed layout.
 =============
 
 Revision E adds ``INFO.REVISION`` and ``STATUS.REL_LOW`` (functional
-specification, section 8.1) to revision D as a metal-only change. Its base
-layers are revision D's: every cell, fill cell, tap and clock tree element
-stays in its place and size, and only wires and vias change. The stage
-``flow/eco_e.tcl`` (``make eco-e``, flow variant ``e``) starts from revision
-D's final database, connects the spare cells that
-``eco/rev_e/connections.tsv`` lists, joins the spare flops to the chains of
-``eco/rev_e/chains.tsv``, and routes the change as section 11.3 gives. It
-takes 20 seconds at eight threads and gives the same layout at each run.
+specification, section 8.1) to revision D's function. Its patched RTL is
+synthesized as revision D's is and laid out anew with revision D's
+floorplan, pins, flow variant (``e``, which takes revision D's settings),
+stages and spare cells (``make finish-e``, ``flow/revision_e.mk``). The
+sign-off configuration holds revision B's pins, their order and the outline
+under ``[frozen]``, and keeps revision D's power and area goals.
+``doc/mcif_e_spares.tsv`` lists its spare cells (``make spares-e``).
 
-12.1 Spares Used
-----------------
-
-The change takes 28 spare cells in six islands, as the table below lists.
-The pixel-domain logic stands in islands 24, 25, 26 and 31, which lie 8 to
-40 um from the filter's block-load logic, its reliability registers and the
-pixel reset. The register-domain logic stands in islands 37 and 40, the two
-register-block islands nearest the read decode. Island 46, the third with
-a ``clk_reg`` flop, is left whole.
-
-======  ======================================  ===================================
-Island  Cells used                              Function
-======  ======================================  ===================================
-31      NOR2, OAI22, AOI21, NAND2, INV, flop    Nonzero reliability below the
-                                                line's ``REL_MIN``, block load,
-                                                ``u_filter.rel_low_seen``
-25      NAND2, OAI21, NOR2, INV, AOI21, flop    Block load from its four
-                                                registers, pixel reset inverted,
-                                                ``set_recent[5]``
-24      NOR2, flop                              ``set_older[5]``
-26      NAND2, NOR2, AO22, AOI21, INV, flop     Clear guard, ``status[5]``
-37      NOR2, NAND2, INV, AO22, flop            ``status_clear[5]`` on
-                                                ``clk_reg``, bit 5 into the read
-                                                data
-40      AO22, NAND2, INV                        ``INFO`` bits 16, 18 and 22
-======  ======================================  ===================================
-
-Every logic cell still lies within 25 um of a free island cell other than
-a tie, the farthest at 22.98 um (``make check-e-spares``), so the next
-change has the same reach. ``doc/mcif_e_eco.tsv`` records each spare used,
-each pin connected or moved and each tie input cut, and
-``doc/mcif_e_spares.tsv`` is revision D's spare list with the used cells
-marked (``make eco-record-e``).
-
-``REVISION`` needs no register of its own. Bit 18 of the read data register
-took its tie, and now takes the ``INFO`` decode, and bits 16 and 22 take
-the ``ID`` or ``INFO`` decode from the AO22 of island 40 in place of the
-``ID`` decode. The five new registers are spare flops, each on the clock
-leaf of its island, and each holds the register's own value at D.
-
-12.2 Wiring
------------
-
-The change touches 70 nets: 28 new ones, 22 that lost pins and whose wires
-were cut back (210 paths, ties among them), and the nets that gained pins,
-which the router extended from their wires. No other net's wiring moved.
-The first trial routed every touched net from nothing. It moved one net,
-the ``ID`` decode to the read data register, whose wire crosses the
-register block on M5 to M7, so that M5, M6, M7, V4, V5 and V6 changed
-although the change needs none of them. Keeping the wires of touched nets
-left those layers alone (section 11.3).
-
-The GDS of revision E differs from revision D's on M2, M3 and M4 and the
-vias V1, V2 and V3 alone (``make check-e-masks``). M1, V4 to V8 and M5 to
-M9 are unchanged. The sign-off configuration holds V4 to V8 and M5 to M9
-under ``[frozen]`` ``layers``. M1 stays out of that list: sign-off's check
-counts the layout's V1 vias, which stand on M1 in the layout's terms, as
-M1 shapes, and found the 61 vias that reach the changed pins (Run 16:
-Revision E Signed Off), although the M1 mask is the same. The router's check leaves no marker, no antenna
-violation and no open, and no wire of a net overlaps a pin that left it.
+Up to commit cca943e revision E was made as a metal-only change on revision
+D's routed layout, from 28 of its spare cells. That change connects the
+spares to revision D's nets by the names that synthesis gave them, so it
+fits only the revision D layout of that commit. Its stage
+(``flow/eco_e.tcl``), its connection and chain lists (``eco/rev_e/``), its
+record (``doc/mcif_e_eco.tsv``) and its scripts (``scripts/join_chains.py``,
+``scripts/eco_record.py`` and their tests) stay in the tree, outside the
+build, and run at that commit.
 
 13 Hand-off Timing Models
 =========================
