@@ -569,13 +569,14 @@ the reset group's figure in both comparisons, went from -11.94 to
 11 Revision D
 =============
 
-Revision D is the revision to integrate. It has revision C's function,
-register map and bench, and revision B's pins, pin order, port budgets and
-outline, so it drops into the place of revision C with no change at the
-chip. Its layout is new: the scan chains are stitched by clock leaf, the
-SRAM clocks lead their registers, most cells are RVT, hold is padded far
-less and spare cells stand in islands for metal-only changes. The folder
-``build/handoff/mcif_d`` holds its views.
+Revision D is revision C's function laid out anew, and it is the base of
+revision E (section 12). It has revision C's register map and bench, and
+revision B's pins, pin order, port budgets and outline, so it drops into
+the place of revision C with no change at the chip. In its layout the scan
+chains are stitched by clock leaf, the SRAM clocks lead their registers,
+most cells are RVT, hold is padded far less and spare cells stand in
+islands for metal-only changes. The folder ``build/handoff/mcif_d`` holds
+its views.
 
 Every chain holds 740 flops, so a full load takes 740 shift cycles. Chain 6
 shifts its 152 ``clk_reg`` flops first and then 588 ``clk_pix`` flops,

@@ -10,10 +10,13 @@ Panzhihua-MCIF Interface Specification
 1 Ports
 =======
 
-The block ``mcif`` has the ports below. Every input port feeds a register
-directly, and every output port is driven directly by a register. Edges are
-those of revision A. In revision B the ``vo_`` ports move to the east end of
-the south edge, in the same order.
+The block ``mcif`` has the ports below. No path from an input port to an
+output port passes without a register, and every output port is driven
+directly by a register. ``mv_valid`` reaches the ``mv_ready`` register
+through logic, and ``s_axi_awvalid``, ``s_axi_wvalid``, ``s_axi_arvalid``,
+``s_axi_bready`` and ``s_axi_rready`` reach the slave's ready, valid and
+register-write logic. Edges are those of revision A. In revision B the
+``vo_`` ports move to the east end of the south edge, in the same order.
 
 =====================  ===  =====  =========  =====================  ===========================================
 Port                   Dir  Width  Clock      Edge                   Function
@@ -146,8 +149,11 @@ period
 set (functional specification, section 8.1), or       clears it
 before it
 Vector word at a swap edge                            It counts for the row being filled before the swap
-Vector word at the frame start edge                   It belongs to the state before the frame start: taken
-                                                      only while the link is out of step, and then discarded
+Vector word at the frame start edge                   Taken only if ``mv_ready`` was high before that edge.
+                                                      It counts as word 0 of block row 0 if the frame is in
+                                                      step at that edge, and a late rest still owed is
+                                                      dropped without it. A frame that stays out of step
+                                                      discards it
 ====================================================  ==========================================================
 
 5.3 Register Map
@@ -180,9 +186,9 @@ Address  Name         Access  Field        Reset       Meaning
                               [3]          0           FLUSH error seen
                               [4]          0           UNDERRUN seen
                               [5]          0           REL_LOW: a block vector was taken as
-                                                       reliability 0 under ``REL_MIN`` (revisions E and F)
+                                                       reliability 0 under ``REL_MIN`` (revisions E to G)
 0x02C    ``REL_MIN``  RW      [3:0]        0           S: block vectors of a lower reliability are not
-                                                       filtered (revisions C to F)
+                                                       filtered (revisions C to G)
 =======  ===========  ======  ===========  ==========  ======================================================
 
 Revision C adds ``REL_MIN``. In revisions A and B the address 0x02C is not
@@ -244,7 +250,8 @@ and E the first that samples it high again. ``clk_pix`` must run throughout.
 Edges                    Behaviour
 =======================  =================================================================
 up to A                  Normal operation
-A + 1                    Video inputs sampled from this edge on are ignored
+A + 1                    Video inputs sampled from this edge on are ignored. ``vo_*``
+                         and ``mv_ready`` are still driven as in normal operation
 A + 2 to E + 1           In reset. ``vo_valid`` and ``mv_ready`` are 0 from edge A + 2;
                          ``vo_sof``, ``vo_eol`` and ``vo_data`` are 0. A vector word
                          transferred at A + 2 is the last one taken. Both vector banks

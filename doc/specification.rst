@@ -35,18 +35,19 @@ is the reference for every number in this document.
 ============
 
 The tap count N is the design's only size parameter. It is fixed at
-synthesis and readable in the ``INFO`` register. The table below lists the
-values that follow from it.
+synthesis, is 13 in every revision and is readable in ``INFO.TAPS``. The
+table below lists the values that follow from it, with the supported range
+of N and the reciprocals of the other tap counts in parentheses.
 
-======================  ======================  ===========================
+======================  ======================  ===============================
 Symbol                  Value                   Meaning
-======================  ======================  ===========================
-N                       9 (odd, 7 to 13)        Taps, centre included
-M                       (N - 1) / 2 = 4         Taps on each side of the centre
+======================  ======================  ===============================
+N                       13 (odd, 7 to 13)       Taps, centre included
+M                       (N - 1) / 2 = 6         Taps on each side of the centre
 R                       round(65536 / N)        Reciprocal for the average
-                        = 7282                  (7: 9362, 11: 5958, 13: 5041)
+                        = 5041                  (7: 9362, 9: 7282, 11: 5958)
 L                       see ``INFO``            Pipeline latency, at most 40
-======================  ======================  ===========================
+======================  ======================  ===============================
 
 3 Video Format
 ==============
@@ -197,11 +198,12 @@ The box average A and the local noise measure n are
 --------
 
 The gain g, in units of 1/16, is the register gain ``GAIN`` reduced linearly
-by the block's reliability and by the noise measure. In revisions C to E a
+by the block's reliability and by the noise measure. In revisions C to G a
 reliability below the register field ``REL_MIN`` counts as 0. Revisions A
 and B have no ``REL_MIN`` and behave as revision C with ``REL_MIN`` at 0, its
-reset value. Revision E reports each block whose reliability this rule sets
-to 0 in ``STATUS.REL_LOW`` (section 8.1); its output equals revision C's.
+reset value. Revisions E to G report each block whose reliability this rule
+sets to 0 in ``STATUS.REL_LOW`` (section 8.1), and their output equals
+revision C's.
 
 .. code-block:: text
 
@@ -281,9 +283,13 @@ other is read. A bank that is being filled accepts exactly ``WIDTH`` / 8
 words, counted with the width of the frame's shadow registers, and then
 ``mv_ready`` falls.
 
-The frame start edge is the edge after the one that samples ``vi_sof``. The
-fill of block row 0 opens at it, so words transferred after it count for
-row 0. The banks swap at fixed points of the frame:
+The frame start edge is the edge after the one that samples ``vi_sof``. In a
+frame that is in step at that edge (section 6.4), the fill of block row 0
+opens at it and the words transferred from that edge on count for row 0, so
+a word transferred at the frame start edge is word 0. ``mv_ready`` is high
+at the frame start edge only if it was already high at the edge before,
+because the link was out of step, a late rest was owed or a fill was still
+open. The banks swap at fixed points of the frame:
 
 * Swap 0 is the edge after the edge that samples the last pixel of input
   line 2. Block row 0 becomes readable, and the fill of block row 1 opens.
@@ -292,11 +298,11 @@ row 0. The banks swap at fixed points of the frame:
   becomes readable, and the fill of block row B + 2 opens when that row
   exists.
 
-There is no swap after the frame's last block row. The fill of block row 0 of
-the next frame opens at the next frame start edge, and any late rest of the
-previous frame still to be discarded (section 6.3) is then dropped. A word
-transferred at a swap edge is the last that counts for the row being filled
-before that swap.
+There is no swap after the frame's last block row. A late rest that a frame
+still owes at the next frame start edge (section 6.3) is dropped there, and
+the word transferred at that edge is not taken for it.
+A word transferred at a swap edge is the last that counts for the row being
+filled before that swap.
 
 6.3 Underrun
 ------------
@@ -320,12 +326,11 @@ the link is out of step. It then accepts and discards every word
 while the link is out of step, uses the all-zero word for every block, so it
 passes unfiltered. The link is back in step at the first ``vi_sof`` for which
 ``mv_valid`` was low on each of the 16 edges up to and including the one that
-samples ``vi_sof``, and that frame fills block row 0 as usual. A word
-transferred at that frame's start edge still belongs to the out-of-step
-state and is discarded. No bank is filled while the link is out of
-step, so no swap of such a frame sets ``UNDERRUN``. The condition keeps a word of an earlier frame
-that the converter still holds from being taken as the first word of a new
-frame.
+samples ``vi_sof``, and that frame fills block row 0 from its frame start
+edge on (section 6.2). No bank is filled while the link is out of step, so
+no swap of such a frame sets ``UNDERRUN``. The condition keeps a word of an
+earlier frame that the converter still holds from being taken as the first
+word of a new frame.
 
 7 Frame Timing
 ==============
@@ -374,34 +379,39 @@ registers. Each kind of error sets its own sticky bit in ``STATUS``. The
 table below lists the errors and the point at which each is detected.
 
 ================  ==============================================================
-Bit               Detected at the edge that samples
+Bit               Detected at
 ================  ==============================================================
-``LINE_LENGTH``   a line's pixel with ``vi_eol`` before pixel ``WIDTH`` - 1, its
-                  pixel ``WIDTH`` - 1 without ``vi_eol``, or ``vi_valid`` low
-                  inside a line
-``FRAME_LENGTH``  a ``vi_sof`` before all ``HEIGHT`` lines arrived, or the first
-                  pixel of a line past line ``HEIGHT`` - 1
-``HBLANK``        the first pixel of a line that follows its predecessor's last
+``LINE_LENGTH``   the edge that samples a line's pixel with ``vi_eol`` before
+                  pixel ``WIDTH`` - 1, its pixel ``WIDTH`` - 1 without
+                  ``vi_eol``, or ``vi_valid`` low inside a line
+``FRAME_LENGTH``  the edge that samples a ``vi_sof`` before all ``HEIGHT``
+                  lines arrived, or the first pixel of a line past line
+                  ``HEIGHT`` - 1
+``HBLANK``        the edge that samples the first pixel of a line, other than
+                  a ``vi_sof`` pixel, that follows its predecessor's last
                   pixel by fewer than max(``HBLANK``, 40) + 1 clocks
-``FLUSH``         a ``vi_sof`` after all ``HEIGHT`` lines, at or before the edge
-                  that ends the flush lines (section 7.4)
-``UNDERRUN``      a swap edge with the bank short (section 6.3)
+``FLUSH``         the edge that samples a ``vi_sof`` after all ``HEIGHT``
+                  lines, at or before the edge that ends the flush lines
+                  (section 7.4)
+``UNDERRUN``      the second edge after a swap edge with the bank short
+                  (section 6.3)
 ================  ==============================================================
 
-Every error except ``UNDERRUN`` ends the frame. The column steps stop within
-two edges of the error edge, output pixels whose column step came before
-that still leave, and no ``vo_eol`` follows for a line that is cut. The link goes out of step
-(section 6.4). A ``vi_sof`` always starts a new frame as its line 0, also
-when it was itself the error. After any other error the block ignores
-``vi_valid`` until the next ``vi_sof``.
+Every error except ``UNDERRUN`` ends the frame. After an error detected at
+edge n the column steps stop within two edges of it, output pixels whose
+column step is before edge n leave, and those whose step is at n, n + 1 or
+n + 2 may or may not leave. No ``vo_eol`` follows for a line that is cut.
+The link goes out of step (section 6.4). A ``vi_sof`` always starts a new
+frame as its line 0, also when it was itself the error. After any other
+error the block ignores ``vi_valid`` until the next ``vi_sof``.
 
 ``UNDERRUN`` leaves the frame running, as section 6.3 describes.
 
 8.1 Reliability Floor Status
 ----------------------------
 
-Revisions E and F have one more sticky bit in ``STATUS``, bit 5, ``REL_LOW``. It is
-not an error and changes nothing in the frame. It is set when a block
+Revisions E to G have one more sticky bit in ``STATUS``, bit 5, ``REL_LOW``.
+It is not an error and changes nothing in the frame. It is set when a block
 vector is filtered as if its reliability were 0 because it lies below a
 nonzero ``REL_MIN``, that is, when the gain of section 4.8 is computed for
 a block whose word has ``0 < rel < REL_MIN``.
@@ -423,10 +433,12 @@ cases are:
 * ``REL_MIN`` comes from the frame's shadow copy (section 9). A write of
   ``REL_MIN`` in mid-frame, or at the frame start edge, acts from the next
   frame on.
-* A vector word transferred at a frame start edge belongs to the state
-  before the frame start (section 6.2) and is discarded, so it sets
-  nothing. A word transferred at a swap edge counts for the row being
-  filled before the swap and sets the bit on the lines of that row.
+* A vector word transferred at the frame start edge of a frame that is in
+  step counts as word 0 of block row 0 (section 6.2), and a word
+  transferred at a swap edge counts for the row being filled before the
+  swap. Either can set the bit on the lines of its row. A word that the link
+  discards, as at the frame start edge of a frame that stays out of step,
+  sets nothing.
 * ``CTRL.ENABLE`` at 0 passes the luma unchanged, but the gain is still
   computed, so ``REL_LOW`` is set as with ``ENABLE`` at 1.
 * After a frame error detected at edge n, the column steps stop within two
