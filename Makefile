@@ -69,7 +69,7 @@ $(BUILD)/bench/obj/$(SIM_PROGRAM): $(BUILD)/stamps/bench.sha
 	$(SIM_BUILD) $(BUILD)/bench/obj --top-module $(BENCH_TOP) -Irtl $(RTL) $(BENCH_FILES) \
 	    > $(BUILD)/bench/build.log 2>&1 || { tail -20 $(BUILD)/bench/build.log; exit 1; }
 
-# Every run of tb/runs.txt must end with BENCH PASS.
+# Every run of tb/runs.txt and tb/runs_more.txt must end with BENCH PASS.
 bench: $(BUILD)/bench/obj/$(SIM_PROGRAM)
 	@failed=0; \
 	while read -r arguments; do \
@@ -82,7 +82,7 @@ bench: $(BUILD)/bench/obj/$(SIM_PROGRAM)
 	    else \
 	        echo "FAIL $$arguments (see $$log)"; failed=1; \
 	    fi; \
-	done < tb/runs.txt; \
+	done < <(cat tb/runs.txt tb/runs_more.txt); \
 	exit $$failed
 
 # ----------------------------------------------------------------------------

@@ -60,7 +60,7 @@ $(REV_C_DIR)/bench/obj/$(SIM_PROGRAM): $(BUILD)/stamps/bench-c.sha
 	$(SIM_BUILD) $(REV_C_DIR)/bench/obj --top-module $(BENCH_TOP) -I$(REV_C_DIR)/rtl $(REV_C_RTL) $(BENCH_FILES) \
 	    > $(REV_C_DIR)/bench/build.log 2>&1 || { tail -20 $(REV_C_DIR)/bench/build.log; exit 1; }
 
-# Every run of tb/runs_c.txt must end with BENCH PASS.
+# Every run of tb/runs_c.txt and tb/runs_more.txt must end with BENCH PASS.
 bench-c: $(REV_C_DIR)/bench/obj/$(SIM_PROGRAM)
 	@failed=0; \
 	while read -r arguments; do \
@@ -73,7 +73,7 @@ bench-c: $(REV_C_DIR)/bench/obj/$(SIM_PROGRAM)
 	    else \
 	        echo "FAIL $$arguments (see $$log)"; failed=1; \
 	    fi; \
-	done < tb/runs_c.txt; \
+	done < <(cat tb/runs_c.txt tb/runs_more.txt); \
 	exit $$failed
 
 # ----------------------------------------------------------------------------

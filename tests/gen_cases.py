@@ -365,6 +365,10 @@ class BlockFrame:
     def height(self):
         return self.shadow[HEIGHT]
 
+    # idle rule at the frame start edge
+    def in_step(self, link):
+        return not self.aborted and (link == "in" or (link == "out" and self.idle >= 16))
+
 
 class Simulation:
     def __init__(self, case):
@@ -672,10 +676,16 @@ class Simulation:
                 self.stim[n] |= 1 << 27
 
             # transfer at edge n belongs to the state before the edge
+            opening = None
             if valid and ready:
                 word = words[presented][0]
                 use = "discard"
-                if link == "in":
+                if n in starts and starts[n].in_step(link):
+                    # A frame that starts in step counts the word of its start
+                    # edge as word 0 of row 0, and drops a late rest without it.
+                    opening = word
+                    use = "row 0"
+                elif link == "in":
                     if discard > 0:
                         discard -= 1
                         use = "rest"
@@ -727,9 +737,9 @@ class Simulation:
                 rec = starts.pop(n)
                 rec.shadow = dict(self.regs)
                 link_words = rec.width // 8
-                if not rec.aborted and (link == "in" or (link == "out" and rec.idle >= 16)):
+                if rec.in_step(link):
                     link = "in"
-                    rows = {0: []}
+                    rows = {0: [] if opening is None else [opening]}
                     fill_row = 0
                     discard = 0
                     pending_open = None
@@ -1946,14 +1956,14 @@ def case_swap_edges(revision="A"):
     case.write(STATUS, 0x1F, f3.first[6] + 200)
     t = f3.end + 400
 
-    # back in step: the word at the frame start edge is still discarded
+    # back in step: the word at the frame start edge is word 0 of row 0
     f4 = case.send_frame(t, 48, 16, 104)
     case.send_vectors(f4, start=f4.start + 1)
     t = next_sof(f4)
     case.write(HEIGHT, 24, t - 300)
     case.write(STATUS, 0x1F, t - 200)
 
-    # the late rest of frame 4 is dropped at this frame start edge
+    # frame 4 owes no late rest, so mv_ready is low at this frame start edge
     f5 = case.send_frame(t, 48, 24, 105)
     case.send_vectors(f5, when={(2, 5): f5.swap_edge(2)})
     if with_rel_low(revision):
@@ -1977,10 +1987,14 @@ def case_swap_edges(revision="A"):
         check(single.expect == 0, "swap_edges: underrun in a one-row frame")
         check(final.expect == 0, "swap_edges: underrun in the last row")
         recs = sim.records
-        check(recs[4].filtered and recs[4].underruns, "swap_edges: frame 4 not shifted")
-        shifted = recs[4].rows_used[0]
-        sent = vector_rows(48, 16, 104)
-        check(shifted == sent[0][1:] + sent[1][:1], "swap_edges: frame 4 row 0")
+        for rec, height in ((recs[4], 16), (recs[5], 24)):
+            sent = vector_rows(48, height, rec.source.index)
+            check(rec.filtered and rec.rows_used == dict(enumerate(sent)) and not rec.underruns,
+                  f"swap_edges: frame {rec.source.index} vectors")
+        at_start = [[use for edge, _, use in sim.transfers if edge == rec.start]
+                    for rec in recs[4:6]]
+        check(at_start == [["row 0"], []],
+              f"swap_edges: words at the start edges of frames 4 and 5 {at_start}")
 
         if with_rel_low(revision):
             rec = recs[6]
@@ -2017,6 +2031,93 @@ def case_full_width(revision="A"):
     return case, verify
 
 
+def case_sof_word(revision="A"):
+    case = Case(case_name("sof_word", revision), revision)
+    t = prologue(case, ctrl=1, width=48, height=16, hblank=40, duty=235, gain=38, noise=2, margin=1)
+    reads = []
+
+    # The converter keeps mv_valid low for 200 clocks before every vi_sof,
+    # counted from the end of a reset, and raises word 0 right after the
+    # vi_sof edge. The other words follow at once, each held until taken.
+    quiet = 200
+
+    def send(start, width, index, **faults):
+        frame = case.send_frame(start, width, 16, 140 + index, **faults)
+        case.send_vectors(frame, start=frame.start + 1)
+        return frame
+
+    def read_clean(frame):
+        reads.append(case.read(STATUS, frame.flush_end() + 10))
+        return next_sof(frame)
+
+    # after power-up
+    t = max(t, 64 + quiet + 8)
+    for index in range(3):
+        t = read_clean(send(t, 48, index))
+
+    # after a pixel-domain reset in the vertical blanking
+    low = t + 20
+    high = low + 60
+    case.reset_pix(low, high)
+    t = high + quiet + 8
+    for index in range(3, 6):
+        t = read_clean(send(t, 48, index))
+
+    # vi_valid low inside line 5
+    broken = send(t, 48, 6, hole=(5, 20))
+    error_edge = broken.first[5] + 20
+    error_read = case.read(STATUS, broken.first[9])
+    case.write(STATUS, 0x1F, broken.first[9] + 20)
+    case.write(WIDTH, 24, broken.first[12])
+    t = next_sof(broken)
+
+    # back in step at WIDTH 24, row 0 filled by the words at f, f + 1 and f + 2
+    narrow = send(t, 24, 7)
+    case.write(WIDTH, 48, narrow.first[5])
+    t = read_clean(narrow)
+    for index in range(8, 10):
+        t = read_clean(send(t, 48, index))
+
+    def verify(sim):
+        records = sim.records
+        check(len(records) == 10 and all(rec.filtered for rec in records), "sof_word: frames")
+        idle = [rec.idle for rec in records]
+        check(min(idle) >= quiet, f"sof_word: idle edges before vi_sof {idle}")
+
+        # every block uses its own word
+        for rec in records:
+            sent = vector_rows(rec.width, 16, rec.source.index)
+            if rec.source is broken:
+                sent = sent[:1]
+            check(rec.rows_used == dict(enumerate(sent)) and not rec.underruns,
+                  f"sof_word: frame {rec.source.index} vectors")
+
+        # word 0 at the start edge of frames 0, 3 and 7, which come back in
+        # step, and one edge later in the others
+        uses = {edge: use for edge, _, use in sim.transfers}
+        for number, rec in enumerate(records):
+            edge = rec.start if number in (0, 3, 7) else rec.start + 1
+            check(uses.get(edge) == "row 0" and (edge == rec.start or rec.start not in uses),
+                  f"sof_word: word 0 of frame {rec.source.index}")
+
+        # mv_ready low after the third word of the narrow row
+        start = records[7].start
+        check(records[7].source is narrow, "sof_word: narrow frame")
+        ready = [sim.stim[edge] >> 26 & 1 for edge in range(start, start + 4)]
+        check(ready == [1, 1, 1, 0] and all(uses.get(start + k) == "row 0" for k in range(3)),
+              f"sof_word: mv_ready {ready} at the narrow frame start")
+        check(sim.ready_mask == {error_edge + 1, error_edge + 2}, "sof_word: mv_ready not compared")
+
+        check(records[6].source is broken and records[6].cut is not None and
+              error_read.expect == LINE_LENGTH,
+              f"sof_word: frame error read {error_read.expect:#x}")
+        values = [read.expect for read in reads]
+        check(values == [0] * 9, f"sof_word: STATUS reads {values}")
+        check(all(read.mask & case.field_mask[STATUS] == case.field_mask[STATUS]
+                  for read in reads + [error_read]), "sof_word: STATUS masked")
+    return case, verify
+
+
 # The runs of revisions A and B, in the order of their plusargs list
 RUNS_AB = [case_workload, case_min_blank, case_width_change, case_underrun, case_odd_blocks,
            case_reach, case_reset_pix, case_reset_reg, case_reg_midframe, case_errors,
@@ -2026,11 +2127,14 @@ RUNS_AB = [case_workload, case_min_blank, case_width_change, case_underrun, case
 # testbench takes per configuration.
 REVISION_C_IN_PLACE = {"reg_midframe": "rel_min"}
 
+# Runs of revisions A to C beyond the locked lists, which revision C shares
+RUNS_MORE = [case_sof_word]
+
 # Revisions E, F and G read INFO differently, so each has a case of its own
 # for every run of revision C.
-RUNS_E = [case_rel_min if build is case_reg_midframe else build for build in RUNS_AB]
+RUNS_E = [case_rel_min if build is case_reg_midframe else build for build in RUNS_AB + RUNS_MORE]
 
-CASES = ([(build, "A") for build in RUNS_AB] + [(case_rel_min, "C")] +
+CASES = ([(build, "A") for build in RUNS_AB + RUNS_MORE] + [(case_rel_min, "C")] +
          [(build, "E") for build in RUNS_E] + [(build, "F") for build in RUNS_E] +
          [(build, "G") for build in RUNS_E])
 
@@ -2044,6 +2148,8 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--runs", help="also write the plusargs list of revisions A and B to this file")
+    parser.add_argument("--runs-more", help="also write the further plusargs list of revisions A to C "
+                                            "to this file")
     parser.add_argument("--runs-c", help="also write the plusargs list of revision C to this file")
     parser.add_argument("--runs-e", help="also write the plusargs list of revision E to this file")
     parser.add_argument("--runs-f", help="also write the plusargs list of revision F to this file")
@@ -2052,13 +2158,14 @@ def main():
     args = parser.parse_args()
 
     names = []
+    names_more = []
     names_e = []
     names_f = []
     names_g = []
     for build, revision in CASES:
         case, verify = build(revision)
         if revision == "A":
-            names.append(case.name)
+            (names if build in RUNS_AB else names_more).append(case.name)
         elif revision == "E":
             names_e.append(case.name)
         elif revision == "F":
@@ -2084,6 +2191,10 @@ def main():
     if args.runs:
         with open(args.runs, "w") as handle:
             for name in names:
+                handle.write(f"+test={name}\n")
+    if args.runs_more:
+        with open(args.runs_more, "w") as handle:
+            for name in names_more:
                 handle.write(f"+test={name}\n")
     if args.runs_c:
         with open(args.runs_c, "w") as handle:
