@@ -239,10 +239,13 @@ proc vt_recover {input results} {
     set wns_before   [scene_wns]
     set leakage_before  [leakage func_slow]
     set limits_before [limit_violations $results/limits_before.rpt]
+    # A scene already under the hold margin, which the hold repair after this
+    # stage mends, may lose up to 1 ps: a swapped cell's pin load moves its
+    # clock leaf's arrival by a fraction of a ps, and no undo restores that.
     set floor [dict create]
     foreach scene $::scenes {wns hold} $wns_before {
         dict set floor $scene setup [expr {min($target_slack, $wns)}]
-        dict set floor $scene hold  [expr {min($::hold_margin, $hold)}]
+        dict set floor $scene hold  [expr {$hold < $::hold_margin ? $hold - 1.0 : $::hold_margin}]
     }
     puts [format "vt: leakage before %.4f mW in cells, %.4f mW in SRAMs" {*}$leakage_before]
 
