@@ -2041,9 +2041,9 @@ def case_sof_word(revision="A"):
     # vi_sof edge. The other words follow at once, each held until taken.
     quiet = 200
 
-    def send(start, width, index, **faults):
+    def send(start, width, index, rows=None, **faults):
         frame = case.send_frame(start, width, 16, 140 + index, **faults)
-        case.send_vectors(frame, start=frame.start + 1)
+        case.send_vectors(frame, rows=rows, start=frame.start + 1)
         return frame
 
     def read_clean(frame):
@@ -2078,25 +2078,63 @@ def case_sof_word(revision="A"):
     for index in range(8, 10):
         t = read_clean(send(t, 48, index))
 
+    # Row 1 gets 4 of its 6 words before swap 1 and never the other 2, so
+    # the late rest of 2 words is still owed at the next frame start edge.
+    rows = vector_rows(48, 16, 150)
+    short = send(t, 48, 10, rows=[rows[0], rows[1][:4]])
+    owed = case.read(STATUS, short.first[14])
+    case.write(STATUS, UNDERRUN, short.first[14] + 20)
+    t = next_sof(short)
+
+    # word 0 at the start edge, the late rest dropped without it
+    after_rest = send(t, 48, 11)
+    t = read_clean(after_rest)
+    t = read_clean(send(t, 48, 12))
+
+    # At REL_MIN 2 only word 0 of the frame back in step lies below it, so
+    # the word taken at the frame start edge alone sets REL_LOW.
+    cut_frames = [broken]
+    error_edges = [error_edge]
+    floored = None
+    floor = None
+    if with_rel_low(revision):
+        broken_again = send(t, 48, 13, hole=(5, 20))
+        cut_frames.append(broken_again)
+        error_edges.append(broken_again.first[5] + 20)
+        case.write(STATUS, 0x1F, broken_again.first[9])
+        case.program(broken_again.first[12], rel_min=2)
+        t = next_sof(broken_again)
+        before = case.read(STATUS, t - 40)
+        floor = floor_rows(48, 16, 154, (1, 2, 9, 15, 4, 7, 3, 12, 2, 14, 6, 10))
+        floored = send(t, 48, 14, rows=floor)
+        after = case.read(STATUS, floored.flush_end() + 10)
+
     def verify(sim):
         records = sim.records
-        check(len(records) == 10 and all(rec.filtered for rec in records), "sof_word: frames")
+        count = 15 if with_rel_low(revision) else 13
+        check(len(records) == count and all(rec.filtered for rec in records), "sof_word: frames")
         idle = [rec.idle for rec in records]
         check(min(idle) >= quiet, f"sof_word: idle edges before vi_sof {idle}")
 
-        # every block uses its own word
+        # every block uses its own word, the short row zero after its fourth
         for rec in records:
-            sent = vector_rows(rec.width, 16, rec.source.index)
-            if rec.source is broken:
+            source = rec.source
+            sent = floor if source is floored else vector_rows(rec.width, 16, source.index)
+            underruns = []
+            if source in cut_frames:
                 sent = sent[:1]
-            check(rec.rows_used == dict(enumerate(sent)) and not rec.underruns,
-                  f"sof_word: frame {rec.source.index} vectors")
+            if source is short:
+                sent = [sent[0], sent[1][:4] + [0, 0]]
+                underruns = [(1, 4, short.swap_edge(1))]
+            check(rec.rows_used == dict(enumerate(sent)) and rec.underruns == underruns,
+                  f"sof_word: frame {source.index} vectors")
 
-        # word 0 at the start edge of frames 0, 3 and 7, which come back in
-        # step, and one edge later in the others
+        # word 0 at the start edge of frames 0, 3, 7 and 14, which come back
+        # in step, and of frame 11, which follows the late rest, and one edge
+        # later in the others
         uses = {edge: use for edge, _, use in sim.transfers}
         for number, rec in enumerate(records):
-            edge = rec.start if number in (0, 3, 7) else rec.start + 1
+            edge = rec.start if number in (0, 3, 7, 11, 14) else rec.start + 1
             check(uses.get(edge) == "row 0" and (edge == rec.start or rec.start not in uses),
                   f"sof_word: word 0 of frame {rec.source.index}")
 
@@ -2106,15 +2144,37 @@ def case_sof_word(revision="A"):
         ready = [sim.stim[edge] >> 26 & 1 for edge in range(start, start + 4)]
         check(ready == [1, 1, 1, 0] and all(uses.get(start + k) == "row 0" for k in range(3)),
               f"sof_word: mv_ready {ready} at the narrow frame start")
-        check(sim.ready_mask == {error_edge + 1, error_edge + 2}, "sof_word: mv_ready not compared")
+        check(sim.ready_mask == {edge + k for edge in error_edges for k in (1, 2)},
+              "sof_word: mv_ready not compared")
+
+        # mv_ready high from swap 1 of the short frame through the next start
+        # edge, and no word taken as the late rest
+        rest = records[11]
+        check(rest.source is after_rest, "sof_word: frame after the short one")
+        ready = [sim.stim[edge] >> 26 & 1 for edge in range(short.swap_edge(1) + 1, rest.start + 2)]
+        check(all(ready), "sof_word: mv_ready low while the late rest is owed")
+        check(not [edge for edge, _, use in sim.transfers if use == "rest"],
+              "sof_word: word taken as the late rest")
 
         check(records[6].source is broken and records[6].cut is not None and
               error_read.expect == LINE_LENGTH,
               f"sof_word: frame error read {error_read.expect:#x}")
         values = [read.expect for read in reads]
-        check(values == [0] * 9, f"sof_word: STATUS reads {values}")
+        check(values == [0] * 11, f"sof_word: STATUS reads {values}")
+        check(owed.expect == UNDERRUN, f"sof_word: STATUS after the short row {owed.expect:#x}")
         check(all(read.mask & case.field_mask[STATUS] == case.field_mask[STATUS]
-                  for read in reads + [error_read]), "sof_word: STATUS masked")
+                  for read in reads + [error_read, owed]), "sof_word: STATUS masked")
+
+        if with_rel_low(revision):
+            rec = records[14]
+            check(records[13].cut is not None and rec.source is floored and
+                  rec.shadow[REL_MIN] == 2, "sof_word: REL_MIN frame")
+            check(rel_low_blocks(floor, 2) == [(0, 0)], "sof_word: frame 14 reliabilities")
+            check(len(rec.rel_low_edges) == 8 and
+                  not any(other.rel_low_edges for other in records[:14]),
+                  "sof_word: REL_LOW edges")
+            check((before.expect, after.expect) == (0, REL_LOW) and
+                  before.mask & after.mask & REL_LOW, "sof_word: REL_LOW reads")
     return case, verify
 
 
