@@ -99,8 +99,10 @@ keep   = ["clock_tree", "pins", "pin_order", "outline"]
 except = ["u_regs.cfg_rel_min*", "u_frame.rel_min*", "u_filter.line_rel_min*"]
 reason = "the REL_MIN register, its shadow copy and its line copy are new registers on existing clock leaves of clk_reg and of the shadow and line copies' clock gates"
 
-# At most 1 % of the 54,843 standard cells of revision B, taps aside, may be
-# added, and as many moved, although the ECO moves none.
+# At most 1 % of revision B's standard cells, taps aside, may be added, and
+# as many moved, although the ECO moves none. The bound of 548 is 1 % of the
+# 54,843 cells of revision B's first layout, and below 1 % of the 55,147 of
+# its layout with the repaired vector store.
 [[goal]]
 figure = "cells_added"
 max    = 548

@@ -96,8 +96,10 @@ start  = "build/finish/mcif.def"
 keep   = ["logic", "clock_tree", "placement", "base_layers", "outline"]
 reason = "revision B moves the video out pins and reroutes their nets only"
 
-# At most 3 % of the 54,843 standard cells of revision A, taps aside, may be
-# added or moved, counted together.
+# At most 3 % of revision A's standard cells, taps aside, may be added or
+# moved, counted together. The bound of 1,645 is 3 % of the 54,843 cells of
+# revision A's first layout, and below 3 % of the 55,147 of its layout with
+# the repaired vector store.
 [[goal]]
 figure = "cells_added_or_moved"
 value  = "cells_added + cells_moved"
