@@ -67,12 +67,12 @@ reason = "scan lockup latch where the mixed chain passes from its clk_reg flops 
 # Crossings
 # ----------------------------------------------------------------------------
 
-# Shift mode only moves the scan chains, so the resets are judged in the
-# functional mode alone.
+# Scan shift times the functional paths too, with scan_en free, so the
+# resets are judged in both modes.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["rst_pix_n", "rst_reg_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "asynchronous reset pins, each entering a two-flop synchronizer in its own domain"
 
 # ----------------------------------------------------------------------------
