@@ -88,7 +88,7 @@ synth-e: $(REV_E_SYNTH)
 # ----------------------------------------------------------------------------
 
 REV_E_ENV       := FLOW_VARIANT=e
-REV_E_COMMON    := $(REV_D_COMMON) flow/variant_e.tcl
+REV_E_COMMON    := $(REV_D_COMMON) flow/variant_e.tcl flow/port_buffers.tcl
 REV_E_BACKEND   := $(REV_E_COMMON) flow/backend.tcl $(BACKEND_HOOKS) $(ECO_SDC) $(SHIFT_SDC)
 REV_E_TOOL       = $(PNR) $(PNR_VERSION) $(PLATFORM_DIR) e
 E_LAYOUT_LEFS   := $(D_LAYOUT_LEFS)
