@@ -27,10 +27,11 @@ G_ROUTE_DIR     := $(REV_G_DIR)/route
 G_VT_DIR        := $(REV_G_DIR)/vt
 G_HOLD_DIR      := $(REV_G_DIR)/hold
 G_FIX_DIR       := $(REV_G_DIR)/fix
+G_TOUCH_DIR     := $(REV_G_DIR)/touch
 G_FINISH_DIR    := $(REV_G_DIR)/finish
 G_VIEWS_DIR     := $(REV_G_DIR)/views
 
-.PHONY: rtl-g bench-g synth-g floorplan-g global-place-g place-g cts-g route-g vt-g hold-g fix-g finish-g \
+.PHONY: rtl-g bench-g synth-g floorplan-g global-place-g place-g cts-g route-g vt-g hold-g fix-g touch-g finish-g \
         views-g handoff-g layout-g picture-g spares-g paths-g-place paths-g
 
 # ----------------------------------------------------------------------------
@@ -223,26 +224,42 @@ $(G_FIX_DIR)/mcif.odb: $(BUILD)/stamps/fix-g.sha
 	    SETUP_MARGIN=$(G_SETUP_MARGIN))
 	@cat $(@D)/rounds.rpt
 
+# The setup repair at SS cannot see FF hold, and on the layout with the
+# repaired vector store it left one input path (mv_data[22]) 1.4 ps short at
+# FF, behind an input buffer that it had made SLVT. A last pass repairs FF
+# hold again, in a session of its own, on the routed database.
+INPUTS.touch-g   = $(REV_G_BACKEND) flow/fix.tcl $(G_FIX_DIR)/mcif.odb
+SETTINGS.touch-g = $(REV_G_TOOL) fast hold
+
+$(BUILD)/stamps/touch-g.sha: | $(G_FIX_DIR)/mcif.odb
+
+$(G_TOUCH_DIR)/mcif.odb: $(BUILD)/stamps/touch-g.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call g_stage,flow/fix.tcl,fix,INPUT=$(G_FIX_DIR)/mcif.odb $(G_BACKEND_ENV) FIX_CORNERS=fast FIX_REPAIR=hold)
+	@cat $(@D)/rounds.rpt
+
 cts-g: $(G_CTS_DIR)/mcif.odb
 route-g: $(G_ROUTE_DIR)/mcif.odb
 vt-g: $(G_VT_DIR)/mcif.odb
 hold-g: $(G_HOLD_DIR)/mcif.odb
 fix-g: $(G_FIX_DIR)/mcif.odb
+touch-g: $(G_TOUCH_DIR)/mcif.odb
 
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 
 INPUTS.finish-g   = $(REV_G_COMMON) flow/backend.tcl $(G_SDC) $(SHIFT_SDC) flow/finish.tcl \
-                    flow/stream_gds.py $(G_FIX_DIR)/mcif.odb
+                    flow/stream_gds.py $(G_TOUCH_DIR)/mcif.odb
 SETTINGS.finish-g = $(REV_G_TOOL) $(shell klayout -v)
 
-$(BUILD)/stamps/finish-g.sha: | $(G_FIX_DIR)/mcif.odb
+$(BUILD)/stamps/finish-g.sha: | $(G_TOUCH_DIR)/mcif.odb
 
 $(G_FINISH_DIR)/mcif.odb: $(BUILD)/stamps/finish-g.sha
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(call g_stage,flow/finish.tcl,finish,INPUT=$(G_FIX_DIR)/mcif.odb SDC=$(G_SDC) SHIFT_SDC=$(SHIFT_SDC))
+	$(call g_stage,flow/finish.tcl,finish,INPUT=$(G_TOUCH_DIR)/mcif.odb SDC=$(G_SDC) SHIFT_SDC=$(SHIFT_SDC))
 	klayout -zz -r flow/stream_gds.py \
 	    -rd def_file=$(@D)/mcif.def -rd gds_file=$(@D)/mcif.gds -rd tech_file=$(LAYOUT_TECH) \
 	    -rd lef_files="$(D_LAYOUT_LEFS)" -rd cell_gds="$(D_CELL_GDS)" > $(@D)/gds.log 2>&1 \
