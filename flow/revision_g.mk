@@ -225,18 +225,21 @@ $(G_FIX_DIR)/mcif.odb: $(BUILD)/stamps/fix-g.sha
 	@cat $(@D)/rounds.rpt
 
 # The setup repair at SS cannot see FF hold, and on the layout with the
-# repaired vector store it left one input path (mv_data[22]) 1.4 ps short at
+# repaired vector store it left one input path (mv_data[22]) 1.1 ps short at
 # FF, behind an input buffer that it had made SLVT. A last pass repairs FF
-# hold again, in a session of its own, on the routed database.
+# hold again, in a session of its own, on the routed database, to the
+# common 3 ps margin: with setup among its steps the SRAM pins keep that
+# margin too, since their 10 ps extra cost 8 ps of SS setup on a write data
+# path. FF setup has 180 ps to spare, so the setup step changes nothing.
 INPUTS.touch-g   = $(REV_G_BACKEND) flow/fix.tcl $(G_FIX_DIR)/mcif.odb
-SETTINGS.touch-g = $(REV_G_TOOL) fast hold
+SETTINGS.touch-g = $(REV_G_TOOL) fast setup-hold
 
 $(BUILD)/stamps/touch-g.sha: | $(G_FIX_DIR)/mcif.odb
 
 $(G_TOUCH_DIR)/mcif.odb: $(BUILD)/stamps/touch-g.sha
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(call g_stage,flow/fix.tcl,fix,INPUT=$(G_FIX_DIR)/mcif.odb $(G_BACKEND_ENV) FIX_CORNERS=fast FIX_REPAIR=hold)
+	$(call g_stage,flow/fix.tcl,fix,INPUT=$(G_FIX_DIR)/mcif.odb $(G_BACKEND_ENV) FIX_CORNERS=fast FIX_REPAIR='setup hold')
 	@cat $(@D)/rounds.rpt
 
 cts-g: $(G_CTS_DIR)/mcif.odb
