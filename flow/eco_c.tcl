@@ -665,6 +665,12 @@ report_checks -path_delay max -corner func_slow -fields {slew cap fanout} > $res
 # Repairs may add cells and size the new ones. Cells of the start are held
 # in place and size.
 set_dont_use $repair_dont_use
+
+# A cell of the start drives the new cells' nets over a wire that it cannot
+# be sized for, and sign-off read a buffer the repair had added there
+# 0.5 ps over the 320 ps slew limit at SS. The limits get twice the common
+# margin here.
+set slew_margin [expr {2 * $slew_margin}]
 set history [list [list 0 {*}[scene_slacks] [limit_violations $results/edit_limits.rpt] [llength $rerouted]]]
 
 for {set round 1} {$round <= $rounds} {incr round} {
