@@ -25,10 +25,11 @@ F_PLACE_DIR     := $(REV_F_DIR)/place
 F_CTS_DIR       := $(REV_F_DIR)/cts
 F_ROUTE_DIR     := $(REV_F_DIR)/route
 F_FIX_DIR       := $(REV_F_DIR)/fix
+F_TOUCH_DIR     := $(REV_F_DIR)/touch
 F_FINISH_DIR    := $(REV_F_DIR)/finish
 F_VIEWS_DIR     := $(REV_F_DIR)/views
 
-.PHONY: rtl-f bench-f synth-f floorplan-f global-place-f place-f cts-f route-f fix-f finish-f \
+.PHONY: rtl-f bench-f synth-f floorplan-f global-place-f place-f cts-f route-f fix-f touch-f finish-f \
         views-f handoff-f layout-f picture-f spares-f paths-f-place paths-f
 
 # ----------------------------------------------------------------------------
@@ -195,20 +196,41 @@ cts-f: $(F_CTS_DIR)/mcif.odb
 route-f: $(F_ROUTE_DIR)/mcif.odb
 fix-f: $(F_FIX_DIR)/mcif.odb
 
+# The tree stage's estimate left the seven registers of one leaf in the
+# west band 35.3 ps after the mean at sign-off, 0.2 ps over the bound, on
+# the layout with the repaired vector store. That leaf is already the
+# largest buffer, and its driver feeds it alone. The touch stage sizes up
+# such drivers on the routed database where a port register is later than
+# the mean by more than 30 ps at SS on the extracted wires.
+F_PORT_LATE_LIMIT := 30
+
+INPUTS.touch-f   = $(REV_F_BACKEND) flow/clock_touch.tcl flow/port_leaves.tcl $(F_FIX_DIR)/mcif.odb
+SETTINGS.touch-f = $(REV_F_TOOL) $(F_PORT_LATE_LIMIT)
+
+$(BUILD)/stamps/touch-f.sha: | $(F_FIX_DIR)/mcif.odb
+
+$(F_TOUCH_DIR)/mcif.odb: $(BUILD)/stamps/touch-f.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call f_stage,flow/clock_touch.tcl,touch,INPUT=$(F_FIX_DIR)/mcif.odb $(F_BACKEND_ENV) PORT_LATE_LIMIT=$(F_PORT_LATE_LIMIT))
+	@cat $(@D)/touch.rpt
+
+touch-f: $(F_TOUCH_DIR)/mcif.odb
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 
 INPUTS.finish-f   = $(REV_F_COMMON) flow/backend.tcl $(F_SDC) $(SHIFT_SDC) flow/finish.tcl \
-                    flow/stream_gds.py $(F_FIX_DIR)/mcif.odb
+                    flow/stream_gds.py $(F_TOUCH_DIR)/mcif.odb
 SETTINGS.finish-f = $(REV_F_TOOL) $(shell klayout -v)
 
-$(BUILD)/stamps/finish-f.sha: | $(F_FIX_DIR)/mcif.odb
+$(BUILD)/stamps/finish-f.sha: | $(F_TOUCH_DIR)/mcif.odb
 
 $(F_FINISH_DIR)/mcif.odb: $(BUILD)/stamps/finish-f.sha
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(call f_stage,flow/finish.tcl,finish,INPUT=$(F_FIX_DIR)/mcif.odb SDC=$(F_SDC) SHIFT_SDC=$(SHIFT_SDC))
+	$(call f_stage,flow/finish.tcl,finish,INPUT=$(F_TOUCH_DIR)/mcif.odb SDC=$(F_SDC) SHIFT_SDC=$(SHIFT_SDC))
 	klayout -zz -r flow/stream_gds.py \
 	    -rd def_file=$(@D)/mcif.def -rd gds_file=$(@D)/mcif.gds -rd tech_file=$(LAYOUT_TECH) \
 	    -rd lef_files="$(D_LAYOUT_LEFS)" -rd cell_gds="$(D_CELL_GDS)" > $(@D)/gds.log 2>&1 \
