@@ -369,7 +369,10 @@ moves every cell with 200 ps of setup slack or more and takes back the moves
 on paths that fall under 15 ps, the setup margin with 10 ps to spare, and
 further passes at 120, 80, 50 and 30 ps time each move on its own. Hold at
 FF and the slew and capacitance limits are timed again, and moves that break
-them are taken back. Clock tree cells, clock gates, tie cells, the lockup
+them are taken back. A scene already under the hold margin may lose up to
+1 ps, which the hold repair of the next stage takes up: a move's pin load
+on a clock leaf shifts that leaf by a fraction of a ps, and no take-back
+of a data-path move restores it. Clock tree cells, clock gates, tie cells, the lockup
 latch and the spare cells stay as they are. The GDS merge of revision D
 takes the RVT cells' layouts, and the fill steps its RVT fill cells.
 
@@ -856,7 +859,13 @@ of the ``vi_``, ``mv_`` and ``vo_`` ports, and sizes up the leaf buffer of
 each whose estimated arrival is more than 20 ps after the mean. It sized
 12 leaf buffers. The figures of the adopted step are the midpoints of the
 early and late arrival in the layout's own clock report, on which sign-off
-read the first layout 7.3 ps later than this report does.
+read the first layout 7.3 ps later than this report does. After routing,
+the stage ``touch-f`` (``flow/clock_touch.tcl``) measures the same
+registers at SS on the extracted wires and sizes up to BUFx12 the driver
+of each leaf that clocks one of them more than 30 ps after the mean, where
+that driver feeds the leaf alone. With the repaired vector store it sized
+two drivers in the west band, whose leaves sign-off had read 35.3 ps
+after the mean against the bound of 35.07 ps (Run 25: Release 1.6).
 
 The ``clk_reg`` tree is held within 10 ps of the ``clk_pix`` mean by
 delay buffers at its root. One buffer is a step of about 24 ps at SS, and
@@ -1040,6 +1049,8 @@ Stage         Corners     Work
 ``hold-g``    FF only     Hold repair with delay cells, 3 ps margin, 10 ps at
                           the SRAMs' inputs
 ``fix-g``     SS only     Setup repair to 20 ps and the slew and load limits
+``touch-g``   FF only     Hold repair to 3 ps everywhere, the SRAMs included,
+                          for what the setup repair at SS left short at FF
 ============  ==========  ======================================================
 
 Sign-off's setup against the layout tool's has no settled sign. Revision
