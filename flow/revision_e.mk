@@ -290,7 +290,8 @@ picture-e: flow/route_picture.tcl
 spares-e: scripts/spare_list.py
 	$(call built,$(E_FINISH_DIR)/mcif.def)
 	mkdir -p $(BUILD)/checks
-	$(PYTHON) scripts/spare_list.py --def $(E_FINISH_DIR)/mcif.def --out $(BUILD)/checks/mcif_e_spares.tsv
+	$(PYTHON) scripts/spare_list.py --def $(E_FINISH_DIR)/mcif.def --out $(BUILD)/checks/mcif_e_spares.tsv \
+	    --target "make spares-e"
 	cp $(BUILD)/checks/mcif_e_spares.tsv doc/mcif_e_spares.tsv
 
 # ----------------------------------------------------------------------------
@@ -331,7 +332,8 @@ check-e-clocks:
 	$(PYTHON) scripts/check_clock_tree.py $(E_FINISH_DIR)/clock_slow.rpt $(E_FINISH_DIR)/clock_fast.rpt
 
 check-e-spares:
-	$(PYTHON) scripts/spare_list.py --def $(E_FINISH_DIR)/mcif.def --out $(BUILD)/checks/mcif_e_spares.tsv
+	$(PYTHON) scripts/spare_list.py --def $(E_FINISH_DIR)/mcif.def --out $(BUILD)/checks/mcif_e_spares.tsv \
+	    --target "make spares-e"
 	cmp $(BUILD)/checks/mcif_e_spares.tsv doc/mcif_e_spares.tsv
 
 checks-e:
