@@ -18,6 +18,7 @@ MACRO_CELL = re.compile(r"^fakeram_")
 # Class names, in the order of the tables
 CLASSES = [
     ("scan", "scan input, shift"),
+    ("scan_enable", "scan enable (SE), shift"),
     ("clk_pix", "clk_pix to clk_pix"),
     ("clk_reg", "clk_reg to clk_reg"),
     ("clk_pix>clk_reg", "clk_pix to clk_reg"),
@@ -160,6 +161,8 @@ def end_class(design, end, starts):
         return SRAM_PINS[base]
     if kind == "latch" or (kind == "flop" and pin == "SI"):
         return "scan"
+    if kind in ("flop", "gate") and pin == "SE":
+        return "scan_enable"
     if (kind == "flop" and pin == "D") or (kind == "gate" and pin == "ENA"):
         capture = design.domain(instance)
         launches = {start for start in starts if start != "port"}
@@ -550,7 +553,7 @@ def main(argv=None):
     need_of = {}
     if timing is not None:
         for end, kind in end_kind.items():
-            mode = arguments.scan_mode if kind == "scan" else "func"
+            mode = arguments.scan_mode if kind in ("scan", "scan_enable") else "func"
             need_of[end] = {}
             for corner in corners:
                 key = (corner, mode, end_name(end))

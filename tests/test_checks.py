@@ -760,6 +760,22 @@ def test_hold_cell_bound(tmp_path, environment):
     assert any("hold cells 3, bound 2   FAIL" in line for line in outcome[1])
 
 
+def test_hold_cells_on_scan_enable(tmp_path, environment):
+    lines = ["module mcif (clk_pix, scan_en, d, q);", "  input clk_pix;", "  input scan_en;", "  input d;",
+             "  output q;", "  wire pad1, pad2;",
+             "  HB1xp67_ASAP7_75t_L hold1 (.A(scan_en), .Y(pad1));",
+             "  HB1xp67_ASAP7_75t_L hold2 (.A(pad1), .Y(pad2));",
+             "  SDFHx1_ASAP7_75t_L u_capture (.CLK(clk_pix), .D(d), .SE(pad2), .SI(d), .QN(q));",
+             "endmodule"]
+    (tmp_path / "hold.v").write_text("\n".join(lines) + "\n")
+    outcome = run("hold_classes.py", ["hold.v", "--max-cells", "2"], environment, tmp_path)
+    assert passes(outcome), outcome
+    assert any("scan enable (SE), shift" in line for line in outcome[1]), outcome
+    (tmp_path / "clock.v").write_text("\n".join(lines).replace(".CLK(clk_pix)", ".CLK(pad2)")
+                                      .replace(".SE(pad2)", ".SE(scan_en)") + "\n")
+    assert fails(run("hold_classes.py", ["clock.v", "--max-cells", "2"], environment, tmp_path))
+
+
 def sram_hold_facts(folder, worst_data):
     lines = ["sdc\tcreate_clock\t-name\tclk_pix\t-period\t0.701400\tports:clk_pix"]
     for index in range(14):
