@@ -104,7 +104,7 @@ Ports               Revision A          Revision B
 
 The table below gives the block's worst slack at its ports in the
 functional mode, setup at SS and hold at FF, from the sign-off runs of
-both revisions (run 09). A hold slack is the margin that the chip may
+both revisions (run 25). A hold slack is the margin that the chip may
 spend on its own side of the port: an input may change that much before
 the mean clock arrival, and an output holds that much longer than the
 budget's minimum of 0 ps.
@@ -112,27 +112,28 @@ budget's minimum of 0 ps.
 ==================================  =========  =========  =========  =========
 Ports                               Setup A    Hold A     Setup B    Hold B
 ==================================  =========  =========  =========  =========
-Inputs on ``clk_pix`` (vi, mv)      +127.5 ps  +14.0 ps   +127.5 ps  +14.0 ps
-Inputs on ``clk_reg`` (s_axi)       +263.4 ps  +12.3 ps   +263.4 ps  +12.3 ps
-Outputs on ``clk_pix`` (vo, mv)     +219.8 ps  +47.6 ps   +212.8 ps  +46.9 ps
-Outputs on ``clk_reg`` (s_axi)      +470.2 ps  +95.9 ps   +470.2 ps  +95.9 ps
+Inputs on ``clk_pix`` (vi, mv)      +165.3 ps  +14.7 ps   +165.4 ps  +14.5 ps
+Inputs on ``clk_reg`` (s_axi)       +295.1 ps  +13.0 ps   +295.1 ps  +13.0 ps
+Outputs on ``clk_pix`` (vo, mv)     +188.2 ps  +44.9 ps   +188.1 ps  +44.1 ps
+Outputs on ``clk_reg`` (s_axi)      +443.5 ps  +80.0 ps   +443.5 ps  +80.0 ps
 ==================================  =========  =========  =========  =========
 
-Revision C has the port slack of the table below (run 11c). The new
-register logic takes the AXI inputs through buffers of its own, so they
-lose only 3.3 ps of setup and 0.4 ps of hold against revision B.
+Revision C has the port slack of the table below (run 25). The new
+register logic loads the AXI inputs, so they lose 83.1 ps of setup and
+1.7 ps of hold against revision B.
 
 ==================================  =========  =========
 Ports                               Setup C    Hold C
 ==================================  =========  =========
-Inputs on ``clk_pix`` (vi, mv)      +127.6 ps  +14.0 ps
-Inputs on ``clk_reg`` (s_axi)       +260.1 ps  +11.9 ps
-Outputs on ``clk_pix`` (vo, mv)     +212.7 ps  +46.9 ps
-Outputs on ``clk_reg`` (s_axi)      +471.1 ps  +89.1 ps
+Inputs on ``clk_pix`` (vi, mv)      +164.2 ps  +15.1 ps
+Inputs on ``clk_reg`` (s_axi)       +212.0 ps  +11.3 ps
+Outputs on ``clk_pix`` (vo, mv)     +188.2 ps  +43.6 ps
+Outputs on ``clk_reg`` (s_axi)      +442.6 ps  +78.6 ps
 ==================================  =========  =========
 
-Hold inside the block is closed with +4.3 ps at FF, on the write data of a
-line-store SRAM, in revisions A and B, and with +4.5 ps in revision C. Flat timing of the chip with the
+Hold inside the block is closed with +5.2 ps at FF, on the write data of a
+line-store SRAM, in revisions A and B, and with +3.5 ps in revision C
+(run 25). Flat timing of the chip with the
 block's netlist may read hold inside the block a few ps worse than the
 block alone, so the chip team should time the block flat at FF before tape
 out.
@@ -141,24 +142,24 @@ out.
 =======
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow
-corner. Sign-off gives 108.3 mW at SS on the workload of the testbench
-(run 09), of which 86.7 mW is in the 14 SRAMs, 4.8 mW in the clock tree
-and 2.6 mW leakage. The SRAM figures come from their typical-only views and
+corner. Sign-off gives 108.0 mW at SS on the workload of the testbench
+(run 25), of which 86.6 mW is in the 14 SRAMs, 4.7 mW in the clock tree
+and 2.5 mW leakage. The SRAM figures come from their typical-only views and
 from the macro power given in the sign-off configuration (3 mW for each
 256 x 128 macro and 2 mW for each 256 x 64 macro), so the total and the IR
 drop are estimates until the memories have characterised views. Glitch
 power is left out, as the activity comes from a run without cell delays.
-Revision C gives the same 108.3 mW and the same drop (run 11c).
+Revision C gives the same 108.0 mW and the same drop (run 25).
 
 The block is fed from bumps on its M9 straps. The analysis assumes a bump
 of each rail every 50 um, each a 16 um square pad landing on the M9 straps,
 which the chip's bump plan must provide. The landings are listed in
-``signoff/mcif_bumps.toml``. The static drop inside the block is 0.82 %
-(5.16 mV) on VSS and 0.59 % on VDD, at a vector-store SRAM (run 09). The
-limit of 3 % per rail (18.9 mV) holds from the supply to the cells, and
-the drops of the levels add. With the block's 0.82 % from the bumps down,
-the chip's grid and package above the bumps may take at most 2.18 %
-(13.7 mV) of each rail. M8 and M9 carry power only.
+``signoff/mcif_bumps.toml``. The static drop inside the block is 1.46 %
+(9.20 mV) on VSS and 1.15 % (7.25 mV) on VDD, at cells in the top row near
+x = 87 um (run 25). The limit of 3 % per rail (18.9 mV) holds from the
+supply to the cells, and the drops of the levels add. With the block's
+1.46 % from the bumps down, the chip's grid and package above the bumps
+may take at most 1.54 % (9.7 mV) of each rail. M8 and M9 carry power only.
 
 7 Scan
 ======
@@ -170,13 +171,39 @@ SRAM chip enables are held off while ``scan_en`` is high. The chains hold
 739 or 740 flops, so a full load takes 740 shift cycles. Chain 6 shifts the
 148 ``clk_reg`` flops first and then 591 ``clk_pix`` flops, through one
 lockup latch (``scan_lockup_6``) that is transparent while ``clk_reg`` is
-low. In revision C chains 6, 7 and 8 hold 743, 744 and 743 flops, with 152
-``clk_reg`` flops ahead of the latch, so a full load takes 744 shift
+low. In revision C chains 6 and 7 hold 747 and 744 flops, with 152
+``clk_reg`` flops ahead of the latch, so a full load takes 747 shift
 cycles (Functional Specification, section 11). The crossing therefore holds for up to half a shift period of skew
 between the two clock ports. Every other chain holds ``clk_pix`` flops
 only. The flow's chain record (``mcif.scan_chains.tsv``) lists the flops of
 each chain in shift order, and each flop inverts, since the scan flops
 have only a QN output.
+
+``scan_en`` is timed in scan shift like every other port: the chip must
+settle it within 4.0 ns of the mean clock arrival at the block's
+registers, and the block takes the rest of the 10 ns period. Inside the
+block it reaches the scan enables of the flops, the test enables of the
+clock gates and, through the blocking of the chip enables, the SRAM pins.
+The table below gives, for each revision, its worst setup and hold slack
+with those budgets, its latest arrival from the port at any of those pins
+at SS and its earliest at FF, on the parasitics of the release sign-off
+runs (``make scan-enable``, run 25). A chip that changes ``scan_en``
+between the last shift edge and the capture edge must leave it the latest
+arrival of the table after its own delay to the port.
+
+========  ==========  ==========  ==========  ==========  ==========  ===========
+Revision  Setup SS    Hold FF     Scan flops  Clock       SRAM pins   Earliest FF
+          (ps)        (ps)        SS (ps)     gates SS    SS (ps)     (ps)
+                                              (ps)
+========  ==========  ==========  ==========  ==========  ==========  ===========
+A         +5,257      +36.4       509         509         536         84
+B         +5,257      +36.6       509         509         536         84
+C         +5,256      +36.5       510         510         536         84
+D         +3,837      +37.5       1,998       1,420       1,569       94
+E         +4,003      +28.0       1,723       1,696       1,830       87
+F         +4,434      +24.8       1,331       1,322       958         58
+G         +3,667      +51.6       2,173       2,044       1,681       128
+========  ==========  ==========  ==========  ==========  ==========  ===========
 
 8 Revision B
 ============
@@ -211,16 +238,17 @@ Figure                             Value
 =================================  ========
 Registers added                    12 (``REL_MIN``, its shadow and line copies)
 Registers whose logic changed      13
-Cells added                        163
-Cells removed                      55
+Cells added                        173
+Cells removed                      43
 Cells moved or resized             0
-Nets routed again                  343
+Nets routed again                  923
 Clock tree, pins, outline          unchanged (sign-off frozen check)
 =================================  ========
 
 The new registers hang on existing clock leaves, so the clock tree gains
-12 sinks and no cell. Sign-off counts 404 nets with changed wiring, the
-343 that the ECO routed again and neighbours that the router moved. The
+12 sinks and no cell. Sign-off counts 927 nets with changed wiring, the
+923 that the ECO routed again and neighbours that the router moved
+(run 25). The
 port slack of revision C is in section 5.
 
 10 Hand-off Views
@@ -320,23 +348,23 @@ with the arrivals of the table below.
 ============  ======  =========  ==========  ==========
 Clock         Corner  Registers  Early (ps)  Late (ps)
 ============  ======  =========  ==========  ==========
-``clk_pix``   SS      11,694     250.4       290.1
-``clk_reg``   SS      148        258.2       295.5
-``clk_pix``   TT      11,694     182.5       210.7
-``clk_reg``   TT      148        192.0       219.0
-``clk_pix``   FF      11,694     144.6       166.5
-``clk_reg``   FF      148        153.5       174.6
+``clk_pix``   SS      11,694     244.2       283.4
+``clk_reg``   SS      148        248.9       286.1
+``clk_pix``   TT      11,694     178.0       205.8
+``clk_reg``   TT      148        185.0       211.8
+``clk_pix``   FF      11,694     141.4       162.9
+``clk_reg``   FF      148        147.8       168.7
 ============  ======  =========  ==========  ==========
 
 ============  ======  =========  ==========  ==========
 Clock         Corner  Registers  Early (ps)  Late (ps)
 ============  ======  =========  ==========  ==========
-``clk_pix``   SS      11,702     250.4       290.1
-``clk_reg``   SS      152        258.1       295.4
-``clk_pix``   TT      11,702     182.5       210.7
-``clk_reg``   TT      152        191.9       218.9
-``clk_pix``   FF      11,702     144.6       166.5
-``clk_reg``   FF      152        153.4       174.5
+``clk_pix``   SS      11,702     244.2       283.4
+``clk_reg``   SS      152        249.4       286.6
+``clk_pix``   TT      11,702     178.1       205.9
+``clk_reg``   TT      152        185.5       212.2
+``clk_pix``   FF      11,702     141.4       162.9
+``clk_reg``   FF      152        148.1       169.0
 ============  ======  =========  ==========  ==========
 
 10.1 Check of the Timing Models
@@ -596,30 +624,29 @@ them with the registers.
 
 The table below gives revision D's clock arrivals at its registers in the
 functional mode, with the spare flops, from the ``.arrival`` files of its
-hand-off folder.
+hand-off folder (run 25).
 
 ============  ======  =========  ==========  ==========
 Clock         Corner  Registers  Early (ps)  Late (ps)
 ============  ======  =========  ==========  ==========
-``clk_pix``   SS      11,746     244.0       283.2
-``clk_reg``   SS      155        246.1       282.0
-``clk_pix``   TT      11,746     177.5       205.3
-``clk_reg``   TT      155        183.8       210.0
-``clk_pix``   FF      11,746     140.6       162.2
-``clk_reg``   FF      155        147.6       168.1
+``clk_pix``   SS      11,747     250.9       290.7
+``clk_reg``   SS      154        255.0       291.9
+``clk_pix``   TT      11,747     183.4       211.7
+``clk_reg``   TT      154        189.6       216.5
+``clk_pix``   FF      11,747     145.7       167.5
+``clk_reg``   FF      154        151.5       172.4
 ============  ======  =========  ==========  ==========
 
 12 Revision E
 =============
 
-Revision E is the revision to integrate in a 4K120 chip. It is revision D
-with two fields that software reads, made by a metal-only change from
-revision D's spare cells: its cells, pins, pin order, outline, port budgets
-and clock tree are revision D's, so it drops into revision D's place with
-no change at the chip, and its video output equals that of revisions C and
-D for every input and register setting. The folder ``build/handoff/mcif_e``
-holds its views, with ``mcif.eco.tsv``, the record of the change, and
-``mcif.spares.tsv``, the spare list with the used cells marked.
+Revision E is the revision to integrate in a 4K120 chip. It is revision D's
+function with two fields that software reads, laid out anew on revision D's
+floorplan and flow: its pins, pin order, outline and port budgets are
+revision D's, so it drops into revision D's place with no change at the
+chip, and its video output equals that of revisions C and D for every input
+and register setting. The folder ``build/handoff/mcif_e`` holds its views,
+with ``mcif.spares.tsv``, its list of spare cells.
 
 Software tells the revisions apart by ``INFO`` bits [23:16], ``REVISION``,
 which read 0x45 (the letter E) in revision E and 0 in revisions A to D.
@@ -632,32 +659,25 @@ and it never sets with ``REL_MIN`` at 0 or 1. Software that tunes
 ``REL_MIN`` clears the bit, runs a frame and reads it to learn whether the
 floor acted in that frame (functional specification, section 8.1).
 
-The five new registers are spare flops joined to chains 4, 6, 8 and 9 by
-metal, so the chains hold 740 to 742 flops and a full load takes 742
-shift cycles. Chain 6 shifts 153 ``clk_reg`` flops ahead of its lockup
-latch. Test patterns must be made again from revision E's netlist and
-chain record.
-
-The change used 28 of the 658 spare cells, in islands 24, 25, 26, 31, 37
-and 40, and leaves 630 (physical design plan, section 12.1). Island 46,
-with its ``clk_reg`` flop, is whole, and so is every ``clk_pix`` island
-other than 24, 25, 26 and 31. Every logic cell still lies within 25 um of
-a free island cell. The next metal-only change takes its cells from
-``mcif.spares.tsv``, whose ``state`` column marks the used ones.
+The chains hold 740 or 741 flops, so a full load takes 741 shift cycles.
+Chain 6 shifts 153 ``clk_reg`` flops ahead of its lockup latch. Test
+patterns are made from revision E's netlist and chain record. Its 47
+islands of spare cells, 658 cells, are whole and laid out as revision D's
+(section 11).
 
 The table below gives revision E's clock arrivals at its registers in the
-functional mode, from the ``.arrival`` files of its hand-off folder. They
-differ from revision D's by less than 0.1 ps.
+functional mode, from the ``.arrival`` files of its hand-off folder
+(run 25).
 
 ============  ======  =========  ==========  ==========
 Clock         Corner  Registers  Early (ps)  Late (ps)
 ============  ======  =========  ==========  ==========
-``clk_pix``   SS      11,746     244.1       283.2
-``clk_reg``   SS      155        246.1       282.1
-``clk_pix``   TT      11,746     177.5       205.3
-``clk_reg``   TT      155        183.9       210.1
-``clk_pix``   FF      11,746     140.6       162.2
-``clk_reg``   FF      155        147.6       168.1
+``clk_pix``   SS      11,750     259.1       299.3
+``clk_reg``   SS      156        259.6       297.3
+``clk_pix``   TT      11,750     188.6       217.3
+``clk_reg``   TT      156        193.3       220.6
+``clk_pix``   FF      11,750     149.1       171.2
+``clk_reg``   FF      156        154.9       176.3
 ============  ======  =========  ==========  ==========
 
 13 Revision F
@@ -706,22 +726,22 @@ derates.
 
 Every chain holds 740 or 741 flops, so a full load takes 741 shift cycles,
 and test patterns must be made from revision F's netlist and chain record.
-The 45 spare islands are listed in ``mcif.spares.tsv``
-(``doc/mcif_f_spares.tsv``), every logic cell lying within 23.13 um of
+The 47 spare islands are listed in ``mcif.spares.tsv``
+(``doc/mcif_f_spares.tsv``), every logic cell lying within 23.04 um of
 one.
 
 The table below gives revision F's clock arrivals at its registers in the
-functional mode, from the ``.arrival`` files of its hand-off folder.
+functional mode, from the ``.arrival`` files of its hand-off folder (run 25).
 
 ============  ======  =========  ==========  ==========
 Clock         Corner  Registers  Early (ps)  Late (ps)
 ============  ======  =========  ==========  ==========
-``clk_pix``   SS      11,749     251.7       291.9
-``clk_reg``   SS      155        245.7       281.3
-``clk_pix``   TT      11,749     183.4       212.0
-``clk_reg``   TT      155        183.7       209.6
-``clk_pix``   FF      11,749     145.1       167.2
-``clk_reg``   FF      155        147.4       167.6
+``clk_pix``   SS      11,750     241.4       280.0
+``clk_reg``   SS      156        251.5       287.9
+``clk_pix``   TT      11,750     175.3       202.8
+``clk_reg``   TT      156        188.8       215.5
+``clk_pix``   FF      11,750     138.7       159.9
+``clk_reg``   FF      156        152.1       173.1
 ============  ======  =========  ==========  ==========
 
 14 Revision G
@@ -737,33 +757,33 @@ letter G). The folder ``build/handoff/mcif_g`` holds its views.
 The layout is new, so the chip must take revision G's own views, netlist,
 chain record and spare list. Every chain holds 740 or 741 flops, as in
 revision F, and test patterns must be made from revision G's netlist and
-chain record. The 47 spare islands are listed in ``mcif.spares.tsv``
-(``doc/mcif_g_spares.tsv``), every logic cell lying within 23.32 um of
+chain record. The 49 spare islands are listed in ``mcif.spares.tsv``
+(``doc/mcif_g_spares.tsv``), every logic cell lying within 23.81 um of
 one. In scan shift the SRAM gates are open and the chip enables held low,
 so the macros draw their clock power at the shift clock (3.8 mW at
 100 MHz) and are never written.
 
-Power at SS on the bench workload is 67.04 mW against revision F's
-120.96 mW, since the SRAMs' clock pins switch only in the cycles that
+Power at SS on the bench workload is 66.69 mW against revision F's
+121.16 mW (run 25), since the SRAMs' clock pins switch only in the cycles that
 access them. The chip's power grid and bump plan for revision F serve
-revision G, whose static drop is 0.72 % (section 6).
+revision G, whose static drop is 0.97 % (section 6).
 
 The table below gives revision G's clock arrivals at its registers in the
-functional mode, from the ``.arrival`` files of its hand-off folder.
+functional mode, from the ``.arrival`` files of its hand-off folder (run 25).
 
 ============  ======  =========  ==========  ==========
 Clock         Corner  Registers  Early (ps)  Late (ps)
 ============  ======  =========  ==========  ==========
-``clk_pix``   SS      11,751     258.6       300.3
-``clk_reg``   SS      155        275.6       314.5
-``clk_pix``   TT      11,751     188.5       218.1
-``clk_reg``   TT      155        205.3       233.6
-``clk_pix``   FF      11,751     149.3       172.1
-``clk_reg``   FF      155        164.1       186.2
+``clk_pix``   SS      11,752     283.0       326.6
+``clk_reg``   SS      156        278.0       317.2
+``clk_pix``   TT      11,752     205.9       236.9
+``clk_reg``   TT      156        206.7       235.1
+``clk_pix``   FF      11,752     162.5       186.4
+``clk_reg``   FF      156        165.2       187.4
 ============  ======  =========  ==========  ==========
 
 By the means of the arrival files, the ``clk_reg`` registers come
-15.6 ps after the ``clk_pix`` registers at SS (295.1 against 279.4 ps),
+7.2 ps before the ``clk_pix`` registers at SS (297.6 against 304.8 ps),
 within the block's own 20 ps bound between the two trees. A chip that
 times its paths to the block from these files, as section 10 describes,
 needs no other change for revision G.

@@ -504,30 +504,20 @@ clock trees, within half a shift period. The latch adds no shift cycle. In
 the signed-off layout the mixed chain is chain 6, and the layout's chain
 record lists the flops of every chain in shift order.
 
-Revision C adds 12 flops to three chains and leaves the other 13 as they
-are, so a full load takes 744 shift cycles. The table below gives its
+Revision C adds 12 flops to two chains and leaves the other 14 as they
+are, so a full load takes 747 shift cycles. The table below gives its
 changed chains.
 
 =====  ======  ============================================================
 Chain  Flops   Added flops
 =====  ======  ============================================================
-6      743     ``u_regs.cfg_rel_min``, 4 ``clk_reg`` flops ahead of the latch
-7      744     ``u_frame.rel_min``, 4 ``clk_pix`` flops
-8      743     ``u_filter.line_rel_min``, 4 ``clk_pix`` flops
+6      747     ``u_regs.cfg_rel_min``, 4 ``clk_reg`` flops ahead of the
+               latch, and ``u_frame.rel_min``, 4 ``clk_pix`` flops
+7      744     ``u_filter.line_rel_min``, 4 ``clk_pix`` flops
 =====  ======  ============================================================
 
-Revision D stitches the chains anew by clock leaf, 740 flops each, with 152
-``clk_reg`` flops ahead of the latch in chain 6. Revision E joins its five
-new registers, which are spare flops of revision D, to four of those chains
-by metal, so a full load takes 742 shift cycles. The table below gives its
-changed chains.
-
-=====  ======  ============================================================
-Chain  Flops   Added flops
-=====  ======  ============================================================
-4      741     ``u_frame.set_older[5]``
-6      741     ``u_regs.status_clear[5]``, a ``clk_reg`` flop ahead of the
-               latch
-8      741     ``u_frame.set_recent[5]``
-9      742     ``u_filter.rel_low_seen`` and ``u_frame.status[5]``
-=====  ======  ============================================================
+Revisions D to G stitch the chains anew by clock leaf. In revision D every
+chain holds 740 flops, with 152 ``clk_reg`` flops ahead of the latch in
+chain 6. In revisions E, F and G, with five more registers, chains 3, 6, 9,
+12 and 15 hold 741 flops and the others 740, with 153 ``clk_reg`` flops
+ahead of the latch, so a full load takes 741 shift cycles.
