@@ -14,8 +14,9 @@ counts global-route edges over capacity, and DRC counts the router's
 markers. Every layout run used 8 threads. Sign-off ran 4 jobs up to run
 04, 10 in runs 05 and 06, 12 in run 07, 8 in run 08, and 10 (revision A)
 and 12 (revision B) in run 09, 8 in runs 10 and 12, 8 or 9 in run 11, and
-8 in runs 14, 16 and 17, 3 (B, C, E) or 6 (A, D) in run 18, and 8 in
-runs 19, 21 and 22.
+8 in runs 14, 16 and 17, 3 (B, C, E) or 6 (A, D) in run 18, 8 in runs
+19, 21, 22 and 24, and in run 25 6 in its record pass and 8 in its release
+pass.
 
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
@@ -92,6 +93,17 @@ Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   H
                                                           (F)
 23    076b80a   13      hand-off checks,    392.58 x      n/a       n/a        n/a        n/a       n/a    n/a
                         corrected inputs    196.29
+24e   ec71203   13      G, whole sign-off,  392.58 x      +5.6      0          +5.5       0         0      8,449
+                        recorded            196.29
+25    af6225a   13      release 1.6, every  392.58 x      +66.8     0          +5.2 (A,   0         0      8,856 (A,
+                        revision laid out   196.29        (A-C),               B), +3.5                    B), 8,869
+                        again                             +14.7                (C), +2.7                   (C), 8,320
+                                                          (D),                 (D), +1.0                   (D), 8,309
+                                                          +6.4 (E)             (E), +1.5                   (E), 8,572
+                                                          +24.5                (F), +4.7                   (F), 8,476
+                                                          (F),                 (G)                         (G)
+                                                          +16.1
+                                                          (G)
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 
 Run 01 set the tap count (Run 01: First Placement and Tap Count). Run 02
@@ -205,3 +217,13 @@ Run 24 laid out revision G, revision F with gated SRAM clocks, five times:
 24a and 24c failed or missed project bounds, 24b and 24d were withdrawn,
 and 24e (commit ec71203's flow) gave ``SIGNOFF PASS`` with ``--record`` at
 67.04 mW, 8,449.1 um2 of cells and 1,004 hold cells (Run 24: Revision G).
+
+Run 25 is the release run of version 1.6. The vector store repair reaches
+every revision, so revisions A, D, E, F and G were laid out again and B
+and C made again by their ECOs, revision E now on revision D's flow in
+place of its metal-only change. Five causes needed a flow change and a
+layout again (revision D's RVT move guard, revision E's input buffers,
+revision C's ECO slew margin, revision F's port skew and revision G's FF
+hold after the setup repair); a record pass wrote the figures, and the
+release pass gave ``SIGNOFF PASS`` for all seven revisions with the release
+bars (Run 25: Release 1.6).
