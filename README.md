@@ -12,8 +12,8 @@ revisions: A, the base layout; B, which moves video out to the south edge
 by a pin-move ECO; C, which adds the `REL_MIN` register by a functional
 ECO on the routed layout of B; D, revision C's function laid out anew
 for less power and area, with spare cells; E, which adds the
-`INFO.REVISION` and `STATUS.REL_LOW` fields to D by a metal-only change
-from D's spare cells; F, the 4K144 speed grade, revision E's function
+`INFO.REVISION` and `STATUS.REL_LOW` fields to D's function and is laid
+out anew on D's flow; F, the 4K144 speed grade, revision E's function
 laid out anew at 1.4256 GHz; and G, revision F with each SRAM's clock gated
 by its chip enable, laid out anew at F's clocks for lower power.
 
@@ -21,21 +21,136 @@ by its chip enable, laid out anew at F's clocks for lower power.
 
 ## Release 1.6
 
-Version 1.6 adds revision G, revision F's function and speed grade at lower
-power: the clock of each of the 14 SRAMs is gated by its own chip enable
-inside the SRAM wrappers, `INFO.REVISION` = 0x47 (the letter G), and the
-hold repair runs from FF timing alone, after a move of cells with slack to
-RVT. Revision G is laid out anew on revision F's floorplan, pins and
-outline, so a 4K144 chip takes it in place of revision F pin for pin
-(integration notes, section 14). Its figures below come from layout 24e
-and its sign-off run (`runs/r24_revision_g.rst`), recorded in
-`runs/signoff.csv`. No release run of version 1.6 has been made yet, so
-revision G is signed off in the development tree alone and version 1.6 is
-not set; release 1.5 (commit b3ae492) stays the released version.
+Version 1.6 is commit 2d249ed. It repairs the vector link of every
+revision, times `scan_en` in scan shift, lays revision E out anew on
+revision D's flow, bounds revision B's ECO by its added and moved cells
+together, and adds revision G, revision F's function and speed grade at
+lower power. Every revision is laid out again from the repaired RTL:
+revisions A, D, E, F and G by every stage, revisions B and C by their ECOs
+on the new revision A and B layouts. The release run (run 25,
+`runs/r25_release.rst`) gave `SIGNOFF PASS` for all seven revisions with
+the release bars, the record and lock checks included, in a clean clone
+beside the locked limits. Its sign-off runs read the flow and sources of
+commit af6225a with the record of commit 982f1a0; the views, hand-off
+folders and project checks ran at commits up to 20eec31, which change
+documents, spare lists and a report script alone. Figures below come from
+run 25 unless they name another run.
 
 ![Routed layout of revision G](doc/images/mcif_g_routed.png)
 
-### Targets of revision G
+### What changed in every revision
+
+- **Vector word at the frame start edge.** A converter may send a frame's
+  first vector word right after the edge that samples `vi_sof`, so that
+  it is transferred at the frame start edge. The vector store discarded
+  that word: every block of row 0 then took its neighbour's vector, row 1
+  underran, and every later frame stayed misaligned with `UNDERRUN` set.
+  In a frame that is in step at its frame start edge the word is now word
+  0 of block row 0, and a late rest still owed is dropped without it; only
+  a frame that stays out of step discards it (functional specification,
+  sections 6.2, 6.4 and 8.1, interface specification, section 5.2). The
+  case `swap_edges` expects the repaired rule in its frame 4, and the new
+  case `sof_word`, in the runs of `tb/runs_more.txt` and of revisions E to
+  G, covers the converter that sends word 0 at once, after power-up, a
+  pixel reset, a frame error and a short last row. Both fail on the vector
+  store before the repair (1,433 and 3,834 mismatches) and pass in every
+  revision.
+- **`scan_en` in scan shift.** The shift constraints no longer hold
+  `scan_en` by case analysis, so its tree to the scan flops, the clock
+  gates' test enables and the SRAM chip-enable blocking is timed against
+  its 4.0 ns port budget, and the functional paths are timed at the shift
+  period too. The hand-off models carry its arcs, and the integration
+  notes (section 7) give its arrivals. The reset synchronizers are judged
+  in both modes.
+- **Revision B's ECO bound** is one goal, `cells_added + cells_moved` at
+  most 1,645, 3 % of revision A's first layout (54,843 cells) and below
+  3 % of its new one (55,147).
+- Specifications: `UNDERRUN` shows from the second edge after a swap edge
+  with the bank short, the input ports that reach their registers through
+  logic are named, `REL_MIN` and `REL_LOW` are listed for revisions C to G
+  and E to G, and the parameter table gives the built 13 taps.
+
+### Revision E laid out anew
+
+Revision E's metal-only change connected spare cells to revision D's nets
+by the names that synthesis gave them, so it fits only the revision D
+layout of commit cca943e. With the repaired vector store, revision E's
+patched RTL is synthesized as revision D's is and laid out with revision
+D's floorplan, pins, flow and spare cells (`make layout-e`). It keeps
+revision D's pins, pin order, outline, port budgets and power and area
+goals, so a 4K120 chip takes it in revision D's place as before. The
+scripts and lists of the metal-only change (`flow/eco_e.tcl`,
+`eco/rev_e/connections.tsv` and `chains.tsv`, `scripts/join_chains.py`,
+`scripts/eco_record.py`, `doc/mcif_e_eco.tsv`) stay in the tree, outside
+the build and CI, and run at commit cca943e.
+
+### Sign-off figures
+
+The table below gives each revision's sign-off figures in run 25 beside
+those of its last release (run 22, or run 24e for revision G).
+
+| Revision | Setup SS (ps) | Hold FF (ps) | Power SS (mW) | Cell area (um2) | IR drop | Last release: setup / hold / power / area |
+|---|---|---|---|---|---|---|
+| A | +66.8 | +5.2 | 107.97 | 8,855.8 | 1.46 % | +83.5 / +4.3 / 108.34 / 8,869.5 (run 22) |
+| B | +66.8 | +5.2 | 107.97 | 8,855.8 | 1.46 % | +83.5 / +4.3 / 108.34 / 8,869.5 (run 22) |
+| C | +66.8 | +3.5 | 107.97 | 8,868.5 | 1.46 % | +83.5 / +4.5 / 108.34 / 8,879.7 (run 22) |
+| D | +14.7 | +2.7 | 105.48 | 8,320.1 | 0.82 % | +9.4 / +2.8 / 105.80 / 8,265.3 (run 22) |
+| E | +6.4 | +1.0 | 105.87 | 8,309.3 | 0.82 % | +9.1 / +2.8 / 105.80 / 8,265.3 (run 22) |
+| F | +24.5 | +1.5 | 121.16 | 8,571.9 | 1.23 % | +22.9 / +1.1 / 120.96 / 8,607.9 (run 22) |
+| G | +16.1 | +4.7 | 66.69 | 8,475.7 | 0.97 % | +5.6 / +5.5 / 67.04 / 8,449.1 (run 24e) |
+
+Setup and hold are the functional mode's worst at SS and FF; scan shift
+has at least +735.2 ps of setup at SS (revision D) and the functional
+mode's hold at FF. The project's own checks pass 6 of 6 in revision A,
+2 of 2 in B, 7 of 7 in C, 8 of 9 in D, 7 of 8 in E, 7 of 9 in F and 12 of
+13 in G (misses below), and every hand-off folder passes its pins (5 of
+5), signed-layout guard, sign-off comparison (73 of 73), clock-tree
+comparison (6 of 6) and chip-context comparison (72 of 72).
+
+`scan_en` in scan shift, by `make scan-enable` on each layout with the
+parasitics of its release sign-off run: slack against the 4.0 ns budget,
+and arrival from the port.
+
+| Revision | Setup SS | Hold FF | Latest at scan flops, SS | at clock gates, SS | at SRAM pins, SS | Earliest, FF |
+|---|---|---|---|---|---|---|
+| A | +5,257 ps | +36.4 ps | 509 ps | 509 ps | 536 ps | 84 ps |
+| B | +5,257 ps | +36.6 ps | 509 ps | 509 ps | 536 ps | 84 ps |
+| C | +5,256 ps | +36.5 ps | 510 ps | 510 ps | 536 ps | 84 ps |
+| D | +3,837 ps | +37.5 ps | 1,998 ps | 1,420 ps | 1,569 ps | 94 ps |
+| E | +4,003 ps | +28.0 ps | 1,723 ps | 1,696 ps | 1,830 ps | 87 ps |
+| F | +4,434 ps | +24.8 ps | 1,331 ps | 1,322 ps | 958 ps | 58 ps |
+| G | +3,667 ps | +51.6 ps | 2,173 ps | 2,044 ps | 1,681 ps | 128 ps |
+
+### Layout changes
+
+The new netlists met every stage of the flow as it stood but for five
+causes, each mended in the flow and laid out again (run 25, section 4):
+
+- Revision D's move of cells to RVT failed its own guard by 0.1 ps of FF
+  hold that the next stage repairs; a scene already under the hold margin
+  may now lose up to 1 ps there.
+- Revision E lost the buffer behind `s_axi_arvalid` in the repair after
+  the tree; its variant restores input buffers after each repair, as
+  revision G's does.
+- Revision C's ECO added a buffer whose input slew sign-off read 0.5 ps
+  over the 320 ps limit; the ECO's limit repair keeps twice the common
+  margin.
+- Revision F's port registers on one west-band leaf were 35.3 ps after the
+  mean against 35.07 ps; a stage after routing (`touch-f`) sizes up the
+  leaf's driver.
+- Revision G's setup repair at SS left one input path 1.1 ps short of FF
+  hold; a last FF hold pass (`touch-g`) repairs it.
+
+### Revision G
+
+Revision G is revision F's function and speed grade at lower power: the
+clock of each of the 14 SRAMs is gated by its own chip enable inside the
+SRAM wrappers, `INFO.REVISION` = 0x47 (the letter G), and hold is repaired
+from FF timing alone, after a move of cells with slack to RVT. It is laid
+out on revision F's floorplan, pins and outline, so a 4K144 chip takes it
+in place of revision F pin for pin (integration notes, section 14).
+
+#### Targets of revision G
 
 The limits are the specification's for revision G
 (`signoff/mcif_g.limits.toml`), sign-off configuration
@@ -46,12 +161,12 @@ two figures of its own.
 
 | Target | Bound | Revision F | Revision G |
 |---|---|---|---|
-| Power at SS, bench workload, macro figures included (locked) | at most 76.0 mW | 120.96 mW | 67.04 mW |
-| Standard-cell area (locked) | at most 8,500 um2 | 8,607.9 um2 | 8,449.1 um2 |
-| Hold cells (project) | at most 2,500 | 4,573 | 1,004 |
-| FF hold at SRAM data and address pins, sign-off (project) | at least +5 ps | +1.1 ps | +5.6 ps |
+| Power at SS, bench workload, macro figures included (locked) | at most 76.0 mW | 121.16 mW | 66.69 mW |
+| Standard-cell area (locked) | at most 8,500 um2 | 8,571.9 um2 | 8,475.7 um2 |
+| Hold cells (project) | at most 2,500 | 3,121 | 1,861 |
+| FF hold at SRAM data and address pins, sign-off (project) | at least +5 ps | +1.5 ps | +9.3 ps |
 
-### What changed
+#### What changed from revision F
 
 - Each SRAM wrapper holds an integrated clock gate behind the block's
   clock-gate wrapper, enabled by the registered chip enable. The macro's
@@ -74,78 +189,72 @@ two figures of its own.
   the chip-context comparison's stand-in chip takes them from the block's
   constraints instead.
 
-### Revision F against revision G
+#### Revision F against revision G
 
-Sign-off figures at SS (power, area) and by corner; hold cells and power
-split by `scripts/hold_classes.py` and `scripts/power_breakdown.py` on
-each revision's final netlist and sign-off power (`make power-split-g`).
+Sign-off figures at SS (power, area) and by corner, both from run 25; hold
+cells and power split by `scripts/hold_classes.py` and
+`scripts/power_breakdown.py` on each revision's final netlist and sign-off
+power (`make power-split-g`).
 
-| Figure | Revision F (run 21) | Revision G (run 24e) |
+| Figure | Revision F | Revision G |
 |---|---|---|
-| Power, total | 120.96 mW | 67.04 mW |
+| Power, total | 121.16 mW | 66.69 mW |
 | of it SRAM clock pins (Liberty energy of the macros) | 53.69 mW | 1.90 mW |
 | of it fixed macro figures | 40.00 mW | 40.00 mW |
-| of it leakage (SRAMs 1.80 mW in both) | 2.48 mW | 2.02 mW |
-| of it clock network (tree buffers and gates) | 5.77 mW | 5.67 mW |
-| of it hold cells | 0.35 mW | 0.05 mW |
+| of it leakage (SRAMs 1.80 mW in both) | 2.50 mW | 2.03 mW |
+| of it clock network (tree buffers and gates) | 6.09 mW | 5.35 mW |
+| of it hold cells | 0.17 mW | 0.08 mW |
 | Macro clock edges per input pixel (bench workload) | 14 a clock | 0.810 (plan 0.810) |
 | Latency | three lines plus 25 clocks | the same |
-| SRAM lead over the earliest write register SS / FF | not measured | +8.4 to +26.8 / -8.9 to +15.5 ps |
-| `clk_pix` flop leaf spread SS / FF (bounds 60 / 45 ps) | 53.8 / 40.4 ps | 73.7 / 37.2 ps |
-| Setup slack SS / TT / FF | +22.9 / +153.7 / +199.0 ps | +5.6 / +142.4 / +200.3 ps |
-| Hold slack SS / TT / FF | +22.5 / +12.4 / +1.1 ps | +21.8 / +14.1 / +5.5 ps |
-| Port-register skew (sign-off, limit 35.07 ps) | 31.9 ps | 23.5 ps |
-| Hold cells | 4,573 | 1,004 |
-| Cell area | 8,607.9 um2 | 8,449.1 um2 |
-| SLVT share | 0.55 % | 0.16 % |
-| IR drop | 1.16 % | 0.72 % |
+| SRAM lead over its write registers SS / FF (bounds -10 to +60 ps) | up to +68.6 / -6.0 to +30.3 ps | -10.0 to +49.5 / -20.6 to +24.1 ps |
+| `clk_pix` flop leaf spread SS / FF (bounds 60 / 45 ps) | 79.8 / 50.8 ps | 52.3 / 30.1 ps |
+| Setup slack SS / TT / FF | +24.5 / +158.0 / +201.3 ps | +16.1 / +135.2 / +187.5 ps |
+| Hold slack SS / TT / FF | +23.4 / +11.1 / +1.5 ps | +29.7 / +15.1 / +4.7 ps |
+| Port-register skew at SS (sign-off, limit 35.07 ps) | 34.7 ps | 22.4 ps |
+| Hold cells | 3,121 | 1,861 |
+| Cell area | 8,571.9 um2 | 8,475.7 um2 |
+| IR drop | 1.23 % | 0.97 % |
 
 ### Closed and open
 
-Closed: revision G meets its power goal (67.04 mW against 76.0 mW) and
-its area goal (8,449.1 um2 against 8,500 um2) in a sign-off run with
-`SIGNOFF PASS` and `--record` (run 24e), at revision F's clocks and
-latency, with 1,004 hold cells against revision F's 4,573 and
-revision D's 1,646, and +5.6 ps of FF hold at the SRAMs' data and
-address pins. The SRAM clock gates are checked by revision G's own
-testbench (gating, read data after a closed gate, scan shift in a wrapper
-testbench) and 34 mutants, 32 caught and two proven equivalent. Hold is
-repaired from FF timing alone and setup from SS timing alone, after the
-move to RVT. The hand-off chip constraints of every revision carry no
-block derates. Revision G's project checks are those of revision F with
-the port registers' skew before sign-off, the SRAM leads over the earliest
-write register, the hold cells, the cell area, the layout's margins after
-the last repair and sign-off's hold at the SRAM inputs, each with a test
-that fails it.
+Closed: every revision, A to G, is laid out again with the repaired
+vector store and gives `SIGNOFF PASS` with the release bars in run 25,
+the record and lock checks included, with `scan_en` timed in scan shift
+and the reset crossings judged in both modes. Revision B's ECO touches no
+cell against its bound of 1,645 added and moved together, and revision C's
+adds 173 cells and moves none. Revision E is laid out anew on revision D's
+flow with revision D's pins, outline and goals. Every revision's hand-off folder passes
+the hand-off checks.
 
 Open:
 
-- The SS leaf spread of the `clk_pix` flops is 73.7 ps against the 60 ps
-  bound kept from revision F, so `make check-g-clocks` fails (design
-  review P1). A trial that sized up late gated leaves after routing broke
-  the port registers' skew and was withdrawn.
-- Sign-off read setup 17.1 ps under the layout tool on a line-store path
-  of long wires; the 20 ps repair margin leaves +5.6 ps, and no check
-  bounds that gap (P2).
-- The SRAM clock step reaches +8.4 to +26.8 ps of lead at SS against its
-  45 ps aim, and six SRAMs are clocked after their earliest write register
-  at FF (down to -8.9 ps, within the -10 ps bound) (P7).
-- The FF leaf-spread bound stays 45 ps, above the smallest scan-flop
-  clock-to-output (26.8 ps), with the hold cells bounded instead
-  (physical design plan, 15.7).
-- `handoff:models` stays a `tool:` row: tried again on revision G's
-  layout, the writer's clock-to-output arcs are the same with the
-  derates as without them (run 24, section 5).
-- The release run of all seven revisions from a fresh clone (`make
-  signoff THREADS=8 SIGNOFF_FLAGS=--release`) has not been made, so the
-  byte comparison of revisions A to F with run 22 and revision G's
-  release-bar sign-off are open. The release target now runs layouts and
-  sign-off runs two at a time; it has not yet been run.
-- Revision G's hand-off passes pins (5), the signed-layout guard, both
-  port comparisons (73 and 72) and the clock-tree comparison (6) in the
-  development tree (run 24, section 6), but the integrator trial at SS and
-  FF on it has not been run.
-- Revision D's leakage goal (1.991 mW against 1.538 mW), as before.
+- Project checks that fail (run 25): revision D's leakage goal (1.984 mW
+  against 1.538 mW), as in every release since 1.2; revision E's clock
+  gating of `clk_reg` flops, 61.7 % against the 62.0 % bar, since the
+  one-bit `status_clear[5]` register that revision E adds is left ungated
+  by synthesis; revision F's `clk_pix` flop leaf spread (79.8 ps at SS and
+  50.8 ps at FF against 60 and 45 ps) and SRAM leads (+62.4 and +68.6 ps
+  at two chroma SRAMs against at most +60 ps), which passed on its release
+  1.5 layout; and revision G's SRAM leads at FF (down to -20.6 ps against at least
+  -10 ps); revision G's `clk_pix` leaf spread now meets its bounds
+  (52.3 and 30.1 ps).
+- Revisions A to C read 1.46 % static drop on VSS at cells in the top row
+  near x = 87 um, against 0.82 % in release 1.5, within the 3 % limit; the
+  cause is not traced, and the chip's share above the bumps falls to
+  1.54 % (integration notes, section 6).
+- Revision E's FF hold is +1.0 ps and revision F's +1.5 ps at sign-off,
+  and revision F's port skew 34.7 ps against 35.07 ps after `touch-f`
+  (0.55 ps better than before it): within the bounds, but thin.
+- `sof_word` runs in the project's testbench targets only, since sign-off's
+  bench lists of twelve runs are full; the regenerated `swap_edges` is in
+  every sign-off bench.
+- Revision G keeps its own copy of the input-buffer restore in its variant
+  until its next layout; revision E takes it from `flow/port_buffers.tcl`.
+- `handoff:models` stays a `tool:` row: tried again on revision E's new
+  layout, the writer's 162 clock-to-output arcs are the same with the
+  derates as without them (run 25, section 6).
+- The integrator trial at SS and FF on revision G's hand-off has not been
+  run.
 - The design review's open rows stand as listed there.
 
 ## Release 1.5
@@ -769,7 +878,9 @@ Open, or checked in part:
 
 ## Targets and Results
 
-The table compares each target with the measured figure.
+The table compares each target with the measured figure of revision A's
+release 1.0 layout (run 09). Revision A's layout of release 1.6 differs;
+its sign-off figures are those of run 25 in the Release 1.6 section.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -827,23 +938,24 @@ the ASAP7 platform of the open flow. `build/` is a link to a folder under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and check-script tests, sign-off's lock, design, bench and mutant checks (and lock, design and bench of revisions C, E and F, lock and design of revision D, the mutants of revisions E and F), synthesis, the flow through global placement, the early sign-off check, the equivalence proof, the floorplan and scan check, and revision D's placement with its spare check |
+| `make ci` | The test command: model and check-script tests, sign-off's lock, design, bench and mutant checks (and lock, design and bench of revisions C, E, F and G, lock and design of revision D, the mutants of revisions E, F and G), synthesis, the flow through global placement, the early sign-off check, the equivalence proof, the floorplan and scan check, and revision D's placement with its spare check |
 | `make finish views` | Every stage to GDS and the timing models, abstract, netlist, SPEF and SDC |
 | `make eco eco-views` | Revision B: the pin-move ECO on the finished revision A layout, and its views |
 | `make eco-c eco-c-views` | Revision C: the patched RTL, its synthesis, the functional ECO on the routed revision B layout, and its views |
 | `make bench-c checks-c eco-c-paths` | Revision C: its twelve testbench runs, its project checks, and the slack of its new paths |
 | `make layout-d views-d checks-d` | Revision D: every stage to GDS from revision C's netlist, its views, and its project checks |
-| `make bench-e eco-e views-e checks-e` | Revision E: its twelve testbench runs, the metal-only change on revision D's routed layout, its views, and its project checks |
+| `make bench-e layout-e views-e checks-e` | Revision E: its testbench runs, every stage to GDS on revision D's flow, its views, and its project checks |
 | `make bench-f layout-f views-f checks-f` | Revision F: its twelve testbench runs, every stage to GDS at 701.4 ps, its views, and its project checks |
 | `make paths-f-place paths-f-cts paths-f sram-clocks-f mutants-f` | Revision F: the worst path of each unit and stage with its class at placement, after the tree and finished, the SRAM clock leads, and the mutants of its RTL change |
-| `make eco-record-e e-net-slack mutants-e` | Revision E: the record of the spares, pins and ties of the change, the slack of every changed net, and the mutants of its RTL change |
+| `make mutants-e spares-e` | Revision E: the mutants of its RTL change, and its list of spare cells |
+| `make scan-enable` | Every revision: `scan_en`'s slack and its arrival at the scan flops, clock gates and SRAM pins in scan shift |
 | `make analysis-c analysis-d sram-clocks-d spares-d` | Hold cells by class with their need, power by kind, SRAM clock leads, and the list of spare cells |
 | `make handoff check-handoff` | The hand-off folder of each revision with its manifest, and the check of its abstract and timing models (pins, signed layout, sign-off comparison, clock-tree arcs, chip context) |
 | `make check-handoff-probes` | The hand-off check of revision E on its models made wrong on purpose in six ways; each must fail the comparisons it aims at |
-| `make signoff` | The six revisions to GDS with their hand-off folders, the whole sign-off run of each (`SIGNOFF_FLAGS=--release` for the release bars), the project's own checks, the hand-off checks and the clock-group reports |
+| `make signoff` | The seven revisions to GDS with their hand-off folders, the whole sign-off run of each (`SIGNOFF_FLAGS=--release` for the release bars), the project's own checks, the hand-off checks and the clock-group reports |
 | `make checks eco-checks` | The project's checks of the finished layouts |
 | `make clock-groups region-report unit-counts drc-windows` | Reports: slack by clock group, utilization and congestion by region, cells by unit, DRC windows judged |
-| `make bench` | The testbench on the RTL |
+| `make bench` | The testbench on the RTL: the runs of `tb/runs.txt` and `tb/runs_more.txt` |
 
 ## Contents
 
@@ -851,9 +963,9 @@ the ASAP7 platform of the open flow. `build/` is a link to a folder under
 |---|---|
 | `doc/` | Specification, interface, physical design plan, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file (`rtl/files.f`), as released for revisions A and B |
-| `eco/` | Revision C: the RTL patch, its registers and its named paths; revision E: the RTL patch, the spare connections and scan joins |
-| `designs/` | The design descriptions of revisions C (also D), E and F |
-| `variants/` | Revision F: its RTL patch on top of revision E's |
+| `eco/` | Revision C: the RTL patch, its registers and its named paths; revision E: the RTL patch, and the spare connections and scan joins of its metal-only change, which runs at commit cca943e and is outside the build |
+| `designs/` | The design descriptions of revisions C (also D), E, F and G |
+| `variants/` | Revisions F and G: their RTL patches on top of revision E's |
 | `model/` | Bit-exact reference model and its tests |
 | `tb/`, `tests/` | Testbench, case generator and generated cases |
 | `constraints/` | SDC by mode and revision |
