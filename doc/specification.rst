@@ -286,10 +286,10 @@ words, counted with the width of the frame's shadow registers, and then
 The frame start edge is the edge after the one that samples ``vi_sof``. In a
 frame that is in step at that edge (section 6.4), the fill of block row 0
 opens at it and the words transferred from that edge on count for row 0, so
-a word transferred at the frame start edge is word 0. ``mv_ready`` is high
-at the frame start edge only if it was already high at the edge before,
-because the link was out of step, a late rest was owed or a fill was still
-open. The banks swap at fixed points of the frame:
+a word transferred at the frame start edge is word 0. A word is taken at
+the frame start edge only if the link was out of step, a late rest was owed
+or a fill was open before that edge. The banks swap at fixed points of the
+frame:
 
 * Swap 0 is the edge after the edge that samples the last pixel of input
   line 2. Block row 0 becomes readable, and the fill of block row 1 opens.

@@ -42,19 +42,14 @@ run 25 unless they name another run.
 
 - **Vector word at the frame start edge.** A converter may send a frame's
   first vector word right after the edge that samples `vi_sof`, so that
-  it is transferred at the frame start edge. The vector store discarded
-  that word: every block of row 0 then took its neighbour's vector, row 1
-  underran, and every later frame stayed misaligned with `UNDERRUN` set.
-  In a frame that is in step at its frame start edge the word is now word
-  0 of block row 0, and a late rest still owed is dropped without it; only
-  a frame that stays out of step discards it (functional specification,
-  sections 6.2, 6.4 and 8.1, interface specification, section 5.2). The
-  case `swap_edges` expects the repaired rule in its frame 4, and the new
-  case `sof_word`, in the runs of `tb/runs_more.txt` and of revisions E to
-  G, covers the converter that sends word 0 at once, after power-up, a
-  pixel reset, a frame error and a short last row. Both fail on the vector
-  store before the repair (1,433 and 3,834 mismatches) and pass in every
-  revision.
+  it is transferred at the frame start edge. In a frame that is in step at
+  that edge the word is word 0 of block row 0, and a late rest still owed
+  is dropped without it; only a frame that stays out of step discards it
+  (functional specification, sections 6.2, 6.4 and 8.1, interface
+  specification, section 5.2). The case `swap_edges` expects this rule in
+  its frame 4, and the case `sof_word`, in the runs of `tb/runs_more.txt`
+  and of revisions E to G, covers the converter that sends word 0 at once,
+  after power-up, a pixel reset, a frame error and a short last row.
 - **`scan_en` in scan shift.** The shift constraints no longer hold
   `scan_en` by case analysis, so its tree to the scan flops, the clock
   gates' test enables and the SRAM chip-enable blocking is timed against
