@@ -16,7 +16,7 @@ markers. Every layout run used 8 threads. Sign-off ran 4 jobs up to run
 and 12 (revision B) in run 09, 8 in runs 10 and 12, 8 or 9 in run 11, and
 8 in runs 14, 16 and 17, 3 (B, C, E) or 6 (A, D) in run 18, 8 in runs
 19, 21, 22 and 24, and in run 25 6 in its record pass and 8 in its release
-pass.
+pass, and 6 in run 26.
 
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
@@ -104,6 +104,9 @@ Run   Commit    N       Stage reached       Outline (um)  WNS (ps)  TNS (ps)   H
                                                           (F),                 (G)                         (G)
                                                           +16.1
                                                           (G)
+26    4c6a4e0   13      release 1.6.1,      392.58 x      as run    as run 25  as run 25  0         0      as run 25
+                        sign-off on run     196.29        25
+                        25's layouts
 ====  ========  ======  ==================  ============  ========  =========  =========  ========  =====  ==========
 
 Run 01 set the tap count (Run 01: First Placement and Tap Count). Run 02
@@ -226,4 +229,7 @@ layout again (revision D's RVT move guard, revision E's input buffers,
 revision C's ECO slew margin, revision F's port skew and revision G's FF
 hold after the setup repair); a record pass wrote the figures, and the
 release pass gave ``SIGNOFF PASS`` for all seven revisions with the release
-bars (Run 25: Release 1.6).
+bars (Run 25: Release 1.6). Run 26 is the release run of version 1.6.1,
+which corrects the functional specification alone: the whole sign-off of
+every revision with the release bars on run 25's layouts gave ``SIGNOFF
+PASS`` with run 25's figures (Run 26: Release 1.6.1).
