@@ -19,6 +19,21 @@ by its chip enable, laid out anew at F's clocks for lower power.
 
 ![Routed layout of revision A](doc/images/mcif_routed.png)
 
+## Release 1.6.1
+
+Version 1.6.1 is commit 4c6a4e0. It corrects the functional
+specification, section 6.2: a vector word is taken at the frame start
+edge only if the link was out of step, a late rest was owed or a fill was
+open before that edge. The RTL, benches, constraints, flow, limits and
+layouts are those of release 1.6; from commit 2d249ed only this README and
+the functional specification differ. The release run (run 26,
+`runs/r26_release.rst`) ran the whole sign-off of every revision with the
+release bars at commit 4c6a4e0, on run 25's layouts: all seven give
+`SIGNOFF PASS`, with every figure equal to run 25's but the bench's run
+time, so the figures, hand-off folders and open items of release 1.6
+below stand for release 1.6.1. `handoff:models` was tried again in run 26
+on revision A's layout and stays a `tool:` row.
+
 ## Release 1.6
 
 Version 1.6 is commit 2d249ed. It repairs the vector link of every
